@@ -1,0 +1,453 @@
+Dabola-LU specification
+=======================
+
+Dabola-LU is the sparse LU solver of the real-time electromagnetic-transient simulator chip. It
+refactors the nodal conductance matrix of a power network of up to 1,024 nodes after a switching
+event, and solves it by forward and back substitution in every 2 us simulation step. The block
+runs at 900 MHz (1.111 ns at SS, 0.63 V, 100 C), which gives 1,800 cycles a step. It is built in
+ASAP7 as eight hardened column units (``lu_column``, instances ``u_column0`` to ``u_column7``)
+around a top strip (``dabola_lu``), about 216,000 placed cells and 48 SRAMs.
+
+The host precomputes the fill-reducing ordering, the elimination tree, the factor structure and
+the assignment of columns to units. The block does only numeric work on compressed-column
+factors. Ports, word formats and registers are in ``interface.rst``.
+
+Algorithm mapping
+-----------------
+
+We follow the left-looking, section-based G/P refactorization of the reference paper ("FPGA
+Accelerated Parallel Sparse Matrix Factorization for Circuit Simulations", Wu et al., section 4.3
+and Fig. 8), with columns spread over eight units.
+
+Ownership
+~~~~~~~~~
+
+- Rows and columns are numbered in the host's elimination order, so a column depends only on
+  columns with lower numbers.
+- Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
+  owns column i. The host gives whole elimination subtrees to one unit where it can, so most
+  updates stay inside a unit and only separator columns read remote factors.
+- A unit keeps its columns in its factor store (1,024 entries) and describes them in its column
+  table (128 words). Its local columns are processed in increasing local index, which is also
+  increasing global order.
+- A column holds at most 255 entries.
+
+Levels and barriers
+~~~~~~~~~~~~~~~~~~~
+
+Every column carries a barrier index, the number of barriers that precede it. The host places a
+barrier between two levels only where a column of the later level reads a column or a partial
+sum of another unit from an earlier level. Inside one barrier segment a unit reads only its own
+columns and data from earlier segments. The same barriers serve refactorization and both sweeps
+of the solve, the back sweep in reverse.
+
+A unit reports the barrier index of its oldest column that is not finished and drained
+(``seq_reached``). The sequencer broadcasts the minimum over the units (the maximum in a back
+sweep) as ``seq_open``. A unit starts a column only when ``seq_open`` allows it
+(``interface.rst``, sequencer ports). A column counts as drained when the multiply-subtract
+pipeline holds none of its operations and, in a refactorization, when its last factor entry has
+been written back to the store. This is what keeps remote reads of columns and partial sums
+from seeing values that are not final.
+
+Sections
+~~~~~~~~
+
+Refactorization works on one section of 256 rows at a time (rows 0-255, 256-511, 512-767,
+768-1023), because the scatter buffer holds 256 FP32 rows. In a refactorization buffer row
+``r mod 256`` holds f(r). In a solve the buffer holds local rows at buffer rows 0 to 127 (by
+local index) and partial sums at buffer rows 128 to 255 (by slot).
+
+Arithmetic
+----------
+
+- IEEE-754 binary32 with rounding to nearest even.
+- A subnormal input is taken as zero with its sign. A result that would be subnormal is flushed
+  to zero with the sign of the result. Overflow gives infinity. The host never sends infinity
+  or NaN, and the result of such an input is not specified.
+- Multiply-subtract gives ``round(a - round(b c))``. The product is rounded before the
+  subtraction, so the result does not depend on whether the adder fuses. An exact zero
+  difference is +0.
+- The reciprocal gives ``round(1 / x)``, correctly rounded. A zero pivot gives infinity with the
+  sign of the pivot and sets the pivot-zero status bits.
+- Scaling gives ``round(f r)``.
+
+The reference model (``model/lu_ref.py``) applies these rules in the order given below and
+matches the block bit for bit.
+
+Operation
+---------
+
+Structure load
+~~~~~~~~~~~~~~
+
+While the block is idle, the host writes factor entries and column table words with load frames.
+The ingress forwards them over the update bus to the owning unit. Entries keep their row and flag
+fields until the next structure load. After a core reset the structure in the SRAMs is kept, but
+a frame that the reset cut short must be sent again.
+
+Conductances and refactorization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every refactorization takes the whole of A. Conductance frames write each A value into its own
+factor entry at stream rate, by a read-modify-write of the value field. Entries outside A's pattern
+(fill) may be left out; their ``a`` flag is 0 and the walker loads zero for them. Because A goes
+into the store and not straight into the pipeline, the input stream never waits for a level or a
+section, and the refactorization cannot deadlock on it.
+
+A refactor header starts the refactorization once every earlier update has been performed in the
+units (all update credits are back at the ingress). For each local column k in order, and for
+each section s that holds entries of column k, in increasing order:
+
+1. Load. For each entry of column k in section s, buffer row ``row mod 256`` gets the entry's
+   value if its ``a`` flag is set and +0 otherwise.
+   When s is not the first section of column k, the load waits until the staging path has
+   written every entry of the earlier sections, because step 2 reads them from the store.
+2. Update. For each entry of column k with row j below k and j in section s or earlier, in
+   increasing j:
+
+   - f(j) is the buffer value of row j when j is in section s (after every earlier update of row
+     j), or the entry's value in the store when j lies in an earlier section (written back at the
+     end of that section).
+   - For each L entry of column j in section s (row i above j), in stored order:
+     ``f(i) = round(f(i) - round(f(j) L(i,j)))``. L entries of a local column come from the own
+     store, those of a remote column by remote read (kind 0, group by group).
+   - An L entry whose value is zero (either sign) is skipped.
+
+3. Write-back. The unit waits until the pipeline holds no operation of the section, reads each
+   entry's f(row) from the buffer and passes it to the staging FIFO. The staging path writes
+   U entries (row below k) unchanged, replaces the diagonal by ``r = round(1 / f(k))``, and writes
+   L entries (row above k) as ``round(f(i) r)``. The next section or column starts as soon as the
+   buffer rows have been read, while the staging path finishes.
+
+A column stays pending from the start of its first section until its last entry is written to the
+store. A local read of a pending column waits. A unit counts a column as drained only when it is
+no longer pending.
+
+Solve
+~~~~~
+
+An injection frame that arrives while factors are valid and the block is idle is written into
+buffer rows 0 to 127 of each unit (local row order). Once every unit has performed its
+injection updates, the sequencer runs the forward sweep, the back sweep and the read-out. An
+injection frame that arrives while the previous solve is still running waits (``in_ready`` low).
+One that arrives during a refactorization, or while factors are not valid, is taken at stream
+rate and dropped. The egress then sends a skipped-step header (kind 7, count 0) in place of the
+voltages, and ``SKIPPED_STEPS`` counts it.
+
+Forward sweep (L y = b), for each local column j in increasing order:
+
+1. For each forward partial-sum source of column j, in order: read the partial sum p remotely
+   (kind 1) and apply ``y(j) = round(y(j) - round(p (-1)))``, that is ``y(j) + p``. A zero p is
+   skipped.
+2. y(j) is final: the buffer value of local row j after every earlier update and every partial
+   sum.
+3. For each L entry of column j (row i above j), in stored order: the target is buffer row
+   ``local(i)`` when this unit owns row i, else buffer row ``128 + slot``. The target gets
+   ``round(t - round(y(j) L(i,j)))``, or ``round(0 - round(y(j) L(i,j)))`` when the entry's
+   ``first`` flag is set.
+
+Back sweep (U x = y), for each local column j in decreasing order:
+
+1. For each back partial-sum source of column j, as in the forward sweep.
+2. ``x(j) = round(y(j) r(j))``, with r(j) the reciprocal in the diagonal entry. x(j) replaces
+   y(j) in buffer row ``local(j)``.
+3. For each U entry of column j (row i below j), in stored order: the target gets
+   ``round(t - round(x(j) U(i,j)))`` as in the forward sweep.
+
+Read-out: each unit sends its buffer words 0 to 63 (x of local rows 0 to 127) to the egress, which
+sends the voltage header and the words of units 0 to 7 in order. A unit with fewer than 128
+columns sends whatever its unused rows hold, and the host ignores it.
+
+Each target row gets at most one update from a column, so the order of entries inside a column
+does not change any value. Partial-sum slots are used in one sweep at a time. The host assigns them and sets ``first`` on the
+first contribution to each slot in each sweep, so no slot needs clearing.
+
+Remote reads
+------------
+
+A request asks for up to eight L entries of one column in one section, or for one partial sum.
+The server expands it from its column table into a stream of responses ended by ``last``. It
+answers strictly in request order with a fixed latency, so the requester's identity needs no
+response bits: the top's request egress station beside each server pushes the requester into a
+FIFO that the response ingress station beside the same server pops on ``last``.
+
+Every request is answered, and ``last`` always ends the request. A request that finds no entry
+gets one response of value 0. A requester that receives eight entries asks for the next group,
+which may be empty.
+
+Latency without contention is eight cycles from the request register to the response register:
+
+=====  ========================================  ===================================================
+edge   place                                     captured
+=====  ========================================  ===================================================
+0      requesting unit                           request register at its crossbar port
+1      top, request ingress beside requester     request
+2      top, request egress beside server         request, after arbitration and the crossbar
+3      serving unit                              request input register
+4      column table SRAM                         the requested column's address
+5      factor SRAM (or the scatter buffer)       entry address, from start, section offset and group
+6      top, response ingress beside server       SRAM data through the bank multiplexer, unregistered
+                                                 in the serving unit
+7      top, response egress beside requester     response, after arbitration
+8      requesting unit                           response register
+=====  ========================================  ===================================================
+
+A partial-sum request passes a delay register in place of the column table lookup, so both kinds
+have the same latency. The ninth cycle allowed by the target is kept in reserve.
+
+Resources where requests meet
+-----------------------------
+
+===========================================  ======================================================
+case                                         outcome
+===========================================  ======================================================
+two units request one server in one cycle    the request egress station beside the server grants
+                                             one in round-robin order; the other waits in its
+                                             ingress station; both are answered in grant order
+responses for one requester in one cycle     the response egress station grants one server in
+                                             round-robin order; the others wait in their response
+                                             FIFOs; the tag places each entry, so order is free
+remote read and local read on one bank       the remote read wins; the local read repeats in a
+                                             later cycle
+remote read and write-back on one bank       the remote read wins; the write waits
+partial-sum read and pipeline read           the partial-sum read takes the buffer read port; the
+                                             pipeline stalls for that cycle
+update bus write and a sweep                 the ingress sends structure, conductance and
+                                             injection updates only while the sequencer is idle
+ring access and core reset                   not accepted (``8'h5A``), no effect
+two ring accesses to one node                the second is not accepted until the first completes
+===========================================  ======================================================
+
+Hazards and rules
+-----------------
+
+========================================  ==========================================================
+hazard                                    rule
+========================================  ==========================================================
+buffer row read while an update to it     the pipeline forwards the in-flight result into the
+is in flight                              adder; a chain of updates into one row costs the adder
+                                          latency
+f(j) used before its last update          f(j) is read through the pipeline, after every earlier
+                                          operation on row j
+column read before its write-back         a column is pending until its last entry is in the store;
+                                          local reads of a pending column wait
+remote column or partial sum not final    the host puts a barrier between producer and consumer; a
+                                          unit reaches a barrier only when drained
+request credits or queue entries gone     a unit issues a request only with a credit and with
+                                          queue entries reserved for all its responses
+barrier                                   ``seq_open`` is the minimum (maximum in the back sweep)
+                                          of every unit's ``seq_reached``; the sequencer holds it at
+                                          its start value for four cycles after ``seq_start``
+========================================  ==========================================================
+
+Resets
+------
+
+Each reset is synchronous and registered at every partition pin. A reset of one domain leaves
+the other running. No port accepts a transfer while the logic behind it is in reset.
+
+- Core reset alone (``rst_n``): every core register returns to its reset value, factors become
+  invalid, ``in_ready`` and ``out_valid`` are low, and the frame in progress on each stream is
+  cut. After the reset the ingress drops words until the next header. The SRAMs keep their
+  contents. Ring nodes keep forwarding frames, and answer accesses with ``8'h5A``.
+- Ring reset alone (``ring_rst_n``): ring nodes clear their frame state and forward nothing while
+  in reset. The core keeps working. An access in the ring-to-core handshake is lost, and no
+  stale result is returned later.
+- Either reset clears both halves of every ring-to-core handshake. Each half holds its reset
+  until the other domain has seen it, through ``lu_sync`` synchronizers, whatever the length of
+  the reset pulse. A ring access is accepted again only when both domains report the end of the
+  reset. Until the ring clock has run its reset, the core half ignores the ring half.
+- A clock gate is open while its registered reset is asserted, so registers behind it take their
+  reset values.
+
+Clocks and test
+---------------
+
+=========  =========  ====================================================================
+clock      period     use
+=========  =========  ====================================================================
+clk        1.111 ns   core, every partition and the top strip
+ring_clk   10 ns      register ring; asynchronous to clk
+=========  =========  ====================================================================
+
+- Modes: ``func``, and ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` high).
+- Full scan with mux-D flip-flops. Each partition has four core chains and one ring chain. The
+  top has sixteen core chains, each made of two partition chains and some top flip-flops, and
+  one ring chain. No chain mixes domains, so no lockup latch is needed.
+- Clock gates are the kit's ICG behind ``lu_clock_gate``, with the test enable on ``scan_en``.
+- The ring domain talks to the core only through ``lu_sync`` synchronizers and data held stable
+  while a synchronized handshake qualifies it.
+
+Units
+-----
+
+Column unit ``lu_column``:
+
+=======================  ======================  ============================================
+unit                     modules                 job
+=======================  ======================  ============================================
+multiply-subtract        lu_msub_pipe,           FP32 ``a - b c``, one a cycle, scatter-buffer read,
+pipeline                 lu_fp_mul, lu_fp_sub    forwarding and write
+section scatter buffer   lu_section_buffer,      256 FP32 rows in the two-port SRAM, two rows a word,
+                         lu_sram_section         masked writes
+pivot reciprocal         lu_recip                FP32 ``1/x``, iterative, off the main pipeline
+column walker            lu_walker               sweeps, entry reads, remote requests, operations
+write-back               lu_writeback            staging FIFO, reciprocal, scaling, store writes
+update receiver          lu_update_receiver      update bus, conductance read-modify-write
+factor store             lu_factor_store,        four banks with the remote server first
+                         lu_sram_factor
+column table             lu_column_table,        128 column words, remote server first
+                         lu_sram_column
+remote-read queue        lu_remote_queue         REMOTE_READS entries, tags, in-order return
+remote-read server       lu_remote_server        fixed-latency answers in request order
+ring node                lu_ring_node            ring frames, synchronized register access
+=======================  ======================  ============================================
+
+Top ``dabola_lu``:
+
+=======================  ======================  ============================================
+unit                     modules                 job
+=======================  ======================  ============================================
+crossbars                lu_xbar                 8x8 request and response crossbars, stations,
+                                                 requester FIFOs, round-robin arbiters
+sequencer                lu_sequencer            mode, sweeps, barrier bound, cycle counters
+ingress                  lu_ingress              frame decode, update bus with credits
+egress                   lu_egress               voltage frames, skipped steps
+register ring            lu_ring_node            top node (node 8)
+=======================  ======================  ============================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Multiply-subtract pipeline (``lu_msub_pipe``): ``op_valid``/``op_ready``, ``op_kind`` (0 update,
+1 first, 2 write, 3 read, 4 first and read, 5 update and read), ``op_addr[7:0]`` (buffer row),
+``op_b``, ``op_c``, ``op_tag[1:0]``; results of read kinds on ``res_valid``, ``res_data``,
+``res_tag`` in issue order; ``idle``; and the server's priority read ``srv_valid``,
+``srv_addr[7:0]``, ``srv_data`` one cycle later.
+
+Remote-read queue and walker: the walker asks with ``req_valid``/``req_ready``, ``req_server``,
+``req_column``, ``req_section``, ``req_group``, ``req_kind``. The queue returns every response
+in request order on ``q_valid``/``q_ready`` with ``q_value``, ``q_row``, ``q_last`` and
+``q_void`` (a zero value, to be skipped) and ``q_full`` (with ``q_last``: the request brought
+eight entries, so the next group must be asked for).
+
+Remote-read server and stores: the server has the first claim on the column table
+(``srv_col_valid``, ``srv_col_addr``, data one cycle later) and on the factor store
+(``srv_fac_valid``, ``srv_fac_addr``, data one cycle later from the addressed bank), and takes
+the pipeline's ``srv`` port for partial sums. Other users of a bank or of the column table see
+a grant that can fall in any cycle.
+
+Ring node and registers: the core half of each node offers ``reg_write`` (one cycle, with
+``reg_addr[5:0]`` and ``reg_wdata[7:0]``) and ``reg_read`` (one cycle, with ``reg_addr``); the
+register block answers ``reg_rdata`` in the same cycle.
+
+Floorplan and clocking
+----------------------
+
+Partition
+~~~~~~~~~
+
+- A 2:1 rectangle sized for 54% utilization (cells and macros over the core) at its first
+  floorplan: about 3,450 um2 of SRAM and about 3,500 um2 of cells, roughly 160 x 80 um.
+- The crossbar, update, voltage, sequencer and clock pins are on the long edge facing the strip
+  (south in R0, M5). Ring in is on the west short edge and ring out on the east short edge (M4).
+- The SRAMs keep R0 or MY, because their pins are all on one 42 um short edge on M4. The four
+  factor SRAMs and the column table sit along the far long edge in mirrored pairs whose pin
+  edges face a shared channel of about 10 um. The scatter buffer sits in the middle beside the
+  pipeline. The server, the queue and the port stations sit along the strip edge.
+- Routing M1 to M6. M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+
+Top
+~~~
+
+- About 690 x 220 um. The north row (units 0 to 3, R0) and the south row (units 4 to 7, MX)
+  face a strip of about 40 um that holds all top logic. Channels between partitions are 12 um at
+  most.
+- Routing M1 to M7, only M7 over partitions. M8 and M9 carry power. M7 straps cross the
+  partitions at a pitch of 20 um or less.
+
+Clock budget
+~~~~~~~~~~~~
+
+=============================================  ===============================================
+segment                                        budget at SS
+=============================================  ===============================================
+west clock pin to each partition clock pin     290 ps or less, taps within 20 ps
+partition clock pin to every flop and SRAM     230 ps or less, spread 60 ps or less, port
+                                               registers within 30 ps of the partition mean
+top registers beside a tap                     tap plus the partition mean, within 20 ps
+total insertion                                (290 + 230) x 1.05 + 25 = 571 ps, under 600 ps
+=============================================  ===============================================
+
+Port budgets
+~~~~~~~~~~~~
+
+- Input stream 445 ps, output stream 555 ps, ring 5 ns each way, reset 445 ps, from the mean
+  clock arrival at the registers, with minimum delays of zero.
+- Partition crossbar, update, voltage and sequencer ports: each side keeps at most 45% of the
+  period (500 ps) from its register (or the factor SRAM, for responses) to the pin.
+- Boundary hold is budgeted for 75 ps of clock skew and OCV at SS and 40 ps at FF: the tap
+  offset (20 ps), the port registers' offset from the mean (30 ps) and 5% of the tree that the
+  two ends do not share (about 440 ps).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% per rail is shared: 1% inside a partition and 2% at the top. The supply comes from the
+chip's flip-chip bumps on a 50 um pitch for each rail, modelled as source points on M9. The
+partition's own run is fed at the crossing points of the top's M7 straps.
+
+Verification
+------------
+
+The testbench (``tb/dabola_lu_tb.sv``) drives the input stream and the ring of the top, checks
+every output word against the reference model's expected stream, and checks the behaviour
+listed here. It reads vectors that ``model/vectors.py`` generates into ``tb/vectors/``:
+
+=============================  ===============================================================
+file                           content
+=============================  ===============================================================
+``CASE_in.hex``                input stream words, one 64-bit word a line, in order
+``CASE_out.hex``               expected output stream words, one a line
+``CASE_marks.hex``             one line each: word index in ``CASE_in.hex`` where a phase
+                               starts, with the phase code in bits 63:56 (1 structure load,
+                               2 conductances, 3 refactor header, 4 injection frame n with n in
+                               bits 47:32) and the index of its first expected output word in
+                               bits 31:0 (all ones when the phase has none)
+``CASE_count.hex``             two lines: number of input words, number of output words
+=============================  ===============================================================
+
+Cases:
+
+- ``workload``: the reference network, structure load, conductances, refactorization, four
+  solve steps, a switching event (new conductances and refactorization), and three more
+  solve steps. The run prints ``FIGURE solve_cycles N`` (the worst solve, from the first injection
+  word accepted to the last voltage word accepted) and ``FIGURE refactor_cycles N`` (the worst
+  refactorization, from the first conductance word accepted to the moment the block accepts the
+  next injection header) once each, and gives the activity for power.
+- ``worst_order``: the same network with A sent one unit's columns first and fill entries left
+  out of the conductance frames, while the output stream is held off for a while.
+- ``one_server``: a structure in which every unit reads the columns of one server in the same
+  level, so that eight requests meet at one server and responses meet at requesters.
+
+Runs (``+test=NAME``), each with a watchdog:
+
+==================  ================================================================================
+run                 checks
+==================  ================================================================================
+workload            every output word; the two figures
+worst_order         every output word; no deadlock with A in worst order and ``out_ready`` held low
+one_server          every output word; eight units reading one server (collisions, empty groups)
+core_reset          ``rst_n`` alone in mid-traffic (during the load, during a refactorization and
+                    during a solve); ``in_ready`` and ``out_valid`` low in reset; an input word in the
+                    first cycle after reset ends; the block drops words to the next header and
+                    answers injections with skipped steps until a refactorization; results then
+                    match the model; ring accesses during the reset are not accepted
+ring_reset          ``ring_rst_n`` alone in mid-traffic: the solve goes on unchanged; an access in the
+                    first ring cycle after reset ends; no stale read result afterwards
+ring_access         writes and reads of every RW register and reads of every RO register of all nine
+                    nodes; rejected second access; short core reset of four cycles during a ring
+                    write (the write is not repeated after the reset)
+late_ring_clock     ``ring_clk`` starts long after ``rst_n`` is released; no register changes; the
+                    first ring access after ``ring_rst_n`` ends works
+==================  ================================================================================
