@@ -139,7 +139,7 @@ bits     field     meaning
 53:50    pf        number of forward-sweep partial-sum sources, at offsets fend to fend+pf-1
 57:54    pb        number of back-sweep partial-sum sources, after the forward ones
 63:58    barrier   number of barriers that precede this column in forward order
-=======  =================================================================================
+=======  ========  =================================================================================
 
 A column holds at most 255 entries, sources included. The entries of section s of column c
 are those at offsets ``sec[s]`` to ``sec[s+1]-1``, with ``sec[0] = 0`` and ``sec[4] = fend``.
@@ -246,7 +246,7 @@ bits     field     meaning
 42:11    value     FP32 value
 10:1     row       row of the entry (0 for a partial sum)
 0        last      last response of its request
-=======  =================================================================================
+=======  ========  =================================================================================
 
 Every request gets at least one response, and ``last`` always ends it. A kind 0 request that
 finds no entry gets one response with value 0, row ``256 section`` and ``last`` set. The

@@ -61,9 +61,13 @@ Arithmetic
 ----------
 
 - IEEE-754 binary32 with rounding to nearest even.
-- A subnormal input is taken as zero with its sign. A result that would be subnormal is flushed
-  to zero with the sign of the result. Overflow gives infinity. The host never sends infinity
-  or NaN, and the result of such an input is not specified.
+- A subnormal operand is taken as zero with its sign. A result is rounded as IEEE-754 rounds it
+  (with subnormal precision), and a rounded result that is subnormal is flushed to zero with
+  its sign. So a product just below the smallest normal number that rounds up to it stays
+  normal. Overflow gives infinity. The host never sends infinity or NaN, and the result of such
+  an input is not specified.
+- Values are stored and read back unchanged. A subnormal pattern written into the buffer or the
+  store is taken as zero only when it is used as an operand.
 - Multiply-subtract gives ``round(a - round(b c))``. The product is rounded before the
   subtraction, so the result does not depend on whether the adder fuses. An exact zero
   difference is +0.
@@ -156,7 +160,8 @@ Back sweep (U x = y), for each local column j in decreasing order:
 
 Read-out: each unit sends its buffer words 0 to 63 (x of local rows 0 to 127) to the egress, which
 sends the voltage header and the words of units 0 to 7 in order. A unit with fewer than 128
-columns sends whatever its unused rows hold, and the host ignores it.
+columns sends back the padding values of its unused rows as the injection frame wrote them,
+because no sweep touches those rows.
 
 Each target row gets at most one update from a column, so the order of entries inside a column
 does not change any value. Partial-sum slots are used in one sweep at a time. The host assigns them and sets ``first`` on the
@@ -409,11 +414,12 @@ file                           content
 =============================  ===============================================================
 ``CASE_in.hex``                input stream words, one 64-bit word a line, in order
 ``CASE_out.hex``               expected output stream words, one a line
-``CASE_marks.hex``             one line each: word index in ``CASE_in.hex`` where a phase
-                               starts, with the phase code in bits 63:56 (1 structure load,
-                               2 conductances, 3 refactor header, 4 injection frame n with n in
-                               bits 47:32) and the index of its first expected output word in
-                               bits 31:0 (all ones when the phase has none)
+``CASE_marks.hex``             one line for each phase of the input, in order: the phase code
+                               in bits 63:56 (1 structure load, 2 conductances, 3 refactor
+                               header, 4 injection frame n with n in bits 47:32) and the index
+                               of its first expected output word in bits 31:0 (all ones when
+                               the phase has none); the bench finds where a phase starts in
+                               ``CASE_in.hex`` by parsing the frame headers
 ``CASE_count.hex``             two lines: number of input words, number of output words
 =============================  ===============================================================
 

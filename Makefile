@@ -1,0 +1,32 @@
+LEVELS := lu_column dabola_lu
+JOBS ?= 4
+
+.PHONY: all ci vectors check-vectors bench early signoff views
+
+all: views
+
+include flow/flow.mk
+-include model/murphi/model.mk
+
+# MODEL AND VECTORS
+vectors:
+	python3 model/vectors.py
+
+check-vectors:
+	rm -rf build/vectors_check
+	python3 model/vectors.py --out build/vectors_check
+	diff -r -x '.*' tb/vectors build/vectors_check
+
+# FUNCTION
+bench:
+	signoff run signoff/lu_column.toml --only lock,design,bench -j $(JOBS) --out build/signoff/lu_column.bench
+	signoff run signoff/dabola_lu.toml --only lock,design,bench -j $(JOBS) --out build/signoff/dabola_lu.bench
+
+# CONSTRAINTS BEFORE ROUTING
+early: place-lu_column
+	signoff run signoff/lu_column.toml --early build/flow/lu_column/6_detail_place.odb -j $(JOBS)
+	signoff run signoff/dabola_lu.toml --early build/flow/dabola_lu/1_2_yosys.v -j $(JOBS)
+
+# CI
+ci:
+	bash tests/ci.sh

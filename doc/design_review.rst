@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases
+through it. Cases S1 to S5 came later from a second reading of the same kind. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+A finding stays open until its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Every update of column k writes row k, so without a bypass a chain of m updates costs 8m cycles, and the write-back holds the next column for about 24 cycles. A full store needs about 6,650 cycles before barriers.
+     - high
+     - Forward a row's result into the next update of the same row. A finished section moves to a staging FIFO for the reciprocal, the scaling and the write-back.
+     - cycle model; Murphi pipeline model; bench run workload (refactor_cycles)
+     - open
+   * - R2
+     - With A taken straight into the pipeline, a unit at a barrier fills its credits with later words, in_ready falls and another unit never gets its level-0 A.
+     - high
+     - Each A value is written into its own factor entry at stream rate, and the walker loads sections from the store.
+     - bench run worst_order; Murphi protocol model
+     - open
+   * - R3
+     - 512 injection and 512 voltage words cannot overlap, so a 40-level network at 11 cycles a level needs 1,904 cycles.
+     - high
+     - Cycle model with the stream words, the per-step pipeline latency, barrier cost and partial-sum reads. Barriers only where a level crosses units.
+     - cycle model; bench run workload (solve_cycles)
+     - open
+   * - R4
+     - The 48-bit response has no room for the requester (tag 5, value 32, row 10 and last 1 make 48).
+     - medium
+     - Servers answer in order with a fixed latency, and the top keeps the requester in a FIFO beside each server.
+     - bench run one_server; Murphi protocol model
+     - open
+   * - R5
+     - Factor entries cannot hold remote column addresses, so the walker would over-issue single-entry reads.
+     - medium
+     - A request names the server's column, section and group, and fetches up to eight entries.
+     - bench run one_server; remote read latency script
+     - open
+   * - R6
+     - A lone ring reset leaves a stale response. Power-up with ring_clk stopped can write a random register. A ring write during a core reset is lost or performed late.
+     - high
+     - Each reset is synchronized into the other domain, either reset clears both halves, and an access meanwhile gets the 'not accepted' status.
+     - bench runs core_reset, ring_reset, ring_access, late_ring_clock
+     - open
+   * - R7
+     - Clock gates that are closed during reset leave the registers behind them at random values.
+     - medium
+     - The gate enable is enable or reset.
+     - four-state Icarus simulation; signoff gatesim
+     - open
+   * - R8
+     - The SRAM pins are all on one 42 um edge on M4. Turned 90 degrees, four macros do not fit the 160 um edge.
+     - medium
+     - R0 or MY only, in mirrored pairs facing shared channels.
+     - floorplan check in CI; placed layout picture
+     - open
+   * - R9
+     - A one-cycle crossbar traversal misses at RVT (1,126 to 1,326 ps against 1,111), and a station breaks the 9-cycle read.
+     - high
+     - LVT or SLVT crossbar cells and upsized repeaters. No register between the factor SRAM and the response port.
+     - placed and routed top timing at SS; flat timing; remote read latency script
+     - open
+   * - R10
+     - The insertion margin is 8 ps, not 60 (540 ps x 1.05 + 25 ps).
+     - medium
+     - Top 290 ps and partition 230 ps give 571 ps in all.
+     - clock budget report; signoff clock_latency_ns
+     - open
+   * - R11
+     - The boundary hold budget of 30 ps lies below the 72 ps of skew and OCV that the plan allows.
+     - medium
+     - 75 ps at SS and 40 ps at FF, with port registers within 30 ps of the partition mean.
+     - flat timing at SS and FF; signoff clocks
+     - open
+   * - R12
+     - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
+     - medium
+     - M7 straps over the partitions at a pitch of 20 um or less; the partition run is fed at the M7 crossings.
+     - signoff ir at both levels
+     - open
+   * - R13
+     - The REMOTE_READS floor was stated as 9, but a tag lives about 10 cycles.
+     - low
+     - Floor 10; the cycle model is rerun below 12.
+     - cycle model at the chosen REMOTE_READS
+     - open
+   * - S1
+     - A remote read that finds no entry is never answered, so the requester and the requester FIFO hang.
+     - high
+     - Every request is answered. An empty group gets one response of value 0 with 'last', and 'last' always ends the request and pops the FIFO.
+     - bench run one_server; Murphi protocol model
+     - open
+   * - S2
+     - Input words carry no kind, so a core reset in mid-frame shifts every later word.
+     - high
+     - Frames start with a header marked by a NaN pattern (16'hFFA5 in bits 63:48). After a reset the ingress drops words up to the next header.
+     - bench run core_reset
+     - open
+   * - S3
+     - A column reads its predecessor's L values before they are written back.
+     - high
+     - A pending bit per local column until its last write-back. Local reads of a pending column wait, and a unit is drained only when no column is pending.
+     - bench run workload; Murphi pipeline model
+     - open
+   * - S4
+     - A core reset shorter than a ring clock period is missed by the ring half, and the held write is performed again.
+     - high
+     - Each half holds its reset until the other domain has seen it, and answers 'not accepted' meanwhile.
+     - bench run ring_access (four-cycle core reset during a write)
+     - open
+   * - S5
+     - The top IR run has no load for the eight partitions.
+     - medium
+     - The top run gets each partition's power at full activity at its M6 pins under the M7 crossings.
+     - signoff ir at the top
+     - open

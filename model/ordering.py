@@ -1,0 +1,196 @@
+from collections import deque
+
+LEAF_SIZE = 3
+SEPARATOR_WEIGHT = 16
+PAIR_BLOCK_LIMIT = 80
+
+
+def components(adjacency, nodes):
+    member = set(nodes)
+    seen = set()
+    groups = []
+    for start in sorted(nodes):
+        if start in seen:
+            continue
+        seen.add(start)
+        group = [start]
+        queue = deque([start])
+        while queue:
+            v = queue.popleft()
+            for w in adjacency[v]:
+                if w in member and w not in seen:
+                    seen.add(w)
+                    group.append(w)
+                    queue.append(w)
+        groups.append(sorted(group))
+    return groups
+
+
+def breadth_first_levels(adjacency, member, start):
+    depth = {start: 0}
+    levels = [[start]]
+    while True:
+        following = []
+        for v in levels[-1]:
+            for w in sorted(adjacency[v]):
+                if w in member and w not in depth:
+                    depth[w] = len(levels)
+                    following.append(w)
+        if not following:
+            return levels, depth
+        levels.append(following)
+
+
+def peripheral_node(adjacency, member, start):
+    """George-Liu search for a node of nearly maximal eccentricity."""
+    levels, _ = breadth_first_levels(adjacency, member, start)
+    while True:
+        last = min(levels[-1], key=lambda v: (sum(w in member for w in adjacency[v]), v))
+        candidate, _ = breadth_first_levels(adjacency, member, last)
+        if len(candidate) <= len(levels):
+            return start, levels
+        start, levels = last, candidate
+
+
+def depth_first_blocks(adjacency, nodes):
+    """Largest component left by removing each vertex, and the biconnected blocks."""
+    member = set(nodes)
+    n = len(nodes)
+    discovery, low, size = {}, {}, {}
+    separated = {}
+    blocks = []
+    edges = []
+    root = nodes[0]
+    discovery[root] = low[root] = 0
+    size[root] = 1
+    separated[root] = []
+    counter = 0
+    stack = [(root, None, iter(sorted(w for w in adjacency[root] if w in member)))]
+    while stack:
+        v, parent, neighbours = stack[-1]
+        advanced = False
+        for w in neighbours:
+            if w == parent:
+                continue
+            if w in discovery:
+                if discovery[w] < discovery[v]:
+                    edges.append((v, w))
+                low[v] = min(low[v], discovery[w])
+            else:
+                counter += 1
+                discovery[w] = low[w] = counter
+                size[w] = 1
+                separated[w] = []
+                edges.append((v, w))
+                stack.append((w, v, iter(sorted(x for x in adjacency[w] if x in member))))
+                advanced = True
+                break
+        if advanced:
+            continue
+        stack.pop()
+        if parent is None:
+            continue
+        low[parent] = min(low[parent], low[v])
+        size[parent] += size[v]
+        if low[v] >= discovery[parent]:
+            separated[parent].append(size[v])
+            block = set()
+            while True:
+                edge = edges.pop()
+                block.update(edge)
+                if edge == (parent, v):
+                    break
+            blocks.append(sorted(block))
+    worst = {}
+    for v in nodes:
+        parts = list(separated[v])
+        rest = n - 1 - sum(parts)
+        if rest > 0:
+            parts.append(rest)
+        worst[v] = max(parts) if parts else 0
+    return worst, blocks
+
+
+def largest_part(adjacency, nodes, removed):
+    member = set(nodes) - set(removed)
+    return max((len(part) for part in components(adjacency, sorted(member))), default=0)
+
+
+def find_separator(adjacency, nodes):
+    member = set(nodes)
+    n = len(nodes)
+
+    # single cut vertices
+    worst, blocks = depth_first_blocks(adjacency, nodes)
+    best = min(((worst[v] + SEPARATOR_WEIGHT, v), [v]) for v in nodes)
+
+    # vertex pairs inside small biconnected blocks, to cut a meshed core in two
+    for block in blocks:
+        if len(block) < 4 or len(block) > PAIR_BLOCK_LIMIT:
+            continue
+        if best[0][0] <= n // 2 + SEPARATOR_WEIGHT:
+            break
+        for first in range(len(block)):
+            for second in range(first + 1, len(block)):
+                pair = [block[first], block[second]]
+                score = (largest_part(adjacency, nodes, pair) + 2 * SEPARATOR_WEIGHT, pair[0])
+                if score < best[0]:
+                    best = (score, pair)
+
+    # breadth-first level sets, for meshed parts
+    _, levels = peripheral_node(adjacency, member, nodes[0])
+    _, depth = breadth_first_levels(adjacency, member, levels[0][0])
+    before = 0
+    for index in range(1, len(levels) - 1):
+        before += len(levels[index - 1])
+        level = levels[index]
+        separator = [v for v in level if any(depth.get(w) == index + 1 for w in adjacency[v] if w in member)]
+        after = n - before - len(level)
+        if max(before, after) + SEPARATOR_WEIGHT * len(separator) >= best[0][0]:
+            continue
+        score = (largest_part(adjacency, nodes, separator) + SEPARATOR_WEIGHT * len(separator),
+                 min(separator))
+        if score < best[0]:
+            best = (score, sorted(separator))
+    return best[1]
+
+
+def minimum_degree(adjacency, nodes):
+    """Exact minimum degree on the elimination graph of a node set.
+
+    The separator nodes around the set count in the degrees but are never eliminated here, so
+    that a feeder is eaten from its far end and not from the end that touches the separator.
+    """
+    member = set(nodes)
+    boundary = {w for v in nodes for w in adjacency[v] if w not in member}
+    graph = {v: set(adjacency[v]) & (member | boundary) for v in member | boundary}
+    order = []
+    while len(order) < len(member):
+        v = min((u for u in graph if u in member), key=lambda u: (len(graph[u]), u))
+        neighbours = graph.pop(v)
+        for w in neighbours:
+            graph[w].discard(v)
+            graph[w] |= neighbours - {w}
+        order.append(v)
+    return order
+
+
+def nested_dissection(adjacency, nodes=None):
+    if nodes is None:
+        nodes = list(range(len(adjacency)))
+    order = []
+    work = [("dissect", sorted(nodes))]
+    while work:
+        task, group = work.pop()
+        if task == "emit":
+            order.extend(group)
+            continue
+        for part in reversed(components(adjacency, group)):
+            if len(part) <= LEAF_SIZE:
+                work.append(("emit", minimum_degree(adjacency, part)))
+                continue
+            separator = find_separator(adjacency, part)
+            remaining = sorted(set(part) - set(separator))
+            work.append(("emit", separator))
+            work.append(("dissect", remaining))
+    return order

@@ -1,0 +1,1532 @@
+// Column walker: runs the refactor, forward, back and read-out sweeps of one unit.
+module lu_walker
+  import lu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [2:0]  unit_id,
+
+  // SEQUENCER
+  input  logic        seq_start,
+  input  logic [1:0]  seq_mode,
+  input  logic [5:0]  seq_open,
+  output logic [5:0]  seq_reached,
+  output logic        seq_done,
+  output logic        sweep_running,
+
+  // COLUMN TABLE
+  output logic        col_valid,
+  input  logic        col_ready,
+  output logic [6:0]  col_addr,
+  input  logic        col_data_valid,
+  input  logic [63:0] col_data,
+
+  // FACTOR STORE
+  output logic        fac_valid,
+  input  logic        fac_ready,
+  output logic [9:0]  fac_addr,
+  output logic [6:0]  fac_tag,
+  input  logic        fac_data_valid,
+  input  logic [6:0]  fac_data_tag,
+  input  logic [9:0]  fac_data_addr,
+  input  logic [63:0] fac_data,
+  input  logic        store_written,
+
+  // REMOTE-READ QUEUE
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [2:0]  req_server,
+  output logic [6:0]  req_column,
+  output logic [1:0]  req_section,
+  output logic [4:0]  req_group,
+  output logic [1:0]  req_kind,
+  input  logic        q_valid,
+  output logic        q_ready,
+  input  logic [31:0] q_value,
+  input  logic [9:0]  q_row,
+  input  logic        q_last,
+  input  logic        q_void,
+  input  logic        q_full,
+
+  // PIPELINE
+  output logic        op_valid,
+  input  logic        op_ready,
+  output logic [2:0]  op_kind,
+  output logic [7:0]  op_addr,
+  output logic [31:0] op_b,
+  output logic [31:0] op_c,
+  output logic [1:0]  op_tag,
+  input  logic        res_valid,
+  input  logic [31:0] res_data,
+  input  logic [1:0]  res_tag,
+  input  logic        pipe_idle,
+
+  // WRITE-BACK
+  output logic        stage_valid,
+  input  logic        stage_ready,
+  output logic [9:0]  stage_addr,
+  output logic [31:0] stage_fields,
+  output logic [1:0]  stage_part,
+  output logic        stage_last,
+  output logic [6:0]  stage_column,
+  input  logic        pending_clear,
+  input  logic [6:0]  pending_column,
+  output logic        scale_valid,
+  input  logic        scale_ready,
+  output logic [31:0] scale_a,
+  output logic [31:0] scale_b,
+  input  logic        scale_done,
+  input  logic [31:0] scale_result,
+  input  logic        writeback_idle,
+
+  // VOLTAGES
+  output logic        volt_out_valid,
+  output logic [63:0] volt_out_data,
+  input  logic        volt_out_credit
+);
+
+  // RESULT TAGS
+  localparam logic [1:0] TAG_PRE = 2'd0;
+  localparam logic [1:0] TAG_STAGE = 2'd1;
+  localparam logic [1:0] TAG_LOW = 2'd2;
+  localparam logic [1:0] TAG_HIGH = 2'd3;
+
+  // STORE READ DESTINATIONS
+  localparam logic [1:0] DEST_UPPER = 2'd0;
+  localparam logic [1:0] DEST_ENTRIES = 2'd1;
+  localparam logic [1:0] DEST_SUMS = 2'd2;
+  localparam logic [1:0] DEST_LEAD = 2'd3;
+
+  // ENTRY PARTS
+  localparam logic [1:0] PART_UPPER = 2'd0;
+  localparam logic [1:0] PART_DIAGONAL = 2'd1;
+  localparam logic [1:0] PART_LOWER = 2'd2;
+
+  localparam logic [31:0] FP_MINUS_ONE = 32'hBF80_0000;
+
+  localparam int JOB_DEPTH = 4;
+  localparam int JOB_INDEX = $clog2(JOB_DEPTH);
+  localparam int ENTRY_DEPTH = 8;
+  localparam int ENTRY_INDEX = $clog2(ENTRY_DEPTH);
+  localparam int PRE_DEPTH = 4;
+  localparam int PRE_INDEX = $clog2(PRE_DEPTH);
+  localparam int UPPER_DEPTH = 2;
+  localparam int CACHE_DEPTH = 8;
+
+  // JOBS
+  // The planner cuts each sweep into jobs. A job is a run of entries of one column turned into
+  // pipeline operations, after an optional fetch of its multiplier.
+  typedef enum logic [2:0] {
+    JOB_LOAD,                             // section entries into the buffer
+    JOB_UPDATE,                           // local L entries times f(j)
+    JOB_REMOTE,                           // remote L entries times f(j), group by group
+    JOB_STAGE,                            // buffer rows to the write-back
+    JOB_SOLVE                             // partial sums, then L or U entries times y(j) or x(j)
+  } job_kind_t;
+
+  typedef enum logic [2:0] {
+    PRE_NONE,
+    PRE_VALUE,                            // multiplier given with the job
+    PRE_READ,                             // multiplier read from buffer row 'row'
+    PRE_SCALE,                            // buffer row times the diagonal, written back to the row
+    PRE_CACHE                             // staging result number 'value' of this column
+  } pre_t;
+
+  typedef struct packed {
+    job_kind_t kind;
+    pre_t pre;
+    logic [7:0] row;
+    logic [31:0] value;                   // f(j), a staging number, or the diagonal entry address
+    logic [9:0] address;
+    logic [7:0] count;
+    logic lead;                           // fetch the diagonal entry first
+    logic [9:0] sums_address;
+    logic [3:0] sums_count;
+    logic [2:0] server;
+    logic [6:0] column;
+    logic [1:0] section;
+    logic single;                         // the remote column fits one group
+    logic last;                           // the column's last section
+  } job_t;
+
+  function automatic logic [7:0] section_bound(input column_t word, input logic [2:0] index);
+    case (index)
+      3'd0: section_bound = 8'd0;
+      3'd1: section_bound = word.sec1;
+      3'd2: section_bound = word.sec2;
+      3'd3: section_bound = word.sec3;
+      default: section_bound = word.fend;
+    endcase
+  endfunction
+
+  // SWEEP
+  logic [1:0] mode;
+  logic back;
+  logic refactor;
+
+  assign back = mode == MODE_BACK;
+  assign refactor = mode == MODE_REFACTOR;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= MODE_REFACTOR;
+    end else if (seq_start) begin
+      mode <= seq_mode;
+    end
+  end
+
+  // JOB FIFO
+  // The op issuer pops at job_head; the stream reader runs ahead at job_stream.
+  job_t [JOB_DEPTH-1:0] jobs;
+  logic [JOB_INDEX-1:0] job_head;
+  logic [JOB_INDEX-1:0] job_stream;
+  logic [JOB_INDEX-1:0] job_tail;
+  logic [JOB_INDEX:0] job_count;
+  logic [JOB_INDEX:0] stream_count;
+  logic job_room;
+  logic job_push;
+  job_t job_new;
+  logic job_pop;
+  logic stream_next;
+  job_t job;                              // at the op issuer
+  job_t stream_job;                       // at the stream reader
+
+  assign job_room = job_count != (JOB_INDEX+1)'(JOB_DEPTH);
+  assign job = jobs[job_head];
+  assign stream_job = jobs[job_stream];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_head <= '0;
+      job_stream <= '0;
+      job_tail <= '0;
+      job_count <= '0;
+      stream_count <= '0;
+    end else begin
+      if (job_push) begin
+        job_tail <= job_tail + 1'b1;
+      end
+      if (job_pop) begin
+        job_head <= job_head + 1'b1;
+      end
+      if (stream_next) begin
+        job_stream <= job_stream + 1'b1;
+      end
+      job_count <= job_count + (JOB_INDEX+1)'(job_push) - (JOB_INDEX+1)'(job_pop);
+      stream_count <= stream_count + (JOB_INDEX+1)'(job_push) - (JOB_INDEX+1)'(stream_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_push) begin
+      jobs[job_tail] <= job_new;
+    end
+  end
+
+  // PLANNER
+  typedef enum logic [3:0] {
+    PL_IDLE,
+    PL_COLUMN,
+    PL_COLUMN_WAIT,
+    PL_COLUMN_CHECK,
+    PL_LOAD,
+    PL_UENTRY,
+    PL_JCOLUMN_WAIT,
+    PL_JCOLUMN_PUSH,
+    PL_STAGE,
+    PL_END
+  } planner_t;
+
+  typedef enum logic [1:0] {
+    NEXT_NONE,
+    NEXT_PENDING,
+    NEXT_READY
+  } next_t;
+
+  planner_t planner;
+  logic [7:0] column;                     // local column; bit 7 set past either end
+  logic [7:0] column_count;
+  logic [7:0] next_column;
+  column_t kword;                         // column k
+  column_t jword;                         // column j of the U entry at hand
+  column_t next_word;                     // column after k, read ahead
+  next_t next_state;
+  entry_t entry;
+  logic [2:0] section;
+  logic [7:0] section_lo;
+  logic [7:0] section_hi;
+  logic [7:0] upper_end;
+  logic [7:0] uoffset;
+  logic [5:0] last_barrier;
+  logic [5:0] next_barrier;
+  logic next_known;
+  logic first_stage;
+  logic [9:0] stage_sequence;             // write-back entries staged so far
+  logic [9:0] column_base;                // staging number of the column's first entry
+  logic [9:0] written;                    // write-back entries in the store so far
+  logic [COLUMNS-1:0] pending;
+  logic barrier_open;
+  logic column_start;
+  logic column_finish;
+  logic column_ready_now;
+  column_t column_word_now;
+
+  assign next_column = back ? column - 8'd1 : column + 8'd1;
+  assign barrier_open = back ? kword.barrier >= seq_open : kword.barrier <= seq_open;
+
+  // Sections
+  logic [4:0][7:0] bound;
+  logic [3:0] section_filled;
+  logic [2:0] section_pick;
+
+  for (genvar s = 0; s < 5; s++) begin : g_bound
+    assign bound[s] = section_bound(kword, 3'(s));
+  end
+
+  // The next section with entries, from the first one at the column start or after the
+  // section being staged
+  logic [2:0] section_from;
+
+  assign section_from = planner == PL_COLUMN_CHECK ? 3'd0 : section + 3'd1;
+
+  for (genvar s = 0; s < 4; s++) begin : g_filled
+    assign section_filled[s] = bound[s] < bound[s+1] && section_from <= 3'(s);
+  end
+
+  always_comb begin
+    if (section_filled[0]) begin
+      section_pick = 3'd0;
+    end else if (section_filled[1]) begin
+      section_pick = 3'd1;
+    end else if (section_filled[2]) begin
+      section_pick = 3'd2;
+    end else if (section_filled[3]) begin
+      section_pick = 3'd3;
+    end else begin
+      section_pick = 3'd4;
+    end
+  end
+
+  // Column table port: one read at a time, the planner before the read-ahead
+  logic col_busy;
+  logic col_ahead;                        // the read in flight is the read-ahead
+  logic col_free;
+  logic planner_col;
+  logic ahead_col;
+  logic [6:0] planner_col_addr;
+  logic upper_valid;
+  entry_t upper_head;
+
+  assign col_free = !col_busy || col_data_valid;
+  assign planner_col = planner == PL_COLUMN && !column[7] || planner == PL_UENTRY && uoffset != upper_end && upper_valid && upper_head.owner == unit_id;
+  assign planner_col_addr = planner == PL_UENTRY ? upper_head.local_index : column[6:0];
+  assign ahead_col = !planner_col && next_state == NEXT_NONE && !next_column[7]
+                     && planner != PL_IDLE && planner != PL_END && planner != PL_COLUMN && planner != PL_COLUMN_WAIT;
+  assign col_valid = col_free && (planner_col || ahead_col);
+  assign col_addr = planner_col ? planner_col_addr : next_column[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_busy <= 1'b0;
+    end else if (col_valid && col_ready) begin
+      col_busy <= 1'b1;
+    end else if (col_data_valid) begin
+      col_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_valid && col_ready) begin
+      col_ahead <= !planner_col;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start || column_finish) begin
+      next_state <= NEXT_NONE;
+    end else if (col_valid && col_ready && !planner_col) begin
+      next_state <= NEXT_PENDING;
+    end else if (col_data_valid && col_ahead && planner != PL_COLUMN_WAIT) begin
+      next_state <= NEXT_READY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_data_valid && col_ahead) begin
+      next_word <= col_data;
+    end
+  end
+
+  assign column_ready_now = next_state == NEXT_READY || next_state == NEXT_PENDING && col_data_valid;
+  assign column_word_now = next_state == NEXT_READY ? next_word : col_data;
+
+  // Jobs from the planner
+  logic [7:0] upper_after;                // entries of the section above the U entry
+  logic [7:0] jlo;
+  logic [7:0] jhi;
+  logic [7:0] jcount;
+  logic [7:0] jdiag_next;
+  logic pre_read;
+  logic pre_cache;
+  logic [31:0] upper_value;
+  pre_t upper_pre;
+  logic [31:0] entry_value;
+  logic solve_needed;
+
+  assign pre_read = uoffset >= section_lo;
+  assign pre_cache = section_lo <= 8'(CACHE_DEPTH);
+  assign upper_value = pre_cache ? 32'(column_base + 10'(uoffset)) : upper_head.value;
+  assign upper_after = section_hi - (pre_read ? uoffset + 8'd1 : section_lo);
+  assign jdiag_next = jword.diag + 8'd1;
+  assign jlo = section_bound(jword, section) > jword.diag ? section_bound(jword, section) : jdiag_next;
+  assign jhi = section_bound(jword, section + 3'd1);
+  assign jcount = jhi > jlo ? jhi - jlo : 8'd0;
+  always_comb begin
+    if (pre_read) begin
+      upper_pre = PRE_READ;
+    end else if (pre_cache) begin
+      upper_pre = PRE_CACHE;
+    end else begin
+      upper_pre = PRE_VALUE;
+    end
+  end
+
+  assign solve_needed = back || kword.fend != kword.diag + 8'd1 || kword.forward_sources != 4'd0;
+
+  always_comb begin
+    job_new = '0;
+    job_push = 1'b0;
+    case (planner)
+      PL_LOAD: begin
+        job_new.kind = JOB_LOAD;
+        job_new.address = kword.start + 10'(section_lo);
+        job_new.count = section_hi - section_lo;
+        job_push = job_room;
+      end
+      PL_UENTRY: begin
+        job_new.kind = JOB_REMOTE;
+        job_new.pre = upper_pre;
+        job_new.row = upper_head.row[7:0];
+        job_new.value = upper_value;
+        job_new.server = upper_head.owner;
+        job_new.column = upper_head.local_index;
+        job_new.section = section[1:0];
+        job_new.single = upper_after < 8'd8;
+        job_push = job_room && uoffset != upper_end && upper_valid && upper_head.owner != unit_id;
+      end
+      PL_JCOLUMN_PUSH: begin
+        job_new.kind = JOB_UPDATE;
+        job_new.pre = upper_pre;
+        job_new.row = entry.row[7:0];
+        job_new.value = entry_value;
+        job_new.address = jword.start + 10'(jlo);
+        job_new.count = jcount;
+        job_push = job_room && jcount != 8'd0 && !pending[entry.local_index];
+      end
+      PL_STAGE: begin
+        job_new.kind = JOB_STAGE;
+        job_new.value = 32'(kword.start + 10'(kword.diag));
+        job_new.address = kword.start + 10'(section_lo);
+        job_new.count = section_hi - section_lo;
+        job_new.column = column[6:0];
+        job_new.last = section_hi == kword.fend;
+        job_push = job_room;
+      end
+      PL_COLUMN_CHECK: begin
+        job_new.kind = JOB_SOLVE;
+        job_new.row = {1'b0, column[6:0]};
+        if (back) begin
+          job_new.pre = PRE_SCALE;
+          job_new.lead = 1'b1;
+          job_new.value = 32'(kword.start + 10'(kword.diag));
+          job_new.address = kword.start;
+          job_new.count = kword.diag;
+          job_new.sums_address = kword.start + 10'(kword.fend) + 10'(kword.forward_sources);
+          job_new.sums_count = kword.back_sources;
+        end else begin
+          if (kword.fend != kword.diag + 8'd1) begin
+            job_new.pre = PRE_READ;
+          end else begin
+            job_new.pre = PRE_NONE;
+          end
+          job_new.address = kword.start + 10'(kword.diag) + 10'd1;
+          job_new.count = kword.fend - kword.diag - 8'd1;
+          job_new.sums_address = kword.start + 10'(kword.fend);
+          job_new.sums_count = kword.forward_sources;
+        end
+        job_push = !refactor && column_start && solve_needed && job_room;
+      end
+      default: begin
+        job_push = 1'b0;
+      end
+    endcase
+  end
+
+  // Column start and finish
+  logic list_end;
+
+  assign list_end = !back && kword.fend == 8'd0;
+  assign column_start = planner == PL_COLUMN_CHECK && !list_end && barrier_open;
+  assign column_finish = planner == PL_COLUMN_CHECK && column_start && !refactor && (job_push || !solve_needed)
+                         || planner == PL_STAGE && job_push && section_pick == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      planner <= PL_IDLE;
+      column <= 8'd0;
+      column_count <= 8'd0;
+      section <= 3'd0;
+      uoffset <= 8'd0;
+      last_barrier <= 6'd0;
+      next_barrier <= 6'd0;
+      next_known <= 1'b0;
+    end else if (seq_start) begin
+      if (seq_mode == MODE_BACK) begin
+        column <= column_count - 8'd1;
+        last_barrier <= 6'd63;
+      end else begin
+        column <= 8'd0;
+        last_barrier <= 6'd0;
+      end
+      next_known <= 1'b0;
+      if (seq_mode == MODE_READOUT) begin
+        planner <= PL_IDLE;
+      end else begin
+        planner <= PL_COLUMN;
+      end
+    end else begin
+      if (column_start) begin
+        last_barrier <= kword.barrier;
+        next_known <= 1'b0;
+      end else if (planner == PL_COLUMN_CHECK && !list_end) begin
+        next_barrier <= kword.barrier;
+        next_known <= 1'b1;
+      end
+      if (column_finish) begin
+        column <= next_column;
+        if (next_column[7]) begin
+          if (!back) begin
+            column_count <= next_column;
+          end
+          next_barrier <= back ? 6'd0 : 6'd63;
+          next_known <= 1'b1;
+          planner <= PL_END;
+        end else if (column_ready_now) begin
+          planner <= PL_COLUMN_CHECK;
+        end else if (next_state == NEXT_PENDING || ahead_col && col_valid && col_ready) begin
+          planner <= PL_COLUMN_WAIT;
+        end else begin
+          planner <= PL_COLUMN;
+        end
+      end else begin
+        case (planner)
+          PL_COLUMN: begin
+            if (column[7]) begin
+              next_barrier <= back ? 6'd0 : 6'd63;
+              next_known <= 1'b1;
+              planner <= PL_END;
+            end else if (col_valid && col_ready) begin
+              planner <= PL_COLUMN_WAIT;
+            end
+          end
+
+          PL_COLUMN_WAIT: begin
+            if (col_data_valid) begin
+              planner <= PL_COLUMN_CHECK;
+            end
+          end
+
+          PL_COLUMN_CHECK: begin
+            if (list_end) begin
+              column_count <= column;
+              next_barrier <= 6'd63;
+              next_known <= 1'b1;
+              planner <= PL_END;
+            end else if (barrier_open && refactor) begin
+              section <= section_pick;
+              section_lo <= bound[section_pick];
+              section_hi <= bound[section_pick + 3'd1];
+              planner <= PL_LOAD;
+            end
+          end
+
+          PL_LOAD: begin
+            upper_end <= kword.diag < section_hi ? kword.diag : section_hi;
+            uoffset <= 8'd0;
+            if (job_push) begin
+              planner <= PL_UENTRY;
+            end
+          end
+
+          PL_UENTRY: begin
+            if (uoffset == upper_end) begin
+              planner <= PL_STAGE;
+            end else if (job_push) begin
+              uoffset <= uoffset + 8'd1;
+            end else if (planner_col && col_valid && col_ready) begin
+              planner <= PL_JCOLUMN_WAIT;
+            end
+          end
+
+          PL_JCOLUMN_WAIT: begin
+            if (col_data_valid) begin
+              planner <= PL_JCOLUMN_PUSH;
+            end
+          end
+
+          PL_JCOLUMN_PUSH: begin
+            if (jcount == 8'd0 || job_push) begin
+              uoffset <= uoffset + 8'd1;
+              planner <= PL_UENTRY;
+            end
+          end
+
+          PL_STAGE: begin
+            if (job_push) begin
+              section <= section_pick;
+              section_lo <= bound[section_pick];
+              section_hi <= bound[section_pick + 3'd1];
+              planner <= PL_LOAD;
+            end
+          end
+
+          default: begin
+            planner <= planner;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Staging numbers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      stage_sequence <= 10'd0;
+      column_base <= 10'd0;
+    end else if (refactor && column_start) begin
+      first_stage <= 1'b1;
+    end else if (planner == PL_STAGE && job_push) begin
+      stage_sequence <= stage_sequence + 10'(job_new.count);
+      if (first_stage) begin
+        column_base <= stage_sequence;
+      end
+      first_stage <= 1'b0;
+    end
+  end
+
+  // Planner words
+  always_ff @(posedge clk) begin
+    if (planner == PL_COLUMN_WAIT && col_data_valid) begin
+      kword <= col_data;
+    end else if (column_finish && column_ready_now) begin
+      kword <= column_word_now;
+    end
+    if (planner == PL_JCOLUMN_WAIT && col_data_valid) begin
+      jword <= col_data;
+    end
+    if (planner == PL_UENTRY && planner_col && col_valid && col_ready) begin
+      entry <= upper_head;
+      entry_value <= upper_value;
+    end
+  end
+
+  // Pending columns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (refactor && column_start && column[6:0] == 7'(c)) begin
+          pending[c] <= 1'b1;
+        end else if (pending_clear && pending_column == 7'(c)) begin
+          pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entries in the store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 10'd0;
+    end else if (store_written) begin
+      written <= written + 10'd1;
+    end
+  end
+
+  // U VALUE CACHE
+  // The last staging reads to return, by staging number. When a section starts at offset
+  // CACHE_DEPTH or less, the U entries of earlier sections take f(j) from here, so neither the
+  // planner nor the op issuer waits for the write-back to reach the store.
+  logic [CACHE_DEPTH-1:0][31:0] cache;
+  logic [9:0] stage_returned;             // staging reads returned so far
+  logic stage_result;
+
+  assign stage_result = res_valid && res_tag == TAG_STAGE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_returned <= 10'd0;
+    end else if (stage_result) begin
+      stage_returned <= stage_returned + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_result) begin
+      cache[stage_returned[2:0]] <= res_data;
+    end
+  end
+
+  // U ENTRY READER
+  // Reads the U entries of the section ahead of the planner. When f(j) is to come from the
+  // store, an entry of an earlier section is read only once the write-back has put it there.
+  logic upper_active;
+  logic [7:0] upper_offset;
+  logic [9:0] upper_addr;
+  logic [1:0] upper_count;
+  logic [1:0] upper_outstanding;
+  logic upper_head_ptr;
+  logic upper_tail_ptr;
+  logic [UPPER_DEPTH-1:0][63:0] upper_word;
+  logic [9:0] upper_lag;
+  logic upper_written;
+  logic upper_read;
+  logic upper_write;
+  logic upper_pop;
+
+  assign upper_active = planner == PL_UENTRY || planner == PL_JCOLUMN_WAIT || planner == PL_JCOLUMN_PUSH;
+  assign upper_lag = written - column_base - 10'(upper_offset) - 10'd1;
+  assign upper_written = upper_offset >= section_lo || pre_cache || !upper_lag[9];
+  assign upper_read = upper_active && upper_offset != upper_end && upper_written
+                      && 2'(upper_count + upper_outstanding) != 2'(UPPER_DEPTH);
+  assign upper_write = fac_data_valid && fac_data_tag[6:5] == DEST_UPPER;
+  assign upper_valid = upper_count != 2'd0;
+  assign upper_head = upper_word[upper_head_ptr];
+  assign upper_pop = planner == PL_UENTRY && uoffset != upper_end && upper_valid
+                     && (job_push || planner_col && col_valid && col_ready);
+
+  always_ff @(posedge clk) begin
+    if (planner == PL_LOAD) begin
+      upper_offset <= 8'd0;
+      upper_addr <= kword.start;
+    end else if (upper_read && fac_ready) begin
+      upper_offset <= upper_offset + 8'd1;
+      upper_addr <= upper_addr + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_count <= 2'd0;
+      upper_outstanding <= 2'd0;
+      upper_head_ptr <= 1'b0;
+      upper_tail_ptr <= 1'b0;
+    end else begin
+      if (upper_write) begin
+        upper_tail_ptr <= !upper_tail_ptr;
+      end
+      if (upper_pop) begin
+        upper_head_ptr <= !upper_head_ptr;
+      end
+      upper_count <= upper_count + 2'(upper_write) - 2'(upper_pop);
+      upper_outstanding <= upper_outstanding + 2'(upper_read && fac_ready) - 2'(upper_write);
+    end
+  end
+
+  for (genvar i = 0; i < UPPER_DEPTH; i++) begin : g_upper_slot
+    logic slot_clk;
+    logic [63:0] word;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (upper_write && upper_tail_ptr == 1'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= fac_data;
+    end
+
+    assign upper_word[i] = word;
+  end
+
+  // STREAM READER
+  // For the job at job_stream: the partial-sum requests, then either the multiplier read and
+  // the remote request, or the diagonal, the multiplier read and the entries together. A job's
+  // first phase runs in the cycle the job is taken up. Partial sums are applied here too, ahead
+  // of the multiplier read, while the op issuer works on earlier jobs.
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_SUMS_READ,
+    ST_SUMS_WAIT,
+    ST_SUMS_REQUEST,
+    ST_SUMS_APPLY,
+    ST_PRE,
+    ST_REMOTE,
+    ST_REMOTE_WAIT,
+    ST_FETCH
+  } stream_t;
+
+  stream_t stream;
+  stream_t phase;                         // what the stream reader does in this cycle
+  stream_t phase_next;
+  stream_t after_sums;
+  logic taken;                            // a job is taken up in this cycle
+  logic [9:0] stream_addr;
+  logic [7:0] stream_remaining;
+  logic [9:0] sums_addr;
+  logic [3:0] sums_remaining;
+  logic [9:0] fetch_addr;
+  logic [7:0] fetch_remaining;
+  logic [9:0] sums_read_addr;
+  logic [3:0] sums_read_remaining;
+  logic [4:0] stream_group;
+  logic [31:0] lead_value;
+  logic lead_asked;                       // the diagonal read is issued
+  logic lead_landed;
+  logic [PRE_INDEX-1:0] lead_slot;        // pre FIFO entry of the stream job
+  logic pre_left;                         // the multiplier read is still to be issued
+  logic fetch_lead;
+  logic fetch_entry;
+  logic fetch_pre;
+  logic [3:0] entry_count;
+  logic [3:0] entry_outstanding;
+  logic [3:0] earlier_outstanding;        // reads in flight for jobs before the stream job
+  logic [3:0] entry_total;
+  logic entry_credit;
+  logic stream_read;
+  logic [1:0] stream_part;
+  logic stream_last;
+  logic stream_writes;
+  logic remote_next;                      // from the op issuer: the group brought eight entries
+  logic remote_done;                      // from the op issuer: the remote column is complete
+  logic sums_read_done;
+  logic lead_read_done;
+  logic entry_write;
+  logic entry_pop;
+  logic pre_issue;
+  logic [PRE_INDEX:0] pre_tail;           // next pre FIFO entry to take
+  logic hoist_free;
+  logic write_load;
+  logic [3:0] sums_left;                  // partial sums of the stream job still to apply
+  logic sums_take;
+  logic sums_load;
+  logic [JOB_INDEX:0] remote_passed;      // remote jobs passed by the stream reader, not popped
+
+  // Phase order
+  always_comb begin
+    if (stream_job.kind == JOB_REMOTE) begin
+      if (stream_job.pre == PRE_READ) begin
+        after_sums = ST_PRE;
+      end else begin
+        after_sums = ST_REMOTE;
+      end
+    end else if (stream_job.count != 8'd0 || stream_job.lead || stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE) begin
+      after_sums = ST_FETCH;
+    end else begin
+      after_sums = ST_IDLE;
+    end
+  end
+
+  assign taken = stream == ST_IDLE && stream_count != '0;
+
+  always_comb begin
+    if (!taken) begin
+      phase = stream;
+    end else if (stream_job.sums_count != 4'd0) begin
+      phase = ST_SUMS_READ;
+    end else begin
+      phase = after_sums;
+    end
+  end
+
+  assign fetch_addr = taken ? stream_job.address : stream_addr;
+  assign fetch_remaining = taken ? stream_job.count : stream_remaining;
+  assign sums_read_addr = taken ? stream_job.sums_address : sums_addr;
+  assign sums_read_remaining = taken ? stream_job.sums_count : sums_remaining;
+
+  assign entry_total = entry_count + entry_outstanding;
+  assign entry_credit = entry_total < 4'(ENTRY_DEPTH);
+
+  // In the fetch phase the diagonal goes first, then the entries; the multiplier read goes out
+  // whenever it may.
+  assign fetch_lead = phase == ST_FETCH && stream_job.lead && !(lead_asked && !taken);
+  assign fetch_entry = phase == ST_FETCH && !fetch_lead && fetch_remaining != 8'd0 && entry_credit;
+  assign fetch_pre = phase == ST_FETCH && (taken ? stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE : pre_left);
+
+  assign stream_read = !upper_read && (fetch_lead || fetch_entry || phase == ST_SUMS_READ && !req_valid);
+  assign sums_read_done = fac_data_valid && fac_data_tag[6:5] == DEST_SUMS;
+  assign lead_read_done = fac_data_valid && fac_data_tag[6:5] == DEST_LEAD;
+  assign entry_write = fac_data_valid && fac_data_tag[6:5] == DEST_ENTRIES;
+  assign stream_writes = stream_job.kind == JOB_LOAD || stream_job.kind == JOB_UPDATE || stream_job.kind == JOB_SOLVE;
+
+  always_comb begin
+    if (fetch_addr < stream_job.value[9:0]) begin
+      stream_part = PART_UPPER;
+    end else if (fetch_addr == stream_job.value[9:0]) begin
+      stream_part = PART_DIAGONAL;
+    end else begin
+      stream_part = PART_LOWER;
+    end
+  end
+
+  assign stream_last = fetch_remaining == 8'd1 && stream_job.last;
+
+  // Store reads, the U entry reader first
+  always_comb begin
+    fac_valid = upper_read || stream_read;
+    if (upper_read) begin
+      fac_addr = upper_addr;
+      fac_tag = {DEST_UPPER, 5'd0};
+    end else if (fetch_lead) begin
+      fac_addr = stream_job.value[9:0];
+      fac_tag = {DEST_LEAD, 5'd0};
+    end else if (phase == ST_SUMS_READ) begin
+      fac_addr = sums_read_addr;
+      fac_tag = {DEST_SUMS, 5'd0};
+    end else begin
+      fac_addr = fetch_addr;
+      fac_tag = {DEST_ENTRIES, stream_part, stream_last, stream_writes, stream_job.kind == JOB_SOLVE};
+    end
+  end
+
+  // Requests
+  logic request_load;
+  logic [2:0] request_server;
+  logic [6:0] request_column;
+  logic [4:0] request_group;
+  logic [1:0] request_kind;
+
+  always_comb begin
+    request_load = 1'b0;
+    request_server = stream_job.server;
+    request_column = stream_job.column;
+    request_group = 5'd0;
+    request_kind = REQUEST_FACTOR;
+    if (phase == ST_REMOTE && !req_valid) begin
+      request_load = 1'b1;
+    end else if (phase == ST_REMOTE_WAIT && remote_next) begin
+      request_load = 1'b1;
+      request_group = stream_group + 5'd1;
+    end else if (phase == ST_SUMS_WAIT && sums_read_done) begin
+      request_load = 1'b1;
+      request_server = fac_data[44:42];
+      request_column = fac_data[51:45];
+      request_kind = REQUEST_PARTIAL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (request_load) begin
+      req_valid <= 1'b1;
+    end else if (req_ready) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      req_server <= request_server;
+      req_column <= request_column;
+      req_section <= stream_job.section;
+      req_group <= request_group;
+      req_kind <= request_kind;
+    end
+  end
+
+  // Phase sequence
+  logic fetch_finished;
+
+  assign fetch_finished = !fetch_lead && (!stream_job.lead || lead_landed && !taken || lead_read_done)
+                          && (fetch_remaining == 8'd0 || fetch_remaining == 8'd1 && fetch_entry && stream_read && fac_ready)
+                          && (!(taken ? stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE : pre_left) || pre_issue);
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      ST_SUMS_READ: begin
+        if (stream_read && fac_ready) begin
+          phase_next = ST_SUMS_WAIT;
+        end
+      end
+      ST_SUMS_WAIT: begin
+        if (sums_read_done) begin
+          phase_next = ST_SUMS_REQUEST;
+        end
+      end
+      ST_SUMS_REQUEST: begin
+        if (req_ready) begin
+          if (sums_remaining != 4'd1) begin
+            phase_next = ST_SUMS_READ;
+          end else begin
+            phase_next = ST_SUMS_APPLY;
+          end
+        end
+      end
+      ST_SUMS_APPLY: begin
+        if (sums_take && sums_left == 4'd1) begin
+          phase_next = after_sums;
+        end
+      end
+      ST_PRE: begin
+        if (pre_issue) begin
+          phase_next = ST_REMOTE;
+        end
+      end
+      ST_REMOTE: begin
+        if (!req_valid) begin
+          if (stream_job.single) begin
+            phase_next = ST_IDLE;
+          end else begin
+            phase_next = ST_REMOTE_WAIT;
+          end
+        end
+      end
+      ST_REMOTE_WAIT: begin
+        if (remote_done && job_head == job_stream) begin
+          phase_next = ST_IDLE;
+        end
+      end
+      ST_FETCH: begin
+        if (fetch_finished) begin
+          phase_next = ST_IDLE;
+        end
+      end
+      default: begin
+        phase_next = ST_IDLE;
+      end
+    endcase
+  end
+
+  // A job is finished when its last phase ends; a job with nothing to do ends when taken.
+  assign stream_next = (taken || phase != ST_IDLE) && phase_next == ST_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream <= ST_IDLE;
+    end else begin
+      stream <= phase_next;
+    end
+  end
+
+  // Partial sums, applied once no earlier operation still to be issued writes the row
+  assign sums_take = phase == ST_SUMS_APPLY && q_valid && (q_void || sums_load);
+  assign sums_load = phase == ST_SUMS_APPLY && q_valid && !q_void && hoist_free && (!op_valid || op_ready) && !write_load;
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      sums_left <= stream_job.sums_count;
+    end else if (sums_take) begin
+      sums_left <= sums_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_addr <= fetch_addr + 10'(fetch_entry && stream_read && fac_ready);
+    stream_remaining <= fetch_remaining - 8'(fetch_entry && stream_read && fac_ready);
+    sums_addr <= sums_read_addr + 10'(phase == ST_SUMS_REQUEST && req_ready);
+    sums_remaining <= sums_read_remaining - 4'(phase == ST_SUMS_REQUEST && req_ready);
+    if (taken) begin
+      stream_group <= 5'd0;
+    end else if (phase == ST_REMOTE_WAIT && remote_next) begin
+      stream_group <= stream_group + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_asked <= 1'b0;
+      lead_landed <= 1'b0;
+      pre_left <= 1'b0;
+    end else begin
+      if (fetch_lead && stream_read && fac_ready) begin
+        lead_asked <= 1'b1;
+      end else if (taken) begin
+        lead_asked <= 1'b0;
+      end
+      if (lead_read_done) begin
+        lead_landed <= 1'b1;
+      end else if (taken) begin
+        lead_landed <= 1'b0;
+      end
+      if (taken) begin
+        pre_left <= (stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE) && !pre_issue;
+      end else if (pre_issue) begin
+        pre_left <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lead_read_done) begin
+      lead_value <= fac_data[31:0];
+    end
+    if (pre_issue) begin
+      lead_slot <= pre_tail[PRE_INDEX-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remote_passed <= '0;
+    end else begin
+      remote_passed <= remote_passed + (JOB_INDEX+1)'(stream_next && stream_job.kind == JOB_REMOTE) - (JOB_INDEX+1)'(job_pop && job.kind == JOB_REMOTE);
+    end
+  end
+
+  // Reads of earlier jobs land before the stream job's own, in order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      earlier_outstanding <= 4'd0;
+    end else if (taken) begin
+      earlier_outstanding <= entry_outstanding - 4'(entry_write);
+    end else if (entry_write && earlier_outstanding != 4'd0) begin
+      earlier_outstanding <= earlier_outstanding - 4'd1;
+    end
+  end
+
+  // ENTRY FIFO
+  // Store data go straight into a slot without logic in front of it.
+  logic [ENTRY_DEPTH-1:0][63:0] entry_word;
+  logic [ENTRY_DEPTH-1:0][9:0] entry_addr;
+  logic [ENTRY_DEPTH-1:0][4:0] entry_flags;       // part, last, writes, solve
+  logic [ENTRY_INDEX-1:0] entry_head;
+  logic [ENTRY_INDEX-1:0] entry_tail;
+  entry_t head_entry;
+  logic [4:0] head_flags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_head <= '0;
+      entry_tail <= '0;
+      entry_count <= 4'd0;
+      entry_outstanding <= 4'd0;
+    end else begin
+      if (entry_write) begin
+        entry_tail <= entry_tail + 1'b1;
+      end
+      if (entry_pop) begin
+        entry_head <= entry_head + 1'b1;
+      end
+      entry_count <= entry_count + 4'(entry_write) - 4'(entry_pop);
+      entry_outstanding <= entry_outstanding + 4'(fetch_entry && stream_read && fac_ready) - 4'(entry_write);
+    end
+  end
+
+  for (genvar i = 0; i < ENTRY_DEPTH; i++) begin : g_entry_slot
+    logic slot_clk;
+    logic [63:0] word;
+    logic [9:0] addr;
+    logic [4:0] flags;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write && entry_tail == ENTRY_INDEX'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= fac_data;
+      addr <= fac_data_addr;
+      flags <= fac_data_tag[4:0];
+    end
+
+    assign entry_word[i] = word;
+    assign entry_addr[i] = addr;
+    assign entry_flags[i] = flags;
+  end
+
+  assign head_entry = entry_word[entry_head];
+  assign head_flags = entry_flags[entry_head];
+
+  // Rows that entries in the FIFO will still write
+  logic [ENTRY_DEPTH-1:0] row_hit;
+  logic row_busy;
+
+  for (genvar i = 0; i < ENTRY_DEPTH; i++) begin : g_row_hit
+    entry_t slot_entry;
+    logic [7:0] target;
+    logic [ENTRY_INDEX-1:0] place;          // position behind the head
+    logic held;
+
+    assign slot_entry = entry_word[i];
+    assign place = ENTRY_INDEX'(i) - entry_head;
+    assign held = 4'(place) < entry_count;
+    assign target = !entry_flags[i][0] ? slot_entry.row[7:0]
+                    : (slot_entry.owner == unit_id ? {1'b0, slot_entry.local_index} : {1'b1, slot_entry.slot});
+    assign row_hit[i] = held && entry_flags[i][1] && target == stream_job.row;
+  end
+
+  assign row_busy = row_hit != '0;
+
+  // PRE FIFO
+  // Multipliers fetched ahead of the op issuer, in job order. In the back sweep each one is
+  // also scaled by the diagonal and written back as x(j).
+  //   tail     next entry to take, with the multiplier read
+  //   fill     next entry to get its read result
+  //   scale    next entry to go to the scaling multiplier
+  //   product  next entry to get its product
+  //   write    next entry to write x(j) to the buffer
+  //   head     next entry for the op issuer
+  logic [PRE_DEPTH-1:0][7:0] pre_row;
+  logic [PRE_DEPTH-1:0][31:0] pre_diagonal;
+  logic [PRE_DEPTH-1:0][31:0] pre_value;
+  logic [PRE_DEPTH-1:0] pre_diagonal_ready;
+  logic [PRE_INDEX:0] pre_fill;
+  logic [PRE_INDEX:0] pre_scale;
+  logic [PRE_INDEX:0] pre_product;
+  logic [PRE_INDEX:0] pre_write;
+  logic [PRE_INDEX:0] pre_head;
+  logic pre_room;
+  logic pre_result;
+  logic pre_ready;
+  logic pre_pop;
+  logic hoist_ok;
+
+  assign pre_room = pre_tail - pre_head != (PRE_INDEX+1)'(PRE_DEPTH);
+  assign pre_result = res_valid && res_tag == TAG_PRE;
+  assign pre_ready = back ? pre_head != pre_write : pre_head != pre_fill;
+  assign write_load = back && pre_write != pre_product && (!op_valid || op_ready);
+
+  // A write or read of the stream job's row may pass operations of earlier jobs that are still
+  // to be issued, as long as none of them writes that row. Remote entries are unknown until
+  // they arrive, so nothing passes a remote job.
+  assign hoist_free = (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0) && remote_passed == '0 && !row_busy;
+  assign hoist_ok = hoist_free && pre_room;
+  assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && (!op_valid || op_ready) && !write_load;
+
+  // The diagonal may land before or after the multiplier read is issued.
+  assign scale_valid = back && pre_scale != pre_fill && pre_diagonal_ready[pre_scale[PRE_INDEX-1:0]];
+  assign scale_a = pre_value[pre_scale[PRE_INDEX-1:0]];
+  assign scale_b = pre_diagonal[pre_scale[PRE_INDEX-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      pre_tail <= '0;
+      pre_fill <= '0;
+      pre_scale <= '0;
+      pre_product <= '0;
+      pre_write <= '0;
+      pre_head <= '0;
+    end else begin
+      if (pre_issue) begin
+        pre_tail <= pre_tail + 1'b1;
+      end
+      if (pre_result) begin
+        pre_fill <= pre_fill + 1'b1;
+      end
+      if (scale_valid && scale_ready) begin
+        pre_scale <= pre_scale + 1'b1;
+      end
+      if (scale_done) begin
+        pre_product <= pre_product + 1'b1;
+      end
+      if (write_load) begin
+        pre_write <= pre_write + 1'b1;
+      end
+      if (pre_pop) begin
+        pre_head <= pre_head + 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < PRE_DEPTH; i++) begin : g_pre_slot
+    logic issued_here;
+    logic lead_here;
+
+    assign issued_here = pre_issue && pre_tail[PRE_INDEX-1:0] == PRE_INDEX'(i);
+    assign lead_here = lead_read_done && !taken && !pre_left && lead_slot == PRE_INDEX'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pre_diagonal_ready[i] <= 1'b0;
+      end else if (issued_here) begin
+        pre_diagonal_ready[i] <= !stream_job.lead || lead_landed && !taken || lead_read_done;
+      end else if (lead_here) begin
+        pre_diagonal_ready[i] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issued_here) begin
+        pre_row[i] <= stream_job.row;
+        pre_diagonal[i] <= lead_read_done ? fac_data[31:0] : lead_value;
+      end else if (lead_here) begin
+        pre_diagonal[i] <= fac_data[31:0];
+      end
+      if (scale_done && pre_product[PRE_INDEX-1:0] == PRE_INDEX'(i)) begin
+        pre_value[i] <= scale_result;
+      end else if (pre_result && pre_fill[PRE_INDEX-1:0] == PRE_INDEX'(i)) begin
+        pre_value[i] <= res_data;
+      end
+    end
+  end
+
+  // OP ISSUER
+  // Works on the job at job_head: its entries or remote responses once the multiplier is
+  // there. A job's first operation can go out in the cycle the job reaches the head.
+  logic readout;
+  logic started;
+  logic [7:0] remaining;
+  logic [7:0] job_remaining;
+  logic job_valid;
+  logic job_fetched;                      // the job takes its multiplier from the pre FIFO
+  logic [9:0] cache_lag;
+  logic multiplier_ready;
+  logic in_body;
+  logic [31:0] multiplier;
+  logic op_free;
+  logic issuer_free;
+  logic op_load;
+  logic [2:0] load_kind;
+  logic [7:0] load_addr;
+  logic [31:0] load_b;
+  logic [31:0] load_c;
+  logic [1:0] load_tag;
+  logic body_local;
+  logic entry_zero;
+  logic entry_take;
+  logic response_take;
+  logic [7:0] solve_target;
+  logic body_end;
+  logic [6:0] words_issued;
+  logic readout_half;
+  logic [6:0] credits;
+
+  assign job_valid = job_count != '0 && !readout;
+  assign job_remaining = started ? remaining : job.count;
+  assign job_fetched = job.pre == PRE_READ || job.pre == PRE_SCALE;
+  assign cache_lag = stage_returned - job.value[9:0] - 10'd1;
+  assign multiplier_ready = job.pre == PRE_CACHE ? !cache_lag[9] : !job_fetched || pre_ready;
+  assign in_body = job_valid && multiplier_ready;
+
+  always_comb begin
+    if (job_fetched) begin
+      multiplier = pre_value[pre_head[PRE_INDEX-1:0]];
+    end else if (job.pre == PRE_CACHE) begin
+      multiplier = cache[job.value[2:0]];
+    end else begin
+      multiplier = job.value;
+    end
+  end
+
+  assign op_free = !op_valid || op_ready;
+  assign issuer_free = op_free && !write_load && !sums_load && !pre_issue;
+  assign body_local = job.kind != JOB_REMOTE;
+  assign entry_zero = head_entry.value[30:0] == 31'd0;
+  assign solve_target = head_entry.owner == unit_id ? {1'b0, head_entry.local_index} : {1'b1, head_entry.slot};
+
+  // Entries and responses taken
+  always_comb begin
+    entry_take = 1'b0;
+    response_take = 1'b0;
+    if (in_body && body_local && job_remaining != 8'd0 && entry_count != 4'd0) begin
+      case (job.kind)
+        JOB_UPDATE: entry_take = entry_zero || issuer_free;
+        JOB_STAGE: entry_take = issuer_free && stage_ready;
+        default: entry_take = issuer_free;
+      endcase
+    end
+    if (q_valid && in_body && job.kind == JOB_REMOTE) begin
+      response_take = q_void || issuer_free;
+    end
+  end
+
+  assign entry_pop = entry_take;
+  assign q_ready = response_take || sums_take;
+  assign remote_next = response_take && in_body && q_last && q_full;
+  assign remote_done = response_take && in_body && q_last && !q_full;
+  assign body_end = in_body && (body_local && (job_remaining == 8'd0 || entry_take && job_remaining == 8'd1) || remote_done);
+  assign job_pop = body_end;
+  assign pre_pop = body_end && job_fetched;
+
+  // Operation to load
+  always_comb begin
+    op_load = 1'b0;
+    load_kind = OP_READ;
+    load_addr = stream_job.row;
+    load_b = multiplier;
+    load_c = head_entry.value;
+    load_tag = TAG_PRE;
+    if (write_load) begin
+      op_load = 1'b1;
+      load_kind = OP_WRITE;
+      load_addr = pre_row[pre_write[PRE_INDEX-1:0]];
+      load_c = pre_value[pre_write[PRE_INDEX-1:0]];
+    end else if (sums_load) begin
+      op_load = 1'b1;
+      load_kind = OP_UPDATE;
+      load_b = q_value;
+      load_c = FP_MINUS_ONE;
+    end else if (pre_issue) begin
+      op_load = 1'b1;
+    end else if (readout) begin
+      op_load = op_free && words_issued != 7'd64 && (readout_half || credits != 7'd0);
+      load_addr = {1'b0, words_issued[5:0], readout_half};
+      if (readout_half) begin
+        load_tag = TAG_HIGH;
+      end else begin
+        load_tag = TAG_LOW;
+      end
+    end else if (entry_take) begin
+      load_addr = head_entry.row[7:0];
+      case (job.kind)
+        JOB_LOAD: begin
+          op_load = 1'b1;
+          load_kind = OP_WRITE;
+          load_c = head_entry.a ? head_entry.value : 32'd0;
+        end
+        JOB_UPDATE: begin
+          op_load = !entry_zero;
+          load_kind = OP_UPDATE;
+        end
+        JOB_STAGE: begin
+          op_load = 1'b1;
+          load_tag = TAG_STAGE;
+        end
+        default: begin
+          op_load = 1'b1;
+          load_kind = head_entry.first ? OP_FIRST : OP_UPDATE;
+          load_addr = solve_target;
+        end
+      endcase
+    end else if (response_take && !q_void) begin
+      op_load = 1'b1;
+      load_kind = OP_UPDATE;
+      load_addr = q_row[7:0];
+      load_c = q_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (op_load) begin
+      op_valid <= 1'b1;
+    end else if (op_ready) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load) begin
+      op_kind <= load_kind;
+      op_addr <= load_addr;
+      op_b <= load_b;
+      op_c <= load_c;
+      op_tag <= load_tag;
+    end
+  end
+
+  // Staging entries leave with their buffer read
+  assign stage_valid = in_body && job.kind == JOB_STAGE && entry_take;
+  assign stage_addr = entry_addr[entry_head];
+  assign stage_fields = head_entry[63:32];
+  assign stage_part = head_flags[4:3];
+  assign stage_last = head_flags[2];
+  assign stage_column = job.column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      if (seq_start) begin
+        readout <= seq_mode == MODE_READOUT;
+      end
+      started <= job_valid && !body_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remaining <= job_remaining - 8'(entry_take);
+  end
+
+  // READ-OUT
+  // Each voltage word is two buffer reads; a credit is spent on the first.
+  logic [6:0] words_sent;
+  logic [31:0] volt_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_issued <= 7'd0;
+      readout_half <= 1'b0;
+      credits <= 7'd0;
+    end else if (seq_start) begin
+      words_issued <= 7'd0;
+      readout_half <= 1'b0;
+      credits <= credits + 7'(volt_out_credit);
+    end else begin
+      if (readout && op_load) begin
+        readout_half <= !readout_half;
+        if (readout_half) begin
+          words_issued <= words_issued + 7'd1;
+        end
+      end
+      credits <= credits + 7'(volt_out_credit) - 7'(readout && op_load && !readout_half);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      words_sent <= 7'd0;
+      volt_out_valid <= 1'b0;
+    end else begin
+      volt_out_valid <= res_valid && res_tag == TAG_HIGH;
+      if (res_valid && res_tag == TAG_HIGH) begin
+        words_sent <= words_sent + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_tag == TAG_LOW) begin
+      volt_low <= res_data;
+    end
+    if (res_valid && res_tag == TAG_HIGH) begin
+      volt_out_data <= {res_data, volt_low};
+    end
+  end
+
+  // BARRIER AND DONE
+  // A unit reports the barrier of its oldest column that is not drained. Columns of two
+  // barriers are never in flight at once, so the last started column stands for all of them
+  // until everything has drained.
+  logic drained;
+  logic between_columns;
+  logic sweep_finished;
+
+  assign drained = job_count == '0 && entry_count == 4'd0 && entry_outstanding == 4'd0
+                   && stream == ST_IDLE && pre_tail == pre_head
+                   && !op_valid && pipe_idle && pending == '0 && writeback_idle;
+  assign between_columns = planner == PL_COLUMN || planner == PL_COLUMN_WAIT || planner == PL_COLUMN_CHECK || planner == PL_END;
+  assign sweep_finished = mode == MODE_READOUT ? words_sent == 7'd64 : planner == PL_END && drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_reached <= 6'd0;
+      seq_done <= 1'b0;
+      sweep_running <= 1'b0;
+    end else if (seq_start) begin
+      seq_reached <= seq_mode == MODE_BACK ? 6'd63 : 6'd0;
+      seq_done <= 1'b0;
+      sweep_running <= 1'b1;
+    end else begin
+      seq_reached <= between_columns && drained && next_known ? next_barrier : last_barrier;
+      if (sweep_running && sweep_finished) begin
+        seq_done <= 1'b1;
+        sweep_running <= 1'b0;
+      end
+    end
+  end
+
+endmodule
