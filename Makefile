@@ -7,6 +7,7 @@ all: views
 
 include flow/flow.mk
 -include model/murphi/model.mk
+include tests/checks.mk
 
 # MODEL AND VECTORS
 vectors:
