@@ -166,8 +166,9 @@ module lu_ring_node
     end
   end
 
-  // The ack is forced high during the own reset so that a core half that started against a
-  // ring domain with no clock cannot finish its handshake before it sees ring_reset_req.
+  // Forced high in the own reset, so that the ack falls at least one ring cycle after ring_req
+  // was cleared. A core half that took a stale ack from a ring domain with no clock then cannot
+  // finish its handshake while ring_req_synced still shows a value from before the reset.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
       ring_reset_ack <= 1'b1;
@@ -183,6 +184,7 @@ module lu_ring_node
     .q    (core_ack_synced)
   );
 
+  // Reset to 1, so that the ring half stays cleared until the core state has passed the chain.
   lu_sync #(.RESET_VALUE(1'b1)) u_sync_core_reset_req (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),

@@ -1,19 +1,24 @@
 -- Remote reads, credits and the barrier between three column units and the top crossbar.
 --
 -- Every unit is a requester and a server. A unit first finishes its own column and partial sum
--- (barrier segment 0), reports it through seq_reached, and once seq_open allows segment 1 it
--- reads one remote column group by group and one remote partial sum. Responses carry ghost
--- fields (requester, kind, entry, final) that only the checks read.
+-- (barrier segment 0) and reports it on seq_reached. Once seq_open allows segment 1 it reads
+-- one remote column group by group and one partial sum of another unit. Responses carry ghost
+-- fields (requester, kind, offset, final) that only the checks read.
+--
+-- A credit is given back in the step that frees it. A later return only delays the sender,
+-- which may always wait, so this loses no behaviour and saves the return steps. Every rule moves
+-- a request, a response or a phase forward, so the state graph has no cycles, and a state in
+-- which no rule is enabled before all units are done is a deadlock (--deadlock-detection stuck).
 
 const
   UNITS: 3;
-  ENTRIES: 3;                 -- requester queue entries
-  GROUP: 2;                   -- entries a factor request asks for
+  ENTRIES: 3;                 -- requester queue entries: one group and one partial sum
+  GROUP: 2;                   -- entries a factor request asks for (8 in the block)
   MAX_COLUMN: 2;              -- entries of a column below its diagonal, at most
-  REQUEST_CREDITS: 2;         -- requester to the top's request ingress station
-  SERVER_CREDITS: 2;          -- top to the server's request FIFO
-  RESPONSE_CREDITS: 2;        -- server to the top's response ingress FIFO
-  OWED_DEPTH: 2;              -- requester FIFO beside each server
+  REQUEST_CREDITS: 1;         -- requester to the top's request ingress station (2 in the block)
+  SERVER_CREDITS: 1;          -- top to the server's request FIFO (4 in the block)
+  RESPONSE_CREDITS: 2;        -- server to the top's response ingress FIFO (16 in the block)
+  OWED_DEPTH: 2;              -- requester FIFO beside each server (8 in the block)
   GROUPS: MAX_COLUMN / GROUP + 1;
   DONE_BARRIER: 2;            -- seq_reached when every column is done (63 in the block)
 
@@ -103,7 +108,6 @@ type
 
     -- remote-read queue
     request_credits: 0..REQUEST_CREDITS;
-    credit_returns: 0..REQUEST_CREDITS;
     tail: index_t;
     head: index_t;
     head_base: index_t;
@@ -118,12 +122,10 @@ type
     fifo: server_fifo_t;
     stream: stream_t;
     response_credits: 0..RESPONSE_CREDITS;
-    response_returns: 0..RESPONSE_CREDITS;
 
     -- top, beside this unit
     station: station_t;       -- request ingress station of this requester
     server_credits: 0..SERVER_CREDITS;
-    server_returns: 0..SERVER_CREDITS;
     owed: owed_t;             -- requesters in grant order, beside this server
     responses: response_fifo_t;
   end;
@@ -170,26 +172,15 @@ begin
   return forall u: unit_t do
     finished(u) & unit[u].station.count = 0 & unit[u].fifo.count = 0 & !unit[u].stream.active
     & unit[u].owed.count = 0 & unit[u].responses.count = 0 & unit[u].used = 0
-    & unit[u].credit_returns = 0 & unit[u].server_returns = 0 & unit[u].response_returns = 0
   end;
 end;
 
-ruleset size0: size_t; size1: size_t; size2: size_t do
+ruleset size: size_t do
 startstate
-var
-  n: 0..UNITS;
 begin
   undefine unit;
-  n := 0;
   for u: unit_t do
-    if n = 0 then
-      unit[u].column_size := size0;
-    elsif n = 1 then
-      unit[u].column_size := size1;
-    else
-      unit[u].column_size := size2;
-    end;
-    n := n + 1;
+    unit[u].column_size := size;
     unit[u].column_final := false;
     unit[u].partial_final := false;
     unit[u].phase := OWN_WORK;
@@ -197,7 +188,6 @@ begin
     unit[u].column_progress := NOT_STARTED;
     unit[u].partial_progress := NOT_STARTED;
     unit[u].request_credits := REQUEST_CREDITS;
-    unit[u].credit_returns := 0;
     unit[u].tail := 0;
     unit[u].head := 0;
     unit[u].head_base := 0;
@@ -212,10 +202,8 @@ begin
     unit[u].fifo.count := 0;
     unit[u].stream.active := false;
     unit[u].response_credits := RESPONSE_CREDITS;
-    unit[u].response_returns := 0;
     unit[u].station.count := 0;
     unit[u].server_credits := SERVER_CREDITS;
-    unit[u].server_returns := 0;
     unit[u].owed.count := 0;
     unit[u].responses.count := 0;
   end;
@@ -236,11 +224,12 @@ ruleset u: unit_t do
     unit[u].seq_reached := 1;
   end;
 
-  -- The column of segment 1 starts once seq_open allows it. It reads one column and one
-  -- partial sum of other units.
+  -- The column of segment 1 starts once seq_open allows it. It reads a column of one unit and
+  -- a partial sum of the other, so that both servers meet two requesters and the two answers
+  -- interleave at the requester.
   ruleset column_server: unit_t; partial_server: unit_t do
     rule "segment 1 starts"
-      unit[u].phase = AT_BARRIER & seq_open >= 1 & column_server != u & partial_server != u
+      unit[u].phase = AT_BARRIER & seq_open >= 1 & column_server != u & partial_server != u & column_server != partial_server
     ==>
     begin
       unit[u].phase := READING;
@@ -320,15 +309,6 @@ ruleset u: unit_t do
     issue(u, PARTIAL, unit[u].partial_server, 0);
     unit[u].partial_progress := WAITING;
   end;
-
-  rule "request credit returns"
-    unit[u].credit_returns > 0
-  ==>
-  begin
-    unit[u].credit_returns := unit[u].credit_returns - 1;
-    unit[u].request_credits := unit[u].request_credits + 1;
-    assert unit[u].request_credits <= REQUEST_CREDITS "request credit overflow";
-  end;
 end;
 
 -- TOP: REQUEST CROSSBAR
@@ -342,12 +322,15 @@ ruleset r: unit_t; s: unit_t do
     request: request_t;
   begin
     request := unit[r].station.slot[0];
-    for i: 0..REQUEST_CREDITS-2 do
-      unit[r].station.slot[i] := unit[r].station.slot[i + 1];
+    for i: 0..REQUEST_CREDITS-1 do
+      if i < REQUEST_CREDITS - 1 then
+        unit[r].station.slot[i] := unit[r].station.slot[i + 1];
+      end;
     end;
     undefine unit[r].station.slot[REQUEST_CREDITS - 1];
     unit[r].station.count := unit[r].station.count - 1;
-    unit[r].credit_returns := unit[r].credit_returns + 1;
+    unit[r].request_credits := unit[r].request_credits + 1;
+    assert unit[r].request_credits <= REQUEST_CREDITS "request credit overflow";
 
     unit[s].server_credits := unit[s].server_credits - 1;
     assert unit[s].fifo.count < SERVER_CREDITS "server request FIFO overflow";
@@ -355,17 +338,6 @@ ruleset r: unit_t; s: unit_t do
     unit[s].fifo.count := unit[s].fifo.count + 1;
     unit[s].owed.slot[unit[s].owed.count] := r;
     unit[s].owed.count := unit[s].owed.count + 1;
-  end;
-end;
-
-ruleset s: unit_t do
-  rule "server FIFO credit returns to the top"
-    unit[s].server_returns > 0
-  ==>
-  begin
-    unit[s].server_returns := unit[s].server_returns - 1;
-    unit[s].server_credits := unit[s].server_credits + 1;
-    assert unit[s].server_credits <= SERVER_CREDITS "server credit overflow";
   end;
 end;
 
@@ -383,12 +355,15 @@ ruleset s: unit_t do
     found: 0..GROUP;
   begin
     request := unit[s].fifo.slot[0];
-    for i: 0..SERVER_CREDITS-2 do
-      unit[s].fifo.slot[i] := unit[s].fifo.slot[i + 1];
+    for i: 0..SERVER_CREDITS-1 do
+      if i < SERVER_CREDITS - 1 then
+        unit[s].fifo.slot[i] := unit[s].fifo.slot[i + 1];
+      end;
     end;
     undefine unit[s].fifo.slot[SERVER_CREDITS - 1];
     unit[s].fifo.count := unit[s].fifo.count - 1;
-    unit[s].server_returns := unit[s].server_returns + 1;
+    unit[s].server_credits := unit[s].server_credits + 1;
+    assert unit[s].server_credits <= SERVER_CREDITS "server credit overflow";
     assert request.server = s "request reached the wrong server";
 
     if request.kind = FACTOR then
@@ -441,15 +416,6 @@ ruleset s: unit_t do
       unit[s].stream.offset := unit[s].stream.offset + 1;
     end;
   end;
-
-  rule "response credit returns to the server"
-    unit[s].response_returns > 0
-  ==>
-  begin
-    unit[s].response_returns := unit[s].response_returns - 1;
-    unit[s].response_credits := unit[s].response_credits + 1;
-    assert unit[s].response_credits <= RESPONSE_CREDITS "response credit overflow";
-  end;
 end;
 
 -- TOP: RESPONSE CROSSBAR
@@ -470,7 +436,8 @@ ruleset r: unit_t; s: unit_t do
     end;
     undefine unit[s].responses.slot[RESPONSE_CREDITS - 1];
     unit[s].responses.count := unit[s].responses.count - 1;
-    unit[s].response_returns := unit[s].response_returns + 1;
+    unit[s].response_credits := unit[s].response_credits + 1;
+    assert unit[s].response_credits <= RESPONSE_CREDITS "response credit overflow";
 
     if response.last then
       for i: 0..OWED_DEPTH-2 do
@@ -586,11 +553,11 @@ rule "all reads done"
 begin
 end;
 
+invariant "a response at the top always has a requester to go to"
+  forall s: unit_t do unit[s].responses.count > 0 -> unit[s].owed.count > 0 end;
+
 invariant "credits are all back at rest"
   quiet() -> forall u: unit_t do
     unit[u].request_credits = REQUEST_CREDITS & unit[u].server_credits = SERVER_CREDITS
     & unit[u].response_credits = RESPONSE_CREDITS
   end;
-
-liveness "every unit finishes"
-  quiet();

@@ -1,4 +1,4 @@
-// Unit testbench of the register ring: nine nodes in a chain on asynchronous clocks.
+// Unit testbench of a chain of nine ring nodes on asynchronous clocks.
 `timescale 1ps / 1ps
 
 module ring_node_tb;
@@ -695,6 +695,8 @@ module ring_node_tb;
       test_ring_reset(1, offset, 1'b1);
     test_both_resets();
 
+    check(sent <= FRAMES, "frame log overflow");
+    $display("  %0d frames sent", sent);
     $display("ring_node_tb: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $fatal(1, "ring_node_tb FAIL");
