@@ -300,13 +300,23 @@ byte   content
 
 The addressed node replaces byte 3:
 
-- write or read request: ``8'hA5`` when accepted, ``8'h5A`` when not accepted. An access is not
-  accepted while the node's previous access is still in the core domain, while either reset of
-  the node is asserted, and until both domains have seen the end of the last reset. A rejected
+- write or read request: ``8'hA5`` when accepted, ``8'h5A`` when not accepted. A read of any
+  address and a write of the node's RW register are accepted, unless the node's previous access
+  is still in the core domain, either reset of the node is asserted, or the two domains have not
+  yet seen the end of the last reset. A write of any other register is not accepted. A rejected
   access has no effect.
-- read result: the data of the last completed read request. A read completes within 16
-  ``ring_clk`` cycles of its request frame.
-- reserved operation or register: ``8'h5A`` and no effect.
+- read result: the data of the last completed read request, never ``8'h5A``. A read completes
+  within 16 ``ring_clk`` cycles of its request frame. A ring reset clears the result to 0 and a
+  core reset keeps it.
+- reserved operation: ``8'h5A`` and no effect.
+
+An accepted access crosses into the core domain through a synchronized request and acknowledge,
+so it is performed a few cycles later. A core reset that starts before the core performs it
+drops it, which can happen to an access accepted up to about three ring cycles after ``rst_n``
+falls. The host confirms a write by reading it back. An access in progress at a ring reset is
+performed at most once. Accesses are accepted again about eight ring cycles after a ring reset
+ends and about four after a core reset ends, and a second access to one node is accepted about
+eight ring cycles after the first.
 
 Top registers (node 8):
 
@@ -321,7 +331,8 @@ addr     name            type  content
 0x04     SOLVE_HI        RO    bits 15:8
 0x05     DROPPED_WORDS   RO    input words dropped since reset (saturates at 0xFF)
 0x06     SKIPPED_STEPS   RO    injection frames dropped since reset (saturates at 0xFF)
-0x07     STEP            RW    low byte of the step number; a write loads it
+0x07     STEP            RW    low byte of the step number; a write loads it and clears the high
+                               byte
 =======  ==============  ====  =================================================================
 
 Unit registers (nodes 0 to 7):
@@ -336,3 +347,13 @@ addr     name            type  content
 =======  ==============  ====  =================================================================
 
 Reads of an address that is not listed return 0 and are accepted.
+
+Counters:
+
+- STEP advances on every injection header taken, delivered or dropped, and the frame carries the
+  new number, so the first step after a core reset is 1.
+- DROPPED_WORDS counts bad headers and words that arrive where a header is expected. The words of
+  a dropped injection frame count once in SKIPPED_STEPS instead.
+- REFACTOR counts the cycles in which STATUS bit 1 is high, and SOLVE the cycles in which bit 2
+  is high (from the start of the forward sweep until the last voltage word has reached the
+  egress). Each clears when its operation starts.

@@ -81,6 +81,14 @@ matches the block bit for bit.
 Operation
 ---------
 
+Frames
+~~~~~~
+
+Inside a frame every word is data, counted from the header, even when it matches the header
+pattern (a column table word can). A load or conductance header clears the factors-valid flag
+when it is taken, and a refactor header waits until the sequencer is idle and every update
+credit is back.
+
 Structure load
 ~~~~~~~~~~~~~~
 
@@ -264,6 +272,11 @@ the other running. No port accepts a transfer while the logic behind it is in re
   reset. Until the ring clock has run its reset, the core half ignores the ring half.
 - A clock gate is open while its registered reset is asserted, so registers behind it take their
   reset values.
+- ``rst_n`` must stay low for at least four ``clk`` cycles, because the top leaves reset one
+  cycle before the units, which register the reset again at their pins. ``ring_rst_n`` must be
+  low for at least one ``ring_clk`` edge, and low at the first edges after power-up. It is
+  registered only at the unit pins, so that a frame sent in the first ring cycle after the reset
+  reaches every node whole.
 
 Clocks and test
 ---------------
@@ -328,7 +341,8 @@ Multiply-subtract pipeline (``lu_msub_pipe``): ``op_valid``/``op_ready``, ``op_k
 1 first, 2 write, 3 read, 4 first and read, 5 update and read), ``op_addr[7:0]`` (buffer row),
 ``op_b``, ``op_c``, ``op_tag[1:0]``; results of read kinds on ``res_valid``, ``res_data``,
 ``res_tag`` in issue order; ``idle``; and the server's priority read ``srv_valid``,
-``srv_addr[7:0]``, ``srv_data`` one cycle later.
+``srv_addr[7:0]``, ``srv_data`` one cycle later. The pipeline relies on the scatter buffer
+returning the old word when one word is read and written in the same cycle.
 
 Remote-read queue and walker: the walker asks with ``req_valid``/``req_ready``, ``req_server``,
 ``req_column``, ``req_section``, ``req_group``, ``req_kind``. The queue returns every response

@@ -1,4 +1,4 @@
-// Top of the LU solver: eight column units around the crossbars, sequencer and streams.
+// Top of the LU solver with its eight column units, crossbars, sequencer and stream ports.
 module dabola_lu
   import lu_pkg::UNITS;
 (

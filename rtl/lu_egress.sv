@@ -26,7 +26,7 @@ module lu_egress
 );
 
   localparam int UNIT_WIDTH = $clog2(UNITS);
-  localparam int DEPTH = 12;  // covers the credit round trip
+  localparam int DEPTH = 12;  // one word a cycle needs a credit round trip of DEPTH cycles or less
   localparam int RESERVED_WIDTH = $clog2(DEPTH + 1);
   localparam int WORDS = 64 * UNITS;
   localparam int INDEX_WIDTH = $clog2(WORDS + 1);
@@ -67,7 +67,6 @@ module lu_egress
   logic                      give_credit;
   logic                      unit_boundary;
   logic                      caught_up;  // every word credited so far has arrived
-  logic [INDEX_WIDTH-1:0]    next_word_index;
   logic                      word_arrives;
   logic                      pop;
   logic                      push;
@@ -79,9 +78,8 @@ module lu_egress
   assign push_voltage_header = push_header && !skip_pending;
   assign word_unit = word_index[UNIT_WIDTH+5:6];
   assign word_arrives = receiving && arrived[word_unit];
-  assign next_word_index = word_index + 1'b1;
   assign unit_boundary = credit_index[5:0] == 6'd0;
-  assign caught_up = word_index == credit_index || (word_arrives && next_word_index == credit_index);
+  assign caught_up = word_index == credit_index;
   assign give_credit = room && handing && !(unit_boundary && !caught_up);
 
   assign skip_ready = !skip_pending;
@@ -136,7 +134,7 @@ module lu_egress
       word_index <= '0;
     end else if (word_arrives) begin
       receiving <= word_index != INDEX_WIDTH'(WORDS - 1);
-      word_index <= next_word_index;
+      word_index <= word_index + 1'b1;
     end
   end
 

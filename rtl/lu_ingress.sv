@@ -87,20 +87,22 @@ module lu_ingress
   // HEADER CHECKS
   logic [3:0]  header_kind;
   logic [15:0] header_count;
+  logic        count_ok;
   logic        header_ok;
 
   assign header_kind = word[47:44];
   assign header_count = word[15:0];
 
   always_comb begin
-    header_ok = word[63:48] == HEADER_MARK && !word[43] && word[29:16] == '0;
     case (header_kind)
-      FRAME_LOAD_FACTOR, FRAME_LOAD_COLUMN, FRAME_CONDUCTANCE: ;
-      FRAME_REFACTOR: header_ok = header_ok && header_count == '0;
-      FRAME_INJECTION: header_ok = header_ok && header_count == INJECTION_WORDS;
-      default: header_ok = 1'b0;
+      FRAME_LOAD_FACTOR, FRAME_LOAD_COLUMN, FRAME_CONDUCTANCE: count_ok = 1'b1;
+      FRAME_REFACTOR: count_ok = header_count == '0;
+      FRAME_INJECTION: count_ok = header_count == INJECTION_WORDS;
+      default: count_ok = 1'b0;
     endcase
   end
+
+  assign header_ok = word[63:48] == HEADER_MARK && !word[43] && word[29:16] == '0 && count_ok;
 
   // SEQUENCER VIEW
   // A command issued in the last cycle has not reached the sequencer's state yet.

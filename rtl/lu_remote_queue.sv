@@ -39,6 +39,7 @@ module lu_remote_queue #(
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
   typedef logic [INDEX_WIDTH:0] count_t;
+  typedef logic [REMOTE_READS-1:0] mask_t;
   typedef logic [lu_pkg::TAG_WIDTH-1:0] tag_t;
 
   // Queue indices wrap at REMOTE_READS, which need not be a power of two. A step is at most
@@ -50,6 +51,10 @@ module lu_remote_queue #(
       sum = sum - count_t'(REMOTE_READS);
     end
     return index_t'(sum);
+  endfunction
+
+  function automatic mask_t rotate(input mask_t value, input int distance);
+    return (value << distance) | (value >> (REMOTE_READS - distance));
   endfunction
 
   // PORT REGISTERS
@@ -75,12 +80,13 @@ module lu_remote_queue #(
   logic [1:0] credits;
   index_t tail;
   count_t used;
-  logic [REMOTE_READS-1:0] wide;  // the request starting at this entry reserved a group
+  mask_t wide;  // the request starting at this entry reserved a group
   logic credit_available;
   logic room_group;
   logic room_single;
   logic issue;
   logic [3:0] issue_size;
+  logic [3:0] allocated;
   lu_pkg::request_t request;
 
   assign credit_available = credits != 2'd0 || credit_returned;
@@ -89,6 +95,7 @@ module lu_remote_queue #(
   assign req_ready = credit_available && (req_kind == lu_pkg::REQUEST_FACTOR ? room_group : room_single);
   assign issue = req_valid && req_ready;
   assign issue_size = req_kind == lu_pkg::REQUEST_FACTOR ? 4'd8 : 4'd1;
+  assign allocated = issue ? issue_size : 4'd0;
 
   assign request.server = req_server;
   assign request.column = req_column;
@@ -135,13 +142,20 @@ module lu_remote_queue #(
   logic [REMOTE_READS-1:0] entry_filled;
   index_t response_tag;
   logic [2:0] response_offset;
-  index_t response_index;
+  mask_t tag_select;
+  mask_t step_one;
+  mask_t step_two;
+  mask_t entry_select;  // entry tag + offset, one-hot
   logic response_void;
   logic store_response;
 
+  // The entry is selected by rotating the decoded tag, which is shorter than decoding a sum.
   assign response_tag = index_t'(response.tag);
   assign response_offset = received[response_tag];
-  assign response_index = advance(response_tag, {1'b0, response_offset});
+  assign tag_select = mask_t'(1) << response_tag;
+  assign step_one = response_offset[0] ? rotate(tag_select, 1) : tag_select;
+  assign step_two = response_offset[1] ? rotate(step_one, 2) : step_one;
+  assign entry_select = response_offset[2] ? rotate(step_two, 4) : step_two;
   assign response_void = response.value[30:0] == 31'd0;
 
   always_ff @(posedge clk) begin
@@ -153,11 +167,13 @@ module lu_remote_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (response_valid) begin
-      entry_value[response_index] <= response.value;
-      entry_row[response_index] <= response.row;
-      entry_last[response_index] <= response.last;
-      entry_void[response_index] <= response_void;
+    for (int i = 0; i < REMOTE_READS; i++) begin
+      if (response_valid && entry_select[i]) begin
+        entry_value[i] <= response.value;
+        entry_row[i] <= response.row;
+        entry_last[i] <= response.last;
+        entry_void[i] <= response_void;
+      end
     end
   end
 
@@ -172,8 +188,6 @@ module lu_remote_queue #(
   logic load;
   logic loaded_last;
   logic [3:0] head_size;
-  logic [3:0] allocated;
-  logic [3:0] freed;
 
   assign head_filled = entry_filled[head];
   assign load_ready = !q_valid || q_ready;
@@ -186,14 +200,14 @@ module lu_remote_queue #(
   assign loaded_last = head_filled ? entry_last[head] : response.last;
   assign head_size = wide[head_base] ? 4'd8 : 4'd1;
 
-  assign allocated = issue ? issue_size : 4'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_filled <= '0;
     end else begin
-      if (store_response) begin
-        entry_filled[response_index] <= 1'b1;
+      for (int i = 0; i < REMOTE_READS; i++) begin
+        if (store_response && entry_select[i]) begin
+          entry_filled[i] <= 1'b1;
+        end
       end
       if (load_entry) begin
         entry_filled[head] <= 1'b0;
@@ -216,9 +230,12 @@ module lu_remote_queue #(
     end
   end
 
+  // ENTRIES IN USE
   // Entries are freed only with the last entry of their request, because a tag that came free
   // earlier could be given to a new request while responses of the old one are still due. The
   // count drops one cycle later to keep the head lookup out of the count adder.
+  logic [3:0] freed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed <= 4'd0;

@@ -29,9 +29,34 @@ module lu_remote_server (
 
   import lu_pkg::*;
 
-  localparam logic [1:0] SOURCE_ZERO = 2'd0;
-  localparam logic [1:0] SOURCE_FACTOR = 2'd1;
-  localparam logic [1:0] SOURCE_SUM = 2'd2;
+  // Three-operand add of ten bits with two carry inputs, as a carry-save stage and a
+  // parallel-prefix adder. It keeps the column table to factor SRAM path short.
+  function automatic logic [9:0] sum3(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c,
+                                      input logic carry_low, input logic carry_in);
+    logic [9:0] partial;
+    logic [9:0] carries;
+    logic [9:0] generate_bits;
+    logic [9:0] propagate_bits;
+    logic [9:0] generate_next;
+    logic [9:0] propagate_next;
+    logic [9:0] carry_into;
+    partial = a ^ b ^ c;
+    carries = {(a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0]), carry_low};
+    generate_bits = partial & carries;
+    propagate_bits = partial ^ carries;
+    for (int distance = 1; distance < 10; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 10; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    carry_into = {generate_bits[8:0] | (propagate_bits[8:0] & {9{carry_in}}), carry_in};
+    return partial ^ carries ^ carry_into;
+  endfunction
 
   // PORT REGISTERS
   logic request_valid;
@@ -139,10 +164,12 @@ module lu_remote_server (
   end
 
   // LOOKUP
-  logic [1:0] lookup_kind;
+  logic lookup_group;
+  logic lookup_sum;
   logic [6:0] lookup_column;  // column table address, or the partial-sum slot
   logic [1:0] lookup_section;
-  logic [4:0] lookup_group;
+  logic [3:0] lookup_section_select;  // one-hot copy of lookup_section
+  logic [4:0] lookup_offset;
   logic [TAG_WIDTH-1:0] lookup_tag;
 
   always_ff @(posedge clk) begin
@@ -155,76 +182,68 @@ module lu_remote_server (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      lookup_kind <= candidate.kind;
+      lookup_group <= candidate_group;
+      lookup_sum <= candidate.kind == REQUEST_PARTIAL;
       lookup_column <= candidate.column;
       lookup_section <= candidate.section;
-      lookup_group <= candidate.group;
+      lookup_section_select <= 4'd1 << candidate.section;
+      lookup_offset <= candidate.group;
       lookup_tag <= candidate.tag;
     end
   end
 
   // GROUP BOUNDS
-  // Both candidate entry addresses are summed at once and the diagonal comparison picks one,
-  // because this path runs from the column table output to the factor SRAM address in one cycle.
+  // The first entry of the group is max(section start, diag + 1) + 8 group. Both candidates are
+  // summed at once and the diagonal comparison picks one, because this path runs from the column
+  // table output to the factor SRAM address in one cycle.
   /* verilator lint_off UNUSEDSIGNAL */
   column_t column;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0] section_begin;
-  logic [7:0] section_end;
+  logic [9:0] section_begin;
+  logic [9:0] section_end;
+  logic [9:0] diag;
   logic [9:0] group_offset;
   logic begin_after_diag;
   logic [9:0] begin_addr;
   logic [9:0] diag_addr;
-  logic [8:0] section_first;
-  logic [8:0] group_first;
-  logic [8:0] group_span;
+  logic [9:0] begin_span;
+  logic [9:0] diag_span;
+  logic [9:0] group_span;  // entries from the first of the group to the end of the section
+  logic [9:0] group_addr;
   logic group_empty;
   logic [2:0] group_more;
-  logic [9:0] group_addr;
 
   assign column = srv_col_data;
+  assign section_begin = {2'd0, ({8{lookup_section_select[1]}} & column.sec1) | ({8{lookup_section_select[2]}} & column.sec2) | ({8{lookup_section_select[3]}} & column.sec3)};
+  assign section_end = {2'd0, ({8{lookup_section_select[0]}} & column.sec1) | ({8{lookup_section_select[1]}} & column.sec2) | ({8{lookup_section_select[2]}} & column.sec3) | ({8{lookup_section_select[3]}} & column.fend)};
+  assign diag = {2'd0, column.diag};
+  assign group_offset = {2'd0, lookup_offset, 3'd0};
+  assign begin_after_diag = section_begin > diag;
 
-  assign section_begin = lookup_section == 2'd0 ? 8'd0 : (lookup_section == 2'd1 ? column.sec1 : (lookup_section == 2'd2 ? column.sec2 : column.sec3));
-  assign section_end = lookup_section == 2'd0 ? column.sec1 : (lookup_section == 2'd1 ? column.sec2 : (lookup_section == 2'd2 ? column.sec3 : column.fend));
-
-  assign group_offset = {2'd0, lookup_group, 3'd0};
-  assign begin_after_diag = section_begin > column.diag;
-  assign begin_addr = column.start + {2'd0, section_begin} + group_offset;
-  assign diag_addr = column.start + {2'd0, column.diag} + group_offset + 10'd1;
+  assign begin_addr = sum3(column.start, section_begin, group_offset, 1'b0, 1'b0);
+  assign diag_addr = sum3(column.start, diag, group_offset, 1'b0, 1'b1);
   assign group_addr = begin_after_diag ? begin_addr : diag_addr;
 
-  assign section_first = begin_after_diag ? {1'b0, section_begin} : {1'b0, column.diag} + 9'd1;
-  assign group_first = section_first + group_offset[8:0];
-  assign group_span = {1'b0, section_end} - group_first;
-  assign group_empty = group_first >= {1'b0, section_end};
-  assign group_more = group_span >= 9'd8 ? 3'd7 : group_span[2:0] - 3'd1;
+  assign begin_span = sum3(section_end, ~section_begin, ~group_offset, 1'b1, 1'b1);
+  assign diag_span = sum3(section_end, ~diag, ~group_offset, 1'b1, 1'b0);
+  assign group_span = begin_after_diag ? begin_span : diag_span;
+  assign group_empty = group_span[9] || group_span == 10'd0;
+  assign group_more = group_span[8:3] != 6'd0 ? 3'd7 : group_span[2:0] - 3'd1;
 
   // LOOKUP RESULT
-  logic [1:0] lookup_source;
+  logic lookup_factor;
   logic [2:0] lookup_more;
   logic [9:0] lookup_addr;
-  logic [2:0] refund;
 
-  always_comb begin
-    if (lookup_kind == REQUEST_FACTOR) begin
-      lookup_source = group_empty ? SOURCE_ZERO : SOURCE_FACTOR;
-      lookup_more = group_empty ? 3'd0 : group_more;
-      lookup_addr = group_addr;
-    end else if (lookup_kind == REQUEST_PARTIAL) begin
-      lookup_source = SOURCE_SUM;
-      lookup_more = 3'd0;
-      lookup_addr = {3'b001, lookup_column};
-    end else begin
-      lookup_source = SOURCE_ZERO;
-      lookup_more = 3'd0;
-      lookup_addr = {3'b001, lookup_column};
-    end
-  end
+  assign lookup_factor = lookup_group && !group_empty;
+  assign lookup_more = lookup_factor ? group_more : 3'd0;
+  assign lookup_addr = lookup_group ? group_addr : {3'b001, lookup_column};
 
   // RESPONSE CREDITS
   // A group request reserves eight credits at its start and gives back those it does not use
   // one cycle after its lookup.
   logic [3:0] reserve;
+  logic [2:0] refund;
 
   assign reserve = !start ? 4'd0 : (candidate_group ? 4'(GROUP) : 4'd1);
 
@@ -234,13 +253,14 @@ module lu_remote_server (
       refund <= 3'd0;
     end else begin
       credits <= credits_available - 5'(reserve) + 5'(refund);
-      refund <= lookup_valid && lookup_kind == REQUEST_FACTOR ? 3'd7 - lookup_more : 3'd0;
+      refund <= lookup_valid && lookup_group ? 3'd7 - lookup_more : 3'd0;
     end
   end
 
   // HOLD
   // A lookup whose answer cannot go out at once waits here while the earlier stream ends.
-  logic [1:0] hold_source;
+  logic hold_factor;
+  logic hold_sum;
   logic [9:0] hold_addr;
   logic [1:0] hold_section;
   logic [TAG_WIDTH-1:0] hold_tag;
@@ -260,7 +280,8 @@ module lu_remote_server (
 
   always_ff @(posedge clk) begin
     if (lookup_waits) begin
-      hold_source <= lookup_source;
+      hold_factor <= lookup_factor;
+      hold_sum <= lookup_sum;
       hold_more <= lookup_more;
       hold_addr <= lookup_addr;
       hold_section <= lookup_section;
@@ -269,10 +290,14 @@ module lu_remote_server (
   end
 
   // RESPONSE ISSUE
+  // One answer goes out each cycle: the next entry of the current group, else the held lookup,
+  // else the lookup of the previous cycle. An answer that is neither a factor entry nor a
+  // partial sum is the zero answer.
   logic [9:0] stream_addr;  // last address read
   logic [TAG_WIDTH-1:0] stream_tag;
   logic element_valid;
-  logic [1:0] element_source;
+  logic element_factor;
+  logic element_sum;
   logic [2:0] element_more;
   logic [9:0] element_addr;
   logic [1:0] element_section;
@@ -281,41 +306,38 @@ module lu_remote_server (
   always_comb begin
     if (stream_active) begin
       element_valid = 1'b1;
-      element_source = SOURCE_FACTOR;
+      element_factor = 1'b1;
+      element_sum = 1'b0;
       element_more = stream_remaining - 3'd1;
       element_addr = stream_addr + 10'd1;
       element_section = 2'd0;
       element_tag = stream_tag;
     end else if (hold_valid) begin
       element_valid = 1'b1;
-      element_source = hold_source;
+      element_factor = hold_factor;
+      element_sum = hold_sum;
       element_more = hold_more;
       element_addr = hold_addr;
       element_section = hold_section;
       element_tag = hold_tag;
-    end else if (lookup_valid) begin
-      element_valid = 1'b1;
-      element_source = lookup_source;
-      element_more = lookup_more;
+    end else begin
+      element_valid = lookup_valid;
+      element_factor = lookup_valid && lookup_factor;
+      element_sum = lookup_valid && lookup_sum;
+      element_more = lookup_valid ? lookup_more : 3'd0;
       element_addr = lookup_addr;
       element_section = lookup_section;
       element_tag = lookup_tag;
-    end else begin
-      element_valid = 1'b0;
-      element_source = SOURCE_ZERO;
-      element_more = 3'd0;
-      element_addr = 10'd0;
-      element_section = 2'd0;
-      element_tag = '0;
     end
   end
 
-  // The store enables come from registers alone. A group that turns out empty on a direct
-  // lookup still reads one factor entry, which its zero answer ignores.
-  assign srv_fac_valid = stream_active || (hold_valid ? hold_source == SOURCE_FACTOR : lookup_valid && lookup_kind == REQUEST_FACTOR);
+  // The store enables and the buffer row come from registers alone, so only the factor address
+  // follows the column table. A group found empty by a direct lookup still reads one factor
+  // entry, which its zero answer ignores.
+  assign srv_fac_valid = stream_active || (hold_valid ? hold_factor : lookup_valid && lookup_group);
   assign srv_fac_addr = element_addr;
-  assign srv_valid = !stream_active && (hold_valid ? hold_source == SOURCE_SUM : lookup_valid && lookup_kind == REQUEST_PARTIAL);
-  assign srv_addr = element_addr[7:0];
+  assign srv_valid = !stream_active && (hold_valid ? hold_sum : lookup_valid && lookup_sum);
+  assign srv_addr = hold_valid ? hold_addr[7:0] : {1'b1, lookup_column};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,9 +376,9 @@ module lu_remote_server (
       response_row <= 10'd0;
     end else begin
       response_valid <= element_valid;
-      response_factor <= element_source == SOURCE_FACTOR;
-      response_sum <= element_source == SOURCE_SUM;
-      response_row <= element_valid && element_source == SOURCE_ZERO ? {element_section, 8'd0} : 10'd0;
+      response_factor <= element_factor;
+      response_sum <= element_sum;
+      response_row <= element_valid && !element_factor && !element_sum ? {element_section, 8'd0} : 10'd0;
     end
   end
 

@@ -14,6 +14,33 @@ sdc = ["constraints/lu_column_func.sdc"]
 name = "shift"
 sdc = ["constraints/lu_column_shift.sdc"]
 
+# PORT BUDGETS
+# Each side of a strip-edge port keeps at most 45% of the period, so the outside
+# takes 55% (611 ps). The minimum of -75 ps is the boundary hold allowance for
+# tap offset, port register offset and unshared tree OCV at SS.
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_scan_*"]
+modes = ["func"]
+input_ns = [-0.075, 5.0]
+output_ns = [-0.075, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.075, 0.611]
+output_ns = [-0.075, 0.611]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.075, 4.0]
+output_ns = [-0.075, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -549,6 +549,10 @@ module remote_tb;
       end
     end else begin
       for (int u = 0; u < UNITS; u++) begin
+        if (int'(request_count[u]) != (sweep_count[u] > 255 ? 255 : sweep_count[u])) begin
+          fail($sformatf("unit %0d counts %0d requests, expected %0d", u, request_count[u], sweep_count[u]));
+        end
+
         // issue
         if (req_valid[u] && req_ready[u]) begin
           reference(presented[u], answers);
@@ -869,6 +873,38 @@ module remote_tb;
     end
   endtask
 
+  task automatic run_throughput();
+    read_t read;
+    longint first_cycle;
+    int entries;
+    int period;
+    // One walker alone, full groups from one server and then single partial sums, taken at
+    // once. A group holds its eight entries from issue until its last entry is taken, which
+    // takes 18 cycles, and a request credit returns 4 cycles after its request.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < 100; n++) begin
+        read.server = 1;
+        read.column = phase == 0 ? 2 : random_below(128);
+        read.section = 0;
+        read.group = phase == 0 ? n % 2 : 0;
+        read.kind = phase;
+        pending[0].push_back(read);
+      end
+      first_cycle = cycle;
+      entries = delivered_count[0];
+      wait_idle();
+      entries = delivered_count[0] - entries;
+      $display("throughput %s: %0d entries in %0d cycles", phase == 0 ? "groups" : "sums", entries, cycle - first_cycle - 20);
+      period = phase == 0 ? (18 + READS / 8 - 1) / (READS / 8) : 2;
+      if (period < 8 && phase == 0) begin
+        period = 8;
+      end
+      if (cycle - first_cycle - 20 > (phase == 0 ? entries / 8 : entries) * period + 40) begin
+        fail($sformatf("one walker gets %0d entries in %0d cycles, expected one request each %0d cycles", entries, cycle - first_cycle - 20, period));
+      end
+    end
+  endtask
+
   // MAIN
   string test;
   int seed;
@@ -904,7 +940,9 @@ module remote_tb;
         run_random(150, -1);
         repeat (300) @(posedge clk);
         pulse_sweep_start();
-        run_random(150, -1);
+        wait_idle();
+        pulse_sweep_start();
+        run_random(100, -1);
         wait_idle();
       end
       "one_server": begin
@@ -923,6 +961,9 @@ module remote_tb;
           end
         end
         wait_idle();
+      end
+      "throughput": begin
+        run_throughput();
       end
       "credits": begin
         run_fill();
