@@ -449,6 +449,9 @@ Cases:
   out of the conductance frames, while the output stream is held off for a while.
 - ``one_server``: a structure in which every unit reads the columns of one server in the same
   level, so that eight requests meet at one server and responses meet at requesters.
+- ``crossbar``: a structure with a reader clique in every unit and a hub group on every unit,
+  fifteen barriers and more than 512 staged entries per unit, so that response FIFOs fill and
+  every barrier value occurs.
 
 Runs (``+test=NAME``), each with a watchdog:
 
@@ -458,6 +461,8 @@ run                 checks
 workload            every output word; the two figures
 worst_order         every output word; no deadlock with A in worst order and ``out_ready`` held low
 one_server          every output word; eight units reading one server (collisions, empty groups)
+crossbar            every output word; full response FIFOs, fifteen barriers, STATUS read in every
+                    phase, unlisted registers read 0, output held off during a read-out
 core_reset          ``rst_n`` alone in mid-traffic (during the load, during a refactorization and
                     during a solve); ``in_ready`` and ``out_valid`` low in reset; an input word in the
                     first cycle after reset ends; the block drops words to the next header and

@@ -16,25 +16,25 @@ sdc = ["constraints/lu_column_shift.sdc"]
 
 # PORT BUDGETS
 # Each side of a strip-edge port keeps at most 45% of the period, so the outside
-# takes 55% (611 ps). The minimum of -75 ps is the boundary hold allowance for
-# tap offset, port register offset and unshared tree OCV at SS.
+# takes 55% (611 ps). The SDC's minimum delays are the boundary hold allowance
+# (75 ps at SS, 40 ps at FF), so every corner stays at or below -40 ps.
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "ring_scan_*"]
 modes = ["func"]
-input_ns = [-0.075, 5.0]
-output_ns = [-0.075, 5.0]
+input_ns = [-0.040, 5.0]
+output_ns = [-0.040, 5.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.075, 0.611]
-output_ns = [-0.075, 0.611]
+input_ns = [-0.040, 0.611]
+output_ns = [-0.040, 0.611]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.075, 4.0]
-output_ns = [-0.075, 4.0]
+input_ns = [-0.040, 4.0]
+output_ns = [-0.040, 4.0]
 
 [[timing.port]]
 name = ["*"]

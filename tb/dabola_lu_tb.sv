@@ -779,6 +779,8 @@ module dabola_lu_tb;
   int poll_frames;
   bit poll_saw_running;
   int polls_without_running;
+  bit refactor_polling;                   // the STATUS watch keeps off the ring meanwhile
+  bit watch_busy;
 
   task automatic wait_refactor_done();
     int ids[$];
@@ -790,6 +792,8 @@ module dabola_lu_tb;
     int last_status;
     last_status = -1;
     phase = "polling STATUS for the end of a refactorization";
+    refactor_polling = 1'b1;
+    while (watch_busy) @(posedge ring_clk);
     wait_ring(10);
     trusted = -1;
     done = 1'b0;
@@ -811,6 +815,7 @@ module dabola_lu_tb;
         if (status != last_status) note($sformatf("STATUS reads %h", status));
         last_status = status;
         if (trusted >= 0 && status_edge(ids[0], TOP_NODE) >= trusted) begin
+          check_status_bits(status, "while polling for the end of a refactorization");
           if (status[1]) poll_saw_running = 1'b1;
           if (status[0] && !status[1]) done = 1'b1;
         end
@@ -821,6 +826,98 @@ module dabola_lu_tb;
     if (!poll_saw_running) polls_without_running++;
     phase = "stream";
     foreach (ids[i]) ring_wait(ids[i], status);
+    refactor_polling = 1'b0;
+  endtask
+
+  // Rules that hold in every phase. None of the cases has a zero pivot.
+  task automatic check_status_bits(int value, string where);
+    if (value[3]) fail($sformatf("STATUS reads %h %s: a zero pivot, and the case has none", value[7:0], where));
+    if (value[1] && value[2]) fail($sformatf("STATUS reads %h %s: refactorization and solve both running", value[7:0], where));
+    if (value[2] && !value[0]) fail($sformatf("STATUS reads %h %s: a solve running without valid factors", value[7:0], where));
+  endtask
+
+  // STATUS WATCH
+  // STATUS is read all through a stream, each time followed by a read of an unlisted address,
+  // which must give 0 whatever STATUS holds. A read samples the register at some point between
+  // its request passing the node and the end of the read, so a phase is judged only when that
+  // whole window lies inside it. The block counts as idle from IDLE_SETTLE cycles after the last
+  // voltage word of a solve until the next refactor or injection header is accepted.
+  localparam int IDLE_SETTLE = 64;
+  bit status_watching;
+  int watch_reads;
+  int watch_before_refactor;
+  int watch_in_solve;
+  int watch_idle;
+  int solve_seen_running[int];
+  longint ring_edge_cycle[longint];
+
+  always @(posedge ring_clk) ring_edge_cycle[ring_cycle] = cycle;
+
+  function automatic longint next_start_header(int frame);
+    for (int f = frame + 1; f < frame_start.size(); f++)
+      if (frame_kind[f] == KIND_REFACTOR || frame_kind[f] == KIND_INJECTION) return accepted_at(frame_start[f]);
+    return -1;
+  endfunction
+
+  task automatic check_status_phase(int value, longint first, longint last);
+    int refactor;
+    int frame;
+    longint header_in;
+    longint header_out;
+    longint word_out;
+    longint next_header;
+    refactor = find_frame(KIND_REFACTOR, 0);
+    header_in = refactor < 0 ? -1 : accepted_at(frame_start[refactor]);
+    if (header_in < 0 || last < header_in) begin
+      watch_before_refactor++;
+      if (value[2:0] != 3'b000) fail($sformatf("STATUS reads %h before the first refactorization, expected 00", value[7:0]));
+    end
+    for (int k = 0; k < out_frame_start.size(); k++) begin
+      frame = injection_frame[k];
+      header_in = accepted_at(frame_start[frame]);
+      header_out = output_at(out_frame_start[k]);
+      word_out = output_at(out_frame_start[k] + out_frame_length[k] - 1);
+      if (header_in >= 0 && first >= header_in && (header_out < 0 || last < header_out)) begin
+        watch_in_solve++;
+        if (value[2]) solve_seen_running[k]++;
+      end
+      next_header = next_start_header(frame);
+      if (word_out >= 0 && first > word_out + IDLE_SETTLE && (next_header < 0 || last < next_header)) begin
+        watch_idle++;
+        if (value[2:1] != 2'b00)
+          fail($sformatf("STATUS reads %h after step %0d was sent, expected the block idle", value[7:0],
+                         case_out[out_frame_start[k]][31:16]));
+      end
+    end
+  endtask
+
+  task automatic watch_status();
+    int request;
+    int result;
+    int status;
+    int value;
+    longint edge_read;
+    int unlisted;
+    while (status_watching) begin
+      if (refactor_polling) begin
+        @(posedge ring_clk);
+        continue;
+      end
+      watch_busy = 1'b1;
+      request = ring_send(TOP_NODE, OP_READ_REQUEST, REG_STATUS, 0);
+      result = ring_send(TOP_NODE, OP_READ_RESULT, REG_STATUS, 0);
+      ring_wait(request, status);
+      if (status != ACCEPTED) fail($sformatf("STATUS read request answered %0h", status));
+      ring_wait(result, value);
+      if (value == LOST) fail("STATUS read result frame lost");
+      edge_read = status_edge(request, TOP_NODE);
+      check_status_bits(value, "in the stream");
+      check_status_phase(value, ring_edge_cycle[edge_read], ring_edge_cycle[edge_read + READ_COMPLETION + 1]);
+      unlisted = 8 + (watch_reads * 7) % 56;
+      ring_expect(TOP_NODE, unlisted, 0, $sformatf("unlisted address with STATUS at %h", value[7:0]));
+      watch_reads++;
+      watch_busy = 1'b0;
+    end
   endtask
 
   // PLAYING A CASE
@@ -954,8 +1051,8 @@ module dabola_lu_tb;
         fail($sformatf("%s: top register %0d reads %h", what, r, snapshot[TOP_NODE][r]));
   endtask
 
-  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER
-  task automatic test_play(string name, bit figures);
+  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER, CROSSBAR
+  task automatic test_play(string name, bit figures, bit watch = 1'b0);
     int value;
     longint refactor_cycles;
     longint solve_cycles;
@@ -972,8 +1069,33 @@ module dabola_lu_tb;
         end
       join_none
     end
+    // the read-out of the second step meets a long stall of the output stream
+    if (name == "crossbar") begin
+      fork
+        begin
+          while (output_at(out_frame_start[1] + 1) < 0) @(posedge clk);
+          out_hold = 1'b1;
+          wait_clk(1500);
+          out_hold = 1'b0;
+        end
+      join_none
+    end
+    if (watch) begin
+      status_watching = 1'b1;
+      fork
+        watch_status();
+      join_none
+    end
     play_frames(0, frame_start.size() - 1);
     finish_stream();
+    status_watching = 1'b0;
+    while (watch_busy) @(posedge ring_clk);
+    for (int k = 0; k < out_frame_start.size(); k++)
+      if (watch && !solve_seen_running.exists(k))
+        fail($sformatf("no STATUS read showed the solve of step %0d running", case_out[out_frame_start[k]][31:16]));
+    if (watch)
+      note($sformatf("STATUS watch: %0d reads, %0d before the first refactorization, %0d in a solve, %0d idle after one",
+                     watch_reads, watch_before_refactor, watch_in_solve, watch_idle));
     if (in_accepted != case_in.size() || out_received != case_out.size())
       fail($sformatf("%0d input and %0d output words passed, the case has %0d and %0d", in_accepted, out_received,
                      case_in.size(), case_out.size()));
@@ -986,6 +1108,8 @@ module dabola_lu_tb;
     if (value[2:0] != 3'b001) fail($sformatf("STATUS after the run reads %h, expected factors valid and idle", value));
     if (snapshot[TOP_NODE][REG_DROPPED_WORDS] != 0) fail("DROPPED_WORDS is not zero after the run");
     if (snapshot[TOP_NODE][REG_SKIPPED_STEPS] != 0) fail("SKIPPED_STEPS is not zero after the run");
+    ring_expect(TOP_NODE, 8, 0, "unlisted address with factors valid");
+    ring_expect(TOP_NODE, 6'h3F, 0, "unlisted address with factors valid");
     refactor_cycles = longint'(snapshot[TOP_NODE][REG_REFACTOR_HI]) * 256 + snapshot[TOP_NODE][REG_REFACTOR_LO];
     solve_cycles = longint'(snapshot[TOP_NODE][REG_SOLVE_HI]) * 256 + snapshot[TOP_NODE][REG_SOLVE_LO];
     note($sformatf("REFACTOR %0d and SOLVE %0d cycles by the block's own count", refactor_cycles, solve_cycles));
@@ -1490,6 +1614,13 @@ module dabola_lu_tb;
     core_reset_edges = 0;
     refactor_pending = 1'b0;
     poll_frames = 0;
+    status_watching = 1'b0;
+    watch_busy = 1'b0;
+    refactor_polling = 1'b0;
+    watch_reads = 0;
+    watch_before_refactor = 0;
+    watch_in_solve = 0;
+    watch_idle = 0;
     polls_without_running = 0;
     cycle_budget = 0;
     phase = "start";
@@ -1528,6 +1659,7 @@ module dabola_lu_tb;
       "workload": test_play("workload", 1'b1);
       "worst_order": test_play("worst_order", 1'b0);
       "one_server": test_play("one_server", 1'b0);
+      "crossbar": test_play("crossbar", 1'b0, 1'b1);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
