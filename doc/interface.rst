@@ -188,6 +188,7 @@ seq_mode             in     2      strip       sweep: 0 refactor, 1 forward, 2 b
 seq_open             in     6      strip       barrier bound of the sweep
 seq_reached          out    6      strip       barrier index of the oldest column not drained
 seq_done             out    1      strip       the sweep is finished and drained
+seq_pivot_zero       out    1      strip       a reciprocal of a zero pivot finished (one cycle)
 ring_in_valid        in     1      west        ring byte from the previous node
 ring_in_data         in     8      west        ring byte
 ring_out_valid       out    1      east        ring byte to the next node
@@ -209,7 +210,7 @@ xbar_req_in_credit     top, per serving unit     4         the server takes the 
                                                            request FIFO
 xbar_rsp_out_credit    serving unit              16        the top's response ingress FIFO sends an
                                                            entry on
-upd_in_credit          top ingress, per unit     4         the unit has performed the update
+upd_in_credit          top ingress, per unit     8         the unit has performed the update
 volt_out_credit        unit                      0         the egress wants one more word (the
                                                            egress hands out credits to one unit at
                                                            a time, in unit order)

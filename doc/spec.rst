@@ -162,7 +162,7 @@ Back sweep (U x = y), for each local column j in decreasing order:
 
 1. For each back partial-sum source of column j, as in the forward sweep.
 2. ``x(j) = round(y(j) r(j))``, with r(j) the reciprocal in the diagonal entry. x(j) replaces
-   y(j) in buffer row ``local(j)``.
+   y(j) in buffer row ``local(j)`` before the unit reports the sweep done.
 3. For each U entry of column j (row i below j), in stored order: the target gets
    ``round(t - round(x(j) U(i,j)))`` as in the forward sweep.
 
@@ -174,6 +174,54 @@ because no sweep touches those rows.
 Each target row gets at most one update from a column, so the order of entries inside a column
 does not change any value. Partial-sum slots are used in one sweep at a time. The host assigns them and sets ``first`` on the
 first contribution to each slot in each sweep, so no slot needs clearing.
+
+Reference network and throughput
+--------------------------------
+
+The reference network (``tests/cases/network.txt``, written by ``model/network.py``) is a
+1,024-node power network: a meshed 230 kV ring with two plant buses, eight substations with
+eleven transformers, 44 feeders behind breakers with their protection nodes, 537 RL loads and
+45 converter sources with their filters, solved with trapezoidal companions at a 2 us step. The
+switching event opens one feeder breaker and closes a bus tie, so the pattern does not change.
+
+============================================  ==========================================
+figure                                        value
+============================================  ==========================================
+nonzeros of G, of L+U, fill                   3,130, 4,312, 1,182
+elimination tree height                       12
+barriers                                      2 (all 11 separator columns in unit 7)
+refactorization                               2,990 multiply-subtracts, 1,644 scalings,
+                                              1,024 reciprocals, 200 remote requests
+forward sweep                                 1,644 multiply-subtracts, 22 partial sums
+back sweep                                    1,644 multiply-subtracts, 66 partial sums,
+                                              1,024 scalings
+columns per unit                              128
+factor store entries per unit                 524 to 641 of 1,024
+FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
+============================================  ==========================================
+
+The solve cannot be shorter than its 513 input and 513 output words. Each unit then issues, in
+each sweep, about 128 multiplier reads and about 205 updates, one a cycle, and each barrier
+costs a round trip of about six cycles plus the drain. ``model/cycles.py`` models this
+schedule, and the bench measures the RTL:
+
+==========================  =============  ============  =================================
+figure                      target         bench         where the cycles go
+==========================  =============  ============  =================================
+solve_cycles                1,800          2,499         injection 520, forward 570, back
+                                                         830, read-out 578
+refactor_cycles             7,200          7,529         conductance words 2,284, sweep
+                                                         about 4,960
+==========================  =============  ============  =================================
+
+Both targets are missed. The phases run one after the other, and overlapping them gains little
+on this network, because unit 7 gets its injections last and holds the separator columns. The
+remaining gap needs fewer issue slots per column (a second buffer read port, or knowing the
+last writer of each row) and host column orders that interleave independent subtrees inside a
+unit. The cycle model, run on chains of columns with a multiplier look-ahead of four columns and
+multiplier reads that take no issue slot, meets 1,800 up to an elimination tree height of about
+34 with one barrier, 32 with two and 25 with three, and with no height at four barriers or more.
+The bench figures above are from the workload run of the RTL as committed with this text.
 
 Remote reads
 ------------
@@ -308,7 +356,8 @@ multiply-subtract        lu_msub_pipe,           FP32 ``a - b c``, one a cycle, 
 pipeline                 lu_fp_mul, lu_fp_sub    forwarding and write
 section scatter buffer   lu_section_buffer,      256 FP32 rows in the two-port SRAM, two rows a word,
                          lu_sram_section         masked writes
-pivot reciprocal         lu_recip                FP32 ``1/x``, iterative, off the main pipeline
+pivot reciprocal         lu_recip                FP32 ``1/x``, iterative, off the main pipeline;
+                                                 two units take pivots in turn
 column walker            lu_walker               sweeps, entry reads, remote requests, operations
 write-back               lu_writeback            staging FIFO, reciprocal, scaling, store writes
 update receiver          lu_update_receiver      update bus, conductance read-modify-write
@@ -338,11 +387,21 @@ Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 Multiply-subtract pipeline (``lu_msub_pipe``): ``op_valid``/``op_ready``, ``op_kind`` (0 update,
-1 first, 2 write, 3 read, 4 first and read, 5 update and read), ``op_addr[7:0]`` (buffer row),
-``op_b``, ``op_c``, ``op_tag[1:0]``; results of read kinds on ``res_valid``, ``res_data``,
-``res_tag`` in issue order; ``idle``; and the server's priority read ``srv_valid``,
-``srv_addr[7:0]``, ``srv_data`` one cycle later. The pipeline relies on the scatter buffer
-returning the old word when one word is read and written in the same cycle.
+1 first, 2 write, 3 read, 4 first and read, 5 update and read, 6 word write, 7 word read),
+``op_addr[7:0]`` (buffer row), ``op_b``, ``op_c``, ``op_tag[1:0]``; results of read kinds on
+``res_valid``, ``res_data``, ``res_tag`` in issue order; ``idle``; and the server's priority read
+``srv_valid``, ``srv_addr[7:0]``, ``srv_data`` one cycle later.
+
+- A word write (injection) writes both rows of one buffer word at issue, once no op in flight
+  writes either row. A word read (read-out) waits for every writer of either row and returns
+  the word on ``res_word_valid``/``res_word``, ahead of earlier single results.
+- The put port (``put_valid``/``put_ready``, ``put_row``, ``put_value``) writes one row without
+  a pipeline slot. The back sweep uses it for x(j). It waits while an op that has not yet read
+  the buffer uses the row, or while a writer of the row is in flight.
+- The walker takes f(j) or y(j) from the last earlier update of row j (an update-and-read) when
+  it issues that update itself, and reads the row otherwise. The value is the same.
+- The pipeline relies on the scatter buffer returning the old word when one word is read and
+  written in the same cycle.
 
 Remote-read queue and walker: the walker asks with ``req_valid``/``req_ready``, ``req_server``,
 ``req_column``, ``req_section``, ``req_group``, ``req_kind``. The queue returns every response

@@ -59,6 +59,7 @@ module dabola_lu
   logic [5:0]             seq_open;
   logic [UNITS-1:0][5:0]  seq_reached;
   logic [UNITS-1:0]       seq_done;
+  logic [UNITS-1:0]       unit_pivot_zero;
 
   // Ring and scan chains, element 0 at the top node and element u+1 after unit u
   logic [UNITS:0]         ring_valid;
@@ -116,6 +117,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[0]),
     .seq_done           (seq_done[0]),
+    .seq_pivot_zero     (unit_pivot_zero[0]),
     .ring_in_valid      (ring_valid[0]),
     .ring_in_data       (ring_data[0]),
     .ring_out_valid     (ring_valid[1]),
@@ -157,6 +159,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[1]),
     .seq_done           (seq_done[1]),
+    .seq_pivot_zero     (unit_pivot_zero[1]),
     .ring_in_valid      (ring_valid[1]),
     .ring_in_data       (ring_data[1]),
     .ring_out_valid     (ring_valid[2]),
@@ -198,6 +201,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[2]),
     .seq_done           (seq_done[2]),
+    .seq_pivot_zero     (unit_pivot_zero[2]),
     .ring_in_valid      (ring_valid[2]),
     .ring_in_data       (ring_data[2]),
     .ring_out_valid     (ring_valid[3]),
@@ -239,6 +243,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[3]),
     .seq_done           (seq_done[3]),
+    .seq_pivot_zero     (unit_pivot_zero[3]),
     .ring_in_valid      (ring_valid[3]),
     .ring_in_data       (ring_data[3]),
     .ring_out_valid     (ring_valid[4]),
@@ -280,6 +285,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[4]),
     .seq_done           (seq_done[4]),
+    .seq_pivot_zero     (unit_pivot_zero[4]),
     .ring_in_valid      (ring_valid[4]),
     .ring_in_data       (ring_data[4]),
     .ring_out_valid     (ring_valid[5]),
@@ -321,6 +327,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[5]),
     .seq_done           (seq_done[5]),
+    .seq_pivot_zero     (unit_pivot_zero[5]),
     .ring_in_valid      (ring_valid[5]),
     .ring_in_data       (ring_data[5]),
     .ring_out_valid     (ring_valid[6]),
@@ -362,6 +369,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[6]),
     .seq_done           (seq_done[6]),
+    .seq_pivot_zero     (unit_pivot_zero[6]),
     .ring_in_valid      (ring_valid[6]),
     .ring_in_data       (ring_data[6]),
     .ring_out_valid     (ring_valid[7]),
@@ -403,6 +411,7 @@ module dabola_lu
     .seq_open           (seq_open),
     .seq_reached        (seq_reached[7]),
     .seq_done           (seq_done[7]),
+    .seq_pivot_zero     (unit_pivot_zero[7]),
     .ring_in_valid      (ring_valid[7]),
     .ring_in_data       (ring_data[7]),
     .ring_out_valid     (ring_valid[8]),
@@ -452,7 +461,7 @@ module dabola_lu
     .seq_open        (seq_open),
     .seq_reached     (seq_reached),
     .seq_done        (seq_done),
-    .unit_pivot_zero ('0),
+    .unit_pivot_zero (unit_pivot_zero),
     .readout_start   (readout_start),
     .readout_pending (readout_pending),
     .running         (running),

@@ -40,6 +40,7 @@ module lu_column
   input  logic [5:0]  seq_open,
   output logic [5:0]  seq_reached,
   output logic        seq_done,
+  output logic        seq_pivot_zero,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -74,6 +75,17 @@ module lu_column
   logic sweep_start;
   logic [1:0] sweep_mode;
   logic [5:0] barrier_open;
+
+  // PIVOT STATUS
+  logic pivot_zero_found;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      seq_pivot_zero <= 1'b0;
+    end else begin
+      seq_pivot_zero <= pivot_zero_found;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -116,6 +128,12 @@ module lu_column
   logic srv_valid;
   logic [7:0] srv_addr;
   logic [31:0] srv_data;
+  logic res_word_valid;
+  logic [63:0] res_word;
+  logic put_valid;
+  logic put_ready;
+  logic [7:0] put_row;
+  logic [31:0] put_value;
 
   logic walk_op_valid;
   logic [2:0] walk_op_kind;
@@ -124,15 +142,15 @@ module lu_column
   logic [31:0] walk_op_c;
   logic [1:0] walk_op_tag;
   logic inject_valid;
-  logic [7:0] inject_addr;
-  logic [31:0] inject_value;
+  logic [5:0] inject_word;
+  logic [63:0] inject_data;
 
   // Injections arrive only while the walker is idle; the walker still goes first.
   assign op_valid = walk_op_valid || inject_valid;
-  assign op_kind = walk_op_valid ? walk_op_kind : OP_WRITE;
-  assign op_addr = walk_op_valid ? walk_op_addr : inject_addr;
-  assign op_b = walk_op_b;
-  assign op_c = walk_op_valid ? walk_op_c : inject_value;
+  assign op_kind = walk_op_valid ? walk_op_kind : OP_WORD_WRITE;
+  assign op_addr = walk_op_valid ? walk_op_addr : {1'b0, inject_word, 1'b0};
+  assign op_b = walk_op_valid ? walk_op_b : inject_data[63:32];
+  assign op_c = walk_op_valid ? walk_op_c : inject_data[31:0];
   assign op_tag = walk_op_tag;
 
   lu_msub_pipe u_pipe (
@@ -151,7 +169,13 @@ module lu_column
     .idle      (pipe_idle),
     .srv_valid (srv_valid),
     .srv_addr  (srv_addr),
-    .srv_data  (srv_data)
+    .srv_data  (srv_data),
+    .res_word_valid (res_word_valid),
+    .res_word  (res_word),
+    .put_valid (put_valid),
+    .put_ready (put_ready),
+    .put_row   (put_row),
+    .put_value (put_value)
   );
 
   // FACTOR STORE
@@ -183,6 +207,7 @@ module lu_column
   lu_factor_store u_factor_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .srv_fac_valid   (srv_fac_valid),
     .srv_fac_addr    (srv_fac_addr),
     .srv_fac_data    (srv_fac_data),
@@ -258,8 +283,8 @@ module lu_column
     .col_data   (upd_col_data),
     .op_valid   (inject_valid),
     .op_ready   (op_ready && !walk_op_valid),
-    .op_addr    (inject_addr),
-    .op_value   (inject_value)
+    .op_word    (inject_word),
+    .op_data    (inject_data)
   );
 
   // REMOTE READS
@@ -342,7 +367,6 @@ module lu_column
   logic scale_done;
   logic [31:0] scale_result;
   logic writeback_idle;
-  logic pivot_zero_found;
 
   lu_writeback u_writeback (
     .clk              (clk),
@@ -429,7 +453,13 @@ module lu_column
     .res_valid       (res_valid),
     .res_data        (res_data),
     .res_tag         (res_tag),
+    .res_word_valid  (res_word_valid),
+    .res_word        (res_word),
     .pipe_idle       (pipe_idle),
+    .put_valid       (put_valid),
+    .put_ready       (put_ready),
+    .put_row         (put_row),
+    .put_value       (put_value),
     .stage_valid     (stage_valid),
     .stage_ready     (stage_ready),
     .stage_addr      (stage_addr),

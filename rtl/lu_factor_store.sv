@@ -2,6 +2,7 @@
 module lu_factor_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // SERVER
   input  logic             srv_fac_valid,
@@ -142,12 +143,29 @@ module lu_factor_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_queue_push) begin
-      wb_queue_addr[wb_write_ptr] <= wb_addr;
-      wb_queue_data[wb_write_ptr] <= wb_data;
-      wb_queue_tag[wb_write_ptr] <= wb_tag;
+  for (genvar i = 0; i < 2; i++) begin : g_wb_slot
+    logic slot_clk;
+    logic [9:0] addr;
+    logic [63:0] data;
+    logic [7:0] tag;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wb_queue_push && wb_write_ptr == 1'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      addr <= wb_addr;
+      data <= wb_data;
+      tag <= wb_tag;
     end
+
+    assign wb_queue_addr[i] = addr;
+    assign wb_queue_data[i] = data;
+    assign wb_queue_tag[i] = tag;
   end
 
   // BANK ARBITRATION

@@ -17,7 +17,13 @@ module lu_msub_pipe
   output logic        idle,
   input  logic        srv_valid,
   input  logic [7:0]  srv_addr,
-  output logic [31:0] srv_data
+  output logic [31:0] srv_data,
+  output logic        res_word_valid,
+  output logic [63:0] res_word,
+  input  logic        put_valid,
+  output logic        put_ready,
+  input  logic [7:0]  put_row,
+  input  logic [31:0] put_value
 );
 
   typedef struct packed {
@@ -26,6 +32,8 @@ module lu_msub_pipe
     logic returns;
     logic pass;                           // no arithmetic: the base value is the result
     logic loads_c;                        // base value is op_c
+    logic word_write;                     // both rows of a word from op_b and op_c, at issue
+    logic word_read;                      // both rows of a word, on res_word
   } flags_t;
 
   // DECODE
@@ -36,6 +44,8 @@ module lu_msub_pipe
   assign op_flags.returns = op_kind == OP_READ || op_kind == OP_FIRST_READ || op_kind == OP_UPDATE_READ;
   assign op_flags.pass = op_kind == OP_READ || op_kind == OP_WRITE;
   assign op_flags.loads_c = op_kind == OP_WRITE;
+  assign op_flags.word_write = op_kind == OP_WORD_WRITE;
+  assign op_flags.word_read = op_kind == OP_WORD_READ;
 
   // SKID REGISTER
   // op_ready comes straight from a flop. An op that arrives while the issue
@@ -83,11 +93,42 @@ module lu_msub_pipe
   logic [7:0] wait_stage_addr;
   logic [31:0] wait_stage_base;
   logic [1:0] wait_stage_tag;
+  logic align_stage_valid;
+  flags_t align_stage_flags;
+  logic [7:0] align_stage_addr;
+  logic add_stage_valid;
+  flags_t add_stage_flags;
+  logic [7:0] add_stage_addr;
+  logic round_stage_valid;
+  flags_t round_stage_flags;
+  logic [7:0] round_stage_addr;
+  logic write_stage_valid;
+  flags_t write_stage_flags;
+  logic [7:0] write_stage_addr;
+  logic write_enable;
 
   // A reader waits while a writer of its row is one or two stages ahead. From
   // three stages on, the writer's result reaches it through forwarding.
   assign hazard = issue_flags.uses_old & ((read_stage_valid & read_stage_flags.writes & read_stage_addr == issue_addr) | (wait_stage_valid & wait_stage_flags.writes & wait_stage_addr == issue_addr));
-  assign issue_go = issue_valid & ~hazard & ~(issue_flags.uses_old & srv_valid);
+
+  // Word operations use the buffer ports at issue, without forwarding, so they wait until
+  // no operation in flight writes either row of the word. A word write also waits for a free
+  // write port, and a word read for the write of the write stage, which its read would miss.
+  logic [5:0] word_hit;
+  logic word_busy;
+  logic word_stall;
+
+  assign word_hit[0] = read_stage_valid & read_stage_flags.writes & read_stage_addr[7:1] == issue_addr[7:1];
+  assign word_hit[1] = wait_stage_valid & wait_stage_flags.writes & wait_stage_addr[7:1] == issue_addr[7:1];
+  assign word_hit[2] = align_stage_valid & align_stage_flags.writes & align_stage_addr[7:1] == issue_addr[7:1];
+  assign word_hit[3] = add_stage_valid & add_stage_flags.writes & add_stage_addr[7:1] == issue_addr[7:1];
+  assign word_hit[4] = round_stage_valid & round_stage_flags.writes & round_stage_addr[7:1] == issue_addr[7:1];
+  assign word_hit[5] = write_enable & write_stage_addr[7:1] == issue_addr[7:1];
+  assign word_busy = word_hit[4:0] != 5'd0;
+  assign word_stall = issue_flags.word_write & (word_busy | write_enable)
+                      | issue_flags.word_read & (word_busy | word_hit[5] | srv_valid);
+
+  assign issue_go = issue_valid & ~hazard & ~(issue_flags.uses_old & srv_valid) & ~word_stall;
   assign issue_free = ~issue_valid | issue_go;
 
   always_ff @(posedge clk) begin
@@ -129,30 +170,53 @@ module lu_msub_pipe
     .out_product (product)
   );
 
+  // PUT
+  // A put writes one row straight into the buffer in a cycle without a pipeline write. It
+  // waits while an operation that has not read the buffer yet uses the row, or while a
+  // writer of the row is in flight, so it never passes an earlier use of the row.
+  logic put_hit;
+  logic put_go;
+
+  assign put_hit = skid_valid & (skid_addr == put_row | (skid_flags.word_write | skid_flags.word_read) & skid_addr[7:1] == put_row[7:1])
+                   | issue_valid & (issue_addr == put_row | (issue_flags.word_write | issue_flags.word_read) & issue_addr[7:1] == put_row[7:1])
+                   | read_stage_valid & read_stage_flags.writes & read_stage_addr == put_row
+                   | wait_stage_valid & wait_stage_flags.writes & wait_stage_addr == put_row
+                   | align_stage_valid & align_stage_flags.writes & align_stage_addr == put_row
+                   | add_stage_valid & add_stage_flags.writes & add_stage_addr == put_row
+                   | round_stage_valid & round_stage_flags.writes & round_stage_addr == put_row;
+  assign put_go = put_valid & ~write_enable & ~(issue_valid & issue_flags.word_write) & ~put_hit;
+  assign put_ready = put_go;
+
   // SCATTER BUFFER
-  logic write_stage_valid;
-  flags_t write_stage_flags;
-  logic [7:0] write_stage_addr;
   logic [1:0] write_stage_tag;
   logic [31:0] write_stage_result;
-  logic write_enable;
   logic [31:0] read_data;
+  logic [63:0] read_word;
 
   assign write_enable = write_stage_valid & write_stage_flags.writes;
 
   lu_section_buffer u_buffer (
     .clk         (clk),
-    .read_valid  (issue_go & issue_flags.uses_old),
+    .read_valid  (issue_go & (issue_flags.uses_old | issue_flags.word_read)),
     .read_row    (issue_addr),
     .srv_valid   (srv_valid),
     .srv_row     (srv_addr),
     .read_data   (read_data),
-    .write_valid (write_enable),
-    .write_row   (write_stage_addr),
-    .write_value (write_stage_result)
+    .read_word   (read_word),
+    .write_valid (write_enable | put_go),
+    .write_row   (write_enable ? write_stage_addr : put_row),
+    .write_value (write_enable ? write_stage_result : put_value),
+    .word_valid  (issue_go & issue_flags.word_write),
+    .word_index  (issue_addr[7:1]),
+    .word_data   ({issue_b, issue_c})
   );
 
   assign srv_data = read_data;
+
+  // Word read data leave straight from the buffer, ahead of the results of earlier
+  // operations.
+  assign res_word_valid = read_stage_valid & read_stage_flags.word_read;
+  assign res_word = read_word;
 
   // LAST WRITE
   // The write of the previous cycle, which a read in that same cycle missed.
@@ -210,15 +274,9 @@ module lu_msub_pipe
 
   // WAIT STAGE
   logic wait_hit_write;
-  logic align_stage_valid;
-  flags_t align_stage_flags;
-  logic [7:0] align_stage_addr;
   logic [31:0] align_stage_base;
   logic [1:0] align_stage_tag;
   logic align_forward;
-  logic round_stage_valid;
-  flags_t round_stage_flags;
-  logic [7:0] round_stage_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,9 +328,6 @@ module lu_msub_pipe
   );
 
   // ADD AND ROUND STAGES
-  logic add_stage_valid;
-  flags_t add_stage_flags;
-  logic [7:0] add_stage_addr;
   logic [1:0] add_stage_tag;
   logic [1:0] round_stage_tag;
 

@@ -43,6 +43,8 @@ package lu_pkg;
   localparam logic [2:0] OP_READ = 3'd3;
   localparam logic [2:0] OP_FIRST_READ = 3'd4;
   localparam logic [2:0] OP_UPDATE_READ = 3'd5;
+  localparam logic [2:0] OP_WORD_WRITE = 3'd6;
+  localparam logic [2:0] OP_WORD_READ = 3'd7;
 
   // REMOTE REQUEST KINDS
   localparam logic [1:0] REQUEST_FACTOR = 2'd0;
@@ -52,7 +54,7 @@ package lu_pkg;
   localparam int REQUEST_STATION_CREDITS = 2;
   localparam int SERVER_FIFO_CREDITS = 4;
   localparam int RESPONSE_STATION_CREDITS = 16;
-  localparam int UPDATE_CREDITS = 4;
+  localparam int UPDATE_CREDITS = 8;
 
   // RING
   localparam logic [7:0] RING_ACCEPTED = 8'hA5;

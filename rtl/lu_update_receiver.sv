@@ -28,8 +28,8 @@ module lu_update_receiver
   // SCATTER BUFFER
   output logic             op_valid,
   input  logic             op_ready,
-  output logic [7:0]       op_addr,
-  output logic [31:0]      op_value
+  output logic [5:0]       op_word,
+  output logic [63:0]      op_data
 );
 
   // The ingress sends updates only while the sequencer is idle, so the receiver uses the
@@ -39,32 +39,36 @@ module lu_update_receiver
 
   // INPUT FIFO
   // An update that finds the FIFO empty is taken straight from the port register.
+  localparam int INDEX = $clog2(UPDATE_CREDITS);
+
   logic [UPDATE_CREDITS-1:0][2:0] slot_kind;
   logic [UPDATE_CREDITS-1:0][9:0] slot_addr;
   logic [UPDATE_CREDITS-1:0][63:0] slot_data;
-  logic [1:0] read_ptr;
-  logic [1:0] write_ptr;
-  logic [2:0] count;
+  logic [INDEX-1:0] read_ptr;
+  logic [INDEX-1:0] write_ptr;
+  logic [INDEX:0] count;
+  logic fifo_empty;
   logic push;
   logic pop;
   logic fifo_pop;
 
-  assign push = upd_valid && !(count == 3'd0 && pop);
-  assign fifo_pop = pop && count != 3'd0;
+  assign fifo_empty = count == '0;
+  assign push = upd_valid && !(fifo_empty && pop);
+  assign fifo_pop = pop && !fifo_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr <= 2'd0;
-      write_ptr <= 2'd0;
-      count <= 3'd0;
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (fifo_pop) begin
-        read_ptr <= read_ptr + 2'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + 3'(push) - 3'(fifo_pop);
+      count <= count + (INDEX+1)'(push) - (INDEX+1)'(fifo_pop);
     end
   end
 
@@ -73,7 +77,7 @@ module lu_update_receiver
 
     lu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_ptr == 2'(i)),
+      .enable      (push && write_ptr == INDEX'(i)),
       .reset       (!rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
@@ -101,11 +105,11 @@ module lu_update_receiver
   logic [9:0] head_next_addr;
   logic [63:0] head_data;
 
-  assign head_valid = count != 3'd0 || upd_valid;
-  assign head_kind = count != 3'd0 ? slot_kind[read_ptr] : upd_kind;
-  assign head_addr = count != 3'd0 ? slot_addr[read_ptr] : upd_addr;
+  assign head_valid = !fifo_empty || upd_valid;
+  assign head_kind = !fifo_empty ? slot_kind[read_ptr] : upd_kind;
+  assign head_addr = !fifo_empty ? slot_addr[read_ptr] : upd_addr;
   assign head_next_addr = head_addr + 10'd1;
-  assign head_data = count != 3'd0 ? slot_data[read_ptr] : upd_data;
+  assign head_data = !fifo_empty ? slot_data[read_ptr] : upd_data;
 
   // WRITE STAGE
   // A conductance value is read in one cycle and written back in the next, with the row and
@@ -131,8 +135,6 @@ module lu_update_receiver
   logic head_injection;
   logic head_blocked;
   logic head_go;
-  logic injection_half;
-  logic head_done;
 
   assign head_modify = head_kind == UPDATE_VALUE_PAIR || head_kind == UPDATE_VALUE;
   assign head_factor = head_kind == UPDATE_FACTOR;
@@ -155,16 +157,7 @@ module lu_update_receiver
   end
 
   assign head_go = head_valid && !head_blocked;
-  assign head_done = head_go && !(head_injection && !injection_half);
-  assign pop = head_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      injection_half <= 1'b0;
-    end else if (head_go && head_injection) begin
-      injection_half <= !injection_half;
-    end
-  end
+  assign pop = head_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,13 +167,21 @@ module lu_update_receiver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_go && head_modify) begin
-      write_pair <= head_kind == UPDATE_VALUE_PAIR;
-      write_addr <= head_addr;
-      write_low <= head_data[31:0];
-      write_high <= head_data[63:32];
-    end
+  logic write_clk;
+
+  lu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (head_go && head_modify),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_pair <= head_kind == UPDATE_VALUE_PAIR;
+    write_addr <= head_addr;
+    write_low <= head_data[31:0];
+    write_high <= head_data[63:32];
   end
 
   // FACTOR STORE
@@ -214,17 +215,17 @@ module lu_update_receiver
   assign col_data = head_data;
 
   // SCATTER BUFFER
-  // Each injection word is written as two rows through the pipeline.
+  // Each injection word is one word write through the pipeline.
   assign op_valid = head_valid && head_injection;
-  assign op_addr = {1'b0, head_addr[5:0], injection_half};
-  assign op_value = injection_half ? head_data[63:32] : head_data[31:0];
+  assign op_word = head_addr[5:0];
+  assign op_data = head_data;
 
   // CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_credit <= 1'b0;
     end else begin
-      upd_credit <= head_done;
+      upd_credit <= head_go;
     end
   end
 

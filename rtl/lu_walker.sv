@@ -60,7 +60,13 @@ module lu_walker
   input  logic        res_valid,
   input  logic [31:0] res_data,
   input  logic [1:0]  res_tag,
+  input  logic        res_word_valid,
+  input  logic [63:0] res_word,
   input  logic        pipe_idle,
+  output logic        put_valid,
+  input  logic        put_ready,
+  output logic [7:0]  put_row,
+  output logic [31:0] put_value,
 
   // WRITE-BACK
   output logic        stage_valid,
@@ -89,8 +95,6 @@ module lu_walker
   // RESULT TAGS
   localparam logic [1:0] TAG_PRE = 2'd0;
   localparam logic [1:0] TAG_STAGE = 2'd1;
-  localparam logic [1:0] TAG_LOW = 2'd2;
-  localparam logic [1:0] TAG_HIGH = 2'd3;
 
   // STORE READ DESTINATIONS
   localparam logic [1:0] DEST_UPPER = 2'd0;
@@ -105,12 +109,16 @@ module lu_walker
 
   localparam logic [31:0] FP_MINUS_ONE = 32'hBF80_0000;
 
-  localparam int JOB_DEPTH = 4;
+  localparam int JOB_DEPTH = 8;
   localparam int JOB_INDEX = $clog2(JOB_DEPTH);
+  localparam int STREAM_DEPTH = 4;
+  localparam int STREAM_INDEX = $clog2(STREAM_DEPTH);
   localparam int ENTRY_DEPTH = 8;
   localparam int ENTRY_INDEX = $clog2(ENTRY_DEPTH);
-  localparam int PRE_DEPTH = 4;
+  localparam int PRE_DEPTH = 8;
   localparam int PRE_INDEX = $clog2(PRE_DEPTH);
+  localparam int DIAGONAL_DEPTH = 8;
+  localparam int DIAGONAL_INDEX = $clog2(DIAGONAL_DEPTH);
   localparam int UPPER_DEPTH = 2;
   localparam int CACHE_DEPTH = 8;
 
@@ -150,6 +158,48 @@ module lu_walker
     logic last;                           // the column's last section
   } job_t;
 
+  // The op issuer needs only a few fields of a job, and only these are kept for all JOB_DEPTH
+  // jobs. The rest is read by the stream reader and the prefetcher, which never work more
+  // than STREAM_DEPTH jobs behind the tail.
+  typedef struct packed {
+    job_kind_t kind;
+    pre_t pre;
+    logic [31:0] value;
+    logic [7:0] count;
+    logic [6:0] column;
+  } body_t;
+
+  typedef struct packed {
+    logic [7:0] row;
+    logic [9:0] address;
+    logic lead;
+    logic [9:0] sums_address;
+    logic [3:0] sums_count;
+    logic [2:0] server;
+    logic [1:0] section;
+    logic single;
+    logic last;
+  } plan_t;
+
+  function automatic job_t join_job(input body_t body, input plan_t plan);
+    job_t joined;
+    joined.kind = body.kind;
+    joined.pre = body.pre;
+    joined.value = body.value;
+    joined.count = body.count;
+    joined.column = body.column;
+    joined.row = plan.row;
+    joined.address = plan.address;
+    joined.lead = plan.lead;
+    joined.sums_address = plan.sums_address;
+    joined.sums_count = plan.sums_count;
+    joined.server = plan.server;
+    joined.section = plan.section;
+    joined.single = plan.single;
+    joined.last = plan.last;
+    return joined;
+  endfunction
+
   function automatic logic [7:0] section_bound(input column_t word, input logic [2:0] index);
     case (index)
       3'd0: section_bound = 8'd0;
@@ -178,7 +228,8 @@ module lu_walker
 
   // JOB FIFO
   // The op issuer pops at job_head; the stream reader runs ahead at job_stream.
-  job_t [JOB_DEPTH-1:0] jobs;
+  body_t [JOB_DEPTH-1:0] bodies;
+  plan_t [STREAM_DEPTH-1:0] plans;
   logic [JOB_INDEX-1:0] job_head;
   logic [JOB_INDEX-1:0] job_stream;
   logic [JOB_INDEX-1:0] job_tail;
@@ -192,9 +243,9 @@ module lu_walker
   job_t job;                              // at the op issuer
   job_t stream_job;                       // at the stream reader
 
-  assign job_room = job_count != (JOB_INDEX+1)'(JOB_DEPTH);
-  assign job = jobs[job_head];
-  assign stream_job = jobs[job_stream];
+  assign job_room = job_count != (JOB_INDEX+1)'(JOB_DEPTH) && stream_count != (JOB_INDEX+1)'(STREAM_DEPTH);
+  assign job = join_job(bodies[job_head], '0);
+  assign stream_job = join_job(bodies[job_stream], plans[job_stream[STREAM_INDEX-1:0]]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,10 +269,63 @@ module lu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      jobs[job_tail] <= job_new;
+  // Job slots take a new job without logic in front of them.
+  body_t body_new;
+  plan_t plan_new;
+
+  always_comb begin
+    body_new.kind = job_new.kind;
+    body_new.pre = job_new.pre;
+    body_new.value = job_new.value;
+    body_new.count = job_new.count;
+    body_new.column = job_new.column;
+    plan_new.row = job_new.row;
+    plan_new.address = job_new.address;
+    plan_new.lead = job_new.lead;
+    plan_new.sums_address = job_new.sums_address;
+    plan_new.sums_count = job_new.sums_count;
+    plan_new.server = job_new.server;
+    plan_new.section = job_new.section;
+    plan_new.single = job_new.single;
+    plan_new.last = job_new.last;
+  end
+
+  for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_body_slot
+    logic slot_clk;
+    body_t slot;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push && job_tail == JOB_INDEX'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= body_new;
     end
+
+    assign bodies[i] = slot;
+  end
+
+  for (genvar i = 0; i < STREAM_DEPTH; i++) begin : g_plan_slot
+    logic slot_clk;
+    plan_t slot;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push && job_tail[STREAM_INDEX-1:0] == STREAM_INDEX'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= plan_new;
+    end
+
+    assign plans[i] = slot;
   end
 
   // PLANNER
@@ -352,10 +456,18 @@ module lu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (col_data_valid && col_ahead) begin
-      next_word <= col_data;
-    end
+  logic next_word_clk;
+
+  lu_clock_gate u_next_word_gate (
+    .clk         (clk),
+    .enable      (col_data_valid && col_ahead),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_word_clk)
+  );
+
+  always_ff @(posedge next_word_clk) begin
+    next_word <= col_data;
   end
 
   assign column_ready_now = next_state == NEXT_READY || next_state == NEXT_PENDING && col_data_valid;
@@ -617,19 +729,45 @@ module lu_walker
   end
 
   // Planner words
-  always_ff @(posedge clk) begin
-    if (planner == PL_COLUMN_WAIT && col_data_valid) begin
-      kword <= col_data;
-    end else if (column_finish && column_ready_now) begin
-      kword <= column_word_now;
-    end
-    if (planner == PL_JCOLUMN_WAIT && col_data_valid) begin
-      jword <= col_data;
-    end
-    if (planner == PL_UENTRY && planner_col && col_valid && col_ready) begin
-      entry <= upper_head;
-      entry_value <= upper_value;
-    end
+  logic kword_clk;
+  logic jword_clk;
+  logic entry_clk;
+
+  lu_clock_gate u_kword_gate (
+    .clk         (clk),
+    .enable      (planner == PL_COLUMN_WAIT && col_data_valid || column_finish && column_ready_now),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (kword_clk)
+  );
+
+  lu_clock_gate u_jword_gate (
+    .clk         (clk),
+    .enable      (planner == PL_JCOLUMN_WAIT && col_data_valid),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (jword_clk)
+  );
+
+  lu_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (planner == PL_UENTRY && planner_col && col_valid && col_ready),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge kword_clk) begin
+    kword <= planner == PL_COLUMN_WAIT ? col_data : column_word_now;
+  end
+
+  always_ff @(posedge jword_clk) begin
+    jword <= col_data;
+  end
+
+  always_ff @(posedge entry_clk) begin
+    entry <= upper_head;
+    entry_value <= upper_value;
   end
 
   // Pending columns
@@ -674,10 +812,23 @@ module lu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_result) begin
-      cache[stage_returned[2:0]] <= res_data;
+  for (genvar i = 0; i < CACHE_DEPTH; i++) begin : g_cache_slot
+    logic slot_clk;
+    logic [31:0] slot;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_result && stage_returned[2:0] == 3'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= res_data;
     end
+
+    assign cache[i] = slot;
   end
 
   // U ENTRY READER
@@ -756,15 +907,12 @@ module lu_walker
   end
 
   // STREAM READER
-  // For the job at job_stream: the partial-sum requests, then either the multiplier read and
-  // the remote request, or the diagonal, the multiplier read and the entries together. A job's
-  // first phase runs in the cycle the job is taken up. Partial sums are applied here too, ahead
-  // of the multiplier read, while the op issuer works on earlier jobs.
-  typedef enum logic [3:0] {
+  // For the job at job_stream: the partial sums, then either the multiplier read and the remote
+  // request, or the diagonal, the multiplier read and the entries together. A job's first phase
+  // runs in the cycle the job is taken up. Partial sums are applied here, ahead of the
+  // multiplier read, while the op issuer works on earlier jobs. Their requests went out ahead.
+  typedef enum logic [2:0] {
     ST_IDLE,
-    ST_SUMS_READ,
-    ST_SUMS_WAIT,
-    ST_SUMS_REQUEST,
     ST_SUMS_APPLY,
     ST_PRE,
     ST_REMOTE,
@@ -779,19 +927,11 @@ module lu_walker
   logic taken;                            // a job is taken up in this cycle
   logic [9:0] stream_addr;
   logic [7:0] stream_remaining;
-  logic [9:0] sums_addr;
-  logic [3:0] sums_remaining;
   logic [9:0] fetch_addr;
   logic [7:0] fetch_remaining;
-  logic [9:0] sums_read_addr;
-  logic [3:0] sums_read_remaining;
   logic [4:0] stream_group;
-  logic [31:0] lead_value;
-  logic lead_asked;                       // the diagonal read is issued
-  logic lead_landed;
-  logic [PRE_INDEX-1:0] lead_slot;        // pre FIFO entry of the stream job
+  logic lead_ok;                          // no diagonal, or it is in the diagonal FIFO
   logic pre_left;                         // the multiplier read is still to be issued
-  logic fetch_lead;
   logic fetch_entry;
   logic fetch_pre;
   logic [3:0] entry_count;
@@ -800,6 +940,10 @@ module lu_walker
   logic [3:0] entry_total;
   logic entry_credit;
   logic stream_read;
+  logic ask_read;                         // from the prefetcher: a partial-sum source read
+  logic ask_lead;                         // from the prefetcher: a diagonal read
+  logic ask_remote;                       // from the prefetcher: the request of a one-group remote column
+  logic stream_asked;                     // the prefetcher has passed the stream job
   logic [1:0] stream_part;
   logic stream_last;
   logic stream_writes;
@@ -809,10 +953,16 @@ module lu_walker
   logic lead_read_done;
   logic entry_write;
   logic entry_pop;
-  logic pre_issue;
+  logic pre_issue;                        // the multiplier read goes out on its own
+  logic pre_take;                         // the multiplier read goes out, alone or fused
+  logic fuse_entry;
+  logic fuse_sum;
+  logic fuse_response;
+  logic response_take;                    // from the op issuer: the head remote response is used
+  logic entry_zero;                       // from the op issuer: the head entry is a zero L value
+  logic entry_take;                       // from the op issuer: the head entry is used
   logic [PRE_INDEX:0] pre_tail;           // next pre FIFO entry to take
   logic hoist_free;
-  logic write_load;
   logic [3:0] sums_left;                  // partial sums of the stream job still to apply
   logic sums_take;
   logic sums_load;
@@ -839,7 +989,7 @@ module lu_walker
     if (!taken) begin
       phase = stream;
     end else if (stream_job.sums_count != 4'd0) begin
-      phase = ST_SUMS_READ;
+      phase = ST_SUMS_APPLY;
     end else begin
       phase = after_sums;
     end
@@ -847,19 +997,15 @@ module lu_walker
 
   assign fetch_addr = taken ? stream_job.address : stream_addr;
   assign fetch_remaining = taken ? stream_job.count : stream_remaining;
-  assign sums_read_addr = taken ? stream_job.sums_address : sums_addr;
-  assign sums_read_remaining = taken ? stream_job.sums_count : sums_remaining;
 
   assign entry_total = entry_count + entry_outstanding;
   assign entry_credit = entry_total < 4'(ENTRY_DEPTH);
 
-  // In the fetch phase the diagonal goes first, then the entries; the multiplier read goes out
-  // whenever it may.
-  assign fetch_lead = phase == ST_FETCH && stream_job.lead && !(lead_asked && !taken);
-  assign fetch_entry = phase == ST_FETCH && !fetch_lead && fetch_remaining != 8'd0 && entry_credit;
+  // In the fetch phase the entries go out one a cycle and the multiplier read whenever it may.
+  assign fetch_entry = phase == ST_FETCH && fetch_remaining != 8'd0 && entry_credit;
   assign fetch_pre = phase == ST_FETCH && (taken ? stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE : pre_left);
 
-  assign stream_read = !upper_read && (fetch_lead || fetch_entry || phase == ST_SUMS_READ && !req_valid);
+  assign stream_read = !upper_read && !ask_read && !ask_lead && fetch_entry;
   assign sums_read_done = fac_data_valid && fac_data_tag[6:5] == DEST_SUMS;
   assign lead_read_done = fac_data_valid && fac_data_tag[6:5] == DEST_LEAD;
   assign entry_write = fac_data_valid && fac_data_tag[6:5] == DEST_ENTRIES;
@@ -877,17 +1023,178 @@ module lu_walker
 
   assign stream_last = fetch_remaining == 8'd1 && stream_job.last;
 
-  // Store reads, the U entry reader first
+  // PREFETCH
+  // Reads the diagonal and the partial-sum sources of the jobs from job_stream on and sends
+  // the partial-sum requests, so that the stream reader seldom waits for either. It also
+  // sends the request of a remote column that fits one group. It is never behind the stream
+  // reader, which waits for a diagonal, a response or a request that is not asked for yet,
+  // so a job cannot leave the FIFO before the prefetcher has passed it.
+  typedef enum logic [2:0] {
+    ASK_IDLE,
+    ASK_LEAD,
+    ASK_READ,
+    ASK_WAIT,
+    ASK_REQUEST,
+    ASK_REMOTE
+  } ask_t;
+
+  ask_t ask;
+  logic [JOB_INDEX-1:0] ask_ptr;
+  logic [JOB_INDEX:0] ask_count;           // jobs not yet passed by the prefetcher
+  job_t ask_job;
+  logic [9:0] ask_addr;
+  logic [3:0] ask_left;
+  logic ask_next;
+  logic ask_single;
+  logic [JOB_INDEX:0] multi_ahead;        // remote jobs of several groups between the two readers
+
+  // Diagonal FIFO: the diagonals of back-sweep jobs in job order, one for each pre entry.
+  // A multiplier read goes out only after its diagonal has landed, so each read result goes
+  // straight to the scaling multiplier. The write-back holds no staging entries in a sweep,
+  // so that multiplier always takes it. A diagonal leaves with its read result, before its pre
+  // entry is free, so this FIFO may be shallower. Its pointers count like the pre pointers,
+  // so that they can be compared.
+  logic [DIAGONAL_DEPTH-1:0][31:0] diagonals;
+  logic [PRE_INDEX:0] diagonal_asked;
+  logic [PRE_INDEX:0] diagonal_tail;
+  logic [PRE_INDEX:0] diagonal_head;
+
+  assign ask_job = join_job(bodies[ask_ptr], plans[ask_ptr[STREAM_INDEX-1:0]]);
+  assign ask_read = ask == ASK_READ && !upper_read;
+  assign ask_lead = ask == ASK_LEAD && !upper_read && diagonal_asked - diagonal_head != (PRE_INDEX+1)'(DIAGONAL_DEPTH);
+  // Responses come back in request order, so a remote column of several groups, whose later
+  // groups the stream reader asks for, holds back every request of the jobs behind it.
+  assign ask_single = ask_job.kind == JOB_REMOTE && ask_job.single;
+  assign ask_remote = ask == ASK_REMOTE && !req_valid && multi_ahead == '0;
+  assign ask_next = ask == ASK_IDLE && ask_count != '0 && !ask_job.lead && ask_job.sums_count == 4'd0 && !ask_single
+                    || ask == ASK_LEAD && ask_lead && fac_ready && ask_job.sums_count == 4'd0
+                    || ask == ASK_REQUEST && req_ready && ask_left == 4'd1
+                    || ask_remote;
+  assign stream_asked = ask_count != stream_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ask <= ASK_IDLE;
+      ask_ptr <= '0;
+      ask_count <= '0;
+    end else begin
+      if (ask_next) begin
+        ask_ptr <= ask_ptr + 1'b1;
+      end
+      ask_count <= ask_count + (JOB_INDEX+1)'(job_push) - (JOB_INDEX+1)'(ask_next);
+      case (ask)
+        ASK_IDLE: begin
+          if (ask_count != '0 && ask_job.lead) begin
+            ask <= ASK_LEAD;
+          end else if (ask_count != '0 && ask_job.sums_count != 4'd0) begin
+            ask <= ASK_READ;
+          end else if (ask_count != '0 && ask_single) begin
+            ask <= ASK_REMOTE;
+          end
+        end
+        ASK_REMOTE: begin
+          if (ask_remote) begin
+            ask <= ASK_IDLE;
+          end
+        end
+        ASK_LEAD: begin
+          if (ask_lead && fac_ready && ask_job.sums_count != 4'd0) begin
+            ask <= ASK_READ;
+          end else if (ask_lead && fac_ready) begin
+            ask <= ASK_IDLE;
+          end
+        end
+        ASK_READ: begin
+          if (ask_read && fac_ready) begin
+            ask <= ASK_WAIT;
+          end
+        end
+        ASK_WAIT: begin
+          if (sums_read_done) begin
+            ask <= ASK_REQUEST;
+          end
+        end
+        default: begin
+          if (req_ready && ask_left == 4'd1) begin
+            ask <= ASK_IDLE;
+          end else if (req_ready) begin
+            ask <= ASK_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      multi_ahead <= '0;
+    end else begin
+      multi_ahead <= multi_ahead + (JOB_INDEX+1)'(ask_next && ask_job.kind == JOB_REMOTE && !ask_job.single)
+                                 - (JOB_INDEX+1)'(stream_next && stream_job.kind == JOB_REMOTE && !stream_job.single);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      diagonal_asked <= '0;
+      diagonal_tail <= '0;
+      diagonal_head <= '0;
+    end else begin
+      if (ask_lead && fac_ready) begin
+        diagonal_asked <= diagonal_asked + 1'b1;
+      end
+      if (lead_read_done) begin
+        diagonal_tail <= diagonal_tail + 1'b1;
+      end
+      if (scale_valid) begin
+        diagonal_head <= diagonal_head + 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DIAGONAL_DEPTH; i++) begin : g_diagonal_slot
+    logic slot_clk;
+    logic [31:0] slot;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lead_read_done && diagonal_tail[DIAGONAL_INDEX-1:0] == DIAGONAL_INDEX'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= fac_data[31:0];
+    end
+
+    assign diagonals[i] = slot;
+  end
+
+  // The stream job's diagonal is the next one after those of the pre entries taken so far.
+  assign lead_ok = !stream_job.lead || diagonal_tail != pre_tail;
+
+  always_ff @(posedge clk) begin
+    if (ask == ASK_IDLE) begin
+      ask_addr <= ask_job.sums_address;
+      ask_left <= ask_job.sums_count;
+    end else if (ask == ASK_REQUEST && req_ready) begin
+      ask_addr <= ask_addr + 10'd1;
+      ask_left <= ask_left - 4'd1;
+    end
+  end
+
+  // Store reads: the U entry reader, the prefetcher, the stream reader
   always_comb begin
-    fac_valid = upper_read || stream_read;
+    fac_valid = upper_read || stream_read || ask_read || ask_lead;
     if (upper_read) begin
       fac_addr = upper_addr;
       fac_tag = {DEST_UPPER, 5'd0};
-    end else if (fetch_lead) begin
-      fac_addr = stream_job.value[9:0];
+    end else if (ask_lead) begin
+      fac_addr = ask_job.value[9:0];
       fac_tag = {DEST_LEAD, 5'd0};
-    end else if (phase == ST_SUMS_READ) begin
-      fac_addr = sums_read_addr;
+    end else if (ask_read) begin
+      fac_addr = ask_addr;
       fac_tag = {DEST_SUMS, 5'd0};
     end else begin
       fac_addr = fetch_addr;
@@ -908,12 +1215,16 @@ module lu_walker
     request_column = stream_job.column;
     request_group = 5'd0;
     request_kind = REQUEST_FACTOR;
-    if (phase == ST_REMOTE && !req_valid) begin
+    if (phase == ST_REMOTE && !stream_job.single && !req_valid) begin
       request_load = 1'b1;
+    end else if (ask_remote) begin
+      request_load = 1'b1;
+      request_server = ask_job.server;
+      request_column = ask_job.column;
     end else if (phase == ST_REMOTE_WAIT && remote_next) begin
       request_load = 1'b1;
       request_group = stream_group + 5'd1;
-    end else if (phase == ST_SUMS_WAIT && sums_read_done) begin
+    end else if (ask == ASK_WAIT && sums_read_done) begin
       request_load = 1'b1;
       request_server = fac_data[44:42];
       request_column = fac_data[51:45];
@@ -935,7 +1246,7 @@ module lu_walker
     if (request_load) begin
       req_server <= request_server;
       req_column <= request_column;
-      req_section <= stream_job.section;
+      req_section <= ask_remote ? ask_job.section : stream_job.section;
       req_group <= request_group;
       req_kind <= request_kind;
     end
@@ -944,49 +1255,29 @@ module lu_walker
   // Phase sequence
   logic fetch_finished;
 
-  assign fetch_finished = !fetch_lead && (!stream_job.lead || lead_landed && !taken || lead_read_done)
-                          && (fetch_remaining == 8'd0 || fetch_remaining == 8'd1 && fetch_entry && stream_read && fac_ready)
-                          && (!(taken ? stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE : pre_left) || pre_issue);
+  assign fetch_finished = (fetch_remaining == 8'd0 || fetch_remaining == 8'd1 && fetch_entry && stream_read && fac_ready)
+                          && (!(taken ? stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE : pre_left) || pre_take);
 
   always_comb begin
     phase_next = phase;
     case (phase)
-      ST_SUMS_READ: begin
-        if (stream_read && fac_ready) begin
-          phase_next = ST_SUMS_WAIT;
-        end
-      end
-      ST_SUMS_WAIT: begin
-        if (sums_read_done) begin
-          phase_next = ST_SUMS_REQUEST;
-        end
-      end
-      ST_SUMS_REQUEST: begin
-        if (req_ready) begin
-          if (sums_remaining != 4'd1) begin
-            phase_next = ST_SUMS_READ;
-          end else begin
-            phase_next = ST_SUMS_APPLY;
-          end
-        end
-      end
       ST_SUMS_APPLY: begin
         if (sums_take && sums_left == 4'd1) begin
           phase_next = after_sums;
         end
       end
       ST_PRE: begin
-        if (pre_issue) begin
+        if (pre_take) begin
           phase_next = ST_REMOTE;
         end
       end
       ST_REMOTE: begin
-        if (!req_valid) begin
-          if (stream_job.single) begin
+        if (stream_job.single) begin
+          if (stream_asked) begin
             phase_next = ST_IDLE;
-          end else begin
-            phase_next = ST_REMOTE_WAIT;
           end
+        end else if (!req_valid) begin
+          phase_next = ST_REMOTE_WAIT;
         end
       end
       ST_REMOTE_WAIT: begin
@@ -1017,8 +1308,9 @@ module lu_walker
   end
 
   // Partial sums, applied once no earlier operation still to be issued writes the row
-  assign sums_take = phase == ST_SUMS_APPLY && q_valid && (q_void || sums_load);
-  assign sums_load = phase == ST_SUMS_APPLY && q_valid && !q_void && hoist_free && (!op_valid || op_ready) && !write_load;
+  assign sums_take = phase == ST_SUMS_APPLY && !taken && q_valid && (q_void || sums_load);
+  assign sums_load = phase == ST_SUMS_APPLY && !taken && q_valid && !q_void && hoist_free && (!op_valid || op_ready)
+                     && !(sums_left == 4'd1 && pre_left && !lead_ok);
 
   always_ff @(posedge clk) begin
     if (taken) begin
@@ -1031,8 +1323,6 @@ module lu_walker
   always_ff @(posedge clk) begin
     stream_addr <= fetch_addr + 10'(fetch_entry && stream_read && fac_ready);
     stream_remaining <= fetch_remaining - 8'(fetch_entry && stream_read && fac_ready);
-    sums_addr <= sums_read_addr + 10'(phase == ST_SUMS_REQUEST && req_ready);
-    sums_remaining <= sums_read_remaining - 4'(phase == ST_SUMS_REQUEST && req_ready);
     if (taken) begin
       stream_group <= 5'd0;
     end else if (phase == ST_REMOTE_WAIT && remote_next) begin
@@ -1042,34 +1332,13 @@ module lu_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead_asked <= 1'b0;
-      lead_landed <= 1'b0;
       pre_left <= 1'b0;
     end else begin
-      if (fetch_lead && stream_read && fac_ready) begin
-        lead_asked <= 1'b1;
-      end else if (taken) begin
-        lead_asked <= 1'b0;
-      end
-      if (lead_read_done) begin
-        lead_landed <= 1'b1;
-      end else if (taken) begin
-        lead_landed <= 1'b0;
-      end
       if (taken) begin
-        pre_left <= (stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE) && !pre_issue;
-      end else if (pre_issue) begin
+        pre_left <= (stream_job.pre == PRE_READ || stream_job.pre == PRE_SCALE) && !pre_take;
+      end else if (pre_take) begin
         pre_left <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lead_read_done) begin
-      lead_value <= fac_data[31:0];
-    end
-    if (pre_issue) begin
-      lead_slot <= pre_tail[PRE_INDEX-1:0];
     end
   end
 
@@ -1170,67 +1439,94 @@ module lu_walker
 
   // PRE FIFO
   // Multipliers fetched ahead of the op issuer, in job order. In the back sweep each one is
-  // also scaled by the diagonal and written back as x(j).
+  // also scaled by the diagonal on its way back and put into the buffer as x(j).
   //   tail     next entry to take, with the multiplier read
   //   fill     next entry to get its read result
-  //   scale    next entry to go to the scaling multiplier
   //   product  next entry to get its product
-  //   write    next entry to write x(j) to the buffer
+  //   write    next entry to put x(j) into the buffer
   //   head     next entry for the op issuer
   logic [PRE_DEPTH-1:0][7:0] pre_row;
-  logic [PRE_DEPTH-1:0][31:0] pre_diagonal;
   logic [PRE_DEPTH-1:0][31:0] pre_value;
-  logic [PRE_DEPTH-1:0] pre_diagonal_ready;
   logic [PRE_INDEX:0] pre_fill;
-  logic [PRE_INDEX:0] pre_scale;
   logic [PRE_INDEX:0] pre_product;
   logic [PRE_INDEX:0] pre_write;
   logic [PRE_INDEX:0] pre_head;
   logic pre_room;
   logic pre_result;
+  logic [PRE_DEPTH-1:0] pre_has;          // the entry holds its multiplier (x(j) in the back sweep)
   logic pre_ready;
   logic pre_pop;
   logic hoist_ok;
 
-  assign pre_room = pre_tail - pre_head != (PRE_INDEX+1)'(PRE_DEPTH);
+  // An entry stays taken until its x(j) is in the buffer, so the op issuer may run ahead of
+  // the puts.
+  assign pre_room = pre_tail - pre_head != (PRE_INDEX+1)'(PRE_DEPTH)
+                    && !(back && pre_tail - pre_write == (PRE_INDEX+1)'(PRE_DEPTH));
   assign pre_result = res_valid && res_tag == TAG_PRE;
-  assign pre_ready = back ? pre_head != pre_write : pre_head != pre_fill;
-  assign write_load = back && pre_write != pre_product && (!op_valid || op_ready);
+  assign pre_ready = pre_head != pre_tail && pre_has[pre_head[PRE_INDEX-1:0]];
 
   // A write or read of the stream job's row may pass operations of earlier jobs that are still
   // to be issued, as long as none of them writes that row. Remote entries are unknown until
   // they arrive, so nothing passes a remote job.
   assign hoist_free = (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0) && remote_passed == '0 && !row_busy;
-  assign hoist_ok = hoist_free && pre_room;
-  assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && (!op_valid || op_ready) && !write_load;
+  assign hoist_ok = hoist_free && pre_room && lead_ok;
+  assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && (!op_valid || op_ready);
 
-  // The diagonal may land before or after the multiplier read is issued.
-  assign scale_valid = back && pre_scale != pre_fill && pre_diagonal_ready[pre_scale[PRE_INDEX-1:0]];
-  assign scale_a = pre_value[pre_scale[PRE_INDEX-1:0]];
-  assign scale_b = pre_diagonal[pre_scale[PRE_INDEX-1:0]];
+  // FUSED MULTIPLIER READ
+  // When the last earlier writer of the stream job's row is the update being loaded, that
+  // update returns its result in place of a separate read. The same holds for the last
+  // partial sum of the job, and for a remote response when the remote job at the head is
+  // the only one the stream reader has passed, because a column updates a row at most once.
+  logic fuse_free;
+
+  assign fuse_free = (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0) && remote_passed == '0
+                     && (row_hit & ~(ENTRY_DEPTH'(1) << entry_head)) == '0 && row_hit[entry_head]
+                     && pre_room && lead_ok && job_head != job_stream;
+  assign fuse_entry = (phase == ST_PRE || fetch_pre) && fuse_free && entry_take
+                      && (job.kind == JOB_UPDATE && !entry_zero || job.kind == JOB_SOLVE);
+  assign fuse_sum = sums_load && sums_left == 4'd1 && pre_left && pre_room && lead_ok;
+  assign fuse_response = (phase == ST_PRE || fetch_pre) && response_take && !q_void && q_row[7:0] == stream_job.row
+                         && (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0)
+                         && remote_passed == (JOB_INDEX+1)'(1) && !row_busy
+                         && pre_room && lead_ok && job_head != job_stream;
+  assign pre_take = pre_issue || fuse_entry || fuse_sum || fuse_response;
+
+  // x(j) goes into its row through the pipeline's put port, off the op stream.
+  assign put_valid = back && pre_write != pre_product;
+  assign put_row = pre_row[pre_write[PRE_INDEX-1:0]];
+  assign put_value = pre_value[pre_write[PRE_INDEX-1:0]];
+
+  assign scale_valid = back && pre_result;
+  assign scale_a = res_data;
+  assign scale_b = diagonals[diagonal_head[DIAGONAL_INDEX-1:0]];
+
+  // Multipliers in: read results, or x(j) in the back sweep
+  logic pre_in_valid;
+  logic [PRE_INDEX-1:0] pre_in_slot;
+  logic [31:0] pre_in;
+
+  assign pre_in_valid = back ? scale_done : pre_result;
+  assign pre_in_slot = back ? pre_product[PRE_INDEX-1:0] : pre_fill[PRE_INDEX-1:0];
+  assign pre_in = back ? scale_result : res_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || seq_start) begin
       pre_tail <= '0;
       pre_fill <= '0;
-      pre_scale <= '0;
       pre_product <= '0;
       pre_write <= '0;
       pre_head <= '0;
     end else begin
-      if (pre_issue) begin
+      if (pre_take) begin
         pre_tail <= pre_tail + 1'b1;
       end
       if (pre_result) begin
         pre_fill <= pre_fill + 1'b1;
       end
-      if (scale_valid && scale_ready) begin
-        pre_scale <= pre_scale + 1'b1;
-      end
       if (scale_done) begin
         pre_product <= pre_product + 1'b1;
       end
-      if (write_load) begin
+      if (put_valid && put_ready) begin
         pre_write <= pre_write + 1'b1;
       end
       if (pre_pop) begin
@@ -1241,34 +1537,51 @@ module lu_walker
 
   for (genvar i = 0; i < PRE_DEPTH; i++) begin : g_pre_slot
     logic issued_here;
-    logic lead_here;
+    logic filled_here;
+    logic row_clk;
+    logic value_clk;
+    logic [7:0] row;
+    logic [31:0] value;
 
-    assign issued_here = pre_issue && pre_tail[PRE_INDEX-1:0] == PRE_INDEX'(i);
-    assign lead_here = lead_read_done && !taken && !pre_left && lead_slot == PRE_INDEX'(i);
+    assign issued_here = pre_take && pre_tail[PRE_INDEX-1:0] == PRE_INDEX'(i);
+    assign filled_here = pre_in_valid && pre_in_slot == PRE_INDEX'(i);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pre_diagonal_ready[i] <= 1'b0;
+        pre_has[i] <= 1'b0;
       end else if (issued_here) begin
-        pre_diagonal_ready[i] <= !stream_job.lead || lead_landed && !taken || lead_read_done;
-      end else if (lead_here) begin
-        pre_diagonal_ready[i] <= 1'b1;
+        pre_has[i] <= 1'b0;
+      end else if (filled_here) begin
+        pre_has[i] <= 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issued_here) begin
-        pre_row[i] <= stream_job.row;
-        pre_diagonal[i] <= lead_read_done ? fac_data[31:0] : lead_value;
-      end else if (lead_here) begin
-        pre_diagonal[i] <= fac_data[31:0];
-      end
-      if (scale_done && pre_product[PRE_INDEX-1:0] == PRE_INDEX'(i)) begin
-        pre_value[i] <= scale_result;
-      end else if (pre_result && pre_fill[PRE_INDEX-1:0] == PRE_INDEX'(i)) begin
-        pre_value[i] <= res_data;
-      end
+    lu_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (issued_here),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    lu_clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      (filled_here),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= stream_job.row;
     end
+
+    always_ff @(posedge value_clk) begin
+      value <= pre_in;
+    end
+
+    assign pre_row[i] = row;
+    assign pre_value[i] = value;
   end
 
   // OP ISSUER
@@ -1293,20 +1606,19 @@ module lu_walker
   logic [31:0] load_c;
   logic [1:0] load_tag;
   logic body_local;
-  logic entry_zero;
-  logic entry_take;
-  logic response_take;
   logic [7:0] solve_target;
   logic body_end;
   logic [6:0] words_issued;
-  logic readout_half;
   logic [6:0] credits;
 
   assign job_valid = job_count != '0 && !readout;
   assign job_remaining = started ? remaining : job.count;
   assign job_fetched = job.pre == PRE_READ || job.pre == PRE_SCALE;
   assign cache_lag = stage_returned - job.value[9:0] - 10'd1;
-  assign multiplier_ready = job.pre == PRE_CACHE ? !cache_lag[9] : !job_fetched || pre_ready;
+  // A back-sweep column without U entries leaves as soon as its read is out, because only its
+  // put still needs x(j).
+  assign multiplier_ready = job.pre == PRE_CACHE ? !cache_lag[9]
+                            : !job_fetched || pre_ready || back && job.count == 8'd0 && pre_head != pre_tail;
   assign in_body = job_valid && multiplier_ready;
 
   always_comb begin
@@ -1320,7 +1632,7 @@ module lu_walker
   end
 
   assign op_free = !op_valid || op_ready;
-  assign issuer_free = op_free && !write_load && !sums_load && !pre_issue;
+  assign issuer_free = op_free && !sums_load && !pre_issue;
   assign body_local = job.kind != JOB_REMOTE;
   assign entry_zero = head_entry.value[30:0] == 31'd0;
   assign solve_target = head_entry.owner == unit_id ? {1'b0, head_entry.local_index} : {1'b1, head_entry.slot};
@@ -1357,26 +1669,17 @@ module lu_walker
     load_b = multiplier;
     load_c = head_entry.value;
     load_tag = TAG_PRE;
-    if (write_load) begin
+    if (sums_load) begin
       op_load = 1'b1;
-      load_kind = OP_WRITE;
-      load_addr = pre_row[pre_write[PRE_INDEX-1:0]];
-      load_c = pre_value[pre_write[PRE_INDEX-1:0]];
-    end else if (sums_load) begin
-      op_load = 1'b1;
-      load_kind = OP_UPDATE;
+      load_kind = fuse_sum ? OP_UPDATE_READ : OP_UPDATE;
       load_b = q_value;
       load_c = FP_MINUS_ONE;
     end else if (pre_issue) begin
       op_load = 1'b1;
     end else if (readout) begin
-      op_load = op_free && words_issued != 7'd64 && (readout_half || credits != 7'd0);
-      load_addr = {1'b0, words_issued[5:0], readout_half};
-      if (readout_half) begin
-        load_tag = TAG_HIGH;
-      end else begin
-        load_tag = TAG_LOW;
-      end
+      op_load = op_free && words_issued != 7'd64 && credits != 7'd0;
+      load_kind = OP_WORD_READ;
+      load_addr = {1'b0, words_issued[5:0], 1'b0};
     end else if (entry_take) begin
       load_addr = head_entry.row[7:0];
       case (job.kind)
@@ -1387,7 +1690,7 @@ module lu_walker
         end
         JOB_UPDATE: begin
           op_load = !entry_zero;
-          load_kind = OP_UPDATE;
+          load_kind = fuse_entry ? OP_UPDATE_READ : OP_UPDATE;
         end
         JOB_STAGE: begin
           op_load = 1'b1;
@@ -1395,13 +1698,17 @@ module lu_walker
         end
         default: begin
           op_load = 1'b1;
-          load_kind = head_entry.first ? OP_FIRST : OP_UPDATE;
+          if (fuse_entry) begin
+            load_kind = head_entry.first ? OP_FIRST_READ : OP_UPDATE_READ;
+          end else begin
+            load_kind = head_entry.first ? OP_FIRST : OP_UPDATE;
+          end
           load_addr = solve_target;
         end
       endcase
     end else if (response_take && !q_void) begin
       op_load = 1'b1;
-      load_kind = OP_UPDATE;
+      load_kind = fuse_response ? OP_UPDATE_READ : OP_UPDATE;
       load_addr = q_row[7:0];
       load_c = q_value;
     end
@@ -1417,14 +1724,22 @@ module lu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_load) begin
-      op_kind <= load_kind;
-      op_addr <= load_addr;
-      op_b <= load_b;
-      op_c <= load_c;
-      op_tag <= load_tag;
-    end
+  logic op_clk;
+
+  lu_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (op_load),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_kind <= load_kind;
+    op_addr <= load_addr;
+    op_b <= load_b;
+    op_c <= load_c;
+    op_tag <= load_tag;
   end
 
   // Staging entries leave with their buffer read
@@ -1452,27 +1767,21 @@ module lu_walker
   end
 
   // READ-OUT
-  // Each voltage word is two buffer reads; a credit is spent on the first.
+  // Each voltage word is one word read of the buffer and one credit.
   logic [6:0] words_sent;
-  logic [31:0] volt_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_issued <= 7'd0;
-      readout_half <= 1'b0;
       credits <= 7'd0;
     end else if (seq_start) begin
       words_issued <= 7'd0;
-      readout_half <= 1'b0;
       credits <= credits + 7'(volt_out_credit);
     end else begin
       if (readout && op_load) begin
-        readout_half <= !readout_half;
-        if (readout_half) begin
-          words_issued <= words_issued + 7'd1;
-        end
+        words_issued <= words_issued + 7'd1;
       end
-      credits <= credits + 7'(volt_out_credit) - 7'(readout && op_load && !readout_half);
+      credits <= credits + 7'(volt_out_credit) - 7'(readout && op_load);
     end
   end
 
@@ -1481,19 +1790,16 @@ module lu_walker
       words_sent <= 7'd0;
       volt_out_valid <= 1'b0;
     end else begin
-      volt_out_valid <= res_valid && res_tag == TAG_HIGH;
-      if (res_valid && res_tag == TAG_HIGH) begin
+      volt_out_valid <= res_word_valid;
+      if (res_word_valid) begin
         words_sent <= words_sent + 7'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid && res_tag == TAG_LOW) begin
-      volt_low <= res_data;
-    end
-    if (res_valid && res_tag == TAG_HIGH) begin
-      volt_out_data <= {res_data, volt_low};
+    if (res_word_valid) begin
+      volt_out_data <= res_word;
     end
   end
 
@@ -1506,7 +1812,7 @@ module lu_walker
   logic sweep_finished;
 
   assign drained = job_count == '0 && entry_count == 4'd0 && entry_outstanding == 4'd0
-                   && stream == ST_IDLE && pre_tail == pre_head
+                   && stream == ST_IDLE && pre_tail == pre_head && (!back || pre_write == pre_tail)
                    && !op_valid && pipe_idle && pending == '0 && writeback_idle;
   assign between_columns = planner == PL_COLUMN || planner == PL_COLUMN_WAIT || planner == PL_COLUMN_CHECK || planner == PL_END;
   assign sweep_finished = mode == MODE_READOUT ? words_sent == 7'd64 : planner == PL_END && drained;

@@ -163,24 +163,30 @@ module lu_writeback (
 
   // PIVOT RECIPROCAL
   // The reciprocal takes about sixteen cycles and every column needs one, so it starts as
-  // soon as a pivot has its buffer value, ahead of the entries still in front of it. Its
-  // results wait in a two-entry queue until the pivot reaches the multiplier.
+  // soon as a pivot has its buffer value, ahead of the entries still in front of it. Two
+  // units take pivots in turn, because short columns come faster than one unit finishes.
+  // Both have one fixed latency, so results come back in pivot order. A result waits in its
+  // unit until the pivot reaches the multiplier. No more than two pivots are started and not
+  // yet taken, so a unit never starts again before its last result is taken.
   logic [INDEX:0] pivot_ptr;              // next slot to look at for a pivot
   logic pivot_seen;
   logic recip_start;
-  logic recip_done;
-  logic [31:0] recip_result;
-  logic recip_zero;
-  logic [1:0][31:0] recip_queue;
-  logic recip_head;
-  logic recip_tail;
-  logic [1:0] recip_count;
-  logic recip_running;                    // started and its result not yet queued
+  logic [1:0] recip_done;
+  logic [1:0][31:0] recip_result;
+  logic [1:0] recip_zero;
+  logic recip_turn;                       // unit that takes the next pivot
+  logic recip_head;                       // unit whose result the next pivot takes
+  logic [1:0] recip_count;                // results not yet taken
+  logic [1:0] recip_running;              // started and not finished
+  logic [1:0] recip_pending;              // started and not yet taken
+  logic recip_any_done;
   logic reciprocal_pop;
   logic [31:0] reciprocal;                // of the column whose L entries are being scaled
 
   assign pivot_seen = pivot_ptr != fill && slot_part[pivot_ptr[INDEX-1:0]] == PART_DIAGONAL;
-  assign recip_start = pivot_seen && !recip_running && recip_count != 2'd2;
+  assign recip_pending = 2'(recip_running[0]) + 2'(recip_running[1]) + recip_count;
+  assign recip_start = pivot_seen && !recip_running[recip_turn] && recip_pending != 2'd2;
+  assign recip_any_done = recip_done != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,50 +196,59 @@ module lu_writeback (
     end
   end
 
-  lu_recip u_recip (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (recip_start),
-    .x          (slot_value[pivot_ptr[INDEX-1:0]]),
-    .busy       (),
-    .done       (recip_done),
-    .r          (recip_result),
-    .pivot_zero (recip_zero)
-  );
+  for (genvar u = 0; u < 2; u++) begin : g_recip
+    lu_recip u_recip (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .start      (recip_start && recip_turn == 1'(u)),
+      .x          (slot_value[pivot_ptr[INDEX-1:0]]),
+      .busy       (),
+      .done       (recip_done[u]),
+      .r          (recip_result[u]),
+      .pivot_zero (recip_zero[u])
+    );
+  end
 
   assign reciprocal_pop = issue && issue_part == PART_DIAGONAL;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recip_running <= 1'b0;
+      recip_running <= 2'd0;
+      recip_turn <= 1'b0;
       recip_head <= 1'b0;
-      recip_tail <= 1'b0;
       recip_count <= 2'd0;
       pivot_zero_found <= 1'b0;
     end else begin
-      if (recip_start) begin
-        recip_running <= 1'b1;
-      end else if (recip_done) begin
-        recip_running <= 1'b0;
+      for (int u = 0; u < 2; u++) begin
+        if (recip_start && recip_turn == 1'(u)) begin
+          recip_running[u] <= 1'b1;
+        end else if (recip_done[u]) begin
+          recip_running[u] <= 1'b0;
+        end
       end
-      if (recip_done) begin
-        recip_tail <= !recip_tail;
+      if (recip_start) begin
+        recip_turn <= !recip_turn;
       end
       if (reciprocal_pop) begin
         recip_head <= !recip_head;
       end
-      recip_count <= recip_count + 2'(recip_done) - 2'(reciprocal_pop);
-      pivot_zero_found <= recip_done && recip_zero;
+      recip_count <= recip_count + 2'(recip_any_done) - 2'(reciprocal_pop);
+      pivot_zero_found <= recip_done[0] && recip_zero[0] || recip_done[1] && recip_zero[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (recip_done) begin
-      recip_queue[recip_tail] <= recip_result;
-    end
-    if (reciprocal_pop) begin
-      reciprocal <= recip_queue[recip_head];
-    end
+  logic reciprocal_clk;
+
+  lu_clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (reciprocal_pop),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    reciprocal <= recip_result[recip_head];
   end
 
   // SCALING
@@ -260,7 +275,7 @@ module lu_writeback (
       mul_a = issue_value;
       mul_b = FP_ONE;
     end else if (issue_part == PART_DIAGONAL) begin
-      mul_a = recip_queue[recip_head];
+      mul_a = recip_result[recip_head];
       mul_b = FP_ONE;
     end else begin
       mul_a = issue_value;
@@ -270,7 +285,8 @@ module lu_writeback (
 
   assign mul_valid = issue || scale_issue;
 
-  // The operands are registered because the multiplier's first stage is full.
+  // The operands are registered because the multiplier's first stage is full. They load in
+  // every cycle, because operand_valid qualifies them.
   logic operand_valid;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
@@ -284,10 +300,8 @@ module lu_writeback (
   end
 
   always_ff @(posedge clk) begin
-    if (mul_valid) begin
-      operand_a <= mul_a;
-      operand_b <= mul_b;
-    end
+    operand_a <= mul_a;
+    operand_b <= mul_b;
   end
 
   lu_fp_mul u_multiplier (
@@ -313,9 +327,7 @@ module lu_writeback (
   end
 
   always_ff @(posedge clk) begin
-    if (mul_out_valid) begin
-      scale_result <= mul_product;
-    end
+    scale_result <= mul_product;
   end
 
   // STORE WRITES
@@ -340,6 +352,6 @@ module lu_writeback (
     pending_column <= store_done_tag[6:0];
   end
 
-  assign idle = tail == head && store_empty && !recip_running && scale_count == 3'd0;
+  assign idle = tail == head && store_empty && recip_running == 2'd0 && scale_count == 3'd0;
 
 endmodule

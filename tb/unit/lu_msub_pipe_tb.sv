@@ -22,6 +22,12 @@ module lu_msub_pipe_tb;
   logic srv_valid = 1'b0;
   logic [7:0] srv_addr = '0;
   logic [31:0] srv_data;
+  logic res_word_valid;
+  logic [63:0] res_word;
+  logic put_valid = 1'b0;
+  logic put_ready;
+  logic [7:0] put_row = '0;
+  logic [31:0] put_value = '0;
 
   lu_msub_pipe dut (.*);
 
