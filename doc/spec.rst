@@ -473,7 +473,9 @@ Static IR drop
 
 The 3% per rail is shared: 1% inside a partition and 2% at the top. The supply comes from the
 chip's flip-chip bumps on a 50 um pitch for each rail, modelled as source points on M9. The
-partition's own run is fed at the crossing points of the top's M7 straps.
+partition's own run is fed at the crossing points of the top's M7 straps. The top run must load
+its grid with every partition's full power (cells and SRAMs, from the partition's own sign-off
+run) drawn at the partition's M6 pins, not with the top's own cells alone.
 
 Verification
 ------------

@@ -19,7 +19,7 @@ sdc = ["constraints/dabola_lu_shift.sdc"]
 name = "lu_column"
 lef = "build/flow/lu_column/lu_column.lef"
 gds = "build/flow/lu_column/6_final.gds"
-lib = { slow = "build/flow/lu_column/lu_column_slow.lib", fast = "build/flow/lu_column/lu_column_fast.lib" }
+lib = { slow = "build/flow/lu_column/lu_column_slow.lib", typical = "build/flow/lu_column/lu_column_typical.lib", fast = "build/flow/lu_column/lu_column_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

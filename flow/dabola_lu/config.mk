@@ -1,0 +1,20 @@
+include $(PROJECT_ROOT)/flow/asap7.mk
+
+export DESIGN_NAME = dabola_lu
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dabola_lu_func.sdc
+
+# HARDENED PARTITION
+# lu_column stays a black box in synthesis. Its abstract and timing views come
+# from the partition's placed database and join the top from the floorplan on.
+export SYNTH_BLACKBOXES = lu_column
+PARTITION_DIR = $(FLOW_BUILD)/lu_column
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_DIR)/lu_column.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+PARTITION_SLOW_LIBS = $(PARTITION_DIR)/lu_column_slow.lib
+PARTITION_FAST_LIBS = $(PARTITION_DIR)/lu_column_fast.lib
+
+# ROUTING
+# The top routes M2 to M7 in the strip and only M7 over the partitions, whose
+# abstracts block M1 to M6. M8 and M9 carry power.
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run that decided something, newest last. Placement figures are OpenROAD's at the end of
+detailed placement, at SS with 5% OCV derates, 10% on the SRAMs (typical view only) and 35 ps
+of setup uncertainty, with estimated wire parasitics and ideal clocks. Cell counts leave out
+taps and macros. Hold, overflow and DRC are not reached before clock tree and routing.
+
+===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
+run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
+===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
+1    lu_column   c4a8713   detailed place  -196.8    -165.8       --     --        --   6,449       46,767   0%     trial_placement.rst
+2    dabola_lu   c4a8713   detailed place  -384.7    -607.8       --     --        --   6,165       32,763   17.3%  trial_placement.rst
+3    lu_column   e0bf028   detailed place  -1.0      -0.003       --     --        --   6,073       43,825   20.7%  trial_placement.rst
+4    lu_column   c42936c   detailed place  -1.4      -0.005       --     --        --   6,441       44,853   21.0%  throughput.rst
+===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
+
+Bench figures (``signoff run --only bench``, workload run):
+
+===  ========  ============  ==============  =========================
+run  RTL       solve cycles  refactor cycles  record
+===  ========  ============  ==============  =========================
+B1   c4a8713   4,107         9,298           throughput.rst
+B2   c42936c   2,499         7,529           throughput.rst
+===  ========  ============  ==============  =========================
