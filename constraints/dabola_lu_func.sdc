@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # shift mode, at the shift clock.
 set_case_analysis 0 [get_ports scan_en]
 
+# PARTITION CONSTANTS
+# Tags run from 0 to 15 with REMOTE_READS at 16, so each partition ties bit 4 of
+# the request tag (request bit 6) low and its timing view has no arc for it.
+set_case_analysis 0 [get_pins {u_column*/xbar_req_out_data[6]}]
+
 # OCV
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05

@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # The scan enable is left free, so this mode times its rise into shift and its
 # fall into capture at the shift clock, in place of a separate capture mode.
 
+# PARTITION CONSTANTS
+# Tags run from 0 to 15 with REMOTE_READS at 16, so each partition ties bit 4 of
+# the request tag (request bit 6) low and its timing view has no arc for it.
+set_case_analysis 0 [get_pins {u_column*/xbar_req_out_data[6]}]
+
 # OCV
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05

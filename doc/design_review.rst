@@ -21,106 +21,106 @@ A finding stays open until its test or run exists and passes.
      - high
      - Forward a row's result into the next update of the same row. A finished section moves to a staging FIFO for the reciprocal, the scaling and the write-back.
      - cycle model; Murphi pipeline model; bench run workload (refactor_cycles)
-     - open
+     - open: refactorization 7,529 cycles against 7,200
    * - R2
      - With A taken straight into the pipeline, a unit at a barrier fills its credits with later words, in_ready falls and another unit never gets its level-0 A.
      - high
      - Each A value is written into its own factor entry at stream rate, and the walker loads sections from the store.
      - bench run worst_order; Murphi protocol model
-     - open
+     - passes
    * - R3
      - 512 injection and 512 voltage words cannot overlap, so a 40-level network at 11 cycles a level needs 1,904 cycles.
      - high
      - Cycle model with the stream words, the per-step pipeline latency, barrier cost and partial-sum reads. Barriers only where a level crosses units.
      - cycle model; bench run workload (solve_cycles)
-     - open
+     - open: solve 2,499 cycles against 1,800
    * - R4
      - The 48-bit response has no room for the requester (tag 5, value 32, row 10 and last 1 make 48).
      - medium
      - Servers answer in order with a fixed latency, and the top keeps the requester in a FIFO beside each server.
      - bench run one_server; Murphi protocol model
-     - open
+     - passes
    * - R5
      - Factor entries cannot hold remote column addresses, so the walker would over-issue single-entry reads.
      - medium
      - A request names the server's column, section and group, and fetches up to eight entries.
      - bench run one_server; remote read latency script
-     - open
+     - passes (8 cycles)
    * - R6
      - A lone ring reset leaves a stale response. Power-up with ring_clk stopped can write a random register. A ring write during a core reset is lost or performed late.
      - high
      - Each reset is synchronized into the other domain, either reset clears both halves, and an access meanwhile gets the 'not accepted' status.
      - bench runs core_reset, ring_reset, ring_access, late_ring_clock
-     - open
+     - passes
    * - R7
      - Clock gates that are closed during reset leave the registers behind them at random values.
      - medium
      - The gate enable is enable or reset.
      - four-state Icarus simulation; signoff gatesim
-     - open
+     - four-state check passes; gate-level not run
    * - R8
      - The SRAM pins are all on one 42 um edge on M4. Turned 90 degrees, four macros do not fit the 160 um edge.
      - medium
      - R0 or MY only, in mirrored pairs facing shared channels.
      - floorplan check in CI; placed layout picture
-     - open
+     - passes (placed)
    * - R9
      - A one-cycle crossbar traversal misses at RVT (1,126 to 1,326 ps against 1,111), and a station breaks the 9-cycle read.
      - high
      - LVT or SLVT crossbar cells and upsized repeaters. No register between the factor SRAM and the response port.
      - placed and routed top timing at SS; flat timing; remote read latency script
-     - open
+     - open: top not yet routed
    * - R10
      - The insertion margin is 8 ps, not 60 (540 ps x 1.05 + 25 ps).
      - medium
      - Top 290 ps and partition 230 ps give 571 ps in all.
      - clock budget report; signoff clock_latency_ns
-     - open
+     - open: no clock tree yet
    * - R11
      - The boundary hold budget of 30 ps lies below the 72 ps of skew and OCV that the plan allows.
      - medium
      - 75 ps at SS and 40 ps at FF, with port registers within 30 ps of the partition mean.
      - flat timing at SS and FF; signoff clocks
-     - open
+     - open: no flat timing yet
    * - R12
      - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
      - medium
      - M7 straps over the partitions at a pitch of 20 um or less; the partition run is fed at the M7 crossings.
      - signoff ir at both levels
-     - open
+     - open: no IR run yet
    * - R13
      - The REMOTE_READS floor was stated as 9, but a tag lives about 10 cycles.
      - low
      - Floor 10; the cycle model is rerun below 12.
      - cycle model at the chosen REMOTE_READS
-     - open
+     - decided: the measured entry life is about 18 cycles, so REMOTE_READS stays 16 (0.89 entries a cycle); 10 costs 631 refactorization cycles
    * - S1
      - A remote read that finds no entry is never answered, so the requester and the requester FIFO hang.
      - high
      - Every request is answered. An empty group gets one response of value 0 with 'last', and 'last' always ends the request and pops the FIFO.
      - bench run one_server; Murphi protocol model
-     - open
+     - passes
    * - S2
      - Input words carry no kind, so a core reset in mid-frame shifts every later word.
      - high
      - Frames start with a header marked by a NaN pattern (16'hFFA5 in bits 63:48). After a reset the ingress drops words up to the next header.
      - bench run core_reset
-     - open
+     - passes
    * - S3
      - A column reads its predecessor's L values before they are written back.
      - high
      - A pending bit per local column until its last write-back. Local reads of a pending column wait, and a unit is drained only when no column is pending.
      - bench run workload; Murphi pipeline model
-     - open
+     - passes
    * - S4
      - A core reset shorter than a ring clock period is missed by the ring half, and the held write is performed again.
      - high
      - Each half holds its reset until the other domain has seen it, and answers 'not accepted' meanwhile.
      - bench run ring_access (four-cycle core reset during a write)
-     - open
+     - passes
    * - S5
      - The top IR run has no load for the eight partitions.
      - medium
      - The top run gets each partition's power at full activity at its M6 pins under the M7 crossings.
      - signoff ir at the top
-     - open
+     - open: no IR run yet; the rule is in the specification
