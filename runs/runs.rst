@@ -13,6 +13,8 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 2    dabola_lu   c4a8713   detailed place  -384.7    -607.8       --     --        --   6,165       32,763   17.3%  trial_placement.rst
 3    lu_column   e0bf028   detailed place  -1.0      -0.003       --     --        --   6,073       43,825   20.7%  trial_placement.rst
 4    lu_column   c42936c   detailed place  -1.4      -0.005       --     --        --   6,441       44,853   21.0%  throughput.rst
+5    lu_column   9c01227   detailed place  -1.1      -0.006       --     --        --   6,416       44,647   21.1%  final_placement.rst
+6    dabola_lu   9c01227   detailed place  6.5       0.0          --     --        --   6,152       32,734   16.9%  final_placement.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):
