@@ -35,6 +35,16 @@ SLVT share            17.3%     16.9%
 ====================  ========  ========
 
 The partition (run 5) placed at -1.1 ps and 44,647 cells, within the 5% allowed at placement.
+Its worst path is the unregistered response, from a factor SRAM through the bank multiplexer
+and the server's output gate to ``xbar_rsp_out_data``, inside the 45% budget less 1 ps.
+
+======================  ==========  =========
+figure                  lu_column   dabola_lu
+======================  ==========  =========
+cells after synthesis   47,139      31,608
+die (um)                190 x 95    797 x 232
+utilization (placed)    56.0%       --
+======================  ==========  =========
 
 Not checked
 -----------

@@ -19,9 +19,9 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 
 Bench figures (``signoff run --only bench``, workload run):
 
-===  ========  ============  ==============  =========================
+===  ========  ============  ===============  =========================
 run  RTL       solve cycles  refactor cycles  record
-===  ========  ============  ==============  =========================
-B1   c4a8713   4,107         9,298           throughput.rst
-B2   c42936c   2,499         7,529           throughput.rst
-===  ========  ============  ==============  =========================
+===  ========  ============  ===============  =========================
+B1   c4a8713   4,107         9,298            throughput.rst
+B2   c42936c   2,499         7,529            throughput.rst
+===  ========  ============  ===============  =========================

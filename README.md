@@ -73,7 +73,14 @@ larger open work:
   Until then the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built.
 - Throughput: 2,499 solve cycles and 7,529 refactorization cycles against 1,800 and 7,200
   (`runs/throughput.rst`).
-- The partition has about 44,600 placed cells against the plan's estimate of 25,000, and the
-  top's own logic about 25,000 (synthesis) against 15,000, both within the sign-off size limit.
+- The partition has 44,647 placed cells against the plan's estimate of 25,000, and the top's
+  own logic 31,608 after synthesis against 15,000, both within the sign-off size limit (1.5 times
+  the planned 50,000 and 30,000). Both dies are larger than the plan: 190 x 95 um for the
+  partition and 797 x 232 um for the top.
+- Scan flops are swapped in but the chains are not stitched yet, so the top's placement runs with
+  `FLOW_SETUP_WARN=1` for its unconstrained scan outputs.
+- The top's ingress and egress are not yet held to the west and east ends of the strip; the
+  placer keeps the strip logic near the middle.
+- `doc/integration.rst` (integration notes) is not written yet.
 - CI takes longer than its 20-minute aim, because the mutant runs take about 25 minutes each;
   the jobs run side by side.
