@@ -82,5 +82,6 @@ larger open work:
 - The top's ingress and egress are not yet held to the west and east ends of the strip; the
   placer keeps the strip logic near the middle.
 - `doc/integration.rst` (integration notes) is not written yet.
-- CI takes longer than its 20-minute aim, because the mutant runs take about 25 minutes each;
+- CI takes about 21 minutes, just over its 20-minute aim, because the top's mutant run takes about
+  20 minutes;
   the jobs run side by side.
