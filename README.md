@@ -83,5 +83,4 @@ larger open work:
   placer keeps the strip logic near the middle.
 - `doc/integration.rst` (integration notes) is not written yet.
 - CI takes about 21 minutes, just over its 20-minute aim, because the top's mutant run takes about
-  20 minutes;
-  the jobs run side by side.
+  20 minutes even with the jobs side by side.
