@@ -1,9 +1,9 @@
 LEVELS := lu_column dabola_lu
 JOBS ?= 4
 
-.PHONY: all ci vectors check-vectors bench early signoff views
+.PHONY: all ci vectors check-vectors bench early signoff own-checks
 
-all: views
+all: handoff
 
 include flow/flow.mk
 -include model/murphi/model.mk
@@ -27,6 +27,16 @@ bench:
 early: place-lu_column
 	signoff run signoff/lu_column.toml --early build/flow/lu_column/6_detail_place.odb -j $(JOBS)
 	signoff run signoff/dabola_lu.toml --early build/flow/dabola_lu/1_2_yosys.v -j $(JOBS)
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks on the routed design.
+signoff: handoff
+	signoff run signoff/lu_column.toml -j $(JOBS)
+	signoff run signoff/dabola_lu.toml -j $(JOBS)
+	$(MAKE) own-checks
+
+own-checks: check-remote-latency check-xcheck
 
 # CI
 ci:

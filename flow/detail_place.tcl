@@ -1,4 +1,4 @@
-set stage_input 5_global_place.odb
+set stage_input 5_stitch.odb
 source $::env(PROJECT_ROOT)/flow/open.tcl
 estimate_parasitics -placement
 

@@ -71,28 +71,66 @@ $$(eval $$(call flow_hash,$(1),global_place,$$($(1)_DIR)/4_pdn.odb,$$($(1)_COMMO
 $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/global_place.hash
 	$$(call flow_stage,$(1),global_place.tcl,5_global_place)
 
-$$(eval $$(call flow_hash,$(1),detail_place,$$($(1)_DIR)/5_global_place.odb,$$($(1)_COMMON) flow/detail_place.tcl flow/report_timing.tcl))
+$$(eval $$(call flow_hash,$(1),stitch,$$($(1)_DIR)/5_global_place.odb,$$($(1)_COMMON) flow/scan_stitch.tcl flow/$(1)/scan_chains.tcl))
+$$($(1)_DIR)/5_stitch.odb: $$($(1)_DIR)/stitch.hash
+	$$(call flow_stage,$(1),scan_stitch.tcl,5_stitch)
+
+$$(eval $$(call flow_hash,$(1),detail_place,$$($(1)_DIR)/5_stitch.odb,$$($(1)_COMMON) flow/detail_place.tcl flow/report_timing.tcl))
 $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/detail_place.hash
 	$$(call flow_stage,$(1),detail_place.tcl,6_detail_place)
+
+$(1)_ROUTE := $$($(1)_COMMON) flow/constraints.tcl
+$$(eval $$(call flow_hash,$(1),cts,$$($(1)_DIR)/6_detail_place.odb $$($(1)_CTS_INPUTS),$$($(1)_ROUTE) flow/$$($(1)_CTS)))
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/cts.hash
+	$$(call flow_stage,$(1),$$($(1)_CTS),7_cts)
+
+$$(eval $$(call flow_hash,$(1),grt,$$($(1)_DIR)/7_cts.odb,$$($(1)_ROUTE) flow/global_route.tcl))
+$$($(1)_DIR)/8_grt.odb: $$($(1)_DIR)/grt.hash
+	$$(call flow_stage,$(1),global_route.tcl,8_grt)
+
+$$(eval $$(call flow_hash,$(1),route,$$($(1)_DIR)/8_grt.odb,$$($(1)_ROUTE) flow/detail_route.tcl))
+$$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/route.hash
+	$$(call flow_stage,$(1),detail_route.tcl,9_route)
+
+# The final stage fills, writes the database, DEF, netlist and SPEF, and
+# streams the GDS with the platform's merge of the cells' layouts.
+$$(eval $$(call flow_hash,$(1),final,$$($(1)_DIR)/9_route.odb,$$($(1)_ROUTE) flow/final.tcl))
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/final.hash
+	$$(call flow_stage,$(1),final.tcl,10_final)
+	$$(call flow_time,$(1),10_gds) $$(call orfs,$(1)) GDS_ALLOW_EMPTY='fake.*' do-gds
 
 $$(eval $$(call flow_hash,$(1),image,$$($(1)_DIR)/6_detail_place.odb,flow/write_image.tcl flow/layout_image.py))
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/image.hash
 	$$(call flow_stage,$(1),write_image.tcl,7_image)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) stitch-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1): $$($(1)_DIR)/1_2_yosys.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 scan-$(1): $$($(1)_DIR)/3_scan.odb
 pdn-$(1): $$($(1)_DIR)/4_pdn.odb
 global_place-$(1): $$($(1)_DIR)/5_global_place.odb
+stitch-$(1): $$($(1)_DIR)/5_stitch.odb
 detail_place-$(1): $$($(1)_DIR)/6_detail_place.odb
 place-$(1): detail_place-$(1)
 image-$(1): $$($(1)_DIR)/$(1)_placed.png
+cts-$(1): $$($(1)_DIR)/7_cts.odb
+grt-$(1): $$($(1)_DIR)/8_grt.odb
+route-$(1): $$($(1)_DIR)/9_route.odb
+final-$(1): $$($(1)_DIR)/6_final.gds
 
 check-$(1): $$($(1)_DIR)/6_detail_place.odb
 	cd $(FLOW_ROOT) && CHECK_DB=$$< CHECK_LEVEL=$(1) \
 	  openroad -exit -no_splash -no_init -threads 1 tests/floorplan_check.tcl
 endef
+
+# CLOCK TREES
+# The partition's tree is the stock builder's, with its SRAMs moved onto the
+# register tree. The top builds its own H-tree to the partitions' clock pins
+# and delays its registers' tree by the partition's insertion.
+lu_column_CTS := cts.tcl
+dabola_lu_CTS := dabola_lu/cts.tcl
+dabola_lu_CTS_INPUTS := $(FLOW_BUILD)/lu_column/clock_insertion.txt
+$(FLOW_BUILD)/lu_column/clock_insertion.txt: $(FLOW_BUILD)/lu_column/6_final.gds
 
 # PARTITION VIEWS
 # The top takes the partition as a hardened block: an abstract LEF and one
@@ -101,14 +139,46 @@ PARTITION_VIEWS := $(FLOW_BUILD)/lu_column/lu_column.lef \
   $(FLOW_BUILD)/lu_column/lu_column_slow.lib $(FLOW_BUILD)/lu_column/lu_column_fast.lib \
   $(FLOW_BUILD)/lu_column/lu_column_typical.lib
 
-$(eval $(call flow_hash,lu_column,views,$(FLOW_BUILD)/lu_column/6_detail_place.odb,flow/write_views.tcl constraints/lu_column_func.sdc))
+# VIEW_SOURCE=6_detail_place writes early views from the placed partition,
+# which lets the top's synthesis and early checks run without a routed one.
+VIEW_SOURCE ?= 6_final
+view_input_6_final := $(FLOW_BUILD)/lu_column/6_final.gds
+view_input_6_detail_place := $(FLOW_BUILD)/lu_column/6_detail_place.odb
+$(eval $(call flow_hash,lu_column,views,$(view_input_$(VIEW_SOURCE)),flow/write_views.tcl constraints/lu_column_func.sdc))
 $(PARTITION_VIEWS) &: $(FLOW_BUILD)/lu_column/views.hash
-	$(call flow_stage,lu_column,write_views.tcl,7_views) VIEW_CORNER=slow
-	$(call flow_stage,lu_column,write_views.tcl,7_views_fast) VIEW_CORNER=fast
-	$(call flow_stage,lu_column,write_views.tcl,7_views_typical) VIEW_CORNER=typical
+	$(call flow_stage,lu_column,write_views.tcl,11_views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE)
+	$(call flow_stage,lu_column,write_views.tcl,11_views_fast) VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE)
+	$(call flow_stage,lu_column,write_views.tcl,11_views_typical) VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE)
 
 .PHONY: views-lu_column
 views-lu_column: $(PARTITION_VIEWS)
 
 $(eval $(call flow_level,lu_column,))
 $(eval $(call flow_level,dabola_lu,$(PARTITION_VIEWS)))
+
+# HAND-OFF
+# The top's views for the chip: GDS, abstract LEF, one Liberty view for each
+# corner, netlist, SPEF and both modes' SDC, gathered in build/handoff.
+TOP_DIR := $(FLOW_BUILD)/dabola_lu
+TOP_VIEWS := $(TOP_DIR)/dabola_lu.lef $(TOP_DIR)/dabola_lu_slow.lib $(TOP_DIR)/dabola_lu_fast.lib \
+  $(TOP_DIR)/dabola_lu_typical.lib
+HANDOFF := $(FLOW_ROOT)/build/handoff
+
+$(eval $(call flow_hash,dabola_lu,views,$(TOP_DIR)/6_final.gds,flow/write_views.tcl constraints/dabola_lu_func.sdc))
+$(TOP_VIEWS) &: $(TOP_DIR)/views.hash
+	$(call flow_stage,dabola_lu,write_views.tcl,11_views) VIEW_CORNER=slow VIEW_SOURCE=6_final
+	$(call flow_stage,dabola_lu,write_views.tcl,11_views_fast) VIEW_CORNER=fast VIEW_SOURCE=6_final
+	$(call flow_stage,dabola_lu,write_views.tcl,11_views_typical) VIEW_CORNER=typical VIEW_SOURCE=6_final
+
+.PHONY: handoff
+handoff: $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/dabola_lu.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF)/dabola_lu.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/dabola_lu.spef
+	cp $(TOP_VIEWS) $(HANDOFF)/
+	cp $(FLOW_ROOT)/constraints/dabola_lu_func.sdc $(FLOW_ROOT)/constraints/dabola_lu_shift.sdc $(HANDOFF)/
+	cp $(FLOW_BUILD)/lu_column/6_final.v $(HANDOFF)/lu_column.v
+	cp $(FLOW_BUILD)/lu_column/6_final.spef $(HANDOFF)/lu_column.spef
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS

@@ -1,4 +1,4 @@
-include = "signoff/dabola_lu.limits.toml"
+include = ["signoff/dabola_lu.limits.toml", "signoff/dabola_lu.bumps.toml"]
 design = "design.json"
 
 [files]

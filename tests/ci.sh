@@ -27,19 +27,20 @@ job() {
 : > build/ci/checks.log
 
 job function-lu_column \
-  "signoff run signoff/lu_column.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci.lu_column" &
+  "signoff run signoff/lu_column.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci.lu_column" &
 job function-dabola_lu \
   "signoff run signoff/dabola_lu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci.dabola_lu" &
 job flow \
   "make place-lu_column" \
   "make check-lu_column" \
   "signoff run signoff/lu_column.toml --early build/flow/lu_column/6_detail_place.odb -j 4 --out build/signoff/ci.lu_column.early" \
-  "make views-lu_column synth-dabola_lu" \
+  "make views-lu_column synth-dabola_lu VIEW_SOURCE=6_detail_place" \
   "signoff run signoff/dabola_lu.toml --early build/flow/dabola_lu/1_2_yosys.v -j 4 --out build/signoff/ci.dabola_lu.early" &
 job checks \
   "make check-vectors" \
   "make check-remote-latency" \
-  "make check-xcheck" &
+  "make check-xcheck" \
+  "signoff run signoff/dabola_lu.toml --only coverage -j 2 --out build/signoff/ci.dabola_lu.coverage" &
 wait
 
 passed=0

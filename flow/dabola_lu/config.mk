@@ -18,3 +18,9 @@ PARTITION_FAST_LIBS = $(PARTITION_DIR)/lu_column_fast.lib
 # The top routes M2 to M7 in the strip and only M7 over the partitions, whose
 # abstracts block M1 to M6. M8 and M9 carry power.
 export MAX_ROUTING_LAYER = M7
+export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
+
+# CLOCK ROUTING
+# The H-tree runs up to 780 um from the west clock pin to a tap, so clock nets
+# take M6 and M7, whose resistance is about 60% of M5's.
+export MIN_CLK_ROUTING_LAYER = M6

@@ -1,0 +1,46 @@
+# FLOW CONSTRAINTS
+# The stages from the clock tree on read the level's func SDC with two
+# changes that hold in the flow only:
+# - The scan enable is left free, so that the shift paths (QN to SI, scan
+#   ports) get hold repair on the same tree. Sign-off times them in shift mode.
+# - Its transitions get no setup check at the core period here, since shift
+#   mode times them at the shift clock.
+# Once the tree is built the SDC is read again, so that the port budgets count
+# from the tree's mean arrival ('clock_tree_built').
+proc read_flow_constraints {} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# SLACK MARGINS
+# Hold keeps 10 ps for the flat analysis across the hierarchy, which reads a
+# block's inner hold a few ps worse than the block alone.
+set ::flow_setup_margin 5
+set ::flow_hold_margin 10
+
+proc flow_repair_timing {} {
+  repair_timing -setup -setup_margin $::flow_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::flow_hold_margin -verbose
+}
+
+proc flow_report {stage} {
+  set reports $::env(REPORTS_DIR)
+  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/${stage}_setup_paths.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -format full_clock_expanded -digits 1 > $reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  report_clock_skew > $reports/${stage}_clock_skew.rpt
+  set setup [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+  set line "$stage: setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps"
+  puts $line
+  set out [open $reports/${stage}_summary.rpt w]
+  puts $out $line
+  close $out
+}

@@ -1,0 +1,42 @@
+set stage_input 9_route.odb
+source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/constraints.tcl
+set ::clock_tree_built 1
+set reports $::env(REPORTS_DIR)
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# DATABASE, DEF AND NETLIST
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
+# EXTRACTION AND TIMING
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+flow_report 10_final
+
+# CLOCK INSERTION
+# The mean register arrival of each clock at SS, from the routed layout. The
+# top delays its own registers' tree by the partition's figure.
+set out [open $::env(RESULTS_DIR)/clock_insertion.txt w]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  puts $out [format "%s %.1f" $name [mean_clock_arrival $name slow]]
+}
+close $out
+puts [exec cat $::env(RESULTS_DIR)/clock_insertion.txt]

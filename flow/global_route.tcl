@@ -1,0 +1,48 @@
+set stage_input 7_cts.odb
+source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/constraints.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set reports $::env(REPORTS_DIR)
+
+# ELECTRICAL REPAIR
+# The scan enable was a constant until the tree stage, so its 7,500 loads are
+# unbuffered. Buffering them on placement estimates takes seconds, where the
+# same repair on global routes did not finish in 30 minutes.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# GLOBAL ROUTE
+# The stage stops on any overflow, after saving the database for a look at
+# the congestion map.
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/8_congestion.rpt} message]} {
+  write_db $::env(RESULTS_DIR)/8_grt_failed.odb
+  error "global route: $message"
+}
+estimate_parasitics -global_routing
+flow_report 8_grt_before_repair
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+flow_repair_timing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_timing.rpt
+
+# ANTENNAS
+# Diodes where a net's gate area is too small for its wire, with a 30%
+# margin on the ratio, before detailed routing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/8_antennas.rpt
+
+estimate_parasitics -global_routing
+flow_report 8_grt
+global_connect
+write_db $::env(RESULTS_DIR)/8_grt.odb
