@@ -1517,9 +1517,11 @@ module dabola_lu_tb;
     ring_wait(id, status);
     if (status != LOST && status != ACCEPTED) fail($sformatf("read request before a ring reset answered %0h", status));
     ring_wait(probe, answer);
+    if (answer == LOST)
+      fail($sformatf("frame sent in the first ring cycle after a ring reset at node %0d did not come out whole", node));
     if (first_op == OP_READ_RESULT && stop_core && answer == stale)
       fail($sformatf("read result in the first cycle after a ring reset returned the interrupted read's %h", stale));
-    if (first_op != OP_READ_RESULT && answer != LOST && answer != ACCEPTED && answer != REJECTED)
+    if (first_op != OP_READ_RESULT && answer != ACCEPTED && answer != REJECTED)
       fail($sformatf("access in the first cycle after a ring reset answered %0h", answer));
     while (ring_cycle < release_edge + 4) @(posedge ring_clk);
     if (stop_core) begin
