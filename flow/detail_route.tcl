@@ -6,9 +6,7 @@ read_flow_constraints
 set reports $::env(REPORTS_DIR)
 
 # DETAILED ROUTE
-set route_args [list -output_drc $reports/9_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1]
+set route_args [list -output_drc $reports/9_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -4,6 +4,15 @@ source $::env(PROJECT_ROOT)/flow/constraints.tcl
 set ::clock_tree_built 1
 set reports $::env(REPORTS_DIR)
 
+# NET NAMES
+# A net named like an instance makes its SPEF nodes (net:N) read as that
+# instance's pins, so such a net gets a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} { $net rename ${name}_net }
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -12,7 +21,18 @@ check_placement -verbose
 # DATABASE, DEF AND NETLIST
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+# The netlist leaves out fill and taps: masters without a signal pin.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {!$signals} { lappend physical [$master getName] }
+  }
+}
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells $physical
 
 # EXTRACTION AND TIMING
 # The kit has one set of extraction rules, so one SPEF serves every corner.

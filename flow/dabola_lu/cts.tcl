@@ -97,7 +97,7 @@ proc run_wire {clock name net x0 y0 x1 y1} {
     }
     set inst [place_cell $clock ${name}_repeater_$i $tree_master $x $y]
     [$inst findITerm A] connect $net
-    set net [new_net ${name}_repeater_$i]
+    set net [new_net ${name}_repeater_${i}_net]
     [$inst findITerm Y] connect $net
   }
   return $net
@@ -128,7 +128,7 @@ proc build_node {clock name pins net x0 y0} {
   set net [run_wire $clock $name $net $x0 $y0 $x $y]
   set inst [place_cell $clock $name $tree_master $x $y]
   [$inst findITerm A] connect $net
-  set out [new_net $name]
+  set out [new_net ${name}_net]
   [$inst findITerm Y] connect $out
   set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
   set sorted [lsort -integer -index $axis $pins]
@@ -199,7 +199,7 @@ proc build_line {clock count} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [new_net ${clock}_line_$i]
+    set net [new_net ${clock}_line_${i}_net]
     [$inst findITerm Y] connect $net
     lappend cells $inst
   }
