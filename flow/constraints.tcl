@@ -7,7 +7,13 @@
 #   mode times them at the shift clock.
 # Once the tree is built the SDC is read again, so that the port budgets count
 # from the tree's mean arrival ('clock_tree_built').
+#
+# The session holds both corners, and the partition SDC's minimum port delay
+# has one value for both. The flow takes the FF figure (40 ps), since hold
+# binds at FF. With the SS figure (75 ps) at FF too, the strip inputs got up to
+# ten hold buffers (400 ps at SS) and missed setup by 48 ps after routing.
 proc read_flow_constraints {} {
+  set ::env(SIGNOFF_ROLE) fast
   read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
@@ -22,9 +28,14 @@ proc read_flow_constraints {} {
 set ::flow_setup_margin 5
 set ::flow_hold_margin 10
 
+# Hold repair may add buffers up to 40% of the instance count. On the top's
+# first tree it reached the default 20% (RSZ-0060) with misses left, so a stop
+# there is reported and the stage goes on, leaving the misses in its report.
 proc flow_repair_timing {} {
   repair_timing -setup -setup_margin $::flow_setup_margin -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::flow_hold_margin -verbose
+  if {[catch {repair_timing -hold -hold_margin $::flow_hold_margin -max_buffer_percent 40 -verbose} message]} {
+    puts "Warning: hold repair stopped: $message"
+  }
 }
 
 proc flow_report {stage} {

@@ -60,3 +60,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped after floorplan and stitched by location after global placement"
+
+# UNUSED FIELDS
+[[allow]]
+what = "constant_output"
+names = ["xbar_req_out_data[6]"]
+reason = "request tag bit 4: with 16 remote-read queue entries every tag is below 16, so the bit is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_req_in_data[21]", "xbar_req_in_data[22]", "xbar_req_in_data[23]"]
+reason = "request server field: the crossbar has already routed the request to this server, which does not need its own number"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_rsp_in_data[47]"]
+reason = "response tag bit 4: with 16 remote-read queue entries every tag is below 16, so the bit is always zero"
+
+# CLOCK CROSSINGS
+# The ring node is the only place where clk and ring_clk meet. Each half of the
+# access and reset handshakes crosses through a two-flop lu_sync, and the data
+# beside them is held until the other side has seen the synchronized request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_ack", "u_ring_node.core_reset_ack", "u_ring_node.core_reset_req", "u_ring_node.ring_req", "u_ring_node.ring_reset_ack", "u_ring_node.ring_reset_req"]
+reason = "handshake levels, each into a two-flop lu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_data", "u_ring_node.held_address", "u_ring_node.held_write"]
+to = ["u_ring_node.reg_wdata", "u_ring_node.reg_addr", "u_ring_node.access_write"]
+reason = "ring-side access fields, held from the request until the core's acknowledge and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data"]
+to = ["u_ring_node.read_result"]
+reason = "read data, held by the core until the ring side's acknowledge and taken by the ring side only on the synchronized core acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["unit_id"]
+to = ["ring_unit"]
+reason = "unit number, tied at the top; ring_unit copies it on every ring edge"

@@ -152,13 +152,21 @@ foreach clock {clk ring_clk} {
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
   dict set root_nets $clock [build_node $clock ${clock}_htree $pins [$port getNet] $port_x $port_y]
 
-  # The stock builder put the register trees' roots next to the clock pin.
-  # They move beside the H-tree's root, where their delay line starts.
-  set node [[[$block findInst ${clock}_htree] getBBox] xMin]
+  # The register trees' roots move beside the H-tree's root, where their
+  # delay line starts. A root that starts the builder's own chain of delay
+  # buffers takes the whole chain along, since left behind near the clock pin
+  # the chain would add a 450 um wire to its branch alone.
+  set node [[$block findInst ${clock}_htree] getBBox]
   foreach iterm [dict get $roots $clock] {
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setLocation $node [[[$block findInst ${clock}_htree] getBBox] yMin]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setLocation [$node xMin] [$node yMin]
+      set loads {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isOutputSignal]} { lappend loads [$load getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} break
+      set inst [lindex $loads 0]
     }
   }
 }
