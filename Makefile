@@ -36,7 +36,7 @@ signoff: handoff
 	signoff run signoff/dabola_lu.toml -j $(JOBS)
 	$(MAKE) own-checks
 
-own-checks: check-remote-latency check-xcheck
+own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing
 
 # CI
 ci:

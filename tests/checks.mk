@@ -6,3 +6,60 @@ check-remote-latency:
 
 check-xcheck:
 	tests/xcheck/run.sh
+
+# STA AND PHYSICAL CHECKS
+# They read the final netlists, SPEF and databases of both levels. TOP_NETLIST,
+# TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF, TOP_DATABASE and COLUMN_DATABASE on
+# the command line select other files.
+.PHONY: check-flat-timing check-clock-budget check-physical-shares
+.PHONY: check-flat-timing-fails check-clock-budget-fails check-physical-shares-fails
+
+check-flat-timing:
+	tests/timing/flat_timing.sh
+
+check-clock-budget:
+	tests/timing/clock_budget.sh
+
+check-physical-shares:
+	tests/physical/shares.sh
+
+# FAILURE CASES
+# Each check runs on a broken input made here, must fail, and must give the
+# expected reason.
+CASES := build/checks_sta/cases
+
+check-flat-timing-fails:
+	mkdir -p $(CASES)
+	python3 tests/cases/tamper_spef.py --drop-net $${COLUMN_SPEF:-build/flow/lu_column/6_final.spef} $(CASES)/dropped_net.spef
+	COLUMN_SPEF=$(CASES)/dropped_net.spef MODES=func CORNERS=slow WORK=$(CASES)/flat_timing \
+	  REPORT=build/checks/flat_timing_fails.rpt tests/timing/flat_timing.sh; test $$? -ne 0
+	grep -q "loaded drivers without parasitics" $(CASES)/flat_timing/func_slow/sta.log
+	@echo "PASS check-flat-timing-fails: a partition SPEF without one net fails the flat timing"
+
+check-clock-budget-fails:
+	mkdir -p $(CASES)
+	python3 tests/cases/tamper_spef.py --slow-net u_column3:clk $${TOP_SPEF:-build/flow/dabola_lu/6_final.spef} $(CASES)/slow_tap.spef
+	TOP_SPEF=$(CASES)/slow_tap.spef WORK=$(CASES)/clock_budget \
+	  REPORT=build/checks/clock_budget_fails.rpt tests/timing/clock_budget.sh; test $$? -ne 0
+	grep -q "^FAIL tap_spread/clk/slow: .* u_column3 latest" build/checks/clock_budget_fails.rpt
+	@echo "PASS check-clock-budget-fails: a tap wire of a hundred times its resistance fails the budget"
+
+check-physical-shares-fails:
+	mkdir -p $(CASES)
+	DATABASE=$${COLUMN_DATABASE:-build/flow/lu_column/6_final.odb} SWAPPED=$(CASES)/slvt.odb \
+	  openroad -no_splash -no_init -exit -threads 1 tests/cases/slvt_swap.tcl
+	COLUMN_DATABASE=$(CASES)/slvt.odb WORK=$(CASES)/physical_shares \
+	  REPORT=build/checks/physical_shares_fails.rpt tests/physical/shares.sh; test $$? -ne 0
+	grep -q "^FAIL lu_column SLVT" build/checks/physical_shares_fails.rpt
+	@echo "PASS check-physical-shares-fails: a partition swapped to SLVT fails the SLVT share"
+
+# SCAN SHIFT
+# LEVEL picks one level (both by default). SCAN_STAGE=6_detail_place or another
+# stage writes the netlists from that database, before the final stage exists.
+.PHONY: check-scan check-scan-fails
+
+check-scan:
+	tests/scan/run.sh $(if $(SCAN_STAGE),--stage $(SCAN_STAGE)) $(or $(LEVEL),lu_column dabola_lu)
+
+check-scan-fails:
+	tests/scan/run.sh $(if $(SCAN_STAGE),--stage $(SCAN_STAGE)) --break scan1 lu_column
