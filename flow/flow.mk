@@ -99,11 +99,14 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/final.hash
 	$$(call flow_stage,$(1),final.tcl,10_final)
 	$$(call flow_time,$(1),10_gds) $$(call orfs,$(1)) GDS_ALLOW_EMPTY='fake.*' do-gds
 
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/6_final.gds flow/gds_image.py
+	cd $(FLOW_ROOT) && $$(PYTHON_EXE) flow/gds_image.py $$< $$@ 1600
+
 $$(eval $$(call flow_hash,$(1),image,$$($(1)_DIR)/6_detail_place.odb,flow/write_image.tcl flow/layout_image.py))
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/image.hash
 	$$(call flow_stage,$(1),write_image.tcl,7_image)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) stitch-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) stitch-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) routed_image-$(1)
 synth-$(1): $$($(1)_DIR)/1_2_yosys.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 scan-$(1): $$($(1)_DIR)/3_scan.odb
@@ -117,6 +120,7 @@ cts-$(1): $$($(1)_DIR)/7_cts.odb
 grt-$(1): $$($(1)_DIR)/8_grt.odb
 route-$(1): $$($(1)_DIR)/9_route.odb
 final-$(1): $$($(1)_DIR)/6_final.gds
+routed_image-$(1): $$($(1)_DIR)/$(1)_routed.png
 
 check-$(1): $$($(1)_DIR)/6_detail_place.odb
 	cd $(FLOW_ROOT) && CHECK_DB=$$< CHECK_LEVEL=$(1) \

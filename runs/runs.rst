@@ -4,7 +4,11 @@ Runs
 Every run that decided something, newest last. Placement figures are OpenROAD's at the end of
 detailed placement, at SS with 5% OCV derates, 10% on the SRAMs (typical view only) and 35 ps
 of setup uncertainty, with estimated wire parasitics and ideal clocks. Cell counts leave out
-taps and macros. Hold, overflow and DRC are not reached before clock tree and routing.
+taps and macros. Hold, overflow and DRC are not reached before clock tree and routing. From run
+7 on the clock trees are built: runs 7, 8 and 10 give global-route figures, run 9 the partition's
+sign-off figures on its routed layout (func mode), and run 11 the top after its clock tree. Runs
+7 to 9 differ in where the SRAM clocks hang, and run 10 repeats run 9 from the tree stage with
+the FF hold figure; the flow commit of each is in the record.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -15,6 +19,11 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 4    lu_column   c42936c   detailed place  -1.4      -0.005       --     --        --   6,441       44,853   21.0%  throughput.rst
 5    lu_column   9c01227   detailed place  -1.1      -0.006       --     --        --   6,416       44,647   21.1%  final_placement.rst
 6    dabola_lu   9c01227   detailed place  6.5       0.0          --     --        --   6,152       32,734   16.9%  final_placement.rst
+7    lu_column   c42936c   global route    -41.7     -0.411       10.0   0         --   --          --       --     first_full_pass.rst
+8    lu_column   c42936c   global route    -28.9     -0.138       10.0   0         --   --          --       --     first_full_pass.rst
+9    lu_column   c42936c   sign-off        -52.0     -0.419       6.0    0         0    7,325       53,300   19.9%  first_full_pass.rst
+10   lu_column   c42936c   global route    2.2       0.0          10.0   0         --   --          --       --     first_full_pass.rst
+11   dabola_lu   c42936c   clock tree      -19.7     -0.038       7.6    --        --   --          --       --     first_full_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):
