@@ -66,11 +66,11 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max $outside $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# SCAN ENABLE IN THE RING DOMAIN
-# The enable also reaches the ring flops, so it is timed against ring_clk for
-# them. The bound between the clocks is meant for the functional crossings and
-# does not apply to the enable, which is timed against each clock directly.
-set_input_delay {*}$ring -max $outside -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# SCAN ENABLE INTO THE RING DOMAIN
+# The enable is timed against clk at its pin and also reaches ring flops. That
+# crossing keeps a bound of one shift period from the pin, in place of the
+# core period that the functional crossings keep. Flops become scan flops only
+# after the floorplan, so the synthesized netlist gets no such bound.
+if {[llength [get_cells -quiet -hierarchical -filter {ref_name =~ SDF*}]]} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] $period
+}

@@ -80,10 +80,3 @@ set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min [expr {-$skew}] $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min [expr {-$skew}] $ring_outputs
-
-# SCAN ENABLE IN THE RING DOMAIN
-# The enable is a constant in this mode. Its delay against ring_clk is given
-# all the same, so that the flow, which frees the enable to repair the shift
-# paths, also repairs its hold into the ring flops.
-set_input_delay {*}$ring -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min [expr {-$skew}] -add_delay [get_ports scan_en]

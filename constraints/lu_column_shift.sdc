@@ -73,12 +73,8 @@ set_input_delay {*}$ring -min [expr {-$skew}] $ring_inputs
 set_output_delay {*}$ring -max $outside $ring_outputs
 set_output_delay {*}$ring -min [expr {-$skew}] $ring_outputs
 
-# SCAN ENABLE AND UNIT NUMBER IN THE RING DOMAIN
-# Both also reach ring flops, so they are timed against ring_clk for them. The
-# bound between the clocks is meant for the functional crossings and does not
-# apply to them, since each is timed against each clock directly.
-set both_domains [get_ports {scan_en unit_id[*]}]
-set_input_delay {*}$ring -max $outside -add_delay $both_domains
-set_input_delay {*}$ring -min [expr {-$skew}] -add_delay $both_domains
-set_false_path -from [get_clocks clk] -through $both_domains -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $both_domains -to [get_clocks clk]
+# SCAN ENABLE AND UNIT NUMBER INTO THE RING DOMAIN
+# Both are timed against clk at the pins and also reach ring flops. That
+# crossing keeps a bound of one shift period from the pin, in place of the
+# core period that the functional crossings keep.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_en unit_id[*]}] -to [get_clocks ring_clk] $period

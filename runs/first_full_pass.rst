@@ -77,16 +77,20 @@ check         cause
 structure     unused request fields; passes with [[allow]] entries (``--only`` run)
 crossings     ring node crossings unlisted; passes with [[crossing]] entries (``--only`` run)
 slack         func setup -52.0 ps (the hold buffers above); shift setup -3.8 ns and -3.3 ns from
-              scan_en and unit_id into ring flops, an SDC error now mended; shift hold -96.9 ps
-              from scan_en into one ring flop
+              scan_en and unit_id into ring flops, which the shift SDC timed as core-period
+              crossings; shift hold -96.9 ps from scan_en into one ring flop after a first mend
 electrical    95 pins over the 320 ps slew limit; scan_en has no port buffer
 ir            VDD 1.33% against the partition's 1% share; VSS passes
 rtl           2,501 register next states unproved, with 100 registers unpartnered
 record        nothing recorded yet
 ============  ===================================================================================
 
-With the SDCs of commit 578760f, ``--only slack`` on the same layout leaves the func setup
-miss and the shift hold miss, both of which need the partition routed again.
+The shift SDC now bounds scan_en and unit_id into the ring flops by one shift period from the
+pin, as a crossing with no hold check. A first mend timed them against ring_clk as well, with
+false paths between the clocks, which removed the crossing bounds (the constrained check) and
+matched no path at the top before scan insertion (the exceptions check). With the present
+SDCs, ``--only slack`` on the same layout leaves only the func setup miss, which needs the
+partition routed again.
 
 Top clock tree
 --------------

@@ -24,7 +24,7 @@ missed, so RTL freeze is not declared.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition routed: func setup -52.0 ps, hold +6.0 ps; shift hold -96.9 ps. Top: -19.7 ps after its clock tree (estimated wires), not routed | partition sign-off run on the layout of commit 16dfd9e; runs/first_full_pass.rst |
+| core clock | 900 MHz at SS | partition routed: func setup -52.0 ps, hold +6.0 ps. Top: -19.7 ps after its clock tree (estimated wires), not routed | partition sign-off run on the layout of commit 16dfd9e; runs/first_full_pass.rst |
 | solve, first injection word to last voltage word | 1,800 cycles | 2,499 (missed) | bench workload run, commit c42936c |
 | refactorization after a switching event | 7,200 cycles | 7,529 (missed) | bench workload run, commit c42936c |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
@@ -83,9 +83,9 @@ each miss of an own check under a key without a colon. The larger open work:
   had not finished after 40 minutes (`runs/first_full_pass.rst`). Scan chains stitched after the
   tree, by leaf, and a better balanced register tree are the next steps. The top's sign-off run,
   flat timing, the flat clock budget and the hand-off views wait for it.
-- The partition must be routed again with the flow and constraint fixes of commit 578760f (FF
-  hold figure, scan enable against ring_clk), then repaired on its routed parasitics for slew,
-  and its power grid strengthened for the 1% VDD share.
+- The partition must be routed again with the flow's FF hold figure (commit 578760f), then
+  repaired on its routed parasitics for slew, and its power grid strengthened for the 1% VDD
+  share. Its scan_en port also needs a port buffer.
 - The partition's tree is 253 ps to its latest flop against the plan's 230 ps, and the top's taps
   are 373 to 375 ps against 290 ps, so the 600 ps total is missed by about 28 ps.
 - The RTL-to-netlist proof leaves 2,501 register next states open, since synthesis renamed or
