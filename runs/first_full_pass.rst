@@ -135,7 +135,7 @@ setup TNS (ps)                 -1,689       -38.1
 hold WNS at FF (ps)            -83.3        +7.6
 =============================  ===========  ===========
 
-Global routing of that database ran for over 40 minutes in its congestion iterations without
+Global routing of that database ran for over 70 minutes in its congestion iterations without
 a result and was stopped when the session ended. The congestion map was not read, so its cause
 is not known; the strip carries the 11,188 hold buffers besides the crossbars.
 

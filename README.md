@@ -80,7 +80,7 @@ each miss of an own check under a key without a colon. The larger open work:
 
 - The top is not routed. Its register trees spread about 100 ps between gated and free branches
   and between scan neighbours, so the tree stage added 11,188 hold buffers, and its global route
-  had not finished after 40 minutes (`runs/first_full_pass.rst`). Scan chains stitched after the
+  had not finished after 70 minutes (`runs/first_full_pass.rst`). Scan chains stitched after the
   tree, by leaf, and a better balanced register tree are the next steps. The top's sign-off run,
   flat timing, the flat clock budget and the hand-off views wait for it.
 - The partition must be routed again with the flow's FF hold figure (commit 578760f), then
@@ -98,3 +98,5 @@ each miss of an own check under a key without a colon. The larger open work:
   estimate of 25,000; the size check (50,000 after synthesis) passes. Both dies are larger than
   the plan: 190 x 95 um and 797 x 232 um.
 - The top's ingress and egress are not yet held to the west and east ends of the strip.
+- CI took about 23 minutes in a dry run on a clean clone, over its 20-minute aim, because the
+  top's bench and mutants job takes 21 minutes even with the jobs side by side.
