@@ -91,5 +91,7 @@ are sixteen core chains, ``scan_in[k]`` to ``scan_out[k]``, and one ring chain,
 ``ring_scan_in`` to ``ring_scan_out``. Core chain 2u+h runs through a slab of the strip's flops
 and then partition u's chains 2h and 2h+1, about 652 top flops and 3,713 partition flops. The
 ring chain runs through the top's ring flops and the eight partitions' ring chains in order.
+Each segment is stitched by location after global placement, and its flops are put in order
+leaf by leaf once the clock tree is built, so that neighbours in a chain share a clock leaf.
 ``scan_en`` high shifts and also opens every clock gate. ``make check-scan`` flushes every
 chain of the final netlists.

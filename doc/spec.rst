@@ -438,9 +438,10 @@ Partition
 Top
 ~~~
 
-- About 690 x 220 um. The north row (units 0 to 3, R0) and the south row (units 4 to 7, MX)
-  face a strip of about 40 um that holds all top logic. Channels between partitions are 12 um at
-  most.
+- 809 x 232 um. The north row (units 0 to 3, R0) and the south row (units 4 to 7, MX) face a
+  strip of 40 um that holds all top logic. Channels between partitions are 11.7 um. The end
+  partitions keep 6 um to the west and east die edges, where their ring pins leave the short
+  edges.
 - Routing M1 to M7, only M7 over partitions. M8 and M9 carry power. M7 straps cross the
   partitions at a pitch of 20 um or less.
 

@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/constraints.tcl
 read_flow_constraints
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCKS OFF THE TREE
 # The tree builder would put the SRAMs (and at the top, the partitions) on a
@@ -59,6 +60,45 @@ proc tree_leaves {net} {
 }
 
 set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+
+# Each buffer is centred on a VDD strap on M5 beside its macro's pin edge,
+# outside the macro's 2 um halo, and a second buffer on one strap goes two
+# rows further on, onto a rail and a via of its own. A BUFx24 draws about
+# 27 uW. The scatter buffer's two buffers, left side by side between straps,
+# dropped 1.33% of VDD on the M1 rail to the nearest strap.
+set halo [expr {2 * $dbu}]
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    lappend vdd_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+  }
+}
+if {![llength $vdd_straps]} { error "no VDD straps on M5" }
+set strap_use [dict create]
+
+proc sram_buffer_place {macro px py} {
+  global vdd_straps strap_use halo sram_buffer block
+  set half [expr {[$sram_buffer getWidth] / 2}]
+  set west [expr {$px - [$macro xMin] < [$macro xMax] - $px}]
+  set best ""
+  foreach strap $vdd_straps {
+    lassign $strap centre low high
+    if {$py < $low || $py > $high} continue
+    if {$west && $centre + $half > [$macro xMin] - $halo} continue
+    if {!$west && $centre - $half < [$macro xMax] + $halo} continue
+    if {$best eq "" || abs($centre - $px) < abs($best - $px)} { set best $centre }
+  }
+  if {$best eq ""} { error "no VDD strap beside the pin edge of the macro at [$macro xMin]" }
+  set used [expr {[dict exists $strap_use $best] ? [dict get $strap_use $best] : 0}]
+  dict set strap_use $best [expr {$used + 1}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set x [expr {($best - $half) / $site_width * $site_width}]
+  set y [expr {$py - 2 * $used * $row_height}]
+  return [list $x $y]
+}
 foreach entry $sram_clocks {
   lassign $entry pin net
   lassign [$pin getAvgXY] ok px py
@@ -86,12 +126,8 @@ foreach entry $sram_clocks {
   }
   set name "sram_clock_[[$pin getInst] getId]_[[$pin getMTerm] getName]"
   set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set macro [[$pin getInst] getBBox]
-  if {$px - [$macro xMin] < [$macro xMax] - $px} {
-    $buffer setLocation [expr {[$macro xMin] - [$sram_buffer getWidth]}] $py
-  } else {
-    $buffer setLocation [$macro xMax] $py
-  }
+  lassign [sram_buffer_place [[$pin getInst] getBBox] $px $py] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
   set branch [odb::dbNet_create $block $name]
@@ -100,6 +136,25 @@ foreach entry $sram_clocks {
   $pin connect $branch
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName]: buffer $name on [$best getName]"
 }
+
+# CLOCK PORT BUFFERS
+# Each clock port drives one buffer beside its pin, so that the top's tree
+# sees one buffer input at the pin and not the wire to the tree's root. With
+# that wire, the clk pin took 17 fF and its port driver 50 ps at SS, and the
+# top's tree nodes that drive two or four partition pins were slowed by it.
+foreach clock {clk ring_clk} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_port_buffered
+  foreach iterm [[$port getNet] getITerms] {
+    [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+  }
+}
+
+# SCAN ORDER
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 
 # TIMING REPAIR ON THE TREE
 set ::clock_tree_built 1

@@ -71,7 +71,7 @@ $$(eval $$(call flow_hash,$(1),global_place,$$($(1)_DIR)/4_pdn.odb,$$($(1)_COMMO
 $$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/global_place.hash
 	$$(call flow_stage,$(1),global_place.tcl,5_global_place)
 
-$$(eval $$(call flow_hash,$(1),stitch,$$($(1)_DIR)/5_global_place.odb,$$($(1)_COMMON) flow/scan_stitch.tcl flow/$(1)/scan_chains.tcl))
+$$(eval $$(call flow_hash,$(1),stitch,$$($(1)_DIR)/5_global_place.odb,$$($(1)_COMMON) flow/scan_stitch.tcl flow/scan_procs.tcl flow/$(1)/scan_chains.tcl))
 $$($(1)_DIR)/5_stitch.odb: $$($(1)_DIR)/stitch.hash
 	$$(call flow_stage,$(1),scan_stitch.tcl,5_stitch)
 
@@ -80,7 +80,7 @@ $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/detail_place.hash
 	$$(call flow_stage,$(1),detail_place.tcl,6_detail_place)
 
 $(1)_ROUTE := $$($(1)_COMMON) flow/constraints.tcl
-$$(eval $$(call flow_hash,$(1),cts,$$($(1)_DIR)/6_detail_place.odb $$($(1)_CTS_INPUTS),$$($(1)_ROUTE) flow/$$($(1)_CTS)))
+$$(eval $$(call flow_hash,$(1),cts,$$($(1)_DIR)/6_detail_place.odb $$($(1)_CTS_INPUTS),$$($(1)_ROUTE) flow/$$($(1)_CTS) flow/scan_procs.tcl flow/scan_restitch.tcl flow/$(1)/scan_chains.tcl))
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/cts.hash
 	$$(call flow_stage,$(1),$$($(1)_CTS),7_cts)
 

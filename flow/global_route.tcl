@@ -5,12 +5,27 @@ set ::clock_tree_built 1
 read_flow_constraints
 set reports $::env(REPORTS_DIR)
 
+# SCAN ENABLE PORT BUFFER
+# buffer_ports skipped the enable while it was a constant, so it gets its
+# port buffer here, beside the pin, ahead of the tree that repair_design
+# builds behind it.
+set port [[ord::get_db_block] findBTerm scan_en]
+if {$port eq "NULL"} { error "no scan_en port" }
+set box [$port getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 # ELECTRICAL REPAIR
 # The scan enable was a constant until the tree stage, so its 7,500 loads are
 # unbuffered. Buffering them on placement estimates takes seconds, where the
 # same repair on global routes did not finish in 30 minutes.
+# Repair keeps 20% of the slew and capacitance limits in hand. The routed
+# partition, repaired to the limits on estimates, had 95 pins over 320 ps,
+# all on one walker net of 98 loads.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # GLOBAL ROUTE
@@ -25,7 +40,7 @@ estimate_parasitics -global_routing
 flow_report 8_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt

@@ -15,82 +15,7 @@ source $::env(PROJECT_ROOT)/flow/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The root port of a flop's clock: up through clock gates and buffers.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-    if {$net eq "NULL"} { return "" }
-  }
-  return ""
-}
-
-proc inst_xy {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Where a net's driver stands: a cell's output or an input port.
-proc net_source_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [inst_xy [$iterm getInst]] }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  error "net [$net getName] has no driver"
-}
-
-# The buffer that buffer_ports put between a core output and its port.
-proc port_buffer_input {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        error "port $port is driven by [$inst getName], not by a port buffer"
-      }
-      return [$inst findITerm A]
-    }
-  }
-  error "port $port has no driver"
-}
-
-# The net that reaches a port from outside: an input port's own net.
-proc port_net {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc sink_iterm {inst pin} {
-  set found [[ord::get_db_block] findInst $inst]
-  if {$found eq "NULL"} { error "no instance $inst" }
-  set iterm [$found findITerm $pin]
-  if {$iterm eq "NULL"} { error "no pin $inst/$pin" }
-  return $iterm
-}
+source $::env(PROJECT_ROOT)/flow/scan_procs.tcl
 
 # chains: {domain {segment ...}}, with segment = {name source_net sink_iterm}.
 # The level's file sets it with the helpers above.
@@ -105,34 +30,6 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$root', which has no chain"
   }
   dict lappend domain_flops $root $inst
-}
-
-proc nearest_order {flops x y} {
-  set left $flops
-  set order {}
-  while {[llength $left]} {
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach inst $left {
-      lassign [inst_xy $inst] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set inst [lindex $left $best]
-    lappend order $inst
-    set left [lreplace $left $best $best]
-    lassign [inst_xy $inst] x y
-  }
-  return $order
-}
-
-proc is_first_stage {inst} {
-  return [string match {*u_sync_*/meta*} [$inst getName]]
 }
 
 set report [open $::env(REPORTS_DIR)/5_scan_chains.rpt w]
@@ -152,9 +49,7 @@ dict for {domain segments} $chains {
     foreach pair [lrange $by_x $first $last] { lappend members [lindex $pair 1] }
     lassign [net_source_xy $source] x y
     set order [nearest_order $members $x $y]
-    if {[llength $order] > 1 && [is_first_stage [lindex $order end]]} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-    }
+    set order [end_off_first_stage $order]
     if {[is_first_stage [lindex $order end]]} { error "segment $name ends on a synchronizer's first stage" }
 
     # Stitch: source -> SI ... QN -> SI ... QN -> sink.

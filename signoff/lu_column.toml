@@ -59,7 +59,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
-reason = "scan flip-flops are swapped after floorplan and stitched by location after global placement"
+reason = "scan flip-flops are swapped after floorplan, stitched by location after global placement and put in order by clock leaf after the clock tree"
 
 # UNUSED FIELDS
 [[allow]]
@@ -103,3 +103,23 @@ scheme = "static"
 from = ["unit_id"]
 to = ["ring_unit"]
 reason = "unit number, tied at the top; ring_unit copies it on every ring edge"
+
+# RECODED, MERGED AND CONSTANT REGISTERS
+# Yosys keeps a binary copy of the recoded stream reader state. The rtl check
+# cannot pair it, and then pairs none of the merged or constant registers
+# either, so what these registers feed is compared in the random runs only.
+[[retimed]]
+registers = ["u_walker.stream"]
+reason = "Yosys recodes the stream reader state to one-hot and keeps a binary copy of it for the phase logic, so the RTL register has no single partner"
+
+[[retimed]]
+registers = ["u_pipe.u_multiplier.s2_exp[2][0]", "u_writeback.u_multiplier.s2_exp[2][0]", "u_pipe.u_subtractor.s2_exp[0]", "u_pipe.u_subtractor.s2_exp_plus_one[0]"]
+reason = "Synthesis merges each exponent bit with a register of the same next state, because bit 0 of the exponent plus 2 is bit 0 of the exponent and bit 0 of the exponent plus 1 is bit 0 of the exponent minus 1"
+
+[[retimed]]
+registers = ["xbar_req_in_credit", "xbar_rsp_out_data[43]", "xbar_rsp_out_data[44]", "xbar_rsp_out_data[45]", "xbar_rsp_out_data[46]", "xbar_rsp_out_data[47]", "u_factor_store.walk_data_bank"]
+reason = "Synthesis merges registers that load the same value, so the server's request credit is lookup_valid, its response tag is stream_tag, and the factor read bank is walk_data_addr[1:0]"
+
+[[retimed]]
+registers = ["u_remote_queue.freed[1]", "u_remote_queue.freed[2]", "u_writeback.g_recip[*].u_recip.divisor[23]"]
+reason = "Synthesis ties off constant registers, because freed only takes the values 0, 1 and 8 and the hidden bit of the divisor is always loaded as 1"

@@ -74,13 +74,13 @@ if {$level eq "lu_column"} {
     [format "die %.3f x %.3f um" $die_width $die_height]
   result row_pairs [on_grid $die_height 0.54] [format "die height %.3f um in 0.54 um row pairs" $die_height]
 } else {
-  # The top is as large as two rows of four partitions with 12 um channels and
-  # a strip of at most 44 um need, and no larger.
+  # The top is as large as two rows of four partitions with 12 um channels,
+  # 6 um at each end and a strip of at most 55 um need, and no larger.
   set partition [[ord::get_db] findMaster lu_column]
-  set needed_width [expr {4 * [um [$partition getWidth]] + 3 * 12.0 + 2 * ($core_x0 - $die_x0) + 1.0}]
-  set needed_height [expr {2 * [um [$partition getHeight]] + 44.0 + 2 * ($core_y0 - $die_y0)}]
+  set needed_width [expr {4 * [um [$partition getWidth]] + 3 * 12.0 + 2 * 6.0 + 2 * ($core_x0 - $die_x0) + 1.0}]
+  set needed_height [expr {2 * [um [$partition getHeight]] + 55.0 + 2 * ($core_y0 - $die_y0)}]
   result die_size [expr {$die_width <= $needed_width && $die_height <= $needed_height}] \
-    [format "die %.3f x %.3f um, at most %.3f x %.3f (plan about 690 x 220), utilization %.1f%% placed" \
+    [format "die %.3f x %.3f um, at most %.3f x %.3f (plan 809 x 244), utilization %.1f%% placed" \
       $die_width $die_height $needed_width $needed_height [expr {100 * $placed_utilization}]]
 }
 
@@ -209,7 +209,7 @@ if {$level eq "lu_column"} {
   set strip [expr {[lindex $partitions 0 2] - [lindex $partitions 4 4]}]
   result channels [expr {$widest <= 12.0 + 1e-6 && [llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? [join $misplaced ", "] : [format "widest channel %.3f um (at most 12)" $widest]}]
-  result strip [near $strip 40.0 3.0] [format "strip %.3f um (about 40)" $strip]
+  result strip [near $strip 52.0 3.0] [format "strip %.3f um (plan 52)" $strip]
 }
 
 # PIN SIDES

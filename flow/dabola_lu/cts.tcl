@@ -274,6 +274,9 @@ foreach clock {clk ring_clk} {
 close $out
 puts [exec cat $reports/7_htree.rpt]
 
+# SCAN ORDER
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # TIMING REPAIR ON THE TREE
 set ::clock_tree_built 1
 read_flow_constraints

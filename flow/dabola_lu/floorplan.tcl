@@ -38,7 +38,9 @@ if {[llength $units] != 8} {
 # of both orientations stay on the top's tracks, and channels of at most 12 um
 # are left between them. In y, each row starts on the top's row-pair grid at a
 # pair that also puts the block's M4 pins on M4 tracks in its orientation. The
-# strip between the rows is about 40 um.
+# strip between the rows is 52 um. With 40 um, global routing overflowed on
+# M4 and M6 across the strip's middle, where the crossbar, the update buses
+# from the west end and the voltage buses to the east end all cross.
 set row_pair 0.54
 set margin $row_pair
 set site 0.054
@@ -73,17 +75,23 @@ proc aligned_y {wanted orientation} {
   error "no row pair above $wanted puts the $orientation pins on M4 tracks"
 }
 
+# The end partitions keep 6 um to the die's west and east edges, where their
+# ring pins leave the short edges and turn towards the strip. With the core's
+# margin alone (under 1 um), global routing found no capacity beside the east
+# partitions and overflowed on every ring net there.
+set end_gap 6.0
 set columns {}
-set x [expr {ceil($margin / $x_grid) * $x_grid}]
+set x [expr {ceil(($margin + $end_gap) / $x_grid) * $x_grid}]
 for {set column 0} {$column < 4} {incr column} {
   lappend columns $x
   set x [expr {floor(($x + $partition_width + 12.0) / $x_grid) * $x_grid}]
 }
+set strip_height 52.0
 set south_y [aligned_y $margin MX]
 set strip_low [expr {$south_y + $partition_height}]
-set north_y [aligned_y [expr {$strip_low + 40.0 - 0.5 * $row_pair}] R0]
+set north_y [aligned_y [expr {$strip_low + $strip_height - 0.5 * $row_pair}] R0]
 set strip_high $north_y
-set width [expr {ceil(([lindex $columns 3] + $partition_width + $margin) / $site) * $site}]
+set width [expr {ceil(([lindex $columns 3] + $partition_width + $end_gap + $margin) / $site) * $site}]
 set height [expr {$north_y + $partition_height + $margin}]
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
