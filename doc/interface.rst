@@ -114,7 +114,10 @@ bits     field     meaning
                    another unit owns the row
 59       a         the entry belongs to the pattern of A
 60       first     this entry is the first contribution to its partial-sum slot in its sweep
-63:61    0         reserved
+61       single    U entry only: column ``row`` has at most seven L entries in every section, so one
+                   request brings all of them (0 is always allowed; 1 on a wider column hangs the
+                   walker)
+63:62    0         reserved
 =======  ========  =================================================================================
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the
@@ -274,13 +277,14 @@ kind   name          effect in the unit
 Sequencer ports
 ~~~~~~~~~~~~~~~
 
-``seq_start`` pulses for one cycle with ``seq_mode`` valid. In a refactor or forward sweep a
-column whose barrier field is b may start when ``b <= seq_open``. In a back sweep the columns run
+``seq_start`` pulses for one cycle with ``seq_mode`` valid. In a refactor or forward sweep a column
+whose barrier field is b may start when ``b <= seq_open``. In a forward sweep a unit also starts no
+column before the 64 injection words of the step are in its buffer. In a back sweep the columns run
 in reverse order and a column may start when ``b >= seq_open``. ``seq_reached`` gives the barrier
-field of the oldest column of the unit that is not finished and drained: 63 when all are done in
-a refactor or forward sweep, 0 in a back sweep. ``seq_done`` rises when every column of the sweep
-is finished and drained (for a read-out, when the 64th voltage word has been sent) and falls at
-the next ``seq_start``.
+field of the oldest column of the unit that is not finished and drained: 63 when all are done in a
+refactor or forward sweep, 0 in a back sweep. ``seq_done`` rises when every column of the sweep is
+finished and drained (for a read-out, when the 64th voltage word has been sent) and falls at the
+next ``seq_start``.
 
 Register ring
 -------------

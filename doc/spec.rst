@@ -23,7 +23,10 @@ Ownership
 ~~~~~~~~~
 
 - Rows and columns are numbered in the host's elimination order, so a column depends only on
-  columns with lower numbers.
+  columns with lower numbers. Inside a barrier segment the host numbers leaves ahead of their
+  parents within windows of 256 columns, and puts the tops of the subtrees (the columns whose
+  structure reaches another unit or a later segment) last. The tops then share a section with
+  the separator columns whose U part they make up.
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.
@@ -74,6 +77,14 @@ Arithmetic
 - The reciprocal gives ``round(1 / x)``, correctly rounded. A zero pivot gives infinity with the
   sign of the pivot and sets the pivot-zero status bits.
 - Scaling gives ``round(f r)``.
+- Infinities and NaNs arise inside the block from a zero pivot or an overflow, and every
+  operation treats them as IEEE-754 does. Infinity times a nonzero number is infinity with the
+  sign of the product, and infinity times zero is NaN. ``a - b`` is NaN when a and b are
+  infinities of the same sign, and otherwise an infinite operand gives its infinity (``a`` or
+  ``-b``). The reciprocal of infinity is zero with the sign of x. Any NaN operand gives NaN.
+  Only a zero pivot sets the pivot-zero status bits.
+- Every NaN that the block produces is ``32'h7FC00000``, whatever its operands. Its upper half
+  differs from the header mark, so a voltage word never looks like a header.
 
 The reference model (``model/lu_ref.py``) applies these rules in the order given below and
 matches the block bit for bit.
@@ -122,7 +133,10 @@ each section s that holds entries of column k, in increasing order:
      end of that section).
    - For each L entry of column j in section s (row i above j), in stored order:
      ``f(i) = round(f(i) - round(f(j) L(i,j)))``. L entries of a local column come from the own
-     store, those of a remote column by remote read (kind 0, group by group).
+     store, those of a remote column by remote read (kind 0, group by group). The walker sends
+     a remote request ahead of the update work only when one group is sure to hold the whole
+     section: when column k has fewer than eight entries after row j in the section, or when
+     the host has set the entry's ``single`` flag.
    - An L entry whose value is zero (either sign) is skipped.
 
 3. Write-back. The unit waits until the pipeline holds no operation of the section, reads each
@@ -139,8 +153,10 @@ Solve
 ~~~~~
 
 An injection frame that arrives while factors are valid and the block is idle is written into
-buffer rows 0 to 127 of each unit (local row order). Once every unit has performed its
-injection updates, the sequencer runs the forward sweep, the back sweep and the read-out. An
+buffer rows 0 to 127 of each unit (local row order). The sequencer starts the forward sweep when
+the ingress takes the frame's header, and then runs the back sweep and the read-out. A unit
+starts its first forward column only once its own 64 injection words are in the buffer, so the
+units that receive their words early work while the later ones still receive theirs. An
 injection frame that arrives while the previous solve is still running waits (``in_ready`` low).
 One that arrives during a refactorization, or while factors are not valid, is taken at stream
 rate and dropped. The egress then sends a skipped-step header (kind 7, count 0) in place of the
@@ -163,8 +179,10 @@ Back sweep (U x = y), for each local column j in decreasing order:
 1. For each back partial-sum source of column j, as in the forward sweep.
 2. ``x(j) = round(y(j) r(j))``, with r(j) the reciprocal in the diagonal entry. x(j) replaces
    y(j) in buffer row ``local(j)`` before the unit reports the sweep done.
-3. For each U entry of column j (row i below j), in stored order: the target gets
-   ``round(t - round(x(j) U(i,j)))`` as in the forward sweep.
+3. For each U entry of column j (row i below j), in decreasing row order (the stored order
+   reversed): the target gets ``round(t - round(x(j) U(i,j)))`` as in the forward sweep. The row
+   of the next column, when it is a target, is usually the first, so its read can follow at
+   once.
 
 Read-out: each unit sends its buffer words 0 to 63 (x of local rows 0 to 127) to the egress, which
 sends the voltage header and the words of units 0 to 7 in order. A unit with fewer than 128
@@ -191,7 +209,7 @@ nonzeros of G, of L+U, fill                   3,130, 4,312, 1,182
 elimination tree height                       12
 barriers                                      2 (all 11 separator columns in unit 7)
 refactorization                               2,990 multiply-subtracts, 1,644 scalings,
-                                              1,024 reciprocals, 200 remote requests
+                                              1,024 reciprocals, 83 remote requests
 forward sweep                                 1,644 multiply-subtracts, 22 partial sums
 back sweep                                    1,644 multiply-subtracts, 66 partial sums,
                                               1,024 scalings
@@ -201,27 +219,29 @@ FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
 
 The solve cannot be shorter than its 513 input and 513 output words. Each unit then issues, in
-each sweep, about 128 multiplier reads and about 205 updates, one a cycle, and each barrier
-costs a round trip of about six cycles plus the drain. ``model/cycles.py`` models this
-schedule, and the bench measures the RTL:
+each sweep, about 120 multiplier reads and about 205 updates, one a cycle, and each barrier
+costs a round trip of about six cycles plus the drain. The egress adds a credit round trip of
+about eight cycles between the words of two units. ``model/cycles.py`` models this schedule,
+and the bench measures the RTL:
 
 ==========================  =============  ============  =================================
 figure                      target         bench         where the cycles go
 ==========================  =============  ============  =================================
-solve_cycles                1,800          2,499         injection 520, forward 570, back
-                                                         830, read-out 578
-refactor_cycles             7,200          7,529         conductance words 2,284, sweep
-                                                         about 4,960
+solve_cycles                1,800          2,435         injection with the forward sweep
+                                                         1,078, back 780, read-out 577
+refactor_cycles             7,200          6,933         conductance words 2,125, sweep
+                                                         4,528, STATUS polling about 280
 ==========================  =============  ============  =================================
 
-Both targets are missed. The phases run one after the other, and overlapping them gains little
-on this network, because unit 7 gets its injections last and holds the separator columns. The
-remaining gap needs fewer issue slots per column (a second buffer read port, or knowing the
-last writer of each row) and host column orders that interleave independent subtrees inside a
-unit. The cycle model, run on chains of columns with a multiplier look-ahead of four columns and
-multiplier reads that take no issue slot, meets 1,800 up to an elimination tree height of about
-34 with one barrier, 32 with two and 25 with three, and with no height at four barriers or more.
-The bench figures above are from the workload run of the RTL as committed with this text.
+The refactorization meets its target. The solve misses it by 635 cycles. Overlapping the
+injection with the forward sweep gains little on this network, because unit 7 gets its words
+last and then has a whole subtree and the separator columns to sweep. The units issue about 330
+operations a sweep at 0.6 to 0.8 a cycle, and in the back sweep they all wait for the separator
+columns first. The cycle model (defaults as built) reaches no chain length of the chain family
+below 1,800, the best being 1,994 cycles. With multiplier reads that take no issue slot and a
+look-ahead of four columns, it meets 1,800 up to an elimination tree height of about 30 with
+one barrier, 28 with two and 25 with three, and with no height at four barriers or more. The
+bench figures above are from the workload run of the RTL as committed with this text.
 
 Remote reads
 ------------
@@ -273,8 +293,10 @@ remote read and local read on one bank       the remote read wins; the local rea
 remote read and write-back on one bank       the remote read wins; the write waits
 partial-sum read and pipeline read           the partial-sum read takes the buffer read port; the
                                              pipeline stalls for that cycle
-update bus write and a sweep                 the ingress sends structure, conductance and
-                                             injection updates only while the sequencer is idle
+update bus write and a sweep                 the ingress sends structure and conductance updates
+                                             only while the sequencer is idle; injection words go
+                                             out during the forward sweep, and each unit's walker
+                                             waits for its own 64 words
 ring access and core reset                   not accepted (``8'h5A``), no effect
 two ring accesses to one node                the second is not accepted until the first completes
 ===========================================  ======================================================
@@ -503,12 +525,16 @@ Cases:
 
 - ``workload``: the reference network, structure load, conductances, refactorization, four
   solve steps, a switching event (new conductances and refactorization), and three more
-  solve steps. The run prints ``FIGURE solve_cycles N`` (the worst solve, from the first injection
-  word accepted to the last voltage word accepted) and ``FIGURE refactor_cycles N`` (the worst
+  solve steps. Conductance frames carry the entries of A, interleaved over the units, and
+  leave out fill only where a gap is longer than two entries, since a new header costs as much.
+  The run prints ``FIGURE solve_cycles N`` (the worst solve, from the first injection word
+  accepted to the last voltage word accepted) and ``FIGURE refactor_cycles N`` (the worst
   refactorization, from the first conductance word accepted to the moment the block accepts the
   next injection header) once each, and gives the activity for power.
 - ``worst_order``: the same network with A sent one unit's columns first and fill entries left
-  out of the conductance frames, while the output stream is held off for a while.
+  out of the conductance frames, while the output stream is held off for a while. Its columns
+  keep the plain height numbering (leaves ahead of parents in windows of 256, subtree tops not
+  moved), so the bench sees a second column schedule of the same network.
 - ``one_server``: a structure in which every unit reads the columns of one server in the same
   level, so that eight requests meet at one server and responses meet at requesters.
 - ``crossbar``: a structure with a reader clique in every unit and a hub group on every unit,

@@ -33,16 +33,17 @@ class Latency:
     sweep_start: int = 6         # seq_start, the four-cycle hold of seq_open, first issue
     reciprocal: int = 14         # iterative pivot reciprocal
     scaling: int = 4             # staging multiplier
-    update_credits: int = 4      # update bus credits per unit (UPDATE_CREDITS)
+    update_credits: int = 8      # update bus credits per unit (UPDATE_CREDITS)
     update_round_trip: int = 6   # update word sent to its credit back at the ingress
     ingress: int = 3             # input word accepted to its update sent
     egress: int = 4              # voltage word read from the buffer to out_data
+    unit_switch: int = 8         # egress credit round trip before the next unit's first word
     remote_reads: int = 16       # REMOTE_READS queue entries per unit
     request_credits: int = 2     # request station entries per unit
     request_station: int = 2     # request sent to its credit back
-    lookahead: int = 0           # columns ahead that the walker may take partial sums and multipliers
+    lookahead: int = 2           # columns ahead that the walker may take partial sums and multipliers
     column_gap: int = 0          # idle cycles of the walker between two columns
-    overlap_input: int = 0       # 1: a unit starts its forward sweep once its own injections are in
+    overlap_input: int = 1       # 1: a unit starts its forward sweep once its own injections are in
     overlap_output: int = 0      # 1: a unit's read-out starts once its back sweep is drained
     fused_multiplier: int = 0    # 1: the multiplier read or scaling takes no issue slot of its own
 
@@ -204,18 +205,20 @@ class Block:
                 unit_ready.append(max(cycle + latency.ingress, max(self.credits[w // 64])) + latency.sweep_start)
         forward_start = max(cycle + latency.ingress, self.updates_performed()) + latency.sweep_start
         starts = unit_ready if latency.overlap_input else None
-        forward_end = self.sweep("forward", forward_start if starts is None else min(starts), starts)
+        if starts:
+            forward_start = min(starts)
+        forward_end = self.sweep("forward", forward_start, starts)
         back_start = forward_end + latency.sweep_start
         back_end = self.sweep("back", back_start)
         if latency.overlap_output:
             sent = 0
             for walker_drained in self.unit_drained:
-                sent = max(sent, walker_drained + latency.sweep_start + latency.egress) + 64
-            back_end = sent - 512 - latency.sweep_start - latency.egress
+                sent = max(sent + latency.unit_switch, walker_drained + latency.sweep_start + latency.egress) + 64
+            back_end = sent - 512 - (UNITS - 1) * latency.unit_switch - latency.sweep_start - latency.egress
         words = [int(fp32.to_bits(self.units[w // 64].buffer[2 * (w % 64)]))
                  | int(fp32.to_bits(self.units[w // 64].buffer[2 * (w % 64) + 1])) << 32 for w in range(512)]
         self.outputs.append(words)
-        end = back_end + latency.sweep_start + latency.egress + 1 + 512
+        end = back_end + latency.sweep_start + latency.egress + 1 + 512 + (UNITS - 1) * latency.unit_switch
         self.solve_cycles.append(end - start)
         self.solve_phases.append({"input": forward_start - start, "forward": forward_end - forward_start,
                                   "back": back_end - back_start, "output": end - back_end})
@@ -600,7 +603,7 @@ def synthetic_run(case, latency, worst_order=False, name="synthetic"):
     stream = vectors.Stream(name)
     stream.load_structure(plan)
     matrix32 = fp32.to_float32(case["matrix"])
-    stream.send_conductances(plan, matrix32, worst_order)
+    stream.send_conductances(plan, matrix32, "worst" if worst_order else "full")
     stream.refactor()
     factors = lu_ref.refactor(plan, matrix32)
     for injections in case["injections"]:

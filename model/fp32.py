@@ -2,6 +2,7 @@ import numpy as np
 
 SMALLEST_NORMAL = np.float32(2.0 ** -126)
 ONE = np.float32(1.0)
+QUIET_NAN = 0x7FC00000
 
 
 def flush(values):
@@ -11,21 +12,32 @@ def flush(values):
     return np.where(tiny, np.copysign(np.float32(0.0), values), values).astype(np.float32)
 
 
+def canonical(values):
+    """Every NaN as the block's one pattern, whatever sign and payload numpy gave it."""
+    values = np.asarray(values, dtype=np.float32)
+    return np.where(np.isnan(values), from_bits(QUIET_NAN), values).astype(np.float32)
+
+
 def multiply_subtract(a, b, c):
     """round(a - round(b * c)), operands and both results flushed."""
     with np.errstate(over="ignore", invalid="ignore"):
         product = flush(flush(b) * flush(c))
-        return flush(flush(a) - product)
+        return canonical(flush(flush(a) - product))
+
+
+def subtract(a, b):
+    with np.errstate(over="ignore", invalid="ignore"):
+        return canonical(flush(flush(a) - flush(b)))
 
 
 def reciprocal(x):
-    with np.errstate(divide="ignore", over="ignore"):
-        return flush(ONE / flush(x))
+    with np.errstate(divide="ignore", over="ignore", invalid="ignore"):
+        return canonical(flush(ONE / flush(x)))
 
 
 def multiply(a, b):
     with np.errstate(over="ignore", invalid="ignore"):
-        return flush(flush(a) * flush(b))
+        return canonical(flush(flush(a) * flush(b)))
 
 
 def to_bits(values):

@@ -22,6 +22,7 @@ SECTION_ROWS = 256
 SECTIONS = 4
 SLOTS = 128
 SOURCES = 15
+GROUP = 8
 BARRIER_LIMIT = 62
 HEADER_MARK = 0xFFA5
 
@@ -187,6 +188,20 @@ def height_key(parent, columns, unit, barrier):
     return [(k // SECTION_ROWS, height[k]) for k in range(len(parent))]
 
 
+def boundary_key(parent, columns, unit, barrier):
+    """As height_key, but the columns whose structure reaches another unit or a later barrier
+    segment go last in their segment.
+
+    Those columns are the tops of the subtrees, and they make up most of the U part of the
+    separator columns. Kept together at the end of the ordering, they share the separators'
+    section, so a separator column is refactored in fewer section passes and fewer remote
+    requests. The rest of each subtree keeps its window.
+    """
+    height = tree_height(parent)
+    top = [any(unit[i] != unit[k] or barrier[i] != barrier[k] for i in columns[k]) for k in range(len(parent))]
+    return [(int(top[k]), k // SECTION_ROWS, height[k]) for k in range(len(parent))]
+
+
 def assign_barriers(unit, columns):
     rows = transpose(columns)
     barrier = [0] * len(unit)
@@ -200,7 +215,7 @@ def assign_barriers(unit, columns):
 class Plan:
     """Everything the host sends for one network pattern."""
 
-    def __init__(self, adjacency, order=None, unit=None, processing_key=height_key, gather_top=True):
+    def __init__(self, adjacency, order=None, unit=None, processing_key=boundary_key, gather_top=True):
         self.n = len(adjacency)
         if order is None:
             order = ordering.nested_dissection(adjacency)
@@ -278,6 +293,7 @@ class Plan:
                 a_rows = set(self.a_pattern[k]) | {k} | {j for j in self.upper[k] if k in self.a_pattern[j]}
                 for i in rows:
                     owner = self.unit[i]
+                    single = i < k and max(self.section_counts(i), default=0) < GROUP
                     if i < k:
                         first = (i, k) in self.back_first
                         slot = self.back_slot[u].get(i, 0) if owner != u else 0
@@ -288,7 +304,7 @@ class Plan:
                         first, slot = False, 0
                     self.address[(i, k)] = len(records)
                     records.append({"row": i, "column": k, "owner": owner, "local": self.local[i],
-                                    "slot": slot, "a": i in a_rows, "first": first})
+                                    "slot": slot, "a": i in a_rows, "first": first, "single": single})
                 end = len(records)
                 for server, slot in self.forward_sources[k] + self.back_sources[k]:
                     records.append({"row": k, "column": k, "owner": server, "local": slot,
@@ -306,9 +322,17 @@ class Plan:
             assert len(records) <= ENTRIES, (u, len(records))
         assert max(self.barrier) <= BARRIER_LIMIT
 
+    def section_counts(self, k):
+        """L entries of column k in each section."""
+        counts = [0] * SECTIONS
+        for i in self.lower[k]:
+            counts[i // SECTION_ROWS] += 1
+        return counts
+
     def entry_word(self, record, value_bits=0):
         return (int(value_bits) | record["row"] << 32 | record["owner"] << 42 | record["local"] << 45
-                | record["slot"] << 52 | int(record["a"]) << 59 | int(record["first"]) << 60)
+                | record["slot"] << 52 | int(record["a"]) << 59 | int(record["first"]) << 60
+                | int(record.get("single", False)) << 61)
 
     def column_word(self, fields):
         sections = fields["sections"]

@@ -145,7 +145,8 @@ module lu_column
   logic [5:0] inject_word;
   logic [63:0] inject_data;
 
-  // Injections arrive only while the walker is idle; the walker still goes first.
+  // Injections arrive before the walker issues anything in a forward sweep; the walker still
+  // goes first.
   assign op_valid = walk_op_valid || inject_valid;
   assign op_kind = walk_op_valid ? walk_op_kind : OP_WORD_WRITE;
   assign op_addr = walk_op_valid ? walk_op_addr : {1'b0, inject_word, 1'b0};
@@ -401,6 +402,22 @@ module lu_column
     .pivot_zero_found (pivot_zero_found)
   );
 
+  // INJECTIONS
+  // The forward sweep starts with the injection frame, so the walker waits for its own 64 words.
+  // The count clears at the start of every other sweep, which lies between two frames.
+  logic [6:0] injection_words;
+  logic injected;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || sweep_start && sweep_mode != MODE_FORWARD) begin
+      injection_words <= 7'd0;
+    end else if (inject_valid && op_ready && !walk_op_valid) begin
+      injection_words <= injection_words + 7'd1;
+    end
+  end
+
+  assign injected = injection_words[6];
+
   // WALKER
   logic sweep_running;
 
@@ -411,6 +428,7 @@ module lu_column
     .unit_id         (unit),
     .seq_start       (sweep_start),
     .seq_mode        (sweep_mode),
+    .injected        (injected),
     .seq_open        (barrier_open),
     .seq_reached     (seq_reached),
     .seq_done        (seq_done),

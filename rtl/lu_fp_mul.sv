@@ -1,5 +1,7 @@
 // Three-stage FP32 multiplier with flush to zero and rounding to nearest even.
-module lu_fp_mul (
+module lu_fp_mul
+  import lu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -20,12 +22,20 @@ module lu_fp_mul (
   // STAGE 1: OPERANDS
   logic a_zero;
   logic b_zero;
+  logic a_special;                        // infinity or NaN
+  logic b_special;
+  logic a_nan;
+  logic b_nan;
   logic [23:0] a_mant;
   logic [26:0] b_digits;                  // b mantissa, one zero below, two above
   logic [9:0] exp_sum;
 
   assign a_zero = in_a[30:23] == 8'd0;
   assign b_zero = in_b[30:23] == 8'd0;
+  assign a_special = in_a[30:23] == 8'hff;
+  assign b_special = in_b[30:23] == 8'hff;
+  assign a_nan = a_special & (in_a[22:0] != 23'd0);
+  assign b_nan = b_special & (in_b[22:0] != 23'd0);
   assign a_mant = {1'b1, in_a[22:0]};
   assign b_digits = {3'b001, in_b[22:0], 1'b0};
   assign exp_sum = {2'b00, in_a[30:23]} + {2'b00, in_b[30:23]} - 10'd127;
@@ -88,6 +98,7 @@ module lu_fp_mul (
   logic [9:0] s1_exp;
   logic s1_sign;
   logic s1_zero;
+  logic s1_infinite;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,7 +114,8 @@ module lu_fp_mul (
     s1_rows[2] <= level4[2];
     s1_exp <= exp_sum;
     s1_sign <= in_a[31] ^ in_b[31];
-    s1_zero <= a_zero | b_zero;
+    s1_zero <= a_zero | b_zero | a_nan | b_nan;
+    s1_infinite <= a_special | b_special;
   end
 
   // STAGE 2: LAST CARRY-SAVE LEVEL AND CARRY PROPAGATE
@@ -123,6 +135,9 @@ module lu_fp_mul (
   assign exp_signed = s1_exp;
 
   // STAGE 2 REGISTERS
+  // An infinity has the mantissa 1.0, so its product never normalizes or carries and only
+  // the first overflow bound needs the flag. A NaN operand counts as zero and infinite at
+  // once, as infinity times zero does, and that pair gives the NaN.
   logic s2_valid;
   logic [47:22] s2_product;
   logic s2_sticky;                        // any of product bits 21 to 0
@@ -150,7 +165,7 @@ module lu_fp_mul (
     s2_tiny[0] <= exp_signed <= 10'sd0;
     s2_tiny[1] <= exp_signed <= -10'sd1;
     s2_tiny[2] <= exp_signed <= -10'sd2;
-    s2_huge[0] <= exp_signed >= 10'sd255;
+    s2_huge[0] <= s1_infinite | exp_signed >= 10'sd255;
     s2_huge[1] <= exp_signed >= 10'sd254;
     s2_huge[2] <= exp_signed >= 10'sd253;
     s2_edge[0] <= exp_signed == 10'sd0;
@@ -196,7 +211,9 @@ module lu_fp_mul (
   assign round_fraction = fraction[high];
 
   always_comb begin
-    if (s2_zero || s2_tiny[step]) begin
+    if (s2_zero && s2_huge[0]) begin
+      packed_result = FP_NAN;
+    end else if (s2_zero || s2_tiny[step]) begin
       packed_result = {s2_sign, 31'd0};
     end else if (s2_huge[step]) begin
       packed_result = {s2_sign, 8'hff, 23'd0};

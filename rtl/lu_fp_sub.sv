@@ -1,5 +1,7 @@
 // Three-stage FP32 subtractor (a - b) with flush to zero and rounding to nearest even.
-module lu_fp_sub (
+module lu_fp_sub
+  import lu_pkg::*;
+(
   input  logic        clk,
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
@@ -16,6 +18,9 @@ module lu_fp_sub (
   logic [23:0] b_mant;
   logic a_sign;
   logic b_sign;
+  logic a_special;                        // infinity or NaN
+  logic b_special;
+  logic nan;
 
   assign a_exp = in_a[30:23];
   assign b_exp = in_b[30:23];
@@ -25,6 +30,11 @@ module lu_fp_sub (
   assign b_mant = b_zero ? 24'd0 : {1'b1, in_b[22:0]};
   assign a_sign = in_a[31];
   assign b_sign = ~in_b[31];
+  assign a_special = a_exp == 8'hff;
+  assign b_special = b_exp == 8'hff;
+
+  // A NaN operand, or infinities of opposite signs once b is negated
+  assign nan = a_special & (in_a[22:0] != 23'd0) | b_special & (in_b[22:0] != 23'd0) | a_special & b_special & (a_sign ^ b_sign);
 
   // STAGE 1: SWAP AND ALIGN
   // Both operands are aligned in parallel and the smaller one is kept, so the
@@ -65,6 +75,8 @@ module lu_fp_sub (
   logic s1_subtract;
   logic s1_pass;
   logic [31:0] s1_raw;
+  logic s1_special;
+  logic s1_nan;
 
   always_ff @(posedge clk) begin
     s1_big <= swap ? b_mant : a_mant;
@@ -74,6 +86,8 @@ module lu_fp_sub (
     s1_subtract <= a_sign ^ b_sign;
     s1_pass <= in_pass;
     s1_raw <= in_a;
+    s1_special <= a_special | b_special;
+    s1_nan <= nan;
   end
 
   // STAGE 2: ADD
@@ -133,6 +147,8 @@ module lu_fp_sub (
   logic s2_subtract;
   logic s2_pass;
   logic [31:0] s2_raw;
+  logic s2_special;
+  logic s2_nan;
 
   always_ff @(posedge clk) begin
     s2_magnitude <= negative ? reverse : sum;
@@ -148,6 +164,8 @@ module lu_fp_sub (
     s2_subtract <= s1_subtract;
     s2_pass <= s1_pass;
     s2_raw <= s1_raw;
+    s2_special <= s1_special;
+    s2_nan <= s1_nan;
   end
 
   // STAGE 3: ROUNDING PATH
@@ -228,7 +246,9 @@ module lu_fp_sub (
   assign norm_exp = s2_exp_plus_one[7:0] - {3'd0, leading};
 
   // STAGE 3: PACK
-  // An exact zero difference is +0, a sum of two zeros keeps their sign.
+  // An exact zero difference is +0, a sum of two zeros keeps their sign. An infinite result
+  // takes s2_sign, which is the sign of the infinite operand because that operand has the
+  // larger exponent and nothing cancels.
   logic zero;
   logic [31:0] result;
 
@@ -237,6 +257,10 @@ module lu_fp_sub (
   always_comb begin
     if (s2_pass) begin
       result = s2_raw;
+    end else if (s2_nan) begin
+      result = FP_NAN;
+    end else if (s2_special) begin
+      result = {s2_sign, 8'hff, 23'd0};
     end else if (zero) begin
       result = {s2_sign & ~s2_subtract, 31'd0};
     end else if (|at) begin

@@ -408,7 +408,7 @@ module lu_ingress
       skip_valid <= 1'b0;
     end else begin
       start_refactor <= take_refactor;
-      start_solve <= finish_injection;
+      start_solve <= take_injection;
       invalidate <= take_frame;
       skip_valid <= skip_injection;
     end

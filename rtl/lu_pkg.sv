@@ -12,6 +12,9 @@ package lu_pkg;
   // HEADER MARKER
   localparam logic [15:0] HEADER_MARK = 16'hFFA5;
 
+  // ARITHMETIC
+  localparam logic [31:0] FP_NAN = 32'h7FC0_0000;   // every NaN that the block produces
+
   // INPUT FRAME KINDS
   localparam logic [3:0] FRAME_LOAD_FACTOR = 4'd1;
   localparam logic [3:0] FRAME_LOAD_COLUMN = 4'd2;
@@ -63,7 +66,8 @@ package lu_pkg;
 
   // FACTOR ENTRY
   typedef struct packed {
-    logic [2:0] reserved;
+    logic [1:0] reserved;
+    logic single;                         // U entry: column row has at most seven L entries a section
     logic first;
     logic a;
     logic [6:0] slot;

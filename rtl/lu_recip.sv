@@ -1,5 +1,7 @@
 // Radix-4 digit-recurrence FP32 reciprocal, correctly rounded, with a zero-pivot flag.
-module lu_recip (
+module lu_recip
+  import lu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
@@ -58,15 +60,20 @@ module lu_recip (
   // OPERAND
   logic x_sign;
   logic [7:0] x_exp;
+  logic [22:0] divisor_fraction;
   logic [23:0] divisor;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       x_sign <= x[31];
       x_exp <= x[30:23];
-      divisor <= {1'b1, x[22:0]};
+      divisor_fraction <= x[22:0];
     end
   end
+
+  // The hidden bit stays out of the register. A register that is always loaded with 1 and
+  // has no reset gets a power-up value in one reading of the RTL.
+  assign divisor = {1'b1, divisor_fraction};
 
   // RECURRENCE
   // The partial remainder stays at or below the divisor. It equals the
@@ -115,7 +122,8 @@ module lu_recip (
   end
 
   // ROUND AND PACK
-  // 1/x = 0.quotient x 2^(127 - exp), so the biased exponent is 253 - exp.
+  // 1/x = 0.quotient x 2^(127 - exp), so the biased exponent is 253 - exp. An infinity
+  // falls below the smallest normal like the largest finite x and gives zero.
   logic [23:0] mant;
   logic guard;
   logic sticky;
@@ -123,6 +131,7 @@ module lu_recip (
   logic [24:0] rounded;
   logic [9:0] exp_final;
   logic x_zero;
+  logic x_nan;
   logic [31:0] result;
 
   assign mant = quotient[25:2];
@@ -132,10 +141,13 @@ module lu_recip (
   assign rounded = {1'b0, mant} + {24'd0, round_up};
   assign exp_final = 10'd253 - {2'd0, x_exp} + {9'd0, rounded[24]};
   assign x_zero = x_exp == 8'd0;
+  assign x_nan = x_exp == 8'hff && divisor_fraction != 23'd0;
 
   always_comb begin
     if (x_zero) begin
       result = {x_sign, 8'hff, 23'd0};
+    end else if (x_nan) begin
+      result = FP_NAN;
     end else if (exp_final[9] || exp_final == 10'd0) begin
       result = {x_sign, 31'd0};
     end else begin

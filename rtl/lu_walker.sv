@@ -10,6 +10,7 @@ module lu_walker
   // SEQUENCER
   input  logic        seq_start,
   input  logic [1:0]  seq_mode,
+  input  logic        injected,           // every injection word of the step is in the buffer
   input  logic [5:0]  seq_open,
   output logic [5:0]  seq_reached,
   output logic        seq_done,
@@ -524,7 +525,7 @@ module lu_walker
         job_new.server = upper_head.owner;
         job_new.column = upper_head.local_index;
         job_new.section = section[1:0];
-        job_new.single = upper_after < 8'd8;
+        job_new.single = upper_after < 8'd8 || upper_head.single;
         job_push = job_room && uoffset != upper_end && upper_valid && upper_head.owner != unit_id;
       end
       PL_JCOLUMN_PUSH: begin
@@ -552,7 +553,8 @@ module lu_walker
           job_new.pre = PRE_SCALE;
           job_new.lead = 1'b1;
           job_new.value = 32'(kword.start + 10'(kword.diag));
-          job_new.address = kword.start;
+          // U entries from the diagonal down, so the next column's row is usually updated first
+          job_new.address = kword.start + 10'(kword.diag) - 10'd1;
           job_new.count = kword.diag;
           job_new.sums_address = kword.start + 10'(kword.fend) + 10'(kword.forward_sources);
           job_new.sums_count = kword.back_sources;
@@ -579,7 +581,8 @@ module lu_walker
   logic list_end;
 
   assign list_end = !back && kword.fend == 8'd0;
-  assign column_start = planner == PL_COLUMN_CHECK && !list_end && barrier_open;
+  assign column_start = planner == PL_COLUMN_CHECK && !list_end && barrier_open
+                        && (mode != MODE_FORWARD || injected);
   assign column_finish = planner == PL_COLUMN_CHECK && column_start && !refactor && (job_push || !solve_needed)
                          || planner == PL_STAGE && job_push && section_pick == 3'd4;
 
@@ -920,6 +923,9 @@ module lu_walker
     ST_FETCH
   } stream_t;
 
+  // Keep the state binary. Yosys would recode it to one-hot and keep a binary copy for the
+  // phase logic, and the sign-off rtl check cannot pair that copy with this register.
+  (* fsm_encoding = "none" *)
   stream_t stream;
   stream_t phase;                         // what the stream reader does in this cycle
   stream_t phase_next;
@@ -1321,7 +1327,11 @@ module lu_walker
   end
 
   always_ff @(posedge clk) begin
-    stream_addr <= fetch_addr + 10'(fetch_entry && stream_read && fac_ready);
+    if (back) begin
+      stream_addr <= fetch_addr - 10'(fetch_entry && stream_read && fac_ready);
+    end else begin
+      stream_addr <= fetch_addr + 10'(fetch_entry && stream_read && fac_ready);
+    end
     stream_remaining <= fetch_remaining - 8'(fetch_entry && stream_read && fac_ready);
     if (taken) begin
       stream_group <= 5'd0;
@@ -1815,7 +1825,8 @@ module lu_walker
                    && stream == ST_IDLE && pre_tail == pre_head && (!back || pre_write == pre_tail)
                    && !op_valid && pipe_idle && pending == '0 && writeback_idle;
   assign between_columns = planner == PL_COLUMN || planner == PL_COLUMN_WAIT || planner == PL_COLUMN_CHECK || planner == PL_END;
-  assign sweep_finished = mode == MODE_READOUT ? words_sent == 7'd64 : planner == PL_END && drained;
+  assign sweep_finished = mode == MODE_READOUT ? words_sent == 7'd64
+                          : planner == PL_END && drained && (mode != MODE_FORWARD || injected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,6 +14,14 @@ sdc = ["constraints/lu_column_func.sdc"]
 name = "shift"
 sdc = ["constraints/lu_column_shift.sdc"]
 
+# PARTITION BENCH
+# Drives the partition's pins directly. Updates arrive back to back within their
+# credits, which the top's ingress never does because of its header cycle.
+[[extra_bench]]
+top = "lu_column_tb"
+files = ["tb/lu_column_tb.sv"]
+plusargs = ["+test=column_ports", "+test=zero_pivot_factors", "+test=special_values"]
+
 # PORT BUDGETS
 # Each side of a strip-edge port keeps at most 45% of the period, so the outside
 # takes 55% (611 ps). The SDC's minimum delays are the boundary hold allowance
@@ -103,23 +111,3 @@ scheme = "static"
 from = ["unit_id"]
 to = ["ring_unit"]
 reason = "unit number, tied at the top; ring_unit copies it on every ring edge"
-
-# RECODED, MERGED AND CONSTANT REGISTERS
-# Yosys keeps a binary copy of the recoded stream reader state. The rtl check
-# cannot pair it, and then pairs none of the merged or constant registers
-# either, so what these registers feed is compared in the random runs only.
-[[retimed]]
-registers = ["u_walker.stream"]
-reason = "Yosys recodes the stream reader state to one-hot and keeps a binary copy of it for the phase logic, so the RTL register has no single partner"
-
-[[retimed]]
-registers = ["u_pipe.u_multiplier.s2_exp[2][0]", "u_writeback.u_multiplier.s2_exp[2][0]", "u_pipe.u_subtractor.s2_exp[0]", "u_pipe.u_subtractor.s2_exp_plus_one[0]"]
-reason = "Synthesis merges each exponent bit with a register of the same next state, because bit 0 of the exponent plus 2 is bit 0 of the exponent and bit 0 of the exponent plus 1 is bit 0 of the exponent minus 1"
-
-[[retimed]]
-registers = ["xbar_req_in_credit", "xbar_rsp_out_data[43]", "xbar_rsp_out_data[44]", "xbar_rsp_out_data[45]", "xbar_rsp_out_data[46]", "xbar_rsp_out_data[47]", "u_factor_store.walk_data_bank"]
-reason = "Synthesis merges registers that load the same value, so the server's request credit is lookup_valid, its response tag is stream_tag, and the factor read bank is walk_data_addr[1:0]"
-
-[[retimed]]
-registers = ["u_remote_queue.freed[1]", "u_remote_queue.freed[2]", "u_writeback.g_recip[*].u_recip.divisor[23]"]
-reason = "Synthesis ties off constant registers, because freed only takes the values 0, 1 and 8 and the hidden bit of the divisor is always loaded as 1"

@@ -829,9 +829,13 @@ module dabola_lu_tb;
     refactor_polling = 1'b0;
   endtask
 
-  // Rules that hold in every phase. None of the cases has a zero pivot.
+  // Rules that hold in every phase. None of the cases has a zero pivot of its own, so bit 3 may
+  // be set only while the one_server run makes one.
+  bit pivot_zero_allowed;
+
   task automatic check_status_bits(int value, string where);
-    if (value[3]) fail($sformatf("STATUS reads %h %s: a zero pivot, and the case has none", value[7:0], where));
+    if (value[3] && !pivot_zero_allowed)
+      fail($sformatf("STATUS reads %h %s: a zero pivot, and the case has none", value[7:0], where));
     if (value[1] && value[2]) fail($sformatf("STATUS reads %h %s: refactorization and solve both running", value[7:0], where));
     if (value[2] && !value[0]) fail($sformatf("STATUS reads %h %s: a solve running without valid factors", value[7:0], where));
   endtask
@@ -1058,6 +1062,7 @@ module dabola_lu_tb;
     longint solve_cycles;
     load_case(name);
     cycle_budget = budget_for_case();
+    if (name == "one_server") cycle_budget += 2 * 30000 + 8000 + 4 * case_in.size();
     initial_reset(1'b1);
     if (name == "worst_order") begin
       out_hold = 1'b1;
@@ -1128,6 +1133,80 @@ module dabola_lu_tb;
     ring_drain();
     report_figures(figures);
     check_injection_waits();
+    if (name == "one_server") zero_pivot_phase();
+  endtask
+
+  // ZERO PIVOT
+  // The pivot of a column without U entries is its own A value, so a conductance value of 0
+  // for that diagonal gives a zero pivot. The full conductances then restore the factors.
+
+  // Entry of a load factor frame of the case, or 0 when no frame loads it.
+  function automatic logic [63:0] loaded_entry(int unit, int address);
+    int first;
+    for (int f = 0; f < frame_start.size(); f++) begin
+      if (frame_kind[f] != KIND_LOAD_FACTOR || int'(case_in[frame_start[f]][42:40]) != unit) continue;
+      first = int'(case_in[frame_start[f]][39:30]);
+      if (address >= first && address < first + frame_length[f] - 1) return case_in[frame_start[f] + 1 + address - first];
+    end
+    return 64'd0;
+  endfunction
+
+  // Diagonal entry address of the first column of a unit with no U entries and its diagonal in A.
+  function automatic int bare_pivot_entry(int unit);
+    logic [63:0] word;
+    logic [63:0] entry;
+    for (int f = 0; f < frame_start.size(); f++) begin
+      if (frame_kind[f] != KIND_LOAD_COLUMN || int'(case_in[frame_start[f]][42:40]) != unit) continue;
+      for (int w = 1; w < frame_length[f]; w++) begin
+        word = case_in[frame_start[f] + w];
+        entry = loaded_entry(unit, int'(word[9:0]));
+        if (word[41:34] != 8'd0 && word[49:42] == 8'd0 && entry[59]) return int'(word[9:0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic zero_pivot_phase();
+    int conductance;
+    int refactor;
+    int entry;
+    int value;
+    conductance = find_frame(KIND_CONDUCTANCE, 0);
+    refactor = find_frame(KIND_REFACTOR, conductance);
+    entry = bare_pivot_entry(0);
+    if (conductance < 0 || refactor < 0 || entry < 0) fail($sformatf("%s has no unit 0 column whose pivot is its A value", case_name));
+    for (int f = conductance; f < refactor; f++)
+      if (frame_kind[f] != KIND_CONDUCTANCE) fail($sformatf("%s has frame %0d of kind %0d among its conductances", case_name, f, frame_kind[f]));
+
+    // every conductance, then 0 for that pivot
+    phase = "refactorization with a zero pivot";
+    for (int f = conductance; f < refactor; f++) push_frame(f);
+    push_word({HEADER_MARK, 4'(KIND_CONDUCTANCE), 1'b0, 3'd0, 10'(entry), 14'd0, 16'd1}, -1, 1'b0);
+    push_word({32'h3F80_0000, 32'h0000_0000}, -1, 1'b0);
+    push_frame(refactor);
+    wait_input_drained();
+    pivot_zero_allowed = 1'b1;
+    wait_refactor_done();
+    ring_read(TOP_NODE, REG_STATUS, value);
+    if (value[3:0] != 4'b1001) fail($sformatf("STATUS reads %h after a refactorization with a zero pivot, expected 09", value[7:0]));
+    for (int node = 0; node < TOP_NODE; node++) begin
+      ring_read(node, REG_UNIT_STATUS, value);
+      if (value[1] != (node == 0))
+        fail($sformatf("unit %0d STATUS reads %h after a zero pivot in unit 0", node, value[7:0]));
+    end
+
+    // the whole of A again clears the status, and a solve matches the model
+    phase = "refactorization after a zero pivot";
+    for (int f = conductance; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+    pivot_zero_allowed = 1'b0;
+    ring_read(TOP_NODE, REG_STATUS, value);
+    if (value[3:0] != 4'b0001) fail($sformatf("STATUS reads %h after a refactorization without a zero pivot, expected 01", value[7:0]));
+    expect_frame(0, first_step + out_frame_start.size());
+    push_frame(injection_frame[0]);
+    finish_stream();
+    note($sformatf("zero pivot at unit 0 entry %0d: STATUS bit 3 set, then cleared by the next refactorization", entry));
   endtask
 
   // An injection frame that meets a running solve must wait with its header: the solve runs at
@@ -1619,6 +1698,7 @@ module dabola_lu_tb;
     status_watching = 1'b0;
     watch_busy = 1'b0;
     refactor_polling = 1'b0;
+    pivot_zero_allowed = 1'b0;
     watch_reads = 0;
     watch_before_refactor = 0;
     watch_in_solve = 0;

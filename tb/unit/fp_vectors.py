@@ -44,9 +44,7 @@ def ref_mul(a, b):
 
 
 def ref_sub(a, b):
-    """a - b with the pipeline's rules: flush inputs, round, flush the result."""
-    with np.errstate(over="ignore", invalid="ignore"):
-        return fp32.to_bits(fp32.flush(fp32.flush(floats(a)) - fp32.flush(floats(b))))
+    return fp32.to_bits(fp32.subtract(floats(a), floats(b)))
 
 
 def ref_msub(a, b, c):
@@ -74,7 +72,8 @@ def special_operands():
     words = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x00800000,
              0x80800000, 0x3F800000, 0xBF800000, 0x3F7FFFFF, 0x3F800001, 0x7F7FFFFF,
              0xFF7FFFFF, 0x7F000000, 0x00FFFFFF, 0x01000000, 0x1F800000, 0x5F800000,
-             0x40400000, 0x3EAAAAAB, 0x4B800000, 0x33800000, 0x34000000]
+             0x40400000, 0x3EAAAAAB, 0x4B800000, 0x33800000, 0x34000000,
+             0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF]
     return np.array(words, dtype=np.uint32)
 
 
@@ -226,7 +225,7 @@ def recip_cases(rng):
     x_list = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x3F800000, 0xBF800000,
               0x40000000, 0x40400000, 0x3F800001, 0x3FFFFFFF, 0x7F7FFFFF, 0xFF7FFFFF,
               0x00800000, 0x80800000, 0x7E800000, 0x7E800001, 0x7F000000, 0x7EFFFFFF,
-              0x3F7FFFFF, 0x00FFFFFF]
+              0x3F7FFFFF, 0x00FFFFFF, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFF800001]
     for exponent in range(1, 255):
         for fraction in (0, 1, 0x7FFFFF, 0x400000, 0x2AAAAB):
             x_list.append(pack(rng.integers(0, 2), exponent, fraction))

@@ -1,0 +1,692 @@
+`timescale 1ns/1ps
+
+module lu_column_tb;
+
+  // UPDATE BUS KINDS
+  localparam int UPDATE_FACTOR = 0;
+  localparam int UPDATE_COLUMN = 1;
+  localparam int UPDATE_VALUE_PAIR = 2;
+  localparam int UPDATE_VALUE = 3;
+  localparam int UPDATE_RESERVED = 5;
+
+  // CREDITS AND LATENCIES
+  localparam int UPDATE_CREDITS = 8;
+  localparam int SERVER_CREDITS = 4;          // server request FIFO, held by the top
+  localparam int SERVER_LATENCY = 4;          // request egress station (edge 2) to response ingress station (edge 6)
+  localparam int GROUP = 8;
+
+  // SEQUENCER MODES
+  localparam int MODE_REFACTOR = 0;
+  localparam int BARRIER_ALL_DONE = 63;
+  localparam int HOLD_CYCLES = 4;             // the sequencer's bound hold after seq_start
+
+  // FP32 PATTERNS
+  localparam logic [31:0] FP_TWO = 32'h4000_0000;
+  localparam logic [31:0] FP_INFINITY = 32'h7F80_0000;
+  localparam logic [31:0] FP_EXPONENT_ONE = 32'h0080_0000;
+  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+  localparam logic [31:0] FP_MINUS_ONE = 32'hBF80_0000;
+  localparam logic [31:0] FP_HALF = 32'h3F00_0000;
+  localparam logic [31:0] FP_THREE = 32'h4040_0000;
+  localparam logic [31:0] FP_FIVE = 32'h40A0_0000;
+  localparam logic [31:0] FP_LARGE = 32'h7F40_0000;       // 1.5 x 2^127
+  localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
+  localparam logic [31:0] FP_MINUS_INFINITY = 32'hFF80_0000;
+  localparam logic [31:0] FP_NAN = 32'h7FC0_0000;
+
+  // PORTS
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+  logic ring_scan_in;
+  logic ring_scan_out;
+  logic [2:0] unit_id;
+  logic xbar_req_out_valid;
+  logic [23:0] xbar_req_out_data;
+  logic xbar_req_out_credit;
+  logic xbar_req_in_valid;
+  logic [23:0] xbar_req_in_data;
+  logic xbar_req_in_credit;
+  logic xbar_rsp_out_valid;
+  logic [47:0] xbar_rsp_out_data;
+  logic xbar_rsp_out_credit;
+  logic xbar_rsp_in_valid;
+  logic [47:0] xbar_rsp_in_data;
+  logic upd_in_valid;
+  logic [2:0] upd_in_kind;
+  logic [9:0] upd_in_addr;
+  logic [63:0] upd_in_data;
+  logic upd_in_credit;
+  logic volt_out_valid;
+  logic [63:0] volt_out_data;
+  logic volt_out_credit;
+  logic seq_start;
+  logic [1:0] seq_mode;
+  logic [5:0] seq_open;
+  logic [5:0] seq_reached;
+  logic seq_done;
+  logic seq_pivot_zero;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  lu_column dut (
+    .clk                 (clk),
+    .ring_clk            (ring_clk),
+    .rst_n               (rst_n),
+    .ring_rst_n          (ring_rst_n),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .ring_scan_in        (ring_scan_in),
+    .ring_scan_out       (ring_scan_out),
+    .unit_id             (unit_id),
+    .xbar_req_out_valid  (xbar_req_out_valid),
+    .xbar_req_out_data   (xbar_req_out_data),
+    .xbar_req_out_credit (xbar_req_out_credit),
+    .xbar_req_in_valid   (xbar_req_in_valid),
+    .xbar_req_in_data    (xbar_req_in_data),
+    .xbar_req_in_credit  (xbar_req_in_credit),
+    .xbar_rsp_out_valid  (xbar_rsp_out_valid),
+    .xbar_rsp_out_data   (xbar_rsp_out_data),
+    .xbar_rsp_out_credit (xbar_rsp_out_credit),
+    .xbar_rsp_in_valid   (xbar_rsp_in_valid),
+    .xbar_rsp_in_data    (xbar_rsp_in_data),
+    .upd_in_valid        (upd_in_valid),
+    .upd_in_kind         (upd_in_kind),
+    .upd_in_addr         (upd_in_addr),
+    .upd_in_data         (upd_in_data),
+    .upd_in_credit       (upd_in_credit),
+    .volt_out_valid      (volt_out_valid),
+    .volt_out_data       (volt_out_data),
+    .volt_out_credit     (volt_out_credit),
+    .seq_start           (seq_start),
+    .seq_mode            (seq_mode),
+    .seq_open            (seq_open),
+    .seq_reached         (seq_reached),
+    .seq_done            (seq_done),
+    .seq_pivot_zero      (seq_pivot_zero),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data)
+  );
+
+  // SETTINGS
+  string test_name;
+  realtime clk_period_ns;
+  bit failed;
+  bit checking;
+  longint cycle;
+
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("[%0t] cycle %0d: %s", $realtime, cycle, message);
+      $display("BENCH FAIL %s", test_name);
+    end
+    $finish(0);
+    wait (!failed);
+  endtask
+
+  task automatic note(string message);
+    $display("[%0t] cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns - $floor(clk_period_ns * 500.0) / 1000.0);
+      clk = 1'b1;
+      #($floor(clk_period_ns * 500.0) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  initial begin
+    #(200us);
+    fail("watchdog: simulation time limit");
+  end
+
+  // FACTOR STORE MODEL
+  // Entries as the updates sent so far leave them, in the order they were sent.
+  logic [63:0] store[1024];
+  logic [63:0] table_words[128];
+
+  function automatic logic [63:0] make_entry(logic [31:0] value, int row);
+    logic [63:0] entry;
+    entry = 64'd0;
+    entry[31:0] = value;
+    entry[41:32] = 10'(row);
+    entry[59] = 1'b1;                      // a
+    return entry;
+  endfunction
+
+  function automatic logic [63:0] make_column(int start, int sec1, int sec2, int sec3, int fend, int diag);
+    logic [63:0] word;
+    word = 64'd0;
+    word[9:0] = 10'(start);
+    word[17:10] = 8'(sec1);
+    word[25:18] = 8'(sec2);
+    word[33:26] = 8'(sec3);
+    word[41:34] = 8'(fend);
+    word[49:42] = 8'(diag);
+    return word;
+  endfunction
+
+  // UPDATE BUS DRIVER
+  // Updates go out back to back while credits last, so a conductance value can meet the
+  // write of the one before it in the same bank.
+  typedef struct {
+    int kind;
+    int addr;
+    logic [63:0] data;
+  } update_t;
+
+  update_t update_queue[$];
+  int update_credits;
+  int updates_sent;
+  int updates_done;
+
+  always @(posedge clk) begin
+    if (upd_in_credit === 1'b1 && checking) begin
+      updates_done++;
+      update_credits++;
+      if (update_credits > UPDATE_CREDITS) fail("update credit returned with no update outstanding");
+    end
+    if (update_queue.size() > 0 && update_credits > 0) begin
+      upd_in_valid <= 1'b1;
+      upd_in_kind <= 3'(update_queue[0].kind);
+      upd_in_addr <= 10'(update_queue[0].addr);
+      upd_in_data <= update_queue[0].data;
+      update_credits--;
+      updates_sent++;
+      void'(update_queue.pop_front());
+    end else begin
+      upd_in_valid <= 1'b0;
+      upd_in_kind <= 3'($urandom);
+      upd_in_addr <= 10'($urandom);
+      upd_in_data <= {$urandom, $urandom};
+    end
+  end
+
+  task automatic send_update(int kind, int addr, logic [63:0] data);
+    update_t update;
+    update.kind = kind;
+    update.addr = addr;
+    update.data = data;
+    update_queue.push_back(update);
+    case (kind)
+      UPDATE_FACTOR: store[addr] = data;
+      UPDATE_COLUMN: table_words[addr % 128] = data;
+      UPDATE_VALUE_PAIR: begin
+        store[addr][31:0] = data[31:0];
+        store[(addr + 1) % 1024][31:0] = data[63:32];
+      end
+      UPDATE_VALUE: store[addr][31:0] = data[31:0];
+      default: ;
+    endcase
+  endtask
+
+  // Every update sent must come back as exactly one credit.
+  task automatic wait_updates_performed(string what);
+    int waited;
+    waited = 0;
+    while ((update_queue.size() != 0 || update_credits != UPDATE_CREDITS) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (update_credits != UPDATE_CREDITS)
+      fail($sformatf("%s: %0d of %0d updates performed, %0d credits missing", what, updates_done, updates_sent,
+                     UPDATE_CREDITS - update_credits));
+  endtask
+
+  // SERVER PORT
+  typedef struct {
+    int column;
+    int section;
+    int group;
+    int tag;
+    int index;
+    longint sent;
+    bit idle;                             // sent while the server had nothing in hand
+  } request_t;
+
+  typedef struct {
+    logic [31:0] value;
+    int row;
+    bit last;
+    bit first;
+    int tag;
+    int request;
+  } response_t;
+
+  request_t request_queue[$];
+  request_t request_flight[$];
+  response_t response_expect[$];
+  int server_credits;
+  int responses;
+  int requests_sent;
+  int requests_timed;
+  longint last_response_cycle;
+
+  always @(posedge clk) begin
+    if (xbar_req_in_credit === 1'b1 && checking) begin
+      server_credits++;
+      if (server_credits > SERVER_CREDITS) fail("server request credit returned with no request outstanding");
+    end
+    if (request_queue.size() > 0 && server_credits > 0) begin
+      xbar_req_in_valid <= 1'b1;
+      xbar_req_in_data <= {3'($urandom), 7'(request_queue[0].column), 2'(request_queue[0].section),
+                           5'(request_queue[0].group), 5'(request_queue[0].tag), 2'd0};
+      request_queue[0].sent = cycle;
+      request_queue[0].idle = request_flight.size() == 0 && cycle > last_response_cycle + 1;
+      request_flight.push_back(request_queue[0]);
+      void'(request_queue.pop_front());
+      server_credits--;
+      requests_sent++;
+    end else begin
+      xbar_req_in_valid <= 1'b0;
+      xbar_req_in_data <= 24'($urandom);
+    end
+  end
+
+  // The top's response ingress FIFO sends each entry on at once, so every response frees its
+  // station entry one cycle later. The first response of a request that found the server idle
+  // must come after exactly the fixed latency.
+  always @(posedge clk) begin
+    xbar_rsp_out_credit <= 1'b0;
+    if (checking && xbar_rsp_out_valid === 1'b1) begin
+      response_t expected;
+      if (response_expect.size() == 0 || request_flight.size() == 0)
+        fail($sformatf("response %h with none expected", xbar_rsp_out_data));
+      expected = response_expect.pop_front();
+      if (request_flight[0].index != expected.request) fail("bench request records out of step");
+      if (expected.first && request_flight[0].idle) begin
+        requests_timed++;
+        if (cycle - request_flight[0].sent != SERVER_LATENCY)
+          fail($sformatf("first response of request %0d came %0d cycles after the request, expected %0d",
+                         expected.request, cycle - request_flight[0].sent, SERVER_LATENCY));
+      end
+      last_response_cycle = cycle;
+      if (xbar_rsp_out_data[42:11] !== expected.value || int'(xbar_rsp_out_data[10:1]) != expected.row ||
+          xbar_rsp_out_data[0] !== expected.last || int'(xbar_rsp_out_data[47:43]) != expected.tag)
+        fail($sformatf("response of request %0d: tag %0d value %h row %0d last %b, expected tag %0d value %h row %0d last %b",
+                       expected.request, xbar_rsp_out_data[47:43], xbar_rsp_out_data[42:11], xbar_rsp_out_data[10:1],
+                       xbar_rsp_out_data[0], expected.tag, expected.value, expected.row, expected.last));
+      if (expected.last) void'(request_flight.pop_front());
+      responses++;
+      xbar_rsp_out_credit <= 1'b1;
+    end else if (checking && xbar_rsp_out_valid !== 1'b0) begin
+      fail("xbar_rsp_out_valid is unknown");
+    end
+  end
+
+  // A kind 0 request answers with the L entries of its section from entry 8 group on.
+  task automatic read_group(int column, int section, int group, int tag);
+    request_t request;
+    response_t response;
+    logic [63:0] word;
+    int bound[5];
+    int first;
+    int count;
+    word = table_words[column];
+    bound[0] = 0;
+    bound[1] = int'(word[17:10]);
+    bound[2] = int'(word[25:18]);
+    bound[3] = int'(word[33:26]);
+    bound[4] = int'(word[41:34]);
+    first = bound[section] > int'(word[49:42]) ? bound[section] : int'(word[49:42]) + 1;
+    first += GROUP * group;
+    count = bound[section + 1] - first;
+    if (count > GROUP) count = GROUP;
+    response.tag = tag;
+    response.request = requests_sent + request_queue.size();
+    if (count <= 0) begin
+      response.value = 32'd0;
+      response.row = 256 * section;
+      response.last = 1'b1;
+      response.first = 1'b1;
+      response_expect.push_back(response);
+    end
+    for (int n = 0; n < count; n++) begin
+      word = store[int'(table_words[column][9:0]) + first + n];
+      response.value = word[31:0];
+      response.row = int'(word[41:32]);
+      response.last = n == count - 1;
+      response.first = n == 0;
+      response_expect.push_back(response);
+    end
+    request.column = column;
+    request.section = section;
+    request.group = group;
+    request.tag = tag;
+    request.index = response.request;
+    request.sent = -1;
+    request.idle = 1'b0;
+    request_queue.push_back(request);
+  endtask
+
+  task automatic wait_responses(string what);
+    int waited;
+    waited = 0;
+    while ((response_expect.size() != 0 || request_queue.size() != 0) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (response_expect.size() != 0) fail($sformatf("%s: %0d responses never came", what, response_expect.size()));
+    wait_clk(4);
+    if (server_credits != SERVER_CREDITS) fail($sformatf("%s: %0d server request credits missing", what, SERVER_CREDITS - server_credits));
+  endtask
+
+  // SEQUENCER PORTS
+  int pivot_zero_pulses;
+  bit pivot_zero_last;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (seq_pivot_zero === 1'b1) pivot_zero_pulses++;
+      if (seq_pivot_zero === 1'b1 && pivot_zero_last) fail("seq_pivot_zero high for more than one cycle");
+      if (seq_pivot_zero !== 1'b0 && seq_pivot_zero !== 1'b1) fail("seq_pivot_zero is unknown");
+      if (xbar_req_out_valid !== 1'b0) fail("remote read request from a column without U entries");
+      if (volt_out_valid !== 1'b0) fail("voltage word without a read-out");
+      pivot_zero_last = seq_pivot_zero === 1'b1;
+    end
+  end
+
+  // seq_done of the previous sweep must fall within the cycles that the sequencer ignores it.
+  task automatic refactor(string what, int pulses);
+    int waited;
+    pivot_zero_pulses = 0;
+    @(posedge clk);
+    seq_start <= 1'b1;
+    seq_mode <= 2'(MODE_REFACTOR);
+    seq_open <= 6'd0;
+    @(posedge clk);
+    seq_start <= 1'b0;
+    waited = 0;
+    while (seq_done !== 1'b0 && waited < HOLD_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (seq_done !== 1'b0) fail($sformatf("%s: seq_done still %b %0d cycles after seq_start", what, seq_done, waited + 1));
+    while (seq_done !== 1'b1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (seq_done !== 1'b1) fail($sformatf("%s: seq_done did not rise", what));
+    if (seq_reached != 6'(BARRIER_ALL_DONE)) fail($sformatf("%s: seq_reached is %0d with the sweep done", what, seq_reached));
+    wait_clk(8);
+    if (pivot_zero_pulses != pulses)
+      fail($sformatf("%s: %0d seq_pivot_zero pulses, expected %0d", what, pivot_zero_pulses, pulses));
+    note($sformatf("%s: done after %0d cycles", what, waited));
+  endtask
+
+  // COLUMN UNDER TEST
+  // Column 0 has its diagonal first and eleven L entries, nine in section 0 and two in
+  // section 1. Column 1 ends the list.
+  localparam int ENTRY_COUNT = 12;
+  localparam int SECTION_ONE = 10;
+  int rows[ENTRY_COUNT] = '{0, 2, 5, 9, 17, 33, 64, 100, 180, 250, 300, 400};
+  logic [31:0] values[ENTRY_COUNT];
+
+  // Values of A, sent in an order where several updates wait for the bank of the one before.
+  task automatic send_conductances(logic [31:0] pivot);
+    values[0] = pivot;
+    for (int i = 1; i < ENTRY_COUNT; i++)
+      values[i] = {i[0], 8'(120 + i), 23'($urandom)};
+    send_update(UPDATE_VALUE, 1, {32'($urandom), values[1]});
+    send_update(UPDATE_VALUE, 5, {32'($urandom), values[5]});
+    send_update(UPDATE_VALUE_PAIR, 2, {values[3], values[2]});
+    send_update(UPDATE_VALUE_PAIR, 3, {values[4], values[3]});
+    send_update(UPDATE_VALUE, 9, {32'($urandom), values[9]});
+    send_update(UPDATE_VALUE_PAIR, 5, {values[6], values[5]});
+    send_update(UPDATE_VALUE, 0, {32'($urandom), values[0]});
+    send_update(UPDATE_VALUE, 4, {32'($urandom), values[4]});
+    send_update(UPDATE_RESERVED, 7, {32'($urandom), 32'($urandom)});
+    send_update(UPDATE_VALUE_PAIR, 7, {values[8], values[7]});
+    send_update(UPDATE_VALUE_PAIR, 10, {values[11], values[10]});
+    send_update(UPDATE_VALUE, 6, {32'($urandom), values[6]});
+  endtask
+
+  task automatic read_column(string what);
+    read_group(0, 0, 0, 3);
+    read_group(0, 0, 1, 12);
+    read_group(0, 0, 2, 7);
+    read_group(0, 1, 0, 0);
+    read_group(0, 2, 0, 15);
+    wait_responses(what);
+  endtask
+
+  task automatic load_structure();
+    for (int i = 0; i < ENTRY_COUNT; i++) send_update(UPDATE_FACTOR, i, make_entry(32'($urandom) & 32'h3FFF_FFFF, rows[i]));
+    send_update(UPDATE_COLUMN, 0, make_column(0, SECTION_ONE, ENTRY_COUNT, ENTRY_COUNT, ENTRY_COUNT, 0));
+    send_update(UPDATE_COLUMN, 1, 64'd0);
+    wait_updates_performed("structure load");
+  endtask
+
+  // With pivot 2 the reciprocal is 0.5, so every L entry is halved exactly.
+  task automatic expect_halved();
+    for (int i = 1; i < ENTRY_COUNT; i++) begin
+      if (store[i][31:0] != values[i]) fail("bench store model out of step");
+      store[i][31:0] = values[i] - FP_EXPONENT_ONE;
+    end
+  endtask
+
+  // TEST: COLUMN_PORTS
+  task automatic test_column_ports();
+
+    // structure, with every entry's value not yet A
+    load_structure();
+
+    // the server reads the store as loaded, with its fixed latency when idle
+    read_group(0, 0, 0, 9);
+    wait_responses("read after the structure load");
+    read_column("read of the loaded column");
+
+    // A values with bank conflicts, then a factor write behind a value write of its bank
+    send_conductances(FP_TWO);
+    send_update(UPDATE_VALUE, 8, {32'($urandom), values[8]});
+    send_update(UPDATE_FACTOR, 4, make_entry(values[4], rows[4]));
+    wait_updates_performed("conductance values");
+    read_column("read of the conductance values");
+
+    // refactorization with pivot 2
+    refactor("refactorization with pivot 2", 0);
+    expect_halved();
+    read_column("read of the factors");
+
+    // a zero pivot, then pivot 2 again
+    send_conductances(32'd0);
+    wait_updates_performed("conductance values with a zero pivot");
+    refactor("refactorization with a zero pivot", 1);
+    send_conductances(FP_TWO);
+    wait_updates_performed("conductance values after a zero pivot");
+    refactor("refactorization after a zero pivot", 0);
+    expect_halved();
+    read_column("read of the factors after a zero pivot");
+    if (requests_timed == 0) fail("no request found the server idle");
+    note($sformatf("%0d updates, %0d requests (%0d timed), %0d responses", updates_sent, requests_sent, requests_timed,
+                   responses));
+  endtask
+
+  // TEST: ZERO_PIVOT_FACTORS
+  // A pivot of -0 has the reciprocal -infinity, so every L entry becomes an infinity of the
+  // opposite sign to its A value.
+  task automatic test_zero_pivot_factors();
+    load_structure();
+    send_conductances(32'h8000_0000);
+    wait_updates_performed("conductance values with a zero pivot");
+    refactor("refactorization with a zero pivot", 1);
+    for (int i = 1; i < ENTRY_COUNT; i++) store[i][31:0] = FP_INFINITY | {~values[i][31], 31'd0};
+    read_column("read of the factors of a zero pivot");
+  endtask
+
+  // TEST: SPECIAL_VALUES
+  // Columns 0 and 1 have zero pivots, so their L entries are infinite, and an entry outside A
+  // is zero times infinity. Column 2 has finite factors. Column 3 takes updates from all three
+  // and has the reciprocal 0.5, so its L entries show the updated rows as they are. Column 4
+  // has an infinite pivot and column 5 a NaN pivot. Row r is local column r, and the expected
+  // values of U and diagonal entries are kept although the server reads only L entries.
+  logic [31:0] special_expected[$];
+
+  // An entry outside A gets a random value, which the load must replace by +0.
+  task automatic special_entry(int row, bit in_a, logic [31:0] value, logic [31:0] expected);
+    logic [63:0] entry;
+    entry = make_entry(in_a ? value : 32'($urandom), row);
+    entry[51:45] = 7'(row);
+    entry[59] = in_a;
+    send_update(UPDATE_FACTOR, special_expected.size(), entry);
+    special_expected.push_back(expected);
+  endtask
+
+  task automatic special_column(int column, int diag);
+    int start;
+    int fend;
+    start = 0;
+    for (int c = 0; c < column; c++) start += int'(table_words[c][41:34]);
+    fend = special_expected.size() - start;
+    send_update(UPDATE_COLUMN, column, make_column(start, fend, fend, fend, fend, diag));
+  endtask
+
+  task automatic test_special_values();
+
+    // r0 = 1 / -0
+    special_entry(0, 1'b1, FP_MINUS_ZERO, FP_MINUS_INFINITY);
+    special_entry(4, 1'b1, FP_ONE, FP_MINUS_INFINITY);
+    special_entry(5, 1'b1, FP_ONE, FP_MINUS_INFINITY);
+    special_entry(6, 1'b0, 32'd0, FP_NAN);
+    special_column(0, 0);
+
+    // r1 = 1 / +0
+    special_entry(1, 1'b1, 32'd0, FP_INFINITY);
+    special_entry(2, 1'b1, FP_ONE, FP_INFINITY);
+    special_entry(5, 1'b1, FP_ONE, FP_INFINITY);
+    special_column(1, 0);
+
+    special_entry(2, 1'b1, FP_TWO, FP_HALF);
+    special_entry(6, 1'b1, FP_ONE, FP_HALF);
+    special_entry(7, 1'b0, 32'd0, 32'd0);
+    special_column(2, 0);
+
+    // Row 2 becomes the multiplier -infinity. Row 4 is 1.5 x 2^127 + infinity, which the
+    // finite datapath would not round to infinity. Row 5 is 1 + infinity - infinity, row 6 is
+    // 1 - NaN + infinity, and row 7 keeps 1 because the L entry +0 is skipped.
+    special_entry(0, 1'b1, FP_ONE, FP_ONE);
+    special_entry(1, 1'b1, FP_ONE, FP_ONE);
+    special_entry(2, 1'b1, FP_ONE, FP_MINUS_INFINITY);
+    special_entry(3, 1'b1, FP_TWO, FP_HALF);
+    special_entry(4, 1'b1, FP_LARGE, FP_INFINITY);
+    special_entry(5, 1'b1, FP_ONE, FP_NAN);
+    special_entry(6, 1'b1, FP_ONE, FP_NAN);
+    special_entry(7, 1'b1, FP_ONE, FP_HALF);
+    special_column(3, 3);
+
+    // pivot 1 - (-1)(-infinity), so r4 = -0
+    special_entry(0, 1'b1, FP_MINUS_ONE, FP_MINUS_ONE);
+    special_entry(4, 1'b1, FP_ONE, FP_MINUS_ZERO);
+    special_entry(5, 1'b1, FP_ONE, FP_NAN);
+    special_entry(6, 1'b1, FP_ONE, FP_NAN);
+    special_entry(7, 1'b1, FP_THREE, FP_MINUS_ZERO);
+    special_column(4, 1);
+
+    // pivot 1 - NaN
+    special_entry(3, 1'b1, FP_ONE, FP_ONE);
+    special_entry(4, 1'b0, 32'd0, FP_MINUS_INFINITY);
+    special_entry(5, 1'b1, FP_ONE, FP_NAN);
+    special_entry(6, 1'b0, 32'd0, FP_NAN);
+    special_entry(7, 1'b0, 32'd0, FP_NAN);
+    special_entry(8, 1'b1, FP_FIVE, FP_NAN);
+    special_column(5, 2);
+
+    send_update(UPDATE_COLUMN, 6, 64'd0);
+    wait_updates_performed("structure with zero pivots");
+    refactor("refactorization with special values", 2);
+    for (int i = 0; i < special_expected.size(); i++) store[i][31:0] = special_expected[i];
+    for (int c = 0; c < 6; c++) read_group(c, 0, 0, 2 * c + 1);
+    wait_responses("read of the factors with special values");
+    note($sformatf("%0d L entries read back", responses));
+  endtask
+
+  // MAIN
+  initial begin
+    failed = 1'b0;
+    checking = 1'b0;
+    cycle = 0;
+    update_credits = UPDATE_CREDITS;
+    server_credits = SERVER_CREDITS;
+    updates_sent = 0;
+    updates_done = 0;
+    responses = 0;
+    requests_sent = 0;
+    requests_timed = 0;
+    last_response_cycle = -8;
+    pivot_zero_last = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    ring_scan_in = 1'b0;
+    unit_id = 3'd0;
+    xbar_req_out_credit = 1'b0;
+    xbar_req_in_valid = 1'b0;
+    xbar_req_in_data = 24'd0;
+    xbar_rsp_out_credit = 1'b0;
+    xbar_rsp_in_valid = 1'b0;
+    xbar_rsp_in_data = 48'd0;
+    upd_in_valid = 1'b0;
+    upd_in_kind = 3'd0;
+    upd_in_addr = 10'd0;
+    upd_in_data = 64'd0;
+    volt_out_credit = 1'b0;
+    seq_start = 1'b0;
+    seq_mode = 2'd0;
+    seq_open = 6'd0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "column_ports";
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    checking = 1'b1;
+
+    case (test_name)
+      "column_ports": test_column_ports();
+      "zero_pivot_factors": test_zero_pivot_factors();
+      "special_values": test_special_values();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!failed) $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
