@@ -40,8 +40,12 @@ foreach clock {clk ring_clk} {
 # resistance is about 60% of M5's, and are estimated on M6.
 # The stock builder makes the trees of the top's registers and clock gates.
 # Their roots are then fed from the H-tree's root through a delay line.
+# The trees get no non-default rule. With the builder's double spacing on
+# their root nets (1,431 clock nets, 128 of them behind the response slots'
+# clock gates in the strip's middle), global routing dropped the rule net by
+# net, five iterations each, and had not finished after 30 minutes.
 set_wire_rc -clock -layer M6
-clock_tree_synthesis -sink_clustering_enable \
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 set roots [dict create]
