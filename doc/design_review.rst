@@ -21,7 +21,7 @@ A finding stays open until its test or run exists and passes.
      - high
      - Forward a row's result into the next update of the same row. A finished section moves to a staging FIFO for the reciprocal, the scaling and the write-back.
      - cycle model; Murphi pipeline model; bench run workload (refactor_cycles)
-     - open: refactorization 7,529 cycles against 7,200
+     - passes: 6,933 cycles against 7,200
    * - R2
      - With A taken straight into the pipeline, a unit at a barrier fills its credits with later words, in_ready falls and another unit never gets its level-0 A.
      - high
@@ -33,7 +33,7 @@ A finding stays open until its test or run exists and passes.
      - high
      - Cycle model with the stream words, the per-step pipeline latency, barrier cost and partial-sum reads. Barriers only where a level crosses units.
      - cycle model; bench run workload (solve_cycles)
-     - open: solve 2,499 cycles against 1,800
+     - open: solve 2,435 cycles against 1,800
    * - R4
      - The 48-bit response has no room for the requester (tag 5, value 32, row 10 and last 1 make 48).
      - medium
@@ -57,7 +57,7 @@ A finding stays open until its test or run exists and passes.
      - medium
      - The gate enable is enable or reset.
      - four-state Icarus simulation; signoff gatesim
-     - four-state check passes; gatesim passes on the routed partition, not run on the top
+     - four-state check passes; gatesim passes on the routed partition (second pass), not run on the top
    * - R8
      - The SRAM pins are all on one 42 um edge on M4. Turned 90 degrees, four macros do not fit the 160 um edge.
      - medium
@@ -87,7 +87,7 @@ A finding stays open until its test or run exists and passes.
      - medium
      - M7 straps over the partitions at a pitch of 20 um or less; the partition run is fed at the M7 crossings.
      - signoff ir at both levels
-     - open: partition VDD 1.33% against 1%; no top IR run yet
+     - open: partition VDD 0.73% against 1% passes (second pass); no top IR run yet
    * - R13
      - The REMOTE_READS floor was stated as 9, but a tag lives about 10 cycles.
      - low

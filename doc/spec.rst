@@ -548,7 +548,9 @@ run                 checks
 ==================  ================================================================================
 workload            every output word; the two figures
 worst_order         every output word; no deadlock with A in worst order and ``out_ready`` held low
-one_server          every output word; eight units reading one server (collisions, empty groups)
+one_server          every output word; eight units reading one server (collisions, empty groups);
+                    then a refactorization with one zero pivot in unit 0 (top STATUS 09, unit 0's
+                    pivot-zero bit alone), a clean refactorization and a solve that matches the model
 crossbar            every output word; full response FIFOs, fifteen barriers, STATUS read in every
                     phase, unlisted registers read 0, output held off during a read-out
 core_reset          ``rst_n`` alone in mid-traffic (during the load, during a refactorization and
@@ -564,3 +566,18 @@ ring_access         writes and reads of every RW register and reads of every RO 
 late_ring_clock     ``ring_clk`` starts long after ``rst_n`` is released; no register changes; the
                     first ring access after ``ring_rst_n`` ends works
 ==================  ================================================================================
+
+The partition's own bench (``tb/lu_column_tb.sv``) drives one ``lu_column`` at its pins, where
+updates can arrive back to back within their credits, which the top's ingress never sends:
+
+====================  ==============================================================================
+run                   checks
+====================  ==============================================================================
+column_ports          every update returns one credit, also in same-bank conflicts and with a
+                      reserved kind; server group reads (values, rows, tags, ``last``, empty groups,
+                      section 1) with a latency of four cycles; the ``seq_done`` and ``seq_reached``
+                      handshake; refactorizations with a pivot of 2, a zero pivot (one pulse) and 2
+zero_pivot_factors    the L entries of a column with a pivot of -0 are infinities
+special_values        two zero pivots, an infinite and a NaN pivot among finite columns: 17 L entries
+                      against the Arithmetic rules, bit for bit
+====================  ==============================================================================

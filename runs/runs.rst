@@ -9,7 +9,8 @@ taps and macros. Hold, overflow and DRC are not reached before clock tree and ro
 sign-off figures on its routed layout (func mode), and run 11 the top after its clock tree. Runs
 7 to 9 differ in where the SRAM clocks hang, and run 10 repeats run 9 from the tree stage with
 the FF hold figure; the flow commit of each is in the record. Run 12 is the partition's second
-sign-off run, whose hold figure is the TT miss (SS +6.0 ps, FF +5.0 ps).
+sign-off run, whose hold figure is the TT miss (SS +6.0 ps, FF +5.0 ps), and run 13 the top on
+its wider floorplan.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -26,6 +27,7 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 10   lu_column   c42936c   global route    2.2       0.0          10.0   0         --   --          --       --     first_full_pass.rst
 11   dabola_lu   c42936c   clock tree      -19.7     -0.038       7.6    --        --   --          --       --     first_full_pass.rst
 12   lu_column   c42936c   sign-off        13.6      0.0          -9.4   0         0    6,920       48,350   21.9%  second_pass.rst
+13   dabola_lu   c42936c   global route    -13.8     -0.014       10.0   0         --   --          --       --     second_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):
@@ -35,4 +37,5 @@ run  RTL       solve cycles  refactor cycles  record
 ===  ========  ============  ===============  =========================
 B1   c4a8713   4,107         9,298            throughput.rst
 B2   c42936c   2,499         7,529            throughput.rst
+B3   ae89df3   2,435         6,933            throughput.rst
 ===  ========  ============  ===============  =========================

@@ -62,10 +62,12 @@ Detailed routing took 100 minutes on 8 threads (other runs shared the machine) a
 no violation. The final stage's hold figure reads the SS boundary figure at FF and is not a
 sign-off figure.
 
-``signoff run signoff/lu_column.toml`` in full (46 minutes) passed 23 checks, among them drc,
-lvs, equiv, rtl, gatesim, mutants, coverage, power, clocks, sdc, electrical and ir. The rtl
-check passes with ``[[retimed]]`` entries for the registers that synthesis recodes, merges or
-ties off, and 1,819 of its 23,016 compare points rest on random cycles. Its figures:
+``signoff run signoff/lu_column.toml`` in full (46 minutes), run again once the pending list
+had lost the rows that now pass, gives SIGNOFF OPEN: 26 checks pass, among them drc, lvs,
+equiv, rtl, gatesim, mutants, coverage, power, ir, clocks, sdc and electrical, and slack and
+record are open. The rtl check passes with ``[[retimed]]`` entries for the registers that
+synthesis recodes, merges or ties off, and 1,819 of its 23,016 compare points rest on random
+cycles. Its figures:
 
 ===========================  ==========  =========
 figure                       value       limit
@@ -113,3 +115,22 @@ instead of two levels of nodes made the taps 55 ps later (428 ps), because each 
 17 fF. With the new views (2.4 fF a pin) both topologies gave taps of 364 to 366 ps, so the
 binary tree stays. The taps are now 366.2 to 368.2 ps for clk and 368.2 to 369.7 ps for
 ring_clk, at the tree stage.
+
+Global routing then met a third cause. The builder gives the root nets of the register trees a
+double-spacing rule, and at the top there are 1,431 clock nets, 128 of them behind the response
+slots' clock gates in the strip's middle. Global routing dropped the rule net by net, five
+iterations each: 17 nets in its first pass, and then again after repair, where it had not
+finished after 30 minutes. With the top's trees built without the rule (``-apply_ndr none``),
+global routing and its repair took 8.6 minutes on 10 threads, with no overflow and no antenna
+violation.
+
+===========================  ==============  ==============
+top stage                    setup WNS (ps)  hold WNS (ps)
+===========================  ==============  ==============
+tree (4,167 hold buffers)    -12.2           +7.7
+global route, before repair  -46.4           -15.4
+global route                 -13.8           +10.0
+===========================  ==============  ==============
+
+The one failing endpoint at global route is ``scan_out[8]``, which the func mode gives 40% of
+the period: the last flop of unit 4's chain 1 is at the west end, and the port on the east edge.

@@ -111,7 +111,8 @@ injection with the forward sweep (B3)    2,435         6,933
 After the change the refactorization splits into 2,125 cycles of conductance words, a sweep of
 4,528 and about 280 cycles in which the bench polls STATUS. The solve splits into 1,078 cycles
 from the injection header to the end of the forward sweep, 780 for the back sweep and 577 for
-the read-out. ``lu_column`` synthesizes to 47,365 cells (9,423.5 um2) against 47,139
+the read-out. With the arithmetic's special values and the walker's binary stream state of the
+same commit, ``lu_column`` synthesizes to 47,363 cells (9,408.6 um2) against 47,139
 (9,411.6 um2) before. All eight bench runs pass.
 
 Still open
@@ -133,7 +134,7 @@ The solve is 635 cycles over its target, and what is left does not yield to the 
   family (best 1,994). Multiplier reads that take no issue slot and a look-ahead of four columns
   would be needed, together with a read-out that starts per unit as its back sweep drains.
 
-Coverage and mutants pass at both levels with this RTL (``lu_column`` 26 of 30 and 18 of 20
-mutants caught, the same survivors as before). Placement and timing were not rerun,
+Coverage and mutants pass at both levels with this RTL and the partition's own bench
+(``lu_column`` 27 of 30 and 19 of 20 mutants caught, ``dabola_lu`` 27 of 30 and 15 of 20). Placement and timing were not rerun,
 so the new walker paths (``upper_head.single`` into the job, the decrementing stream address
 and the ``injected`` gate on column start) have not been timed.

@@ -10,13 +10,14 @@ ring: 48 SRAMs in all.
 
 ![Top level after detailed placement](runs/dabola_lu_placed.png)
 
-**Status: not signed off.** The RTL is complete at full size and passes its self-checking
-testbench bit for bit against the reference model. The partition is routed to GDS with stitched
-scan chains and its own clock tree, and its full sign-off run has been made: it fails on setup,
-slew, IR drop on VDD and the RTL-to-netlist proof, each listed with its figure in
-`signoff/pending`. The top has its H-tree and register trees but is not routed yet, so the top's
-sign-off run, flat timing and hand-off views are still to come. Both throughput targets are
-missed, so RTL freeze is not declared.
+**Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
+the reference model, at both levels. The partition has been routed a second time and its full
+sign-off run fails only on hold at the TT corner (by 9.4 ps), which stands in `signoff/pending`.
+The top has been placed on a wider strip, which routes globally; its detailed route, sign-off
+run, flat timing and hand-off views are still to come. The solve misses its cycle target, so
+RTL freeze is not declared. The layouts and sign-off runs below are of the RTL of commit
+c42936c; the RTL changed after them (infinity and NaN in the arithmetic, faster sweeps), so both
+levels must be laid out again.
 
 ![Routed partition, M2 to M7](runs/lu_column_routed.png)
 
@@ -24,18 +25,18 @@ missed, so RTL freeze is not declared.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition routed: func setup -52.0 ps, hold +6.0 ps. Top: -19.7 ps after its clock tree (estimated wires), not routed | partition sign-off run on the layout of commit 16dfd9e; runs/first_full_pass.rst |
-| solve, first injection word to last voltage word | 1,800 cycles | 2,499 (missed) | bench workload run, commit c42936c |
-| refactorization after a switching event | 7,200 cycles | 7,529 (missed) | bench workload run, commit c42936c |
+| core clock | 900 MHz at SS | partition: setup +13.6 ps, hold +6.0 ps at SS, +5.0 ps at FF, -9.4 ps at TT. Top: not routed yet | partition sign-off run, runs/second_pass.rst |
+| solve, first injection word to last voltage word | 1,800 cycles | 2,435 (missed) | bench workload run, commit ae89df3 |
+| refactorization after a switching event | 7,200 cycles | 6,933 | bench workload run, commit ae89df3 |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | about 628 ps: taps 373 to 375 ps (top tree stage, estimated) plus 253 ps in the partition | top tree stage; `make check-clock-budget` on the routed partition |
-| partition tree (plan) | 230 ps, spread 60 ps | 253.2 ps to the latest flop (232.0 ps midway), spread 54.7 ps | `make check-clock-budget`, routed partition |
-| skew within a partition / across levels | 80 / 100 ps | 54.7 ps within a partition; across levels not measured (top not routed) | `make check-clock-budget` |
-| hold buffers | 10% of cell area | partition 6.98%; the top's tree stage added 11,188 hold buffers, share not measured | `make check-physical-shares`; runs/first_full_pass.rst |
-| SLVT cells | 32% | partition 19.9% (routed), top 16.9% (placed) | `make check-physical-shares`; runs/runs.rst |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 1.33% (missed), VSS within 1%; top not run | partition sign-off run |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | not measured flat: taps 366 to 368 ps at the top's tree stage, partition mean 212 ps | top tree stage; partition sign-off run |
+| partition tree (plan) | 230 ps, spread 60 ps | mean 212.4 ps, skew 48.3 ps | partition sign-off run (clocks) |
+| skew within a partition / across levels | 80 / 100 ps | 48.3 ps within a partition; across levels not measured | partition sign-off run |
+| hold buffers | 10% of cell area | partition 2.49% | final partition database |
+| SLVT cells | 32% | partition 21.9% | final partition database |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.73%; top not run | partition sign-off run |
 | flat setup and hold with parasitics | both levels | not run: the top is not routed | |
-| sign-off | SIGNOFF PASS at both levels | partition: full run FAIL (rtl, slack, electrical, ir, record open; structure and crossings since mended); top: lock, design, bench, mutants and coverage pass, the full run is not made | `signoff run`; `make ci` |
+| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass, slack (TT hold) fails and record is open; top: lock, design, bench, mutants and coverage pass, the full run is not made | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -78,25 +79,24 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The top is not routed. Its register trees spread about 100 ps between gated and free branches
-  and between scan neighbours, so the tree stage added 11,188 hold buffers, and its global route
-  had not finished after 70 minutes (`runs/first_full_pass.rst`). Scan chains stitched after the
-  tree, by leaf, and a better balanced register tree are the next steps. The top's sign-off run,
-  flat timing, the flat clock budget and the hand-off views wait for it.
-- The partition must be routed again with the flow's FF hold figure (commit 578760f), then
-  repaired on its routed parasitics for slew, and its power grid strengthened for the 1% VDD
-  share. Its scan_en port also needs a port buffer.
-- The partition's tree is 253 ps to its latest flop against the plan's 230 ps, and the top's taps
-  are 373 to 375 ps against 290 ps, so the 600 ps total is missed by about 28 ps.
-- The RTL-to-netlist proof leaves 2,501 register next states open, since synthesis renamed or
-  merged 100 registers; they need [[retimed]] entries or kept names.
-- Throughput: 2,499 solve cycles and 7,529 refactorization cycles against 1,800 and 7,200
-  (`runs/throughput.rst`). These call for RTL change, so RTL freeze is not declared.
-- Six mutants survive in the partition's run (pipeline skid flags, the pivot-zero reset, two
-  SRAM enables, the update receiver's push and the walker's look-ahead); they need sharper tests.
-- The partition has 47,133 cells after synthesis and 53,300 after routing against the plan's
-  estimate of 25,000; the size check (50,000 after synthesis) passes. Both dies are larger than
-  the plan: 190 x 95 um and 797 x 232 um.
-- The top's ingress and egress are not yet held to the west and east ends of the strip.
+- Both levels must be laid out again for the RTL of commit ae89df3. Its new logic (the
+  arithmetic's special values, the walker's new paths) has not been timed.
+- The top's detailed route, its sign-off run, flat timing, the flat clock budget, the scan shift
+  simulation of its netlist and the hand-off views. Its strip is now 52 um and its end
+  partitions keep 6 um to the die edges, after global routing overflowed at 40 um
+  (`runs/second_pass.rst`).
+- Hold at TT in the partition: the SDC takes the SS boundary figure at TT, and the flow repairs
+  hold at FF only.
+- Insertion: the top's taps are 366 to 368 ps against the plan's 290 ps at the tree stage, so
+  the 600 ps total is at risk until it is measured flat.
+- Throughput: 2,435 solve cycles against 1,800 (`runs/throughput.rst`). Multiplier reads that
+  take no issue slot, a deeper look-ahead and a read-out that starts per unit are the next
+  steps, so RTL freeze is not declared.
+- Mutant survivors: three in the partition (skid flags, a bank enable and the section read
+  enable, argued equivalent) and one control survivor (the walker's look-ahead); eight at the
+  top, with the control bar passed at 15 of 20.
+- The partition has 47,363 cells after synthesis and 48,350 after routing against the plan's
+  estimate of 25,000; the size check (50,000 after synthesis) passes. Both dies are larger
+  than the plan: 190 x 95 um and 809 x 245 um.
 - CI took about 23 minutes in a dry run on a clean clone, over its 20-minute aim, because the
-  top's bench and mutants job takes 21 minutes even with the jobs side by side.
+  top's bench and mutants job takes about 20 minutes even with the jobs side by side.
