@@ -57,7 +57,7 @@ A finding stays open until its test or run exists and passes.
      - medium
      - The gate enable is enable or reset.
      - four-state Icarus simulation; signoff gatesim
-     - four-state check passes; gatesim passes on the routed partition (second pass), not run on the top
+     - passes: four-state check; gatesim on both routed levels (second pass)
    * - R8
      - The SRAM pins are all on one 42 um edge on M4. Turned 90 degrees, four macros do not fit the 160 um edge.
      - medium
@@ -69,25 +69,25 @@ A finding stays open until its test or run exists and passes.
      - high
      - LVT or SLVT crossbar cells and upsized repeaters. No register between the factor SRAM and the response port.
      - placed and routed top timing at SS; flat timing; remote read latency script
-     - open: top not yet routed (-19.7 ps after its clock tree, estimated wires)
+     - open: the top's sign-off run meets setup (+20.8 ps at SS); flat timing misses by 12.3 ps
    * - R10
      - The insertion margin is 8 ps, not 60 (540 ps x 1.05 + 25 ps).
      - medium
      - Top 290 ps and partition 230 ps give 571 ps in all.
      - clock budget report; signoff clock_latency_ns
-     - open: partition tree 253 ps against 230 and top taps 373 to 375 ps against 290 (estimated), about 628 ps in all
+     - open: flat insertion 701 ps against 600 (taps 406 to 433 ps, partition tree 246 ps)
    * - R11
      - The boundary hold budget of 30 ps lies below the 72 ps of skew and OCV that the plan allows.
      - medium
      - 75 ps at SS and 40 ps at FF, with port registers within 30 ps of the partition mean.
      - flat timing at SS and FF; signoff clocks
-     - open: partition clocks check passes (port registers 23 ps from the mean); no flat timing yet
+     - open: flat hold misses by 65.8 ps at FF at the top's ring inputs and by 16.8 ps at SS at scan_in
    * - R12
      - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
      - medium
      - M7 straps over the partitions at a pitch of 20 um or less; the partition run is fed at the M7 crossings.
      - signoff ir at both levels
-     - open: partition VDD 0.73% against 1% passes (second pass); no top IR run yet
+     - open: partition VDD 0.73% against 1% passes; top 8.57% (VDD) and 10.67% (VSS) against 2%
    * - R13
      - The REMOTE_READS floor was stated as 9, but a tag lives about 10 cycles.
      - low

@@ -1,5 +1,5 @@
-Second pass: scan order by leaf, the partition signed off but for TT hold, a wider strip
-=========================================================================================
+Second pass: scan order by leaf, both levels routed, a wider strip
+==================================================================
 
 The RTL is unchanged from the first pass (last RTL commit c42936c). The partition was built
 again from synthesis, because the shift SDC had changed, with the flow changes below, routed and
@@ -134,3 +134,46 @@ global route                 -13.8           +10.0
 
 The one failing endpoint at global route is ``scan_out[8]``, which the func mode gives 40% of
 the period: the last flop of unit 4's chain 1 is at the west end, and the port on the east edge.
+
+Top routing and sign-off
+------------------------
+
+Detailed routing took 24 minutes on 10 threads and ended with no violation. The final stage
+read +20.8 ps of setup. The top's views and its hand-off were not built in this pass.
+
+``signoff run signoff/dabola_lu.toml`` was run on the routed top with every check but bench,
+coverage and mutants (which the RTL of the next commit passes, and which passed on this RTL in
+the first pass) and drc, which runs apart. It passed 20 checks, among them equiv, rtl, gatesim,
+lvs, crossings, structure, routing, grid, clocks, sdc and power (349.6 mW), and failed:
+
+- slack: setup passes at every corner (+20.8 ps at SS); hold misses by 7.7 ps at SS, 11.1 ps at
+  TT and 15.9 ps at FF (18 endpoints) on paths from input ports (``scan_in[0]``, ``in_data``,
+  ``ring_in_data``) to their first registers.
+- electrical: the ring register tree's root stands at the H-tree's root and drives its branches
+  at the strip's west end over about 320 um without a repeater (615 ps slew at SS).
+- ir: 8.57% on VDD and 10.67% on VSS against 2%, with the partitions' full power at their M6
+  pins. The grid between the M9 bumps and the partitions is not sized for it.
+- levels is open while the partition's run is, and record has no row for the top.
+
+The project's own checks on both routed netlists:
+
+===============================  =================================================================
+check                            result
+===============================  =================================================================
+scan shift simulation            17 top chains and 5 partition chains flushed
+hold buffers, SLVT               2.62% of cell area, 21.50% of cells (partition 2.37% and 21.86%,
+                                 top 4.58% and 18.04%)
+flat timing                      func SS setup -12.3 ps (2 endpoints), hold -16.8 ps at SS and
+                                 -65.8 ps at FF at input ports; shift SS setup -557.5 ps on
+                                 ``scan_en`` to the partitions' scan enables
+clock budget, flat, SS late      insertion 701.4 ps against 600 ps; taps 406.4 to 432.7 ps against
+                                 290 ps; partition tree 245.6 ps against 230 ps; skew 52.4 ps in
+                                 a partition, 92.7 ps among the top's registers, 102.5 ps across
+===============================  =================================================================
+
+The clock is the largest miss. The routed taps are 20 to 45 ps later than the tree stage's
+estimate with its 5% derate, and the trunk of about 400 um from the west pin to the strip's
+middle took 225 ps of the taps' 366 ps at the tree stage (port driver and four repeaters). The
+flat hold misses at FF come from the top's ring registers, which sit 26 to 47 ps after the mean
+of all ring registers that the flat run times the ring ports from, and the shift miss from the
+scan enable's buffer tree across both levels.

@@ -13,9 +13,10 @@ ring: 48 SRAMs in all.
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
 the reference model, at both levels. The partition has been routed a second time and its full
 sign-off run fails only on hold at the TT corner (by 9.4 ps), which stands in `signoff/pending`.
-The top has been placed on a wider strip, which routes globally; its detailed route, sign-off
-run, flat timing and hand-off views are still to come. The solve misses its cycle target, so
-RTL freeze is not declared. The layouts and sign-off runs below are of the RTL of commit
+The top is routed on a wider strip with no router violation; its sign-off run (all checks but
+the RTL ones and drc) meets setup and fails on input hold, a ring clock slew and IR drop, and the
+flat clock budget misses the 600 ps insertion at 701 ps. The hand-off views are not built yet.
+The solve misses its cycle target, so RTL freeze is not declared. The layouts and sign-off runs below are of the RTL of commit
 c42936c; the RTL changed after them (infinity and NaN in the arithmetic, faster sweeps), so both
 levels must be laid out again.
 
@@ -25,18 +26,18 @@ levels must be laid out again.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +13.6 ps, hold +6.0 ps at SS, +5.0 ps at FF, -9.4 ps at TT. Top: not routed yet | partition sign-off run, runs/second_pass.rst |
+| core clock | 900 MHz at SS | partition: setup +13.6 ps, hold +6.0 ps at SS, +5.0 ps at FF, -9.4 ps at TT. Top: setup +20.8 ps, hold -15.9 ps at FF (input ports). Flat: setup -12.3 ps, hold -65.8 ps at FF | sign-off runs of both levels; `make check-flat-timing`; runs/second_pass.rst |
 | solve, first injection word to last voltage word | 1,800 cycles | 2,435 (missed) | bench workload run, commit ae89df3 |
 | refactorization after a switching event | 7,200 cycles | 6,933 | bench workload run, commit ae89df3 |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | not measured flat: taps 366 to 368 ps at the top's tree stage, partition mean 212 ps | top tree stage; partition sign-off run |
-| partition tree (plan) | 230 ps, spread 60 ps | mean 212.4 ps, skew 48.3 ps | partition sign-off run (clocks) |
-| skew within a partition / across levels | 80 / 100 ps | 48.3 ps within a partition; across levels not measured | partition sign-off run |
-| hold buffers | 10% of cell area | partition 2.49% | final partition database |
-| SLVT cells | 32% | partition 21.9% | final partition database |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.73%; top not run | partition sign-off run |
-| flat setup and hold with parasitics | both levels | not run: the top is not routed | |
-| sign-off | SIGNOFF PASS at both levels | partition: 23 checks pass, slack (TT hold) fails and record is open; top: lock, design, bench, mutants and coverage pass, the full run is not made | `signoff run`; `make ci` |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 701.4 ps (missed): taps 406 to 433 ps, partition tree 245.6 ps, SS late with derate | `make check-clock-budget`, routed |
+| partition tree (plan) | 230 ps, spread 60 ps | 245.6 ps to the latest flop, skew 52.4 ps (mean 212.4 ps in the partition's run) | `make check-clock-budget`; partition sign-off run |
+| skew within a partition / across levels | 80 / 100 ps | 52.4 ps in a partition, 92.7 ps among the top's registers; 102.5 ps across | `make check-clock-budget` |
+| hold buffers | 10% of cell area | 2.62% (partition 2.37%, top 4.58%) | `make check-physical-shares` |
+| SLVT cells | 32% | 21.50% (partition 21.86%, top 18.04%) | `make check-physical-shares` |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.73%; top VDD 8.57% and VSS 10.67% (missed) | sign-off runs |
+| flat setup and hold with parasitics | both levels | func SS setup -12.3 ps, hold -65.8 ps at FF, shift SS setup -557.5 ps on scan_en | `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, slack (TT hold) and record open; top: 20 checks pass, slack, electrical, ir and record fail, levels open, drc run apart | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -81,14 +82,14 @@ each miss of an own check under a key without a colon. The larger open work:
 
 - Both levels must be laid out again for the RTL of commit ae89df3. Its new logic (the
   arithmetic's special values, the walker's new paths) has not been timed.
-- The top's detailed route, its sign-off run, flat timing, the flat clock budget, the scan shift
-  simulation of its netlist and the hand-off views. Its strip is now 52 um and its end
-  partitions keep 6 um to the die edges, after global routing overflowed at 40 um
-  (`runs/second_pass.rst`).
+- The clock: 701 ps of insertion against 600 ps, with taps of 406 to 433 ps against the plan's
+  290 ps. The trunk from the west pin to the strip's middle and the tree's nodes need lower
+  resistance or fewer stages.
+- The top's IR drop (8.6% and 10.7% against 2%), its input-port hold misses, the ring register
+  tree's slew, and the flat misses (input hold at FF, scan_en in shift mode). The hand-off views
+  (`make handoff`) are not built.
 - Hold at TT in the partition: the SDC takes the SS boundary figure at TT, and the flow repairs
   hold at FF only.
-- Insertion: the top's taps are 366 to 368 ps against the plan's 290 ps at the tree stage, so
-  the 600 ps total is at risk until it is measured flat.
 - Throughput: 2,435 solve cycles against 1,800 (`runs/throughput.rst`). Multiplier reads that
   take no issue slot, a deeper look-ahead and a read-out that starts per unit are the next
   steps, so RTL freeze is not declared.
