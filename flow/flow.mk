@@ -162,7 +162,8 @@ $(eval $(call flow_level,dabola_lu,$(PARTITION_VIEWS)))
 
 # HAND-OFF
 # The top's views for the chip: GDS, abstract LEF, one Liberty view for each
-# corner, netlist, SPEF and both modes' SDC, gathered in build/handoff.
+# corner, netlist, SPEF and both modes' SDC, with the partition's GDS, abstract,
+# Liberty views, netlist and SPEF, gathered in build/handoff.
 TOP_DIR := $(FLOW_BUILD)/dabola_lu
 TOP_VIEWS := $(TOP_DIR)/dabola_lu.lef $(TOP_DIR)/dabola_lu_slow.lib $(TOP_DIR)/dabola_lu_fast.lib \
   $(TOP_DIR)/dabola_lu_typical.lib
@@ -185,4 +186,6 @@ handoff: $(TOP_VIEWS)
 	cp $(FLOW_ROOT)/constraints/dabola_lu_func.sdc $(FLOW_ROOT)/constraints/dabola_lu_shift.sdc $(HANDOFF)/
 	cp $(FLOW_BUILD)/lu_column/6_final.v $(HANDOFF)/lu_column.v
 	cp $(FLOW_BUILD)/lu_column/6_final.spef $(HANDOFF)/lu_column.spef
+	cp $(FLOW_BUILD)/lu_column/6_final.gds $(HANDOFF)/lu_column.gds
+	cp $(PARTITION_VIEWS) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS

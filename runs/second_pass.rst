@@ -139,11 +139,14 @@ Top routing and sign-off
 ------------------------
 
 Detailed routing took 24 minutes on 10 threads and ended with no violation. The final stage
-read +20.8 ps of setup. The top's views and its hand-off were not built in this pass.
+read +20.8 ps of setup. ``make handoff`` then wrote the top's abstract and one Liberty view for each corner, each in a
+session of its own, and gathered them with both levels' GDS, netlists, SPEF, partition views
+and both modes' SDCs in ``build/handoff``.
 
 ``signoff run signoff/dabola_lu.toml`` was run on the routed top with every check but bench,
 coverage and mutants (which the RTL of the next commit passes, and which passed on this RTL in
-the first pass) and drc, which runs apart. It passed 20 checks, among them equiv, rtl, gatesim,
+the first pass) and drc. A drc run of its own, at two jobs, had judged 16 of its 405 windows
+after 20 minutes and was stopped, so the top's GDS has no DRC result yet. The run passed 20 checks, among them equiv, rtl, gatesim,
 lvs, crossings, structure, routing, grid, clocks, sdc and power (349.6 mW), and failed:
 
 - slack: setup passes at every corner (+20.8 ps at SS); hold misses by 7.7 ps at SS, 11.1 ps at

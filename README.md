@@ -13,12 +13,12 @@ ring: 48 SRAMs in all.
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
 the reference model, at both levels. The partition has been routed a second time and its full
 sign-off run fails only on hold at the TT corner (by 9.4 ps), which stands in `signoff/pending`.
-The top is routed on a wider strip with no router violation; its sign-off run (all checks but
-the RTL ones and drc) meets setup and fails on input hold, a ring clock slew and IR drop, and the
-flat clock budget misses the 600 ps insertion at 701 ps. The hand-off views are not built yet.
-The solve misses its cycle target, so RTL freeze is not declared. The layouts and sign-off runs below are of the RTL of commit
-c42936c; the RTL changed after them (infinity and NaN in the arithmetic, faster sweeps), so both
-levels must be laid out again.
+The top is routed on a wider strip with no router violation. Its sign-off run, made with every
+check but the RTL ones and drc (not yet run on the top), meets setup and fails on input hold, a
+ring clock slew and IR drop. The flat clock budget misses the 600 ps insertion at 701 ps. The
+solve misses its cycle target, so RTL freeze is not declared. The layouts and sign-off runs
+below are of the RTL of commit c42936c; the RTL changed after them (infinity and NaN in the
+arithmetic, faster sweeps), so both levels must be laid out again.
 
 ![Routed partition, M2 to M7](runs/lu_column_routed.png)
 
@@ -37,7 +37,7 @@ levels must be laid out again.
 | SLVT cells | 32% | 21.50% (partition 21.86%, top 18.04%) | `make check-physical-shares` |
 | static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.73%; top VDD 8.57% and VSS 10.67% (missed) | sign-off runs |
 | flat setup and hold with parasitics | both levels | func SS setup -12.3 ps, hold -65.8 ps at FF, shift SS setup -557.5 ps on scan_en | `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, slack (TT hold) and record open; top: 20 checks pass, slack, electrical, ir and record fail, levels open, drc run apart | `signoff run`; `make ci` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, slack (TT hold) and record open; top: 20 checks pass, slack, electrical, ir and record fail, levels open; drc not run yet (405 windows) | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -65,9 +65,9 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
-| `make final-LEVEL` | on from placement: clock tree (`cts-`), global route (`grt-`), detailed route (`route-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement) |
-| `make handoff` (also `make`) | the top's GDS, LEF, Liberty per corner, netlists, SPEF and SDCs in `build/handoff` |
+| `make handoff` (also `make`) | the top's GDS, LEF, Liberty per corner, netlist, SPEF and SDCs, with the partition's GDS, LEF, Liberty, netlist and SPEF, in `build/handoff` |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks |
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases; each has a `-fails` target that shows it failing on a broken input |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
@@ -86,8 +86,8 @@ each miss of an own check under a key without a colon. The larger open work:
   290 ps. The trunk from the west pin to the strip's middle and the tree's nodes need lower
   resistance or fewer stages.
 - The top's IR drop (8.6% and 10.7% against 2%), its input-port hold misses, the ring register
-  tree's slew, and the flat misses (input hold at FF, scan_en in shift mode). The hand-off views
-  (`make handoff`) are not built.
+  tree's slew, and the flat misses (input hold at FF, scan_en in shift mode). The top's drc has
+  not run: its 405 windows take hours at two jobs.
 - Hold at TT in the partition: the SDC takes the SS boundary figure at TT, and the flow repairs
   hold at FF only.
 - Throughput: 2,435 solve cycles against 1,800 (`runs/throughput.rst`). Multiplier reads that
