@@ -99,5 +99,6 @@ each miss of an own check under a key without a colon. The larger open work:
 - The partition has 47,363 cells after synthesis and 48,350 after routing against the plan's
   estimate of 25,000; the size check (50,000 after synthesis) passes. Both dies are larger
   than the plan: 190 x 95 um and 809 x 245 um.
-- CI took about 23 minutes in a dry run on a clean clone, over its 20-minute aim, because the
-  top's bench and mutants job takes about 20 minutes even with the jobs side by side.
+- CI took about 25 minutes in a dry run on a clean clone of commit f9fb9c7 (jobs of 3, 9, 21
+  and 23 minutes side by side), over its 20-minute aim, because of the top's bench and mutants
+  job.
