@@ -17,6 +17,15 @@ proc read_flow_constraints {} {
   read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+
+  # The partition's ring inputs are repaired to the TT boundary figure
+  # (60 ps) at FF as well. Repaired to the FF figure, one ring input missed
+  # TT hold by 0.8 ps in sign-off, and the ring's 5 ns budget has room for
+  # the extra buffers.
+  set ring_inputs [get_ports -quiet {ring_rst_n ring_scan_in ring_in_valid ring_in_data[*]}]
+  if {$::env(DESIGN_NAME) eq "lu_column" && [llength $ring_inputs]} {
+    set_input_delay {*}[at_mean_arrival ring_clk] -min -60 $ring_inputs
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -21,6 +21,11 @@ if {$::env(VIEW_SOURCE) eq "6_final"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(VIEW_SOURCE) eq "8_grt"} {
+  set clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
   estimate_parasitics -placement

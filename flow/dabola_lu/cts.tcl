@@ -17,7 +17,7 @@ set clocks {clk ring_clk}
 
 # PARTITION INSERTION
 # The partition's mean register arrival at SS from its clock pin, written by
-# its final stage. Each column of the top's registers is delayed by the same
+# its final stage. The top's registers are delayed by the same
 # amount behind its taps, so that both sides of every strip port see one clock.
 set insertion [dict create]
 set file [open [file join $::env(RESULTS_DIR) .. lu_column clock_insertion.txt]]
@@ -57,16 +57,19 @@ foreach clock $clocks {
   if {[llength [dict get $taps $clock]] != 8} { error "$clock reaches [llength [dict get $taps $clock]] partitions, not 8" }
 }
 
-# TAP COLUMNS
-# The taps stand in four columns, one for each pair of facing partitions. The
-# strip's registers of a clock can be split into the same columns, with
-# borders midway between them, each with a register tree of its own, or kept
-# in one tree whose root stands at the centre of the taps. Split into
-# columns, the stock builder balanced each column's clock gates against its
-# registers with chains of up to 15 delay buffers, and the top's registers
-# spread from 438 to 816 ps at global route, so each clock keeps one tree.
-set column_count [dict create clk 1 ring_clk 1]
-set columns [dict create]
+# TREE ROOTS
+# The strip's registers of a clock hang below the centre of its eight taps,
+# on the strip's centre line. The registers and the clock gates each get a
+# root buffer there, with a clock of its own on its output, so that the
+# stock builder makes a tree for each group. The roots' inputs stay open
+# until the H-tree exists.
+# In one tree the builder balanced the gates' subtrees against the
+# registers with chains of up to 15 delay buffers, and the gated registers
+# came 120 to 290 ps after the others. Split into columns of taps, it did
+# the same in each column (438 to 816 ps at global route).
+set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set roots [dict create]
+set centre_x [dict create]
 set strip_y [dict create]
 foreach clock $clocks {
   set xs {}
@@ -76,54 +79,32 @@ foreach clock $clocks {
     lappend xs $x
     lappend ys $y
   }
-  set centres [lsort -unique -integer $xs]
-  if {[llength $centres] != 4} { error "$clock taps stand in [llength $centres] columns, not 4" }
-  if {[dict get $column_count $clock] == 1} {
-    set centres [list [expr {([lindex $centres 0] + [lindex $centres end]) / 2}]]
-  }
-  dict set columns $clock $centres
+  dict set centre_x $clock [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   dict set strip_y $clock [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-}
 
-proc column_of {clock x} {
-  global columns
-  set centres [dict get $columns $clock]
-  set index 0
-  for {set i 1} {$i < [llength $centres]} {incr i} {
-    if {$x > ([lindex $centres [expr {$i - 1}]] + [lindex $centres $i]) / 2} { set index $i }
-  }
-  return $index
-}
-
-# COLUMN ROOTS
-# Each column's registers move from the port net to a root buffer at the
-# column's centre on the strip's centre line. A clock of its own on the
-# root's output lets the stock builder make the column's tree from there. The
-# roots' inputs stay open until the H-tree exists.
-set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set column_roots [dict create]
-foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
   set net [[$block findBTerm $clock] getNet]
-  set groups [dict create]
+  set members [dict create registers {} gates {}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    dict lappend groups [column_of $clock $x] $iterm
+    set group registers
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { set group gates }
+    dict lappend members $group $iterm
   }
-  foreach index [lsort -integer [dict keys $groups]] {
-    set name ${clock}_column_$index
+  dict for {group iterms} $members {
+    if {![llength $iterms]} continue
+    set name ${clock}_${group}_root
     set root [odb::dbInst_create $block $root_master $name]
-    place_at $root [lindex [dict get $columns $clock] $index] [dict get $strip_y $clock]
+    place_at $root [dict get $centre_x $clock] [dict get $strip_y $clock]
     set out [new_net $name]
     [$root findITerm Y] connect $out
-    foreach iterm [dict get $groups $index] {
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $out
     }
     create_clock -name $name -period $period [get_pins $name/Y]
-    dict set column_roots $clock $index $root
-    puts "$clock column $index: [llength [dict get $groups $index]] sinks"
+    dict set roots $clock $group $root
+    puts "$clock $group: [llength $iterms] sinks"
   }
 }
 
@@ -134,17 +115,13 @@ foreach clock $clocks {
 # response slots' clock gates in the strip's middle), global routing dropped
 # the rule net by net, five iterations each, and had not finished after 30
 # minutes.
-# The builder balances the clock gates' subtrees against the registers. The
-# ingress bus gates drive registers up to 410 um apart, so that balance puts
-# about 130 delay buffers into the tree and the latest registers come late
-# (448 to 761 ps at the tree stage). Without it (-no_insertion_delay) they
-# spread from 460 to 631 ps, but the gated registers lost their alignment and
-# setup at global route fell from -7.8 to -42.6 ps (TNS -0.1 to -3.1 ns).
+# The builder does not balance the gates' subtrees (-no_insertion_delay).
+# The delay lines below align the two groups instead.
 set_wire_rc -clock -layer M6
-clock_tree_synthesis -sink_clustering_enable -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none -no_insertion_delay \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-dict for {clock roots} $column_roots {
-  dict for {index root} $roots {
+dict for {clock groups} $roots {
+  dict for {group root} $groups {
     delete_clock [get_clocks [$root getName]]
   }
 }
@@ -256,27 +233,21 @@ foreach clock $clocks {
 }
 
 # DELAY LINES
-# Each column root hangs on an H-tree net through a line of BUFx2 (about 20 ps
-# each at SS) that stands on that net's route at the point nearest to the
-# root. The line's length is set so that the column registers' mean arrival
-# at SS is the column taps' mean plus the partition's insertion. A column
+# Each group's root hangs on an H-tree net through a line of BUFx2 (about
+# 20 ps each at SS) that stands on that net's route at the point nearest to
+# the root. The line's length is set so that the group's mean register
+# arrival at SS is the taps' mean plus the partition's insertion. A group
 # whose own tree is slower than the partition's hangs on an earlier net that
 # passes near it. Every line keeps at least one buffer, so that no H-tree net
-# carries a wire to a column root.
+# carries a wire to a root.
 set line_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set lines [dict create]
 set hangs [dict create]
 set counts [dict create]
 
-proc column_taps {clock index} {
+proc clock_taps {clock} {
   global taps
-  set found {}
-  foreach iterm [dict get $taps $clock] {
-    lassign [$iterm getAvgXY] ok x y
-    if {[column_of $clock $x] == $index} { lappend found $iterm }
-  }
-  if {![llength $found]} { error "$clock column $index has no tap" }
-  return $found
+  return [dict get $taps $clock]
 }
 
 proc net_driver {net} {
@@ -286,26 +257,10 @@ proc net_driver {net} {
   return ""
 }
 
-# The H-tree nets from a column's taps back to the port buffer, nearest
-# first.
-proc tap_path {clock index} {
-  set path {}
-  set net [[lindex [column_taps $clock $index] 0] getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    lappend path $net
-    set inst [$driver getInst]
-    if {[$inst getName] eq "${clock}_port_buffer"} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return $path
-}
-
-proc build_line {clock index count} {
-  global block line_master lines hangs column_roots
-  set key $clock/$index
-  set root [dict get $column_roots $clock $index]
+proc build_line {clock group count} {
+  global block line_master lines hangs roots
+  set key $clock/$group
+  set root [dict get $roots $clock $group]
   if {[dict exists $lines $key]} {
     foreach inst [dict get $lines $key] {
       set net [[$inst findITerm Y] getNet]
@@ -317,10 +272,10 @@ proc build_line {clock index count} {
   lassign [dict get $hangs $key] net x y
   set cells {}
   for {set i 0} {$i < $count} {incr i} {
-    set inst [odb::dbInst_create $block $line_master ${clock}_column_${index}_line_$i]
+    set inst [odb::dbInst_create $block $line_master ${clock}_${group}_line_$i]
     place_at $inst $x $y
     [$inst findITerm A] connect $net
-    set net [new_net ${clock}_column_${index}_line_${i}_net]
+    set net [new_net ${clock}_${group}_line_${i}_net]
     [$inst findITerm Y] connect $net
     lappend cells $inst
   }
@@ -339,9 +294,9 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc tap_mean {clock index} {
+proc tap_mean {clock} {
   set times {}
-  foreach iterm [column_taps $clock $index] {
+  foreach iterm [clock_taps $clock] {
     lappend times [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   }
   return [mean $times]
@@ -352,8 +307,8 @@ proc driver_arrival {net} {
   return [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
 
-# Registers below a column root, through buffers, inverters and clock gates.
-proc column_sinks {net} {
+# Registers below a root, through buffers, inverters and clock gates.
+proc root_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -361,10 +316,10 @@ proc column_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|CKINV)} $master]} {
       set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} { lappend found {*}[column_sinks $out] }
+      if {$out ne "NULL"} { lappend found {*}[root_sinks $out] }
     } elseif {[string match ICG* $master]} {
       set out [[$inst findITerm GCLK] getNet]
-      if {$out ne "NULL"} { lappend found {*}[column_sinks $out] }
+      if {$out ne "NULL"} { lappend found {*}[root_sinks $out] }
     } elseif {[string match SDF* $master] || [string match DFF* $master]} {
       lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
@@ -372,27 +327,27 @@ proc column_sinks {net} {
   return $found
 }
 
-proc register_mean {clock index} {
-  global column_roots
-  set root [dict get $column_roots $clock $index]
+proc register_mean {clock group} {
+  global roots
+  set root [dict get $roots $clock $group]
   set times {}
-  foreach pin [column_sinks [[$root findITerm Y] getNet]] {
+  foreach pin [root_sinks [[$root findITerm Y] getNet]] {
     set time [get_property $pin arrival_max_rise]
     if {$time ne ""} { lappend times [expr {$time / 1.05}] }
   }
-  if {![llength $times]} { error "$clock column $index reaches no register" }
+  if {![llength $times]} { error "$clock $group reach no register" }
   return [mean $times]
 }
 
-proc column_target {clock index} {
+proc target_arrival {clock} {
   global insertion
-  return [expr {[tap_mean $clock $index] + [dict get $insertion $clock]}]
+  return [expr {[tap_mean $clock] + [dict get $insertion $clock]}]
 }
 
 # HANG POINTS
 # An H-tree net runs from its driver straight to each load, x first, as
-# run_wire places them. The point of that route nearest to a column root is
-# where the column's line can start.
+# run_wire places them. The point of that route nearest to a root is where
+# its line can start.
 proc nearest_on_net {net px py} {
   set driver [net_driver $net]
   lassign [centre [[$driver getInst] getBBox]] x0 y0
@@ -423,30 +378,30 @@ proc htree_nets {clock} {
   return $nets
 }
 
-# With one buffer on the tap net, the column tree's own delay is measured from
-# the line's input. The column then hangs on the latest-arriving H-tree net
+# With one buffer on the tap net, the group tree's own delay is measured from
+# the line's input. The group then hangs on the latest-arriving H-tree net
 # within 40 um of its root that leaves room for that delay and one buffer, or
 # on the nearest net when none does.
 set_propagated_clock [all_clocks]
-dict for {clock roots} $column_roots {
-  dict for {index root} $roots {
-    set net [[lindex [column_taps $clock $index] 0] getNet]
+dict for {clock groups} $roots {
+  dict for {group root} $groups {
+    set net [[lindex [clock_taps $clock] 0] getNet]
     lassign [centre [$root getBBox]] rx ry
     lassign [nearest_on_net $net $rx $ry] distance x y
-    dict set hangs $clock/$index [list $net $x $y]
-    dict set counts $clock/$index 1
-    build_line $clock $index 1
+    dict set hangs $clock/$group [list $net $x $y]
+    dict set counts $clock/$group 1
+    build_line $clock $group 1
   }
 }
 estimate_parasitics -placement
 set line_step 20.0
 set reach [expr {40 * $dbu}]
-dict for {clock roots} $column_roots {
-  dict for {index root} $roots {
-    set key $clock/$index
+dict for {clock groups} $roots {
+  dict for {group root} $groups {
+    set key $clock/$group
     set tap_net [lindex [dict get $hangs $key] 0]
-    set tree [expr {[register_mean $clock $index] - [driver_arrival $tap_net]}]
-    set latest [expr {[column_target $clock $index] - $tree - $line_step}]
+    set tree [expr {[register_mean $clock $group] - [driver_arrival $tap_net]}]
+    set latest [expr {[target_arrival $clock] - $tree - $line_step}]
     lassign [centre [$root getBBox]] rx ry
     set chosen ""
     set nearest ""
@@ -460,7 +415,7 @@ dict for {clock roots} $column_roots {
     if {$chosen eq ""} { set chosen $nearest }
     lassign $chosen distance net x y time
     dict set hangs $key [list $net $x $y]
-    build_line $clock $index 1
+    build_line $clock $group 1
     puts [format "%s: tree %.1f ps from the tap net, hangs on %s at %.1f ps, %.1f um from the root" \
       $key $tree [$net getName] $time [expr {$distance / double($dbu)}]]
   }
@@ -471,14 +426,14 @@ set steps [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set changed 0
-  dict for {clock roots} $column_roots {
-    dict for {index root} $roots {
-      set key $clock/$index
+  dict for {clock groups} $roots {
+    dict for {group root} $groups {
+      set key $clock/$group
       set count [dict get $counts $key]
-      set registers [register_mean $clock $index]
-      set error [expr {[column_target $clock $index] - $registers}]
+      set registers [register_mean $clock $group]
+      set error [expr {[target_arrival $clock] - $registers}]
       puts [format "%s line of %d: target %.1f ps, registers %.1f ps, %.1f ps short" \
-        $key $count [column_target $clock $index] $registers $error]
+        $key $count [target_arrival $clock] $registers $error]
       set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : $line_step}]
       if {[dict exists $steps $key,count] && $count != [dict get $steps $key,count]} {
         set measured [expr {($registers - [dict get $steps $key,registers]) / ($count - [dict get $steps $key,count])}]
@@ -491,7 +446,7 @@ for {set round 0} {$round < 8} {incr round} {
       set next [expr {min(60, max(1, $count + $change))}]
       if {$next == $count} continue
       dict set counts $key $next
-      build_line $clock $index $next
+      build_line $clock $group $next
       incr changed
     }
   }
@@ -510,11 +465,11 @@ foreach clock $clocks {
   puts $out [format "%s: %d tree cells, taps %.1f to %.1f ps, partition %.1f ps" $clock \
     [llength [dict get $tree_cells $clock]] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [dict get $insertion $clock]]
-  dict for {index root} [dict get $column_roots $clock] {
-    set registers [register_mean $clock $index]
-    set tap [tap_mean $clock $index]
-    puts $out [format "  column %d: on %s, line of %d, taps %.1f ps, registers %.1f ps, offset %.1f ps" $index \
-      [[lindex [dict get $hangs $clock/$index] 0] getName] [llength [dict get $lines $clock/$index]] $tap $registers \
+  dict for {group root} [dict get $roots $clock] {
+    set registers [register_mean $clock $group]
+    set tap [tap_mean $clock]
+    puts $out [format "  %s: on %s, line of %d, taps %.1f ps, registers %.1f ps, offset %.1f ps" $group \
+      [[lindex [dict get $hangs $clock/$group] 0] getName] [llength [dict get $lines $clock/$group]] $tap $registers \
       [expr {$registers - $tap - [dict get $insertion $clock]}]]
   }
   puts $out [format "  all registers: mean %.1f ps" [mean_clock_arrival $clock slow]]
