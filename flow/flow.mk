@@ -92,9 +92,15 @@ $$(eval $$(call flow_hash,$(1),route,$$($(1)_DIR)/8_grt.odb,$$($(1)_ROUTE) flow/
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/route.hash
 	$$(call flow_stage,$(1),detail_route.tcl,9_route)
 
+# The ECO stage repairs slew and hold on the routed wires' parasitics and
+# routes the nets that it changed.
+$$(eval $$(call flow_hash,$(1),eco,$$($(1)_DIR)/9_route.odb,$$($(1)_ROUTE) flow/eco.tcl))
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/eco.hash
+	$$(call flow_stage,$(1),eco.tcl,9_eco)
+
 # The final stage fills, writes the database, DEF, netlist and SPEF, and
 # streams the GDS with the platform's merge of the cells' layouts.
-$$(eval $$(call flow_hash,$(1),final,$$($(1)_DIR)/9_route.odb,$$($(1)_ROUTE) flow/final.tcl))
+$$(eval $$(call flow_hash,$(1),final,$$($(1)_DIR)/9_eco.odb,$$($(1)_ROUTE) flow/final.tcl))
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/final.hash
 	$$(call flow_stage,$(1),final.tcl,10_final)
 	$$(call flow_time,$(1),10_gds) $$(call orfs,$(1)) GDS_ALLOW_EMPTY='fake.*' do-gds
@@ -106,7 +112,7 @@ $$(eval $$(call flow_hash,$(1),image,$$($(1)_DIR)/6_detail_place.odb,flow/write_
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/image.hash
 	$$(call flow_stage,$(1),write_image.tcl,7_image)
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) stitch-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) routed_image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) global_place-$(1) stitch-$(1) detail_place-$(1) place-$(1) image-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) routed_image-$(1)
 synth-$(1): $$($(1)_DIR)/1_2_yosys.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 scan-$(1): $$($(1)_DIR)/3_scan.odb
@@ -119,6 +125,7 @@ image-$(1): $$($(1)_DIR)/$(1)_placed.png
 cts-$(1): $$($(1)_DIR)/7_cts.odb
 grt-$(1): $$($(1)_DIR)/8_grt.odb
 route-$(1): $$($(1)_DIR)/9_route.odb
+eco-$(1): $$($(1)_DIR)/9_eco.odb
 final-$(1): $$($(1)_DIR)/6_final.gds
 routed_image-$(1): $$($(1)_DIR)/$(1)_routed.png
 
@@ -148,9 +155,12 @@ PARTITION_VIEWS := $(FLOW_BUILD)/lu_column/lu_column.lef \
 
 # VIEW_SOURCE=6_detail_place writes early views from the placed partition,
 # which lets the top's synthesis and early checks run without a routed one.
+# VIEW_SOURCE=8_grt gives views with the partition's tree and port buffers
+# for trials of the top's tree and routing.
 VIEW_SOURCE ?= 6_final
 view_input_6_final := $(FLOW_BUILD)/lu_column/6_final.gds
 view_input_6_detail_place := $(FLOW_BUILD)/lu_column/6_detail_place.odb
+view_input_8_grt := $(FLOW_BUILD)/lu_column/8_grt.odb
 $(eval $(call flow_hash,lu_column,views,$(view_input_$(VIEW_SOURCE)),flow/write_views.tcl constraints/lu_column_func.sdc))
 $(PARTITION_VIEWS) &: $(FLOW_BUILD)/lu_column/views.hash
 	$(call flow_stage,lu_column,write_views.tcl,11_views) VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE)

@@ -1,0 +1,107 @@
+set stage_input 9_route.odb
+source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/constraints.tcl
+set ::clock_tree_built 1
+read_flow_constraints
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Repair on global routes keeps 20% of the slew limit in hand, yet a few long
+# nets came out of detailed routing over the limit, and the partition's
+# extracted setup fell 21 ps below its global-route figure. This stage
+# repairs both on the routed wires' own parasitics, by threshold-voltage
+# swaps only. A cell and its SLVT twin share one layout but for the implant
+# layers, so the wires stay as they are. An ECO route of four nets on the
+# routed partition was rejected: the router took up every net again
+# (651,593 violations in its first pass).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/9_route.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/9_route.spef
+}
+flow_report 9_eco_before
+
+# The SLVT twin of a combinational cell, or an empty string where there is
+# none to take.
+proc slvt_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} { return "" }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $name]} { return "" }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} { return "" }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    error "$name and [$twin getName] differ in size"
+  }
+  return $twin
+}
+
+set swapped [dict create]
+proc swap_to_slvt {inst} {
+  global swapped
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+  }
+  set twin [slvt_twin $inst]
+  if {$twin eq ""} { return 0 }
+  dict set swapped [$inst getName] [list [[$inst getMaster] getName] [$twin getName]]
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$twin getName]] 0]
+  return 1
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# SLEW
+# Each net with a pin over the limit gets an SLVT driver.
+for {set round 0} {$round < 3} {incr round} {
+  set file $reports/9_eco_slew_$round.rpt
+  report_check_types -max_slew -violators > $file
+  set count 0
+  foreach line [split [exec cat $file] "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [net_driver_inst $net]
+    if {$driver ne "" && [swap_to_slvt $driver]} { incr count }
+  }
+  puts "ECO slew round $round: $count drivers swapped"
+  if {!$count} break
+}
+
+# SETUP
+# The cells on each path short of the flow's setup margin are swapped to
+# SLVT, registers and clock gates aside, until none is left or nothing can
+# be swapped.
+for {set round 0} {$round < 6} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $::flow_setup_margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [$block findITerm [string map {\\ {}} [get_full_name $pin]]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {[swap_to_slvt [$iterm getInst]]} { incr count }
+    }
+  }
+  puts "ECO setup round $round: $count cells swapped, setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {!$count} break
+}
+
+set out [open $reports/9_eco_swaps.rpt w]
+dict for {name masters} $swapped {
+  puts $out "$name [lindex $masters 0] [lindex $masters 1]"
+}
+close $out
+puts "ECO: [dict size $swapped] cells swapped to SLVT"
+flow_report 9_eco
+
+write_db $::env(RESULTS_DIR)/9_eco.odb
