@@ -453,9 +453,40 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$changed} break
 }
 
+# LINE LENGTHS ON GLOBAL ROUTES
+# The clock gates' tree runs the strip's length, and global routing took it
+# about 35 ps slower than the placement estimate against the registers'
+# tree, which left the gated registers late and setup at global route at
+# -60.8 ps. The lines are therefore set again on global routes.
+detailed_placement
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+for {set round 0} {$round < 4} {incr round} {
+  global_route -start_incremental
+  set changed 0
+  dict for {clock groups} $roots {
+    dict for {group root} $groups {
+      set key $clock/$group
+      set count [dict get $counts $key]
+      set registers [register_mean $clock $group]
+      set error [expr {[target_arrival $clock] - $registers}]
+      puts [format "%s line of %d on global routes: target %.1f ps, registers %.1f ps, %.1f ps short" \
+        $key $count [target_arrival $clock] $registers $error]
+      set next [expr {min(60, max(1, $count + int(round($error / [dict get $steps $key]))))}]
+      if {$next == $count} continue
+      dict set counts $key $next
+      build_line $clock $group $next
+      incr changed
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$changed} break
+}
+
 # LEGALIZATION
 detailed_placement
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set out [open $reports/7_htree.rpt w]
 foreach clock $clocks {
   set times {}
@@ -479,6 +510,56 @@ puts [exec cat $reports/7_htree.rpt]
 
 # SCAN ORDER
 source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
+# TIED PARTITION OUTPUTS
+# Request data bit 6 is tied low inside each partition. Its timing view has
+# no arc for the pin and repair leaves constant nets alone, while sign-off,
+# which reads the partitions flat, drives the strip's wire from the tie cell
+# (487 ps of slew). A chain of BUFx4 every 100 um, from the pin towards its
+# loads, drives that wire instead. insert_buffer leaves the loads on the
+# net that it is given, so each new buffer goes in just ahead of them.
+estimate_parasitics -placement
+set tied_step [expr {100 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm {xbar_req_out_data[6]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[$inst getName] has no connected xbar_req_out_data\[6\]" }
+  lassign [$iterm getAvgXY] ok x0 y0
+  set xs {}
+  set ys {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [$load getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {1 + int($length / $tied_step)}]
+  set net [$iterm getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set name [$inst getName]_tied_request_bit_$i
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_buffer -net_name $name
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [[$pin getInst] getName] }
+    }
+    if {![string match ${name}_buffer* $driver]} { error "tied bit of [$inst getName]: driven by '$driver' after buffering" }
+  }
+  puts [format "%s: tied bit over %.1f um, %d buffers" [$inst getName] [expr {$length / double($dbu)}] $count]
+}
+
+# LONG WIRES
+# Repair on global routes kept its 20% slew margin on estimated wires, yet
+# single loads 210 to 225 um away from a BUFx2 came out of routing at 340 to
+# 440 ps of slew, because the estimate takes those wires lighter than the
+# extraction. Wires over 150 um get repeaters here.
+estimate_parasitics -placement
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 
 # TIMING REPAIR ON THE TREE
 set ::clock_tree_built 1
