@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 # layers, so the wires stay as they are. An ECO route of four nets on the
 # routed partition was rejected: the router took up every net again
 # (651,593 violations in its first pass).
+# Extraction drops the router's patches from the database, so this session
+# only writes the list of swaps, and eco_apply.tcl makes them on the routed
+# database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/9_route.spef
@@ -96,12 +99,11 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$count} break
 }
 
-set out [open $reports/9_eco_swaps.rpt w]
+set out [open $::env(RESULTS_DIR)/9_eco_swaps.txt w]
 dict for {name masters} $swapped {
   puts $out "$name [lindex $masters 0] [lindex $masters 1]"
 }
 close $out
+file copy -force $::env(RESULTS_DIR)/9_eco_swaps.txt $reports/9_eco_swaps.rpt
 puts "ECO: [dict size $swapped] cells swapped to SLVT"
 flow_report 9_eco
-
-write_db $::env(RESULTS_DIR)/9_eco.odb
