@@ -35,9 +35,10 @@ Clocks
 ``clk`` (900 MHz) and ``ring_clk`` (100 MHz, asynchronous to ``clk``) enter at the west edge on
 the strip's centre line. A BUFx24 beside each pin starts an H-tree of our own, which carries the
 clock along the strip's centre line to the eight partitions' clock pins, with repeaters every
-130 um. The top's own registers hang on one register tree per clock, which joins the H-tree
-through a line of buffers set so that their mean arrival is the taps' mean plus the partition's
-insertion, and both sides of every strip port see one clock.
+130 um. The top's own registers hang on two trees per clock, one for the registers and one for
+the clock gates, and each tree joins the H-tree through a line of buffers set on global routes
+so that its registers' mean arrival is the taps' mean plus the partition's insertion. Both sides
+of every strip port then see one clock.
 
 The chip tree must deliver each clock to the pin. The block's insertion from the pin, from the
 flat clock budget of the routed layouts (``make check-clock-budget``, SS, late arrival with the
@@ -46,19 +47,23 @@ flat clock budget of the routed layouts (``make check-clock-budget``, SS, late a
 =========================================  ===========  ===================  =============
 segment, at SS                             budget       clk                  ring_clk
 =========================================  ===========  ===================  =============
-clock pin to each partition pin (taps)     290 ps       343.7 to 365.2 ps    321.8 to 370.1 ps
-partition pin to its latest flop           230 ps       224.1 ps             87.3 ps
-block pin to a partition's latest flop     600 ps       589.3 ps             457.2 ps
-block pin to the top's latest register     600 ps       793.0 ps             420.8 ps
-skew within a partition                    80 ps        36.6 ps              4.3 ps
-skew among the top's registers             80 ps        318.7 ps             19.5 ps
+clock pin to each partition pin (taps)     290 ps       360.0 to 398.8 ps    337.1 to 370.6 ps
+partition pin to its latest flop           230 ps       225.1 ps             87.8 ps
+block pin to a partition's latest flop     600 ps       623.9 ps             458.3 ps
+block pin to the top's latest register     600 ps       627.5 ps             414.5 ps
+skew within a partition                    80 ps        38.6 ps              4.4 ps
+skew among the top's registers             80 ps        101.0 ps             13.5 ps
 =========================================  ===========  ===================  =============
 
-The partition's mean insertion is 195.3 ps for ``clk`` and 83.0 ps for ``ring_clk`` (its own
+Per tap (``clk``): u_column0 387.2 ps, u_column1 398.7 ps, u_column2 369.9 ps, u_column3
+359.9 ps, u_column4 387.1 ps, u_column5 398.8 ps, u_column6 370.1 ps and u_column7 360.0 ps.
+Each partition's flops then span 38.6 ps from 186.0 to 224.6 ps after its tap.
+
+The partition's mean insertion is 195.1 ps for ``clk`` and 83.5 ps for ``ring_clk`` (its own
 sign-off run). Each tap takes the partition's clock pin, which the partition's abstract and
-Liberty views describe. The top's registers miss the budget: the tree builder balances the
-ingress bus clock gates, whose registers lie up to 410 um apart, with about 130 delay buffers,
-and they spread from 474 to 793 ps. This is an open item.
+Liberty views describe. The block misses the 600 ps cap by 24 to 28 ps: the routed H-tree is
+48 to 87 ps slower than its estimate at the tree stage, and its east and west halves differ by
+39 ps. This is an open item.
 
 Power
 -----

@@ -12,7 +12,10 @@ the FF hold figure; the flow commit of each is in the record. Run 12 is the part
 sign-off run, whose hold figure is the TT miss (SS +6.0 ps, FF +5.0 ps), and run 13 the top on
 its wider floorplan, whose sign-off run left out bench, coverage, mutants and drc. Runs 14 and
 15 are the third pass, the first layout of RTL ae89df3: the partition's full sign-off run
-(hold at TT, +1.7 ps at FF) and the top's run with every check but drc (hold at FF).
+(hold at TT, +1.7 ps at FF) and the top's run with every check but drc (hold at FF). Runs 16
+and 17 are the same RTL built again from synthesis with the ECO stage and the top's split
+register tree: the partition's full run (hold at FF) and the top's run without drc, bench,
+coverage and mutants (hold at FF).
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -32,6 +35,8 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 13   dabola_lu   c42936c   sign-off        20.8      0.0          -15.9  0         --   7,048       39,588   18.0%  second_pass.rst
 14   lu_column   ae89df3   sign-off        6.2       0.0          -0.8   0         0    6,907       48,254   20.7%  third_pass.rst
 15   dabola_lu   ae89df3   sign-off        12.3      0.0          -8.5   0         --   7,165       39,920   18.6%  third_pass.rst
+16   lu_column   ae89df3   sign-off        6.6       0.0          7.1    0         0    6,908       48,268   20.7%  fourth_pass.rst
+17   dabola_lu   ae89df3   sign-off        29.4      0.0          -13.5  0         --   7,324       40,354   17.8%  fourth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

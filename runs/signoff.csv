@@ -1,16 +1,16 @@
 name,figure,value
 dabola_lu,bench_refactor_cycles,6933
 dabola_lu,bench_solve_cycles,2435
-dabola_lu,cell_area_um2,7164.76
+dabola_lu,cell_area_um2,7324.38
 dabola_lu,core_area_um2,196715
 dabola_lu,die_area_um2,197852
 dabola_lu,excepted_endpoints,299
 dabola_lu,exceptions,12
-dabola_lu,hold_slack_ns,-0.008483
+dabola_lu,hold_slack_ns,-0.013465
 dabola_lu,max_delays_ns,11.111
 dabola_lu,period_ns,1.111
-dabola_lu,power_mw,351.302
-dabola_lu,setup_slack_ns,0.012292
+dabola_lu,power_mw,349.861
+dabola_lu,setup_slack_ns,0.029353
 dabola_lu,synth_cells,31599
 dabola_lu,timed_endpoints,56076
 dabola_lu,wire_length_um,739387

@@ -11,40 +11,41 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
-the reference model, at both levels. Both levels of RTL ae89df3 are routed with no router
-violation, and each has had its sign-off run:
+the reference model, at both levels. The layouts of this README are of RTL ae89df3, built from
+synthesis on a new machine; the RTL at HEAD adds the solve read-out change (runs B4 and B5 in
+`runs/runs.rst`) and has not been laid out. Both levels are routed with no router violation:
 
-- The partition's run is OPEN: 25 checks pass, and two small misses stand in
-  `signoff/pending` (0.8 ps of hold at TT on one ring input, and one net over the slew limit).
-- The top's run, with every check but drc, meets setup at every corner (+12.3 ps at SS) and IR
-  drop (0.50%), and is open on hold at FF (-8.5 ps at the input stream), slew on crossbar nets,
-  and the spread of its own register tree, which fails sign-off's port skew and our insertion
-  budget (793 ps against 600). drc, run on its own, passes on 405 of the die's 2,025 windows.
-- The partitions' own flops are all clocked within 589 ps of the block's pin, inside the 600 ps
-  cap; the top's registers are not.
+- The partition's run is open on one net over the slew limit at FF (326.3 ps against 320 ps).
+  26 checks pass in full, among them drc, lvs, routing, equiv, rtl and gatesim, and slack
+  passes in a rerun with the pending list updated.
+- The top's run, with every check but drc, bench, coverage and mutants, meets setup (+29.4 ps
+  at SS), slew, port skew and IR drop, and is open on hold at FF at the input stream (-13.5 ps)
+  and on nine clock leaves at TT (68.8 ps against 60 ps).
+- The clock budget is missed: the routed taps take 360 to 399 ps, so the latest flops of both
+  levels sit at 624 and 628 ps against the 600 ps cap, and the top's registers spread 101 ps.
 
-The solve misses its cycle target, so RTL freeze is not declared.
+The solve misses its cycle target (1,909 against 1,800), so RTL freeze is not declared.
 
 ## Targets and measured results
 
-Figures are from the layouts of RTL ae89df3 (runs 14 and 15 in `runs/runs.rst`, recorded in
-`runs/third_pass.rst`).
+Layout figures are from the layouts of RTL ae89df3 in this pass (runs 16 and 17 in
+`runs/runs.rst`, recorded in `runs/fourth_pass.rst`); cycle figures are from the bench at HEAD.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +6.2 ps at SS, hold +1.7 ps at FF, -0.8 ps at TT. Top: setup +12.3 ps at SS, hold -8.5 ps at FF (input stream). Flat: setup +6.2 ps, hold -1.8 ps at SS and -1.5 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 2,435 (missed) | bench workload run, commit ae89df3 |
-| refactorization after a switching event | 7,200 cycles | 6,933 | bench workload run, commit ae89df3 |
+| core clock | 900 MHz at SS | partition: setup +6.6 ps at SS, hold +7.1 ps at FF, +12.2 ps at TT. Top: setup +29.4 ps at SS, hold -13.5 ps at FF (input stream), +6.7 ps at TT. Flat: setup +9.1 ps, hold +19.1 ps at SS and -4.8 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,909 (missed) | bench workload run, HEAD |
+| refactorization after a switching event | 7,200 cycles | 6,933 | bench workload run, HEAD |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | 793.0 ps (missed) at the top's latest register; 589.3 ps at the partitions' latest flop (taps 343.7 to 365.2 ps, partition tree 224.1 ps), SS late with derate | `make check-clock-budget` |
-| partition tree (plan) | 230 ps, spread 60 ps | 224.1 ps to the latest flop, spread 36.6 ps (mean 195.3 ps in the partition's run) | `make check-clock-budget`; partition sign-off run |
-| skew within a partition / across levels | 80 / 100 ps | 36.6 ps in a partition; 318.7 ps among the top's registers and across (missed) | `make check-clock-budget` |
-| hold buffers | 10% of cell area | 2.34% | `make check-physical-shares` |
-| SLVT cells | 32% | 20.51% | `make check-physical-shares` |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.74%; top 0.50% | sign-off runs |
-| flat setup and hold with parasitics | both levels | func setup +6.2 ps and shift setup +925.3 ps at SS; hold -1.8 ps at SS, -1.5 ps at FF | `make check-flat-timing` |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 627.5 ps (missed) at the top's latest register, 623.9 ps at the partitions' latest flop (taps 360.0 to 398.8 ps, partition tree 225.1 ps), SS late with derate | `make check-clock-budget` |
+| partition tree (plan) | 230 ps, spread 60 ps | 225.1 ps to the latest flop, spread 38.6 ps (mean 195.1 ps in the partition's run) | `make check-clock-budget`; partition sign-off run |
+| skew within a partition / across levels | 80 / 100 ps | 38.6 ps in a partition; 101.0 ps among the top's registers and across (missed) | `make check-clock-budget` |
+| hold buffers | 10% of cell area | 2.32% | `make check-physical-shares` |
+| SLVT cells | 32% | 20.44% | `make check-physical-shares` |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.75%; top 0.42% | sign-off runs |
+| flat setup and hold with parasitics | both levels | func setup +9.1 ps and shift setup +887.1 ps at SS; hold +19.1 ps at SS, -4.8 ps at FF | `make check-flat-timing` |
 | scan | every chain shifts | 5 partition and 17 top chains flushed on the final netlists | `make check-scan` |
-| sign-off | SIGNOFF PASS at both levels | partition: OPEN (slack, electrical); top: 22 checks pass, slack, electrical and clocks open, levels and goals open; drc passes in a run of its own | `signoff run`; `make ci` |
+| sign-off | SIGNOFF PASS at both levels | partition: slew open; top: hold, clock slew, levels and goals open, drc not rerun | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -72,8 +73,8 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
-| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
-| `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement) |
+| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's SLVT swaps on extracted parasitics (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement, `8_grt` for trials with the partition's tree) |
 | `make handoff` (also `make`) | the top's GDS, LEF, Liberty per corner, netlist, SPEF and SDCs, with the partition's GDS, LEF, Liberty, netlist and SPEF, in `build/handoff` |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks |
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases; each has a `-fails` target that shows it failing on a broken input |
@@ -87,27 +88,23 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The top's register tree. The ingress bus clock gates drive registers up to 410 um apart, and
-  the tree builder balances them with about 130 delay buffers, so the top's registers spread
-  from 474 to 793 ps. That spread sets the block's insertion (793 ps against 600), fails
-  sign-off's port skew (88.8 ps against 55.6 ps) and the flat skew budgets, and leaves the input
-  stream's hold at FF 8.5 ps short. Cloning those gates by region, or one gate per pipeline
-  stage in the RTL, is the next step. Without the builder's balancing the registers spread less
-  but setup at global route fell to -42.6 ps (`runs/third_pass.rst`).
-- The taps take 344 to 365 ps against the plan's 290 ps. The partitions' flops still reach
-  589 ps at most, inside the 600 ps cap.
-- Slew after routing: 77 crossbar and ingress pins at the top (worst 487 ps) and one pipeline
-  net in the partition (338 ps) exceed 320 ps. The flow repairs slew on estimated wires only; an
-  ECO stage on the routed database is not in the flow yet.
-- Throughput: 2,435 solve cycles against 1,800 (`runs/throughput.rst`), so RTL freeze is not
-  declared.
+- Throughput: 1,909 solve cycles against 1,800 (`runs/throughput.rst`), so RTL freeze is not
+  declared. The next step is to take the walker's multiplier reads off its single operation and
+  store-read paths. The RTL at HEAD has not been placed or routed.
+- The clock budget. The H-tree's routes came out 48 to 87 ps slower than the tree stage's
+  estimate and 39 ps apart between the strip's halves, so both levels' latest flops pass 600 ps
+  (`runs/fourth_pass.rst`). The top's own registers now spread 101 ps, from 318.7 ps.
+- Hold at the input stream at FF (-13.5 ps): the input buffer's first clock gate hangs on a long
+  leaf of the gates' tree. The flow's ECO stage swaps threshold voltages only; an ECO route, which
+  hold buffers need, rerouted every net when tried.
+- One partition net at FF slew (326.3 ps), which the SLVT swap of its driver did not cure; the
+  next partition layout needs it split before routing.
+- The top's drc was not rerun on this layout (it passed on the third pass's, in a run of its own).
 - Mutant survivors: three in the partition (skid flags, a bank enable and the section read
-  enable, argued equivalent) and one control survivor (the walker's look-ahead); eight at the
-  top, with the control bar passed at 15 of 20.
-- The partition has 47,357 cells after synthesis and 48,254 after routing against the plan's
-  estimate of 25,000; the size check (50,000 after synthesis) passes. Both dies are larger
-  than the plan: 190 x 95 um and 809 x 245 um.
-- CI took about 25 minutes in a dry run on a clean clone of commit f9fb9c7 (jobs of 3, 9, 21
-  and 23 minutes side by side), over its 20-minute aim, because of the top's bench and mutants
-  job. The flow job alone took 27 minutes on a clone of commit 9057973 while other runs shared
-  the machine.
+  enable, argued equivalent) and one control survivor (the planner's idle state); at the top,
+  one more than before in the egress, whose arrival count never passes 512.
+- The partition has 50,215 cells after synthesis at HEAD (47,357 at ae89df3, whose size check
+  passes) against the plan's estimate of 25,000; the size check has not run on HEAD's
+  synthesis. Both dies are larger than the plan: 190 x 95 um and 809 x 245 um.
+- CI took about 23 minutes on the last landing, over its 20-minute aim, because of the top's
+  bench and mutants job.
