@@ -92,8 +92,16 @@ bits     field
 15:0     count of data words: 512 for voltages, 0 for a skipped step
 =======  =====================================================================================
 
-Voltage data words have the same layout as injection words: word w holds unit ``w / 64``, local
-rows ``2 (w mod 64)`` and ``2 (w mod 64) + 1``.
+Voltage data words take the units in turn, each from its top rows down: word w holds unit
+``w mod 8``, local rows ``2 r`` (bits 31:0) and ``2 r + 1`` (bits 63:32) with ``r = 63 - w / 8``
+(integer division). The host maps each word back to its nodes through the unit and local index
+of each node, as it does for the injection words.
+
+Frames on the output stream never interleave. The voltage header of a step can appear as soon as
+the back sweep starts, and its data words follow as the units finish their rows, always in word
+order. Between the header and the last data word, and between two frames, ``out_valid`` may be
+low for any number of cycles. A skipped-step header waits for the last word of a voltage frame
+in progress.
 
 Factor store entry
 ------------------
@@ -187,7 +195,7 @@ volt_out_valid       out    1      strip       voltage word to the egress
 volt_out_data        out    64     strip       two FP32 voltages
 volt_out_credit      in     1      strip       one voltage word may be sent
 seq_start            in     1      strip       start of a sweep (one cycle)
-seq_mode             in     2      strip       sweep: 0 refactor, 1 forward, 2 back, 3 read-out
+seq_mode             in     2      strip       sweep: 0 refactor, 1 forward, 2 back, 3 reserved
 seq_open             in     6      strip       barrier bound of the sweep
 seq_reached          out    6      strip       barrier index of the oldest column not drained
 seq_done             out    1      strip       the sweep is finished and drained
@@ -214,9 +222,10 @@ xbar_req_in_credit     top, per serving unit     4         the server takes the 
 xbar_rsp_out_credit    serving unit              16        the top's response ingress FIFO sends an
                                                            entry on
 upd_in_credit          top ingress, per unit     8         the unit has performed the update
-volt_out_credit        unit                      0         the egress wants one more word (the
-                                                           egress hands out credits to one unit at
-                                                           a time, in unit order)
+volt_out_credit        unit                      0         the egress wants one more word (64 for
+                                                           each unit and frame, in frame word
+                                                           order, from the back sweep's
+                                                           ``seq_start`` on)
 =====================  ========================  ========  =====================================
 
 ``xbar_rsp_in`` has no flow control, because a unit only issues a request when it has
@@ -283,8 +292,14 @@ column before the 64 injection words of the step are in its buffer. In a back sw
 in reverse order and a column may start when ``b >= seq_open``. ``seq_reached`` gives the barrier
 field of the oldest column of the unit that is not finished and drained: 63 when all are done in a
 refactor or forward sweep, 0 in a back sweep. ``seq_done`` rises when every column of the sweep is
-finished and drained (for a read-out, when the 64th voltage word has been sent) and falls at the
-next ``seq_start``.
+finished and drained, and falls at the next ``seq_start``. The sequencer never sends mode 3.
+
+A back sweep includes the unit's read-out. The unit answers each ``volt_out_credit`` with one
+word on ``volt_out_valid`` and ``volt_out_data``, its scatter buffer words 63 down to 0, each
+once the sweep has put x(j) into both its rows (words whose rows lie at or above the unit's
+column count at once). A credit for a word that is not final yet waits in the unit. ``seq_done``
+rises when every column has drained and the 64th word has been sent. The egress gives no credit
+before the back sweep's ``seq_start``.
 
 Register ring
 -------------

@@ -154,13 +154,13 @@ Solve
 
 An injection frame that arrives while factors are valid and the block is idle is written into
 buffer rows 0 to 127 of each unit (local row order). The sequencer starts the forward sweep when
-the ingress takes the frame's header, and then runs the back sweep and the read-out. A unit
-starts its first forward column only once its own 64 injection words are in the buffer, so the
-units that receive their words early work while the later ones still receive theirs. An
-injection frame that arrives while the previous solve is still running waits (``in_ready`` low).
-One that arrives during a refactorization, or while factors are not valid, is taken at stream
-rate and dropped. The egress then sends a skipped-step header (kind 7, count 0) in place of the
-voltages, and ``SKIPPED_STEPS`` counts it.
+the ingress takes the frame's header, and then the back sweep, during which the units send their
+voltages. A unit starts its first forward column only once its own 64 injection words are in the
+buffer, so the units that receive their words early work while the later ones still receive
+theirs. An injection frame that arrives while the previous solve is still running waits
+(``in_ready`` low). One that arrives during a refactorization, or while factors are not valid,
+is taken at stream rate and dropped. The egress then sends a skipped-step header (kind 7, count
+0) in place of the voltages, and ``SKIPPED_STEPS`` counts it.
 
 Forward sweep (L y = b), for each local column j in increasing order:
 
@@ -184,10 +184,32 @@ Back sweep (U x = y), for each local column j in decreasing order:
    of the next column, when it is a target, is usually the first, so its read can follow at
    once.
 
-Read-out: each unit sends its buffer words 0 to 63 (x of local rows 0 to 127) to the egress, which
-sends the voltage header and the words of units 0 to 7 in order. A unit with fewer than 128
-columns sends back the padding values of its unused rows as the injection frame wrote them,
-because no sweep touches those rows.
+Read-out: the voltages leave during the back sweep. Voltage word w of the frame holds buffer
+word ``r = 63 - w div 8`` (local rows 2r and 2r + 1) of unit ``w mod 8``. The frame thus takes
+the units in turn, each from its top rows down, which is the order in which the back sweep
+makes x final.
+
+- A unit sends buffer word r once x(j) of both its rows is in the buffer. Columns run
+  downwards and no later column writes a row above its own, so the word is then final. Rows at
+  or above the unit's column count hold padding and may go at once.
+- Each word is a word read of the buffer, which goes ahead of the operations of the unit's
+  columns, so the output keeps pace with the slowest unit.
+- The egress starts the frame in the cycle in which the sequencer pulses ``seq_start`` for
+  the back sweep. It loads the header into its output register at the earliest one cycle
+  later, in the first cycle in which that register is free, no word of the previous frame is
+  left to send and no skipped-step header is waiting. So frames never interleave.
+- From the cycle after the header is loaded the egress hands out credits in word order,
+  exactly 64 to each unit, while its word buffer has a free slot for every word credited and
+  not yet sent. The buffer has 16 slots, two for each unit, and a word lands in the slot of
+  its index in the frame, so the units may answer in any order.
+- A unit reports the back sweep done when its columns have drained and its 64th word has
+  left. The solve ends when every unit is done and all 512 words have reached the egress.
+
+The back sweep starts only after every unit has finished its forward sweep, and a unit finishes
+its forward sweep only once its own 64 injection words are in its buffer, even when it owns no
+columns. So no unit sends voltages before its injections have been written. A unit with fewer
+than 128 columns sends back the padding values of its unused rows as the injection frame wrote
+them, because no sweep touches those rows.
 
 Each target row gets at most one update from a column, so the order of entries inside a column
 does not change any value. Partial-sum slots are used in one sweep at a time. The host assigns them and sets ``first`` on the
@@ -218,30 +240,31 @@ factor store entries per unit                 524 to 641 of 1,024
 FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
 
-The solve cannot be shorter than its 513 input and 513 output words. Each unit then issues, in
-each sweep, about 120 multiplier reads and about 205 updates, one a cycle, and each barrier
-costs a round trip of about six cycles plus the drain. The egress adds a credit round trip of
-about eight cycles between the words of two units. ``model/cycles.py`` models this schedule,
-and the bench measures the RTL:
+The solve cannot be shorter than its 513 input words plus the back sweep of the slowest unit,
+because the voltages leave while the units sweep back. Each unit issues, in each sweep, about 120
+multiplier reads and about 205 updates, one a cycle, and in the back sweep also its 64 word
+reads. Each barrier costs a round trip of about six cycles plus the drain. ``model/cycles.py``
+models this schedule, and the bench measures the RTL:
 
 ==========================  =============  ============  =================================
 figure                      target         bench         where the cycles go
 ==========================  =============  ============  =================================
-solve_cycles                1,800          2,435         injection with the forward sweep
-                                                         1,078, back 780, read-out 577
+solve_cycles                1,800          1,945         injection with the forward sweep
+                                                         1,077, back sweep with the
+                                                         read-out 868
 refactor_cycles             7,200          6,933         conductance words 2,125, sweep
                                                          4,528, STATUS polling about 280
 ==========================  =============  ============  =================================
 
-The refactorization meets its target. The solve misses it by 635 cycles. Overlapping the
-injection with the forward sweep gains little on this network, because unit 7 gets its words
-last and then has a whole subtree and the separator columns to sweep. The units issue about 330
-operations a sweep at 0.6 to 0.8 a cycle, and in the back sweep they all wait for the separator
-columns first. The cycle model (defaults as built) reaches no chain length of the chain family
-below 1,800, the best being 1,994 cycles. With multiplier reads that take no issue slot and a
-look-ahead of four columns, it meets 1,800 up to an elimination tree height of about 30 with
-one barrier, 28 with two and 25 with three, and with no height at four barriers or more. The
-bench figures above are from the workload run of the RTL as committed with this text.
+The refactorization meets its target. The solve misses it by 145 cycles. Unit 7 gets its
+injection words last and holds a subtree as well as the separator columns, so it bounds the
+forward sweep. In the back sweep every unit first waits about 205 cycles for the separator
+columns, and the output then follows the slowest unit down its rows, which is unit 7 again.
+The cycle model (defaults as built) gives 1,923 cycles on the workload. With multiplier reads
+that take no issue slot it gives 1,770, and with a look-ahead of four columns as well 1,759. On
+its chain family it meets 1,800 up to an elimination tree height of about 50 with one to four
+barriers and 40 with six, and at no height with eight barriers or more. The bench figures
+above are from the workload run of the RTL as committed with this text.
 
 Remote reads
 ------------
@@ -297,6 +320,15 @@ update bus write and a sweep                 the ingress sends structure and con
                                              only while the sequencer is idle; injection words go
                                              out during the forward sweep, and each unit's walker
                                              waits for its own 64 words
+voltage words of units at the egress         each word takes the buffer slot of its index in the
+                                             frame, so the output keeps frame order whichever unit
+                                             answers first
+voltage credit for a word that is not final  the unit counts it and sends the word once x(j) of
+                                             both its rows is in the buffer
+word read and column operations of a unit    the word read goes first; it waits in the pipeline
+                                             for any writer of either row, as every word read does
+next frame's header and the previous frame   the header waits until the last voltage word has
+                                             been loaded into the output register
 ring access and core reset                   not accepted (``8'h5A``), no effect
 two ring accesses to one node                the second is not accepted until the first completes
 ===========================================  ======================================================

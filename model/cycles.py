@@ -36,15 +36,15 @@ class Latency:
     update_credits: int = 8      # update bus credits per unit (UPDATE_CREDITS)
     update_round_trip: int = 6   # update word sent to its credit back at the ingress
     ingress: int = 3             # input word accepted to its update sent
-    egress: int = 4              # voltage word read from the buffer to out_data
-    unit_switch: int = 8         # egress credit round trip before the next unit's first word
+    egress: int = 7              # x(j) in the buffer to its voltage word on out_data
+    unit_switch: int = 0         # pause of the egress between the words of two units
     remote_reads: int = 16       # REMOTE_READS queue entries per unit
     request_credits: int = 2     # request station entries per unit
     request_station: int = 2     # request sent to its credit back
-    lookahead: int = 2           # columns ahead that the walker may take partial sums and multipliers
+    lookahead: int = 3           # columns ahead that the walker may take partial sums and multipliers
     column_gap: int = 0          # idle cycles of the walker between two columns
     overlap_input: int = 1       # 1: a unit starts its forward sweep once its own injections are in
-    overlap_output: int = 0      # 1: a unit's read-out starts once its back sweep is drained
+    overlap_output: int = 1      # 1: each voltage word leaves during the back sweep, once its rows hold x
     fused_multiplier: int = 0    # 1: the multiplier read or scaling takes no issue slot of its own
 
 
@@ -197,12 +197,13 @@ class Block:
         cycle = start + 1
         unit_ready = []
         for w, word in enumerate(data):
-            cycle = self.send_update(w // 64, cycle)
-            buffer = self.units[w // 64].buffer
-            buffer[2 * (w % 64)] = fp32.from_bits(word & 0xFFFFFFFF)
-            buffer[2 * (w % 64) + 1] = fp32.from_bits(word >> 32)
-            if w % 64 == 63:
-                unit_ready.append(max(cycle + latency.ingress, max(self.credits[w // 64])) + latency.sweep_start)
+            number, local = w // 64, w % 64
+            cycle = self.send_update(number, cycle)
+            buffer = self.units[number].buffer
+            buffer[2 * local] = fp32.from_bits(word & 0xFFFFFFFF)
+            buffer[2 * local + 1] = fp32.from_bits(word >> 32)
+            if local == 63:
+                unit_ready.append(max(cycle + latency.ingress, max(self.credits[number])) + latency.sweep_start)
         forward_start = max(cycle + latency.ingress, self.updates_performed()) + latency.sweep_start
         starts = unit_ready if latency.overlap_input else None
         if starts:
@@ -211,14 +212,22 @@ class Block:
         back_start = forward_end + latency.sweep_start
         back_end = self.sweep("back", back_start)
         if latency.overlap_output:
-            sent = 0
-            for walker_drained in self.unit_drained:
-                sent = max(sent + latency.unit_switch, walker_drained + latency.sweep_start + latency.egress) + 64
-            back_end = sent - 512 - (UNITS - 1) * latency.unit_switch - latency.sweep_start - latency.egress
-        words = [int(fp32.to_bits(self.units[w // 64].buffer[2 * (w % 64)]))
-                 | int(fp32.to_bits(self.units[w // 64].buffer[2 * (w % 64) + 1])) << 32 for w in range(512)]
+            # Word w holds unit w mod 8, local rows 2r and 2r + 1 with r = 63 - w // 8.
+            sent = back_start + latency.sweep_start
+            for w in range(512):
+                x_ready = self.x_ready[w % UNITS]
+                local = 63 - w // UNITS
+                ready = max(x_ready.get(2 * local, back_start), x_ready.get(2 * local + 1, back_start))
+                sent = max(sent + 1, ready + latency.egress)
+            end = max(sent, back_end) + 1
+        else:
+            end = back_end + latency.sweep_start + latency.egress + 1 + 512 + (UNITS - 1) * latency.unit_switch
+        words = []
+        for w in range(512):
+            buffer = self.units[w % UNITS].buffer
+            local = 63 - w // UNITS
+            words.append(int(fp32.to_bits(buffer[2 * local])) | int(fp32.to_bits(buffer[2 * local + 1])) << 32)
         self.outputs.append(words)
-        end = back_end + latency.sweep_start + latency.egress + 1 + 512 + (UNITS - 1) * latency.unit_switch
         self.solve_cycles.append(end - start)
         self.solve_phases.append({"input": forward_start - start, "forward": forward_end - forward_start,
                                   "back": back_end - back_start, "output": end - back_end})
@@ -251,7 +260,7 @@ class Block:
             cycle += 1
             assert cycle - start < 400000, f"{mode} sweep does not finish"
         self.operations[mode].append([walker.operations for walker in walkers])
-        self.unit_drained = [walker.drained for walker in walkers]
+        self.x_ready = [walker.x_ready for walker in walkers]
         self.requests[mode].append(sum(walker.requests for walker in walkers))
         return max(walker.drained for walker in walkers)
 
@@ -283,6 +292,7 @@ class Walker:
         self.operations = 0
         self.requests = 0
         self.drained = start
+        self.x_ready = {}             # back sweep: local row to the cycle its x is in the buffer
         self.column_drained = []
         self.cycle = start
         self.seen_open = 0
@@ -466,6 +476,7 @@ class Walker:
                 multiplier = fp32.multiply(unit.buffer[row], unit.values[diagonal])
                 unit.buffer[row] = multiplier
                 ready = issue + latency.pipeline
+                self.x_ready[index] = ready
 
             entries = unit.entry_range(column)
             targets = entries[column["diag"] + 1:] if forward else list(reversed(entries[:column["diag"]]))

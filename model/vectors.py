@@ -143,7 +143,7 @@ class Stream:
         self.input.append(input_header(FRAME_INJECTION, count=UNITS * WORDS_PER_UNIT))
         self.input += unit_words(plan, injections32)
         self.output.append(output_header(FRAME_VOLTAGE, self.step, UNITS * WORDS_PER_UNIT))
-        self.output += unit_words(plan, voltages32)
+        self.output += voltage_words(plan, voltages32)
         self.solves += 1
 
     # FILES
@@ -161,14 +161,26 @@ class Stream:
 
 def unit_words(plan, vector32):
     """512 words of two FP32 values, unit by unit in local row order; unused rows are zero."""
+    return [word for words in unit_row_words(plan, vector32) for word in words]
+
+
+def voltage_words(plan, vector32):
+    """512 words of two FP32 values, the units in turn (word w of unit w mod 8), each unit's
+    rows from the top down."""
+    per_unit = unit_row_words(plan, vector32)
+    return [per_unit[u][k] for k in range(WORDS_PER_UNIT - 1, -1, -1) for u in range(UNITS)]
+
+
+def unit_row_words(plan, vector32):
+    """Each unit's 64 words in local row order; unused rows are zero."""
     permuted = fp32.to_bits(plan.permuted(vector32))
-    words = []
+    per_unit = []
     for u in range(UNITS):
         rows = np.zeros(2 * WORDS_PER_UNIT, dtype=np.uint32)
         columns = plan.columns_of[u]
         rows[:len(columns)] = permuted[columns]
-        words += pack_values(rows)
-    return words
+        per_unit.append(pack_values(rows))
+    return per_unit
 
 
 # CASES

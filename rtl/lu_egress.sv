@@ -26,8 +26,11 @@ module lu_egress
 );
 
   localparam int UNIT_WIDTH = $clog2(UNITS);
-  localparam int DEPTH = 12;  // one word a cycle needs a credit round trip of DEPTH cycles or less
-  localparam int RESERVED_WIDTH = $clog2(DEPTH + 1);
+  localparam int WAYS = 2;           // words of one unit in flight
+  localparam int WAY_WIDTH = $clog2(WAYS);
+  localparam int SLOTS = WAYS * UNITS;
+  localparam int SLOT_WIDTH = $clog2(SLOTS);
+  localparam int RESERVED_WIDTH = $clog2(SLOTS + 1);
   localparam int WORDS = 64 * UNITS;
   localparam int INDEX_WIDTH = $clog2(WORDS + 1);
   localparam logic [15:0] VOLTAGE_COUNT = 16'(WORDS);
@@ -49,38 +52,29 @@ module lu_egress
   end
 
   // FRAME CONTROL
-  // Credits go to one unit at a time, in unit order, and only while the output FIFO has an
-  // entry for every word still owed, so a held-off out_ready never loses a word. The next unit
-  // gets its first credit only once every word of the previous one has arrived, because the
-  // units answer credits with different latencies and their words must not overtake.
+  // Word w of a frame belongs to unit w mod UNITS. Credits go out in word order, and only while
+  // the word buffer has a slot for every word credited and not yet sent. Each word lands in the
+  // slot of its own index, so the units may answer in any order.
   logic                      readout_request;
   logic                      skip_pending;
   logic [15:0]               skip_number;
   logic                      handing;   // voltage credits still to give
-  logic                      receiving; // voltage words still to come
+  logic                      receiving; // voltage words still to arrive
+  logic                      sending;   // voltage words still to leave the buffer
   logic [INDEX_WIDTH-1:0]    credit_index;
-  logic [INDEX_WIDTH-1:0]    word_index;
-  logic [RESERVED_WIDTH-1:0] reserved;  // FIFO entries used or owed
-  logic                      room;
-  logic                      push_header;
-  logic                      push_voltage_header;
+  logic [INDEX_WIDTH-1:0]    arrival_count;
+  logic [INDEX_WIDTH-1:0]    send_index;
+  logic [RESERVED_WIDTH-1:0] reserved;  // slots credited and not yet sent
+  logic                      out_free;
+  logic                      load_header;
+  logic                      load_voltage_header;
+  logic                      load_word;
   logic                      give_credit;
-  logic                      unit_boundary;
-  logic                      caught_up;  // every word credited so far has arrived
-  logic                      word_arrives;
-  logic                      pop;
-  logic                      push;
-  logic [63:0]               push_data;
-  logic [UNIT_WIDTH-1:0]     word_unit;
 
-  assign room = reserved != RESERVED_WIDTH'(DEPTH);
-  assign push_header = room && !handing && !receiving && (skip_pending || readout_request);
-  assign push_voltage_header = push_header && !skip_pending;
-  assign word_unit = word_index[UNIT_WIDTH+5:6];
-  assign word_arrives = receiving && arrived[word_unit];
-  assign unit_boundary = credit_index[5:0] == 6'd0;
-  assign caught_up = word_index == credit_index;
-  assign give_credit = room && handing && !(unit_boundary && !caught_up);
+  assign out_free = !out_valid || out_ready;
+  assign load_header = out_free && !sending && (skip_pending || readout_request);
+  assign load_voltage_header = load_header && !skip_pending;
+  assign give_credit = handing && reserved != RESERVED_WIDTH'(SLOTS);
 
   assign skip_ready = !skip_pending;
   assign readout_pending = readout_request || receiving;
@@ -90,7 +84,7 @@ module lu_egress
       readout_request <= 1'b0;
     end else if (readout_start) begin
       readout_request <= 1'b1;
-    end else if (push_voltage_header) begin
+    end else if (load_voltage_header) begin
       readout_request <= 1'b0;
     end
   end
@@ -101,7 +95,7 @@ module lu_egress
       skip_pending <= 1'b0;
     end else if (skip_valid) begin
       skip_pending <= 1'b1;
-    end else if (push_header) begin
+    end else if (load_header) begin
       skip_pending <= 1'b0;
     end
   end
@@ -116,7 +110,7 @@ module lu_egress
     if (!rst_n) begin
       handing <= 1'b0;
       credit_index <= '0;
-    end else if (push_voltage_header) begin
+    end else if (load_voltage_header) begin
       handing <= 1'b1;
       credit_index <= '0;
     end else if (give_credit) begin
@@ -125,16 +119,13 @@ module lu_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      receiving <= 1'b0;
-      word_index <= '0;
-    end else if (push_voltage_header) begin
-      receiving <= 1'b1;
-      word_index <= '0;
-    end else if (word_arrives) begin
-      receiving <= word_index != INDEX_WIDTH'(WORDS - 1);
-      word_index <= word_index + 1'b1;
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        volt_credit[unit] <= 1'b0;
+      end else begin
+        volt_credit[unit] <= give_credit && credit_index[UNIT_WIDTH-1:0] == UNIT_WIDTH'(unit);
+      end
     end
   end
 
@@ -142,54 +133,128 @@ module lu_egress
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved
-                  + RESERVED_WIDTH'(push_header)
-                  + RESERVED_WIDTH'(give_credit)
-                  - RESERVED_WIDTH'(pop);
+      reserved <= reserved + RESERVED_WIDTH'(give_credit) - RESERVED_WIDTH'(load_word);
     end
   end
 
-  for (genvar unit = 0; unit < UNITS; unit++) begin : g_credit
+  // ARRIVALS
+  // A unit has at most WAYS words in flight, whose slots differ in the top bits, so each unit
+  // writes only its own slots and counts its words modulo WAYS.
+  logic [UNITS-1:0][WAY_WIDTH-1:0] turn;
+  logic [UNIT_WIDTH:0] arrivals;         // words arriving in this cycle
+
+  always_comb begin
+    arrivals = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      arrivals = arrivals + (UNIT_WIDTH+1)'(arrived[unit]);
+    end
+  end
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_turn
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        volt_credit[unit] <= 1'b0;
-      end else begin
-        volt_credit[unit] <= give_credit && credit_index[UNIT_WIDTH+5:6] == UNIT_WIDTH'(unit);
+      if (!rst_n || load_voltage_header) begin
+        turn[unit] <= '0;
+      end else if (arrived[unit]) begin
+        turn[unit] <= turn[unit] + 1'b1;
       end
     end
   end
 
-  // OUTPUT FIFO
-  logic head_valid;
-
-  always_comb begin
-    if (push_header && skip_pending) begin
-      push_data = {HEADER_MARK, FRAME_SKIPPED, 12'd0, skip_number, 16'd0};
-    end else if (push_header) begin
-      push_data = {HEADER_MARK, FRAME_VOLTAGE, 12'd0, solve_step, VOLTAGE_COUNT};
-    end else begin
-      push_data = arrived_data[word_unit];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      arrival_count <= '0;
+    end else if (load_voltage_header) begin
+      receiving <= 1'b1;
+      arrival_count <= '0;
+    end else if (receiving) begin
+      receiving <= arrival_count + INDEX_WIDTH'(arrivals) != INDEX_WIDTH'(WORDS);
+      arrival_count <= arrival_count + INDEX_WIDTH'(arrivals);
     end
   end
 
-  assign push = push_header || word_arrives;
-  assign pop = out_valid && out_ready;
+  // WORD BUFFER
+  logic [SLOTS-1:0]       slot_full;
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOT_WIDTH-1:0]  send_slot;
 
-  lu_fifo #(
-    .WIDTH(64),
-    .DEPTH(DEPTH)
-  ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data (push_data),
-    .pop       (pop),
-    .head_valid(head_valid),
-    .head_data (out_data),
-    .count     ()
-  );
+  assign send_slot = send_index[SLOT_WIDTH-1:0];
+  assign load_word = out_free && sending && slot_full[send_slot];
 
-  assign out_valid = head_valid && rst_n;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    localparam int UNIT = slot % UNITS;
+    logic write;
+    logic slot_clk;
+    logic [63:0] value;
+
+    assign write = arrived[UNIT] && turn[UNIT] == WAY_WIDTH'(slot / UNITS);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_full[slot] <= 1'b0;
+      end else if (write) begin
+        slot_full[slot] <= 1'b1;
+      end else if (load_word && send_slot == SLOT_WIDTH'(slot)) begin
+        slot_full[slot] <= 1'b0;
+      end
+    end
+
+    lu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write),
+      .reset      (!rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= arrived_data[UNIT];
+    end
+
+    assign slot_data[slot] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      send_index <= '0;
+    end else if (load_voltage_header) begin
+      sending <= 1'b1;
+      send_index <= '0;
+    end else if (load_word) begin
+      sending <= send_index != INDEX_WIDTH'(WORDS - 1);
+      send_index <= send_index + 1'b1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic        out_held;
+  logic [63:0] next_data;
+
+  always_comb begin
+    if (load_header && skip_pending) begin
+      next_data = {HEADER_MARK, FRAME_SKIPPED, 12'd0, skip_number, 16'd0};
+    end else if (load_header) begin
+      next_data = {HEADER_MARK, FRAME_VOLTAGE, 12'd0, solve_step, VOLTAGE_COUNT};
+    end else begin
+      next_data = slot_data[send_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_held <= 1'b0;
+    end else if (out_free) begin
+      out_held <= load_header || load_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_header || load_word) begin
+      out_data <= next_data;
+    end
+  end
+
+  assign out_valid = out_held && rst_n;
 
 endmodule

@@ -37,7 +37,6 @@ package lu_pkg;
   localparam logic [1:0] MODE_REFACTOR = 2'd0;
   localparam logic [1:0] MODE_FORWARD = 2'd1;
   localparam logic [1:0] MODE_BACK = 2'd2;
-  localparam logic [1:0] MODE_READOUT = 2'd3;
 
   // PIPELINE OPERATIONS
   localparam logic [2:0] OP_UPDATE = 3'd0;

@@ -1,7 +1,6 @@
 // Sweep sequencer that runs refactorizations and solves across the eight units.
 module lu_sequencer
   import lu_pkg::UNITS, lu_pkg::MODE_REFACTOR, lu_pkg::MODE_FORWARD, lu_pkg::MODE_BACK;
-  import lu_pkg::MODE_READOUT;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -93,7 +92,7 @@ module lu_sequencer
   assign sweep_finished = running
                           && hold == '0
                           && done == '1
-                          && !(seq_mode == MODE_READOUT && readout_pending);
+                          && !(seq_mode == MODE_BACK && readout_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,16 +115,12 @@ module lu_sequencer
         end
       end else if (sweep_finished) begin
         case (seq_mode)
+          // The units send their voltages while they sweep back, so the egress starts the
+          // frame with the back sweep.
           MODE_FORWARD: begin
             seq_start <= 1'b1;
             seq_mode <= MODE_BACK;
             seq_open <= BARRIER_LAST;
-            hold <= HOLD_CYCLES;
-          end
-          MODE_BACK: begin
-            seq_start <= 1'b1;
-            seq_mode <= MODE_READOUT;
-            seq_open <= '0;
             hold <= HOLD_CYCLES;
             readout_start <= 1'b1;
           end

@@ -114,7 +114,7 @@ module lu_walker
   localparam int JOB_INDEX = $clog2(JOB_DEPTH);
   localparam int STREAM_DEPTH = 4;
   localparam int STREAM_INDEX = $clog2(STREAM_DEPTH);
-  localparam int ENTRY_DEPTH = 8;
+  localparam int ENTRY_DEPTH = 16;
   localparam int ENTRY_INDEX = $clog2(ENTRY_DEPTH);
   localparam int PRE_DEPTH = 8;
   localparam int PRE_INDEX = $clog2(PRE_DEPTH);
@@ -605,11 +605,7 @@ module lu_walker
         last_barrier <= 6'd0;
       end
       next_known <= 1'b0;
-      if (seq_mode == MODE_READOUT) begin
-        planner <= PL_IDLE;
-      end else begin
-        planner <= PL_COLUMN;
-      end
+      planner <= PL_COLUMN;
     end else begin
       if (column_start) begin
         last_barrier <= kword.barrier;
@@ -940,10 +936,10 @@ module lu_walker
   logic pre_left;                         // the multiplier read is still to be issued
   logic fetch_entry;
   logic fetch_pre;
-  logic [3:0] entry_count;
-  logic [3:0] entry_outstanding;
-  logic [3:0] earlier_outstanding;        // reads in flight for jobs before the stream job
-  logic [3:0] entry_total;
+  logic [ENTRY_INDEX:0] entry_count;
+  logic [ENTRY_INDEX:0] entry_outstanding;
+  logic [ENTRY_INDEX:0] earlier_outstanding;  // reads in flight for jobs before the stream job
+  logic [ENTRY_INDEX:0] entry_total;
   logic entry_credit;
   logic stream_read;
   logic ask_read;                         // from the prefetcher: a partial-sum source read
@@ -1005,7 +1001,7 @@ module lu_walker
   assign fetch_remaining = taken ? stream_job.count : stream_remaining;
 
   assign entry_total = entry_count + entry_outstanding;
-  assign entry_credit = entry_total < 4'(ENTRY_DEPTH);
+  assign entry_credit = entry_total < (ENTRY_INDEX+1)'(ENTRY_DEPTH);
 
   // In the fetch phase the entries go out one a cycle and the multiplier read whenever it may.
   assign fetch_entry = phase == ST_FETCH && fetch_remaining != 8'd0 && entry_credit;
@@ -1363,11 +1359,11 @@ module lu_walker
   // Reads of earlier jobs land before the stream job's own, in order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      earlier_outstanding <= 4'd0;
+      earlier_outstanding <= '0;
     end else if (taken) begin
-      earlier_outstanding <= entry_outstanding - 4'(entry_write);
-    end else if (entry_write && earlier_outstanding != 4'd0) begin
-      earlier_outstanding <= earlier_outstanding - 4'd1;
+      earlier_outstanding <= entry_outstanding - (ENTRY_INDEX+1)'(entry_write);
+    end else if (entry_write && earlier_outstanding != '0) begin
+      earlier_outstanding <= earlier_outstanding - 1'b1;
     end
   end
 
@@ -1385,8 +1381,8 @@ module lu_walker
     if (!rst_n) begin
       entry_head <= '0;
       entry_tail <= '0;
-      entry_count <= 4'd0;
-      entry_outstanding <= 4'd0;
+      entry_count <= '0;
+      entry_outstanding <= '0;
     end else begin
       if (entry_write) begin
         entry_tail <= entry_tail + 1'b1;
@@ -1394,8 +1390,8 @@ module lu_walker
       if (entry_pop) begin
         entry_head <= entry_head + 1'b1;
       end
-      entry_count <= entry_count + 4'(entry_write) - 4'(entry_pop);
-      entry_outstanding <= entry_outstanding + 4'(fetch_entry && stream_read && fac_ready) - 4'(entry_write);
+      entry_count <= entry_count + (ENTRY_INDEX+1)'(entry_write) - (ENTRY_INDEX+1)'(entry_pop);
+      entry_outstanding <= entry_outstanding + (ENTRY_INDEX+1)'(fetch_entry && stream_read && fac_ready) - (ENTRY_INDEX+1)'(entry_write);
     end
   end
 
@@ -1439,7 +1435,7 @@ module lu_walker
 
     assign slot_entry = entry_word[i];
     assign place = ENTRY_INDEX'(i) - entry_head;
-    assign held = 4'(place) < entry_count;
+    assign held = (ENTRY_INDEX+1)'(place) < entry_count;
     assign target = !entry_flags[i][0] ? slot_entry.row[7:0]
                     : (slot_entry.owner == unit_id ? {1'b0, slot_entry.local_index} : {1'b1, slot_entry.slot});
     assign row_hit[i] = held && entry_flags[i][1] && target == stream_job.row;
@@ -1478,7 +1474,7 @@ module lu_walker
   // A write or read of the stream job's row may pass operations of earlier jobs that are still
   // to be issued, as long as none of them writes that row. Remote entries are unknown until
   // they arrive, so nothing passes a remote job.
-  assign hoist_free = (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0) && remote_passed == '0 && !row_busy;
+  assign hoist_free = (taken ? entry_outstanding == '0 : earlier_outstanding == '0) && remote_passed == '0 && !row_busy;
   assign hoist_ok = hoist_free && pre_room && lead_ok;
   assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && (!op_valid || op_ready);
 
@@ -1489,14 +1485,14 @@ module lu_walker
   // the only one the stream reader has passed, because a column updates a row at most once.
   logic fuse_free;
 
-  assign fuse_free = (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0) && remote_passed == '0
+  assign fuse_free = (taken ? entry_outstanding == '0 : earlier_outstanding == '0) && remote_passed == '0
                      && (row_hit & ~(ENTRY_DEPTH'(1) << entry_head)) == '0 && row_hit[entry_head]
                      && pre_room && lead_ok && job_head != job_stream;
   assign fuse_entry = (phase == ST_PRE || fetch_pre) && fuse_free && entry_take
                       && (job.kind == JOB_UPDATE && !entry_zero || job.kind == JOB_SOLVE);
   assign fuse_sum = sums_load && sums_left == 4'd1 && pre_left && pre_room && lead_ok;
   assign fuse_response = (phase == ST_PRE || fetch_pre) && response_take && !q_void && q_row[7:0] == stream_job.row
-                         && (taken ? entry_outstanding == 4'd0 : earlier_outstanding == 4'd0)
+                         && (taken ? entry_outstanding == '0 : earlier_outstanding == '0)
                          && remote_passed == (JOB_INDEX+1)'(1) && !row_busy
                          && pre_room && lead_ok && job_head != job_stream;
   assign pre_take = pre_issue || fuse_entry || fuse_sum || fuse_response;
@@ -1597,7 +1593,6 @@ module lu_walker
   // OP ISSUER
   // Works on the job at job_head: its entries or remote responses once the multiplier is
   // there. A job's first operation can go out in the cycle the job reaches the head.
-  logic readout;
   logic started;
   logic [7:0] remaining;
   logic [7:0] job_remaining;
@@ -1620,8 +1615,11 @@ module lu_walker
   logic body_end;
   logic [6:0] words_issued;
   logic [6:0] credits;
+  logic [5:0] word_index;                 // next voltage word, counting down
+  logic [7:0] x_floor;                    // rows from here up hold their final x
+  logic word_load;
 
-  assign job_valid = job_count != '0 && !readout;
+  assign job_valid = job_count != '0;
   assign job_remaining = started ? remaining : job.count;
   assign job_fetched = job.pre == PRE_READ || job.pre == PRE_SCALE;
   assign cache_lag = stage_returned - job.value[9:0] - 10'd1;
@@ -1642,7 +1640,7 @@ module lu_walker
   end
 
   assign op_free = !op_valid || op_ready;
-  assign issuer_free = op_free && !sums_load && !pre_issue;
+  assign issuer_free = op_free && !sums_load && !pre_issue && !word_load;
   assign body_local = job.kind != JOB_REMOTE;
   assign entry_zero = head_entry.value[30:0] == 31'd0;
   assign solve_target = head_entry.owner == unit_id ? {1'b0, head_entry.local_index} : {1'b1, head_entry.slot};
@@ -1651,7 +1649,7 @@ module lu_walker
   always_comb begin
     entry_take = 1'b0;
     response_take = 1'b0;
-    if (in_body && body_local && job_remaining != 8'd0 && entry_count != 4'd0) begin
+    if (in_body && body_local && job_remaining != 8'd0 && entry_count != '0) begin
       case (job.kind)
         JOB_UPDATE: entry_take = entry_zero || issuer_free;
         JOB_STAGE: entry_take = issuer_free && stage_ready;
@@ -1686,10 +1684,10 @@ module lu_walker
       load_c = FP_MINUS_ONE;
     end else if (pre_issue) begin
       op_load = 1'b1;
-    end else if (readout) begin
-      op_load = op_free && words_issued != 7'd64 && credits != 7'd0;
+    end else if (word_load) begin
+      op_load = 1'b1;
       load_kind = OP_WORD_READ;
-      load_addr = {1'b0, words_issued[5:0], 1'b0};
+      load_addr = {1'b0, word_index, 1'b0};
     end else if (entry_take) begin
       load_addr = head_entry.row[7:0];
       case (job.kind)
@@ -1762,12 +1760,8 @@ module lu_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readout <= 1'b0;
       started <= 1'b0;
     end else begin
-      if (seq_start) begin
-        readout <= seq_mode == MODE_READOUT;
-      end
       started <= job_valid && !body_end;
     end
   end
@@ -1777,8 +1771,24 @@ module lu_walker
   end
 
   // READ-OUT
-  // Each voltage word is one word read of the buffer and one credit.
+  // Each voltage word is one word read of the buffer and one credit, during the back sweep.
+  // The words go from the top down, each once x(j) of both its rows has been put, because the
+  // columns run downwards and no later column writes those rows. Rows above the last column
+  // hold padding and go at once. A word read goes ahead of the column operations, so that
+  // the output keeps pace with the sweep.
   logic [6:0] words_sent;
+
+  assign word_index = ~words_issued[5:0];
+  assign word_load = back && words_issued != 7'd64 && credits != 7'd0 && {1'b0, word_index, 1'b0} >= x_floor
+                     && op_free && !sums_load && !pre_issue;
+
+  always_ff @(posedge clk) begin
+    if (seq_start) begin
+      x_floor <= column_count;
+    end else if (put_valid && put_ready) begin
+      x_floor <= {1'b0, put_row[6:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1788,10 +1798,10 @@ module lu_walker
       words_issued <= 7'd0;
       credits <= credits + 7'(volt_out_credit);
     end else begin
-      if (readout && op_load) begin
+      if (word_load) begin
         words_issued <= words_issued + 7'd1;
       end
-      credits <= credits + 7'(volt_out_credit) - 7'(readout && op_load);
+      credits <= credits + 7'(volt_out_credit) - 7'(word_load);
     end
   end
 
@@ -1820,12 +1830,22 @@ module lu_walker
   logic drained;
   logic between_columns;
   logic sweep_finished;
+  logic swept;                            // every column of the back sweep has drained
 
-  assign drained = job_count == '0 && entry_count == 4'd0 && entry_outstanding == 4'd0
+  assign drained = job_count == '0 && entry_count == '0 && entry_outstanding == '0
                    && stream == ST_IDLE && pre_tail == pre_head && (!back || pre_write == pre_tail)
                    && !op_valid && pipe_idle && pending == '0 && writeback_idle;
   assign between_columns = planner == PL_COLUMN || planner == PL_COLUMN_WAIT || planner == PL_COLUMN_CHECK || planner == PL_END;
-  assign sweep_finished = mode == MODE_READOUT ? words_sent == 7'd64
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      swept <= 1'b0;
+    end else if (back && sweep_running && planner == PL_END && drained) begin
+      swept <= 1'b1;
+    end
+  end
+
+  assign sweep_finished = back ? swept && words_sent == 7'd64
                           : planner == PL_END && drained && (mode != MODE_FORWARD || injected);
 
   always_ff @(posedge clk) begin
@@ -1838,7 +1858,11 @@ module lu_walker
       seq_done <= 1'b0;
       sweep_running <= 1'b1;
     end else begin
-      seq_reached <= between_columns && drained && next_known ? next_barrier : last_barrier;
+      if (swept) begin
+        seq_reached <= 6'd0;
+      end else begin
+        seq_reached <= between_columns && drained && next_known ? next_barrier : last_barrier;
+      end
       if (sweep_running && sweep_finished) begin
         seq_done <= 1'b1;
         sweep_running <= 1'b0;

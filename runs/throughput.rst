@@ -138,3 +138,132 @@ Coverage and mutants pass at both levels with this RTL and the partition's own b
 (``lu_column`` 27 of 30 and 19 of 20 mutants caught, ``dabola_lu`` 27 of 30 and 15 of 20). Placement and timing were not rerun,
 so the new walker paths (``upper_head.single`` into the job, the decrementing stream address
 and the ``injected`` gate on column start) have not been timed.
+
+Read-out during the back sweep (run B4)
+---------------------------------------
+
+The solve drops from 2,435 to 1,945 cycles and still misses its target by 145. The
+refactorization is unchanged. The bench's workload run, before and after:
+
+.. code-block:: text
+
+   worst solve 2435 cycles (target 1800), worst refactorization 6933 cycles (target 7200)
+   worst solve 1945 cycles (target 1800), worst refactorization 6933 cycles (target 7200)
+
+Cause
+~~~~~
+
+We split the cycles per unit with a monitor bound to the walkers (kept out of the repository).
+
+- The read-out waited for the slowest back sweep and then took 577 cycles, of which 56 were the
+  egress's pauses between units. Unit 0 drained last (777 cycles into the back sweep), so a
+  read-out that starts per unit as its sweep drains gains only those pauses. The earlier
+  estimate of 2,003 cycles for such a read-out did not hold for this RTL.
+- The eight units finish their back sweeps within 60 cycles of each other, but each finishes
+  its columns from the top row down. The voltages of the top rows were final long before the
+  frame could send them.
+- In the back sweep the stream reader fetched the entries of the next columns through an
+  entry FIFO of eight, so a multiplier read could go out only about three columns ahead of the
+  op issuer. The read and the scaling take about 12 cycles, and the units waited 115 to 231
+  cycles for multipliers in the back sweep.
+
+Fix
+~~~
+
+- Voltage word w carries buffer word ``63 - w div 8`` of unit ``w mod 8``, so the frame takes
+  the units in turn from their top rows down (``model/vectors.py``). Each unit sends a word
+  once the back sweep has put x(j) of both its rows, and the word read goes ahead of the column
+  operations (``lu_walker``). The read-out is part of the back sweep, and mode 3 is no longer
+  sent. The expected streams in ``tb/vectors`` were written again for the new word order.
+- The egress starts the frame with the back sweep. It hands out credits in frame order, 64 to
+  each unit, into a buffer of 16 slots in which each word lands at its index, so that units
+  may answer in any order and frames never interleave (``lu_egress``, ``lu_sequencer``).
+- The walker's entry FIFO holds 16 entries in place of 8.
+
+=============================================  ============  ===============
+step                                           solve cycles  refactor cycles
+=============================================  ============  ===============
+B3                                             2,435         6,933
+entry FIFO of 16                               2,358         6,933
+read-out per unit as its sweep drains          2,283         6,933
+interleaved frame, word reads in free slots    2,077         6,933
+word reads ahead of column operations (B4)     1,945         6,933
+=============================================  ============  ===============
+
+The solve now splits into 1,077 cycles from the first injection word to the start of the back
+sweep and 868 for the back sweep with the read-out. In the back sweep every unit waits about
+205 cycles for unit 7's separator columns. The units then finish their top rows slowly, because
+the subtree tops hold most of the U entries, and their bottom rows fast. The output sends one
+word a cycle, that is one row pair of every unit in eight cycles, so it cannot catch up at the
+end what it lost at the start. Unit 0, for example, has put x down to row 96 after 472 cycles
+and down to row 0 after 714, when only 46 of its 64 words have left:
+
+.. code-block:: text
+
+   X u0 t 472 x_floor 96 words 15 credits 1
+   X u0 t 573 x_floor 64 words 28 credits 1
+   X u0 t 714 x_floor 0 words 46 credits 0
+
+The last word leaves at about 472 + 48 x 8 = 856 cycles, close to the 868 measured.
+
+We tried and dropped these, because they did not gain on the workload:
+
+- Injection words taken by the units in turn, with a unit using a row as soon as its word has
+  arrived: 2,074 cycles against 2,077, both with word reads in free slots, and 2,124 with the
+  words unit by unit. The first columns of a unit update rows near the top of its subtrees,
+  whose words come last.
+- A read-out buffer of four words per unit in place of two: 1,946 against 1,945.
+- Multiplier reads that return from the pipeline's read stage when no writer of the row is in
+  flight: 1,939, for a tag and a bypass register in the pipeline.
+- A side read of the scatter buffer for multipliers, beside the op stream, with results
+  written back to their pre FIFO entries out of order: 1,954 with priority over the issue
+  stage and 2,033 without. The multiplier reads are not what holds unit 7 up.
+- The separator columns in unit 0, which gets its injections first (``map_units`` in
+  ``model/host.py``): three barriers in place of two, and 1,081 cycles to the end of the forward
+  sweep against 1,065.
+
+The cycle model, with the read-out and look-ahead set as built (``overlap_output`` now models
+the interleaved frame, ``lookahead`` 3), gives 1,923 cycles on the workload against 1,945 in the
+bench. With multiplier reads that take no issue slot it gives 1,770, and with a look-ahead of
+four columns as well 1,759. The RTL experiments above reach no part of that gain, so the step
+left is to take multiplier reads and diagonal reads off the shared paths of the walker (one
+store read and one operation a cycle), above all in unit 7, or to spread the work of unit 7 over
+the units.
+
+``lu_column`` synthesizes to 50,215 cells (9,812.2 um2) against 47,363 (9,408.6 um2) at ae89df3.
+About 2,600 of the 2,852 cells are the eight added entry slots with their row comparators. With
+an entry FIFO of eight the same RTL takes 2,032 cycles. The placed partition
+(``make place-lu_column``) gives:
+
+.. code-block:: text
+
+   cells 47675 (taps 2699 and macros 6 not counted)
+   cell area 6867 um2
+   LVT 11688, RVT 25775, SLVT 10212 (21.4%)
+   setup at SS: WNS -2.2 ps, TNS -12.4 ps
+
+The worst paths are still the factor SRAM through the bank multiplexer to
+``xbar_rsp_out_data`` (-2.2 ps against about -1 ps in runs 3 to 5). The worst path between
+registers has 21.9 ps, in the remote-read queue, and the new walker paths are not among the
+reported endpoints.
+
+Coverage and mutants pass at both levels:
+
+=============  ==============  ================  ==============  ==================
+level          lines covered   branches covered  mutants caught  control mutants
+=============  ==============  ================  ==============  ==================
+``lu_column``  99.4%           98.2%             27 of 30        19 of 20
+``dabola_lu``  99.3%           98.0%             26 of 30        15 of 20
+=============  ==============  ================  ==============  ==================
+
+The top's mutant score falls from 27 to 26 of 30 because one draw now lands in the egress.
+The surviving mutant forces bit 4 of ``arrival_count + arrivals`` to zero where it is compared
+with 512. The count never passes 512, and 528 is the only other sum that the mutant turns into
+512, so no input reaches a difference. In ``lu_column`` the control survivor holds
+``planner != PL_IDLE`` at 1 in the walker's column read-ahead. The planner now rests in
+``PL_IDLE`` only between reset and the first sweep, and a read-ahead made there is dropped at
+``seq_start``, so that survivor has no visible effect either. The other survivors sit in logic
+that this change did not touch.
+
+The top (``lu_egress`` with its 16-word buffer) was neither synthesized nor placed, and clock
+tree, routing and sign-off timing were not rerun.
