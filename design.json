@@ -74,7 +74,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_access",
-      "+test=late_ring_clock"
+      "+test=late_ring_clock",
+      "+test=back_to_back",
+      "+test=readout_reset"
     ]
   },
   "spec": "doc/spec.rst",

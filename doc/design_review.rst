@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases
-through it. Cases S1 to S5 came later from a second reading of the same kind. Each row gives the
+through it. Cases S1 to S5 came later from a second reading of the same kind, and V1 to V3 from
+the review of the read-out during the back sweep. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A finding stays open until its test or run exists and passes.
 
@@ -124,3 +125,21 @@ A finding stays open until its test or run exists and passes.
      - The top run gets each partition's power at full activity at its M6 pins under the M7 crossings.
      - signoff ir at the top
      - passes: the top's sign-off run counts each partition at 42.66 mW (0.50%)
+   * - V1
+     - The interface gives the voltage word order but not what the words of a unit's unused rows hold. In ``one_server`` units 1 to 7 own 31 columns, so 48 words and one upper half of each unit's 64 carry no voltage, and the host cannot predict them from the interface.
+     - low
+     - The interface states that such a row returns the padding value that the step's injection frame wrote into it.
+     - bench runs back_to_back and readout_reset (padding tagged by frame, checked at the place the word order gives)
+     - passes
+   * - V2
+     - The specification says that a voltage word read goes ahead of the unit's column operations. The walker issues it after partial-sum loads and multiplier reads, and in the pipeline it queues behind the operations already taken and behind server reads.
+     - low
+     - None in the RTL, because the order affects only timing. The specification gives the order as built.
+     - bench run workload (solve_cycles)
+     - passes
+   * - V3
+     - The pending row of ``bench_solve_cycles`` still gave 2,435 cycles and the egress credit round trip between units, while the workload run gives 1,945.
+     - low
+     - The row gives the bench figure and the causes that the specification gives.
+     - signoff bench
+     - passes

@@ -95,7 +95,8 @@ bits     field
 Voltage data words take the units in turn, each from its top rows down: word w holds unit
 ``w mod 8``, local rows ``2 r`` (bits 31:0) and ``2 r + 1`` (bits 63:32) with ``r = 63 - w / 8``
 (integer division). The host maps each word back to its nodes through the unit and local index
-of each node, as it does for the injection words.
+of each node, as it does for the injection words. A row at or above the unit's column count
+holds the padding value that the step's injection frame wrote into it.
 
 Frames on the output stream never interleave. The voltage header of a step can appear as soon as
 the back sweep starts, and its data words follow as the units finish their rows, always in word

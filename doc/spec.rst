@@ -192,8 +192,9 @@ makes x final.
 - A unit sends buffer word r once x(j) of both its rows is in the buffer. Columns run
   downwards and no later column writes a row above its own, so the word is then final. Rows at
   or above the unit's column count hold padding and may go at once.
-- Each word is a word read of the buffer, which goes ahead of the operations of the unit's
-  columns, so the output keeps pace with the slowest unit.
+- Each word is a word read of the buffer. The walker issues it after a partial-sum load or a
+  multiplier read but ahead of the updates of the unit's columns, so the output keeps pace with
+  the slowest unit.
 - The egress starts the frame in the cycle in which the sequencer pulses ``seq_start`` for
   the back sweep. It loads the header into its output register at the earliest one cycle
   later, in the first cycle in which that register is free, no word of the previous frame is
@@ -325,7 +326,8 @@ voltage words of units at the egress         each word takes the buffer slot of 
                                              answers first
 voltage credit for a word that is not final  the unit counts it and sends the word once x(j) of
                                              both its rows is in the buffer
-word read and column operations of a unit    the word read goes first; it waits in the pipeline
+word read and column operations of a unit    partial-sum loads and multiplier reads go first, then
+                                             the word read, then updates; in the pipeline it waits
                                              for any writer of either row, as every word read does
 next frame's header and the previous frame   the header waits until the last voltage word has
                                              been loaded into the output register
@@ -621,6 +623,20 @@ ring_access         writes and reads of every RW register and reads of every RO 
                     write (the write is not repeated after the reset)
 late_ring_clock     ``ring_clk`` starts long after ``rst_n`` is released; no register changes; the
                     first ring access after ``ring_rst_n`` ends works
+back_to_back        ``one_server`` with solves queued back to back; ``out_ready`` random (40% short
+                    stalls, stalls of 50 to 399 cycles, low in the first cycle of every offer) and
+                    held at the last three words of a frame until the next back sweep has run 300
+                    or 1,200 cycles; every output word, with the padding rows of each frame tagged
+                    by the frame and found where the word order puts them; the next injection header
+                    taken while the tail waits; a refactorization that starts behind a held tail,
+                    whose skipped step follows the tail; then ``rst_n`` while a back sweep waits
+                    behind a held tail, and an injection header in the first cycle after it (skipped
+                    step 1, nothing of the cut frames)
+readout_reset       ``one_server``; ``rst_n`` in a read-out, 300 cycles after the output, having waited
+                    30 cycles for a word that is not final, was held (egress output register and
+                    buffer full); an injection header in the first cycle after the reset (skipped
+                    step 1, nothing of the cut frame); the whole of A again and two solves back to
+                    back match the model
 ==================  ================================================================================
 
 The partition's own bench (``tb/lu_column_tb.sv``) drives one ``lu_column`` at its pins, where

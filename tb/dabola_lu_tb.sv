@@ -105,6 +105,8 @@ module dabola_lu_tb;
   realtime ring_phase_ns;
   int in_gap_percent;
   int out_stall_percent;
+  int out_long_permille;                  // chance of a stall of 50 to 399 cycles
+  bit out_first_low;                      // out_ready low in the first cycle of every offer
   bit out_hold;
   longint cycle_budget;
   bit failed;
@@ -431,8 +433,13 @@ module dabola_lu_tb;
     end
     if (out_hold) begin
       out_ready <= 1'b0;
+    end else if (out_first_low && out_valid !== 1'b1) begin
+      out_ready <= 1'b0;
     end else if (out_stall_left > 0) begin
       out_stall_left--;
+      out_ready <= 1'b0;
+    end else if (out_long_permille > 0 && xorshift(out_random) % 1000 < out_long_permille) begin
+      out_stall_left = 50 + int'(xorshift(out_random) % 350);
       out_ready <= 1'b0;
     end else if (xorshift(out_random) % 100 < out_stall_percent) begin
       out_stall_left = int'(xorshift(out_random) % 6);
@@ -1659,6 +1666,286 @@ module dabola_lu_tb;
              in_accepted, out_received, ring_frames_checked, cycle);
   endtask
 
+  // TEST: BACK_TO_BACK, READOUT_RESET
+  // The padding rows of each injection frame carry a tag of the frame, and must come back at the
+  // place in the voltage frame that the interface's word order gives them. A word left over from
+  // another frame then stands out, although the injections repeat.
+  localparam int TAIL_WORDS = 3;            // words of a frame still owed when the output is held
+  localparam int RELEASE_MID_SWEEP = 300;   // cycles into the next back sweep
+  localparam int RELEASE_SWEPT = 1200;      // past the end of the next back sweep
+  localparam int HOLD_LIMIT = 8000;
+  localparam int STARVED_CYCLES = 30;       // longer than a credit round trip
+
+  int unit_columns[8];
+  int solve_header[$];                    // input index of each injection header sent
+  int solve_output[$];                    // expected output index of each voltage header
+  int solve_step[$];
+  longint forward_cycles;                 // injection header taken to voltage header out
+
+  // Columns of each unit, from the column table words that the case loads.
+  task automatic count_unit_columns();
+    int unit;
+    int first;
+    int padded;
+    logic [63:0] word;
+    foreach (unit_columns[u]) unit_columns[u] = 0;
+    for (int f = 0; f < frame_start.size(); f++) begin
+      if (frame_kind[f] != KIND_LOAD_COLUMN) continue;
+      unit = int'(case_in[frame_start[f]][42:40]);
+      first = int'(case_in[frame_start[f]][39:30]);
+      for (int w = 1; w < frame_length[f]; w++) begin
+        word = case_in[frame_start[f] + w];
+        if (word[41:34] != 8'd0 && first + w > unit_columns[unit]) unit_columns[unit] = first + w;
+      end
+    end
+    padded = 0;
+    foreach (unit_columns[u]) if (unit_columns[u] < 128) padded++;
+    if (padded == 0) fail($sformatf("%s has no unit with padding rows", case_name));
+    note($sformatf("columns of units 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", unit_columns[0], unit_columns[1],
+                   unit_columns[2], unit_columns[3], unit_columns[4], unit_columns[5], unit_columns[6],
+                   unit_columns[7]));
+  endtask
+
+  // Leading words of a voltage frame that hold padding alone, and so are final at once.
+  function automatic int padding_words();
+    int w;
+    w = 0;
+    while (w < FRAME_WORDS && 2 * (63 - w / 8) >= unit_columns[w % 8]) w++;
+    return w;
+  endfunction
+
+  function automatic logic [31:0] padding_value(int unit, int row, int tag);
+    return {8'h45, 8'(tag), 8'(unit), 8'(row)};
+  endfunction
+
+  task automatic push_tagged_injection(int frame, int tag, int header_index);
+    logic [63:0] word;
+    int unit;
+    int pair;
+    push_word(case_in[frame_start[frame]], header_index, 1'b0);
+    for (int i = 0; i < FRAME_WORDS; i++) begin
+      word = case_in[frame_start[frame] + 1 + i];
+      unit = i / 64;
+      pair = i % 64;
+      if (2 * pair + 1 >= unit_columns[unit]) word[63:32] = padding_value(unit, 2 * pair + 1, tag);
+      if (2 * pair >= unit_columns[unit]) word[31:0] = padding_value(unit, 2 * pair, tag);
+      push_word(word, -1, 1'b0);
+    end
+  endtask
+
+  // Word w of a voltage frame holds unit w mod 8, buffer word 63 - w / 8. Where that puts a
+  // padding row, the model's stream must hold zero, and the block must send the tagged value.
+  task automatic expect_tagged_frame(int ordinal, int step, int tag, int first_index);
+    logic [63:0] word;
+    int unit;
+    int pair;
+    word = case_out[out_frame_start[ordinal]];
+    word[31:16] = 16'(step);
+    expect_word(word, first_index);
+    for (int w = 0; w < FRAME_WORDS; w++) begin
+      word = case_out[out_frame_start[ordinal] + 1 + w];
+      unit = w % 8;
+      pair = 63 - w / 8;
+      if (2 * pair + 1 >= unit_columns[unit]) begin
+        if (word[63:32] != 32'd0)
+          fail($sformatf("%s_out.hex frame %0d word %0d holds %h where unit %0d row %0d is padding", case_name,
+                         ordinal, w, word, unit, 2 * pair + 1));
+        word[63:32] = padding_value(unit, 2 * pair + 1, tag);
+      end
+      if (2 * pair >= unit_columns[unit]) begin
+        if (word[31:0] != 32'd0)
+          fail($sformatf("%s_out.hex frame %0d word %0d holds %h where unit %0d row %0d is padding", case_name,
+                         ordinal, w, word, unit, 2 * pair));
+        word[31:0] = padding_value(unit, 2 * pair, tag);
+      end
+      expect_word(word, first_index + 1 + w);
+    end
+  endtask
+
+  // Injection frame `frame` as the next step, answered with its voltages or, when the block
+  // has no factors, with a skipped-step header.
+  task automatic push_solve(int frame, int step, bit delivered);
+    int tag;
+    int header_index;
+    int output_index;
+    tag = solve_header.size() + 1;
+    header_index = case_in.size() + solve_header.size();
+    output_index = case_out.size() + solve_output.size() * (FRAME_WORDS + 1);
+    solve_header.push_back(header_index);
+    solve_output.push_back(output_index);
+    solve_step.push_back(step);
+    if (delivered) begin
+      expect_tagged_frame(frame_injection[frame], step, tag, output_index);
+    end else begin
+      expect_skipped(step);
+    end
+    push_tagged_injection(frame, tag, header_index);
+  endtask
+
+  // The first solve runs with the output open, so its voltage header leaves as the back sweep
+  // starts and times the forward sweep.
+  task automatic time_forward_sweep();
+    while (output_at(solve_output[0]) < 0) @(posedge clk);
+    forward_cycles = output_at(solve_output[0]) - accepted_at(solve_header[0]);
+    note($sformatf("forward sweep with its injection words: %0d cycles", forward_cycles));
+  endtask
+
+  // Hold the output once only the last TAIL_WORDS words of solve n are owed. The solve ends when
+  // its words have reached the egress, so the next injection header must be taken meanwhile.
+  // The hold lasts `extra` cycles from that header, and the caller ends it.
+  task automatic hold_tail(int n, int extra);
+    longint held;
+    longint taken;
+    while (output_at(solve_output[n] + FRAME_WORDS - TAIL_WORDS) < 0) @(posedge clk);
+    out_hold = 1'b1;
+    held = cycle;
+    while (accepted_at(solve_header[n + 1]) < 0) begin
+      if (cycle - held > HOLD_LIMIT)
+        fail($sformatf("injection header of step %0d not taken in %0d cycles while the output held the last words of step %0d",
+                       solve_step[n + 1], HOLD_LIMIT, solve_step[n]));
+      @(posedge clk);
+    end
+    taken = accepted_at(solve_header[n + 1]);
+    while (cycle < taken + extra) @(posedge clk);
+    if (output_at(solve_output[n] + FRAME_WORDS) >= 0)
+      fail($sformatf("the last word of step %0d left while the output was held", solve_step[n]));
+    note($sformatf("output held %0d cycles at the tail of step %0d; step %0d taken in cycle %0d, %0d cycles from the hold",
+                   cycle - held, solve_step[n], solve_step[n + 1], taken, taken - held));
+  endtask
+
+  // Core reset with the output held, then an injection header offered in the first cycle after
+  // the reset ends. Nothing of the cut frames may leave, and the block has no factors, so the
+  // first word out is a skipped-step header of step 1.
+  task automatic reset_in_readout(int frame, output int received);
+    reset_in_traffic(20, 1'b0);
+    out_expect.delete();
+    received = out_received;
+    note($sformatf("core reset after %0d output words", received));
+    out_hold = 1'b0;
+    push_solve(frame, 1, 1'b0);
+    wait_clk(2);
+    release_reset();
+    wait_input_drained();
+    wait_output_drained();
+  endtask
+
+  task automatic test_back_to_back();
+    int conductance;
+    int refactor;
+    int injections[$];
+    int throttle;
+    int received;
+    load_case("one_server");
+    count_unit_columns();
+    conductance = find_frame(KIND_CONDUCTANCE, 0);
+    refactor = find_frame(KIND_REFACTOR, conductance);
+    for (int f = refactor + 1; f < frame_start.size(); f++)
+      if (frame_kind[f] == KIND_INJECTION) injections.push_back(f);
+    if (conductance < 0 || refactor < 0 || injections.size() < 2) fail("one_server lacks the phases back_to_back needs");
+    cycle_budget = budget_for_case() + 80000;
+    throttle = out_stall_percent;
+    out_stall_percent = 0;
+    initial_reset(1'b1);
+
+    phase = "structure load and refactorization";
+    for (int f = 0; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+
+    // Three solves queued at once, then the whole of A, a refactor header and an injection frame
+    // that the refactorization drops. out_ready is random, with long stalls, and low in the first
+    // cycle of every offer.
+    phase = "solves back to back";
+    for (int n = 0; n < 3; n++) push_solve(injections[n % 2], first_step + n, 1'b1);
+    for (int f = conductance; f <= refactor; f++) push_frame(f);
+    push_solve(injections[1], first_step + 3, 1'b0);
+    time_forward_sweep();
+    out_stall_percent = throttle;
+    out_long_permille = 4;
+    out_first_low = 1'b1;
+
+    // the next back sweep waits for the held tail, then also finishes behind it
+    hold_tail(0, forward_cycles + RELEASE_MID_SWEEP);
+    out_hold = 1'b0;
+    hold_tail(1, forward_cycles + RELEASE_SWEPT);
+    out_hold = 1'b0;
+
+    // the refactorization starts behind a held tail, and its skipped step follows the tail
+    phase = "refactorization behind a held tail";
+    hold_tail(2, RELEASE_MID_SWEEP);
+    out_hold = 1'b0;
+    wait_input_drained();
+    wait_refactor_done();
+
+    // reset while the next back sweep waits behind a held tail
+    phase = "core reset behind a held tail";
+    push_solve(injections[0], first_step + 4, 1'b1);
+    push_solve(injections[1], first_step + 5, 1'b1);
+    hold_tail(4, forward_cycles + RELEASE_MID_SWEEP);
+    reset_in_readout(injections[0], received);
+    finish_stream();
+    if (received < 4 * (FRAME_WORDS + 1) + 1 - TAIL_WORDS || received >= 4 * (FRAME_WORDS + 1) + 1 || out_received != received + 1)
+      fail($sformatf("%0d output words in back_to_back, %0d before the reset", out_received, received));
+    ring_drain();
+    $display("back_to_back summary: %0d input words, %0d output words, %0d cycles", in_accepted, out_received, cycle);
+  endtask
+
+  task automatic test_readout_reset();
+    int conductance;
+    int refactor;
+    int injections[$];
+    int throttle;
+    int starved;
+    int received;
+    load_case("one_server");
+    count_unit_columns();
+    conductance = find_frame(KIND_CONDUCTANCE, 0);
+    refactor = find_frame(KIND_REFACTOR, conductance);
+    for (int f = refactor + 1; f < frame_start.size(); f++)
+      if (frame_kind[f] == KIND_INJECTION) injections.push_back(f);
+    if (conductance < 0 || refactor < 0 || injections.size() < 2) fail("one_server lacks the phases readout_reset needs");
+    cycle_budget = budget_for_case() + 40000;
+    initial_reset(1'b1);
+
+    phase = "structure load and refactorization";
+    for (int f = 0; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+
+    // Reset in the read-out. The output is held once it has waited STARVED_CYCLES for a word that
+    // follows the padding words, and the reset comes RELEASE_MID_SWEEP cycles later, when the
+    // egress holds a word in its output register and later words in every slot.
+    phase = "core reset in a read-out";
+    throttle = out_stall_percent;
+    out_stall_percent = 0;
+    push_solve(injections[0], first_step, 1'b1);
+    while (output_at(solve_output[0] + padding_words()) < 0) @(posedge clk);
+    starved = 0;
+    while (starved < STARVED_CYCLES) begin
+      @(posedge clk);
+      starved = out_ready === 1'b1 && out_valid === 1'b0 ? starved + 1 : 0;
+      if (output_at(solve_output[0] + FRAME_WORDS) >= 0) fail("the output never waited for a word of step 1");
+    end
+    out_hold = 1'b1;
+    wait_clk(RELEASE_MID_SWEEP);
+    reset_in_readout(injections[1], received);
+    out_stall_percent = throttle;
+    ring_expect(TOP_NODE, REG_SKIPPED_STEPS, 1, "injection in the first cycle after a reset");
+
+    // the whole of A again, then two solves back to back match the model
+    phase = "solves after a reset in a read-out";
+    for (int f = conductance; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+    push_solve(injections[0], first_step + 1, 1'b1);
+    push_solve(injections[1], first_step + 2, 1'b1);
+    finish_stream();
+    if (out_received != received + 1 + 2 * (FRAME_WORDS + 1))
+      fail($sformatf("%0d output words in readout_reset", out_received));
+    ring_drain();
+    $display("readout_reset summary: %0d input words, %0d output words, %0d cycles", in_accepted, out_received, cycle);
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
@@ -1691,6 +1978,8 @@ module dabola_lu_tb;
     out_mismatches = 0;
     out_checking = 1'b0;
     out_hold = 1'b0;
+    out_first_low = 1'b0;
+    out_long_permille = 0;
     out_stall_left = 0;
     core_reset_edges = 0;
     refactor_pending = 1'b0;
@@ -1727,6 +2016,7 @@ module dabola_lu_tb;
       in_gap_percent = 0;
       out_stall_percent = 0;
     end
+    if (test_name == "back_to_back") out_stall_percent = 40;
     void'($value$plusargs("in_gaps=%d", in_gap_percent));
     void'($value$plusargs("out_stalls=%d", out_stall_percent));
     $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, seed,
@@ -1746,6 +2036,8 @@ module dabola_lu_tb;
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();
       "late_ring_clock": test_late_ring_clock();
+      "back_to_back": test_back_to_back();
+      "readout_reset": test_readout_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
