@@ -30,6 +30,9 @@ Ownership
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.
+- The host numbers the units by decreasing count of L entries in barrier segment 0. The
+  injection frame serves the units in unit order, so the unit with the least forward work
+  before the first barrier gets its words last.
 - A unit keeps its columns in its factor store (1,024 entries) and describes them in its column
   table (128 words). Its local columns are processed in increasing local index, which is also
   increasing global order.
@@ -230,7 +233,7 @@ figure                                        value
 ============================================  ==========================================
 nonzeros of G, of L+U, fill                   3,130, 4,312, 1,182
 elimination tree height                       12
-barriers                                      2 (all 11 separator columns in unit 7)
+barriers                                      2 (eight separator columns in unit 5, three in units 6 and 7)
 refactorization                               2,990 multiply-subtracts, 1,644 scalings,
                                               1,024 reciprocals, 83 remote requests
 forward sweep                                 1,644 multiply-subtracts, 22 partial sums
@@ -250,21 +253,23 @@ models this schedule, and the bench measures the RTL:
 ==========================  =============  ============  =================================
 figure                      target         bench         where the cycles go
 ==========================  =============  ============  =================================
-solve_cycles                1,800          1,945         injection with the forward sweep
-                                                         1,077, back sweep with the
+solve_cycles                1,800          1,909         injection with the forward sweep
+                                                         1,041, back sweep with the
                                                          read-out 868
 refactor_cycles             7,200          6,933         conductance words 2,125, sweep
                                                          4,528, STATUS polling about 280
 ==========================  =============  ============  =================================
 
-The refactorization meets its target. The solve misses it by 145 cycles. Unit 7 gets its
-injection words last and holds a subtree as well as the separator columns, so it bounds the
-forward sweep. In the back sweep every unit first waits about 205 cycles for the separator
-columns, and the output then follows the slowest unit down its rows, which is unit 7 again.
-The cycle model (defaults as built) gives 1,923 cycles on the workload. With multiplier reads
-that take no issue slot it gives 1,770, and with a look-ahead of four columns as well 1,759. On
-its chain family it meets 1,800 up to an elimination tree height of about 50 with one to four
-barriers and 40 with six, and at no height with eight barriers or more. The bench figures
+The refactorization meets its target. The solve misses it by 109 cycles. The last unit to get
+its injection words bounds the forward sweep, and unit 5, which holds eight of the separator
+columns, then sweeps them with two barriers. In the back sweep every unit first waits about
+190 cycles for the separator columns. The output then follows the slowest unit down its rows,
+and the top rows of every unit are slow because the subtree tops hold most of the U entries and
+each waits for the x of the one above. The cycle
+model (defaults as built) gives 1,896 cycles on the workload. With multiplier reads that take
+no issue slot it gives 1,719, and with a look-ahead of four columns as well 1,703. On its chain
+family it meets 1,800 up to an elimination tree height of about 50 with one to four barriers
+and 40 with six, and at no height with eight barriers or more. The bench figures
 above are from the workload run of the RTL as committed with this text.
 
 Remote reads

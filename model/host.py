@@ -92,7 +92,7 @@ def map_units(parent, columns, gather_top=True):
     The largest subtrees of at most 128 columns are packed best-fit. A piece that fits nowhere
     gives away its smallest descendant subtree that makes the rest fit, so the piece keeps its
     root and only that subtree's columns feed it from another unit. The separator columns above
-    the pieces all go to the last unit when gather_top is set, which costs one barrier on a
+    the pieces all go to one unit when gather_top is set, which costs one barrier on a
     network like the reference; otherwise each goes where it adds the fewest barriers.
     """
     n = len(parent)
@@ -171,6 +171,23 @@ def map_units(parent, columns, gather_top=True):
     return unit, sorted(top)
 
 
+def number_units(unit, columns):
+    """Units numbered by decreasing L entries in barrier segment 0, ties in mapping order.
+
+    Unit u gets its injection words in the 64 cycles from 64u on, and every unit has to finish
+    segment 0 of the forward sweep before the separator columns start. The unit with the least
+    work there should therefore start last.
+    """
+    barrier = assign_barriers(unit, columns)
+    work = [0] * UNITS
+    for k, u in enumerate(unit):
+        if barrier[k] == 0:
+            work[u] += len(columns[k])
+    ranking = sorted(range(UNITS), key=lambda u: (-work[u], u))
+    number = {old: new for new, old in enumerate(ranking)}
+    return [number[u] for u in unit]
+
+
 def subtree(children, root):
     nodes = [root]
     for k in nodes:
@@ -222,6 +239,7 @@ class Plan:
         parent, columns, _ = symbolic(adjacency, order)
         if unit is None:
             unit, _ = map_units(parent, columns, gather_top)
+            unit = number_units(unit, columns)
         barrier = assign_barriers(unit, columns)
 
         # Columns are renumbered by barrier segment so that each unit's list is in global order.

@@ -47,4 +47,6 @@ run  RTL       solve cycles  refactor cycles  record
 B1   c4a8713   4,107         9,298            throughput.rst
 B2   c42936c   2,499         7,529            throughput.rst
 B3   ae89df3   2,435         6,933            throughput.rst
+B4   0749acc   1,945         6,933            throughput.rst
+B5   0749acc   1,909         6,933            throughput.rst
 ===  ========  ============  ===============  =========================

@@ -267,3 +267,105 @@ that this change did not touch.
 
 The top (``lu_egress`` with its 16-word buffer) was neither synthesized nor placed, and clock
 tree, routing and sign-off timing were not rerun.
+
+Unit numbering by forward work (run B5)
+---------------------------------------
+
+The solve drops from 1,945 to 1,909 cycles and still misses its target by 109. The RTL is that
+of run B4. Only the host's unit numbering and the vectors written from it changed. The bench's
+workload run, before and after:
+
+.. code-block:: text
+
+   worst solve 1945 cycles (target 1800), worst refactorization 6933 cycles (target 7200)
+   worst solve 1909 cycles (target 1800), worst refactorization 6933 cycles (target 7200)
+   REFACTOR 4521 and SOLVE 1906 cycles by the block's own count
+
+Cause
+~~~~~
+
+We counted, per unit and sweep, the cycles in which the op issuer waited for a multiplier, had
+no job, or issued, with a monitor in the walker (kept out of the repository). Unit 7, which held
+eight separator columns, got its injection words last and issued its first forward operation
+513 cycles after the sweep started. It then took 389 cycles for its 120 columns of barrier
+segment 0, so the first barrier opened at cycle 908. Unit 2 took 357 cycles for its segment 0
+and unit 5 took 355. The separator columns gain nothing from an early start, because they wait
+for every unit at the barrier anyway.
+
+Fix
+~~~
+
+The host numbers the units by decreasing count of L entries in barrier segment 0 (``number_units``
+in ``model/host.py``). The unit with the least forward work before the barrier gets its words
+last, and the separator columns now sit in unit 5 (eight), unit 6 (one) and unit 7 (two). The
+synthetic cases keep their own unit maps. The vectors in ``tb/vectors`` were written again.
+
+=============================================  ============  ===============
+step                                           solve cycles  refactor cycles
+=============================================  ============  ===============
+B4                                             1,945         6,933
+units numbered by forward work (B5)            1,909         6,933
+=============================================  ============  ===============
+
+The count of L entries is a proxy. Putting units 1 to 6 of the old numbering last in turn gave
+1,909 to 1,944 cycles (unit 5 last 1,909, unit 2 last 1,911), and the rule puts unit 5 last. In
+the forward sweep the last unit now reaches the barrier at cycle 873 against 908. The back sweep
+and the read-out are unchanged at 868 cycles.
+
+We tried and dropped these:
+
+- Job FIFO of 16, stream slots 8, pre FIFO 16 and diagonal FIFO 16 in the walker: 1,948
+  cycles. The stream reader is not short of jobs.
+- The plain height numbering for the workload: 1,879 solve cycles but 7,205 refactor cycles,
+  over its target. Subtree tops last only where their structure reaches a later barrier, only
+  where it reaches another unit, or ordered by height across the windows: 1,909 or 1,910 solve
+  cycles and 6,933 to 7,023 refactor cycles.
+- In the cycle model only: each unit starting with its first injection word, and each row
+  waiting for its own word, gives 1,889 against 1,896. The upper separator chain (three
+  columns) in a unit of its own, one barrier level below the root, so that both chains under
+  the root sweep together, gives 1,942 to 1,954 because of the third barrier.
+
+Where the cycles go
+~~~~~~~~~~~~~~~~~~~
+
+The same monitor on the new vectors gives:
+
+- Forward sweep: the last unit issues its first operation at cycle 513 and finishes segment 0
+  at 868. The separator columns then take 155 cycles (73 behind barrier 1 and 82 behind barrier
+  2). Unit 5 waits 178 cycles of its forward sweep for multipliers, most of them there.
+- Back sweep: the separator columns take 188 cycles (102 for barrier 2, 79 for barrier 1), of
+  which about 60% is issue, because most of them have 10 to 21 U entries. The units then sweep
+  segment 0 from cycle 188, and the last voltage word leaves at 868.
+- In the back sweep the units wait 104 to 212 cycles for multipliers. Only 3 to 31 of the 128
+  multiplier reads per unit fuse with an update. Most waits are at the subtree tops, where the
+  next column's x needs the update of its row (8 cycles), the scaling (4) and the issue.
+
+The cycle model gives 1,896 cycles with its defaults, 1,719 with multiplier reads that take no
+issue slot and 1,703 with a look-ahead of four columns as well.
+
+Still open
+~~~~~~~~~~
+
+The solve misses its target by 109 cycles. No host numbering that we tried gets more than
+another 30 cycles without breaking the refactorization target. What is left needs RTL:
+
+- Multiplier reads and scalings that take no issue slot, with the back sweep's x(j) ready in
+  fewer than the 12 cycles that an update and the scaling take now. The model values this at
+  177 cycles, but run B4's side read of the buffer gained nothing, so the next attempt should
+  start from the monitor's wait counts per column.
+- Separator columns that take fewer than 343 cycles in the two sweeps, for example by sending
+  the partial sums of barrier 2 ahead of the barrier.
+
+All eight bench runs pass at both levels with the new vectors, and so do
+``check-remote-latency`` (8 cycles), ``check-xcheck`` and ``check-vectors``. Coverage and
+mutants pass with the same survivors as in run B4:
+
+=============  ==============  ================  ==============  ==================
+level          lines covered   branches covered  mutants caught  control mutants
+=============  ==============  ================  ==============  ==================
+``lu_column``  99.4%           98.2%             27 of 30        19 of 20
+``dabola_lu``  99.3%           98.0%             26 of 30        15 of 20
+=============  ==============  ================  ==============  ==================
+
+The RTL is unchanged, so the figures of run B4 for synthesis (50,215 cells, 9,812.2 um2, from
+the same RTL hash) and placement stand. Placement, timing and sign-off were not rerun.
