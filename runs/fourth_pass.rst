@@ -1,9 +1,9 @@
 Fourth pass: the top's register tree, an ECO stage and long strip wires
 =======================================================================
 
-Both levels were built again from synthesis of RTL ae89df3 on a new machine, from the
-repository alone. Figures are OpenROAD's at SS with 5% OCV, estimated wires up to global route
-and extracted ones after it, unless a line names the sign-off run or the flat checks.
+Both levels were built again from synthesis of RTL ae89df3, from the repository alone. Figures
+are OpenROAD's at SS with 5% OCV, estimated wires up to global route and extracted ones after
+it, unless a line names the sign-off run or the flat checks.
 
 Partition
 ---------

@@ -11,8 +11,8 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
-the reference model, at both levels. The layouts of this README are of RTL ae89df3, built from
-synthesis on a new machine; the RTL at HEAD adds the solve read-out change (runs B4 and B5 in
+the reference model, at both levels. The layouts of this README are of RTL ae89df3, rebuilt from
+synthesis in this pass; the RTL at HEAD adds the solve read-out change (runs B4 and B5 in
 `runs/runs.rst`) and has not been laid out. Both levels are routed with no router violation:
 
 - The partition's run is open on one net over the slew limit at FF (326.3 ps against 320 ps).
