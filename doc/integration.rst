@@ -62,7 +62,7 @@ Each partition's flops then span 38.6 ps from 186.0 to 224.6 ps after its tap.
 The partition's mean insertion is 195.1 ps for ``clk`` and 83.5 ps for ``ring_clk`` (its own
 sign-off run). Each tap takes the partition's clock pin, which the partition's abstract and
 Liberty views describe. The block misses the 600 ps cap by 24 to 28 ps: the routed H-tree is
-48 to 87 ps slower than its estimate at the tree stage, and its east and west halves differ by
+21 to 54 ps slower than its global-route estimate at the tree stage, and its east and west halves differ by
 39 ps. This is an open item.
 
 Power

@@ -147,7 +147,7 @@ skew among the top's regs     318.7 ps                101.0 ps
 hold buffers / SLVT           2.34% / 20.51%          2.32% / 20.44%
 ============================  ======================  ======================
 
-The flat FF hold miss is a scan path inside the top. The taps came out 48 to 87 ps slower than
-the tree stage's global-route estimate (322 to 326 ps) and 39 ps apart between the strip's
+The flat FF hold miss is a scan path inside the top. The taps came out 21 to 54 ps slower than
+the tree stage's global-route estimate (322 to 326 ps, midpoint of early and late) and 39 ps apart between the strip's
 halves, so the partitions' latest flops now miss 600 ps as well. The H-tree's routes are the
 next work, together with a gates' tree whose leaves stay short at the strip's ends.

@@ -91,7 +91,7 @@ each miss of an own check under a key without a colon. The larger open work:
 - Throughput: 1,909 solve cycles against 1,800 (`runs/throughput.rst`), so RTL freeze is not
   declared. The next step is to take the walker's multiplier reads off its single operation and
   store-read paths. The RTL at HEAD has not been placed or routed.
-- The clock budget. The H-tree's routes came out 48 to 87 ps slower than the tree stage's
+- The clock budget. The H-tree's routes came out 21 to 54 ps slower than the tree stage's
   estimate and 39 ps apart between the strip's halves, so both levels' latest flops pass 600 ps
   (`runs/fourth_pass.rst`). The top's own registers now spread 101 ps, from 318.7 ps.
 - Hold at the input stream at FF (-13.5 ps): the input buffer's first clock gate hangs on a long
