@@ -106,5 +106,6 @@ each miss of an own check under a key without a colon. The larger open work:
 - The partition has 50,215 cells after synthesis at HEAD (47,357 at ae89df3, whose size check
   passes) against the plan's estimate of 25,000; the size check has not run on HEAD's
   synthesis. Both dies are larger than the plan: 190 x 95 um and 809 x 245 um.
-- CI took about 23 minutes on the last landing, over its 20-minute aim, because of the top's
-  bench and mutants job.
+- CI: a dry run of `make ci` on a clean clone of commit 42ffeaf passed 4 of 4 jobs in 26
+  minutes (checks 3, function-lu_column 10, flow 23 and function-dabola_lu 26 minutes side by
+  side), over its 20-minute aim, because of the top's mutants job.
