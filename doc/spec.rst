@@ -202,6 +202,9 @@ makes x final.
   the back sweep. It loads the header into its output register at the earliest one cycle
   later, in the first cycle in which that register is free, no word of the previous frame is
   left to send and no skipped-step header is waiting. So frames never interleave.
+- A word that the port does not take in its first cycle moves from the output register into a
+  skid register, which drives the port until the word is taken. The output register is free
+  whenever the skid register is empty, so ``out_ready`` drives only the skid register's flag.
 - From the cycle after the header is loaded the egress hands out credits in word order,
   exactly 64 to each unit, while its word buffer has a free slot for every word credited and
   not yet sent. The buffer has 16 slots, two for each unit, and a word lands in the slot of
@@ -367,8 +370,10 @@ barrier                                   ``seq_open`` is the minimum (maximum i
 Resets
 ------
 
-Each reset is synchronous and registered at every partition pin. A reset of one domain leaves
-the other running. No port accepts a transfer while the logic behind it is in reset.
+Each reset is synchronous and registered at every partition pin. The egress registers the core
+reset once more, so it enters and leaves reset in the same cycle as the units. A reset of one
+domain leaves the other running. No port accepts a transfer while the logic behind it is in
+reset.
 
 - Core reset alone (``rst_n``): every core register returns to its reset value, factors become
   invalid, ``in_ready`` and ``out_valid`` are low, and the frame in progress on each stream is

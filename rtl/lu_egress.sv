@@ -35,12 +35,23 @@ module lu_egress
   localparam int INDEX_WIDTH = $clog2(WORDS + 1);
   localparam logic [15:0] VOLTAGE_COUNT = 16'(WORDS);
 
+  // LOCAL RESET
+  // The core reset is registered again inside the egress, so that out_valid and the output
+  // register's load do not wait on a reset register at the far end of the strip. The egress then
+  // enters and leaves reset in the same cycle as the units, which register the reset at their
+  // pins.
+  logic egress_rst_n;
+
+  always_ff @(posedge clk) begin
+    egress_rst_n <= rst_n;
+  end
+
   // UNIT PORT REGISTERS
   logic [UNITS-1:0]       arrived;
   logic [UNITS-1:0][63:0] arrived_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       arrived <= '0;
     end else begin
       arrived <= volt_valid;
@@ -65,22 +76,24 @@ module lu_egress
   logic [INDEX_WIDTH-1:0]    arrival_count;
   logic [INDEX_WIDTH-1:0]    send_index;
   logic [RESERVED_WIDTH-1:0] reserved;  // slots credited and not yet sent
-  logic                      out_free;
+  logic                      out_free;  // the output register may load
+  logic                      out_held;
+  logic                      skid_full;
   logic                      load_header;
   logic                      load_voltage_header;
   logic                      load_word;
   logic                      give_credit;
 
-  assign out_free = !out_valid || out_ready;
+  assign out_free = !out_held || !skid_full;
   assign load_header = out_free && !sending && (skip_pending || readout_request);
   assign load_voltage_header = load_header && !skip_pending;
   assign give_credit = handing && reserved != RESERVED_WIDTH'(SLOTS);
 
-  assign skip_ready = !skip_pending;
+  assign skip_ready = !skip_pending && egress_rst_n;
   assign readout_pending = readout_request || receiving;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       readout_request <= 1'b0;
     end else if (readout_start) begin
       readout_request <= 1'b1;
@@ -91,7 +104,7 @@ module lu_egress
 
   // A skipped step reported before a read-out request always goes out first.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       skip_pending <= 1'b0;
     end else if (skip_valid) begin
       skip_pending <= 1'b1;
@@ -107,7 +120,7 @@ module lu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       handing <= 1'b0;
       credit_index <= '0;
     end else if (load_voltage_header) begin
@@ -121,7 +134,7 @@ module lu_egress
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_credit
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!egress_rst_n) begin
         volt_credit[unit] <= 1'b0;
       end else begin
         volt_credit[unit] <= give_credit && credit_index[UNIT_WIDTH-1:0] == UNIT_WIDTH'(unit);
@@ -130,7 +143,7 @@ module lu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       reserved <= '0;
     end else begin
       reserved <= reserved + RESERVED_WIDTH'(give_credit) - RESERVED_WIDTH'(load_word);
@@ -152,7 +165,7 @@ module lu_egress
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_turn
     always_ff @(posedge clk) begin
-      if (!rst_n || load_voltage_header) begin
+      if (!egress_rst_n || load_voltage_header) begin
         turn[unit] <= '0;
       end else if (arrived[unit]) begin
         turn[unit] <= turn[unit] + 1'b1;
@@ -161,7 +174,7 @@ module lu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       receiving <= 1'b0;
       arrival_count <= '0;
     end else if (load_voltage_header) begin
@@ -190,7 +203,7 @@ module lu_egress
     assign write = arrived[UNIT] && turn[UNIT] == WAY_WIDTH'(slot / UNITS);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!egress_rst_n) begin
         slot_full[slot] <= 1'b0;
       end else if (write) begin
         slot_full[slot] <= 1'b1;
@@ -202,7 +215,7 @@ module lu_egress
     lu_clock_gate u_gate (
       .clk        (clk),
       .enable     (write),
-      .reset      (!rst_n),
+      .reset      (!egress_rst_n),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
@@ -215,7 +228,7 @@ module lu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       sending <= 1'b0;
       send_index <= '0;
     end else if (load_voltage_header) begin
@@ -228,8 +241,9 @@ module lu_egress
   end
 
   // OUTPUT REGISTER
-  logic        out_held;
   logic [63:0] next_data;
+  logic [63:0] held_data;
+  logic [63:0] skid_data;
 
   always_comb begin
     if (load_header && skip_pending) begin
@@ -242,7 +256,7 @@ module lu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       out_held <= 1'b0;
     end else if (out_free) begin
       out_held <= load_header || load_word;
@@ -251,10 +265,32 @@ module lu_egress
 
   always_ff @(posedge clk) begin
     if (load_header || load_word) begin
-      out_data <= next_data;
+      held_data <= next_data;
     end
   end
 
-  assign out_valid = out_held && rst_n;
+  // OUTPUT SKID REGISTER
+  // out_ready drives only this register's flag. A word that the port does not take moves from
+  // the output register into the skid register, which then drives the port until it is taken,
+  // so the output register never waits on out_ready. The port's half-cycle input budget would
+  // not cover the frame control behind it.
+  always_ff @(posedge clk) begin
+    if (!egress_rst_n) begin
+      skid_full <= 1'b0;
+    end else if (out_ready) begin
+      skid_full <= 1'b0;
+    end else if (out_held) begin
+      skid_full <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_full) begin
+      skid_data <= held_data;
+    end
+  end
+
+  assign out_valid = (out_held || skid_full) && egress_rst_n;
+  assign out_data = skid_full ? skid_data : held_data;
 
 endmodule
