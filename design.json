@@ -76,7 +76,8 @@
       "+test=ring_access",
       "+test=late_ring_clock",
       "+test=back_to_back",
-      "+test=readout_reset"
+      "+test=readout_reset",
+      "+test=output_skid"
     ]
   },
   "spec": "doc/spec.rst",

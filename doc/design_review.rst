@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases
 through it. Cases S1 to S5 came later from a second reading of the same kind, V1 to V3 from
-the review of the read-out during the back sweep, and V4 to V6 from the review of the shorter
-back-sweep step (run B6). Each row gives the
+the review of the read-out during the back sweep, V4 to V6 from the review of the shorter
+back-sweep step (run B6), and V7 from the review of the egress's own reset register and its
+output skid register. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A finding stays open until its test or run exists and passes.
 
@@ -162,3 +163,9 @@ A finding stays open until its test or run exists and passes.
      - Keep ``pre_arriving`` out of ``response_take``, so that a remote job of the refactorization waits one cycle more for a fetched multiplier.
      - placed partition timing at SS (``make place-lu_column``); tree and global-route stages
      - open until routed: -0.4 ps in one placement; in a placement on 8 threads the worst path into the queue has +21.2 ps, and the partition is at +6.8 ps after the tree and +2.5 ps at global route, on other paths
+   * - V7
+     - The top bench compared only the words that were taken, never the output port in the cycles between. Of ten faults put into the egress's new logic, two pass all ten runs: ``out_valid`` gated by the top's reset register in place of the egress's own, which drops a refused word one cycle before the egress is in reset, and a voltage word that loads the output register only when both output registers are empty, which halves the output rate behind a refusal (solve 2,315 cycles). Two others cannot be seen at any port: ``skid_data`` loaded only while ``out_ready`` is low (the skid register is read only after such a cycle), and ``skip_ready`` without its reset term (the ingress registers ``skip_valid`` and holds no word in its first cycle after the reset).
+     - medium
+     - None in the RTL. The bench checks in every cycle that a refused word is offered again with the same data, and that ``out_valid`` is low exactly while the egress is in reset. Run ``output_skid`` refuses every word of a frame once and requires the skid register to fill and drain in turn for the whole frame, runs nine ``out_ready`` patterns, and resets the core with a refused word in the skid register. The bench now drives ``rst_n`` from the falling edge, because a change made by a task at the rising edge reached the block at that edge and the bench's checks one edge later.
+     - bench runs output_skid, back_to_back and readout_reset (each of the eight visible faults fails at least one)
+     - passes

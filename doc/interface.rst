@@ -10,10 +10,12 @@ Conventions
 -----------
 
 - Bit 0 is the least significant bit. FP32 is IEEE-754 binary32.
-- Every stream interface transfers a word in a cycle where valid and ready are both high.
+- Every stream interface transfers a word in a cycle where valid and ready are both high. A
+  word that is offered and not taken stays offered, with the same data, in the next cycle.
 - All core ports are timed against ``clk`` and all ring ports against ``ring_clk``.
 - Both resets are active low and synchronous. ``rst_n`` resets the core domain and
-  ``ring_rst_n`` the ring domain.
+  ``ring_rst_n`` the ring domain. ``in_ready`` is low from the first rising edge of ``clk`` at
+  which ``rst_n`` is low, and ``out_valid`` from the second, until the reset has passed.
 
 Top ports (``dabola_lu``)
 -------------------------

@@ -611,6 +611,12 @@ Cases:
   fifteen barriers and more than 512 staged entries per unit, so that response FIFOs fill and
   every barrier value occurs.
 
+In every run the bench also checks the output stream in each cycle. A word that is offered and
+not taken must be offered again in the next cycle with the same data. The egress sees ``rst_n``
+through the pin register and its own register, so it may drop such a word, and must hold
+``out_valid`` low, only from the cycle after the second rising edge at which ``rst_n`` is low
+until the reset has passed both registers.
+
 Runs (``+test=NAME``), each with a watchdog:
 
 ==================  ================================================================================
@@ -649,6 +655,14 @@ readout_reset       ``one_server``; ``rst_n`` in a read-out, 300 cycles after th
                     buffer full); an injection header in the first cycle after the reset (skipped
                     step 1, nothing of the cut frame); the whole of A again and two solves back to
                     back match the model
+output_skid         ``one_server``; each frame starts with the output held until the egress buffer
+                    and both output registers are full; one frame with every word refused once and
+                    taken in its next cycle, so the skid register fills and drains in turn for the
+                    whole frame, one frame under nine ``out_ready`` patterns; ``rst_n`` while a
+                    refused word waits in the skid register, ``out_ready`` low until the egress has
+                    left the reset and high in its first cycle after it, and an injection header in
+                    the first cycle after the reset (skipped step 1, nothing of the cut frame); the
+                    whole of A again and a frame with every word refused once
 ==================  ================================================================================
 
 The partition's own bench (``tb/lu_column_tb.sv``) drives one ``lu_column`` at its pins, where

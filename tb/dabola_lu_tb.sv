@@ -107,6 +107,10 @@ module dabola_lu_tb;
   int out_stall_percent;
   int out_long_permille;                  // chance of a stall of 50 to 399 cycles
   bit out_first_low;                      // out_ready low in the first cycle of every offer
+  bit out_refuse_once;                    // every word refused once, then taken
+  bit out_low_in_reset;                   // out_ready low until the egress has left a reset
+  string out_pattern;                     // out_ready per cycle, repeated ("0011")
+  int out_pattern_phase;
   bit out_hold;
   longint cycle_budget;
   bit failed;
@@ -433,6 +437,13 @@ module dabola_lu_tb;
     end
     if (out_hold) begin
       out_ready <= 1'b0;
+    end else if (out_low_in_reset && (rst_n !== 1'b1 || rst_history[0] !== 1'b1)) begin
+      out_ready <= 1'b0;
+    end else if (out_refuse_once) begin
+      out_ready <= out_valid === 1'b1 && out_ready !== 1'b1;
+    end else if (out_pattern.len() > 0) begin
+      out_ready <= out_pattern[out_pattern_phase] == "1";
+      out_pattern_phase = (out_pattern_phase + 1) % out_pattern.len();
     end else if (out_first_low && out_valid !== 1'b1) begin
       out_ready <= 1'b0;
     end else if (out_stall_left > 0) begin
@@ -479,6 +490,65 @@ module dabola_lu_tb;
     return out_accept_cycle[index];
   endfunction
 
+  // OUTPUT PROTOCOL
+  // A word offered and not taken must stay offered, with the same data, until it is taken. The
+  // egress acts on rst_n after the pin register and its own register, as the units do, so it may
+  // drop a word only from the cycle that follows the second edge at which rst_n was low, and
+  // out_valid must be low from then on until the reset has passed both registers.
+  logic [2:0] rst_history;                // rst_n at the last three edges, latest in bit 0
+  bit out_reset_with_skid;                // a refused word waited when the egress entered reset
+  bit out_offer_waiting;
+  logic [63:0] out_offer_data;
+  bit out_drained;                        // a refused word was taken at the last edge
+  int out_refusals;
+  int out_skid_drains;                    // refused words taken in their next cycle
+  int out_drains_backed;                  // such a word with the next word offered behind it
+  int out_alternation;
+  int out_alternation_longest;            // cycles of refusal and drain in strict turn
+
+  always @(posedge clk) begin
+    bit egress_reset;
+    bit refused;
+    bit drained;
+    egress_reset = rst_history[1] !== 1'b1;
+    refused = 1'b0;
+    drained = 1'b0;
+    if (out_checking) begin
+      if (egress_reset && out_valid !== 1'b0)
+        fail($sformatf("out_valid is %b while the egress is in reset", out_valid));
+      if (out_offer_waiting && !egress_reset) begin
+        if (out_valid !== 1'b1)
+          fail($sformatf("out_valid fell to %b before the offered word %h was taken", out_valid, out_offer_data));
+        if (out_data !== out_offer_data)
+          fail($sformatf("out_data changed from %h to %h before the word was taken", out_offer_data, out_data));
+      end
+      if (egress_reset && rst_history[2] === 1'b1) out_reset_with_skid = out_offer_waiting;
+      if (out_valid === 1'b1 && $isunknown(out_data)) fail($sformatf("unknown bits in offered word %h", out_data));
+      refused = out_valid === 1'b1 && out_ready !== 1'b1;
+      drained = out_valid === 1'b1 && out_ready === 1'b1 && out_offer_waiting;
+      if (refused) out_refusals++;
+      if (drained) out_skid_drains++;
+      if (out_drained && out_valid === 1'b1) out_drains_backed++;
+      if (((refused && out_drained) || drained) && out_alternation > 0) begin
+        out_alternation++;
+      end else begin
+        out_alternation = refused ? 1 : 0;
+      end
+      if (out_alternation > out_alternation_longest) out_alternation_longest = out_alternation;
+    end
+    out_offer_waiting = refused;
+    out_offer_data = out_data;
+    out_drained = drained;
+    rst_history <= {rst_history[1:0], rst_n};
+  end
+
+  task automatic clear_skid_counts();
+    out_refusals = 0;
+    out_skid_drains = 0;
+    out_drains_backed = 0;
+    out_alternation_longest = 0;
+  endtask
+
   // PORT TRACE
   longint trace_from;
   longint trace_to;
@@ -511,12 +581,19 @@ module dabola_lu_tb;
     end
   end
 
+  // RESET DRIVER
+  // The tasks set rst_request, and rst_n follows it at the falling edge, so the block and the
+  // bench's own checks see it change at the same rising edge.
+  logic rst_request;
+
+  always @(negedge clk) rst_n <= rst_request;
+
   // Drive rst_n low for count edges starting with the next one.
   task automatic core_reset(int count);
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_request = 1'b0;
     repeat (count) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_request = 1'b1;
     @(posedge clk);
   endtask
 
@@ -762,13 +839,14 @@ module dabola_lu_tb;
 
   // STARTUP
   task automatic initial_reset(bit ring_running);
+    rst_request = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     clk_enable = 1'b1;
     ring_enable = ring_running;
     wait_clk(64);
     out_checking = 1'b1;
-    rst_n <= 1'b1;
+    rst_request = 1'b1;
     if (ring_running) begin
       ring_release_edge = 8;
       while (ring_cycle < RESET_SETTLE) @(posedge ring_clk);
@@ -1437,7 +1515,7 @@ module dabola_lu_tb;
     int ids[$];
     int status;
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_request = 1'b0;
     if (ring_probe) begin
       wait_ring(6);
       for (int node = 0; node < RING_NODES; node++)
@@ -1453,7 +1531,7 @@ module dabola_lu_tb;
   endtask
 
   task automatic release_reset();
-    rst_n <= 1'b1;
+    rst_request = 1'b1;
     @(posedge clk);
     while (rst_n !== 1'b1) @(posedge clk);
   endtask
@@ -1946,11 +2024,140 @@ module dabola_lu_tb;
     $display("readout_reset summary: %0d input words, %0d output words, %0d cycles", in_accepted, out_received, cycle);
   endtask
 
+  // TEST: OUTPUT_SKID
+  // Each frame starts with the output held until the egress has its word buffer and both of its
+  // output registers full. In the first frame out_ready then refuses every word once and takes it
+  // in its next cycle, so the skid register fills and drains in turn for the whole frame. The
+  // egress has a word ready in every other cycle once its buffer is full. The second frame runs
+  // through a list of out_ready patterns. The third is cut by a core reset while a refused word
+  // waits in the skid register, with out_ready low until the egress has left the reset, and an
+  // injection header and out_ready high in the first cycle after it.
+  localparam int FILL_CYCLES = 300;
+  localparam int PATTERN_WORDS = 64;
+
+  task automatic hold_until_full();
+    out_hold = 1'b1;
+    while (out_valid !== 1'b1) @(posedge clk);
+    wait_clk(FILL_CYCLES);
+  endtask
+
+  task automatic wait_frame_out(int n);
+    while (output_at(solve_output[n] + FRAME_WORDS) < 0) @(posedge clk);
+  endtask
+
+  task automatic report_skid(string what);
+    note($sformatf("%s: %0d refusals, %0d refused words taken in their next cycle, %0d of them with the next word behind, longest turn %0d cycles",
+                   what, out_refusals, out_skid_drains, out_drains_backed, out_alternation_longest));
+  endtask
+
+  task automatic refuse_every_word(int n);
+    hold_until_full();
+    clear_skid_counts();
+    out_refuse_once = 1'b1;
+    out_hold = 1'b0;
+    wait_frame_out(n);
+    out_refuse_once = 1'b0;
+    report_skid($sformatf("step %0d, every word refused once", solve_step[n]));
+    if (out_skid_drains < FRAME_WORDS + 1)
+      fail($sformatf("only %0d of the %0d words of step %0d were taken in the cycle after a refusal", out_skid_drains,
+                     FRAME_WORDS + 1, solve_step[n]));
+    if (out_alternation_longest < 2 * (FRAME_WORDS + 1))
+      fail($sformatf("the skid register filled and drained in turn for only %0d cycles of step %0d",
+                     out_alternation_longest, solve_step[n]));
+  endtask
+
+  task automatic test_output_skid();
+    string patterns[$];
+    int conductance;
+    int refactor;
+    int injections[$];
+    int first;
+    load_case("one_server");
+    count_unit_columns();
+    conductance = find_frame(KIND_CONDUCTANCE, 0);
+    refactor = find_frame(KIND_REFACTOR, conductance);
+    for (int f = refactor + 1; f < frame_start.size(); f++)
+      if (frame_kind[f] == KIND_INJECTION) injections.push_back(f);
+    if (conductance < 0 || refactor < 0 || injections.size() < 2) fail("one_server lacks the phases output_skid needs");
+    cycle_budget = budget_for_case() + 40000;
+    out_stall_percent = 0;
+    initial_reset(1'b1);
+
+    phase = "structure load and refactorization";
+    for (int f = 0; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+
+    phase = "every word refused once";
+    push_solve(injections[0], first_step, 1'b1);
+    refuse_every_word(0);
+
+    // fill and drain, both registers full, single refusals and runs of three
+    phase = "out_ready patterns";
+    patterns = '{"01", "0011", "011", "001", "0111", "0001", "00101101", "1110", "01"};
+    push_solve(injections[1], first_step + 1, 1'b1);
+    hold_until_full();
+    clear_skid_counts();
+    first = out_received;
+    foreach (patterns[p]) begin
+      out_pattern = patterns[p];
+      out_pattern_phase = 0;
+      out_hold = 1'b0;
+      while (out_received < first + (p + 1) * PATTERN_WORDS && output_at(solve_output[1] + FRAME_WORDS) < 0)
+        @(posedge clk);
+    end
+    wait_frame_out(1);
+    report_skid($sformatf("step %0d, out_ready patterns", first_step + 1));
+
+    // The output is held a few cycles before the reset, so the word refused at the first edge
+    // that sees rst_n low must stay offered until the egress is in reset.
+    phase = "core reset with the skid register full";
+    push_solve(injections[0], first_step + 2, 1'b1);
+    hold_until_full();
+    out_pattern = "01";
+    out_pattern_phase = 0;
+    out_hold = 1'b0;
+    first = out_received;
+    while (out_received < first + 40) @(posedge clk);
+    out_hold = 1'b1;
+    wait_clk(3);
+    out_reset_with_skid = 1'b0;
+    rst_request = 1'b0;
+    out_low_in_reset = 1'b1;
+    while (core_reset_edges < 20) @(posedge clk);
+    if (!out_reset_with_skid) fail("no refused word waited in the skid register when the egress entered the reset");
+    out_pattern = "";
+    out_hold = 1'b0;
+    out_expect.delete();
+    first = out_received;
+    note($sformatf("core reset after %0d output words", first));
+    push_solve(injections[1], 1, 1'b0);
+    wait_clk(2);
+    release_reset();
+    wait_input_drained();
+    wait_output_drained();
+    out_low_in_reset = 1'b0;
+    ring_expect(TOP_NODE, REG_SKIPPED_STEPS, 1, "injection in the first cycle after a reset");
+
+    phase = "every word refused once after the reset";
+    for (int f = conductance; f <= refactor; f++) push_frame(f);
+    wait_input_drained();
+    wait_refactor_done();
+    push_solve(injections[0], first_step + 1, 1'b1);
+    refuse_every_word(solve_output.size() - 1);
+    finish_stream();
+    if (out_received != first + 1 + FRAME_WORDS + 1)
+      fail($sformatf("%0d output words in output_skid, %0d before the reset", out_received, first));
+    ring_drain();
+    $display("output_skid summary: %0d input words, %0d output words, %0d cycles", in_accepted, out_received, cycle);
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
     rst_n = 1'b0;
+    rst_request = 1'b0;
     ring_rst_n = 1'b0;
     in_valid = 1'b0;
     in_data = 64'h0;
@@ -1979,6 +2186,16 @@ module dabola_lu_tb;
     out_checking = 1'b0;
     out_hold = 1'b0;
     out_first_low = 1'b0;
+    out_refuse_once = 1'b0;
+    out_low_in_reset = 1'b0;
+    out_pattern = "";
+    out_pattern_phase = 0;
+    out_offer_waiting = 1'b0;
+    out_drained = 1'b0;
+    out_alternation = 0;
+    rst_history = 3'b000;
+    out_reset_with_skid = 1'b0;
+    clear_skid_counts();
     out_long_permille = 0;
     out_stall_left = 0;
     core_reset_edges = 0;
@@ -2038,6 +2255,7 @@ module dabola_lu_tb;
       "late_ring_clock": test_late_ring_clock();
       "back_to_back": test_back_to_back();
       "readout_reset": test_readout_reset();
+      "output_skid": test_output_skid();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
