@@ -37,9 +37,14 @@ flow_report 9_eco_hold_before
 
 # HOLD BUFFERS
 # Routed clock leaves came out up to 24 ps later than their global-route
-# estimate, past the flow's 10 ps hold margin. Hold is repaired here on the
-# routed parasitics. The routed cells are locked, so that only the new
-# buffers are legalized, and only the nets that touch them are routed again.
+# estimate, past the flow's 10 ps hold margin. What the swaps of eco.tcl left
+# is buffered here on the routed parasitics. The routed cells are locked, so
+# that only the new buffers are legalized, and only the nets that touch them
+# are routed again. The top buffers only to ECO_HOLD_MARGIN: its own paths
+# need no allowance for the flat analysis, and 1,070 buffers in the crossbar
+# stations left a route that did not converge.
+set hold_margin $::flow_hold_margin
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
@@ -47,12 +52,12 @@ foreach inst [$block getInsts] {
 set hold [sta::format_time [sta::worst_slack_cmd min] 1]
 puts "ECO: hold WNS $hold ps before repair"
 set added {}
-if {$hold < $::flow_hold_margin} {
+if {$hold < $hold_margin} {
   global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  if {[catch {repair_timing -hold -hold_margin $::flow_hold_margin -max_buffer_percent 2 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     puts "Warning: hold repair stopped: $message"
   }
   foreach inst [$block getInsts] {
@@ -60,11 +65,13 @@ if {$hold < $::flow_hold_margin} {
   }
 
   # A new buffer that abutted a flop left the flop's D pin without an access
-  # point (DRT-1231), so each new buffer keeps a site free on both sides.
+  # point (DRT-1231). With one free site beside each new buffer, the top still
+  # stopped on two flop pins in a crossbar station full of them, so each new
+  # buffer keeps two sites free on both sides.
   if {[llength $added]} {
     set names {}
     foreach inst $added { lappend names [$inst getName] }
-    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    set_placement_padding -instances [get_cells $names] -left 2 -right 2
   }
   detailed_placement
   foreach inst [$block getInsts] {

@@ -24,3 +24,7 @@ export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
 # The H-tree runs up to 780 um from the west clock pin to a tap, so clock nets
 # take M6 and M7, whose resistance is about 60% of M5's.
 export MIN_CLK_ROUTING_LAYER = M6
+
+# ECO
+# The ECO stage buffers the top's remaining hold misses to 3 ps.
+export ECO_HOLD_MARGIN = 3

@@ -588,6 +588,17 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 flow_report 7_cts_before_repair
+
+# The clock gates' tree is not balanced against the registers' tree. The head
+# register of each crossbar station and of the input buffer takes its slot
+# registers, which are clocked through their gates up to 95 ps earlier (FF),
+# and routing moved the two trees apart by about 20 ps past the global-route
+# estimate: a top trial had 174 hold misses there after routing, down to
+# -12.6 ps. The head registers' clock pins get 40 ps of hold uncertainty, 30
+# ps over the SDC's, for this repair. Later stages keep its buffers.
+set head_pins [get_pins {u_xbar/*u_station/head_data*/CLK u_ingress/u_buffer/head_data*/CLK}]
+set_clock_uncertainty -hold 40 $head_pins
+puts "hold margin of 30 ps more on [llength $head_pins] head register clock pins"
 flow_repair_timing
 detailed_placement
 optimize_mirroring
