@@ -36,7 +36,7 @@ A finding stays open until its test or run exists and passes.
      - high
      - Cycle model with the stream words, the per-step pipeline latency, barrier cost and partial-sum reads. Barriers only where a level crosses units.
      - cycle model; bench run workload (solve_cycles)
-     - open: solve 1,877 cycles against 1,800
+     - passes: solve 1,797 cycles against 1,800
    * - R4
      - The 48-bit response has no room for the requester (tag 5, value 32, row 10 and last 1 make 48).
      - medium

@@ -299,8 +299,8 @@ finished and drained, and falls at the next ``seq_start``. The sequencer never s
 
 A back sweep includes the unit's read-out. The unit answers each ``volt_out_credit`` with one
 word on ``volt_out_valid`` and ``volt_out_data``, its scatter buffer words 63 down to 0, each
-once the sweep has put x(j) into both its rows (words whose rows lie at or above the unit's
-column count at once). A credit for a word that is not final yet waits in the unit. ``seq_done``
+once the sweep has computed x(j) of both its rows (words whose rows lie at or above the unit's
+column count at once). A word may leave before its rows are written into the buffer. A credit for a word that is not final yet waits in the unit. ``seq_done``
 rises when every column has drained and the 64th word has been sent. The egress gives no credit
 before the back sweep's ``seq_start``.
 

@@ -192,10 +192,12 @@ word ``r = 63 - w div 8`` (local rows 2r and 2r + 1) of unit ``w mod 8``. The fr
 the units in turn, each from its top rows down, which is the order in which the back sweep
 makes x final.
 
-- A unit sends buffer word r once x(j) of both its rows is in the buffer. Columns run
-  downwards and no later column writes a row above its own, so the word is then final. Rows at
-  or above the unit's column count hold padding and may go at once.
-- Each word is a word read of the buffer. The walker issues it after a partial-sum load or a
+- A unit sends buffer word r once x(j) of both its rows is known. Columns run downwards and no
+  later column writes a row above its own, so the word is then final. Rows at or above the
+  unit's column count hold padding and may go at once.
+- When x(2r + 1) and x(2r) leave the scaling one after the other while word r is the next to
+  send, the walker keeps both and sends the word from them. Otherwise the word is a word read of
+  the buffer once both rows hold x. The walker issues such a read after a partial-sum load or a
   multiplier read but ahead of the updates of the unit's columns, so the output keeps pace with
   the slowest unit.
 - The egress starts the frame in the cycle in which the sequencer pulses ``seq_start`` for
@@ -248,33 +250,36 @@ FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
 
 The solve cannot be shorter than its 513 input words plus the back sweep of the slowest unit,
-because the voltages leave while the units sweep back. Each unit issues, in each sweep, about 120
-multiplier reads and about 205 updates, one a cycle, and in the back sweep also its 64 word
-reads. Each barrier costs a round trip of about six cycles plus the drain. ``model/cycles.py``
-models this schedule, and the bench measures the RTL:
+because the voltages leave while the units sweep back. Each unit needs, in each sweep, about 120
+multipliers and about 205 updates, one operation a cycle. In the forward sweep about 50 of the
+multipliers come from pair rows without an operation, and in the back sweep a unit also reads
+those voltage words that it cannot send straight from the scaling. Each barrier costs a round
+trip of about six cycles plus the drain. ``model/cycles.py`` models this schedule, and the
+bench measures the RTL:
 
 ==========================  =============  ============  =================================
 figure                      target         bench         where the cycles go
 ==========================  =============  ============  =================================
-solve_cycles                1,800          1,877         injection with the forward sweep
-                                                         1,032, back sweep with the
-                                                         read-out 845
+solve_cycles                1,800          1,797         injection with the forward sweep
+                                                         975, back sweep with the
+                                                         read-out 822
 refactor_cycles             7,200          6,753         conductance words 2,125, sweep
                                                          4,332, STATUS polling about 300
 ==========================  =============  ============  =================================
 
-The refactorization meets its target. The solve misses it by 77 cycles. The last unit to get
-its injection words bounds the forward sweep, and unit 5, which holds eight of the separator
-columns, then sweeps them with two barriers. In the back sweep every unit first waits about
-180 cycles for the separator columns. The output then follows the slowest unit down its rows,
-and the top rows of every unit are slow because the subtree tops hold most of the U entries and
-each waits for the x of the one above. From the first update of one such column to the first
-update of the next takes 11 cycles when the update carries the multiplier read, and 14 when a
-partial sum of the row follows the update. The cycle model (defaults as built) gives 1,850
-cycles on the workload. With multiplier reads that take no issue slot it gives 1,688, and with
-a look-ahead of four columns as well 1,685. On its chain
-family it meets 1,800 up to an elimination tree height of about 66 with one barrier, 53 with
-two to four and 48 with six, and at no height with eight barriers or more. The bench figures
+Both figures meet their targets, the solve by 3 cycles. The last unit to get its injection words
+bounds the forward sweep, and unit 5, which holds eight of the separator columns, then sweeps
+them with two barriers. Their partial sums go into each row one after the other, three cycles
+apart. In the back sweep every unit first waits about 180 cycles for the separator columns.
+The output then follows the slowest unit down its rows, and the top rows of every unit are slow
+because the subtree tops hold most of the U entries and each waits for the x of the one above.
+From the first update of one such column to the first update of the next takes 9 cycles when
+the update carries the multiplier read, and 12 when a partial sum of the row follows the
+update. The cycle model (defaults as built) gives 1,744 cycles on the workload, 53 fewer than
+the bench, because it leaves out the stream reader's wait for long columns and the conditions
+on pair rows. With every multiplier read off the issue slot it gives 1,650. On its chain family
+it meets 1,800 at every chain length it tries with one to six barriers (tree heights 66 to 72),
+up to a height of 50 with eight barriers, and at no height with twelve or more. The bench figures
 above are from the workload run of the RTL as committed with this text.
 
 Remote reads
@@ -468,6 +473,27 @@ Multiply-subtract pipeline (``lu_msub_pipe``): ``op_valid``/``op_ready``, ``op_k
   the buffer uses the row, or while a writer of the row is in flight.
 - The walker takes f(j) or y(j) from the last earlier update of row j (an update-and-read) when
   it issues that update itself, and reads the row otherwise. The value is the same.
+- Late operation (``op_late``, ``late_valid``/``late_value``, ``late_taken``, ``return_soon``).
+  In a solve the first operation of a column may go out before its multiplier has arrived: in
+  the back sweep once y(j) is in the scaling multiplier, in the forward sweep once the read of
+  y(j) is the oldest returning operation and is in the align, add or round stage
+  (``return_soon``). The operation waits in the issue stage, and the walker sends the
+  multiplier once on ``late_value`` as it leaves the scaling or the pipeline. The pipeline keeps
+  it if it comes before the operation reaches the issue stage. One late operation is
+  outstanding at a time, and ``late_taken`` ends it.
+- Pair rows (``pair_valid``, ``pair_row``, ``pair_capture``, ``pair_lock``, ``pair_lock_row``,
+  ``pair_ready``, ``pair_value``). Every returning read that uses the buffer also brings the
+  other row of its word. The pipeline keeps the latest such row with its value, which follows
+  every later pipeline write to the row, and drops it on a word write or a put to the row. When
+  the stream job's row is that row, or the other row of the walker's latest read through the
+  pipeline, and no earlier operation still to be issued writes it, the walker takes the
+  multiplier without an operation and raises ``pair_lock``. The pipeline then holds the row
+  (from the latest row, or from the read when it reaches the read stage) and raises
+  ``pair_ready`` in the cycle after no writer of the row is left in front of the write stage.
+  In the forward sweep the value goes into the multiplier's entry at once. In the back sweep it
+  goes to the scaling in entry order, so the walker takes such a row only when the read before
+  it has returned or is in the last three stages, and takes no further multiplier until the
+  value has gone.
 - The pipeline relies on the scatter buffer returning the old word when one word is read and
   written in the same cycle.
 
@@ -600,7 +626,8 @@ Cases:
   The run prints ``FIGURE solve_cycles N`` (the worst solve, from the first injection word
   accepted to the last voltage word accepted) and ``FIGURE refactor_cycles N`` (the worst
   refactorization, from the first conductance word accepted to the moment the block accepts the
-  next injection header) once each, and gives the activity for power.
+  next injection header) once each, and gives the activity for power. At stream rate (no input
+  gaps or output stalls, as run by default) it fails when either figure exceeds its target.
 - ``worst_order``: the same network with A sent one unit's columns first and fill entries left
   out of the conductance frames, while the output stream is held off for a while. Its columns
   keep the plain height numbering (leaves ahead of parents in windows of 256, subtree tops not
@@ -622,7 +649,7 @@ Runs (``+test=NAME``), each with a watchdog:
 ==================  ================================================================================
 run                 checks
 ==================  ================================================================================
-workload            every output word; the two figures
+workload            every output word; the two figures, each within its target
 worst_order         every output word; no deadlock with A in worst order and ``out_ready`` held low
 one_server          every output word; eight units reading one server (collisions, empty groups);
                     then a refactorization with one zero pivot in unit 0 (top STATUS 09, unit 0's

@@ -28,6 +28,7 @@ class Latency:
     update_chain: int = 3        # update to the next update of the same row (forwarded)
     read_result: int = 4         # row read issued to its value at the walker
     scaled_result: int = 7       # back sweep: row read issued to x(j) = round(y(j) r(j)) at the walker
+    late_multiplier: int = 2     # solve: a column's first operation goes out this much ahead of its multiplier
     pipeline: int = 8            # operation issued to its result in the buffer
     remote: int = 8              # request register to first response register
     barrier: int = 6             # seq_reached change to seq_open seen by every unit
@@ -37,7 +38,7 @@ class Latency:
     update_credits: int = 8      # update bus credits per unit (UPDATE_CREDITS)
     update_round_trip: int = 6   # update word sent to its credit back at the ingress
     ingress: int = 3             # input word accepted to its update sent
-    egress: int = 7              # x(j) in the buffer to its voltage word on out_data
+    egress: int = 3              # x(j) out of the scaling to its voltage word on out_data
     unit_switch: int = 0         # pause of the egress between the words of two units
     remote_reads: int = 16       # REMOTE_READS queue entries per unit
     request_credits: int = 2     # request station entries per unit
@@ -47,6 +48,7 @@ class Latency:
     overlap_input: int = 1       # 1: a unit starts its forward sweep once its own injections are in
     overlap_output: int = 1      # 1: each voltage word leaves during the back sweep, once its rows hold x
     fused_multiplier: int = 0    # 1: the multiplier read or scaling takes no issue slot of its own
+    pair_reads: int = 1          # 1: forward sweep, a multiplier whose row shares its word with the last read takes no slot
 
 
 # STREAM DECODING
@@ -303,6 +305,7 @@ class Walker:
         self.credit_back = [start] * self.latency.request_credits
         self.tasks = self.refactor_tasks() if mode == "refactor" else self.solve_tasks()
         self.arrived = {}
+        self.last_read = None         # (row, cycle) of the last multiplier read that took a slot
         self.waiting = None
         self.done = False
 
@@ -404,7 +407,7 @@ class Walker:
                 return
             self.waiting = None
 
-    def issue(self, earliest, row=None, early=False, multiplier=False):
+    def issue(self, earliest, row=None, early=False, multiplier=False, paired=False):
         """Slot of one operation. Body operations issue in order. A column's preamble (partial
         sums and multiplier) may take an earlier free slot, but not before the walker has reached
         the column that lies lookahead columns back."""
@@ -415,7 +418,7 @@ class Walker:
             issue = max(earliest, floor)
         else:
             issue = max(self.free, earliest, self.cycle)
-        fused = multiplier and self.latency.fused_multiplier
+        fused = multiplier and (self.latency.fused_multiplier or paired)
         while not fused and (issue in self.used or issue in self.stolen[self.unit.number]):
             issue += 1
         if not fused:
@@ -466,18 +469,26 @@ class Walker:
                     unit.buffer[row] = fp32.multiply_subtract(unit.buffer[row], partial, MINUS_ONE)
                 reservation[0] = consumed + 1
 
-            # y(j) is read; x(j) = y(j) r(j) goes back into the row
+            # y(j) is read; x(j) = y(j) r(j) goes back into the row. In the forward sweep a row
+            # whose word came with the last read, and that no operation has written since, needs
+            # no read of its own. The back sweep's few such rows are left out.
             diagonal = column["start"] + column["diag"]
+            paired = False
+            if latency.pair_reads and forward and self.last_read is not None:
+                last_row, last_cycle = self.last_read
+                paired = last_row == row ^ 1 and self.last_write.get(row, -NEVER) < last_cycle
             if forward:
-                issue = self.issue(self.row_ready(row), early=True, multiplier=True)
+                issue = self.issue(self.row_ready(row), early=True, multiplier=True, paired=paired)
                 multiplier = unit.buffer[row]
-                ready = issue + latency.read_result
+                ready = issue + latency.read_result - latency.late_multiplier
             else:
-                issue = self.issue(self.row_ready(row), row, early=True, multiplier=True)
+                issue = self.issue(self.row_ready(row), row, early=True, multiplier=True, paired=paired)
                 multiplier = fp32.multiply(unit.buffer[row], unit.values[diagonal])
                 unit.buffer[row] = multiplier
-                ready = issue + latency.scaled_result
-                self.x_ready[index] = ready
+                ready = issue + latency.scaled_result - latency.late_multiplier
+                self.x_ready[index] = issue + latency.scaled_result
+            if not paired:
+                self.last_read = (row, issue)
 
             entries = unit.entry_range(column)
             targets = entries[column["diag"] + 1:] if forward else list(reversed(entries[:column["diag"]]))

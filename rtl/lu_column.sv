@@ -141,6 +141,18 @@ module lu_column
   logic [31:0] walk_op_b;
   logic [31:0] walk_op_c;
   logic [1:0] walk_op_tag;
+  logic walk_op_late;
+  logic late_valid;
+  logic [31:0] late_value;
+  logic late_taken;
+  logic return_soon;
+  logic pair_lock;
+  logic [7:0] pair_lock_row;
+  logic pair_valid;
+  logic [7:0] pair_row;
+  logic pair_capture;
+  logic pair_ready;
+  logic [31:0] pair_value;
   logic inject_valid;
   logic [5:0] inject_word;
   logic [63:0] inject_data;
@@ -164,6 +176,18 @@ module lu_column
     .op_b      (op_b),
     .op_c      (op_c),
     .op_tag    (op_tag),
+    .op_late   (walk_op_valid && walk_op_late),
+    .late_valid (late_valid),
+    .late_value (late_value),
+    .late_taken (late_taken),
+    .return_soon (return_soon),
+    .pair_lock (pair_lock),
+    .pair_lock_row (pair_lock_row),
+    .pair_valid (pair_valid),
+    .pair_row  (pair_row),
+    .pair_capture (pair_capture),
+    .pair_ready (pair_ready),
+    .pair_value (pair_value),
     .res_valid (res_valid),
     .res_data  (res_data),
     .res_tag   (res_tag),
@@ -468,6 +492,18 @@ module lu_column
     .op_b            (walk_op_b),
     .op_c            (walk_op_c),
     .op_tag          (walk_op_tag),
+    .op_late         (walk_op_late),
+    .late_valid      (late_valid),
+    .late_value      (late_value),
+    .late_taken      (late_taken),
+    .return_soon     (return_soon),
+    .pair_lock       (pair_lock),
+    .pair_lock_row   (pair_lock_row),
+    .pair_valid      (pair_valid),
+    .pair_row        (pair_row),
+    .pair_capture    (pair_capture),
+    .pair_ready    (pair_ready),
+    .pair_value      (pair_value),
     .res_valid       (res_valid),
     .res_data        (res_data),
     .res_tag         (res_tag),

@@ -11,6 +11,18 @@ module lu_msub_pipe
   input  logic [31:0] op_b,
   input  logic [31:0] op_c,
   input  logic [1:0]  op_tag,
+  input  logic        op_late,
+  input  logic        late_valid,
+  input  logic [31:0] late_value,
+  output logic        late_taken,
+  output logic        return_soon,
+  input  logic        pair_lock,
+  input  logic [7:0]  pair_lock_row,
+  output logic        pair_valid,
+  output logic [7:0]  pair_row,
+  output logic        pair_capture,
+  output logic        pair_ready,
+  output logic [31:0] pair_value,
   output logic        res_valid,
   output logic [31:0] res_data,
   output logic [1:0]  res_tag,
@@ -34,6 +46,7 @@ module lu_msub_pipe
     logic loads_c;                        // base value is op_c
     logic word_write;                     // both rows of a word from op_b and op_c, at issue
     logic word_read;                      // both rows of a word, on res_word
+    logic late;                           // the multiplier comes on late_value, after the op
   } flags_t;
 
   // DECODE
@@ -46,6 +59,7 @@ module lu_msub_pipe
   assign op_flags.loads_c = op_kind == OP_WRITE;
   assign op_flags.word_write = op_kind == OP_WORD_WRITE;
   assign op_flags.word_read = op_kind == OP_WORD_READ;
+  assign op_flags.late = op_late;
 
   // SKID REGISTER
   // op_ready comes straight from a flop. An op that arrives while the issue
@@ -128,7 +142,44 @@ module lu_msub_pipe
   assign word_stall = issue_flags.word_write & (word_busy | write_enable)
                       | issue_flags.word_read & (word_busy | word_hit[5] | srv_valid);
 
-  assign issue_go = issue_valid & ~hazard & ~(issue_flags.uses_old & srv_valid) & ~word_stall;
+  // LATE MULTIPLIER
+  // A late op waits in the issue stage for its multiplier, which the walker sends once. It is
+  // kept here if it comes before the op reaches the issue stage.
+  logic late_held;
+  logic [31:0] late_hold;
+  logic late_wait;
+  logic [31:0] multiplier_in;
+
+  assign late_wait = issue_flags.late & ~late_held & ~late_valid;
+  assign late_taken = issue_go & issue_flags.late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_held <= 1'b0;
+    end else if (late_taken) begin
+      late_held <= 1'b0;
+    end else if (late_valid) begin
+      late_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_valid) begin
+      late_hold <= late_value;
+    end
+  end
+
+  always_comb begin
+    if (!issue_flags.late) begin
+      multiplier_in = issue_b;
+    end else if (late_held) begin
+      multiplier_in = late_hold;
+    end else begin
+      multiplier_in = late_value;
+    end
+  end
+
+  assign issue_go = issue_valid & ~hazard & ~(issue_flags.uses_old & srv_valid) & ~word_stall & ~late_wait;
   assign issue_free = ~issue_valid | issue_go;
 
   always_ff @(posedge clk) begin
@@ -164,7 +215,7 @@ module lu_msub_pipe
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (issue_go),
-    .in_a        (issue_b),
+    .in_a        (multiplier_in),
     .in_b        (issue_c),
     .out_valid   (),
     .out_product (product)
@@ -272,6 +323,123 @@ module lu_msub_pipe
     end
   end
 
+  // PAIR ROWS
+  // A returning read of one row also brings the other row of its word. The latest such value
+  // is kept with its row and follows every later write to the row. When the walker takes a
+  // row as a multiplier without a read, a second register takes that row from the latest one,
+  // or from its read if that is still on its way, and follows it until no writer of the row
+  // is left in front of the write stage. A word write or a put drops a row, because neither
+  // passes the write stage.
+  logic [31:0] pair_other;
+  logic [7:0] pair_next;
+  logic [31:0] pair_kept;
+  logic [31:0] pair_fresh;                // the other row of the read, with the writes it missed
+  logic pair_stale;
+  logic pair_lost;
+  logic [31:0] pair_value_latest;
+  logic put_last_valid;
+  logic [7:0] put_last_row;
+  logic held_valid;
+  logic [31:0] held_kept;
+  logic held_catch;
+  logic held_copy;
+  logic held_lost;
+  logic [5:0] held_hit;
+
+  assign pair_capture = read_stage_valid & read_stage_flags.returns & read_stage_flags.uses_old;
+  assign pair_next = read_stage_addr ^ 8'd1;
+  assign pair_other = read_stage_addr[0] ? read_word[31:0] : read_word[63:32];
+
+  always_comb begin
+    if (write_enable & write_stage_addr == pair_next) begin
+      pair_fresh = write_stage_result;
+    end else if (echo_valid & echo_addr == pair_next) begin
+      pair_fresh = echo_value;
+    end else begin
+      pair_fresh = pair_other;
+    end
+  end
+
+  // A put in the cycle of the read is missed by it.
+  assign pair_stale = issue_go & issue_flags.word_write & issue_addr[7:1] == pair_next[7:1]
+                      | put_go & put_row == pair_next
+                      | put_last_valid & put_last_row == pair_next;
+  assign pair_lost = issue_go & issue_flags.word_write & issue_addr[7:1] == pair_row[7:1]
+                     | put_go & put_row == pair_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      put_last_valid <= 1'b0;
+    end else begin
+      put_last_valid <= put_go;
+      if (pair_capture) begin
+        pair_valid <= ~pair_stale;
+      end else if (pair_lost) begin
+        pair_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    put_last_row <= put_row;
+    if (pair_capture) begin
+      pair_row <= pair_next;
+      pair_kept <= pair_fresh;
+    end else if (write_enable & write_stage_addr == pair_row) begin
+      pair_kept <= write_stage_result;
+    end
+  end
+
+  assign pair_value_latest = write_enable & write_stage_addr == pair_row ? write_stage_result : pair_kept;
+
+  // Held row
+  assign held_catch = pair_lock & ~held_valid & pair_capture & pair_next == pair_lock_row & ~pair_stale;
+  assign held_copy = pair_lock & ~held_valid & pair_valid & pair_row == pair_lock_row & ~pair_lost;
+  assign held_lost = issue_go & issue_flags.word_write & issue_addr[7:1] == pair_lock_row[7:1]
+                     | put_go & put_row == pair_lock_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (!pair_lock || held_lost) begin
+      held_valid <= 1'b0;
+    end else if (held_catch || held_copy) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_catch) begin
+      held_kept <= pair_fresh;
+    end else if (held_copy) begin
+      held_kept <= pair_value_latest;
+    end else if (write_enable & write_stage_addr == pair_lock_row) begin
+      held_kept <= write_stage_result;
+    end
+  end
+
+  // Ready in the cycle after no writer of the row is left in front of the write stage, so
+  // that the held value then has every write and the ready flag comes from a register.
+  assign held_hit[0] = op_valid & op_flags.writes & op_addr == pair_lock_row;
+  assign held_hit[1] = skid_valid & skid_flags.writes & skid_addr == pair_lock_row;
+  assign held_hit[2] = issue_valid & issue_flags.writes & issue_addr == pair_lock_row;
+  assign held_hit[3] = read_stage_valid & read_stage_flags.writes & read_stage_addr == pair_lock_row;
+  assign held_hit[4] = wait_stage_valid & wait_stage_flags.writes & wait_stage_addr == pair_lock_row;
+  assign held_hit[5] = align_stage_valid & align_stage_flags.writes & align_stage_addr == pair_lock_row
+                       | add_stage_valid & add_stage_flags.writes & add_stage_addr == pair_lock_row
+                       | round_stage_valid & round_stage_flags.writes & round_stage_addr == pair_lock_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_ready <= 1'b0;
+    end else begin
+      pair_ready <= pair_lock & (held_valid | held_catch | held_copy) & ~held_lost & held_hit == 6'd0;
+    end
+  end
+
+  assign pair_value = held_kept;
+
   // WAIT STAGE
   logic wait_hit_write;
   logic [31:0] align_stage_base;
@@ -357,6 +525,9 @@ module lu_msub_pipe
 
   // RESULTS
   assign res_valid = write_stage_valid & write_stage_flags.returns;
+  assign return_soon = align_stage_valid & align_stage_flags.returns
+                       | add_stage_valid & add_stage_flags.returns
+                       | round_stage_valid & round_stage_flags.returns;
   assign res_data = write_stage_result;
   assign res_tag = write_stage_tag;
 

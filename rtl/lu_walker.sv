@@ -58,6 +58,18 @@ module lu_walker
   output logic [31:0] op_b,
   output logic [31:0] op_c,
   output logic [1:0]  op_tag,
+  output logic        op_late,
+  output logic        late_valid,
+  output logic [31:0] late_value,
+  input  logic        late_taken,
+  input  logic        return_soon,
+  output logic        pair_lock,
+  output logic [7:0]  pair_lock_row,
+  input  logic        pair_valid,
+  input  logic [7:0]  pair_row,
+  input  logic        pair_capture,
+  input  logic        pair_ready,
+  input  logic [31:0] pair_value,
   input  logic        res_valid,
   input  logic [31:0] res_data,
   input  logic [1:0]  res_tag,
@@ -1473,6 +1485,8 @@ module lu_walker
   logic [PRE_INDEX:0] pre_write;
   logic [PRE_INDEX:0] pre_head;
   logic pre_room;
+  logic pair_pending;                     // a pair entry waits for its value
+  logic pair_hit;                         // the stream job's multiplier can come from a pair row
   logic pre_result;
   logic [PRE_DEPTH-1:0] pre_has;          // the entry holds its multiplier (x(j) in the back sweep)
   logic pre_ready;
@@ -1480,9 +1494,10 @@ module lu_walker
   logic hoist_ok;
 
   // An entry stays taken until its x(j) is in the buffer, so the op issuer may run ahead of
-  // the puts.
+  // the puts. In the back sweep no entry is taken behind a pair entry that waits, because
+  // scalings go in entry order.
   assign pre_room = pre_tail - pre_head != (PRE_INDEX+1)'(PRE_DEPTH)
-                    && !(back && pre_tail - pre_write == (PRE_INDEX+1)'(PRE_DEPTH));
+                    && !(back && (pre_tail - pre_write == (PRE_INDEX+1)'(PRE_DEPTH) || pair_pending));
   assign pre_result = res_valid && res_tag == TAG_PRE;
   assign pre_ready = pre_head != pre_tail && pre_has[pre_head[PRE_INDEX-1:0]];
 
@@ -1491,7 +1506,7 @@ module lu_walker
   // they arrive, so nothing passes a remote job.
   assign hoist_free = (taken ? entry_outstanding == '0 : earlier_outstanding == '0) && remote_passed == '0 && !row_busy;
   assign hoist_ok = hoist_free && pre_room && lead_ok;
-  assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && (!op_valid || op_ready);
+  assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && !pair_hit && (!op_valid || op_ready);
 
   // FUSED MULTIPLIER READ
   // When the last earlier writer of the stream job's row is the update being loaded, that
@@ -1510,31 +1525,121 @@ module lu_walker
                          && (taken ? entry_outstanding == '0 : earlier_outstanding == '0)
                          && remote_passed == (JOB_INDEX+1)'(1) && !row_busy
                          && pre_room && lead_ok && job_head != job_stream;
-  assign pre_take = pre_issue || fuse_entry || fuse_sum || fuse_response;
+  // PAIR ROW
+  // In a solve, a multiplier whose row shares its buffer word with the latest read comes from
+  // the pipeline's pair registers and takes no operation. The read may still be on its way.
+  // The pipeline holds the row while writers of it still in flight reach it, and the entry is
+  // filled once none is left. One pair entry waits at a time. In the back sweep the value
+  // goes to the scaling, once every earlier entry has gone there, through a register so that
+  // the scaling multiplier keeps registers in front of it.
+  logic pair_take;
+  logic pair_fill;
+  logic [PRE_INDEX:0] pair_entry;
+  logic [7:0] read_row;                   // row of the last read through the pipeline
+  logic read_seen;                        // read_row is from this sweep
+  logic pair_seen;                        // the pipeline's latest pair row is from this sweep
+  logic [PRE_DEPTH-1:0] pre_pair;         // the entry takes its multiplier from the pair register
+
+  assign pair_hit = !refactor && stream_job.kind == JOB_SOLVE && !pair_pending
+                    && (!back || pre_fill == pre_tail || pre_fill + 1'b1 == pre_tail && return_soon)
+                    && (pair_seen && pair_valid && pair_row == stream_job.row && !pair_capture
+                        || read_seen && read_row == (stream_job.row ^ 8'd1));
+  // A fused read needs a writer of the row at the entry head, which hoist_ok rules out.
+  assign pair_take = (phase == ST_PRE || fetch_pre) && hoist_ok && pair_hit;
+  assign pair_fill = pair_pending && pair_ready && !pre_result && (!back || pre_fill == pair_entry);
+  assign pair_lock = pair_pending;
+
+  // Rows kept from an earlier sweep are left alone. In the forward sweep the injection words may
+  // still be on their way to the buffer when the first column starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      pair_pending <= 1'b0;
+      read_seen <= 1'b0;
+      pair_seen <= 1'b0;
+    end else begin
+      if (pair_take) begin
+        pair_pending <= 1'b1;
+      end else if (pair_fill) begin
+        pair_pending <= 1'b0;
+      end
+      if (pre_take && !pair_take) begin
+        read_seen <= 1'b1;
+      end
+      if (pair_capture) begin
+        pair_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_take) begin
+      pair_entry <= pre_tail;
+      pair_lock_row <= stream_job.row;
+    end
+    if (pre_take && !pair_take) begin
+      read_row <= stream_job.row;
+    end
+  end
+
+  assign pre_take = pre_issue || fuse_entry || fuse_sum || fuse_response || pair_take;
 
   // x(j) goes into its row through the pipeline's put port, off the op stream.
   assign put_valid = back && pre_write != pre_product;
   assign put_row = pre_row[pre_write[PRE_INDEX-1:0]];
   assign put_value = pre_value[pre_write[PRE_INDEX-1:0]];
 
-  assign scale_valid = back && pre_result;
-  assign scale_a = res_data;
+  logic pair_scale;
+  logic [31:0] pair_scale_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_scale <= 1'b0;
+    end else begin
+      pair_scale <= back && pair_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_fill) begin
+      pair_scale_value <= pair_value;
+    end
+  end
+
+  assign scale_valid = back && (pre_result || pair_scale);
+  assign scale_a = pair_scale ? pair_scale_value : res_data;
   assign scale_b = diagonal_front;
 
   // Multipliers in: read results, or x(j) in the back sweep
   logic pre_in_valid;
   logic [PRE_INDEX:0] pre_in_entry;
-  logic [PRE_INDEX-1:0] pre_in_slot;
   logic [31:0] pre_in;
   logic pre_arriving;
 
+  logic fill_valid;
+  logic [PRE_INDEX-1:0] fill_slot;
+  logic [31:0] fill_value;
+  logic [PRE_INDEX:0] fill_after;         // pre_fill past this cycle's read result
+  logic fill_skip;
+
   assign pre_in_valid = back ? scale_done : pre_result;
   assign pre_in_entry = back ? pre_product : pre_fill;
-  assign pre_in_slot = pre_in_entry[PRE_INDEX-1:0];
   assign pre_in = back ? scale_result : res_data;
 
+  // A pair fill takes a cycle without a read result.
+  logic pair_direct;
+
+  assign pair_direct = pair_fill && !back;
+  assign fill_valid = pre_in_valid || pair_direct;
+  assign fill_slot = pair_direct ? pair_entry[PRE_INDEX-1:0] : pre_in_entry[PRE_INDEX-1:0];
+  assign fill_value = pair_direct ? pair_value : pre_in;
+
   // The head entry's multiplier goes to the op issuer in the cycle it arrives.
-  assign pre_arriving = pre_in_valid && pre_in_entry == pre_head;
+  assign pre_arriving = pre_in_valid && pre_in_entry == pre_head || pair_direct && pair_entry == pre_head;
+
+  // In the forward sweep read results skip pair entries, which are never next to each other.
+  // In the back sweep pair entries are counted in order with the read results.
+  assign fill_after = pre_fill + (PRE_INDEX+1)'(pre_result || back && pair_fill);
+  assign fill_skip = !back && (fill_after != pre_tail && pre_pair[fill_after[PRE_INDEX-1:0]] || pair_take && fill_after == pre_tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n || seq_start) begin
@@ -1547,9 +1652,7 @@ module lu_walker
       if (pre_take) begin
         pre_tail <= pre_tail + 1'b1;
       end
-      if (pre_result) begin
-        pre_fill <= pre_fill + 1'b1;
-      end
+      pre_fill <= fill_after + (PRE_INDEX+1)'(fill_skip);
       if (scale_done) begin
         pre_product <= pre_product + 1'b1;
       end
@@ -1571,7 +1674,7 @@ module lu_walker
     logic [31:0] value;
 
     assign issued_here = pre_take && pre_tail[PRE_INDEX-1:0] == PRE_INDEX'(i);
-    assign filled_here = pre_in_valid && pre_in_slot == PRE_INDEX'(i);
+    assign filled_here = fill_valid && fill_slot == PRE_INDEX'(i);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1604,7 +1707,11 @@ module lu_walker
     end
 
     always_ff @(posedge value_clk) begin
-      value <= pre_in;
+      value <= fill_value;
+    end
+
+    always_ff @(posedge row_clk) begin
+      pre_pair[i] <= pair_take;
     end
 
     assign pre_row[i] = row;
@@ -1650,9 +1757,56 @@ module lu_walker
                             : !job_fetched || pre_ready || pre_arriving || back && job.count == 8'd0 && pre_head != pre_tail;
   assign in_body = job_valid && multiplier_ready;
 
+  // LATE MULTIPLIER
+  // In a solve the first operation of a column may go out while its multiplier is at most
+  // three cycles away: y(j) in the last three stages of the pipeline, or x(j) in the scaling
+  // multiplier. The pipeline holds the operation in its issue stage and takes the multiplier
+  // as it arrives, which saves the op register and the issue register on the step from one
+  // column to the next. One late operation is outstanding at a time.
+  logic late_pending;                     // a late op is loaded and the pipeline has not issued it
+  logic late_waiting;                     // its multiplier has not come yet
+  logic [PRE_INDEX:0] late_entry;
+  logic [PRE_INDEX:0] late_lead;          // read results returned ahead of the head entry
+  logic late_body;
+  logic late_load;
+
+  assign late_lead = pre_fill - pre_head;
+  // Results return in order, so the head's read is the oldest returning operation once every
+  // earlier read result is in.
+  assign late_body = job_valid && job.kind == JOB_SOLVE && !late_pending
+                     && (back ? late_lead != '0 && !late_lead[PRE_INDEX] || pre_result && pre_fill == pre_head
+                              : pre_fill == pre_head && pre_head != pre_tail && return_soon);
+  assign late_load = entry_take && !in_body;
+  assign late_valid = pre_in_valid && late_waiting && pre_in_entry == late_entry;
+  assign late_value = pre_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      late_pending <= 1'b0;
+      late_waiting <= 1'b0;
+    end else begin
+      if (late_load) begin
+        late_pending <= 1'b1;
+      end else if (late_taken) begin
+        late_pending <= 1'b0;
+      end
+      if (late_load) begin
+        late_waiting <= 1'b1;
+      end else if (late_valid) begin
+        late_waiting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_load) begin
+      late_entry <= pre_head;
+    end
+  end
+
   always_comb begin
     if (job_fetched) begin
-      multiplier = pre_arriving ? pre_in : pre_value[pre_head[PRE_INDEX-1:0]];
+      multiplier = pre_arriving ? fill_value : pre_value[pre_head[PRE_INDEX-1:0]];
     end else if (job.pre == PRE_CACHE) begin
       multiplier = cache[job.value[2:0]];
     end else begin
@@ -1670,7 +1824,7 @@ module lu_walker
   always_comb begin
     entry_take = 1'b0;
     response_take = 1'b0;
-    if (in_body && body_local && job_remaining != 8'd0 && entry_count != '0) begin
+    if ((in_body || late_body) && body_local && job_remaining != 8'd0 && entry_count != '0) begin
       case (job.kind)
         JOB_UPDATE: entry_take = entry_zero || issuer_free;
         JOB_STAGE: entry_take = issuer_free && stage_ready;
@@ -1686,7 +1840,8 @@ module lu_walker
   assign q_ready = response_take || sums_take;
   assign remote_next = response_take && in_body && q_last && q_full;
   assign remote_done = response_take && in_body && q_last && !q_full;
-  assign body_end = in_body && (body_local && (job_remaining == 8'd0 || entry_take && job_remaining == 8'd1) || remote_done);
+  assign body_end = in_body && (body_local && job_remaining == 8'd0 || remote_done)
+                    || (in_body || late_body) && body_local && entry_take && job_remaining == 8'd1;
   assign job_pop = body_end;
   assign pre_pop = body_end && job_fetched;
 
@@ -1769,6 +1924,7 @@ module lu_walker
     op_b <= load_b;
     op_c <= load_c;
     op_tag <= load_tag;
+    op_late <= late_load;
   end
 
   // Staging entries leave with their buffer read
@@ -1792,16 +1948,50 @@ module lu_walker
   end
 
   // READ-OUT
-  // Each voltage word is one word read of the buffer and one credit, during the back sweep.
-  // The words go from the top down, each once x(j) of both its rows has been put, because the
-  // columns run downwards and no later column writes those rows. Rows above the last column
-  // hold padding and go at once. A word read goes ahead of the column operations, so that
-  // the output keeps pace with the sweep.
+  // Each voltage word takes one credit, during the back sweep. The words go from the top down,
+  // because the columns run downwards and no later column writes those rows. When x(2r+1) and
+  // x(2r) of the next word leave the scaling one after the other, they are caught there and
+  // the word goes out without the buffer. Otherwise the word is read from the buffer once both
+  // rows have been put. Rows above the last column hold padding and go at once. A word read
+  // goes ahead of the column operations, so that the output keeps pace with the sweep.
   logic [6:0] words_sent;
+  logic [7:0] scaled_row;
+  logic high_caught;                      // the last scaling was x(2r+1) of the next word
+  logic word_caught;                      // both rows of the next word are caught
+  logic [31:0] x_last;                    // the last two results of the scaling
+  logic [31:0] x_before;
+  logic word_direct;
 
   assign word_index = ~words_issued[5:0];
   assign word_load = back && words_issued != 7'd64 && credits != 7'd0 && {1'b0, word_index, 1'b0} >= x_floor
-                     && op_free && !sums_load && !pre_issue;
+                     && !word_caught && op_free && !sums_load && !pre_issue;
+
+  // A caught word waits for the word reads before it, which leave through the pipeline.
+  assign scaled_row = pre_row[pre_product[PRE_INDEX-1:0]];
+  assign word_direct = word_caught && credits != 7'd0 && words_sent == words_issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      high_caught <= 1'b0;
+      word_caught <= 1'b0;
+    end else begin
+      if (scale_done) begin
+        high_caught <= back && scaled_row == {1'b0, word_index, 1'b1};
+      end
+      if (word_direct) begin
+        word_caught <= 1'b0;
+      end else if (scale_done && high_caught && scaled_row == {1'b0, word_index, 1'b0}) begin
+        word_caught <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_done && !word_caught) begin
+      x_last <= scale_result;
+      x_before <= x_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (seq_start) begin
@@ -1819,10 +2009,10 @@ module lu_walker
       words_issued <= 7'd0;
       credits <= credits + 7'(volt_out_credit);
     end else begin
-      if (word_load) begin
+      if (word_load || word_direct) begin
         words_issued <= words_issued + 7'd1;
       end
-      credits <= credits + 7'(volt_out_credit) - 7'(word_load);
+      credits <= credits + 7'(volt_out_credit) - 7'(word_load || word_direct);
     end
   end
 
@@ -1831,8 +2021,8 @@ module lu_walker
       words_sent <= 7'd0;
       volt_out_valid <= 1'b0;
     end else begin
-      volt_out_valid <= res_word_valid;
-      if (res_word_valid) begin
+      volt_out_valid <= res_word_valid || word_direct;
+      if (res_word_valid || word_direct) begin
         words_sent <= words_sent + 7'd1;
       end
     end
@@ -1841,6 +2031,8 @@ module lu_walker
   always_ff @(posedge clk) begin
     if (res_word_valid) begin
       volt_out_data <= res_word;
+    end else if (word_direct) begin
+      volt_out_data <= {x_before, x_last};
     end
   end
 

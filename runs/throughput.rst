@@ -553,3 +553,161 @@ frame allows 44, and from row 113 down its op issuer is busy in every cycle (86 
 multiplier reads and 10 word reads in a window of 120 cycles). Voltage words built from x(2r+1)
 and x(2r) as they leave the scaling, in place of a buffer word read, would free about 10 of
 those slots; multiplier reads off the issue slot remain the larger step.
+
+Late multipliers, pair rows and words from the scaling (run B7)
+----------------------------------------------------------------
+
+The solve drops from 1,877 to 1,797 cycles and meets its target of 1,800. The refactorization
+is unchanged at 6,753 cycles. The bench's workload run, before and after:
+
+.. code-block:: text
+
+   worst solve 1877 cycles (target 1800), worst refactorization 6753 cycles (target 7200)
+   worst solve 1797 cycles (target 1800), worst refactorization 6753 cycles (target 7200)
+
+Cause
+~~~~~
+
+We logged every operation the walkers loaded, every pipeline write, put, scaling result and
+voltage word with a monitor bound to ``lu_column`` (kept out of the repository). Unit 0 issued
+118 multiplier reads of their own in the forward sweep and 116 in the back sweep, against 10 and
+12 that rode on an update. The rows of those reads were written long before.
+Between the last write of a row and its read the pipeline wrote 10 to 87 other rows, and the
+last write happened 4 to more than 40 columns ahead of the row's own column. A small store of
+recently written rows would catch few of them, so we did not build one. Two other things
+stood out:
+
+- In the forward sweep unit 7, the last to get its injection words, issued from cycle 520 to
+  800 in every cycle, and about 40% of its operations were multiplier reads. About half of all
+  multiplier reads were of a row whose buffer word an earlier read had already brought, with
+  no write to the row in between.
+- In the back sweep unit 0 took 149 cycles for x(127) down to x(112), and the frame waited for
+  it. Every column there waits for the x of the one above. The column's first update went out
+  only when x(j) had arrived, and then passed the op register and the pipeline's issue
+  register before it reached the multiplier. The voltage words waited for the puts, which in
+  turn waited for cycles without a pipeline write.
+
+Fix
+~~~
+
+- A column's first operation in a solve may go out before its multiplier (``op_late``). In the
+  back sweep it goes once y(j) is in the scaling multiplier, in the forward sweep once the
+  read of y(j) is the oldest returning operation and is in the last three pipeline stages. The
+  pipeline holds it in the issue stage and takes the multiplier straight from the scaling or
+  the write stage (``late_value``), or from a holding register if it came earlier. The step
+  from one column to the next drops by two cycles.
+- Every returning read that uses the buffer also brings the other row of its word. The
+  pipeline keeps the latest such row, and its value follows every later write to the row. When
+  the stream job's row is that row, or the other row of the walker's latest read, the walker
+  takes the multiplier without an operation. A second register in the pipeline holds the row
+  for it until no writer of the row is left in front of the write stage. In the back sweep the
+  value must reach the scaling in entry order, so the walker takes a pair row there only when
+  the read before it has returned or is in the last three stages, and stops taking multipliers
+  until the value has gone.
+- x(2r + 1) and x(2r) are caught as they leave the scaling, and when word r is the next to
+  send the walker sends it from them, without a word read. Other words are still read from
+  the buffer.
+
+=================================================  ============  ===============
+step                                               solve cycles  refactor cycles
+=================================================  ============  ===============
+B6                                                 1,877         6,753
+late first operation, back sweep                   1,875         6,753
+voltage words caught at the scaling                1,861         6,753
+late first operation, forward sweep                1,848         6,753
+pair row of the latest read, forward sweep         1,814         6,753
+held pair register                                 1,804         6,753
+back-sweep pair rows, read before returned         1,802         6,753
+or read before in the last three stages (B7)       1,797         6,753
+=================================================  ============  ===============
+
+In the forward sweep unit 7 now issues 70 multiplier reads against 120 and takes 50 multipliers
+from pair rows, and the forward sweep takes 966 cycles against 1,023 from its ``seq_start``. The
+back sweep, read-out included, takes 828 against 851. Unit 0 sends its top 21 words from the
+scaling and 43 by word reads, which come later when the frame holds it back. In the back sweep
+the pair rows serve only 4 to 11 multipliers a unit.
+
+We tried and dropped these:
+
+- Pair rows in the back sweep with no condition on the read before, where the walker stops
+  taking multipliers until the value has reached the scaling: 1,900 cycles (back sweep 924).
+  The stream reader then waits about seven cycles behind each pair row.
+- Pair rows taken only once the read that brings the row has reached the register: 1,847
+  cycles, because that read usually reaches it after the stream reader has passed the job.
+- In the cycle model only, partial sums of the back sweep applied at the start of their segment
+  before the local updates, so that the last local update carries the read: 1,849 against
+  1,850 cycles. It would change the reference order, so it was not built.
+
+``lu_column`` synthesizes to 51,788 cells (10,024.0 um2) against 50,127 (9,812.9 um2) in run
+B6, and the walker to 17,630 cells against 16,651. The rest of the growth is in the pipeline,
+which gains the two pair registers with their row comparators and the holding register of the
+late multiplier. The placed partition (``make place-lu_column``, 4 threads) gives:
+
+.. code-block:: text
+
+   cells 49358 (taps 2718 and macros 6 not counted)
+   cell area 7119 um2
+   LVT 11982, RVT 27369, SLVT 10007 (20.3%)
+   setup at SS: WNS -1.1 ps, TNS -2.2 ps
+
+       -1.1 ps  u_factor_store/g_bank[2].u_sram/u_ram/rd_out[17] -> xbar_rsp_out_data[28]
+       22.8 ps  unit[1]$_DFF_P_/QN -> u_remote_queue/q_value[31]$_DFFE_PP_/D
+
+The worst path is still the factor SRAM through the bank multiplexer to the port (-2.5 ps with
+run B6's netlist). The worst path between registers is the one into the remote-read queue
+(review finding V6), from the unit number through the walker's response check, at +22.8 ps. The
+late operation enters the op issuer beside ``multiplier_ready``, not through it, and the only new
+term in ``multiplier_ready`` is the pair fill, which comes from registers (``pair_ready`` is one
+in the pipeline). A placement of the same RTL before the last two flags (``read_seen`` and
+``pair_seen``) were added gave WNS -2.7 ps and TNS -7.7 ps, with -0.4 ps on that queue path
+(26 cells) and +0.3 ps from the U entry reader's count into the factor store's address register,
+so the queue path moves by some 20 ps between placements of nearly the same netlist.
+
+Still open
+~~~~~~~~~~
+
+The solve meets its target by 3 cycles only, so any later change to the walker, the pipeline or
+the host numbering needs the workload run again.
+
+- The forward sweep still ends with unit 5's separator columns, whose partial sums go into each
+  row one after the other, three cycles apart, and each barrier costs about 14 cycles before the
+  first partial-sum request of the next level goes out. Asking for the diagonal and the
+  partial-sum sources of a level's first column before its barrier opens would need the
+  barrier report of the walker to change.
+- In the back sweep unit 0's top rows still chain at 9 to 12 cycles a column, and the stream
+  reader holds the next column's partial sums back behind the entries of a long column (column
+  126 of unit 0 by about 9 cycles).
+- Pair rows serve few multipliers in the back sweep, because the value must reach the scaling
+  in entry order. Scaling out of order would need the diagonal of each entry, and not only the
+  head's, in front of the scaling multiplier.
+- The cycle model gives 1,744 cycles against the bench's 1,797. It leaves out the stream
+  reader's wait for long columns and the conditions on pair rows.
+
+The workload run of the top bench now fails when a figure misses its target at stream rate.
+Before that check, three mutants in the new logic survived the partition's mutant run, and each
+only cost cycles: ``return_soon`` forced high (1,904 cycles), a negation in ``pair_hit`` forced
+high (with ``!back`` forced high the workload takes 1,899) and ``held_catch``'s row compare
+stuck at 0 (1,800 cycles). With the check the workload run of the first two fails, and the last
+stays within the target. We saw the check fail on the first of them (``BENCH FAIL workload``,
+worst solve 1,904 cycles).
+
+Both benches pass with all their runs, and so do ``check-remote-latency`` (8 cycles),
+``check-xcheck`` and ``check-vectors``. Icarus again needed a declaration moved ahead of its
+first use (``pair_hit``). Coverage and mutants:
+
+=============  ==============  ================  ==============  ==================
+level          lines covered   branches covered  mutants caught  control mutants
+=============  ==============  ================  ==============  ==================
+``lu_column``  99.4%           98.3%             28 of 30        18 of 20
+``dabola_lu``  99.4%           98.2%             26 of 30        15 of 20
+=============  ==============  ================  ==============  ==================
+
+The partition's control survivor in new logic is ``held_catch``'s row compare stuck at 0. The
+held register then takes the row from the latest one a cycle later, which costs 3 cycles on the
+workload (1,800) and changes nothing else, so the partition's control score is one below run
+B6's. The top's control survivor in new logic holds ``read_seen`` set from the start of a sweep, so a
+row kept from the previous sweep could be taken as the partner of the first column's row. No
+run reaches a first column whose row pairs with the last read of the sweep before, and no test
+was added for it. The other survivors of the top are those of earlier runs or in logic this
+change did not touch. The top's coverage ran on the final RTL before the bench's target check
+was added. Clock tree, routing and sign-off timing were not rerun.

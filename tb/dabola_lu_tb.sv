@@ -1046,6 +1046,9 @@ module dabola_lu_tb;
   endfunction
 
   // FIGURES
+  localparam longint SOLVE_TARGET = 1800;
+  localparam longint REFACTOR_TARGET = 7200;
+
   task automatic report_figures(bit print_figures);
     longint solve_worst;
     longint refactor_worst;
@@ -1072,14 +1075,22 @@ module dabola_lu_tb;
         if (stop - start > solve_worst) solve_worst = stop - start;
       end
     end
-    $display("  worst solve %0d cycles (target 1800), worst refactorization %0d cycles (target 7200)",
-             solve_worst, refactor_worst);
+    $display("  worst solve %0d cycles (target %0d), worst refactorization %0d cycles (target %0d)",
+             solve_worst, SOLVE_TARGET, refactor_worst, REFACTOR_TARGET);
     $display("  %0d input words, %0d output words, %0d ring frames (%0d status polls), %0d cycles",
              in_accepted, out_received, ring_frames_checked, poll_frames, cycle);
     if (solve_worst == 0 || refactor_worst == 0) fail("a figure was not measured");
     if (print_figures) begin
       $display("FIGURE solve_cycles %0d", solve_worst);
       $display("FIGURE refactor_cycles %0d", refactor_worst);
+
+      // The workload run at stream rate is held to the targets, so that a change that only costs
+      // cycles fails.
+      if (in_gap_percent == 0 && out_stall_percent == 0) begin
+        if (solve_worst > SOLVE_TARGET) fail($sformatf("worst solve %0d cycles, over its target", solve_worst));
+        if (refactor_worst > REFACTOR_TARGET)
+          fail($sformatf("worst refactorization %0d cycles, over its target", refactor_worst));
+      end
     end
   endtask
 

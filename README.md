@@ -11,8 +11,9 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
-the reference model, at both levels. The solve misses its cycle target (1,877 against 1,800 at
-HEAD), so RTL freeze is not declared, and the layouts are of earlier RTL:
+the reference model, at both levels. The solve meets its cycle target in the bench (1,797 against
+1,800 at HEAD), but that RTL has only been placed, so RTL freeze is not declared, and the layouts
+are of earlier RTL:
 
 - The partition, rebuilt in the fifth pass from RTL 3654763 (the read-out of runs B4 and B5,
   before run B6), gives **SIGNOFF PASS** in a full `signoff run` (run 18 in `runs/runs.rst`):
@@ -36,7 +37,7 @@ top's figures and those of the own checks are from the layouts of RTL ae89df3 (r
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +8.1 ps at SS, hold +5.7 ps at FF, +5.2 ps at TT. Top: setup +29.4 ps at SS, hold -13.5 ps at FF (input stream), +6.7 ps at TT. Flat: setup +9.1 ps, hold +19.1 ps at SS and -4.8 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,877 (missed) | bench workload run, HEAD |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run, HEAD |
 | refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run, HEAD |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 627.5 ps (missed) at the top's latest register, 623.9 ps at the partitions' latest flop (taps 360.0 to 398.8 ps, partition tree 225.1 ps), SS late with derate; a top trial with the H-tree spacing rule routed the taps at 300.8 to 317.5 ps | `make check-clock-budget`; `runs/fifth_pass.rst` |
@@ -90,12 +91,9 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- Throughput: 1,877 solve cycles against 1,800 (`runs/throughput.rst`, run B6), so RTL freeze
-  is not declared. What is left sits in unit 0's top rows, where each column waits for the x of
-  the one above; two further attempts (pair rows, an entry fetcher) gained 24 and 3 cycles and
-  did not land. HEAD's RTL (run B6) has not been routed. One placement missed setup by 0.4 ps on a
-  new path into the remote-read queue (review finding V6); on 8 threads it was placed and taken
-  through global route at +2.5 ps, with +21.2 ps on that queue.
+- Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
+  cycles. HEAD's RTL (run B7) has been placed (WNS -1.1 ps on the factor SRAM's path to the
+  port, +22.8 ps on the path into the remote-read queue of review finding V6) but not routed.
 - The top has not been laid out against the fifth pass's partition. Its trial with the H-tree
   spacing rule routed the taps at 300.8 to 317.5 ps against the plan's 290 ps, and missed setup
   by 6.7 ps on scan_out[2], which is timed in func mode across the strip.
