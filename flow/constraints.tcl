@@ -32,10 +32,15 @@ proc read_flow_constraints {} {
 }
 
 # SLACK MARGINS
-# Hold keeps 10 ps for the flat analysis across the hierarchy, which reads a
-# block's inner hold a few ps worse than the block alone.
+# Hold keeps 10 ps after routing for the flat analysis across the hierarchy,
+# which reads a block's inner hold a few ps worse than the block alone. The
+# partition's repair before routing keeps 15 ps: its routed hold came out 4.4
+# to 4.9 ps under the global-route figure in two layouts, and hold buffers
+# added after routing cost it a second detailed route of every net.
 set ::flow_setup_margin 5
+set ::eco_hold_margin 10
 set ::flow_hold_margin 10
+if {$::env(DESIGN_NAME) eq "lu_column"} { set ::flow_hold_margin 15 }
 
 # Hold repair may add buffers up to 40% of the instance count. On the top's
 # first tree it reached the default 20% (RSZ-0060) with misses left, so a stop

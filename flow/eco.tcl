@@ -159,7 +159,7 @@ for {set round 0} {$round < 6} {incr round} {
   # path also holds the launch clock's tree, which is passed over.
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $::flow_hold_margin -sort_by_slack] {
+      -slack_max $::eco_hold_margin -sort_by_slack] {
     lappend pins {*}[[$path_end path] pins]
   }
   set picked [dict create]

@@ -43,7 +43,7 @@ flow_report 9_eco_hold_before
 # are routed again. The top buffers only to ECO_HOLD_MARGIN: its own paths
 # need no allowance for the flat analysis, and 1,070 buffers in the crossbar
 # stations left a route that did not converge.
-set hold_margin $::flow_hold_margin
+set hold_margin $::eco_hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 set placed [dict create]
 foreach inst [$block getInsts] {
