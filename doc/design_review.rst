@@ -4,8 +4,9 @@ Design review
 The plan was reviewed from the requirements and the plan alone, by working concrete cases
 through it. Cases S1 to S5 came later from a second reading of the same kind, V1 to V3 from
 the review of the read-out during the back sweep, V4 to V6 from the review of the shorter
-back-sweep step (run B6), and V7 from the review of the egress's own reset register and its
-output skid register. Each row gives the
+back-sweep step (run B6), V7 from the review of the egress's own reset register and its
+output skid register, and V8 to V10 from the review of the late multipliers, pair rows and
+voltage words taken from the scaling (run B7). Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A finding stays open until its test or run exists and passes.
 
@@ -169,3 +170,21 @@ A finding stays open until its test or run exists and passes.
      - None in the RTL. The bench checks in every cycle that a refused word is offered again with the same data, and that ``out_valid`` is low exactly while the egress is in reset. Run ``output_skid`` refuses every word of a frame once and requires the skid register to fill and drain in turn for the whole frame, runs nine ``out_ready`` patterns, and resets the core with a refused word in the skid register. The bench now drives ``rst_n`` from the falling edge, because a change made by a task at the rising edge reached the block at that edge and the bench's checks one edge later.
      - bench runs output_skid, back_to_back and readout_reset (each of the eight visible faults fails at least one)
      - passes
+   * - V8
+     - No partition run takes a multiplier from a pair row: in ``back_sweep`` every multiplier comes from a read, so the pair registers are checked only through the top's bench. Two mutants in the new logic survive. With ``held_catch``'s row compare stuck at 0, the held register takes the row from the latest pair row one cycle later, which costs 3 cycles on the workload (1,800, within the target). With ``read_seen`` set at the start of a sweep, a forward sweep whose first column shares its buffer word with the back sweep's last multiplier read takes that column as a pair row. The injection words have dropped the pipeline's pair row, no read of the other row follows, and the walker hangs. Neither is a fault of the RTL, which clears ``read_seen`` at ``seq_start``.
+     - medium
+     - None in the RTL. Partition run ``pair_rows`` solves four seeded patterns twice back to back, with most forward multipliers taken from pair rows while the other row's read is still in the pipeline. Column 0 has no L entries and column 1 updates row 0 in the back sweep, so each second solve starts its forward sweep on the other row of the last read. Each sweep is held to its cycle count as built, because a pair row held a cycle late changes no value.
+     - partition bench run pair_rows (the ``held_catch`` mutant ends the first forward sweep in 176 cycles against 174, the ``read_seen`` mutant hangs the second solve's forward sweep)
+     - passes; the top's mutant run keeps the ``read_seen`` survivor, because no run of the top's bench starts a forward sweep on the other row of the last read
+   * - V9
+     - Two terms in the new logic guard cases that no solve reaches, so a fault in them changes no output. ``pair_stale`` drops a row that a put wrote in the cycle before the capture. Puts come only in the back sweep, and a row then put lies above the read row. The other row of an odd row's read lies below it and is put only after its own column, and the other row of an even row's read lies above it and is never a stream row again in the sweep. ``high_caught`` is cleared at ``seq_start``, but a back sweep ends with the scaling of row 0, which clears it, and a forward sweep or a refactorization only clears it further.
+     - low
+     - None. Both terms cost a few gates and keep the rules simple to state.
+     - none: a fault in either term passes every run of both benches
+     - decided: equivalent in every reachable state
+   * - V10
+     - Some paths of the pair rows are reached only through the top's bench, or not at all. ``held_copy``, which takes a pair row that the pipeline caught before the walker asked for it, is reached by the top's runs ``crossbar``, ``one_server`` and ``worst_order``, and the guard that keeps a pair fill out of a cycle with a read result by six of its runs. No partition run reaches either, because the partition bench has no partial sums to hold the stream reader back. The term of ``fill_skip`` that steps the fill pointer over a pair entry taken when every read has returned is reached by no run: without it the next read result is written into the pair entry's slot and the column after it waits for its multiplier.
+     - medium
+     - None in the RTL. A partition pattern with a column of more than 16 L entries, which holds the stream reader in its fetch until the read before has returned, did not give such a pair row either.
+     - bench runs crossbar, one_server and worst_order (``pair_kept`` without its writes), and core_reset, crossbar, one_server, ring_reset, workload and worst_order (a pair fill in a cycle with a read result); ``fill_skip`` without that term passes every run
+     - open: no run takes a pair row after every read has returned

@@ -716,4 +716,12 @@ back_sweep            solves of 40 local columns with integer values, every volt
                       while the column ahead still issues; two solves back to back, then ``rst_n``
                       127 cycles into a back sweep with a scaling in flight, injections from the
                       first cycle after the reset and a solve that matches
+pair_rows             four seeded patterns of 40 columns with entries and reciprocals of +1 or -1,
+                      each solved twice back to back, every voltage word bit for bit: most
+                      forward multipliers are taken from pair rows while the read of the other
+                      row is still in the pipeline; column 0 has no L entries and column 1 updates
+                      row 0, so the back sweep's last multiplier read is of row 0 and the next
+                      forward sweep starts with column 1; each sweep within its cycle budget for
+                      the pattern (forward 174, 179, 186 and 194, back 241, 227, 302 and 246
+                      cycles), so that a pair row that is held a cycle late fails
 ====================  ==============================================================================

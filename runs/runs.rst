@@ -56,4 +56,5 @@ B3   ae89df3   2,435         6,933            throughput.rst
 B4   0749acc   1,945         6,933            throughput.rst
 B5   0749acc   1,909         6,933            throughput.rst
 B6   ec407cf   1,877         6,753            throughput.rst
+B7   3741184   1,797         6,753            throughput.rst
 ===  ========  ============  ===============  =========================

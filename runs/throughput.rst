@@ -707,7 +707,14 @@ held register then takes the row from the latest one a cycle later, which costs 
 workload (1,800) and changes nothing else, so the partition's control score is one below run
 B6's. The top's control survivor in new logic holds ``read_seen`` set from the start of a sweep, so a
 row kept from the previous sweep could be taken as the partner of the first column's row. No
-run reaches a first column whose row pairs with the last read of the sweep before, and no test
-was added for it. The other survivors of the top are those of earlier runs or in logic this
-change did not touch. The top's coverage ran on the final RTL before the bench's target check
-was added. Clock tree, routing and sign-off timing were not rerun.
+run of either bench reached a first column whose row pairs with the last read of the sweep
+before. The other survivors of the top are those of earlier runs or in logic this change did
+not touch. The top's coverage ran on the final RTL before the bench's target check was added.
+
+A review of this change (findings V8 to V10 in the design review) added the partition bench run
+``pair_rows``, whose second solve of each pattern starts its forward sweep on the other row of
+the back sweep's last read. Each of the two survivors above fails it (the forward sweep takes
+176 cycles against its 174, and hangs). The partition's mutant run draws from the same runs, so
+the next partition mutant run should count both as caught; the top's mutant run uses only the
+top bench, where ``read_seen`` stays a survivor. One fault put into the pair fill's skip
+(``fill_skip`` without its ``pair_take`` term) is caught by no run (V10).

@@ -833,7 +833,6 @@ module lu_column_tb;
   endfunction
 
   task automatic solve_structure();
-    int address;
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
       if (j % 3 == 0) reciprocals[j] = -1.0;
       else if (j % 7 == 0) reciprocals[j] = 2.0;
@@ -858,8 +857,12 @@ module lu_column_tb;
       if (j % 2 == 0) add_lower(j, j + 1, -1.0);
       if (j % 5 == 0 && j + 5 < SOLVE_COLUMNS) add_lower(j, j + 5, 1.0);
     end
+    load_solve_structure();
+  endtask
 
-    // entries by column: U rows upwards, the reciprocal, L rows downwards
+  // Entries by column: U rows upwards, the reciprocal, L rows downwards
+  task automatic load_solve_structure();
+    int address;
     address = 0;
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
       int count;
@@ -996,6 +999,75 @@ module lu_column_tb;
     run_solve("solve after a core reset in the back sweep", 4);
   endtask
 
+  // TEST: PAIR_ROWS
+  // Seeded patterns of forty columns in which most multipliers share their buffer word with
+  // the read before, each solved twice back to back. Every L entry and U entry is +1 or -1 and
+  // every reciprocal +1 or -1, so the results stay exact. In every pattern column 0 has no L
+  // entries and column 1 updates row 0 in the back sweep, so the back sweep's last multiplier
+  // read is of row 0 and the next forward sweep starts with column 1, the other row of that
+  // word. Each sweep must also finish within its cycle budget for the pattern, because a pair
+  // row taken a cycle late changes no value.
+  localparam int PAIR_PATTERNS = 4;
+  int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744};
+  int pair_forward_budget[PAIR_PATTERNS] = '{174, 179, 186, 194};
+  int pair_back_budget[PAIR_PATTERNS] = '{241, 227, 302, 246};
+  int pattern_state;
+
+  function automatic int pattern_draw(int range);
+    pattern_state = pattern_state * 1103515245 + 12345;
+    return int'(32'(pattern_state) >> 16) % range;
+  endfunction
+
+  task automatic pair_structure(int seed);
+    pattern_state = seed;
+    for (int j = 0; j < SOLVE_COLUMNS; j++) begin
+      upper_rows[j].delete();
+      upper_values[j].delete();
+      lower_rows[j].delete();
+      lower_values[j].delete();
+      reciprocals[j] = pattern_draw(2) == 0 ? 1.0 : -1.0;
+    end
+    for (int j = 1; j < SOLVE_COLUMNS; j++) begin
+      for (int d = 6; d >= 1; d--) begin
+        if (j - d >= 0 && (j == 1 || pattern_draw(d == 1 || d == 2 ? 3 : 8) == 0))
+          add_upper(j, j - d, pattern_draw(2) == 0 ? 1.0 : -1.0);
+      end
+    end
+    for (int j = 1; j < SOLVE_COLUMNS - 1; j++) begin
+      for (int d = 1; d <= 6; d++) begin
+        if (j + d < SOLVE_COLUMNS && pattern_draw(d == 1 || d == 2 ? 3 : 8) == 0)
+          add_lower(j, j + d, pattern_draw(2) == 0 ? 1.0 : -1.0);
+      end
+      if (j == 1 && lower_rows[1].size() == 0) add_lower(1, 2, 1.0);
+    end
+    load_solve_structure();
+  endtask
+
+  task automatic test_pair_rows();
+    for (int p = 0; p < PAIR_PATTERNS; p++) begin
+      pair_structure(pair_seeds[p]);
+      for (int n = 0; n < 2; n++) begin
+        int forward_cycles;
+        int back_cycles;
+        string what;
+        what = $sformatf("pattern %0d, solve %0d", pair_seeds[p], n + 1);
+        solve_expected(p + n);
+        send_injections();
+        start_sweep(MODE_FORWARD);
+        finish_sweep({what, ", forward sweep"}, BARRIER_ALL_DONE, forward_cycles);
+        wait_updates_performed({what, ", injections"});
+        start_sweep(MODE_BACK);
+        finish_sweep({what, ", back sweep"}, BARRIER_BACK_DONE, back_cycles);
+        check_readout(what);
+        note($sformatf("%s: forward sweep %0d cycles, back sweep %0d cycles", what, forward_cycles, back_cycles));
+        if (forward_cycles > pair_forward_budget[p])
+          fail($sformatf("%s: forward sweep %0d cycles, budget %0d", what, forward_cycles, pair_forward_budget[p]));
+        if (back_cycles > pair_back_budget[p])
+          fail($sformatf("%s: back sweep %0d cycles, budget %0d", what, back_cycles, pair_back_budget[p]));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     failed = 1'b0;
@@ -1053,6 +1125,7 @@ module lu_column_tb;
       "special_values": test_special_values();
       "remote_burst": test_remote_burst();
       "back_sweep": test_back_sweep();
+      "pair_rows": test_pair_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
