@@ -92,44 +92,6 @@ if {$hold < $hold_margin} {
   }
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
   puts "ECO: [llength $added] hold buffers, [dict size $touched] nets routed again"
-
-  # ECO ROUTE
-  # The router can stop on a pin without an access point (DRT-1231) next to
-  # a new buffer, on a net that the ECO did not touch. That net loses its
-  # wires too and the route runs again. The pins are named only in the log.
-  set route_args [list -output_drc $reports/9_eco_route_drc.rpt -verbose 1]
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt >= 3 || ![regexp {DRT-1231} $message] || ![file exists $log]} { error "ECO route: $message" }
-    set again [dict create]
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO route: no net on $pin" }
-      dict set again [[$iterm getNet] getName] [$iterm getNet]
-    }
-    if {![dict size $again]} { error "ECO route: $message, and no pin in $log" }
-    global_route -start_incremental
-    dict for {name net} $again {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "ECO route: $name routed again for DRT-1231"
-    }
-    global_route -end_incremental
-  }
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $reports/9_eco_antennas.rpt
-  if {![design_is_routed]} { error "ECO route left unrouted nets" }
-  set violations 0
-  if {[file exists $reports/9_eco_route_drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/9_eco_route_drc.rpt]]
-  }
-  puts "ECO route: $violations violations left"
-  if {$violations} { error "ECO route left $violations violations" }
 }
 set out [open $reports/9_eco_hold.rpt w]
 puts $out "hold WNS before $hold ps, buffers [llength $added]"
@@ -138,4 +100,5 @@ foreach inst $added {
 }
 close $out
 
-write_db $::env(RESULTS_DIR)/9_eco.odb
+# eco_route.tcl routes the new buffers' nets.
+write_db $::env(RESULTS_DIR)/9_eco_placed.odb

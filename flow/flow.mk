@@ -94,10 +94,11 @@ $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/route.hash
 
 # The ECO stage repairs slew and hold on the routed wires' parasitics and
 # routes the nets that it changed.
-$$(eval $$(call flow_hash,$(1),eco,$$($(1)_DIR)/9_route.odb,$$($(1)_ROUTE) flow/eco.tcl flow/eco_apply.tcl))
+$$(eval $$(call flow_hash,$(1),eco,$$($(1)_DIR)/9_route.odb,$$($(1)_ROUTE) flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_route_attempt.tcl))
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/eco.hash
 	$$(call flow_stage,$(1),eco.tcl,9_eco)
 	$$(call flow_stage,$(1),eco_apply.tcl,9_eco_apply)
+	$$(call flow_stage,$(1),eco_route.tcl,9_eco_route)
 
 # The final stage fills, writes the database, DEF, netlist and SPEF, and
 # streams the GDS with the platform's merge of the cells' layouts.

@@ -1,0 +1,36 @@
+# ECO ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, far from any new buffer. A second route in the
+# same session then took up every net again (74 and 90 minutes on the
+# partition), so each attempt runs in a process of its own from the placed
+# database, and the nets named in the failed attempts' logs lose their wires
+# before the next.
+set results $::env(RESULTS_DIR)
+set buffers [lindex [split [exec cat $::env(REPORTS_DIR)/9_eco_hold.rpt] "\n"] 0]
+if {![regexp {buffers ([0-9]+)} $buffers -> count]} { error "no buffer count in 9_eco_hold.rpt" }
+if {$count == 0} {
+  file copy -force $results/9_eco_placed.odb $results/9_eco.odb
+  puts "ECO route: no new buffers, nothing to route"
+  return
+}
+
+set pins {}
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set log $::env(LOG_DIR)/9_eco_route_$attempt.log
+  set ::env(ECO_REROUTE_PINS) [join $pins " "]
+  set failed [catch {
+    exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PROJECT_ROOT)/flow/eco_route_attempt.tcl >& $log
+  }]
+  if {!$failed} {
+    puts "ECO route: attempt $attempt routed, [llength $pins] pins taken up again"
+    return
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+  if {![llength $found]} { error "ECO route: attempt $attempt failed without DRT-1231, see $log" }
+  foreach {match pin} $found {
+    puts "ECO route: attempt $attempt stopped on $pin"
+    lappend pins $pin
+  }
+}
+error "ECO route: no attempt routed"
