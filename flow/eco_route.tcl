@@ -8,14 +8,14 @@
 set results $::env(RESULTS_DIR)
 set buffers [lindex [split [exec cat $::env(REPORTS_DIR)/9_eco_hold.rpt] "\n"] 0]
 if {![regexp {buffers ([0-9]+)} $buffers -> count]} { error "no buffer count in 9_eco_hold.rpt" }
+set pins {}
+set routed 0
 if {$count == 0} {
   file copy -force $results/9_eco_placed.odb $results/9_eco.odb
   puts "ECO route: no new buffers, nothing to route"
-  return
+  set routed 1
 }
-
-set pins {}
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+for {set attempt 1} {!$routed && $attempt <= 4} {incr attempt} {
   set log $::env(LOG_DIR)/9_eco_route_$attempt.log
   set ::env(ECO_REROUTE_PINS) [join $pins " "]
   set failed [catch {
@@ -24,7 +24,8 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   }]
   if {!$failed} {
     puts "ECO route: attempt $attempt routed, [llength $pins] pins taken up again"
-    return
+    set routed 1
+    break
   }
   set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
   if {![llength $found]} { error "ECO route: attempt $attempt failed without DRT-1231, see $log" }
@@ -33,4 +34,4 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     lappend pins $pin
   }
 }
-error "ECO route: no attempt routed"
+if {!$routed} { error "ECO route: no attempt routed" }
