@@ -163,7 +163,7 @@ A finding stays open until its test or run exists and passes.
      - medium
      - Keep ``pre_arriving`` out of ``response_take``, so that a remote job of the refactorization waits one cycle more for a fetched multiplier.
      - placed partition timing at SS (``make place-lu_column``); tree and global-route stages
-     - open until routed: -0.4 ps in one placement; in a placement on 8 threads the worst path into the queue has +21.2 ps, and the partition is at +6.8 ps after the tree and +2.5 ps at global route, on other paths
+     - passes: on the routed partition of run B7 the worst path into the queue keeps +18.9 ps at SS (the flow's extraction of the final database); -0.4 ps was seen in one placement only
    * - V7
      - The top bench compared only the words that were taken, never the output port in the cycles between. Of ten faults put into the egress's new logic, two pass all ten runs: ``out_valid`` gated by the top's reset register in place of the egress's own, which drops a refused word one cycle before the egress is in reset, and a voltage word that loads the output register only when both output registers are empty, which halves the output rate behind a refusal (solve 2,315 cycles). Two others cannot be seen at any port: ``skid_data`` loaded only while ``out_ready`` is low (the skid register is read only after such a cycle), and ``skip_ready`` without its reset term (the ingress registers ``skip_valid`` and holds no word in its first cycle after the reset).
      - medium

@@ -14,18 +14,18 @@ dabola_lu,setup_slack_ns,0.029353
 dabola_lu,synth_cells,31599
 dabola_lu,timed_endpoints,56076
 dabola_lu,wire_length_um,739387
-lu_column,bench_refactor_cycles,6933
-lu_column,bench_solve_cycles,1909
-lu_column,cell_area_um2,7482.06
-lu_column,core_area_um2,18374.3
-lu_column,die_area_um2,18686.3
+lu_column,bench_refactor_cycles,6753
+lu_column,bench_solve_cycles,1797
+lu_column,cell_area_um2,7970.05
+lu_column,core_area_um2,18790.7
+lu_column,die_area_um2,19106.2
 lu_column,excepted_endpoints,326
 lu_column,exceptions,10
-lu_column,hold_slack_ns,0.005209
+lu_column,hold_slack_ns,0.009954
 lu_column,max_delays_ns,11.111
 lu_column,period_ns,1.111
-lu_column,power_mw,42.9858
-lu_column,setup_slack_ns,0.008118
-lu_column,synth_cells,50209
-lu_column,timed_endpoints,42360
-lu_column,wire_length_um,331949
+lu_column,power_mw,43.8963
+lu_column,setup_slack_ns,0.002177
+lu_column,synth_cells,51782
+lu_column,timed_endpoints,43645
+lu_column,wire_length_um,356529

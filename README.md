@@ -11,44 +11,43 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
-the reference model, at both levels. The solve meets its cycle target in the bench (1,797 against
-1,800 at HEAD), but that RTL has only been placed, so RTL freeze is not declared, and the layouts
-are of earlier RTL:
+the reference model, at both levels, and the solve meets its cycle target in the bench (1,797
+against 1,800, run B7, RTL 3741184). RTL freeze is not declared, because the top has not been
+laid out against that RTL's partition:
 
-- The partition, rebuilt in the fifth pass from RTL 3654763 (the read-out of runs B4 and B5,
-  before run B6), gives **SIGNOFF PASS** in a full `signoff run` (run 18 in `runs/runs.rst`):
-  27 checks pass, among them drc, lvs, routing, equiv, rtl, gatesim, mutants, coverage, slack,
-  electrical, clocks and ir.
-- The top's layout is the fourth pass's, of RTL ae89df3 against that pass's partition. Its run,
-  with every check but drc, bench, coverage and mutants, meets setup (+29.4 ps at SS), slew,
-  port skew and IR drop, and is open on hold at FF at the input stream (-13.5 ps) and on nine
-  clock leaves at TT (68.8 ps against 60 ps).
-- The clock budget is missed on the fourth pass's layout: its routed taps take 360 to 399 ps,
-  and the latest flops of both levels sit at 624 and 628 ps against the 600 ps cap. A spacing
-  rule on the H-tree's nets took a trial of the top to taps of 301 to 318 ps (run 19, not
-  signed off), which leaves the cap about 55 ps in hand.
+- The partition of RTL 3741184, built from synthesis in the sixth pass, gives **SIGNOFF PASS**
+  in a full `signoff run --record` (run 23 in `runs/runs.rst`): 27 checks pass, among them drc,
+  lvs, routing, equiv, rtl, gatesim, mutants, coverage, slack, electrical, clocks and ir.
+- The top's latest sign-off is the fourth pass's, of RTL ae89df3. In the sixth pass the top of
+  HEAD was laid out twice against the partition of run B6 (a trial on that partition's
+  global-route views, and a build on its final views) to prove the flow's changes; neither was
+  signed off.
+- The clock budget was last measured on the fourth pass's layout, where the taps took 360 to 399
+  ps and the latest flops 624 and 628 ps against the 600 ps cap. The sixth pass's builds of the
+  top place the taps at 344 to 347 ps on the tree stage's estimate, with a partition insertion
+  of 209 ps.
 
 ## Targets and measured results
 
-Partition figures are from its sign-off run on RTL 3654763 (run 18, `runs/fifth_pass.rst`); the
+Partition figures are from its sign-off run on RTL 3741184 (run 23, `runs/sixth_pass.rst`); the
 top's figures and those of the own checks are from the layouts of RTL ae89df3 (runs 16 and 17,
 `runs/fourth_pass.rst`), which were not rebuilt; cycle figures are from the bench at HEAD.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +8.1 ps at SS, hold +5.7 ps at FF, +5.2 ps at TT. Top: setup +29.4 ps at SS, hold -13.5 ps at FF (input stream), +6.7 ps at TT. Flat: setup +9.1 ps, hold +19.1 ps at SS and -4.8 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
+| core clock | 900 MHz at SS | partition: setup +2.2 ps at SS, hold +10.0 ps at FF, +16.8 ps at TT. Top: setup +29.4 ps at SS, hold -13.5 ps at FF (input stream), +6.7 ps at TT. Flat: setup +9.1 ps, hold +19.1 ps at SS and -4.8 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
 | solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run, HEAD |
 | refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run, HEAD |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 627.5 ps (missed) at the top's latest register, 623.9 ps at the partitions' latest flop (taps 360.0 to 398.8 ps, partition tree 225.1 ps), SS late with derate; a top trial with the H-tree spacing rule routed the taps at 300.8 to 317.5 ps | `make check-clock-budget`; `runs/fifth_pass.rst` |
-| partition tree (plan) | 230 ps, spread 60 ps | 225.1 ps to the latest flop, spread 38.6 ps (fourth pass); mean 197.7 ps, port registers within 14.2 ps of it in the fifth pass's run | `make check-clock-budget`; partition sign-off run |
+| partition tree (plan) | 230 ps, spread 60 ps | 225.1 ps to the latest flop, spread 38.6 ps (fourth pass); mean 209.1 ps, skew 43.6 ps, port registers within 23.4 ps of the mean in run 23 | `make check-clock-budget`; partition sign-off run |
 | skew within a partition / across levels | 80 / 100 ps | 38.6 ps in a partition; 101.0 ps among the top's registers and across (missed) | `make check-clock-budget` |
 | hold buffers | 10% of cell area | 2.32% | `make check-physical-shares` |
 | SLVT cells | 32% | 20.44% | `make check-physical-shares` |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition VDD 0.62%, VSS 0.57%; top 0.42% | sign-off runs |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.42% | sign-off runs |
 | flat setup and hold with parasitics | both levels | func setup +9.1 ps and shift setup +887.1 ps at SS; hold +19.1 ps at SS, -4.8 ps at FF | `make check-flat-timing` |
-| scan | every chain shifts | 5 partition and 17 top chains flushed on the final netlists | `make check-scan` |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (RTL 3654763); top (RTL ae89df3): hold, clock slew, levels and goals open, drc not rerun | `signoff run`; `make ci` |
+| scan | every chain shifts | 5 partition chains flushed on run 23's final netlist; 17 top chains on the fourth pass's | `make check-scan` |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (RTL 3741184); top (RTL ae89df3): hold, clock slew and levels open, drc not rerun | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -76,7 +75,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
-| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's SLVT swaps on extracted parasitics (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps and hold buffers on extracted parasitics, with a route of the new buffers' nets (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement, `8_grt` for trials with the partition's tree) |
 | `make handoff` (also `make`) | the top's GDS, LEF, Liberty per corner, netlist, SPEF and SDCs, with the partition's GDS, LEF, Liberty, netlist and SPEF, in `build/handoff` |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks |
@@ -91,26 +90,31 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
+- The top has not been laid out against the partition of run B7, so neither the top's sign-off,
+  the flat timing, the clock budget and shares checks, nor `make handoff` has been rerun since the
+  fourth pass. The sixth pass's builds of the top against B6's partition serve the flow only.
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
-  cycles. HEAD's RTL (run B7) has been placed (WNS -1.1 ps on the factor SRAM's path to the
-  port, +22.8 ps on the path into the remote-read queue of review finding V6) but not routed.
-- The top has not been laid out against the fifth pass's partition. Its trial with the H-tree
-  spacing rule routed the taps at 300.8 to 317.5 ps against the plan's 290 ps, and missed setup
-  by 6.7 ps on scan_out[2], which is timed in func mode across the strip.
-- The ECO route. The ECO stage repairs hold on routed parasitics and routes only the changed
-  nets, but the router stops on a pin without an access point (DRT-1231) on a net it did not
-  touch, and its retry reroutes every net: 74 minutes on the partition, which kept +5.0 ps of
-  hold at FF where the repair had aimed at +10 ps.
+  cycles; any change to the walker, the pipeline or the host numbering needs the workload run
+  again. Review finding V10 (a fault in the pair fill's skip that no run catches) is open.
+- Partition setup at SS is +2.2 ps in sign-off (run 23), against +5.1 ps in the flow's own
+  report on the same database.
+- The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
+  pins so far, on nets the ECO did not touch. Each attempt now runs in a process of its own from
+  the placed database; see `runs/sixth_pass.rst` for what that has shown. The partition avoids
+  the ECO route by repairing hold to 15 ps before routing, at the cost of about 2,800 more hold
+  buffers.
+- The top's tree stage adds about 8,300 hold buffers, about 3,800 more than before the crossbar
+  stations' head registers got 40 ps of hold uncertainty there, because the clock gates' tree is
+  not balanced against the registers' tree.
 - Hold at the top's input stream at FF (-13.5 ps in the fourth pass's top), for which the ECO
   stage now adds hold buffers.
-- The top's drc was not rerun on its latest layout (it passed on the third pass's, in a run of
-  its own), and the own checks and `make handoff` were not rerun on the fifth pass's partition.
-- Mutant survivors: three in the partition (skid flags, a bank enable and the section read
-  enable, argued equivalent) and one control survivor (the planner's idle state); at the top,
-  one more than before in the egress, whose arrival count never passes 512.
-- The partition has 50,209 cells after synthesis of RTL 3654763 (45,686 without buffers and
-  ties, which the size check passes against its 75,000) and 50,127 at HEAD, against the plan's
-  estimate of 25,000. Both dies are larger than the plan: 193.3 x 96.7 um and 809 x 245 um.
+- Mutant survivors: in the partition a bank enable and the section read enable (argued
+  equivalent) and one control survivor (the planner's idle state); at the top the egress's
+  arrival count, which never passes 512, and `read_seen` set in the walker, which only the
+  partition's bench run `pair_rows` reaches.
+- The partition has 51,782 cells after synthesis of RTL 3741184 (the size check passes against
+  its 75,000), against the plan's estimate of 25,000. Both dies are larger than the plan: 195.5
+  x 97.7 um and 809 x 245 um.
 - CI: a dry run of `make ci` on a clean clone of commit 5abbd6f passed 4 of 4 jobs in 31
   minutes on a loaded machine (checks 5, function-lu_column 13, flow 23 and function-dabola_lu
   31 minutes side by side), over its 20-minute aim, because of the top's mutants job.
