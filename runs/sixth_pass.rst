@@ -108,11 +108,11 @@ ECO stage (45 SLVT, 105 RVT swaps)        +5.8 / -12.4 ps
 27 hold buffers, routed again             +5.8 / +3.4 ps
 ========================================  ==============
 
-The tree stage added 8,278 hold buffers (4,513 in the fifth pass's trial), most of them on the
-head registers' inputs. The routed hold misses are now few: 27 buffers took them to +3.4 ps at
-FF, with no endpoint under 3 ps, and the ECO route (27 minutes, 11.1 GB) ended with no
-violation and no DRT-1231. The setup miss after routing was scan_out[3] from ``u_column1``,
-which the SLVT swaps on its port buffers closed.
+The tree stage added 8,278 hold buffers, 3,765 more than the fifth pass's trial, which had no
+extra hold uncertainty on the head registers. The routed hold misses are now few: 27 buffers
+took them to +3.4 ps at FF, with no endpoint under 3 ps, and the ECO route (27 minutes, 11.1 GB)
+ended with no violation and no DRT-1231. The setup miss after routing was scan_out[3] from
+``u_column1``, which the SLVT swaps on its port buffers closed.
 
 Partition of run B7
 -------------------
