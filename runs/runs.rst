@@ -22,7 +22,8 @@ global-route views, extracted after detailed routing; its ECO route failed and i
 signed off. Runs 20 to 23 are the sixth pass: run 20 is HEAD's partition of run B6 through its
 final stage (the flow's own figures at FF, not signed off), run 21 a trial of the top with the
 new egress against that partition's global-route views, through the ECO stage, run 22 the same
-top against its final views (its ECO route had not finished), and run 23 the partition of run
+top against its final views through its final stage (the flow's figures at FF, not signed off),
+and run 23 the partition of run
 B7 (RTL 3741184), whose full sign-off run gives SIGNOFF PASS (hold is the FF figure).
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
@@ -49,7 +50,7 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 19   dabola_lu   3654763   detailed route  -6.7      -0.007       -12.6  0         0    --          --       --     fifth_pass.rst
 20   lu_column   ec407cf   final           6.7       0.0          9.5    0         0    --          --       --     sixth_pass.rst
 21   dabola_lu   c0dc2dc   ECO stage       5.8       0.0          3.4    0         0    --          --       --     sixth_pass.rst
-22   dabola_lu   c0dc2dc   detailed route  10.6      0.0          -13.1  0         0    --          --       --     sixth_pass.rst
+22   dabola_lu   c0dc2dc   final           14.6      0.0          -7.4   0         0    --          --       --     sixth_pass.rst
 23   lu_column   3741184   sign-off        2.2       0.0          10.0   0         0    7,970       56,574   20.0%  sixth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 

@@ -88,8 +88,8 @@ Flow changes
 - The ECO route runs each attempt in a process of its own from the placed database (3e09058,
   1914e4c). On a copy of B6's partition the first attempt stopped on the same two pins, and the
   second had 300 violations at 30% of its first pass where the in-session retry had 4,268. That
-  run was stopped to free memory. On the top of run 22 a second attempt also took up only the
-  ECO's nets (below). A finished retry has not been seen yet.
+  run was stopped to free memory. On the top of run 22 a second attempt took up only the ECO's
+  nets and ended with no violation (below).
 
 Top trial
 ---------
@@ -183,16 +183,21 @@ tree, after repair                        -4.6 / +0.9 ps
 global route, after repair                +5.6 / +9.4 ps
 detailed route, extracted                 +10.6 / -13.1 ps
 ECO stage (6 slew and 21 RVT swaps)       +10.6 / -13.1 ps
+final (38 hold buffers, routed again)     +14.6 / -7.4 ps
 ========================================  ==============
 
 The tree stage added 8,521 hold buffers and global route 338. The H-tree's taps sit at 343.6 to
-346.7 ps on the tree stage's estimate, and the registers' mean at 548.3 ps. Detailed routing took
-54 minutes on 4 threads (12.4 GB). The hold misses after routing are again in the crossbar's
-response stations, now on the select registers and between slots, which the head registers'
-uncertainty does not cover. The ECO stage added 38 hold buffers. Its first route attempt stopped
-in its third pass on DRT-1231 at a scan-enable pin in a response station
-(``g_response_ingress[5]`` slot 8, SE), and the second attempt, from the placed database with that
+346.7 ps on the tree stage's estimate, and the registers' mean at 548.3 ps. Detailed routing
+took 54 minutes on 4 threads (12.4 GB). The hold misses after routing are again in the
+crossbar's response stations, now on the select registers and between slots, which the head
+registers' uncertainty does not cover. The ECO stage added 38 hold buffers. Its first route
+attempt stopped in its third pass on DRT-1231 at a scan-enable pin in a response station
+(``g_response_ingress[5]`` slot 8, SE). The second attempt, from the placed database with that
 net's wires taken up, ended its first pass with 93 violations, where a route of every net starts
-near 20,000. Each pass over the top takes about 8 minutes on 4 threads, and the second attempt
-had not finished when these records were written, so run 22 has no final stage, no extraction
-after the ECO and no sign-off run.
+near 20,000, and its fifth with none: the first finished retry of the new ECO route. The route
+took 54 minutes on 4 threads in all (each pass over the top takes about 8 minutes). The stage's
+own script then stopped on the top-level ``return`` fixed in 1914e4c, after the routed database
+was written, and the final stage was run on that database. Its report reads +14.6 ps setup and
+-7.4 ps hold at FF: after the ECO route three endpoints miss hold, a station's head register
+into its first slot (-7.4 ps) and two of the egress's arrival registers into its word buffer
+(-1.4 and -0.8 ps). The top of run 22 was not signed off.
