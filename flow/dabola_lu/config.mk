@@ -26,5 +26,7 @@ export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
 export MIN_CLK_ROUTING_LAYER = M6
 
 # ECO
-# The ECO stage buffers the top's remaining hold misses to 3 ps.
-export ECO_HOLD_MARGIN = 3
+# The ECO stage buffers the top's remaining hold misses to 8 ps. At 3 ps, the
+# top of run 22 came out of the ECO route with -7.4 ps at FF on a path that
+# the ECO had left at +3 ps or more.
+export ECO_HOLD_MARGIN = 8

@@ -96,7 +96,9 @@ foreach clock $clocks {
     set name ${clock}_${group}_root
     set root [odb::dbInst_create $block $root_master $name]
     place_at $root [dict get $centre_x $clock] [dict get $strip_y $clock]
-    set out [new_net $name]
+    # A net named like an instance loses its SPEF parasitics in every later
+    # stage, since SPEF reads net:N as that instance's pin N.
+    set out [new_net ${name}_net]
     [$root findITerm Y] connect $out
     foreach iterm $iterms {
       $iterm disconnect
