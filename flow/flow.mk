@@ -1,6 +1,8 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+# A layout repeats exactly only at the same thread count. The signed-off
+# layouts of both levels are built with eight.
+FLOW_THREADS ?= 8
 
 # DESIGN SOURCES
 lu_column_JSON ?= designs/lu_column.json

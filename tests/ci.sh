@@ -31,11 +31,11 @@ job function-lu_column \
 job function-dabola_lu \
   "signoff run signoff/dabola_lu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci.dabola_lu" &
 job flow \
-  "make place-lu_column" \
+  "make place-lu_column FLOW_THREADS=4" \
   "make check-lu_column" \
   "make check-scan LEVEL=lu_column SCAN_STAGE=6_detail_place" \
   "signoff run signoff/lu_column.toml --early build/flow/lu_column/6_detail_place.odb -j 4 --out build/signoff/ci.lu_column.early" \
-  "make views-lu_column synth-dabola_lu VIEW_SOURCE=6_detail_place" \
+  "make views-lu_column synth-dabola_lu VIEW_SOURCE=6_detail_place FLOW_THREADS=4" \
   "signoff run signoff/dabola_lu.toml --early build/flow/dabola_lu/1_2_yosys.v -j 4 --out build/signoff/ci.dabola_lu.early" &
 job checks \
   "make check-vectors" \
