@@ -24,7 +24,10 @@ final stage (the flow's own figures at FF, not signed off), run 21 a trial of th
 new egress against that partition's global-route views, through the ECO stage, run 22 the same
 top against its final views through its final stage (the flow's figures at FF, not signed off),
 and run 23 the partition of run
-B7 (RTL 3741184), whose full sign-off run gives SIGNOFF PASS (hold is the FF figure).
+B7 (RTL 3741184), whose full sign-off run gives SIGNOFF PASS (hold is the FF figure). Runs 24 to 26 are the seventh
+pass: run 24 the top against B7's final views, read only to global route, run 25 the partition
+built again from the repository (SIGNOFF PASS, the figures of run 23), and run 26 the top against
+it through its final stage (the flow's figures at FF, not signed off in full).
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -52,6 +55,9 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 21   dabola_lu   c0dc2dc   ECO stage       5.8       0.0          3.4    0         0    --          --       --     sixth_pass.rst
 22   dabola_lu   c0dc2dc   final           14.6      0.0          -7.4   0         0    --          --       --     sixth_pass.rst
 23   lu_column   3741184   sign-off        2.2       0.0          10.0   0         0    7,970       56,574   20.0%  sixth_pass.rst
+24   dabola_lu   3741184   global route    3.2       0.0          -2.1   0         --   --          --       --     seventh_pass.rst
+25   lu_column   3741184   sign-off        2.2       0.0          10.0   0         0    7,970       56,574   20.0%  seventh_pass.rst
+26   dabola_lu   3741184   final           15.5      0.0          1.1    0         0    8,080       49,297   14.0%  seventh_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

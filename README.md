@@ -18,10 +18,12 @@ laid out against that RTL's partition:
 - The partition of RTL 3741184, built from synthesis in the sixth pass, gives **SIGNOFF PASS**
   in a full `signoff run --record` (run 23 in `runs/runs.rst`): 27 checks pass, among them drc,
   lvs, routing, equiv, rtl, gatesim, mutants, coverage, slack, electrical, clocks and ir.
-- The top's latest sign-off is the fourth pass's, of RTL ae89df3. In the sixth pass the top of
-  HEAD was laid out twice against the partition of run B6 (a trial on that partition's
-  global-route views, and a build on its final views) to prove the flow's changes; neither was
-  signed off.
+- The partition was built again from the repository on eight threads and repeated run 23
+  exactly (run 25, SIGNOFF PASS). The top of RTL 3741184 was laid out against it to its final
+  stage (run 26, `runs/seventh_pass.rst`): setup +15.5 ps at SS and hold +1.1 ps at FF in the
+  sign-off command's slack group, which passes. Its clocks group fails on port skew (70.0 ps
+  against 55.6 ps) and clock slew at TT (175.0 ps against 60 ps); the full sign-off run of the
+  top has not been made on this layout.
 - The clock budget was last measured on the fourth pass's layout, where the taps took 360 to 399
   ps and the latest flops 624 and 628 ps against the 600 ps cap. The sixth pass's builds of the
   top place the taps at 344 to 347 ps on the tree stage's estimate, with a partition insertion
@@ -90,9 +92,12 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The top has not been laid out against the partition of run B7, so neither the top's sign-off,
-  the flat timing, the clock budget and shares checks, nor `make handoff` has been rerun since the
-  fourth pass. The sixth pass's builds of the top against B6's partition serve the flow only.
+- The top of run 26 has had only the slack, electrical and clocks groups of its sign-off run
+  and the clock budget and shares checks; its full sign-off run, the flat timing and scan
+  checks and `make handoff` have not been run on it.
+- The partition's tree stage names its SRAM clock nets like their buffers, so the ECO stage
+  reads no parasitics for them (166 STA-1652 warnings); left in, since the signed-off partition
+  rebuilds from that flow.
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
   again. Review finding V10 (a fault in the pair fill's skip that no run catches) is open.
