@@ -101,6 +101,14 @@ each miss of an own check under a key without a colon. The larger open work:
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
   again. Review finding V10 (a fault in the pair fill's skip that no run catches) is open.
+- The partition bench's solve structures are smaller than its code describes. Verilator 5.046
+  keeps only the last item pushed into an element of a fixed array of queues of 40 columns,
+  so the runs `back_sweep` and `pair_rows` so far put at most one U and one L entry in each
+  column. With associative arrays `pair_rows` misses its cycle budget (forward sweep 218
+  cycles against 174), so its budgets, and the mutant results of review findings V4 and V8
+  that rest on these runs, need measuring again. A SymbiYosys cover reaches V10's `fill_skip`
+  term in a forward sweep, and a directed run that reaches it passes with the term removed;
+  whether the term is redundant is not proven. Neither is in the repository yet.
 - Partition setup at SS is +2.2 ps in sign-off (run 23), against +5.1 ps in the flow's own
   report on the same database.
 - The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
