@@ -130,7 +130,9 @@ foreach entry $sram_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
-  set branch [odb::dbNet_create $block $name]
+  # A net named like its buffer loses its SPEF parasitics in later stages,
+  # since SPEF reads net:N as that instance's pin N.
+  set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm Y] connect $branch
   $pin connect $branch

@@ -24,8 +24,8 @@ lu_column,exceptions,10
 lu_column,hold_slack_ns,0.009954
 lu_column,max_delays_ns,11.111
 lu_column,period_ns,1.111
-lu_column,power_mw,43.8963
-lu_column,setup_slack_ns,0.002177
+lu_column,power_mw,43.896
+lu_column,setup_slack_ns,0.007581
 lu_column,synth_cells,51782
 lu_column,timed_endpoints,43645
 lu_column,wire_length_um,356529
