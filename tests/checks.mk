@@ -7,6 +7,26 @@ check-remote-latency:
 check-xcheck:
 	tests/xcheck/run.sh
 
+# BENCH CONSTRUCTS
+# The partition bench keeps its solve structures in associative arrays of queues.
+# The failing case builds the same pushes into a fixed array of 40 queues, which
+# Verilator 5.046 cuts down to one item per element, and must fail.
+QUEUE_WORK ?= build/checks/queue_array
+.PHONY: check-queue-array check-queue-array-fails
+
+check-queue-array:
+	rm -rf $(QUEUE_WORK)/keyed
+	mkdir -p $(QUEUE_WORK)
+	verilator --binary --timing -Wno-fatal -Mdir $(QUEUE_WORK)/keyed tests/cases/queue_array.sv > /dev/null
+	$(QUEUE_WORK)/keyed/Vqueue_array
+
+check-queue-array-fails:
+	rm -rf $(QUEUE_WORK)/fixed
+	mkdir -p $(QUEUE_WORK)
+	verilator --binary --timing -Wno-fatal +define+FIXED_ARRAY -Mdir $(QUEUE_WORK)/fixed tests/cases/queue_array.sv > /dev/null
+	! $(QUEUE_WORK)/fixed/Vqueue_array
+	@echo "PASS check-queue-array-fails: the fixed array of queues loses pushes under this Verilator"
+
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels. TOP_NETLIST,
 # TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF, TOP_DATABASE and COLUMN_DATABASE on
