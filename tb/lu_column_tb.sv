@@ -785,10 +785,13 @@ module lu_column_tb;
   localparam int CUT_CYCLES = 127;            // from the back sweep's seq_start: a scaling of the chain in flight
   localparam real EXACT_LIMIT = 4194304.0;    // 2^22
 
-  int upper_rows[SOLVE_COLUMNS][$];
-  real upper_values[SOLVE_COLUMNS][$];
-  int lower_rows[SOLVE_COLUMNS][$];
-  real lower_values[SOLVE_COLUMNS][$];
+  // Entries by column. Under Verilator 5.046 a fixed array of queues indexed by a variable
+  // keeps only its last push, so the columns are keys of associative arrays.
+  int upper_rows[int][$];
+  real upper_values[int][$];
+  int lower_rows[int][$];
+  real lower_values[int][$];
+  int entries_added;
   real reciprocals[SOLVE_COLUMNS];
   real injections[2 * READOUT_WORDS];
   real solution[2 * READOUT_WORDS];
@@ -815,14 +818,26 @@ module lu_column_tb;
       fail($sformatf("bench case leaves the exact range: %f", value));
   endtask
 
+  task automatic clear_structure();
+    for (int j = 0; j < SOLVE_COLUMNS; j++) begin
+      upper_rows[j] = {};
+      upper_values[j] = {};
+      lower_rows[j] = {};
+      lower_values[j] = {};
+    end
+    entries_added = 0;
+  endtask
+
   task automatic add_upper(int column, int row, real value);
     upper_rows[column].push_back(row);
     upper_values[column].push_back(value);
+    entries_added++;
   endtask
 
   task automatic add_lower(int column, int row, real value);
     lower_rows[column].push_back(row);
     lower_values[column].push_back(value);
+    entries_added++;
   endtask
 
   function automatic logic [63:0] solve_entry(real value, int row);
@@ -833,6 +848,7 @@ module lu_column_tb;
   endfunction
 
   task automatic solve_structure();
+    clear_structure();
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
       if (j % 3 == 0) reciprocals[j] = -1.0;
       else if (j % 7 == 0) reciprocals[j] = 2.0;
@@ -861,8 +877,23 @@ module lu_column_tb;
   endtask
 
   // Entries by column: U rows upwards, the reciprocal, L rows downwards
+  // Every entry added must be loaded, and the structure must fit the store.
   task automatic load_solve_structure();
     int address;
+    int upper_total;
+    int lower_total;
+    upper_total = 0;
+    lower_total = 0;
+    for (int j = 0; j < SOLVE_COLUMNS; j++) begin
+      if (upper_rows[j].size() != upper_values[j].size() || lower_rows[j].size() != lower_values[j].size())
+        fail($sformatf("solve structure: column %0d has rows and values of different counts", j));
+      upper_total += upper_rows[j].size();
+      lower_total += lower_rows[j].size();
+    end
+    if (upper_total + lower_total != entries_added)
+      fail($sformatf("solve structure holds %0d of the %0d entries added", upper_total + lower_total, entries_added));
+    if (upper_total + lower_total + SOLVE_COLUMNS > 1024) fail("solve structure does not fit the factor store");
+    note($sformatf("solve structure: %0d U entries, %0d L entries", upper_total, lower_total));
     address = 0;
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
       int count;
@@ -1006,11 +1037,13 @@ module lu_column_tb;
   // entries and column 1 updates row 0 in the back sweep, so the back sweep's last multiplier
   // read is of row 0 and the next forward sweep starts with column 1, the other row of that
   // word. Each sweep must also finish within its cycle budget for the pattern, because a pair
-  // row taken a cycle late changes no value.
+  // row taken a cycle late changes no value. The budgets are the counts of run B7's RTL as
+  // built, measured on these patterns with every entry loaded (both solves of a pattern
+  // take the same count). They hold the sweeps to that count and come from no target.
   localparam int PAIR_PATTERNS = 4;
   int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744};
-  int pair_forward_budget[PAIR_PATTERNS] = '{174, 179, 186, 194};
-  int pair_back_budget[PAIR_PATTERNS] = '{241, 227, 302, 246};
+  int pair_forward_budget[PAIR_PATTERNS] = '{218, 205, 229, 224};
+  int pair_back_budget[PAIR_PATTERNS] = '{247, 228, 304, 247};
   int pattern_state;
 
   function automatic int pattern_draw(int range);
@@ -1020,11 +1053,8 @@ module lu_column_tb;
 
   task automatic pair_structure(int seed);
     pattern_state = seed;
+    clear_structure();
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
-      upper_rows[j].delete();
-      upper_values[j].delete();
-      lower_rows[j].delete();
-      lower_values[j].delete();
       reciprocals[j] = pattern_draw(2) == 0 ? 1.0 : -1.0;
     end
     for (int j = 1; j < SOLVE_COLUMNS; j++) begin
