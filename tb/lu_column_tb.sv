@@ -782,7 +782,7 @@ module lu_column_tb;
   localparam int READOUT_WORDS = 64;
   localparam int SWEEP_CYCLES = 3000;
   localparam int RESET_CYCLES = 4;            // the shortest core reset
-  localparam int CUT_CYCLES = 127;            // from the back sweep's seq_start: a scaling of the chain in flight
+  localparam int CUT_CYCLES = 124;            // from the back sweep's seq_start: a scaling of the chain in flight
   localparam real EXACT_LIMIT = 4194304.0;    // 2^22
 
   // Entries by column. Under Verilator 5.046 a fixed array of queues indexed by a variable
@@ -1040,10 +1040,13 @@ module lu_column_tb;
   // row taken a cycle late changes no value. The budgets are the counts of run B7's RTL as
   // built, measured on these patterns with every entry loaded (both solves of a pattern
   // take the same count). They hold the sweeps to that count and come from no target.
-  localparam int PAIR_PATTERNS = 4;
-  int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744};
-  int pair_forward_budget[PAIR_PATTERNS] = '{218, 205, 229, 224};
-  int pair_back_budget[PAIR_PATTERNS] = '{247, 228, 304, 247};
+  // Pattern 10 gives pair rows close enough that a multiplier compared with two bits of
+  // the entry number would be taken from the wrong entry. In pattern 476 the pipeline
+  // catches pair rows that the walker locked in the same cycle.
+  localparam int PAIR_PATTERNS = 6;
+  int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744, 10, 476};
+  int pair_forward_budget[PAIR_PATTERNS] = '{218, 205, 229, 224, 184, 208};
+  int pair_back_budget[PAIR_PATTERNS] = '{247, 228, 304, 247, 232, 234};
   int pattern_state;
 
   function automatic int pattern_draw(int range);
@@ -1051,21 +1054,23 @@ module lu_column_tb;
     return int'(32'(pattern_state) >> 16) % range;
   endfunction
 
-  task automatic pair_structure(int seed);
+  // Entries lie at most span rows from the diagonal. One in near of those one or two rows
+  // away is drawn, and one in far of the others.
+  task automatic pair_structure(int seed, int span = 6, int near = 3, int far = 8, int first_lower = 1);
     pattern_state = seed;
     clear_structure();
     for (int j = 0; j < SOLVE_COLUMNS; j++) begin
       reciprocals[j] = pattern_draw(2) == 0 ? 1.0 : -1.0;
     end
     for (int j = 1; j < SOLVE_COLUMNS; j++) begin
-      for (int d = 6; d >= 1; d--) begin
-        if (j - d >= 0 && (j == 1 || pattern_draw(d == 1 || d == 2 ? 3 : 8) == 0))
+      for (int d = span; d >= 1; d--) begin
+        if (j - d >= 0 && (j == 1 || pattern_draw(d == 1 || d == 2 ? near : far) == 0))
           add_upper(j, j - d, pattern_draw(2) == 0 ? 1.0 : -1.0);
       end
     end
-    for (int j = 1; j < SOLVE_COLUMNS - 1; j++) begin
-      for (int d = 1; d <= 6; d++) begin
-        if (j + d < SOLVE_COLUMNS && pattern_draw(d == 1 || d == 2 ? 3 : 8) == 0)
+    for (int j = first_lower; j < SOLVE_COLUMNS - 1; j++) begin
+      for (int d = 1; d <= span; d++) begin
+        if (j + d < SOLVE_COLUMNS && pattern_draw(d == 1 || d == 2 ? near : far) == 0)
           add_lower(j, j + d, pattern_draw(2) == 0 ? 1.0 : -1.0);
       end
       if (j == 1 && lower_rows[1].size() == 0) add_lower(1, 2, 1.0);
@@ -1073,29 +1078,47 @@ module lu_column_tb;
     load_solve_structure();
   endtask
 
+  task automatic solve_pattern(int seed, int injection_seed, int forward_budget, int back_budget);
+    for (int n = 0; n < 2; n++) begin
+      int forward_cycles;
+      int back_cycles;
+      string what;
+      what = $sformatf("pattern %0d, solve %0d", seed, n + 1);
+      solve_expected(injection_seed + n);
+      send_injections();
+      start_sweep(MODE_FORWARD);
+      finish_sweep({what, ", forward sweep"}, BARRIER_ALL_DONE, forward_cycles);
+      wait_updates_performed({what, ", injections"});
+      start_sweep(MODE_BACK);
+      finish_sweep({what, ", back sweep"}, BARRIER_BACK_DONE, back_cycles);
+      check_readout(what);
+      note($sformatf("%s: forward sweep %0d cycles, back sweep %0d cycles", what, forward_cycles, back_cycles));
+      if (forward_cycles > forward_budget)
+        fail($sformatf("%s: forward sweep %0d cycles, budget %0d", what, forward_cycles, forward_budget));
+      if (back_cycles > back_budget)
+        fail($sformatf("%s: back sweep %0d cycles, budget %0d", what, back_cycles, back_budget));
+    end
+  endtask
+
   task automatic test_pair_rows();
     for (int p = 0; p < PAIR_PATTERNS; p++) begin
       pair_structure(pair_seeds[p]);
-      for (int n = 0; n < 2; n++) begin
-        int forward_cycles;
-        int back_cycles;
-        string what;
-        what = $sformatf("pattern %0d, solve %0d", pair_seeds[p], n + 1);
-        solve_expected(p + n);
-        send_injections();
-        start_sweep(MODE_FORWARD);
-        finish_sweep({what, ", forward sweep"}, BARRIER_ALL_DONE, forward_cycles);
-        wait_updates_performed({what, ", injections"});
-        start_sweep(MODE_BACK);
-        finish_sweep({what, ", back sweep"}, BARRIER_BACK_DONE, back_cycles);
-        check_readout(what);
-        note($sformatf("%s: forward sweep %0d cycles, back sweep %0d cycles", what, forward_cycles, back_cycles));
-        if (forward_cycles > pair_forward_budget[p])
-          fail($sformatf("%s: forward sweep %0d cycles, budget %0d", what, forward_cycles, pair_forward_budget[p]));
-        if (back_cycles > pair_back_budget[p])
-          fail($sformatf("%s: back sweep %0d cycles, budget %0d", what, back_cycles, pair_back_budget[p]));
-      end
+      solve_pattern(pair_seeds[p], p, pair_forward_budget[p], pair_back_budget[p]);
     end
+  endtask
+
+  // TEST: LATE_PAIR
+  // A denser pattern, with entries up to twelve rows from the diagonal and L entries in
+  // column 0. In each forward sweep the walker takes one pair row after every read of the
+  // sweep has returned, which is the only case of the second term of fill_skip. The budgets
+  // are the counts as built, measured like those of pair_rows.
+  localparam int LATE_SEED = 11;
+  localparam int LATE_FORWARD_BUDGET = 273;
+  localparam int LATE_BACK_BUDGET = 317;
+
+  task automatic test_late_pair();
+    pair_structure(LATE_SEED, 12, 2, 4, 0);
+    solve_pattern(LATE_SEED, 0, LATE_FORWARD_BUDGET, LATE_BACK_BUDGET);
   endtask
 
   // MAIN
@@ -1156,6 +1179,7 @@ module lu_column_tb;
       "remote_burst": test_remote_burst();
       "back_sweep": test_back_sweep();
       "pair_rows": test_pair_rows();
+      "late_pair": test_late_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
