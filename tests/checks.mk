@@ -27,6 +27,28 @@ check-queue-array-fails:
 	! $(QUEUE_WORK)/fixed/Vqueue_array
 	@echo "PASS check-queue-array-fails: the fixed array of queues loses pushes under this Verilator"
 
+# FORMAL
+# Outside CI, because the cover takes minutes. check-v10 reaches the second term of
+# the walker's fill_skip, then tries to prove by k-induction that the walker without
+# the term takes the same path. A proof that ends undecided fails the target.
+# check-v10-fails runs a cover that the walker rules out, which must stay unreached,
+# and the check against a walker that never skips a pair entry, which must fail.
+V10_WORK ?= build/checks/formal_v10
+.PHONY: check-v10 check-v10-fails
+
+check-v10:
+	mkdir -p $(V10_WORK)
+	cd tests/formal/v10 && sby -f -d $(abspath $(V10_WORK))/reach pair_fill.sby reach
+	cd tests/formal/v10 && sby -f -d $(abspath $(V10_WORK))/redundant pair_fill.sby redundant
+
+check-v10-fails:
+	mkdir -p $(V10_WORK)
+	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/back_sweep pair_fill.sby back_sweep
+	grep -q "DONE (FAIL" $(V10_WORK)/back_sweep/logfile.txt
+	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/broken_shadow pair_fill.sby broken_shadow
+	grep -q "Assert failed" $(V10_WORK)/broken_shadow/logfile.txt
+	@echo "PASS check-v10-fails: no skip in a back sweep, and a walker without any skip fails the check"
+
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels. TOP_NETLIST,
 # TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF, TOP_DATABASE and COLUMN_DATABASE on

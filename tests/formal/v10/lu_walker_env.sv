@@ -1,0 +1,431 @@
+// Walker with the pipeline, stores, write-back and remote-read queue, driven by free inputs.
+module lu_walker_env;
+
+  import lu_pkg::*;
+
+  // CLOCK, RESET AND FREE INPUTS
+  // One core reset at the start stands for every later one, because it resets every block
+  // here at once and the stores keep whatever they held, which free contents cover.
+  logic clk;
+  logic rst_n;
+  logic [255:0] free;
+  logic [7:0] fixed;
+
+  formal_clock u_clock (.clk(clk));
+  formal_reset u_reset (.clk(clk), .rst_n(rst_n));
+  formal_free u_free (.value(free));
+  formal_fixed u_fixed (.value(fixed));
+
+  // SEQUENCER
+  logic seq_start;
+  logic [1:0] seq_mode;
+  logic [5:0] seq_open;
+  logic [5:0] seq_reached;
+  logic seq_done;
+  logic sweep_running;
+  logic injected;
+  logic [2:0] unit;
+  logic volt_credit;
+
+  assign seq_start = free[0];
+  assign seq_mode = free[2:1];
+  assign seq_open = free[8:3];
+  assign injected = free[9];
+  assign volt_credit = free[10];
+  assign unit = fixed[2:0];
+
+  // INJECTIONS
+  logic inject_valid;
+  logic [5:0] inject_word;
+  logic [63:0] inject_data;
+
+  assign inject_valid = free[11];
+  assign inject_word = free[17:12];
+  assign inject_data = free[81:18];
+
+  // OTHER UNITS' READS OF THIS UNIT
+  // Free in every cycle, which is more than the remote server and the crossbar can send.
+  logic srv_valid;
+  logic [7:0] srv_addr;
+  logic srv_fac_valid;
+  logic [9:0] srv_fac_addr;
+  logic srv_col_valid;
+  logic [6:0] srv_col_addr;
+
+  assign srv_valid = free[82];
+  assign srv_addr = free[90:83];
+  assign srv_fac_valid = free[91];
+  assign srv_fac_addr = free[101:92];
+  assign srv_col_valid = free[102];
+  assign srv_col_addr = free[109:103];
+
+  // CROSSBAR
+  logic xbar_req_out_credit;
+  logic xbar_rsp_in_valid;
+  logic [47:0] xbar_rsp_in_data;
+
+  assign xbar_req_out_credit = free[110];
+  assign xbar_rsp_in_valid = free[111];
+  assign xbar_rsp_in_data = free[159:112];
+
+  // ENVIRONMENT ASSUMPTIONS
+  // The sequencer starts a sweep only after every unit has reported done, and a unit is
+  // done only when it has drained, so no start meets a sweep in progress.
+  always_comb assume (!seq_start || !sweep_running);
+
+  // Mode 3 is unused and the sequencer never sends it.
+  always_comb assume (!seq_start || seq_mode != 2'd3);
+
+  // PIPELINE
+  // Injection words may come in any cycle, and the walker's operation goes first, as in
+  // lu_column. This allows more than the update receiver does.
+  logic op_ready;
+  logic walk_op_valid;
+  logic op_valid;
+  logic [2:0] op_kind;
+  logic [7:0] op_addr;
+  logic [31:0] op_b;
+  logic [31:0] op_c;
+  logic [1:0] op_tag;
+  logic res_valid;
+  logic [31:0] res_data;
+  logic [1:0] res_tag;
+  logic pipe_idle;
+  logic [31:0] srv_data;
+  logic res_word_valid;
+  logic [63:0] res_word;
+  logic put_valid;
+  logic put_ready;
+  logic [7:0] put_row;
+  logic [31:0] put_value;
+  logic [2:0] walk_op_kind;
+  logic [7:0] walk_op_addr;
+  logic [31:0] walk_op_b;
+  logic [31:0] walk_op_c;
+  logic [1:0] walk_op_tag;
+  logic walk_op_late;
+  logic late_valid;
+  logic [31:0] late_value;
+  logic late_taken;
+  logic return_soon;
+  logic pair_lock;
+  logic [7:0] pair_lock_row;
+  logic pair_valid;
+  logic [7:0] pair_row;
+  logic pair_capture;
+  logic pair_ready;
+  logic [31:0] pair_value;
+
+  assign op_valid = walk_op_valid || inject_valid;
+  assign op_kind = walk_op_valid ? walk_op_kind : OP_WORD_WRITE;
+  assign op_addr = walk_op_valid ? walk_op_addr : {1'b0, inject_word, 1'b0};
+  assign op_b = walk_op_valid ? walk_op_b : inject_data[63:32];
+  assign op_c = walk_op_valid ? walk_op_c : inject_data[31:0];
+  assign op_tag = walk_op_tag;
+
+  lu_msub_pipe u_pipe (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .op_valid       (op_valid),
+    .op_ready       (op_ready),
+    .op_kind        (op_kind),
+    .op_addr        (op_addr),
+    .op_b           (op_b),
+    .op_c           (op_c),
+    .op_tag         (op_tag),
+    .op_late        (walk_op_valid && walk_op_late),
+    .late_valid     (late_valid),
+    .late_value     (late_value),
+    .late_taken     (late_taken),
+    .return_soon    (return_soon),
+    .pair_lock      (pair_lock),
+    .pair_lock_row  (pair_lock_row),
+    .pair_valid     (pair_valid),
+    .pair_row       (pair_row),
+    .pair_capture   (pair_capture),
+    .pair_ready     (pair_ready),
+    .pair_value     (pair_value),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_tag        (res_tag),
+    .idle           (pipe_idle),
+    .srv_valid      (srv_valid),
+    .srv_addr       (srv_addr),
+    .srv_data       (srv_data),
+    .res_word_valid (res_word_valid),
+    .res_word       (res_word),
+    .put_valid      (put_valid),
+    .put_ready      (put_ready),
+    .put_row        (put_row),
+    .put_value      (put_value)
+  );
+
+  // FACTOR STORE
+  // The stores start with any contents, which stand for every structure the host can load.
+  // Factor and column updates come only between steps, before a refactorization, so their
+  // ports are idle here.
+  logic [63:0] srv_fac_data;
+  logic [3:0][63:0] bank_data;
+  logic fac_valid;
+  logic fac_ready;
+  logic [9:0] fac_addr;
+  logic [6:0] fac_tag;
+  logic fac_data_valid;
+  logic [6:0] fac_data_tag;
+  logic [9:0] fac_data_addr;
+  logic [63:0] fac_data;
+  logic store_valid;
+  logic store_ready;
+  logic [9:0] store_addr;
+  logic [63:0] store_data;
+  logic [7:0] store_tag;
+  logic store_done;
+  logic [7:0] store_done_tag;
+  logic store_empty;
+
+  lu_factor_store u_factor_store (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .srv_fac_valid   (srv_fac_valid),
+    .srv_fac_addr    (srv_fac_addr),
+    .srv_fac_data    (srv_fac_data),
+    .upd_enable      (4'd0),
+    .upd_write       (4'd0),
+    .upd_addr        ('0),
+    .upd_wdata       ('0),
+    .bank_data       (bank_data),
+    .walk_valid      (fac_valid),
+    .walk_ready      (fac_ready),
+    .walk_addr       (fac_addr),
+    .walk_tag        (fac_tag),
+    .walk_data_valid (fac_data_valid),
+    .walk_data_tag   (fac_data_tag),
+    .walk_data_addr  (fac_data_addr),
+    .walk_data       (fac_data),
+    .wb_valid        (store_valid),
+    .wb_ready        (store_ready),
+    .wb_addr         (store_addr),
+    .wb_data         (store_data),
+    .wb_tag          (store_tag),
+    .wb_done         (store_done),
+    .wb_done_tag     (store_done_tag),
+    .wb_empty        (store_empty)
+  );
+
+  // COLUMN TABLE
+  logic [63:0] srv_col_data;
+  logic col_valid;
+  logic col_ready;
+  logic [6:0] col_addr;
+  logic col_data_valid;
+  logic [63:0] col_data;
+
+  lu_column_table u_column_table (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .srv_col_valid       (srv_col_valid),
+    .srv_col_addr        (srv_col_addr),
+    .srv_col_data        (srv_col_data),
+    .upd_col_valid       (1'b0),
+    .upd_col_addr        (7'd0),
+    .upd_col_data        (64'd0),
+    .walk_col_valid      (col_valid),
+    .walk_col_ready      (col_ready),
+    .walk_col_addr       (col_addr),
+    .walk_col_data_valid (col_data_valid),
+    .walk_col_data       (col_data)
+  );
+
+  // REMOTE READS
+  logic req_valid;
+  logic req_ready;
+  logic [2:0] req_server;
+  logic [6:0] req_column;
+  logic [1:0] req_section;
+  logic [4:0] req_group;
+  logic [1:0] req_kind;
+  logic q_valid;
+  logic q_ready;
+  logic [31:0] q_value;
+  logic [9:0] q_row;
+  logic q_last;
+  logic q_void;
+  logic q_full;
+  logic [7:0] request_count;
+  logic xbar_req_out_valid;
+  logic [23:0] xbar_req_out_data;
+
+  lu_remote_queue u_remote_queue (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .req_valid           (req_valid),
+    .req_ready           (req_ready),
+    .req_server          (req_server),
+    .req_column          (req_column),
+    .req_section         (req_section),
+    .req_group           (req_group),
+    .req_kind            (req_kind),
+    .q_valid             (q_valid),
+    .q_ready             (q_ready),
+    .q_value             (q_value),
+    .q_row               (q_row),
+    .q_last              (q_last),
+    .q_void              (q_void),
+    .q_full              (q_full),
+    .xbar_req_out_valid  (xbar_req_out_valid),
+    .xbar_req_out_data   (xbar_req_out_data),
+    .xbar_req_out_credit (xbar_req_out_credit),
+    .xbar_rsp_in_valid   (xbar_rsp_in_valid),
+    .xbar_rsp_in_data    (xbar_rsp_in_data),
+    .sweep_start         (seq_start),
+    .request_count       (request_count)
+  );
+
+  // WRITE-BACK
+  logic stage_valid;
+  logic stage_ready;
+  logic [9:0] stage_addr;
+  logic [31:0] stage_fields;
+  logic [1:0] stage_part;
+  logic stage_last;
+  logic [6:0] stage_column;
+  logic pending_clear;
+  logic [6:0] pending_column;
+  logic scale_valid;
+  logic scale_ready;
+  logic [31:0] scale_a;
+  logic [31:0] scale_b;
+  logic scale_done;
+  logic [31:0] scale_result;
+  logic writeback_idle;
+  logic pivot_zero_found;
+
+  lu_writeback u_writeback (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .stage_valid      (stage_valid),
+    .stage_ready      (stage_ready),
+    .stage_addr       (stage_addr),
+    .stage_fields     (stage_fields),
+    .stage_part       (stage_part),
+    .stage_last       (stage_last),
+    .stage_column     (stage_column),
+    .value_valid      (res_valid && res_tag == 2'd1),
+    .value            (res_data),
+    .store_valid      (store_valid),
+    .store_ready      (store_ready),
+    .store_addr       (store_addr),
+    .store_data       (store_data),
+    .store_tag        (store_tag),
+    .store_done       (store_done),
+    .store_done_tag   (store_done_tag),
+    .store_empty      (store_empty),
+    .pending_clear    (pending_clear),
+    .pending_column   (pending_column),
+    .scale_valid      (scale_valid),
+    .scale_ready      (scale_ready),
+    .scale_a          (scale_a),
+    .scale_b          (scale_b),
+    .scale_done       (scale_done),
+    .scale_result     (scale_result),
+    .idle             (writeback_idle),
+    .pivot_zero_found (pivot_zero_found)
+  );
+
+  // WALKER
+  logic volt_out_valid;
+  logic [63:0] volt_out_data;
+
+  lu_walker u_walker (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .unit_id         (unit),
+    .seq_start       (seq_start),
+    .seq_mode        (seq_mode),
+    .injected        (injected),
+    .seq_open        (seq_open),
+    .seq_reached     (seq_reached),
+    .seq_done        (seq_done),
+    .sweep_running   (sweep_running),
+    .col_valid       (col_valid),
+    .col_ready       (col_ready),
+    .col_addr        (col_addr),
+    .col_data_valid  (col_data_valid),
+    .col_data        (col_data),
+    .fac_valid       (fac_valid),
+    .fac_ready       (fac_ready),
+    .fac_addr        (fac_addr),
+    .fac_tag         (fac_tag),
+    .fac_data_valid  (fac_data_valid),
+    .fac_data_tag    (fac_data_tag),
+    .fac_data_addr   (fac_data_addr),
+    .fac_data        (fac_data),
+    .store_written   (store_done),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_server      (req_server),
+    .req_column      (req_column),
+    .req_section     (req_section),
+    .req_group       (req_group),
+    .req_kind        (req_kind),
+    .q_valid         (q_valid),
+    .q_ready         (q_ready),
+    .q_value         (q_value),
+    .q_row           (q_row),
+    .q_last          (q_last),
+    .q_void          (q_void),
+    .q_full          (q_full),
+    .op_valid        (walk_op_valid),
+    .op_ready        (op_ready),
+    .op_kind         (walk_op_kind),
+    .op_addr         (walk_op_addr),
+    .op_b            (walk_op_b),
+    .op_c            (walk_op_c),
+    .op_tag          (walk_op_tag),
+    .op_late         (walk_op_late),
+    .late_valid      (late_valid),
+    .late_value      (late_value),
+    .late_taken      (late_taken),
+    .return_soon     (return_soon),
+    .pair_lock       (pair_lock),
+    .pair_lock_row   (pair_lock_row),
+    .pair_valid      (pair_valid),
+    .pair_row        (pair_row),
+    .pair_capture    (pair_capture),
+    .pair_ready      (pair_ready),
+    .pair_value      (pair_value),
+    .res_valid       (res_valid),
+    .res_data        (res_data),
+    .res_tag         (res_tag),
+    .res_word_valid  (res_word_valid),
+    .res_word        (res_word),
+    .pipe_idle       (pipe_idle),
+    .put_valid       (put_valid),
+    .put_ready       (put_ready),
+    .put_row         (put_row),
+    .put_value       (put_value),
+    .stage_valid     (stage_valid),
+    .stage_ready     (stage_ready),
+    .stage_addr      (stage_addr),
+    .stage_fields    (stage_fields),
+    .stage_part      (stage_part),
+    .stage_last      (stage_last),
+    .stage_column    (stage_column),
+    .pending_clear   (pending_clear),
+    .pending_column  (pending_column),
+    .scale_valid     (scale_valid),
+    .scale_ready     (scale_ready),
+    .scale_a         (scale_a),
+    .scale_b         (scale_b),
+    .scale_done      (scale_done),
+    .scale_result    (scale_result),
+    .writeback_idle  (writeback_idle),
+    .volt_out_valid  (volt_out_valid),
+    .volt_out_data   (volt_out_data),
+    .volt_out_credit (volt_credit)
+  );
+
+endmodule
