@@ -100,15 +100,16 @@ each miss of an own check under a key without a colon. The larger open work:
   rebuilds from that flow.
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
-  again. Review finding V10 (a fault in the pair fill's skip that no run catches) is open.
-- The partition bench's solve structures are smaller than its code describes. Verilator 5.046
-  keeps only the last item pushed into an element of a fixed array of queues of 40 columns,
-  so the runs `back_sweep` and `pair_rows` so far put at most one U and one L entry in each
-  column. With associative arrays `pair_rows` misses its cycle budget (forward sweep 218
-  cycles against 174), so its budgets, and the mutant results of review findings V4 and V8
-  that rest on these runs, need measuring again. A SymbiYosys cover reaches V10's `fill_skip`
-  term in a forward sweep, and a directed run that reaches it passes with the term removed;
-  whether the term is redundant is not proven. Neither is in the repository yet.
+  again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
+  partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
+  partition run passes with the term removed, and whether it is redundant is undecided (the
+  check holds for 23 cycles from reset, and k-induction has not closed it).
+- The partition bench keeps its solve structures in associative arrays of queues. Verilator
+  5.046 keeps only the last item pushed into an element of a fixed array of 40 queues
+  (`make check-queue-array-fails`), so `back_sweep` and `pair_rows` had loaded at most one U
+  and one L entry per column. With every entry loaded, the `pair_rows` budgets were measured
+  again on the unchanged RTL, and the three review mutants of V4 and V8 that then survived
+  are killed by the added patterns and the moved core reset (design review, rows V4 and V8).
 - Partition setup at SS is +2.2 ps in sign-off (run 23), against +5.1 ps in the flow's own
   report on the same database.
 - The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
