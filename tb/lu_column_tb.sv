@@ -876,8 +876,8 @@ module lu_column_tb;
     load_solve_structure();
   endtask
 
-  // Entries by column: U rows upwards, the reciprocal, L rows downwards
-  // Every entry added must be loaded, and the structure must fit the store.
+  // Entries by column: U rows upwards, the reciprocal, L rows downwards. Every entry added
+  // must be loaded, and the structure must fit the store.
   task automatic load_solve_structure();
     int address;
     int upper_total;
@@ -1041,8 +1041,8 @@ module lu_column_tb;
   // built, measured on these patterns with every entry loaded (both solves of a pattern
   // take the same count). They hold the sweeps to that count and come from no target.
   // Pattern 10 gives pair rows close enough that a multiplier compared with two bits of
-  // the entry number would be taken from the wrong entry. In pattern 476 the pipeline
-  // catches pair rows that the walker locked in the same cycle.
+  // the entry number would be taken from the wrong entry. In pattern 476 a pair row that
+  // the pipeline holds one cycle late lengthens the forward sweep.
   localparam int PAIR_PATTERNS = 6;
   int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744, 10, 476};
   int pair_forward_budget[PAIR_PATTERNS] = '{218, 205, 229, 224, 184, 208};
