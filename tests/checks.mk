@@ -7,6 +7,48 @@ check-remote-latency:
 check-xcheck:
 	tests/xcheck/run.sh
 
+# BENCH CONSTRUCTS
+# The partition bench keeps its solve structures in associative arrays of queues.
+# The failing case builds the same pushes into a fixed array of 40 queues, which
+# Verilator 5.046 cuts down to one item per element, and must fail.
+QUEUE_WORK ?= build/checks/queue_array
+.PHONY: check-queue-array check-queue-array-fails
+
+check-queue-array:
+	rm -rf $(QUEUE_WORK)/keyed
+	mkdir -p $(QUEUE_WORK)
+	verilator --binary --timing -Wno-fatal -Mdir $(QUEUE_WORK)/keyed tests/cases/queue_array.sv > /dev/null
+	$(QUEUE_WORK)/keyed/Vqueue_array
+
+check-queue-array-fails:
+	rm -rf $(QUEUE_WORK)/fixed
+	mkdir -p $(QUEUE_WORK)
+	verilator --binary --timing -Wno-fatal +define+FIXED_ARRAY -Mdir $(QUEUE_WORK)/fixed tests/cases/queue_array.sv > /dev/null
+	! $(QUEUE_WORK)/fixed/Vqueue_array
+	@echo "PASS check-queue-array-fails: the fixed array of queues loses pushes under this Verilator"
+
+# FORMAL
+# Outside CI, because the cover takes minutes. check-v10 reaches the second term of
+# the walker's fill_skip, then tries to prove by k-induction that the walker without
+# the term takes the same path. A proof that ends undecided fails the target.
+# check-v10-fails runs a cover that the walker rules out, which must stay unreached,
+# and the check against a walker that never skips a pair entry, which must fail.
+V10_WORK ?= build/checks/formal_v10
+.PHONY: check-v10 check-v10-fails
+
+check-v10:
+	mkdir -p $(V10_WORK)
+	cd tests/formal/v10 && sby -f -d $(abspath $(V10_WORK))/reach pair_fill.sby reach
+	cd tests/formal/v10 && sby -f -d $(abspath $(V10_WORK))/redundant pair_fill.sby redundant
+
+check-v10-fails:
+	mkdir -p $(V10_WORK)
+	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/back_sweep pair_fill.sby back_sweep
+	grep -q "DONE (FAIL" $(V10_WORK)/back_sweep/logfile.txt
+	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/broken_shadow pair_fill.sby broken_shadow
+	grep -q "Assert failed" $(V10_WORK)/broken_shadow/logfile.txt
+	@echo "PASS check-v10-fails: no skip in a back sweep, and a walker without any skip fails the check"
+
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels. TOP_NETLIST,
 # TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF, TOP_DATABASE and COLUMN_DATABASE on
