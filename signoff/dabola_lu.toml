@@ -1,6 +1,10 @@
 include = ["signoff/dabola_lu.limits.toml", "signoff/dabola_lu.bumps.toml"]
 design = "design.json"
 
+# The strip with its eight partitions is checked flat, so every tool takes
+# several times as long as on one partition.
+patience = 3
+
 [files]
 synth = "build/flow/dabola_lu/1_2_yosys.v"
 odb = "build/flow/dabola_lu/6_final.odb"
