@@ -27,7 +27,10 @@ and run 23 the partition of run
 B7 (RTL 3741184), whose full sign-off run gives SIGNOFF PASS (hold is the FF figure). Runs 24 to 26 are the seventh
 pass: run 24 the top against B7's final views, read only to global route, run 25 the partition
 built again from the repository (SIGNOFF PASS, the figures of run 23), and run 26 the top against
-it through its final stage (the flow's figures at FF, not signed off in full).
+it through its final stage (the flow's figures at FF, not signed off in full). Runs 27 and 28
+are the eighth pass: the partition with its SRAM clock nets named apart from their buffers
+(SIGNOFF PASS; setup is the output port budget's figure) and the top against it, whose full
+sign-off run passes every group but clocks (hold is the FF figure).
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -58,6 +61,8 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 24   dabola_lu   3741184   global route    3.2       0.0          -2.1   0         --   --          --       --     seventh_pass.rst
 25   lu_column   3741184   sign-off        2.2       0.0          10.0   0         0    7,970       56,574   20.0%  seventh_pass.rst
 26   dabola_lu   3741184   final           15.5      0.0          1.1    0         0    8,080       49,297   14.0%  seventh_pass.rst
+27   lu_column   3741184   sign-off        7.6       0.0          10.0   0         0    7,970       56,574   20.0%  eighth_pass.rst
+28   dabola_lu   3741184   sign-off        15.5      0.0          1.1    0         0    8,080       49,297   14.0%  eighth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

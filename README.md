@@ -12,44 +12,44 @@ ring: 48 SRAMs in all.
 
 **Status: not signed off.** The RTL passes its self-checking testbenches bit for bit against
 the reference model, at both levels, and the solve meets its cycle target in the bench (1,797
-against 1,800, run B7, RTL 3741184). RTL freeze is not declared, because the top has not been
-laid out against that RTL's partition:
+against 1,800, run B7). **RTL freeze is declared at commit 3741184**: the full sign-off runs of
+both levels on its layouts call for no RTL change. From here on an RTL change names the report
+line, review finding or failing test that calls for it.
 
-- The partition of RTL 3741184, built from synthesis in the sixth pass, gives **SIGNOFF PASS**
-  in a full `signoff run --record` (run 23 in `runs/runs.rst`): 27 checks pass, among them drc,
-  lvs, routing, equiv, rtl, gatesim, mutants, coverage, slack, electrical, clocks and ir.
-- The partition was built again from the repository on eight threads and repeated run 23
-  exactly (run 25, SIGNOFF PASS). The top of RTL 3741184 was laid out against it to its final
-  stage (run 26, `runs/seventh_pass.rst`): setup +15.5 ps at SS and hold +1.1 ps at FF in the
-  sign-off command's slack group, which passes. Its clocks group fails on port skew (70.0 ps
-  against 55.6 ps) and clock slew at TT (175.0 ps against 60 ps); the full sign-off run of the
-  top has not been made on this layout.
-- The clock budget was last measured on the fourth pass's layout, where the taps took 360 to 399
-  ps and the latest flops 624 and 628 ps against the 600 ps cap. The sixth pass's builds of the
-  top place the taps at 344 to 347 ps on the tree stage's estimate, with a partition insertion
-  of 209 ps.
+- The partition, rebuilt from the repository on eight threads (run 27, `runs/eighth_pass.rst`),
+  gives **SIGNOFF PASS** in a full `signoff run --record`: 27 checks pass, among them drc, lvs,
+  routing, equiv, rtl, gatesim, mutants, coverage, slack, electrical, clocks and ir.
+- The top, laid out against it (run 28), has had its first full sign-off run: every group
+  passes, drc included, except clocks, which fails on two items listed in `signoff/pending`,
+  port skew (70.0 ps against 55.6 ps) and clock slew at TT (175.0 ps against 60 ps). Setup is
+  +15.5 ps at SS and hold +1.1 ps at FF.
+- The own checks on the routed design pass except the clock budget: the clk taps arrive at up
+  to 311.6 ps against 290 ps, the ring_clk taps at up to 363.9 ps, the top's latest register at
+  621.2 ps against the 600 ps cap, and the top's registers spread over 128.3 ps. A trial with a
+  0.16 um rule on the H-tree's wires brought the taps' estimate down by about 55 ps
+  (`runs/eighth_pass.rst`).
 
 ## Targets and measured results
 
-Partition figures are from its sign-off run on RTL 3741184 (run 23, `runs/sixth_pass.rst`); the
-top's figures and those of the own checks are from the layouts of RTL ae89df3 (runs 16 and 17,
-`runs/fourth_pass.rst`), which were not rebuilt; cycle figures are from the bench at HEAD.
+Figures are from the layouts of RTL 3741184 built from this repository, the partition of run
+27 and the top of run 28 (`runs/eighth_pass.rst`), and their sign-off runs and own checks;
+cycle figures are from the bench at HEAD.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +2.2 ps at SS, hold +10.0 ps at FF, +16.8 ps at TT. Top: setup +29.4 ps at SS, hold -13.5 ps at FF (input stream), +6.7 ps at TT. Flat: setup +9.1 ps, hold +19.1 ps at SS and -4.8 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
+| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +18.7 ps at TT. Top: setup +15.5 ps at SS, hold +1.1 ps at FF, +11.0 ps at TT. Flat: func setup +9.2 ps at SS, hold +12.7 ps at SS and +1.1 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
 | solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run, HEAD |
 | refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run, HEAD |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | 627.5 ps (missed) at the top's latest register, 623.9 ps at the partitions' latest flop (taps 360.0 to 398.8 ps, partition tree 225.1 ps), SS late with derate; a top trial with the H-tree spacing rule routed the taps at 300.8 to 317.5 ps | `make check-clock-budget`; `runs/fifth_pass.rst` |
-| partition tree (plan) | 230 ps, spread 60 ps | 225.1 ps to the latest flop, spread 38.6 ps (fourth pass); mean 209.1 ps, skew 43.6 ps, port registers within 23.4 ps of the mean in run 23 | `make check-clock-budget`; partition sign-off run |
-| skew within a partition / across levels | 80 / 100 ps | 38.6 ps in a partition; 101.0 ps among the top's registers and across (missed) | `make check-clock-budget` |
-| hold buffers | 10% of cell area | 2.32% | `make check-physical-shares` |
-| SLVT cells | 32% | 20.44% | `make check-physical-shares` |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.42% | sign-off runs |
-| flat setup and hold with parasitics | both levels | func setup +9.1 ps and shift setup +887.1 ps at SS; hold +19.1 ps at SS, -4.8 ps at FF | `make check-flat-timing` |
-| scan | every chain shifts | 5 partition chains flushed on run 23's final netlist; 17 top chains on the fourth pass's | `make check-scan` |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (RTL 3741184); top (RTL ae89df3): hold, clock slew and levels open, drc not rerun | `signoff run`; `make ci` |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 621.2 ps (missed) at the top's latest register (`u_ingress/g_bus[7].data[62]`); partitions' latest flop 557.4 ps; taps 304.5 to 311.6 ps (clk) and 340.0 to 363.9 ps (ring_clk) against 290 ps; SS late with derate | `make check-clock-budget` |
+| partition tree (plan) | 230 ps, spread 60 ps | 244.9 to 245.8 ps to the latest flop (missed), spread 44.3 ps; port registers within the sign-off port skew limit | `make check-clock-budget`; partition sign-off run |
+| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition; 128.3 ps among the top's registers and across (missed) | `make check-clock-budget` |
+| hold buffers | 10% of cell area | 5.30% (partition 4.71%, top 9.91%) | `make check-physical-shares` |
+| SLVT cells | 32% | 19.37% | `make check-physical-shares` |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.48% | sign-off runs |
+| flat setup and hold with parasitics | both levels | func setup +9.2 ps and shift setup +912.0 ps at SS; hold +12.7 ps at SS, +1.1 ps at FF | `make check-flat-timing` |
+| scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: every group passes but clocks (port skew, clock slew at TT) | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -92,43 +92,44 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The top of run 26 has had only the slack, electrical and clocks groups of its sign-off run
-  and the clock budget and shares checks; its full sign-off run, the flat timing and scan
-  checks and `make handoff` have not been run on it.
-- The partition's tree stage names its SRAM clock nets like their buffers, so the ECO stage
-  reads no parasitics for them (166 STA-1652 warnings); left in, since the signed-off partition
-  rebuilds from that flow.
+- The top's clock trees. The H-tree's taps (up to 311.6 ps for clk and 363.9 ps for ring_clk)
+  miss the plan's 290 ps, and the top's registers, delayed to match the partitions, reach
+  621.2 ps against the 600 ps cap. The ingress bus registers of unit 7, behind their bus's
+  clock gate and its own two-level tree, come up to 70 ps after the port registers' mean, which
+  gives the port skew miss and the latest end of the top's skew of 128.3 ps. Fifteen clock pins
+  see over 60 ps of slew at TT, the worst (175 ps) at two egress registers that hang 150 um from
+  their leaf repeater; the other thirteen were not read. M6 and M7 have no
+  double width, and a trial with 0.16 um H-tree wires put the taps' estimate about 55 ps lower;
+  the tree script must then tune its delay lines with the rule in place.
+- The partitions' trees take 244.9 to 245.8 ps to their latest flop against the plan's 230 ps.
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
   again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and whether it is redundant is undecided (the
-  check holds for 23 cycles from reset, and k-induction has not closed it).
-- The partition bench keeps its solve structures in associative arrays of queues. Verilator
-  5.046 keeps only the last item pushed into an element of a fixed array of 40 queues
-  (`make check-queue-array-fails`), so `back_sweep` and `pair_rows` had loaded at most one U
-  and one L entry per column. With every entry loaded, the `pair_rows` budgets were measured
-  again on the unchanged RTL, and the three review mutants of V4 and V8 that then survived
-  are killed by the added patterns and the moved core reset (design review, rows V4 and V8).
-- Partition setup at SS is +2.2 ps in sign-off (run 23), against +5.1 ps in the flow's own
-  report on the same database.
+  check holds for 23 cycles from reset, and k-induction has not closed it). The top's bench
+  was not run with the term removed.
+- The partition bench's kills of three review mutants have thin margins: `held_catch` stuck
+  at 0 costs pattern 476 two cycles, the core reset that catches `scale_count` without its
+  reset lies in a window of three cycles, and the `read_seen` kill depends on Verilator
+  starting `read_row` at 0. Verilator 5.046 loses pushes into a fixed array of queues whose
+  size is not a power of two (`make check-queue-array-fails`), so the bench uses associative
+  arrays.
 - The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
-  pins so far, on nets the ECO did not touch. Each attempt now runs in a process of its own from
-  the placed database; see `runs/sixth_pass.rst` for what that has shown. The partition avoids
-  the ECO route by repairing hold to 15 ps before routing, at the cost of about 2,800 more hold
-  buffers.
-- The top's tree stage adds about 8,300 hold buffers, about 3,800 more than before the crossbar
-  stations' head registers got 40 ps of hold uncertainty there, because the clock gates' tree is
-  not balanced against the registers' tree.
-- Hold at the top's input stream at FF (-13.5 ps in the fourth pass's top), for which the ECO
-  stage now adds hold buffers.
+  pins so far, on nets the ECO did not touch. Each attempt runs in a process of its own from the
+  placed database; see `runs/sixth_pass.rst`. The partition avoids the ECO route by repairing
+  hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. The top's ECO
+  route of run 28 finished on its first attempt.
+- The top's hold at FF is +1.1 ps in sign-off and in flat timing, because the ECO stage's 8 ps
+  margin was not kept once its buffers' nets were routed.
+- The top's tree stage adds about 9,700 hold buffers (9.91% of the top's own cell area, against
+  the 10% limit for the block), because the clock gates' tree is not balanced against the
+  registers' tree.
 - Mutant survivors: in the partition a bank enable and the section read enable (argued
-  equivalent) and one control survivor (the planner's idle state); at the top the egress's
-  arrival count, which never passes 512, and `read_seen` set in the walker, which only the
-  partition's bench run `pair_rows` reaches.
+  equivalent) and one control survivor (the planner's idle state); at the top 2 of 30 mutants
+  and 5 of 20 control mutants survive in run 28's sign-off run, listed in
+  `runs/eighth_pass.rst`. The mutants group passes at both levels.
 - The partition has 51,782 cells after synthesis of RTL 3741184 (the size check passes against
   its 75,000), against the plan's estimate of 25,000. Both dies are larger than the plan: 195.5
   x 97.7 um and 809 x 245 um.
-- CI: a dry run of `make ci` on a clean clone of commit 5abbd6f passed 4 of 4 jobs in 31
-  minutes on a loaded machine (checks 5, function-lu_column 13, flow 23 and function-dabola_lu
-  31 minutes side by side), over its 20-minute aim, because of the top's mutants job.
+- CI: DRY_RUN
