@@ -120,8 +120,32 @@ electrical, ir and the rest. The three that do not:
   of 291 port registers over; 60.8 ps at TT and 56.2 ps at FF, one register each), and clock
   slew of 175.0 ps at TT against 60 ps at ``u_egress/arrived_data[224]`` (15 of 10,892 pins).
 
+With the levels row removed, a second full run with ``--record`` (63 minutes, drc 3,762 s)
+wrote the top's 15 figures to runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dabola_lu (not signed off): 28 passed; open: clocks
+
 The mutants group passes at the top with 26 of 30 mutants caught (one proved equivalent, one
-set aside) and 15 of 20 control mutants caught, against bars of 85% and 70%.
+set aside) and 15 of 20 control mutants caught, against bars of 85% and 70%. The survivors of
+the second run, each still without a test that kills it:
+
+=======  ==========================================================================================
+draw     change
+=======  ==========================================================================================
+all      ``lu_recip.sv:160``: ``pivot_zero`` not set from ``x_zero``
+all      ``lu_fifo.sv:91``: a request station's ``read_select`` stuck at 1
+all      ``lu_round_robin.sv:23``: bit 7 of a response arbiter's ``after_last`` inverted
+all      ``lu_egress.sv:184``: bit 4 of the egress's arrival count stuck at 0 in the frame compare
+control  ``lu_writeback.sv:128``: a value gate's reset stuck at 0
+control  ``lu_walker.sv:1566``: the condition that sets ``read_seen`` stuck at 1
+control  ``lu_walker.sv:1158``: bit 1 of ``diagonal_asked``'s increment inverted
+control  ``lu_walker.sv:441``: the planner compare in ``ahead_col`` inverted
+control  ``lu_update_receiver.sv:153``: ``head_injection`` stuck at 1 in ``head_blocked``
+=======  ==========================================================================================
 
 Own checks on run 28
 --------------------

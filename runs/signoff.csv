@@ -1,19 +1,19 @@
 name,figure,value
-dabola_lu,bench_refactor_cycles,6933
-dabola_lu,bench_solve_cycles,2435
-dabola_lu,cell_area_um2,7324.38
-dabola_lu,core_area_um2,196715
-dabola_lu,die_area_um2,197852
+dabola_lu,bench_refactor_cycles,6753
+dabola_lu,bench_solve_cycles,1797
+dabola_lu,cell_area_um2,8080.31
+dabola_lu,core_area_um2,206167
+dabola_lu,die_area_um2,207333
 dabola_lu,excepted_endpoints,299
 dabola_lu,exceptions,12
-dabola_lu,hold_slack_ns,-0.013465
+dabola_lu,hold_slack_ns,0.001123
 dabola_lu,max_delays_ns,11.111
 dabola_lu,period_ns,1.111
-dabola_lu,power_mw,349.861
-dabola_lu,setup_slack_ns,0.029353
-dabola_lu,synth_cells,31599
-dabola_lu,timed_endpoints,56076
-dabola_lu,wire_length_um,739387
+dabola_lu,power_mw,360.251
+dabola_lu,setup_slack_ns,0.015482
+dabola_lu,synth_cells,33237
+dabola_lu,timed_endpoints,58071
+dabola_lu,wire_length_um,778481
 lu_column,bench_refactor_cycles,6753
 lu_column,bench_solve_cycles,1797
 lu_column,cell_area_um2,7970.05

@@ -19,10 +19,10 @@ line, review finding or failing test that calls for it.
 - The partition, rebuilt from the repository on eight threads (run 27, `runs/eighth_pass.rst`),
   gives **SIGNOFF PASS** in a full `signoff run --record`: 27 checks pass, among them drc, lvs,
   routing, equiv, rtl, gatesim, mutants, coverage, slack, electrical, clocks and ir.
-- The top, laid out against it (run 28), has had its first full sign-off run: every group
-  passes, drc included, except clocks, which fails on two items listed in `signoff/pending`,
-  port skew (70.0 ps against 55.6 ps) and clock slew at TT (175.0 ps against 60 ps). Setup is
-  +15.5 ps at SS and hold +1.1 ps at FF.
+- The top, laid out against it (run 28), gives **SIGNOFF OPEN** in a full `signoff run
+  --record`: 28 checks pass, drc included, and clocks stays open on two items listed in
+  `signoff/pending`, port skew (70.0 ps against 55.6 ps) and clock slew at TT (175.0 ps against
+  60 ps). Setup is +15.5 ps at SS and hold +1.1 ps at FF.
 - The own checks on the routed design pass except the clock budget: the clk taps arrive at up
   to 311.6 ps against 290 ps, the ring_clk taps at up to 363.9 ps, the top's latest register at
   621.2 ps against the 600 ps cap, and the top's registers spread over 128.3 ps. A trial with a
@@ -49,7 +49,7 @@ cycle figures are from the bench at HEAD.
 | static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.48% | sign-off runs |
 | flat setup and hold with parasitics | both levels | func setup +9.2 ps and shift setup +912.0 ps at SS; hold +12.7 ps at SS, +1.1 ps at FF | `make check-flat-timing` |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: every group passes but clocks (port skew, clock slew at TT) | `signoff run`; `make ci` |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: OPEN, every group passes but clocks (port skew, clock slew at TT) | `signoff run`; `make ci` |
 
 ## Layout
 
@@ -126,10 +126,13 @@ each miss of an own check under a key without a colon. The larger open work:
   the 10% limit for the block), because the clock gates' tree is not balanced against the
   registers' tree.
 - Mutant survivors: in the partition a bank enable and the section read enable (argued
-  equivalent) and one control survivor (the planner's idle state); at the top 2 of 30 mutants
+  equivalent) and one control survivor (the planner's idle state); at the top 4 of 30 mutants
   and 5 of 20 control mutants survive in run 28's sign-off run, listed in
   `runs/eighth_pass.rst`. The mutants group passes at both levels.
 - The partition has 51,782 cells after synthesis of RTL 3741184 (the size check passes against
   its 75,000), against the plan's estimate of 25,000. Both dies are larger than the plan: 195.5
   x 97.7 um and 809 x 245 um.
-- CI: DRY_RUN
+- CI: a dry run of `make ci` on a clean clone of commit 4fabb40 passed 4 of 4 jobs in 29
+  minutes beside a full sign-off run of the top (checks 3, function-lu_column 10, flow 22 and
+  function-dabola_lu 29 minutes side by side), over its 20-minute aim, because of the top's
+  mutants job.
