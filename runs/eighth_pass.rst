@@ -120,7 +120,7 @@ electrical, ir and the rest. The three that do not:
   of 291 port registers over; 60.8 ps at TT and 56.2 ps at FF, one register each), and clock
   slew of 175.0 ps at TT against 60 ps at ``u_egress/arrived_data[224]`` (15 of 10,892 pins).
 
-With the levels row removed, a second full run with ``--record`` (63 minutes, drc 3,762 s)
+With the levels row removed, a second full run with ``--record`` (66 minutes, drc 3,762 s)
 wrote the top's 15 figures to runs/signoff.csv and ended:
 
 .. code-block:: text
