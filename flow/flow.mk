@@ -32,14 +32,16 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && $(call flow_time,$(1),$(3)) \
 # INPUT HASHES
 # A stage reruns when the content of its inputs changes. Each stage keeps the
 # hashes of its inputs in a .hash file that is rewritten only when they differ,
-# since file dates mean nothing in a fresh checkout.
+# since file dates mean nothing in a fresh checkout. Paths under the build
+# folder are written relative to it, so that a clone elsewhere, or a copy of
+# the build folder, keeps its stages.
 .PHONY: flow-force
 flow-force:
 
 define flow_hash
 $(FLOW_BUILD)/$(1)/$(2).hash: flow-force | $(3)
 	@mkdir -p $$(dir $$@)
-	@cd $(FLOW_ROOT) && sha256sum $$(sort $(4)) $(3) > $$@.new
+	@cd $(FLOW_ROOT) && sha256sum $$(sort $(4)) $(3) | sed 's|  $(FLOW_BUILD)/|  FLOW_BUILD/|' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
