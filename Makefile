@@ -33,6 +33,41 @@ cell-table-lu_column cell-table-dabola_lu: cell-table-%:
 	CELL_TABLE_DIR=$(abspath $(CELL_TABLE)) $(call orfs,$*) run-yosys RUN_YOSYS_ARGS="-c $(abspath doc/cell_table.tcl)" \
 	  > $(CELL_TABLE)/$*.log 2>&1 || { tail -n 20 $(CELL_TABLE)/$*.log; exit 1; }
 
+# Per-tap clock table of the integration notes, from the report of
+# make check-clock-budget. RUN names the runs that the report measured.
+CLOCK_REPORT ?= build/checks/clock_budget.rpt
+CLOCK_CASES := build/checks/clock_table
+clock_table_on = python3 doc/clock_table.py --report $(1) --run "bad input" --out $(CLOCK_CASES)/$(2).inc \
+  > $(CLOCK_CASES)/$(2).log 2>&1
+.PHONY: clock-table clock-table-fails
+
+clock-table:
+	@test -n "$(RUN)" || { echo 'clock-table: RUN must name the runs, as in RUN="run 29 (top) and run 27 (partition)"'; exit 1; }
+	python3 doc/clock_table.py --report $(CLOCK_REPORT) --run "$(RUN)" --out doc/clock_table.inc
+
+# The table is made from a missing report, from the report with one row
+# garbled, from the report without its ring_clk section at FF, and from a
+# report whose check could not build the budget. Each must fail with its
+# reason and leave no table.
+clock-table-fails:
+	rm -rf $(CLOCK_CASES)
+	mkdir -p $(CLOCK_CASES)
+	! $(call clock_table_on,$(CLOCK_CASES)/none.rpt,missing)
+	grep -q "^FAIL clock_table: cannot read $(CLOCK_CASES)/none.rpt" $(CLOCK_CASES)/missing.log
+	line=$$(grep -n -m 1 '^u_column3 ' $(CLOCK_REPORT) | cut -d: -f1) && \
+	  sed "$${line}s/ [0-9.]*$$/ late/" $(CLOCK_REPORT) > $(CLOCK_CASES)/garbled.rpt && \
+	  ! $(call clock_table_on,$(CLOCK_CASES)/garbled.rpt,garbled) && \
+	  grep -q "^FAIL clock_table: $(CLOCK_CASES)/garbled.rpt line $$line: cannot parse 'u_column3 " $(CLOCK_CASES)/garbled.log
+	sed '/^ring_clk at FF$$/,/^$$/d' $(CLOCK_REPORT) > $(CLOCK_CASES)/no_section.rpt
+	! $(call clock_table_on,$(CLOCK_CASES)/no_section.rpt,no_section)
+	grep -q "^FAIL clock_table: .*: no section 'ring_clk at FF'$$" $(CLOCK_CASES)/no_section.log
+	{ sed -n '1,/^$$/p' $(CLOCK_REPORT); echo "FAIL cannot build the budget: flat slow: no sink of clk"; \
+	  tail -n 1 $(CLOCK_REPORT); } > $(CLOCK_CASES)/not_built.rpt
+	! $(call clock_table_on,$(CLOCK_CASES)/not_built.rpt,not_built)
+	grep -q "^FAIL clock_table: .* the check did not build the budget (flat slow: no sink of clk)$$" $(CLOCK_CASES)/not_built.log
+	test -z "$$(ls $(CLOCK_CASES)/*.inc $(CLOCK_CASES)/*.new 2> /dev/null)"
+	@echo "PASS clock-table-fails: a missing report, a garbled row, a missing section and an unbuilt budget each fail the table"
+
 # FUNCTION
 bench:
 	signoff run signoff/lu_column.toml --only lock,design,bench -j $(JOBS) --out build/signoff/lu_column.bench
