@@ -795,9 +795,8 @@ gate for unit 7 came up to 70 ps after the port registers' mean, because the gat
 tuned on the gates' own mean. The rebuilt top tree hangs the top's registers and clock gates on
 the H-tree by column of taps, and every register of a column, behind a clock gate or not, must
 lie within the window of that column's taps plus the partition mean. ``make
-check-clock-budget`` reports the top's range but does not judge the window, the tap
-transition or the copy term, and it still judges the partition's tree against the earlier
-230 ps.
+check-clock-budget`` judges the window (``top_window``) and the partition's tree against
+255 ps, but not the tap transition or the copy term.
 
 ``ring_clk`` has the same budgets. In run 28 its taps arrive at 340.0 to 363.9 ps (missed by up
 to 73.9 ps), with a spread of 24.0 ps (missed by 4.0 ps) and transitions of 18.2 to 23.8 ps.

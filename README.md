@@ -24,9 +24,9 @@ line, review finding or failing test that calls for it.
   column of taps, the clock gates beside their registers, leaves of 40 um at most, the H-tree's
   wide wires set before its delay lines, and two ECO hold rounds judged on their own routed
   extraction. Its full `signoff run --record` gives **SIGNOFF PASS**: 29 checks pass, among
-  them drc, lvs, routing, clocks (port skew 42.0 ps against 55.6 ps, clock slew 47.0 ps at TT
-  against 60 ps), levels, mutants and the outline goal. Setup is +11.0 ps at SS and hold +8.0 ps
-  at FF.
+  them drc, lvs, routing, clocks (port skew 31.4 ps in func mode against 55.6 ps, clock slew
+  47.0 ps at TT against 60 ps), levels, mutants and the outline goal. Setup is +11.0 ps at SS
+  and hold +8.0 ps at FF.
 - The own checks on the routed design pass (scan flush, four-state reset, remote-read latency,
   flat timing at SS and FF in func and shift, hold and SLVT shares) but for two items of our own
   clock plan in `make check-clock-budget`: the taps (up to 310.9 ps against the plan's 290 ps)
@@ -42,7 +42,7 @@ own checks; cycle figures are from the bench at HEAD.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +18.7 ps at TT. Top: setup +11.0 ps at SS, hold +8.0 ps at FF, +15.9 ps at TT, +23.9 ps at SS. Flat: func setup +9.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
+| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port; +18.7 ps between registers). Top: setup +11.0 ps at SS, hold +8.0 ps at FF, +15.9 ps at TT, +23.9 ps at SS. Flat: func setup +9.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
 | solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run, HEAD |
 | refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run, HEAD |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
