@@ -286,12 +286,12 @@ foreach clock $clocks {
 # H-TREE
 # Buffers stand at computed places: the trunk runs along the strip's centre
 # line from the west clock pin to the centre of the eight taps, and each node
-# sits at the centre of the taps below it. A segment longer than 130 um gets
+# sits at the centre of the taps below it. A segment longer than 165 um gets
 # repeaters at equal spacing, so that every tap sees the same wire and cells.
-# On minimum-width M6 a BUFx16f repeater chain is fastest at 130 to 160 um
-# (0.37 ps/um at SS, placement estimate) and slower at 100 um (0.39 ps/um).
+# That puts two repeaters on the trunk. With three (130 um) the taps came
+# 12 ps later at global route, on the estimate set below.
 set tree_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set repeat_um 130.0
+set repeat_um 165.0
 set tree_cells [dict create]
 
 proc place_cell {clock name master x y} {
@@ -375,22 +375,32 @@ foreach clock $clocks {
   build_node $clock ${clock}_htree $pins $net $x [expr {$y + [dict get $trunk_offset $clock] * $dbu}]
 }
 
-# H-TREE WIRES
-# The H-tree nets of both clocks take 0.16 um wires on M6 and M7 (0.12 um on
-# M5) with one free track beside them. M6 and M7 offer no double width. The
-# rule is set before the delay lines are tuned on global routes, so that the
-# lines see the taps' delay on the wide wires. Set after the tuning, it moved
-# the taps about 55 ps earlier and left the strip's registers 21 to 60 ps late.
-create_ndr -name htree_wide -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5 0.072 M6 0.096 M7 0.096}
+# H-TREE WIRES AND TUNING ESTIMATE
+# The kit's extraction rules hold one width for each layer, so a wider wire
+# extracts at the minimum width's resistance: run 29's 0.16 um H-tree came
+# out of extraction as run 28's minimum-width one did, and its 0.12 um on M5
+# shorted at the partitions' pins. The H-tree keeps only a spacing rule,
+# which also holds the global router to straight routes (without it the
+# east half's taps came 15 ps late at global route).
+create_ndr -name htree_space -spacing {M6 0.096 M7 0.096}
 foreach clock $clocks {
   set names [list ${clock}_port_buffered]
   foreach inst [dict get $tree_cells $clock] {
     lappend names [[[$inst findITerm Y] getNet] getName]
   }
   foreach name $names {
-    assign_ndr -ndr htree_wide -net $name
+    assign_ndr -ndr htree_space -net $name
   }
 }
+
+# The platform's 0.176 fF/um on M6 (0.147 on M7) put the taps of run 28 at
+# 356 to 361 ps at global route, against 304 to 312 ps extracted. With 0.12
+# fF/um on both, the global-route estimate of run 29's routes gave 306 to
+# 308 ps against the extracted 303 to 311, so the delay lines are tuned on
+# that figure. The platform's values come back before timing repair.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.12
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.12
+set_wire_rc -clock -layer M6
 
 # DELAY LINES
 # Each group's root hangs on an H-tree net through a line of BUFx2 (about
@@ -697,6 +707,10 @@ puts [exec cat $reports/7_htree.rpt]
 
 # SCAN ORDER
 source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
+# PLATFORM ESTIMATE
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M6
 
 # TIED PARTITION OUTPUTS
 # Request data bit 6 is tied low inside each partition. Its timing view has
