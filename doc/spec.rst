@@ -583,6 +583,21 @@ in request order on ``q_valid``/``q_ready`` with ``q_value``, ``q_row``, ``q_las
 ``q_void`` (a zero value, to be skipped) and ``q_full`` (with ``q_last``: the request brought
 eight entries, so the next group must be asked for).
 
+Diagonals of the back sweep: the walker's prefetcher reads the diagonal entry of each column
+ahead of the stream reader into a diagonal FIFO of eight entries, from which the scaling takes
+them in column order. ``diagonal_asked`` counts the diagonal reads that the factor store has
+taken since the sweep's ``seq_start``. The prefetcher offers its next diagonal read in every
+cycle in which fewer than eight diagonals are asked for and not yet taken by a scaling, unless
+the U entry reader has the store port, and it never has more than eight outstanding. A scaling
+takes only a diagonal that has arrived.
+
+Column table read-ahead: the planner works on column k from its column check until it moves on.
+In that time it reads the column table word of the next column (k + 1, or k - 1 in the back
+sweep), so that the next column can start without a read of its own. It offers the read-ahead in
+every cycle in which the walker has no column table read outstanding, the planner needs the
+port for no word of its own (the word of a local column j in a refactorization), the next word
+is neither asked for nor held, and the next column number lies in 0 to 127.
+
 Remote-read server and stores: the server has the first claim on the column table
 (``srv_col_valid``, ``srv_col_addr``, data one cycle later) and on the factor store
 (``srv_fac_valid``, ``srv_fac_addr``, data one cycle later from the addressed bank), and takes
@@ -592,6 +607,12 @@ a grant that can fall in any cycle.
 Ring node and registers: the core half of each node offers ``reg_write`` (one cycle, with
 ``reg_addr[5:0]`` and ``reg_wdata[7:0]``) and ``reg_read`` (one cycle, with ``reg_addr``); the
 register block answers ``reg_rdata`` in the same cycle.
+
+Crossbar arbiters (``lu_round_robin``): each request egress station and each response egress
+station has one arbiter over the eight units. It grants the first requesting unit after the one
+it granted last, counting upwards and from unit 7 on to unit 0. After a reset the lowest
+requesting unit is granted first. Every grant is taken, so the turn moves on in every cycle in
+which a unit requests, and no unit is granted when none requests.
 
 Floorplan and clocking
 ----------------------
@@ -967,6 +988,13 @@ not taken must be offered again in the next cycle with the same data. The egress
 through the pin register and its own register, so it may drop such a word, and must hold
 ``out_valid`` low, only from the cycle after the second rising edge at which ``rst_n`` is low
 until the reset has passed both registers.
+
+Sign-off's bench may not look inside the design. ``make check-top-checks``
+(``tests/top_checks``) therefore builds the same bench with three checkers bound inside it and
+runs all its runs. They hold every crossbar arbiter to a reference round-robin order of its own
+requests, and every walker to the rules for diagonals and the column table read-ahead in
+Internal interfaces. ``make check-top-checks-fails`` applies three of the top's mutants, each in
+its drawn instance alone, and each must fail its checker.
 
 Runs (``+test=NAME``), each with a watchdog:
 
