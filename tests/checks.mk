@@ -21,6 +21,26 @@ check-random-start-fails:
 	grep -q "^fail pair_rows, start 2 seed 1: .*solve 2, forward sweep" build/checks/random_start_fails.log
 	@echo "PASS check-random-start-fails: both faults fail from random starts"
 
+# TOP BENCH WITH CHECKERS
+# Every top run with the arbiter and walker checkers bound inside the design. Each
+# fault is one of the top's timing survivors of run 28 in its drawn instance alone,
+# and must fail its own checker.
+TOP_CHECKS_LOG := build/checks/top_checks_fails.log
+.PHONY: check-top-checks check-top-checks-fails
+
+check-top-checks:
+	tests/top_checks/run.sh
+
+check-top-checks-fails:
+	mkdir -p build/checks
+	! tests/top_checks/run.sh --patch tests/faults/round_robin_after_last7.patch --run crossbar > $(TOP_CHECKS_LOG) 2>&1
+	grep -q "^fail crossbar: .*g_response_egress\[1\]\.u_arbiter\.u_round_robin_check: grant .* round-robin order" $(TOP_CHECKS_LOG)
+	! tests/top_checks/run.sh --patch tests/faults/diagonal_asked_bit1.patch --run isolated > $(TOP_CHECKS_LOG) 2>&1
+	grep -q "^fail isolated: .*u_column4\.u_walker\.u_walker_check: diagonal_asked is" $(TOP_CHECKS_LOG)
+	! tests/top_checks/run.sh --patch tests/faults/ahead_col_planner.patch --run isolated > $(TOP_CHECKS_LOG) 2>&1
+	grep -q "^fail isolated: .*u_column4\.u_walker\.u_walker_check: column table port free" $(TOP_CHECKS_LOG)
+	@echo "PASS check-top-checks-fails: each of the three survivors fails its checker"
+
 # BENCH CONSTRUCTS
 # The partition bench keeps its solve structures in associative arrays of queues.
 # The failing case builds the same pushes into a fixed array of 40 queues, which
