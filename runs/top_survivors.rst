@@ -61,19 +61,19 @@ One survivor is equivalent by argument only:
   walker and pipeline is drained and ``op_ready`` is high, and never sends reserved kinds. No
   proof was attempted, because it rests on the whole block's state.
 
-Three survivors change only timing, which the specification does not bound for these cases, so
-no run can fail on them without resting on a cycle count. They stay survivors:
+Three survivors change only the order or timing of responses. The tag places every response
+and no output changes, so a bench that sees only the ports could fail on them only by a cycle
+count. They stay survivors of the sign-off run. Checkers bound inside the design now fail on
+each of them (see Checkers for the timing survivors):
 
 - ``lu_round_robin.sv:23`` (bit 7 of requester 1's response arbiter ``after_last`` inverted).
-  Server 7 loses its turn in the round robin, or keeps it. The tag places every response, so
-  values do not change. The crossbar run's last refactorization takes 6,348 cycles by the block's
-  count against 6,341.
+  Server 7 loses its turn in the round robin, or keeps it. The crossbar run's last
+  refactorization takes 6,348 cycles by the block's count against 6,341.
 - ``lu_walker.sv:1158`` (bit 1 of ``diagonal_asked``'s increment inverted, unit 4). The count
   runs ahead of the true one by 0, 2 or 4, so the diagonal FIFO stops taking diagonals at 4 or
-  6 of 8 entries. It could overflow only at 8 entries, and no run fills it past 7 (6 in unit 4,
-  counted with a probe in a scratch copy). Whether 8 is reachable was not decided. The crossbar
-  run's last refactorization takes 6,374 cycles against 6,341, and its second solve 3,821 against
-  3,814.
+  6 of 8 entries. It could overflow only at 8 entries, and no run fills it past 7. The crossbar
+  run's last refactorization takes 6,374 cycles against 6,341, and its second solve 3,821
+  against 3,814.
 - ``lu_walker.sv:441`` (the planner compare in ``ahead_col`` inverted, unit 4). This turns the
   planner's read-ahead of the next column word off, so the planner reads each word itself. The
   planner runs ahead of the stream reader, and every run gives the same cycle counts.
@@ -130,3 +130,97 @@ passes it. The egress and write-back results are lemmas on the original design, 
 equivalence is the argument above. For the three failing proofs, sby's replay of the AIGER
 counterexample into a trace stops at a witness it cannot map (``free[8:0]``), so
 the checks run with ``aigsmt none`` and leave no trace.
+
+Checkers for the timing survivors
+---------------------------------
+
+The specification did not state the rules that these three break, so we added them under
+Internal interfaces (crossbar arbiters, diagonals of the back sweep, column table read-ahead).
+Two checkers in ``tests/top_checks`` hold the design to them:
+
+- ``lu_round_robin_check`` is bound to all 16 arbiters. It keeps its own turn from its own
+  grants, and each grant must go to the first requester after the last one granted, or to the
+  lowest after a reset.
+- ``lu_walker_check`` is bound to all eight walkers. At the walker's ports it counts, from
+  ``seq_start``, the diagonal reads that the factor store takes, the diagonals that arrive and
+  the scalings. ``diagonal_asked`` must equal the reads taken, at most eight may be asked for
+  and not yet scaled, a scaling must not come before its diagonal, and the prefetcher must
+  offer a waiting diagonal read while fewer than eight are outstanding. The read-ahead
+  assertion tracks the column table port itself. In every cycle in which the planner works on a
+  column, the port is free, the planner needs no word of its own, no next word is asked for or
+  held and the next column is 0 to 127, the walker must read the next column's word.
+
+Sign-off's bench may not hold them. With both files in ``design.json``'s bench (then under
+``tb/``), ``signoff run signoff/dabola_lu.toml --only lock,design,bench`` fails its design
+group:
+
+.. code-block:: text
+
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/lu_round_robin_check.sv:42 bind lu_round_robin, tb/lu_walker_check.sv:110 bind lu_walker
+
+The bench's file list is therefore unchanged, and ``make check-top-checks`` builds the same
+bench with the two checkers in a Verilator build of its own (sign-off's options for unknown
+values and optimization) and runs all twelve runs. All twelve pass on the design, and so does
+the sign-off bench, which is unchanged.
+
+The mutants group could not use the checkers anyway. It simulates the mutated design as one
+flat module that Yosys writes with its own net names (``mutants/mutated.v`` of the top's last
+full sign-off run, after ``flatten`` in its ``read_slang.ys``), so no ``lu_round_robin`` or
+``lu_walker`` instance is left to bind to. The three stay survivors of the sign-off run, and
+their kills were shown only by hand-applied mutants (``make check-top-checks-fails``). The
+sign-off run's mutants group has not been run since the checkers were added. It reads nothing
+that changed.
+
+``make check-top-checks-fails`` applies each mutant as a patch to a copy of the RTL
+(``tests/faults``), in the drawn instance alone: the arbiter by a parameter set only for
+requester 1's response arbiter, the walker behind ``unit_id == 4``. The checkers are bound to
+every instance. With all twelve runs:
+
+==========================  ==============  ========================================================
+mutant                      runs that fail  first message
+==========================  ==============  ========================================================
+``lu_round_robin.sv:23``    crossbar        ``Assertion failed in dabola_lu_tb.dut.u_xbar.``
+                                            ``g_response_egress[1].u_arbiter.u_round_robin_check:
+                                            grant 01000000 for requests 11000000, round-robin
+                                            order after requester 6 gives 10000000``
+``lu_walker.sv:1158``       10 of 12        ``Assertion failed in dabola_lu_tb.dut.u_column4.``
+                                            ``u_walker.u_walker_check: diagonal_asked is 3, the
+                                            walker has sent 1 diagonal reads in this sweep
+                                            (1 mod 16)``
+``lu_walker.sv:441``        10 of 12        ``Assertion failed in dabola_lu_tb.dut.u_column4.``
+                                            ``u_walker.u_walker_check: column table port free and
+                                            the word of column 1 not read ahead (col_valid 0,
+                                            col_addr 1)``
+==========================  ==============  ========================================================
+
+The arbiter mutant grants server 6 a second time while server 7 waits, so server 7 has lost its
+turn. Only the crossbar run fails on it. The walker mutants fail at the first diagonal read of
+a back sweep and while unit 4 works on its column 0, and pass only ring_access and
+late_ring_clock, which start no sweep. The target runs crossbar for the arbiter and isolated for the walker.
+
+The other walker assertions were each seen failing on a bad input in a scratch copy. With the
+count assertion off, the ``diagonal_asked`` mutant fails isolated, workload and crossbar on
+``diagonal read held back with 4 of 8 diagonals outstanding``. With the checker's bound set to
+four, the real design fails the same runs on ``5 diagonals asked for and not taken by a scaling,
+the FIFO holds 4``. A probe in the checker gives at most 7 diagonals outstanding over the twelve
+runs (6 in unit 4), so the bound of eight is not reached in any run, and whether it can be
+reached is still not decided. With ``lead_ok`` held at 1, the stream reader no longer waits for
+its diagonal, yet every run passes, because the prefetcher stays far enough ahead. With the
+prefetcher also held to one outstanding diagonal (and the held-back assertion off), the same
+runs fail on ``scaling 4 takes a diagonal before it has arrived (3 arrived)``.
+
+=====================================  ======================  ======================
+time                                   before                  after
+=====================================  ======================  ======================
+sign-off bench group                   75 s (runs 38.7 s)      67 s (runs 35.1 s)
+twelve runs, CPU, three rounds         61.2 s (no checkers)    61.5 s (checkers)
+=====================================  ======================  ======================
+
+The sign-off bench is the same before and after, so only the load changes its time. The second
+row is the own check's build with and without the checkers, their runs taking turns on a
+machine with a load of 6 to 18 on 15 cores. An earlier round, before the arbiter checker
+skipped cycles without requests, gave 74.7 s against 81.7 s (9% more).
+
+Not checked: the mutants group with the checkers, which cannot see them; the checkers from
+random or all-ones starts, since ``make check-top-checks`` runs from Verilator's default start
+only. Neither CI nor ``make signoff`` runs ``make check-top-checks`` yet.

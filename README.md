@@ -144,9 +144,12 @@ each miss of an own check under a key without a colon. The larger open work:
   control mutants; of its seven survivors three are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
   gate's reset), one is argued equivalent without a proof (`head_injection`), and three change
-  only the order or timing of responses and still survive (an arbiter's `after_last`, the
-  walker's `diagonal_asked` and the planner compare in `ahead_col`); see
-  `runs/top_survivors.rst`. In the partition, survivor 102 is argued only.
+  only the order or timing of responses (an arbiter's `after_last`, the walker's
+  `diagonal_asked` and the planner compare in `ahead_col`). These three break rules that the
+  specification now states, and each fails checkers bound inside the design when applied by
+  hand (`make check-top-checks` and `check-top-checks-fails`). They still survive the sign-off
+  run, because its bench may not look inside the design and its mutants group simulates a
+  flat netlist; see `runs/top_survivors.rst`. In the partition, survivor 102 is argued only.
 - The partition has 51,782 cells after synthesis of RTL 3741184 against the plan's estimate of
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
   section). The outline is fixed at RTL freeze in `flow/outline.tcl`: 195.48 x 97.74 um for the
