@@ -89,7 +89,8 @@ job early-dabola_lu after flow synth-dabola_lu -- \
   "signoff run signoff/dabola_lu.toml --early build/flow/dabola_lu/1_2_yosys.v -j 2 --out build/signoff/ci.dabola_lu.early" &
 job random-start \
   "make check-random-start" \
-  "make check-pair-ready" &
+  "make check-pair-ready" \
+  "make check-top-checks" &
 wait
 
 passed=0
