@@ -202,11 +202,16 @@ TOP_VIEWS := $(TOP_DIR)/dabola_lu.lef $(TOP_DIR)/dabola_lu_slow.lib $(TOP_DIR)/d
   $(TOP_DIR)/dabola_lu_typical.lib
 HANDOFF := $(FLOW_ROOT)/build/handoff
 
-$(eval $(call flow_hash,dabola_lu,views,$(TOP_DIR)/6_final.gds,flow/write_views.tcl constraints/dabola_lu_func.sdc))
+# The top's config.mk names only the partition's SS and FF views, which are
+# all that its layout stages read, and an edit there would rebuild every stage.
+# The TT view is therefore given here, or the TT session would time the
+# partitions as black boxes and leave out every arc through them.
+$(eval $(call flow_hash,dabola_lu,views,$(TOP_DIR)/6_final.gds $(PARTITION_VIEWS),flow/write_views.tcl constraints/dabola_lu_func.sdc))
 $(TOP_VIEWS) &: $(TOP_DIR)/views.hash
 	$(call flow_stage,dabola_lu,write_views.tcl,11_views) VIEW_CORNER=slow VIEW_SOURCE=6_final
 	$(call flow_stage,dabola_lu,write_views.tcl,11_views_fast) VIEW_CORNER=fast VIEW_SOURCE=6_final
-	$(call flow_stage,dabola_lu,write_views.tcl,11_views_typical) VIEW_CORNER=typical VIEW_SOURCE=6_final
+	$(call flow_stage,dabola_lu,write_views.tcl,11_views_typical) VIEW_CORNER=typical VIEW_SOURCE=6_final \
+	  PARTITION_TYPICAL_LIBS=$(FLOW_BUILD)/lu_column/lu_column_typical.lib
 
 .PHONY: handoff
 handoff: $(TOP_VIEWS)
