@@ -194,13 +194,15 @@ $(eval $(call flow_level,lu_column,))
 $(eval $(call flow_level,dabola_lu,$(PARTITION_VIEWS)))
 
 # HAND-OFF
-# The top's views for the chip: GDS, abstract LEF, one Liberty view for each
-# corner, netlist, SPEF and both modes' SDC, with the partition's GDS, abstract,
-# Liberty views, netlist and SPEF, gathered in build/handoff.
+# The views for the chip in build/handoff: GDS, abstract LEF, Liberty and
+# SPEF at SS, TT and FF of both levels, their netlists, the flat netlist and
+# both modes' SDCs, with a manifest. HANDOFF_RUN must name the run that built
+# the layouts, since the build folder does not record it.
 TOP_DIR := $(FLOW_BUILD)/dabola_lu
 TOP_VIEWS := $(TOP_DIR)/dabola_lu.lef $(TOP_DIR)/dabola_lu_slow.lib $(TOP_DIR)/dabola_lu_fast.lib \
   $(TOP_DIR)/dabola_lu_typical.lib
 HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF_RUN ?=
 
 # The top's config.mk names only the partition's SS and FF views, which are
 # all that its layout stages read, and an edit there would rebuild every stage.
@@ -213,20 +215,35 @@ $(TOP_VIEWS) &: $(TOP_DIR)/views.hash
 	$(call flow_stage,dabola_lu,write_views.tcl,11_views_typical) VIEW_CORNER=typical VIEW_SOURCE=6_final \
 	  PARTITION_TYPICAL_LIBS=$(FLOW_BUILD)/lu_column/lu_column_typical.lib
 
-.PHONY: handoff
-handoff: $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/dabola_lu.gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF)/dabola_lu.v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/dabola_lu.spef
-	cp $(TOP_VIEWS) $(HANDOFF)/
-	cp $(FLOW_ROOT)/constraints/dabola_lu_func.sdc $(FLOW_ROOT)/constraints/dabola_lu_shift.sdc $(HANDOFF)/
-	cp $(FLOW_BUILD)/lu_column/6_final.v $(HANDOFF)/lu_column.v
-	cp $(FLOW_BUILD)/lu_column/6_final.spef $(HANDOFF)/lu_column.spef
-	cp $(FLOW_BUILD)/lu_column/6_final.gds $(HANDOFF)/lu_column.gds
-	cp $(PARTITION_VIEWS) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+# GDS WITH SRAM ABSTRACTS
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_ABSTRACTS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef)
+HANDOFF_GDS_INPUTS := flow/handoff_gds.py $(ASAP7_DIR)/KLayout/asap7.lyt $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SRAM_ABSTRACTS)
+handoff_gds = cd $(FLOW_ROOT) && $(PYTHON_EXE) flow/handoff_gds.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+  --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --lef $(SRAM_ABSTRACTS)
+
+$(eval $(call flow_hash,lu_column,handoff_gds,$(FLOW_BUILD)/lu_column/6_final.gds,$(HANDOFF_GDS_INPUTS)))
+$(FLOW_BUILD)/lu_column/lu_column.gds: $(FLOW_BUILD)/lu_column/handoff_gds.hash
+	$(handoff_gds) --gds $(FLOW_BUILD)/lu_column/6_final.gds --out $@
+
+$(eval $(call flow_hash,dabola_lu,handoff_gds,$(TOP_DIR)/6_final.gds $(FLOW_BUILD)/lu_column/6_final.gds,$(HANDOFF_GDS_INPUTS)))
+$(TOP_DIR)/dabola_lu.gds: $(TOP_DIR)/handoff_gds.hash
+	$(handoff_gds) --gds $(TOP_DIR)/6_final.gds --out $@ --partition lu_column $(FLOW_BUILD)/lu_column/6_final.gds
+
+# FLAT NETLIST
+$(FLOW_BUILD)/lu_column/6_final.v $(TOP_DIR)/6_final.v: %/6_final.v: %/6_final.gds
+
+TOP_FLAT := $(TOP_DIR)/dabola_lu_flat.v
+$(eval $(call flow_hash,dabola_lu,flat_netlist,$(TOP_DIR)/6_final.v $(FLOW_BUILD)/lu_column/6_final.v,flow/flat_netlist.py))
+$(TOP_FLAT): $(TOP_DIR)/flat_netlist.hash
+	cd $(FLOW_ROOT) && python3 flow/flat_netlist.py --top $(TOP_DIR)/6_final.v --partition $(FLOW_BUILD)/lu_column/6_final.v \
+	  --name lu_column --instances 8 --out $@
+
+.PHONY: handoff flat-netlist
+flat-netlist: $(TOP_FLAT)
+
+handoff: $(TOP_VIEWS) $(PARTITION_VIEWS) $(TOP_DIR)/dabola_lu.gds $(FLOW_BUILD)/lu_column/lu_column.gds $(TOP_FLAT)
+	cd $(FLOW_ROOT) && python3 flow/handoff.py --flow $(FLOW_BUILD) --out $(HANDOFF) --run "$(HANDOFF_RUN)"
 
 # STRIP PICTURE
 # The top's strip with its cells coloured by unit, and their spread along the
