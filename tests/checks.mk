@@ -219,3 +219,25 @@ check-scan:
 
 check-scan-fails:
 	tests/scan/run.sh $(if $(SCAN_STAGE),--stage $(SCAN_STAGE)) --break scan1 lu_column
+
+# HAND-OFF
+# The manifest is written only when every file of the hand-off is there and
+# holds something, and when the run is named. The failing cases are a copy of
+# the flow folder, made of links, with the partition's FF Liberty view emptied,
+# and the real folder without a run label. Neither may leave a hand-off folder.
+HANDOFF_CASE := $(CASES)/handoff
+.PHONY: handoff-fails
+
+handoff-fails:
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)
+	cp -rs $(FLOW_BUILD) $(HANDOFF_CASE)/flow
+	rm $(HANDOFF_CASE)/flow/lu_column/lu_column_fast.lib
+	touch $(HANDOFF_CASE)/flow/lu_column/lu_column_fast.lib
+	! python3 flow/handoff.py --flow $(HANDOFF_CASE)/flow --out $(HANDOFF_CASE)/out --run case > $(HANDOFF_CASE)/empty_view.log
+	grep -q "^FAIL handoff: 1 of [0-9]* files missing or empty: lu_column_fast.lib (.* is empty)$$" $(HANDOFF_CASE)/empty_view.log
+	test ! -e $(HANDOFF_CASE)/out
+	! python3 flow/handoff.py --flow $(FLOW_BUILD) --out $(HANDOFF_CASE)/out --run "" > $(HANDOFF_CASE)/no_run.log
+	grep -q "^FAIL handoff: HANDOFF_RUN is empty" $(HANDOFF_CASE)/no_run.log
+	test ! -e $(HANDOFF_CASE)/out
+	@echo "PASS handoff-fails: an empty Liberty view and a missing run label each stop the hand-off"
