@@ -147,13 +147,15 @@ check-top-survivors-fails: top-survivors-inputs
 	@echo "PASS check-top-survivors-fails: a three-entry station, units that send without a credit and an early issue each fail"
 
 # STA AND PHYSICAL CHECKS
-# They read the final netlists, SPEF and databases of both levels. TOP_NETLIST,
-# TOP_SPEF, COLUMN_NETLIST, COLUMN_SPEF, TOP_DATABASE and COLUMN_DATABASE on
-# the command line select other files.
+# They read the final netlists, SPEF and databases of both levels, and the flat
+# timing reads the flat netlist. TOP_NETLIST, TOP_SPEF, COLUMN_NETLIST,
+# COLUMN_SPEF, FLAT_NETLIST, TOP_DATABASE and COLUMN_DATABASE on the command
+# line select other files. The flat timing links TOP_NETLIST and COLUMN_NETLIST
+# when either is given or FLAT_NETLIST is set empty.
 .PHONY: check-flat-timing check-clock-budget check-physical-shares
 .PHONY: check-flat-timing-fails check-clock-budget-fails check-physical-shares-fails
 
-check-flat-timing:
+check-flat-timing: $(TOP_FLAT)
 	tests/timing/flat_timing.sh
 
 check-clock-budget:
@@ -167,7 +169,7 @@ check-physical-shares:
 # expected reason.
 CASES := build/checks_sta/cases
 
-check-flat-timing-fails:
+check-flat-timing-fails: $(TOP_FLAT)
 	mkdir -p $(CASES)
 	python3 tests/cases/tamper_spef.py --drop-net $${COLUMN_SPEF:-build/flow/lu_column/6_final.spef} $(CASES)/dropped_net.spef
 	COLUMN_SPEF=$(CASES)/dropped_net.spef MODES=func CORNERS=slow WORK=$(CASES)/flat_timing \

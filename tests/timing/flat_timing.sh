@@ -2,6 +2,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 check=flat_timing
+
+# NETLISTS
+# The flat netlist of the hand-off, unless the caller names the top's and the
+# partition's netlists or sets FLAT_NETLIST empty.
+if [ -z "${FLAT_NETLIST+set}${TOP_NETLIST+set}${COLUMN_NETLIST+set}" ]; then
+  FLAT_NETLIST=build/flow/dabola_lu/dabola_lu_flat.v
+fi
+FLAT_NETLIST=${FLAT_NETLIST:-}
+export FLAT_NETLIST
 source tests/timing/sta_inputs.sh
 
 work=${WORK:-build/checks_sta/flat_timing}
@@ -11,7 +20,14 @@ corners=${CORNERS:-slow fast}
 jobs=${JOBS:-2}
 
 need_tools sta make timeout
-need_files "$TOP_NETLIST" "$TOP_SPEF" "$COLUMN_NETLIST" "$COLUMN_SPEF"
+if [ -n "$FLAT_NETLIST" ]; then
+  need_files "$FLAT_NETLIST"
+  netlists=$FLAT_NETLIST
+else
+  need_files "$TOP_NETLIST" "$COLUMN_NETLIST"
+  netlists="$TOP_NETLIST, $COLUMN_NETLIST"
+fi
+need_files "$TOP_SPEF" "$COLUMN_SPEF"
 rm -rf "$work"
 mkdir -p "$work" "$(dirname "$report")"
 
@@ -34,7 +50,7 @@ wait
 # REPORT
 {
   echo "Flat timing of dabola_lu with every lu_column copy linked as its netlist, in ps."
-  echo "Inputs: $TOP_NETLIST, $COLUMN_NETLIST, $TOP_SPEF, $COLUMN_SPEF"
+  echo "Inputs: $netlists, $TOP_SPEF, $COLUMN_SPEF"
   echo
   printf "%-6s %-5s %-6s %9s %11s %8s %7s  %s\n" mode corner check WNS TNS failing seconds "worst path"
 } > "$report"

@@ -6,13 +6,26 @@ foreach lib $::env(CORNER_LIBS) {
 }
 
 # NETLISTS
-# The top is linked with the partition's netlist, never its Liberty view, so
-# that every copy is timed through its own cells.
+# The flat checks link the top with the partition's netlist, so that every
+# copy is timed through its own cells. FLAT_NETLIST holds both modules in one
+# file, as the hand-off gives them. COLUMN_LIBERTY links the partition's
+# Liberty view instead, as the top's own flow and sign-off time it.
 set design $::env(DESIGN)
-if {$design eq "dabola_lu"} {
-  read_verilog $::env(TOP_NETLIST)
+proc given {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
 }
-read_verilog $::env(COLUMN_NETLIST)
+set hierarchical [expr {$design eq "dabola_lu" && [given COLUMN_LIBERTY]}]
+if {$hierarchical} {
+  read_liberty $::env(COLUMN_LIBERTY)
+  read_verilog $::env(TOP_NETLIST)
+} elseif {$design eq "dabola_lu" && [given FLAT_NETLIST]} {
+  read_verilog $::env(FLAT_NETLIST)
+} else {
+  if {$design eq "dabola_lu"} {
+    read_verilog $::env(TOP_NETLIST)
+  }
+  read_verilog $::env(COLUMN_NETLIST)
+}
 link_design -no_black_boxes $design
 
 set columns {}
@@ -31,7 +44,9 @@ puts "linked $design: [llength [get_cells -hierarchical *]] instances"
 # Every copy takes the partition's own SPEF, and each boundary net joins the
 # two sides at the partition pin. The top's SPEF must be read first, because
 # reading it later drops the partition side of every net that leaves a copy.
-if {$design eq "dabola_lu"} {
+if {$hierarchical} {
+  read_spef $::env(TOP_SPEF)
+} elseif {$design eq "dabola_lu"} {
   read_spef $::env(TOP_SPEF)
   foreach column $columns {
     read_spef -path $column $::env(COLUMN_SPEF)
