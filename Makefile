@@ -51,7 +51,7 @@ signoff: handoff
 	signoff run signoff/dabola_lu.toml --record -j $(JOBS)
 	$(MAKE) own-checks
 
-own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing
+own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing check-views
 
 # CI
 ci:

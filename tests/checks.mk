@@ -243,3 +243,96 @@ handoff-fails:
 	grep -q "^FAIL handoff: HANDOFF_RUN is empty" $(HANDOFF_CASE)/no_run.log
 	test ! -e $(HANDOFF_CASE)/out
 	@echo "PASS handoff-fails: an empty Liberty view and a missing run label each stop the hand-off"
+
+# HAND-OFF VIEWS
+# They read build/handoff, which make handoff writes. The abstracts are held to
+# their GDS and DEF by an own check, since the sign-off command's lef check has
+# no ASAP7 deck for drawn layouts. The Liberty views are held to the routed
+# netlists and SPEF of their corners, and the flat netlist to the flat timing
+# of the top's and the partition's netlists.
+lef_check = $(PYTHON_EXE) tests/views/lef_check.py --layer-map $(ASAP7_DIR)/KLayout/asap7.lyt
+lef_case = --case lu_column $(1) $(2) $(FLOW_BUILD)/lu_column/6_final.def
+.PHONY: check-views check-views-lef check-views-liberty check-views-flat
+.PHONY: check-views-fails check-views-lef-fails check-views-liberty-fails check-views-flat-fails
+
+check-views: check-views-lef check-views-liberty check-views-flat
+
+check-views-lef:
+	mkdir -p build/checks
+	$(lef_check) --report build/checks/lef_views.rpt \
+	  $(call lef_case,$(HANDOFF)/lu_column.lef,$(HANDOFF)/lu_column.gds) \
+	  --case dabola_lu $(HANDOFF)/dabola_lu.lef $(HANDOFF)/dabola_lu.gds $(TOP_DIR)/6_final.def
+
+check-views-liberty:
+	tests/views/liberty.sh
+
+check-views-flat:
+	tests/views/flat_netlist.sh
+
+check-views-fails: check-views-lef-fails check-views-liberty-fails check-views-flat-fails
+
+# The partition's abstract without its GDS, with a misspelt keyword, with its
+# clk pin moved by one track and with its M3 obstruction cut short.
+VIEWS_CASE := $(CASES)/views
+
+check-views-lef-fails:
+	rm -rf $(VIEWS_CASE)/lef
+	mkdir -p $(VIEWS_CASE)/lef
+	! $(lef_check) --report $(VIEWS_CASE)/lef/missing.rpt $(call lef_case,$(HANDOFF)/lu_column.lef,$(VIEWS_CASE)/lef/none.gds)
+	grep -q "^FAIL cannot compare the abstracts: missing .*none.gds$$" $(VIEWS_CASE)/lef/missing.rpt
+	sed '0,/DIRECTION INPUT/s//DIRECTON INPUT/' $(HANDOFF)/lu_column.lef > $(VIEWS_CASE)/lef/garbled.lef
+	! $(lef_check) --report $(VIEWS_CASE)/lef/garbled.rpt $(call lef_case,$(VIEWS_CASE)/lef/garbled.lef,$(HANDOFF)/lu_column.gds)
+	grep -q "^FAIL cannot compare the abstracts: .*garbled.lef line [0-9]*: cannot read 'DIRECTON INPUT ;'" $(VIEWS_CASE)/lef/garbled.rpt
+	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  89.472 0 89.496 0.096/RECT  89.52 0 89.544 0.096/' $(HANDOFF)/lu_column.lef > $(VIEWS_CASE)/lef/moved_pin.lef
+	! $(lef_check) --report $(VIEWS_CASE)/lef/moved_pin.rpt $(call lef_case,$(VIEWS_CASE)/lef/moved_pin.lef,$(HANDOFF)/lu_column.gds)
+	grep -q "^FAIL lu_column pin shapes: .*shapes unlike the DEF's: clk (1)" $(VIEWS_CASE)/lef/moved_pin.rpt
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER M3 ;/ { print; getline; print "     RECT  0 0 150 97.484 ;"; next } { print }' \
+	  $(HANDOFF)/lu_column.lef > $(VIEWS_CASE)/lef/short_obstruction.lef
+	! $(lef_check) --report $(VIEWS_CASE)/lef/short_obstruction.rpt $(call lef_case,$(VIEWS_CASE)/lef/short_obstruction.lef,$(HANDOFF)/lu_column.gds)
+	grep -q "^FAIL lu_column coverage: M3: [0-9]* shapes uncovered" $(VIEWS_CASE)/lef/short_obstruction.rpt
+	@echo "PASS check-views-lef-fails: a missing GDS, a misspelt keyword, a moved pin and a short obstruction each fail"
+
+# A hand-off of links with the partition's FF SPEF left out, and then with the
+# SS view in place of the FF one. The comparison is then run on that case's
+# figures with one line of the SS view garbled.
+LIBERTY_CASE := $(VIEWS_CASE)/liberty
+
+check-views-liberty-fails:
+	rm -rf $(LIBERTY_CASE)
+	mkdir -p $(LIBERTY_CASE)/handoff
+	ln -s $(HANDOFF)/* $(LIBERTY_CASE)/handoff/
+	rm $(LIBERTY_CASE)/handoff/lu_column_fast.spef
+	! HANDOFF=$(LIBERTY_CASE)/handoff WORK=$(LIBERTY_CASE)/work REPORT=$(LIBERTY_CASE)/missing.rpt \
+	  tests/views/liberty.sh > $(LIBERTY_CASE)/missing.log
+	grep -q "^FAIL liberty_views: missing .*lu_column_fast.spef$$" $(LIBERTY_CASE)/missing.log
+	ln -s $(HANDOFF)/lu_column_fast.spef $(LIBERTY_CASE)/handoff/
+	ln -sf $(HANDOFF)/lu_column_slow.lib $(LIBERTY_CASE)/handoff/lu_column_fast.lib
+	! HANDOFF=$(LIBERTY_CASE)/handoff WORK=$(LIBERTY_CASE)/work REPORT=$(LIBERTY_CASE)/wrong_corner.rpt \
+	  tests/views/liberty.sh > $(LIBERTY_CASE)/wrong_corner.log
+	grep -q "^lu_column  FF .* FAIL" $(LIBERTY_CASE)/wrong_corner.rpt
+	sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' $(HANDOFF)/lu_column_slow.lib > $(LIBERTY_CASE)/garbled.lib
+	! python3 tests/views/liberty_check.py --report $(LIBERTY_CASE)/garbled.rpt --case lu_column slow $(LIBERTY_CASE)/garbled.lib \
+	  $(LIBERTY_CASE)/work/lu_column_slow/figures.txt $(HANDOFF)/lu_column_slow.spef -
+	grep -q "^FAIL cannot compare the views: .*garbled.lib line [0-9]*: cannot read 'timing_type setup_rising;'" $(LIBERTY_CASE)/garbled.rpt
+	@echo "PASS check-views-liberty-fails: a missing SPEF, the SS view given as FF and a garbled view each fail"
+
+# A missing flat netlist, a flat netlist whose LVT scan flops are all RVT, timed
+# in func mode at SS only, and the comparison on that case's report with one
+# table line garbled.
+FLAT_CASE := $(VIEWS_CASE)/flat
+
+check-views-flat-fails:
+	rm -rf $(FLAT_CASE)
+	mkdir -p $(FLAT_CASE)
+	! HANDOFF_NETLIST=$(FLAT_CASE)/none.v WORK=$(FLAT_CASE)/work REPORT=$(FLAT_CASE)/missing.rpt \
+	  tests/views/flat_netlist.sh > $(FLAT_CASE)/missing.log
+	grep -q "^FAIL flat_netlist_views: missing .*none.v$$" $(FLAT_CASE)/missing.log
+	sed 's/^ SDFHx1_ASAP7_75t_L / SDFHx1_ASAP7_75t_R /' $(HANDOFF)/dabola_lu_flat.v > $(FLAT_CASE)/rvt_flops.v
+	! HANDOFF_NETLIST=$(FLAT_CASE)/rvt_flops.v MODES=func CORNERS=slow WORK=$(FLAT_CASE)/work REPORT=$(FLAT_CASE)/rvt_flops.rpt \
+	  tests/views/flat_netlist.sh > $(FLAT_CASE)/rvt_flops.log
+	grep -q "^func   slow   setup .* DIFFERS$$" $(FLAT_CASE)/rvt_flops.rpt
+	sed '/^func   slow  setup/s/ -> / to /' $(FLAT_CASE)/work/two.rpt > $(FLAT_CASE)/garbled.rpt
+	! python3 tests/views/flat_compare.py --reference $(FLAT_CASE)/garbled.rpt --flat $(FLAT_CASE)/work/one.rpt \
+	  --report $(FLAT_CASE)/garbled_compare.rpt
+	grep -q "^FAIL cannot compare the runs: .*garbled.rpt line [0-9]*: cannot read 'func   slow  setup" $(FLAT_CASE)/garbled_compare.rpt
+	@echo "PASS check-views-flat-fails: a missing netlist, RVT flops in the flat netlist and a garbled report each fail"
