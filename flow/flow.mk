@@ -216,6 +216,7 @@ $(TOP_VIEWS) &: $(TOP_DIR)/views.hash
 	  PARTITION_TYPICAL_LIBS=$(FLOW_BUILD)/lu_column/lu_column_typical.lib
 
 # GDS WITH SRAM ABSTRACTS
+# The macros of SRAM_MACROS in asap7.mk, which only the ORFS make reads.
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_ABSTRACTS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef)
 HANDOFF_GDS_INPUTS := flow/handoff_gds.py $(ASAP7_DIR)/KLayout/asap7.lyt $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SRAM_ABSTRACTS)
