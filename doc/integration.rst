@@ -9,25 +9,100 @@ specification.
 Views
 -----
 
-``make handoff`` gathers the views in ``build/handoff`` from the routed top and partition.
+``make handoff HANDOFF_RUN=label`` writes the views in ``build/handoff`` from the routed top and
+partition. ``HANDOFF_RUN`` names the run that built the layouts, since the build folder keeps no
+record of it, and the hand-off stops without it. It also stops, before it writes anything, when a
+view is missing or empty.
 
-===============================  =============================================================
-file                             content
-===============================  =============================================================
-dabola_lu.gds                    layout, with the partitions and the SRAM abstracts merged
-dabola_lu.lef                    abstract: pins on M4 at the west and east edges, M9 supply
-dabola_lu_slow.lib               timing view at SS (one session per corner, no driving cell)
-dabola_lu_fast.lib               timing view at FF
-dabola_lu_typical.lib            timing view at TT
-dabola_lu.v, lu_column.v         netlists without fill and taps
-dabola_lu.spef, lu_column.spef   extracted parasitics of the top and of one partition copy
-dabola_lu_func.sdc               functional constraints (scan enable held low)
-dabola_lu_shift.sdc              scan shift constraints (both clocks at 100 MHz)
-SHA256SUMS                       checksums of the above
-===============================  =============================================================
+====================================  ==========================================================
+file                                  content
+====================================  ==========================================================
+dabola_lu.gds                         layout, with the eight partitions and the SRAM abstracts
+dabola_lu.lef                         abstract: pins on M4 at the west and east edges, M9 supply
+dabola_lu_slow.lib, _typical, _fast   timing views at SS, TT and FF
+dabola_lu_slow.spef, _typical, _fast  parasitics of the top at SS, TT and FF
+dabola_lu.v                           netlist of the top, each partition an ``lu_column`` instance
+dabola_lu_flat.v                      netlist of the whole block, ``lu_column`` once, then the top
+dabola_lu_func.sdc                    functional constraints (scan enable held low)
+dabola_lu_shift.sdc                   scan shift constraints (both clocks at 100 MHz)
+lu_column.gds                         layout of the partition, with the SRAM abstracts
+lu_column.lef                         abstract: crossbar pins on M5 at the long edge that faces
+                                      the strip, ring pins on M4 at the short edges, M6 supply
+lu_column_slow.lib, _typical, _fast   timing views at SS, TT and FF
+lu_column_slow.spef, _typical, _fast  parasitics of one partition copy at SS, TT and FF
+lu_column.v                           netlist of the partition
+lu_column_func.sdc, _shift            the partition's modes, whose port budgets are the ones the
+                                      top gives each partition
+MANIFEST.csv                          size, SHA-256, run, commit, source, command and a note for
+                                      every file
+SHA256SUMS                            the same checksums, and the manifest's, for ``sha256sum -c``
+====================================  ==========================================================
 
-The SRAMs are the kit's fakeram abstracts, with typical views only. Every figure that rests on
-them carries a 10% derate and is an estimate.
+The netlists leave out fill and taps. The commit in the manifest is that of the checkout that
+wrote the hand-off, marked ``-modified`` when the checkout had changes.
+
+Notes on the views:
+
+- The kit has no layout of its fakeram macros, so the flow's stream leaves their cells empty.
+  ``flow/handoff_gds.py`` fills each with the outline, the pin shapes (on the drawing and pin
+  layers of M4) and the pin labels of its LEF, and leaves the obstructions out. For the top it
+  first checks that its ``lu_column`` cell holds the shapes of the partition's own stream. The
+  top's stream holds the shapes of most kit cells twice, once from the kit and once from the
+  partition's stream, which changes no geometry.
+- The kit has one set of extraction rules, so the three SPEF files of a level are copies of its
+  one extraction.
+- Each Liberty view is written by ``write_timing_model`` in a session of its own corner, without
+  the driving cell. The writer sets every derate aside, so the views carry neither the 5% OCV
+  derate nor the SRAMs' 10%, and the chip's timing must apply its own. Setup and hold are
+  scalars at a zero input slew. The top's views take the partitions as their views of the same
+  corner.
+- The flat netlist is timed with the top's SPEF read first and the partition's SPEF read on each
+  ``u_columnN`` with ``read_spef -path``. Reading the top's SPEF later drops the partition side of
+  every net that leaves a copy.
+- The SDCs take their port budgets from ``at_mean_arrival`` in the sign-off command's
+  ``sdc.tcl``, which a reader must source, or restate the budgets against the latencies.
+
+The SRAMs are the kit's fakeram abstracts, with typical views only. Every figure of ours that
+rests on them carries a 10% derate and is an estimate, and the Liberty views carry none.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs three checks on ``build/handoff``. Each fails on a missing input, an
+unread line or a figure out of tolerance, and ``make check-views-fails`` shows each failing on
+broken inputs (``make handoff-fails`` does the same for the hand-off itself).
+
+- ``check-views-lef`` holds each abstract to its GDS and to the routed DEF: the size and outline,
+  the pin names, each signal pin's shapes against the DEF's, the GDS's pin layer and the die
+  edge, each supply strap within the DEF's and the GDS's, each label within its pin, and every
+  metal shape of the whole layout under an obstruction or pin of its layer, with no layer blocked
+  that the layout leaves free. It is our own check, because the sign-off command's lef check has
+  no ASAP7 deck for drawn layouts and cannot judge a block abstract.
+- ``check-views-liberty`` times the arcs below at SS and FF on the hand-off's netlist and SPEF
+  of the same corner, each level as its view was written, and compares each figure with its view.
+- ``check-views-flat`` runs the flat timing check on the top's and the partition's netlists and
+  on ``dabola_lu_flat.v``, and requires every figure and every listed worst endpoint to be equal.
+
+======================================  =====================================================
+level                                   arcs, each for a rising and a falling edge
+======================================  =====================================================
+lu_column                               setup and hold of ``xbar_rsp_in_data[0]`` to ``clk``,
+                                        ``clk`` to ``xbar_req_out_data[0]``, ``clk`` to
+                                        ``xbar_rsp_out_data[0]`` (a long port wire)
+dabola_lu                               setup and hold of ``in_data[0]`` to ``clk``, ``clk`` to
+                                        ``out_data[0]``, ``clk`` to ``scan_out[2]`` (through
+                                        ``u_column1``)
+======================================  =====================================================
+
+The timer takes each figure as ``write_timing_model`` does: a zero arrival and a zero slew at the
+input, an output timed from the clock pin, and no port budget, uncertainty or derate. Setup and
+hold are then the same calculation on the same netlist, SPEF and libraries as the view's, so
+they must agree within 0.01 ps, the rounding of the printed figures. An output's table adds the
+external load at the driver, while the timer sees it at the far end of the port wire, whose
+resistance R adds at most R times the load (Elmore). At the SDC's 10 fF an output may therefore
+differ by 0.01 ps plus R x 10 fF, with R the total resistance of the port's net in the SPEF. The
+report also gives, without judging them, each figure with the SDC's derates and the top's
+figures timed flat, with every partition copy linked as its netlist.
 
 Clocks
 ------

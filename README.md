@@ -86,9 +86,10 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
 | `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps and hold buffers on extracted parasitics, with a route of the new buffers' nets and further hold rounds on the routed extraction (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement, `8_grt` for trials with the partition's tree) |
-| `make handoff` (also `make`) | the top's GDS, LEF, Liberty per corner, netlist, SPEF and SDCs, with the partition's GDS, LEF, Liberty, netlist and SPEF, in `build/handoff` |
-| `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks |
-| `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases; each has a `-fails` target that shows it failing on a broken input |
+| `make handoff HANDOFF_RUN=label` (also `make`) | GDS with the SRAM abstracts, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs of both levels, the flat netlist and `MANIFEST.csv`, in `build/handoff`; `HANDOFF_RUN` names the run that built the layouts (`doc/integration.rst`, Views) |
+| `make check-views` | the hand-off's abstracts against their GDS and DEF, its Liberty views against the routed netlist and SPEF of each corner, and its flat netlist against the flat timing of the two netlists; `check-views-fails` and `handoff-fails` show the checks and the hand-off failing on broken inputs |
+| `make signoff HANDOFF_RUN=label` | `make handoff`, then `signoff run` on both levels and the project's own checks, `check-views` among them |
+| `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
 | `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
 | `make strip-image-dabola_lu` | the top's placed strip coloured by unit in `build/flow/dabola_lu/dabola_lu_strip.png`, with each unit's cell count and spread along the strip (`STRIP_FLOW` names another flow build folder, `STRIP_IMAGE` the picture) |
@@ -158,3 +159,8 @@ each miss of an own check under a key without a colon. The larger open work:
   for a projected 14 minutes from pieces timed on three threads (`runs/ci_time.rst`). The new
   schedule passed 9 of 9 jobs in 22 min 39 s on a clean clone beside a full sign-off run of the
   top (`runs/ci_time.rst`); it was not timed on a free machine.
+- The hand-off views. The Liberty views carry no derate, because `write_timing_model` sets the
+  SDC's derates aside. The top's views are written with each partition as its Liberty view, and
+  on paths that leave a partition they differ from the flat design (`runs/handoff_views.rst`). The TT views
+  are written but not compared with the timer, the hand-off GDS has had no DRC or LVS run of its
+  own, and the SRAM cells in it hold their LEF pins and outline only.
