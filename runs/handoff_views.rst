@@ -4,8 +4,9 @@ Hand-off views of run 29
 We wrote the hand-off and ran the view checks on a copy of the build folder of run 29, which
 holds the top of run 29 and the partition of run 27 (``runs/ninth_pass.rst``). No layout stage
 was run again: every stage hash of the copy matched, and only the view stages, the hand-off and
-the checks ran, on three threads. The hand-off was written with ``HANDOFF_RUN="29 (top), 27
-(partition)"`` and holds 23 files of 882.7 MB with their manifest.
+the checks ran, on three threads. The hand-off holds 23 files of 882.7 MB with their manifest.
+Its last writing, with ``HANDOFF_RUN="29 (top), 27 (partition); build copy"`` on a clean
+checkout of the committed scripts, gave the same bytes as the files that were checked.
 
 The top's TT view
 -----------------
