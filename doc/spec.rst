@@ -731,17 +731,17 @@ the same points, so they add:
 =====================================  ===================================  ==================================
 segment                                budget at SS                         measured (clk)
 =====================================  ===================================  ==================================
-west clock pin to each tap             290 ps or less, taps within 20 ps    run 29: 303.1 to 310.9 ps (missed
-                                                                            by up to 20.9 ps), spread 7.8 ps
+west clock pin to each tap             290 ps or less, taps within 20 ps    run 30: 296.6 to 305.7 ps (missed
+                                                                            by up to 15.7 ps), spread 9.1 ps
 transition at each tap (rise)          25 ps or less                        run 28: 18.1 to 22.4 ps, partition
                                                                             alone 19.6 ps
-tap to every flop and SRAM clock pin   255 ps or less, spread 60 ps or      runs 27 and 29: 245.2 to 246.0 ps
+tap to every flop and SRAM clock pin   255 ps or less, spread 60 ps or      runs 27 and 30: 245.3 to 246.2 ps
                                        less, port registers within 30 ps    in the eight copies, 245.2 ps
                                        of the partition mean                alone, spread 44.3 ps, port
                                                                             registers within 22.3 ps
-top registers                          the nearest tap plus the partition   run 29: up to 37.9 ps from the
-                                       mean, within 20 ps (the top window)  partitions' mean, spread 57.8 ps
-                                                                            (missed; run 28: 91.1 ps)
+top registers                          the nearest tap plus the partition   run 30: up to 29.1 ps from the
+                                       mean, within 20 ps (the top window)  partitions' mean, spread 44.2 ps
+                                                                            (missed; run 29: 37.9 ps)
 =====================================  ===================================  ==================================
 
 The port registers are every flop and SRAM clock pin on a path from a partition input or to a
@@ -796,10 +796,16 @@ skew across levels                     among partitions, tap spread + (latest   
 - Taps are judged only on the routed, extracted layout. The tree stage's estimate has come out
   from 54 ps under the routed figure (fourth pass) to about 50 ps over it (run 28). That range
   is wider than either reserve, so an estimate never accepts a tree.
-- The rebuilt H-tree with 0.16 um wires was estimated at the tree stage at 292.6 to 311.0 ps
-  for clk (trial 29), 50 to 64 ps below run 28's estimate. With run 28's offset the taps would
-  come out near 241 to 262 ps. With the fourth pass's offset they would reach 347 to 365 ps.
-  The clk tap spread in that trial (18.4 ps, estimated) is close to the 20 ps limit.
+- The kit's extraction rules hold one width for each layer, so a wider H-tree wire extracts at
+  the minimum width's resistance, while the tree stage's estimate scaled it down. Run 29's
+  0.16 um wires therefore came out of extraction as run 28's minimum-width H-tree did (303.1 to
+  310.9 ps). The tree stage now tunes on an estimate with 0.12 fF/um on M6 and M7, which gave
+  run 29's own routes within 5 ps of their extraction, and run 30 (a spacing rule only, a
+  repeater every 165 um) came out at 296.6 to 305.7 ps against its estimate of 293.2 to 296.6
+  ps.
+- The tap budget was set for about 650 um of wire to the far taps. On the frozen 831 um die the
+  H-tree path is about 770 um, through a BUFx24 and six BUFx16f of 24 to 30 ps each at SS, so
+  290 ps is not reached by the present cells and layers.
 
 Run 28 meets the budgets at the partitions (557.4 ps at the latest partition flop, 44.3 ps
 within each copy) but misses two requirements at the top's registers:

@@ -144,13 +144,18 @@ early-lu_column     1,242       117
 early-dabola_lu     1,242       111
 ==================  ==========  ========
 
-The flow job's placement, not the top's mutants, set the wall time under that load. The
-20-minute aim is not shown met: the run on a free machine was not made.
+The flow job's placement, not the top's mutants, set the wall time under that load.
+
+CI's own run of commit 488e6ed, on a clean checkout with an empty HOME, passed in 880 s (14 min
+40 s) by CI's record, within the 20-minute aim. Its job times were not kept. Since then the
+random-start job also runs ``make check-top-checks`` (a Verilator build of the top bench with
+the survivor checkers on three threads, about 3.5 minutes, and its twelve runs), which was not
+timed inside CI.
 
 Not measured
 ------------
 
-- ``make ci`` with the new schedule on a free machine.
+- ``make ci`` with the new schedule on a free machine of our own, and the job times of CI's run.
 - The top's mutants at ``-j 10``. The projection assumes that signoff hands out mutants in
   number order, as it did at ``-j 3`` and ``-j 4``, and that every slot has a core.
 - Global placement on four and eight threads, which is projected from one and three. The signed-off
