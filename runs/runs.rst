@@ -33,7 +33,10 @@ are the eighth pass: the partition with its SRAM clock nets named apart from the
 sign-off run passes every group but clocks (hold is the FF figure). Run 29 is the ninth pass's
 top, rebuilt from its tree stage on run 28's placement with trees per column of taps, and
 signed off in full (hold is the FF figure); the partition of run 27 was signed off again with
-the bench of HEAD and gave the same figures.
+the bench of HEAD and gave the same figures. Run 30 is the tenth pass's top, rebuilt from its
+tree stage on the same placement with the H-tree tuned on an extraction-calibrated estimate;
+``make signoff`` on a clean clone gave SIGNOFF PASS at both levels (hold is the FF figure), and
+it is the layout of release 1.0 with the partition of run 27.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -67,6 +70,7 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 27   lu_column   3741184   sign-off        7.6       0.0          10.0   0         0    7,970       56,574   20.0%  eighth_pass.rst
 28   dabola_lu   3741184   sign-off        15.5      0.0          1.1    0         0    8,080       49,297   14.0%  eighth_pass.rst
 29   dabola_lu   3741184   sign-off        11.0      0.0          8.0    0         0    7,780       45,128   15.2%  ninth_pass.rst
+30   dabola_lu   3741184   sign-off        25.1      0.0          7.7    0         0    7,723       44,356   15.5%  tenth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

@@ -10,53 +10,54 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: SIGNOFF PASS at both levels, with one own check open.** The RTL passes its self-checking testbenches bit for bit against
-the reference model, at both levels, and the solve meets its cycle target in the bench (1,797
-against 1,800, run B7). **RTL freeze is declared at commit 3741184**: the full sign-off runs of
-both levels on its layouts call for no RTL change. From here on an RTL change names the report
-line, review finding or failing test that calls for it.
+**Status: SIGNOFF PASS at both levels; two items of our own clock plan and one proof stay
+open.** Release 1.0 describes the layouts of RTL 3741184: the partition of run 27 and the top of
+run 30 (`runs/tenth_pass.rst`). `make signoff` on a clean clone of commit 77e766c gave:
 
-- The partition of run 27, whose stages repeat exactly from the frozen outline, gives **SIGNOFF
-  PASS** in a full `signoff run --record` with the bench of HEAD: 28 checks pass, among them
-  drc, lvs, routing, equiv, rtl, gatesim, mutants, coverage, slack, clocks, ir and the outline
-  goal.
-- The top was rebuilt from its tree stage as run 29 (`runs/ninth_pass.rst`): clock trees per
-  column of taps, the clock gates beside their registers, leaves of 40 um at most, the H-tree's
-  wide wires set before its delay lines, and two ECO hold rounds judged on their own routed
-  extraction. Its full `signoff run --record` gives **SIGNOFF PASS**: 29 checks pass, among
-  them drc, lvs, routing, clocks (port skew 31.4 ps in func mode against 55.6 ps, clock slew
-  47.0 ps at TT against 60 ps), levels, mutants and the outline goal. Setup is +11.0 ps at SS
-  and hold +8.0 ps at FF.
-- The own checks on the routed design pass (scan flush, four-state reset, remote-read latency,
-  flat timing at SS and FF in func and shift, hold and SLVT shares) but for two items of our own
-  clock plan in `make check-clock-budget`: the taps (up to 310.9 ps against the plan's 290 ps)
-  and the window of the top's registers against the partitions' mean (37.9 ps against 20 ps).
-  Every clock target of the requirements is met: insertion 557.0 ps against 600 ps, skew 44.3
-  ps within a partition, 57.8 ps among the top's registers and 65.8 ps across levels.
+- `lu_column`: **SIGNOFF PASS**, 27 checks passed, among them drc, lvs, routing, equiv, rtl,
+  gatesim, mutants, coverage, slack, clocks, ir and the outline goal.
+- `dabola_lu`: **SIGNOFF PASS**, 28 checks passed, among them drc, lvs, routing, clocks, levels,
+  mutants and the outline goal.
+- In the clone the lock check had nothing to compare and was not applicable. In the working
+  tree it passes on both levels (the release runs in `runs/release.rst`).
+- The own checks pass (scan flush, four-state reset, remote-read latency, flat timing at SS and
+  FF in func and shift, hold and SLVT shares, the top bench's survivor checkers), except two
+  items of our own clock plan in `make check-clock-budget`. Those are the taps (up to 305.7 ps
+  against 290 ps) and the window of the top's registers (29.1 ps against 20 ps). Every clock
+  target of the requirements is met.
+
+The RTL passes its self-checking testbenches bit for bit against the reference model at both
+levels, and the solve meets its cycle target in the bench (1,797 against 1,800 cycles, run B7).
+RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
+review finding or failing test that calls for it.
 
 ## Targets and measured results
 
-Figures are from the layouts of RTL 3741184 built from this repository, the partition of run
-27 and the top of run 29 (`runs/ninth_pass.rst`), and their sign-off runs on the files of commit 4ddaa81 and
-own checks; cycle figures are from the bench at HEAD.
+Figures are from the layouts of RTL 3741184 built from this repository (the partition of run 27
+and the top of run 30) and from `make signoff` on a clean clone of commit 77e766c, whose sign-off
+runs and own checks read them. Cycle figures are from the bench of that commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port; +18.7 ps between registers). Top: setup +11.0 ps at SS, hold +8.0 ps at FF, +15.9 ps at TT, +23.9 ps at SS. Flat: func setup +9.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF | sign-off runs of both levels; `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run, HEAD |
-| refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run, HEAD |
+| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +25.1 ps at SS, hold +7.7 ps at FF, +13.0 ps at TT, +19.3 ps at SS | sign-off runs of both levels |
+| flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +18.8 ps at SS, +7.9 ps at FF | `make check-flat-timing` |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run |
+| refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | 557.0 ps (clk, a partition flop), 401.5 ps (ring_clk); the top's registers 491.2 to 549.0 ps; SS late with derate | `make check-clock-budget` |
-| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 57.8 ps among the top's registers, 65.8 ps across levels (ring_clk 60.9 ps) | `make check-clock-budget` |
-| clock plan: taps, partition tree, top window | 290 ps within 20 ps; 255 ps, spread 60 ps; 20 ps | taps 303.1 to 310.9 ps (missed), spread 7.8 ps; tree 245.2 to 246.0 ps, spread 44.3 ps; top window 37.9 ps (missed) | `make check-clock-budget` |
-| clock slew | 60 ps at TT | no clock pin over the limit (run 28: 175.0 ps) | top sign-off run, clocks group |
-| hold buffers | 10% of cell area | 4.91% (partition 4.71%, top 6.49%) | `make check-physical-shares` |
-| SLVT cells | 32% | 19.53% | `make check-physical-shares` |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.48% | sign-off runs |
-| flat setup and hold with parasitics | both levels | func setup +9.2 ps and shift setup +939.9 ps at SS; hold +23.7 ps at SS, +8.0 ps at FF | `make check-flat-timing` |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.9 ps (ring_clk); the top's registers 507.1 to 551.3 ps; SS late with derate | `make check-clock-budget` |
+| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 44.2 ps among the top's registers, 54.2 ps across levels (ring_clk 33.7 ps) | `make check-clock-budget` |
+| port skew at the partitions' boundary | 55.6 ps | 20.7 ps at SS (func) | top sign-off run, clocks group |
+| clock slew | 60 ps at TT | 47.9 ps at the worst clock pin | top sign-off run, clocks group |
+| clock plan (ours): taps, partition tree, top window | 290 ps, spread 20 ps; 255 ps, spread 60 ps; 20 ps | taps 296.6 to 305.7 ps (**missed**), spread 9.1 ps; tree 245.3 to 246.2 ps, spread 44.3 ps; top window 29.1 ps (**missed**) | `make check-clock-budget` |
+| hold buffers | 10% of cell area | 4.83% (partition 4.71%, top 5.81%) | `make check-physical-shares` |
+| SLVT cells | 32% | 19.56% | `make check-physical-shares` |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.47% | sign-off runs |
+| power, workload run | | 359.9 mW for the block (43.9 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
+| mutants | signoff's bars | partition 93.3% (control 95%), top 90% (control 80%) | sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `signoff run --record` |
+| DRC | no violation | 0 on 420 of 2,100 windows at the top (default draw), and on two more draws (`runs/release.rst`) | sign-off drc group |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
 
 ## Layout
 
@@ -90,6 +91,8 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-views` | the hand-off's abstracts against their GDS and DEF, its Liberty views against the routed netlist and SPEF of each corner, and its flat netlist against the flat timing of the two netlists; `check-views-fails` and `handoff-fails` show the checks and the hand-off failing on broken inputs |
 | `make signoff HANDOFF_RUN=label` | `make handoff`, then `signoff run` on both levels and the project's own checks, `check-views` among them |
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
+| `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
+| `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
 | `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
 | `make strip-image-dabola_lu` | the top's placed strip coloured by unit in `build/flow/dabola_lu/dabola_lu_strip.png`, with each unit's cell count and spread along the strip (`STRIP_FLOW` names another flow build folder, `STRIP_IMAGE` the picture) |
@@ -102,20 +105,19 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The clock plan. The H-tree's taps come out at 303.1 to 310.9 ps (clk) and 308.1 to 315.5 ps
-  (ring_clk) against the plan's 290 ps, within 1 ps of run 28's although the tree stage's
-  estimate with the wide rule put them near 270 ps; whether the router kept the rule's width
-  and how the extraction counts it was not read. The top's registers span 57.8 ps and lie up to
-  37.9 ps from the partitions' mean against the plan's window of 20 ps, because the tree stage
-  aims them at the partition's midmean insertion and the check takes late arrivals. Both are
-  our own budgets; every clock target of the requirements is met.
+- The clock plan (our own budgets, `signoff/pending`). Three builds missed the 290 ps tap
+  budget: run 28 at minimum width, run 29 with 0.16 um wires and run 30 with a spacing rule
+  and two trunk repeaters, whose taps come out at 296.6 to 305.7 ps (clk) and 298.9 to 308.7
+  ps (ring_clk). The kit's extraction rules hold one width a layer, so wide wires do not help,
+  and the budget was set for about 650 um of wire where the frozen die needs about 770 um. The
+  top's registers span 44.2 ps, more than the 40 ps of the window, and lie up to 29.1 ps from
+  the partitions' mean (ring_clk 26.5 ps, 21 ps early on average); the delay lines step by
+  about 20 ps and are not retuned on the routed design. Every clock target of the requirements
+  is met.
 - The strip's placement. Held by regions at the east end (egress) and beside their partitions
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
-- The H-tree's wide rule ends on the partitions' M5 clock pins, where it shorted; the tap nets
-  are routed again without it on M5 by a scripted stage ahead of the final one
-  (`flow/dabola_lu/tap_wires.tcl`). The tree stage itself still sets the rule on M5.
 - Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
   again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
@@ -139,9 +141,9 @@ each miss of an own check under a key without a colon. The larger open work:
 - The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
   pins so far, on nets the ECO did not touch. Each attempt runs in a process of its own from the
   placed database; see `runs/sixth_pass.rst`. The partition avoids the ECO route by repairing
-  hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Both ECO routes of
-  run 29 finished on their first attempt.
-- Mutant survivors. At the top, run 29's mutant run catches 27 of 30 mutants and 16 of 20
+  hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Run 30's ECO route stopped
+  twice on scan-enable pins and routed on its third attempt.
+- Mutant survivors. At the top, run 30's mutant run catches 27 of 30 mutants and 16 of 20
   control mutants; of its seven survivors three are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
   gate's reset), one is argued equivalent without a proof (`head_injection`), and three change
@@ -155,15 +157,15 @@ each miss of an own check under a key without a colon. The larger open work:
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
   section). The outline is fixed at RTL freeze in `flow/outline.tcl`: 195.48 x 97.74 um for the
   partition and 831.06 x 249.48 um for the top.
-- CI: a dry run of `make ci` on a clean clone of commit 4fabb40 passed 4 of 4 jobs in 29
-  minutes beside a full sign-off run of the top (checks 3, function-lu_column 10, flow 22 and
-  function-dabola_lu 29 minutes side by side), over its 20-minute aim, because of the top's
-  mutants job. The jobs now share the 15 cores by their length, with the top's mutants on ten,
-  for a projected 14 minutes from pieces timed on three threads (`runs/ci_time.rst`). The new
-  schedule passed 9 of 9 jobs in 22 min 39 s on a clean clone beside a full sign-off run of the
-  top (`runs/ci_time.rst`); it was not timed on a free machine.
+- CI: CI's own run of commit 488e6ed passed in 880 s, within the 20-minute aim
+  (`runs/ci_time.rst`). The jobs share the 15 cores by their length, with the top's mutants on
+  ten. The top bench's survivor checkers were added to CI afterwards and were not timed in it,
+  and `make ci` was not timed on a free machine of our own.
 - The hand-off views. The Liberty views carry no derate, because `write_timing_model` sets the
   SDC's derates aside. The top's views are written with each partition as its Liberty view, and
   on paths that leave a partition they differ from the flat design (`runs/handoff_views.rst`). The TT views
   are written but not compared with the timer, the hand-off GDS has had no DRC or LVS run of its
   own, and the SRAM cells in it hold their LEF pins and outline only.
+- The partition's boundary hold budgets. Its SDCs carry 75, 60 and 40 ps at SS, TT and FF
+  against the specification's 80, 75 and 72 ps (review R11). Flat hold across the boundary
+  passes (+7.9 ps at FF), but raising them means building the partition again.
