@@ -196,13 +196,15 @@ $(eval $(call flow_level,dabola_lu,$(PARTITION_VIEWS)))
 # HAND-OFF
 # The views for the chip in build/handoff: GDS, abstract LEF, Liberty and
 # SPEF at SS, TT and FF of both levels, their netlists, the flat netlist and
-# both modes' SDCs, with a manifest. HANDOFF_RUN must name the run that built
-# the layouts, since the build folder does not record it.
+# both modes' SDCs, with a manifest. HANDOFF_RUN names the run that built the
+# layouts, since the build folder does not record it. Left unset, the manifest
+# says only that the layouts come from this checkout's flow, whose commit it
+# gives.
 TOP_DIR := $(FLOW_BUILD)/dabola_lu
 TOP_VIEWS := $(TOP_DIR)/dabola_lu.lef $(TOP_DIR)/dabola_lu_slow.lib $(TOP_DIR)/dabola_lu_fast.lib \
   $(TOP_DIR)/dabola_lu_typical.lib
 HANDOFF := $(FLOW_ROOT)/build/handoff
-HANDOFF_RUN ?=
+HANDOFF_RUN ?= built by the flow of this checkout
 
 # The top's config.mk names only the partition's SS and FF views, which are
 # all that its layout stages read, and an edit there would rebuild every stage.
