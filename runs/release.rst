@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+Release 1.0 is the partition of run 27 and the top of run 30, both from RTL 3741184
+(``runs/eighth_pass.rst``, ``runs/tenth_pass.rst``). The tag ``v1.0`` marks the commit whose
+README names the release. Every run below read the same layouts from the build folder, on the
+machine's 15 cores with other runs beside it, so the times are wall times under load.
+
+Sign-off
+--------
+
+``make signoff JOBS=14`` ran on a clean clone of commit 77e766c, whose build folder was a link to
+the build folder of the layouts. No layout stage ran again; the clone rewrote the top's Liberty
+views only.
+
+==================================  ===========  =========================================
+step                                wall time    result
+==================================  ===========  =========================================
+``signoff run lu_column --record``  13 min       SIGNOFF PASS, 27 checks
+``signoff run dabola_lu --record``  49 min       SIGNOFF PASS, 28 checks (two drc runs beside it)
+own checks, first part              20 min       remote latency, xcheck, scan and shares pass;
+                                                 clock budget fails on two plan items
+own checks, rest (working tree)     18 min       flat timing and the survivor checkers pass
+==================================  ===========  =========================================
+
+.. code-block:: text
+
+   SIGNOFF PASS lu_column: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dabola_lu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS remote_latency: worst remote read 8 cycles, limit 9
+   PASS xcheck: no control output unknown in 3853 checked cycles after reset
+   PASS scan lu_column: 5 chains flushed
+   PASS scan dabola_lu: 17 chains flushed
+   PASS physical_shares: hold buffers 4.83% of cell area, SLVT 19.56% of cells
+   FAIL clock_budget: 4 misses, first: FAIL tap/clk/slow: 305.7 ps against 290 ps, u_column2 latest
+   PASS flat_timing: no negative slack, worst func fast hold 7.9 ps; see build/checks/flat_timing.rpt
+   PASS top_checks: 12 runs pass
+
+The clone has no ``../shared/lock`` beside it, so its lock check was not applicable. The make
+stopped at the clock budget's failure, and the flat timing check and the survivor checkers were
+run afterwards in the working tree at commit 6e26b12, on the same files. The four clock budget
+misses are the taps and the top window of both clocks, our own plan items in
+``signoff/pending``; every requirement item of the check passes.
+
+Release runs
+------------
+
+Each release run (``--release``) had its own ``--out``, in the working tree, where the lock
+check compares the locked limits:
+
+=========  ========  ====================  ===========  ======================================
+level      commit    command               wall time    verdict
+=========  ========  ====================  ===========  ======================================
+lu_column  e3f8d77   ``-j 6 --release``    25 min       SIGNOFF PASS, 29 checks
+dabola_lu  3cab37c   ``-j 8 --release``    62 min       SIGNOFF PASS, 30 checks
+=========  ========  ====================  ===========  ======================================
+
+.. code-block:: text
+
+   SIGNOFF PASS lu_column: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dabola_lu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Between e3f8d77 and the release commit, the partition's RTL, benches, constraints, sign-off
+configuration and flow files are unchanged but for two rows of ``signoff/pending`` that carry
+no key of the sign-off command. Between 3cab37c and the release commit only documents, records
+and the drc window picture changed.
+
+The pending list as it stands holds three rows of our own and none that the sign-off command
+reads: the clock plan's taps (296.6 to 305.7 ps against 290 ps), its top window (29.1 ps against
+20 ps) and the undecided V10 proof. The release is made with them open.
+
+DRC draws
+---------
+
+The sign-off command checks the top's DRC on 420 of its 2,100 windows. Two more draws of the
+drc group (``--only drc --seed 1`` and ``--seed 2``, ``-j 4`` each, beside the sign-off run)
+passed as the default draw did:
+
+=========  =======  ===========  ==========  ===================================
+draw       windows  violations   wall time   markers in stock rules, not judged
+=========  =======  ===========  ==========  ===================================
+default    420      0            in the run  417,247 in 17 rules
+seed 1     420      0            96 min      416,978 in 17 rules
+seed 2     420      0            94 min      416,006 in 18 rules
+=========  =======  ===========  ==========  ===================================
+
+``runs/dabola_lu_drc_windows.png`` shows the windows of the three draws, drawn by
+``$PYTHON_EXE flow/drc_windows.py PNG default=build/signoff/dabola_lu/drc "seed 1=build/signoff/drc_seed1/drc" "seed 2=build/signoff/drc_seed2/drc"``.
+Each window is taken as the extent of its clipped layout (about 16 x 20 um with the halo), and
+two windows of different draws count as one when their centres lie within 3 um. By that measure
+the draws share 189 to 201 windows pairwise and cover about 801 distinct windows, some 38% of
+the die. The measure is approximate: within the default draw alone, 16 of the 420 windows fall
+within 3 um of another. Every draw weights the strip more than the partitions.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="run 30 (top), run 27 (partition)"`` and ``make check-views`` ran on
+the release layouts; their figures are in ``runs/handoff_views.rst``.
+
+Not done
+--------
+
+- ``make signoff`` was not run again on a clean clone of the release commit after the release
+  runs, for want of machine time in the session. The release commit differs from 77e766c in the
+  hand-off scripts, the documents and the records, none of which the sign-off runs read.
+- The ring_clk registers' delay line was not retuned on the routed design (``runs/tenth_pass.rst``).

@@ -31,6 +31,17 @@ levels, and the solve meets its cycle target in the bench (1,797 against 1,800 c
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It is the partition of run 27 and the top of run 30, built by this
+repository's flow from RTL 3741184 and signed off by `make signoff` on a clean clone of commit
+77e766c; the tagged commit adds the hand-off scripts' last changes, documents and records. The
+release runs (`signoff run --release`) give SIGNOFF PASS for `lu_column` (29 checks) and for
+`dabola_lu` (30 checks) (`runs/release.rst`). The release is made with the pending list as it stands: the
+clock plan's taps and top window, and the V10 proof, all rows of our own. The hand-off views
+come from `make` (`doc/integration.rst`, Views), and the per-tap clock budget of every instance
+is in `doc/integration.rst`, Clocks.
+
 ## Targets and measured results
 
 Figures are from the layouts of RTL 3741184 built from this repository (the partition of run 27
