@@ -134,3 +134,23 @@ Not checked
 - The SDCs need ``at_mean_arrival`` from the sign-off command's SDC helpers.
 - The per-tap clock budget is not part of the hand-off folder. It stays the report of
   ``make check-clock-budget``.
+
+Release layouts (run 30)
+------------------------
+
+``make handoff HANDOFF_RUN="run 30 (top), run 27 (partition)"`` and ``make check-views`` ran again
+on the release layouts, the top of run 30 and the partition of run 27, with every view written
+again from them:
+
+.. code-block:: text
+
+   PASS lef_views: size, pins and layers of every abstract agree with its GDS and DEF, see build/checks/lef_views.rpt
+   PASS liberty_views: every arc within its tolerance, see build/checks/liberty_views.rpt
+   PASS flat_netlist_views: the flat netlist gives the figures of the two netlists, see build/checks/flat_netlist_views.rpt
+
+The partition's arcs read as before. At the top, clk to ``scan_out[2]`` at SS is 1,025.8 ps in
+the view against 1,026.6 ps from the timer (bound 1.43 ps) and 1,032.4 ps flat, and clk to
+``out_data[0]`` 748.7 ps against 749.0 ps (bound 0.70 ps). The flat netlist gives func setup
++9.2 ps and hold +18.8 ps at SS, shift setup +941.4 ps, as the two netlists do, with the 112
+lines of the worst endpoint lists equal. That manifest was written from a working tree with
+uncommitted changes, so its commit is marked ``-modified``.
