@@ -115,13 +115,13 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/eco.hash
 
 # The final stage fills, writes the database, DEF, netlist and SPEF, and
 # streams the GDS with the platform's merge of the cells' layouts.
-# A level with a tap_wires.tcl routes its H-tree's tap nets again ahead of
-# the final stage.
-$(1)_TAPS := $$(wildcard flow/$(1)/tap_wires.tcl)
-$(1)_FINAL_INPUT := $$(if $$($(1)_TAPS),9_taps.odb,9_eco.odb)
-$$(eval $$(call flow_hash,$(1),final,$$($(1)_DIR)/9_eco.odb,$$($(1)_ROUTE) flow/final.tcl $$($(1)_TAPS)))
+# A level with a clock_eco.tcl retunes its clock tree on the routed
+# database ahead of the final stage.
+$(1)_CLOCK_ECO := $$(wildcard flow/$(1)/clock_eco.tcl)
+$(1)_FINAL_INPUT := $$(if $$($(1)_CLOCK_ECO),9_clock.odb,9_eco.odb)
+$$(eval $$(call flow_hash,$(1),final,$$($(1)_DIR)/9_eco.odb,$$($(1)_ROUTE) flow/final.tcl $$($(1)_CLOCK_ECO)))
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/final.hash
-	$$(if $$($(1)_TAPS),$$(call flow_stage,$(1),$(1)/tap_wires.tcl,9_taps))
+	$$(if $$($(1)_CLOCK_ECO),$$(call flow_stage,$(1),$(1)/clock_eco.tcl,9_clock))
 	$$(call flow_stage,$(1),final.tcl,10_final) FINAL_INPUT=$$($(1)_FINAL_INPUT)
 	$$(call flow_time,$(1),10_gds) $$(call orfs,$(1)) GDS_ALLOW_EMPTY='fake.*' do-gds
 

@@ -220,7 +220,10 @@ check-clock-budget-fails:
 	grep -v "^tap_spread" tests/timing/clock_plan.toml > $(CASES)/short_plan.toml
 	! $(call budget_on,$(BUDGET_CASE)/dabola_lu_slow/arrivals.txt,$(CASES)/short_plan.toml,$(CASES)/short_plan.rpt)
 	grep -q "^FAIL cannot build the budget: .*short_plan.toml: missing tap_spread$$" $(CASES)/short_plan.rpt
-	@echo "PASS check-clock-budget-fails: a slow tap wire, a garbled arrival, missing SRAM pins and a short plan each fail the budget"
+	sed 's/^tap_transition = .*/tap_transition = 10/' tests/timing/clock_plan.toml > $(CASES)/sharp_plan.toml
+	! $(call budget_on,$(BUDGET_CASE)/dabola_lu_slow/arrivals.txt,$(CASES)/sharp_plan.toml,$(CASES)/sharp_plan.rpt)
+	grep -q "^FAIL tap_transition/clk/slow: .* ps against 10 ps" $(CASES)/sharp_plan.rpt
+	@echo "PASS check-clock-budget-fails: a slow tap wire, a garbled arrival, missing SRAM pins, a short plan and a 10 ps tap transition each fail the budget"
 
 check-physical-shares-fails:
 	mkdir -p $(CASES)

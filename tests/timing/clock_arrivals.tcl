@@ -82,6 +82,8 @@ if {$design eq "dabola_lu"} {
         dict for {clock sides} [rising_arrivals $pin] {
           puts $out [format "tap %s %s/%s %s %.2f %.2f" $clock $column $port [get_full_name $pin] \
             [dict get $sides min] [dict get $sides max]]
+          puts $out [format "tap_slew %s %s/%s %s %.2f" $clock $column $port [get_full_name $pin] \
+            [get_property $pin slew_max_rise]]
         }
       }
     }

@@ -14,7 +14,7 @@ INSERTION = 600
 SKEW_WITHIN = 80
 SKEW_ACROSS = 100
 PLAN_FILE = Path(__file__).with_name("clock_plan.toml")
-PLAN_KEYS = ("tap", "tap_spread", "partition_tree", "partition_spread", "port_offset", "top_window")
+PLAN_KEYS = ("tap", "tap_spread", "tap_transition", "partition_tree", "partition_spread", "port_offset", "top_window")
 
 CLOCKS = ("clk", "ring_clk")
 SRAM_CLOCKS = ("clk",)
@@ -43,6 +43,7 @@ def read_arrivals(path):
     """Sinks, taps and port registers from one clock_arrivals.tcl session."""
     sinks = defaultdict(dict)
     taps = defaultdict(lambda: defaultdict(list))
+    slews = defaultdict(lambda: defaultdict(list))
     ports = set()
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -57,6 +58,9 @@ def read_arrivals(path):
                     clock, tap = fields[1:3]
                     float(fields[4])
                     taps[clock][tap].append(float(fields[5]))
+                elif fields[0] == "tap_slew" and len(fields) == 5:
+                    clock, tap = fields[1:3]
+                    slews[clock][tap].append(float(fields[4]))
                 elif fields[0] == "port_register" and len(fields) == 2:
                     ports.add(fields[1])
                 else:
@@ -65,7 +69,7 @@ def read_arrivals(path):
                 raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'") from None
     if not sinks:
         raise ValueError(f"{path}: no clock sinks")
-    return sinks, taps, ports
+    return sinks, (taps, slews), ports
 
 
 def group_of(pin):
@@ -128,9 +132,10 @@ def tap_table(report, clock, corner, groups, tap_arrival):
     report.add()
 
 
-def flat_tables(report, corner, sinks, taps, partition_sinks, judged):
+def flat_tables(report, corner, sinks, tap_lines, partition_sinks, judged):
     verdict = report.check if judged else report.note
     plan = report.plan
+    taps, slews = tap_lines
     for clock in CLOCKS:
         if clock not in sinks:
             raise ValueError(f"flat {corner}: no sink of {clock}")
@@ -158,6 +163,12 @@ def flat_tables(report, corner, sinks, taps, partition_sinks, judged):
             if not loads:
                 raise ValueError(f"flat {corner}: no arrival at {column}/{clock}")
             tap_arrival[column] = max(loads)
+        tap_slew = {}
+        for column in columns:
+            loads = slews[clock].get(f"{column}/{clock}")
+            if not loads:
+                raise ValueError(f"flat {corner}: no transition at {column}/{clock}")
+            tap_slew[column] = max(loads)
         tap_table(report, clock, corner, groups, tap_arrival)
 
         every = {pin: sink.late for group in groups.values() for pin, sink in group.items()}
@@ -173,6 +184,9 @@ def flat_tables(report, corner, sinks, taps, partition_sinks, judged):
         verdict(f"tap/{clock}/{corner}", tap_arrival[latest_tap], plan["tap"], f"{latest_tap} latest")
         verdict(f"tap_spread/{clock}/{corner}", spread(tap_arrival.values()), plan["tap_spread"],
                 f"{min(tap_arrival, key=tap_arrival.get)} earliest, {latest_tap} latest")
+        slowest = max(tap_slew, key=tap_slew.get)
+        verdict(f"tap_transition/{clock}/{corner}", tap_slew[slowest], plan["tap_transition"],
+                f"{slowest} slowest, {min(tap_slew.values()):.1f} ps at {min(tap_slew, key=tap_slew.get)}")
         # The top's registers are aligned to the partitions' mean arrival.
         partition_mean = statistics.mean(
             statistics.mean(sink.late for sink in groups[column].values()) for column in columns)
