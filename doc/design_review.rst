@@ -81,13 +81,13 @@ passes.
      - medium
      - Taps 290 ps and partition tree 255 ps, with the derate counted once inside the segments, give 545 ps at the partitions' flops and 532 ps at the top's registers (specification, Clock budget).
      - ``make check-clock-budget``; signoff clock_latency_ns
-     - passes on run 30: 551.9 ps at the partitions' latest flop (taps up to 305.7 ps, tree 246.2 ps) and 551.3 ps at the top's latest register, 48 ps inside the 600 ps cap; the plan's tap budget of 290 ps is missed by 15.7 ps
+     - passes on run 31: 551.9 ps at the partitions' latest flop (taps up to 305.7 ps, tree 246.2 ps) and 541.8 ps at the top's latest register, 48 ps inside the 600 ps cap; the plan's tap budget of 290 ps is missed by 15.7 ps
    * - R11
      - The boundary hold budget of 30 ps lies below the 72 ps of skew and OCV that the plan allows.
      - medium
      - 80 ps at SS, 75 ps at TT and 72 ps at FF, derived from the frozen partition at each corner, with port registers, SRAM clock pins included, within 30 ps of the partition mean (specification, Port budgets).
      - flat timing at SS and FF; signoff clocks
-     - open: flat hold passes on run 30 (+18.8 ps at SS, +7.9 ps at FF), but the partition's SDCs still carry 75, 60 and 40 ps
+     - open: flat hold passes on run 31 (+20.6 ps at SS, +8.2 ps at FF), but the partition's SDCs still carry 75, 60 and 40 ps
    * - R12
      - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
      - medium
@@ -194,8 +194,8 @@ passes.
      - Run 28 is marked only as missed at the top's registers, yet it breaks two requirements there: insertion of 621.2 ps against 600 ps and skew across levels of 116.2 ps against 100 ps. With every tap on budget its window would still give 290 + 222.0 + 91.1 = 603.1 ps, so the window limits the cap more than the tap budget does.
      - high
      - Both misses are stated, with the window as what decides the cap at the top's registers, and every top register of a column, gated or not, must lie within the window of that column's taps plus the partition mean.
-     - ``make check-clock-budget`` on run 30
-     - fixed in the specification (Clock budget); the check now judges the window (``top_window``), and run 30 misses it: the top's registers lie up to 29.1 ps from the partitions' mean (run 29: 37.9 ps), with insertion 551.3 ps at the latest and 54.2 ps of skew across levels, both within the requirements
+     - ``make check-clock-budget`` on runs 30 and 31
+     - fixed: the check judges the window (``top_window``). Run 30 missed it (29.1 ps clk, 26.5 ps ring_clk). Run 31's clock ECO stage retunes the delay lines and clock gates on the routed extraction, and the top's registers lie within 19.6 ps (clk) and 5.8 ps (ring_clk) of the partitions' mean, with 541.8 ps at the latest and 54.2 ps of skew across levels
    * - C2
      - The claim that taps up to 354 ps would meet 600 ps holds only at the partitions' flops. At the top's registers 354 + 222.0 + 20 = 596 ps leaves 4 ps, and 354 + 255 + 20 = 629 ps with the budgets alone is over the cap.
      - high
@@ -218,8 +218,8 @@ passes.
      - One partition budget holds in all eight placements only if the tap transition is bounded, and no limit was given.
      - medium
      - 25 ps at SS. Run 28 measures 18.1 to 22.4 ps (clk) and 18.2 to 23.8 ps (ring_clk) at the taps, and the partition alone 19.6 ps. The tree grows by about 0.2 ps for each ps.
-     - OpenSTA on run 28's final netlists and parasitics, read for this review
-     - fixed in the specification (Clock budget); open: the check does not judge the tap transition, and it was not measured on run 29 or run 30
+     - OpenSTA on run 28's final netlists and parasitics, read for this review; ``make check-clock-budget`` (``tap_transition``) on run 31
+     - fixed: the check judges the tap transition against 25 ps, and run 31 gives 19.8 to 24.3 ps (clk) and 17.8 to 23.3 ps (ring_clk); ``make check-clock-budget-fails`` fails it against 10 ps
    * - C6
      - The budgets give only a maximum and a spread, so they do not bound the differences between copies. With the budgets alone the skew from the top's registers to a partition reaches 20 + 60 + 1.0 + 20 = 101 ps.
      - low
@@ -273,4 +273,4 @@ passes.
      - low
      - The misses are marked, the ring_clk figures of run 28 are given (taps up to 363.9 ps, spread 24.0 ps, window met, insertion 450.9 ps, skew 30.4 ps across levels), and the 80 ps is stated as our choice.
      - ``make check-clock-budget``
-     - fixed in the specification (Clock budget); run 30's ring_clk taps are 298.9 to 308.7 ps (spread 9.8 ps; run 29: 308.1 to 315.5 ps), over the 290 ps tap budget
+     - fixed in the specification (Clock budget); the ring_clk taps of runs 30 and 31 are 298.9 to 308.7 ps (spread 9.8 ps; run 29: 308.1 to 315.5 ps), over the 290 ps tap budget

@@ -731,17 +731,19 @@ the same points, so they add:
 =====================================  ===================================  ==================================
 segment                                budget at SS                         measured (clk)
 =====================================  ===================================  ==================================
-west clock pin to each tap             290 ps or less, taps within 20 ps    run 30: 296.6 to 305.7 ps (missed
-                                                                            by up to 15.7 ps), spread 9.1 ps
-transition at each tap (rise)          25 ps or less                        run 28: 18.1 to 22.4 ps, partition
-                                                                            alone 19.6 ps
-tap to every flop and SRAM clock pin   255 ps or less, spread 60 ps or      runs 27 and 30: 245.3 to 246.2 ps
+west clock pin to each tap             290 ps or less, taps within 20 ps    runs 30 and 31: 296.6 to 305.7 ps
+                                                                            (missed by up to 15.7 ps), spread
+                                                                            9.1 ps
+transition at each tap (rise)          25 ps or less                        run 31: 19.8 to 24.3 ps (clk),
+                                                                            17.8 to 23.3 ps (ring_clk)
+tap to every flop and SRAM clock pin   255 ps or less, spread 60 ps or      runs 27 and 31: 245.3 to 246.2 ps
                                        less, port registers within 30 ps    in the eight copies, 245.2 ps
                                        of the partition mean                alone, spread 44.3 ps, port
                                                                             registers within 22.3 ps
-top registers                          the nearest tap plus the partition   run 30: up to 29.1 ps from the
-                                       mean, within 20 ps (the top window)  partitions' mean, spread 44.2 ps
-                                                                            (missed; run 29: 37.9 ps)
+top registers                          the nearest tap plus the partition   run 31: up to 19.6 ps (clk) and
+                                       mean, within 20 ps (the top window)  5.8 ps (ring_clk) from the
+                                                                            partitions' mean, spread 35.6 ps
+                                                                            (run 30: 29.1 ps, missed)
 =====================================  ===================================  ==================================
 
 The port registers are every flop and SRAM clock pin on a path from a partition input or to a
@@ -823,7 +825,9 @@ tuned on the gates' own mean. The rebuilt top tree hangs the top's registers and
 the H-tree by column of taps, and every register of a column, behind a clock gate or not, must
 lie within the window of that column's taps plus the partition mean. ``make
 check-clock-budget`` judges the window (``top_window``) and the partition's tree against
-255 ps, but not the tap transition or the copy term.
+255 ps and the tap transition against 25 ps, but not the copy term. Run 31's clock ECO stage
+retunes the top's delay lines and clock gates on the routed extraction to the partitions' mean;
+``runs/eleventh_pass.rst`` gives the figures.
 
 ``ring_clk`` has the same budgets. In run 28 its taps arrive at 340.0 to 363.9 ps (missed by up
 to 73.9 ps), with a spread of 24.0 ps (missed by 4.0 ps) and transitions of 18.2 to 23.8 ps.

@@ -152,6 +152,10 @@ random-start job also runs ``make check-top-checks`` (a Verilator build of the t
 the survivor checkers on three threads, about 3.5 minutes, and its twelve runs), which was not
 timed inside CI.
 
+CI's own run of commit 0eb5074 (tag ``v1.0``), with ``make check-top-checks`` in the random-start
+job, passed in 697 s (11 min 37 s) by CI's record. CI keeps the output of failed runs only, so
+the time of that target inside the run is not known; the whole run stayed within the aim.
+
 Not measured
 ------------
 

@@ -1,5 +1,5 @@
-Release 1.0
-===========
+Releases 1.0 and 1.0.1
+======================
 
 Release 1.0 is the partition of run 27 and the top of run 30, both from RTL 3741184
 (``runs/eighth_pass.rst``, ``runs/tenth_pass.rst``). The tag ``v1.0`` marks the commit whose
@@ -98,10 +98,53 @@ Hand-off
 ``make handoff HANDOFF_RUN="run 30 (top), run 27 (partition)"`` and ``make check-views`` ran on
 the release layouts; their figures are in ``runs/handoff_views.rst``.
 
+Release 1.0 again from a clean clone of v1.0
+--------------------------------------------
+
+``make signoff JOBS=8`` ran on a clean clone of the tag ``v1.0`` (commit 0eb5074) in a folder
+beside the project's limits, so the lock check ran too, with the build folder of runs 27 and 30.
+No layout stage ran again; the clone wrote the top's Liberty views and the hand-off again. It took
+79 minutes beside run 31's stages.
+
+.. code-block:: text
+
+   SIGNOFF PASS lu_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dabola_lu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS physical_shares: hold buffers 4.83% of cell area, SLVT 19.56% of cells
+   FAIL clock_budget: 4 misses, first: FAIL tap/clk/slow: 305.7 ps against 290 ps, u_column2 latest
+
+The make stopped at the clock budget's four plan misses (taps and top window of both clocks), as
+in the first run; flat timing and the survivor checkers were not run again in this clone. Its
+sign-off record (``runs/signoff.csv`` of the clone) is the same, figure for figure, as the one
+committed from the run of 77e766c, and the figures that release 1.0's README gives match:
+
+=========================  =====================  =====================
+top figure                 README of v1.0         clean clone of v1.0
+=========================  =====================  =====================
+setup at SS                +25.1 ps               +25.1 ps
+hold at FF, TT, SS         +7.7, +13.0, +19.3 ps  +7.7, +13.0, +19.3 ps
+port skew at SS, func      20.7 ps                20.7 ps
+clock slew at TT           47.9 ps                47.9 ps
+static IR drop             0.47%                  0.47%
+power                      359.9 mW               359.9 mW
+mutants, all and control   90%, 80%               90%, 80%
+checks passed              28 (lock N/A)          29 (lock passed)
+=========================  =====================  =====================
+
+The partition gave 28 checks with the lock check, against 27 without it, and the same figures.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the partition of run 27 with the top of run 31 (``runs/eleventh_pass.rst``).
+``make signoff`` on a clean clone of commit d2d2af1 gave SIGNOFF PASS at both levels (28 and 29
+checks). The own checks, run again there after the scan check's fix (commit 21f0045), pass but for
+the taps of the clock plan.
+
 Not done
 --------
 
-- ``make signoff`` was not run again on a clean clone of the release commit after the release
-  runs, for want of machine time in the session. The release commit differs from 77e766c in the
-  hand-off scripts, the documents and the records, none of which the sign-off runs read.
-- The ring_clk registers' delay line was not retuned on the routed design (``runs/tenth_pass.rst``).
+- The drc group was drawn again only on run 30. Run 31 changes no cell outline and routes two
+  clock nets again, and its own sign-off run's default draw gave 0 violations.
+- The partition's release run was not repeated for 1.0.1; its layout, constraints and
+  configuration are those of 1.0.

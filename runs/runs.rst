@@ -36,7 +36,10 @@ signed off in full (hold is the FF figure); the partition of run 27 was signed o
 the bench of HEAD and gave the same figures. Run 30 is the tenth pass's top, rebuilt from its
 tree stage on the same placement with the H-tree tuned on an extraction-calibrated estimate;
 ``make signoff`` on a clean clone gave SIGNOFF PASS at both levels (hold is the FF figure), and
-it is the layout of release 1.0 with the partition of run 27.
+it is the layout of release 1.0 with the partition of run 27. Run 31 is run 30's top with the
+eleventh pass's clock ECO on its routed database; ``make signoff`` on a clean clone gave
+SIGNOFF PASS at both levels (hold is the FF figure, at a stream input), and it is the layout of
+release 1.0.1.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -71,6 +74,7 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 28   dabola_lu   3741184   sign-off        15.5      0.0          1.1    0         0    8,080       49,297   14.0%  eighth_pass.rst
 29   dabola_lu   3741184   sign-off        11.0      0.0          8.0    0         0    7,780       45,128   15.2%  ninth_pass.rst
 30   dabola_lu   3741184   sign-off        25.1      0.0          7.7    0         0    7,723       44,356   15.5%  tenth_pass.rst
+31   dabola_lu   3741184   sign-off        33.6      0.0          4.2    0         0    7,722       44,354   15.6%  eleventh_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

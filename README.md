@@ -10,58 +10,62 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: SIGNOFF PASS at both levels; two items of our own clock plan and one proof stay
-open.** Release 1.0 describes the layouts of RTL 3741184: the partition of run 27 and the top of
-run 30 (`runs/tenth_pass.rst`). `make signoff` on a clean clone of commit 77e766c gave:
+**Status: SIGNOFF PASS at both levels; one item of our own clock plan and one proof stay
+open.** Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top
+of run 31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`).
+`make signoff` on a clean clone of commit d2d2af1 gave:
 
-- `lu_column`: **SIGNOFF PASS**, 27 checks passed, among them drc, lvs, routing, equiv, rtl,
-  gatesim, mutants, coverage, slack, clocks, ir and the outline goal.
-- `dabola_lu`: **SIGNOFF PASS**, 28 checks passed, among them drc, lvs, routing, clocks, levels,
-  mutants and the outline goal.
-- In the clone the lock check had nothing to compare and was not applicable. In the working
-  tree it passes on both levels (the release runs in `runs/release.rst`).
+- `lu_column`: **SIGNOFF PASS**, 28 checks passed, among them lock, drc, lvs, routing, equiv,
+  rtl, gatesim, mutants, coverage, slack, clocks, ir and the outline goal.
+- `dabola_lu`: **SIGNOFF PASS**, 29 checks passed, among them lock, drc, lvs, routing, clocks,
+  levels, mutants and the outline goal.
 - The own checks pass (scan flush, four-state reset, remote-read latency, flat timing at SS and
-  FF in func and shift, hold and SLVT shares, the top bench's survivor checkers), except two
-  items of our own clock plan in `make check-clock-budget`. Those are the taps (up to 305.7 ps
-  against 290 ps) and the window of the top's registers (29.1 ps against 20 ps). Every clock
-  target of the requirements is met.
+  FF in func and shift, hold and SLVT shares, the top bench's survivor checkers, the hand-off
+  views), except the tap budget of our own clock plan in `make check-clock-budget`: the taps
+  arrive up to 305.7 ps after the clock pin against 290 ps. Every clock target of the
+  requirements is met, and so is the plan's window for the top's registers (19.6 ps against
+  20 ps).
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
 levels, and the solve meets its cycle target in the bench (1,797 against 1,800 cycles, run B7).
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is tagged `v1.0`. It is the partition of run 27 and the top of run 30, built by this
-repository's flow from RTL 3741184 and signed off by `make signoff` on a clean clone of commit
-77e766c; the tagged commit adds the hand-off scripts' last changes, documents and records. The
-release runs (`signoff run --release`) give SIGNOFF PASS for `lu_column` (29 checks) and for
-`dabola_lu` (30 checks) (`runs/release.rst`). The release is made with the pending list as it stands: the
-clock plan's taps and top window, and the V10 proof, all rows of our own. The hand-off views
-come from `make` (`doc/integration.rst`, Views), and the per-tap clock budget of every instance
-is in `doc/integration.rst`, Clocks.
+Release 1.0.1 is tagged `v1.0.1`. It is the partition of run 27 and the top of run 31, built by
+this repository's flow from RTL 3741184. Run 31 differs from run 30 by the top's clock ECO
+stage: threshold-voltage swaps of 15 delay-line buffers and 119 clock gates, two delay-line
+buffers taken out with one net each routed again, and 26 swaps of flops and buffers for hold. It closes the plan's window for
+the top's registers (29.1 ps in run 30). The sign-off runs, the release run of the top and
+`make signoff` on a clean clone of the tagged commit are in `runs/release.rst`. The release is
+made with the pending list as it stands: the clock plan's taps and the V10 proof, both rows of
+our own. The hand-off views come from `make` (`doc/integration.rst`, Views), and the per-tap
+clock budget of every instance is in `doc/integration.rst`, Clocks.
+
+Release 1.0 (tag `v1.0`) is the same partition with the top of run 30. `make signoff` on a clean
+clone of `v1.0` gave SIGNOFF PASS at both levels with the figures that release names.
 
 ## Targets and measured results
 
 Figures are from the layouts of RTL 3741184 built from this repository (the partition of run 27
-and the top of run 30) and from `make signoff` on a clean clone of commit 77e766c, whose sign-off
+and the top of run 31) and from `make signoff` on a clean clone of commit d2d2af1, whose sign-off
 runs and own checks read them. Cycle figures are from the bench of that commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +25.1 ps at SS, hold +7.7 ps at FF, +13.0 ps at TT, +19.3 ps at SS | sign-off runs of both levels |
-| flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +18.8 ps at SS, +7.9 ps at FF | `make check-flat-timing` |
+| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +33.6 ps at SS, hold +4.2 ps at FF (a stream input), +14.0 ps at TT, +20.6 ps at SS | sign-off runs of both levels |
+| flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +20.6 ps at SS, +8.2 ps at FF | `make check-flat-timing` |
 | solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run |
 | refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.9 ps (ring_clk); the top's registers 507.1 to 551.3 ps; SS late with derate | `make check-clock-budget` |
-| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 44.2 ps among the top's registers, 54.2 ps across levels (ring_clk 33.7 ps) | `make check-clock-budget` |
-| port skew at the partitions' boundary | 55.6 ps | 20.7 ps at SS (func) | top sign-off run, clocks group |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.8 ps (ring_clk); the top's registers 506.2 to 541.8 ps; SS late with derate | `make check-clock-budget` |
+| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 35.6 ps among the top's registers, 54.2 ps across levels (ring_clk 13.0 ps) | `make check-clock-budget` |
+| port skew at the partitions' boundary | 55.6 ps | 14.4 ps at SS (func) | top sign-off run, clocks group |
 | clock slew | 60 ps at TT | 47.9 ps at the worst clock pin | top sign-off run, clocks group |
-| clock plan (ours): taps, partition tree, top window | 290 ps, spread 20 ps; 255 ps, spread 60 ps; 20 ps | taps 296.6 to 305.7 ps (**missed**), spread 9.1 ps; tree 245.3 to 246.2 ps, spread 44.3 ps; top window 29.1 ps (**missed**) | `make check-clock-budget` |
+| clock plan (ours): taps, tap transition, partition tree, top window | 290 ps, spread 20 ps; 25 ps; 255 ps, spread 60 ps; 20 ps | taps 296.6 to 305.7 ps (**missed**), spread 9.1 ps; transition up to 24.3 ps; tree 245.3 to 246.2 ps, spread 44.3 ps; top window 19.6 ps (clk), 5.8 ps (ring_clk) | `make check-clock-budget` |
 | hold buffers | 10% of cell area | 4.83% (partition 4.71%, top 5.81%) | `make check-physical-shares` |
-| SLVT cells | 32% | 19.56% | `make check-physical-shares` |
+| SLVT cells | 32% | 19.57% | `make check-physical-shares` |
 | static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.47% | sign-off runs |
 | power, workload run | | 359.9 mW for the block (43.9 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
@@ -116,15 +120,16 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 Every miss that the sign-off command can see stands in `signoff/pending` with its figure, and
 each miss of an own check under a key without a colon. The larger open work:
 
-- The clock plan (our own budgets, `signoff/pending`). Three builds missed the 290 ps tap
-  budget: run 28 at minimum width, run 29 with 0.16 um wires and run 30 with a spacing rule
-  and two trunk repeaters, whose taps come out at 296.6 to 305.7 ps (clk) and 298.9 to 308.7
-  ps (ring_clk). The kit's extraction rules hold one width a layer, so wide wires do not help,
-  and the budget was set for about 650 um of wire where the frozen die needs about 770 um. The
-  top's registers span 44.2 ps, more than the 40 ps of the window, and lie up to 29.1 ps from
-  the partitions' mean (ring_clk 26.5 ps, 21 ps early on average); the delay lines step by
-  about 20 ps and are not retuned on the routed design. Every clock target of the requirements
-  is met.
+- The clock plan's tap budget (our own, `signoff/pending`). Three builds missed 290 ps: run
+  28 at minimum width, run 29 with 0.16 um wires and run 30 with a spacing rule and two trunk
+  repeaters, whose taps come out at 296.6 to 305.7 ps (clk) and 298.9 to 308.7 ps (ring_clk);
+  run 31 keeps run 30's H-tree. The kit's extraction rules hold one width a layer, so wide
+  wires do not help, and the budget was set for about 650 um of wire where the frozen die
+  needs about 770 um. Every clock target of the requirements is met.
+- The clock ECO of run 31 moved the top's registers' mean arrival 4.2 ps earlier at FF, and
+  the stream inputs, whose budgets count from that mean, now hold by +4.2 ps at FF in sign-off
+  (run 30: +7.7 ps). Their hold buffers are already RVT; a larger margin needs hold buffers
+  and another route.
 - The strip's placement. Held by regions at the east end (egress) and beside their partitions
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
@@ -154,7 +159,7 @@ each miss of an own check under a key without a colon. The larger open work:
   placed database; see `runs/sixth_pass.rst`. The partition avoids the ECO route by repairing
   hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Run 30's ECO route stopped
   twice on scan-enable pins and routed on its third attempt.
-- Mutant survivors. At the top, run 30's mutant run catches 27 of 30 mutants and 16 of 20
+- Mutant survivors. At the top, run 31's mutant run catches 27 of 30 mutants and 16 of 20
   control mutants; of its seven survivors three are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
   gate's reset), one is argued equivalent without a proof (`head_injection`), and three change
@@ -168,10 +173,10 @@ each miss of an own check under a key without a colon. The larger open work:
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
   section). The outline is fixed at RTL freeze in `flow/outline.tcl`: 195.48 x 97.74 um for the
   partition and 831.06 x 249.48 um for the top.
-- CI: CI's own run of commit 488e6ed passed in 880 s, within the 20-minute aim
-  (`runs/ci_time.rst`). The jobs share the 15 cores by their length, with the top's mutants on
-  ten. The top bench's survivor checkers were added to CI afterwards and were not timed in it,
-  and `make ci` was not timed on a free machine of our own.
+- CI: CI's own runs passed in 880 s (commit 488e6ed) and 697 s (commit 0eb5074, with the top
+  bench's survivor checkers), within the 20-minute aim (`runs/ci_time.rst`). The jobs share the
+  15 cores by their length, with the top's mutants on ten. CI keeps no per-job times of a run
+  that passed, and `make ci` was not timed on a free machine of our own.
 - The hand-off views. The Liberty views carry no derate, because `write_timing_model` sets the
   SDC's derates aside. The top's views are written with each partition as its Liberty view, and
   on paths that leave a partition they differ from the flat design (`runs/handoff_views.rst`). The TT views
@@ -179,4 +184,4 @@ each miss of an own check under a key without a colon. The larger open work:
   own, and the SRAM cells in it hold their LEF pins and outline only.
 - The partition's boundary hold budgets. Its SDCs carry 75, 60 and 40 ps at SS, TT and FF
   against the specification's 80, 75 and 72 ps (review R11). Flat hold across the boundary
-  passes (+7.9 ps at FF), but raising them means building the partition again.
+  passes (+8.2 ps at FF, run 31), but raising them means building the partition again.
