@@ -140,6 +140,9 @@ again in the clone with ``make -k own-checks``.
    FAIL clock_budget: 2 misses, first: FAIL tap/clk/slow: 305.7 ps against 290 ps, u_column2 latest
    PASS flat_timing: no negative slack, worst func fast hold 8.2 ps; see build/checks/flat_timing.rpt
    PASS top_checks: 12 runs pass
+   PASS lef_views: size, pins and layers of every abstract agree with its GDS and DEF, see build/checks/lef_views.rpt
+   PASS liberty_views: every arc within its tolerance, see build/checks/liberty_views.rpt
+   PASS flat_netlist_views: the flat netlist gives the figures of the two netlists, see build/checks/flat_netlist_views.rpt
 
 =============================  ========================  ========================
 top sign-off figure            run 30 (clone of v1.0)    run 31
