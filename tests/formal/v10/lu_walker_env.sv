@@ -282,6 +282,69 @@ module lu_walker_env;
     .request_count       (request_count)
   );
 
+  // CROSSBAR RULES
+  // The free crossbar inputs are held to the rules of the interface description (Credits,
+  // Remote read response) and of the specification (Remote reads). A credit comes back only
+  // for a request that the station holds, which starts with two credits at the sender. A
+  // response carries the tag of a request that was sent and is not yet ended by last. A
+  // partial-sum request gets one response, and a factor request at most eight. Nothing
+  // arrives in reset.
+  logic [1:0] station_held;               // requests sent, credit not yet back
+  logic [15:0] awaiting;                  // by tag: sent, last not yet received
+  logic [15:0] partial;                   // by tag: a partial-sum request
+  logic [15:0][2:0] answered;             // by tag: responses received so far
+  logic [4:0] sent_tag;
+  logic [4:0] answer_tag;
+  logic answer_last;
+
+  assign sent_tag = xbar_req_out_data[6:2];
+  assign answer_tag = xbar_rsp_in_data[47:43];
+  assign answer_last = xbar_rsp_in_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_held <= 2'd0;
+      awaiting <= 16'd0;
+    end else begin
+      station_held <= station_held + 2'(xbar_req_out_valid) - 2'(xbar_req_out_credit);
+      for (int i = 0; i < 16; i++) begin
+        if (xbar_req_out_valid && sent_tag[3:0] == 4'(i)) begin
+          awaiting[i] <= 1'b1;
+        end else if (xbar_rsp_in_valid && answer_tag[3:0] == 4'(i) && answer_last) begin
+          awaiting[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (xbar_req_out_valid && sent_tag[3:0] == 4'(i)) begin
+        partial[i] <= xbar_req_out_data[1:0] == REQUEST_PARTIAL;
+        answered[i] <= 3'd0;
+      end else if (xbar_rsp_in_valid && answer_tag[3:0] == 4'(i)) begin
+        answered[i] <= answered[i] + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!rst_n) begin
+      assume (!xbar_req_out_credit && !xbar_rsp_in_valid);
+    end
+    assume (!xbar_req_out_credit || station_held != 2'd0);
+    assume (!xbar_rsp_in_valid || !answer_tag[4] && awaiting[answer_tag[3:0]]);
+    assume (!xbar_rsp_in_valid || answer_last || !partial[answer_tag[3:0]] && answered[answer_tag[3:0]] != 3'd7);
+  end
+
+  // Credits held by the queue, on their way back and at the station add up to two.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (3'(u_remote_queue.credits) + 3'(u_remote_queue.credit_returned) + 3'(station_held) + 3'(xbar_req_out_valid)
+              == 3'(REQUEST_STATION_CREDITS));
+    end
+  end
+
   // WRITE-BACK
   logic stage_valid;
   logic stage_ready;
@@ -451,17 +514,33 @@ module lu_walker_env;
 
   logic [8:0] returning_pre;
   logic [8:0] returning_stage;
+  logic [8:0] returning_other;
 
   for (genvar i = 0; i < 9; i++) begin : g_returning
     assign returning_pre[i] = returning[i] && returning_tag[i] == 2'd0;
-    assign returning_stage[i] = returning[i] && returning_tag[i] != 2'd0;
+    assign returning_stage[i] = returning[i] && returning_tag[i] == 2'd1;
+    assign returning_other[i] = returning[i] && returning_tag[i][1];
   end
 
   logic [7:0][2:0] job_kind;
+  logic [7:0][2:0] job_pre;
+  logic [3:0][3:0] job_sums;
+  logic [3:0] job_lead;
 
   for (genvar i = 0; i < 8; i++) begin : g_job_kind
     assign job_kind[i] = u_walker.bodies[i].kind;
+    assign job_pre[i] = u_walker.bodies[i].pre;
   end
+
+  for (genvar i = 0; i < 4; i++) begin : g_job_plan
+    assign job_sums[i] = u_walker.plans[i].sums_count;
+    assign job_lead[i] = u_walker.plans[i].lead;
+  end
+
+  logic [2:0] scale_stages;
+
+  assign scale_stages = 3'(u_writeback.u_multiplier.s1_valid) + 3'(u_writeback.u_multiplier.s2_valid)
+                        + 3'(u_writeback.u_multiplier.out_valid);
 
   pair_fill_proof u_pair_fill_proof (
     .clk             (clk),
@@ -474,7 +553,6 @@ module lu_walker_env;
     .pair_pending    (u_walker.pair_pending),
     .pre_result      (u_walker.pre_result),
     .return_soon     (return_soon),
-    .fill_after      (u_walker.fill_after),
     .pre_tail        (u_walker.pre_tail),
     .pre_fill        (u_walker.pre_fill),
     .pre_head        (u_walker.pre_head),
@@ -485,10 +563,12 @@ module lu_walker_env;
     .pair_entry      (u_walker.pair_entry),
     .returning_pre   (returning_pre),
     .returning_stage (returning_stage),
+    .returning_other (returning_other),
     .sweep_running   (sweep_running),
     .swept           (u_walker.swept),
     .planner         (u_walker.planner),
     .stream          (u_walker.stream),
+    .pre_left        (u_walker.pre_left),
     .mode            (u_walker.mode),
     .job_head        (u_walker.job_head),
     .job_tail        (u_walker.job_tail),
@@ -496,11 +576,19 @@ module lu_walker_env;
     .job_count       (u_walker.job_count),
     .stream_count    (u_walker.stream_count),
     .job_kind        (job_kind),
+    .job_pre         (job_pre),
+    .job_sums        (job_sums),
+    .job_lead        (job_lead),
     .pair_scale      (u_walker.pair_scale),
     .scale_count     (u_writeback.scale_count),
-    .staging_empty   (u_writeback.tail == u_writeback.head && u_writeback.fill == u_writeback.head
-                      && u_writeback.issue_ptr == u_writeback.head && u_writeback.product == u_writeback.head),
-    .scale_direct    (u_writeback.scale_direct)
+    .scale_stages    (scale_stages),
+    .operand_valid   (u_writeback.operand_valid),
+    .scale_direct    (u_writeback.scale_direct),
+    .stage_tail      (u_writeback.tail),
+    .stage_fill      (u_writeback.fill),
+    .stage_issue     (u_writeback.issue_ptr),
+    .stage_product   (u_writeback.product),
+    .stage_head      (u_writeback.head)
   );
 `endif
 

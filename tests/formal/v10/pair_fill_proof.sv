@@ -10,7 +10,6 @@ module pair_fill_proof (
   input logic       pair_pending,
   input logic       pre_result,
   input logic       return_soon,
-  input logic [3:0] fill_after,
   input logic [3:0] pre_tail,
   input logic [3:0] pre_fill,
   input logic [3:0] pre_head,
@@ -21,10 +20,12 @@ module pair_fill_proof (
   input logic [3:0] pair_entry,
   input logic [8:0] returning_pre,       // op register, skid, issue, read, wait, align, add, round, write
   input logic [8:0] returning_stage,
+  input logic [8:0] returning_other,     // tags that the walker never gives
   input logic       sweep_running,
   input logic       swept,
   input logic [3:0] planner,
   input logic [2:0] stream,
+  input logic       pre_left,
   input logic [1:0] mode,
   input logic [2:0] job_head,
   input logic [2:0] job_tail,
@@ -32,19 +33,37 @@ module pair_fill_proof (
   input logic [3:0] job_count,
   input logic [3:0] stream_count,
   input logic [7:0][2:0] job_kind,
+  input logic [7:0][2:0] job_pre,
+  input logic [3:0][3:0] job_sums,       // by plan slot
+  input logic [3:0] job_lead,
   input logic       pair_scale,
   input logic [2:0] scale_count,
-  input logic       staging_empty,
-  input logic       scale_direct
+  input logic [2:0] scale_stages,        // scaling multiplier stages holding an operation
+  input logic       operand_valid,
+  input logic       scale_direct,
+  input logic [3:0] stage_tail,
+  input logic [3:0] stage_fill,
+  input logic [3:0] stage_issue,
+  input logic [3:0] stage_product,
+  input logic [3:0] stage_head
 );
 
-  // PLANNER AND STREAM READER STATES
+  // PLANNER, STREAM READER AND JOB CODES
   localparam logic [3:0] PL_IDLE = 4'd0;
   localparam logic [3:0] PL_LOAD = 4'd4;
   localparam logic [3:0] PL_STAGE = 4'd8;
   localparam logic [3:0] PL_END = 4'd9;
   localparam logic [2:0] ST_IDLE = 3'd0;
+  localparam logic [2:0] ST_SUMS_APPLY = 3'd1;
+  localparam logic [2:0] ST_PRE = 3'd2;
+  localparam logic [2:0] ST_REMOTE = 3'd3;
+  localparam logic [2:0] ST_REMOTE_WAIT = 3'd4;
+  localparam logic [2:0] ST_FETCH = 3'd5;
+  localparam logic [2:0] JOB_REMOTE = 3'd2;
   localparam logic [2:0] JOB_SOLVE = 3'd4;
+  localparam logic [2:0] PRE_NONE = 3'd0;
+  localparam logic [2:0] PRE_READ = 3'd2;
+  localparam logic [2:0] PRE_SCALE = 3'd3;
 
   // WALKER WITHOUT THE TERM
   // shadow_fill is the fill pointer of a walker whose fill_skip lacks the term, driven by
@@ -77,7 +96,7 @@ module pair_fill_proof (
 
   // The walker with both terms removed is checked against the property alone.
 `ifndef BROKEN_SHADOW
-  // INVARIANTS
+  // PRE FIFO AGAINST THE PIPELINE
   // Each read through the pipeline that returns a multiplier belongs to its own read entry
   // between the fill pointer and the tail, so there are never more such reads than read
   // entries there. A pair entry has no read. Staging reads return only in a refactorization.
@@ -99,12 +118,6 @@ module pair_fill_proof (
   end
 
   // ASSUMPTIONS
-  // In a sweep of the solve the op issuer may pop an entry whose read is still in the
-  // pipeline, so the fill pointer can fall behind the head. The proof assumes that the tail
-  // then still stays within PRE_DEPTH entries of the fill pointer, so that no slot is taken
-  // again before its read result has come. It is asserted everywhere else. In the forward
-  // sweep it also assumes that no two pair entries between the fill pointer and the tail are
-  // next to each other, which the walker's single step over a pair entry relies on.
   logic [6:0] pairs_adjacent;
 
   always_comb begin
@@ -123,8 +136,11 @@ module pair_fill_proof (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (back || refactor) assert (unfilled <= 4'd8);
+      assert (unfilled <= 4'd8);
       assert (4'(pre_tail - pre_head) <= 4'd8);
+      assert (reads_in_flight <= reads_due);
+      assert (refactor || returning_stage == 9'd0);
+      assert (returning_other == 9'd0);
       if (back) begin
         assert (4'(pre_fill - pre_product) == 4'(scale_count) + 4'(pair_scale));
         assert (4'(pre_product - pre_write) <= 4'(pre_fill - pre_write));
@@ -133,8 +149,6 @@ module pair_fill_proof (
       end else if (refactor) begin
         assert (4'(pre_fill - pre_head) <= 4'(pre_tail - pre_head));
       end
-      assert (reads_in_flight <= reads_due);
-      assert (refactor || returning_stage == 9'd0);
     end
   end
 
@@ -163,9 +177,86 @@ module pair_fill_proof (
     end
   end
 
+  // JOBS AGAINST THE PRE FIFO
+  // The op issuer may pop a job that the stream reader has not passed yet, because a solve
+  // column without entries below the diagonal needs nothing from the stream reader but its
+  // partial sums. Such a job never takes a pre entry. Every other job that takes one is
+  // popped only after the stream reader has taken it, so the pre entries are exactly those
+  // of the passed jobs still in the FIFO and of the stream job once its read is out.
+  logic [3:0] passed;
+  logic [3:0] stale;
+  logic [7:0] fetched;
+  logic [3:0] entries_held;
+  logic [7:0] stale_fetched;
+  logic stream_popped;
+  logic stream_holds_entry;
+
+  assign passed = job_count >= stream_count ? job_count - stream_count : 4'd0;
+  assign stale = stream_count > job_count ? stream_count - job_count : 4'd0;
+  assign stream_popped = stream_count > job_count;
+  assign stream_holds_entry = !stream_popped && stream != ST_IDLE && !pre_left
+                              && (job_pre[job_stream] == PRE_READ || job_pre[job_stream] == PRE_SCALE);
+
+  for (genvar i = 0; i < 8; i++) begin : g_fetched
+    assign fetched[i] = job_pre[i] == PRE_READ || job_pre[i] == PRE_SCALE;
+  end
+
+  always_comb begin
+    entries_held = 4'(stream_holds_entry);
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < passed && fetched[3'(job_head + 3'(i))]) entries_held = entries_held + 4'd1;
+    end
+    stale_fetched = 8'd0;
+    for (int i = 1; i < 8; i++) begin
+      if (4'(i) < stale && fetched[3'(job_stream + 3'(i))]) stale_fetched[i] = 1'b1;
+    end
+  end
+
+  // Only a solve job has partial sums, a diagonal or a scaled multiplier, and it never
+  // takes its multiplier as a value or from the cache.
+  logic [3:0] window;
+  logic [2:0] window_start;
+  logic [7:0] misshapen;
+
+  assign window = stream_popped ? stream_count : job_count;
+  assign window_start = stream_popped ? job_stream : job_head;
+
+  always_comb begin
+    misshapen = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < window) begin
+        if (job_kind[3'(window_start + 3'(i))] == JOB_SOLVE) begin
+          if (job_pre[3'(window_start + 3'(i))] > PRE_SCALE || job_pre[3'(window_start + 3'(i))] == 3'd1) misshapen[i] = 1'b1;
+        end else if (job_pre[3'(window_start + 3'(i))] == PRE_SCALE) begin
+          misshapen[i] = 1'b1;
+        end
+      end
+      if (i < 4 && 4'(i) < stream_count && (job_sums[2'(job_stream + 3'(i))] != 4'd0 || job_lead[2'(job_stream + 3'(i))])
+          && job_kind[3'(job_stream + 3'(i))] != JOB_SOLVE) misshapen[i] = 1'b1;
+      if (i < 4 && 4'(i) < stream_count && job_lead[2'(job_stream + 3'(i))] != (job_pre[3'(job_stream + 3'(i))] == PRE_SCALE)) misshapen[i] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (misshapen == 8'd0);
+      assert (stream != ST_SUMS_APPLY || job_kind[job_stream] == JOB_SOLVE);
+      assert (stream <= ST_FETCH);
+      assert ((stream == ST_PRE || stream == ST_REMOTE || stream == ST_REMOTE_WAIT) == (stream != ST_IDLE && job_kind[job_stream] == JOB_REMOTE)
+              || stream == ST_SUMS_APPLY);
+      assert (!pre_left || stream != ST_IDLE && stream != ST_REMOTE && stream != ST_REMOTE_WAIT && fetched[job_stream]);
+      assert (4'(pre_tail - pre_head) == entries_held);
+      assert (stale_fetched == 8'd0);
+      if (stream_popped) begin
+        assert (stream == ST_IDLE ? !fetched[job_stream] : !pre_left);
+      end
+      assert (stream != ST_PRE || pre_left);
+    end
+  end
+
   // Between sweeps, and in a back sweep once its columns have drained, the walker holds
-  // no job and no read. The planner makes solve jobs in a sweep of the solve and none in a
-  // refactorization.
+  // no job, no pre entry and no returning read. The planner makes solve jobs in a sweep of
+  // the solve and none in a refactorization.
   logic [7:0] job_other;
 
   for (genvar i = 0; i < 8; i++) begin : g_job
@@ -180,21 +271,47 @@ module pair_fill_proof (
       assert (stream == ST_IDLE || stream_count != 4'd0);
       if (!sweep_running || swept) begin
         assert (planner == PL_IDLE || planner == PL_END);
-        assert (job_count == 4'd0 && stream_count == 4'd0 && stream == ST_IDLE);
-        assert (unfilled == 4'd0 && reads_in_flight == 4'd0 && returning_stage == 9'd0);
+        assert (job_count == 4'd0 && pre_tail == pre_head);
+        assert (reads_in_flight == 4'd0 && returning_stage == 9'd0);
+        assert (scale_count == 3'd0 && !pair_scale && !pair_pending);
+        if (back) assert (pre_write == pre_tail && pre_fill == pre_tail && pre_product == pre_tail);
       end
       assert (job_other == 8'd0);
       if (!refactor) assert (planner < PL_LOAD || planner > PL_STAGE);
     end
   end
 
-  // In a sweep of the solve the write-back stages nothing, so it takes every scaling the
-  // moment it comes, and each read result or pair value of the back sweep is in the scaling
-  // multiplier until its product leaves.
+  // WRITE-BACK
+  // Staging reads fill the staging FIFO in order, and every staging entry between the issue
+  // and product pointers is in the operand register or the multiplier. In a sweep of the
+  // solve the write-back stages nothing, so it takes every scaling the moment it comes, and
+  // each scaling is in the multiplier until its product leaves.
+  logic [3:0] staging_reads;
+
+  always_comb begin
+    staging_reads = 4'd0;
+    for (int i = 0; i < 9; i++) begin
+      if (returning_stage[i]) staging_reads = staging_reads + 4'd1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
-      if (!refactor) assert (staging_empty && scale_direct);
+      assert (4'(stage_product - stage_head) <= 4'(stage_issue - stage_head));
+      assert (4'(stage_issue - stage_head) <= 4'(stage_fill - stage_head));
+      assert (4'(stage_fill - stage_head) <= 4'(stage_tail - stage_head));
+      assert (4'(stage_tail - stage_head) <= 4'd8);
+      assert (staging_reads == 4'(stage_tail - stage_fill));
+      assert (!operand_valid || !scale_direct);
+      if (refactor) begin
+        assert (scale_count == 3'd0);
+        assert (4'(operand_valid) + 4'(scale_stages) == 4'(stage_issue - stage_product));
+      end else begin
+        assert (stage_tail == stage_head && scale_direct && !operand_valid);
+        assert (4'(scale_count) == 4'(scale_stages));
+      end
       if (!back) assert (scale_count == 3'd0 && !pair_scale);
+      if (!sweep_running) assert (stage_tail == stage_head);
     end
   end
 
