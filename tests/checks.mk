@@ -63,11 +63,12 @@ check-queue-array-fails:
 
 # FORMAL
 # Outside CI, because the cover takes minutes. check-v10 reaches the second term of
-# the walker's fill_skip, then tries to prove by k-induction that the walker without
-# the term takes the same path, with the invariants and the two assumptions of
-# pair_fill_proof.sv. A proof that ends undecided fails the target. check-v10-fails
-# runs a cover that the walker rules out, which must stay unreached, and the property
-# alone against a walker that never skips a pair entry, which must fail on it.
+# the walker's fill_skip, then proves by k-induction that the walker without the term takes
+# the same path, with the invariants of pair_fill_proof.sv and the two assumptions left
+# there. A proof that ends undecided fails the target. check-v10-fails runs a cover that the
+# walker rules out, which must stay unreached, the property alone against a walker that never
+# skips a pair entry, which must fail on it, and the harness with the crossbar's credit rule
+# dropped, which must fail the credit count.
 V10_WORK ?= build/checks/formal_v10
 .PHONY: check-v10 check-v10-fails
 
@@ -83,7 +84,10 @@ check-v10-fails:
 	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/broken_shadow pair_fill.sby broken_shadow
 	grep -q "failed assertion .* at pair_fill_proof.sv:$$(grep -n 'assert (shadow_fill == pre_fill);' tests/formal/v10/pair_fill_proof.sv | cut -d: -f1)\." \
 	  $(V10_WORK)/broken_shadow/logfile.txt
-	@echo "PASS check-v10-fails: no skip in a back sweep, and a walker without any skip fails the check"
+	cd tests/formal/v10 && ! sby -f -d $(abspath $(V10_WORK))/free_credit pair_fill.sby free_credit
+	grep -q "failed assertion .* at lu_walker_env.sv:$$(grep -n 'assert (3.(u_remote_queue.credits)' tests/formal/v10/lu_walker_env.sv | cut -d: -f1)\." \
+	  $(V10_WORK)/free_credit/logfile.txt
+	@echo "PASS check-v10-fails: no skip in a back sweep, a walker without any skip fails the check, and free credits fail the credit count"
 
 # PAIR ROW PROTOCOL
 # The pipeline's pair_ready against the rules of the specification, proved by k-induction

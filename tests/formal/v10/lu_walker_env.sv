@@ -332,7 +332,9 @@ module lu_walker_env;
     if (!rst_n) begin
       assume (!xbar_req_out_credit && !xbar_rsp_in_valid);
     end
+`ifndef FREE_CREDIT
     assume (!xbar_req_out_credit || station_held != 2'd0);
+`endif
     assume (!xbar_rsp_in_valid || !answer_tag[4] && awaiting[answer_tag[3:0]]);
     assume (!xbar_rsp_in_valid || answer_last || !partial[answer_tag[3:0]] && answered[answer_tag[3:0]] != 3'd7);
   end

@@ -9,7 +9,10 @@ module pair_fill_cover (
   input logic [3:0] fill_after,
   input logic [3:0] pre_tail,
   input logic [3:0] pre_fill,
-  input logic [3:0] pre_head
+  input logic [3:0] pre_head,
+  input logic       sweep_running,
+  input logic       sweep_finished,
+  input logic [3:0] stream_count
 );
 
   // TERM UNDER TEST
@@ -39,6 +42,14 @@ module pair_fill_cover (
       cover (4'(pre_head - pre_fill) != 4'd0 && 4'(pre_head - pre_fill) < 4'd8);
       cover (4'(pre_tail - pre_fill) > 4'd8);
     end
+  end
+`endif
+
+  // A forward sweep can finish while the stream reader still holds a solve column without
+  // L entries, whose partial sums are then applied after seq_done.
+`ifdef EARLY_DONE
+  always @(posedge clk) begin
+    if (rst_n) cover (sweep_running && sweep_finished && stream_count != 4'd0);
   end
 `endif
 

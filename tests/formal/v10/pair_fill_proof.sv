@@ -118,6 +118,13 @@ module pair_fill_proof (
   end
 
   // ASSUMPTIONS
+  // Both hold in the forward sweep only and are not proved. In that sweep the op issuer may
+  // pop an entry whose read is still in the pipeline, so the fill pointer can fall behind the
+  // head, and the tail is assumed to stay within eight entries of the fill pointer, so that
+  // no slot is taken again before its result. The walker steps over one pair entry at a time,
+  // so no two pair entries between the fill pointer and the tail may be next to each other.
+  // Rising column rows rule that out, but a proof needs the rows of the pre FIFO, the entry
+  // FIFO and the pipeline, which these invariants do not carry.
   logic [6:0] pairs_adjacent;
 
   always_comb begin
