@@ -133,14 +133,17 @@ each miss of an own check under a key without a colon. The larger open work:
   cycles; any change to the walker, the pipeline or the host numbering needs the workload run
   again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
-  partition run passes with the term removed, and whether it is redundant is undecided. The
-  k-induction proof now carries invariants that tie the pre FIFO pointers to the reads in the
-  pipeline, and two assumptions that nothing proves yet (the tail stays within eight entries
-  of the fill pointer, and no two pair entries that wait for their fill are next to each
-  other); it still fails on unreachable states of the write-back's scaling multiplier. A
-  cover shows that the op issuer can pop an entry whose read has not returned, so the first
-  assumption is not obvious. The top's bench, run once with the term removed, gives the same
-  outputs and cycle counts in all its runs.
+  partition run passes with the term removed, and `make check-v10` now proves the term
+  redundant by k-induction at depth 12 (yices, 38 s after a cover of 3.5 min, commit 21f46cd)
+  under two assumptions of the forward sweep that nothing proves yet: the tail stays within
+  eight entries of the fill pointer, and no two pair entries between them are next to each
+  other. The harness's crossbar follows the interface's credit and response rules, and the
+  invariants tie the pre FIFO to the pipeline's reads and to the jobs, and the write-back's
+  scaling count to its multiplier. The cover task `early_done` of the same harness shows a
+  forward sweep that reports done while the stream reader still holds a column without L
+  entries, whose partial sums then come after `seq_done`. It is not reviewed yet. The top's
+  bench, run once with the term removed, gives the same outputs and cycle counts in all its
+  runs.
 - Verilator 5.046 loses pushes into a fixed array of queues whose size is not a power of two
   (`make check-queue-array-fails`), so the partition bench uses associative arrays.
 - Mutant 102 of the partition's run (`ahead_col` with its idle term stuck at 1) survives. It
