@@ -61,7 +61,6 @@ module pair_fill_proof (
   localparam logic [2:0] ST_FETCH = 3'd5;
   localparam logic [2:0] JOB_REMOTE = 3'd2;
   localparam logic [2:0] JOB_SOLVE = 3'd4;
-  localparam logic [2:0] PRE_NONE = 3'd0;
   localparam logic [2:0] PRE_READ = 3'd2;
   localparam logic [2:0] PRE_SCALE = 3'd3;
 
