@@ -190,6 +190,12 @@ passes.
      - None in the RTL. A partition pattern with a column of more than 16 L entries, which holds the stream reader in its fetch until the read before has returned, did not give such a pair row either. Partition run ``late_pair`` now takes one such pair row in each forward sweep (a pattern with entries up to 12 rows from the diagonal and L entries in column 0), and also reaches ``held_copy`` and the guard of a pair fill in a cycle with a read result. Pattern 10 of ``pair_rows`` reaches ``held_copy`` too. These reaches were counted with a probe in a copy of the bench, since the bench itself does not look inside the partition. Without the term, ``late_pair`` and every other partition run give the same values and the same cycle counts. The formal harness in ``tests/formal/v10`` (``make check-v10``) joins the real walker, pipeline, factor store, column table, write-back and remote-read queue, with the stores' contents, the sequencer's modes and barriers, injection words, other units' reads and the crossbar left free. Its cover of the term is reached at step 27 (about 13 cycles after reset, about 4 minutes with yices), but on a column table that the host would never write (several columns start at entry 0), because the contents are not constrained. The redundancy check follows a second fill pointer that drops the term, and asserts that it equals the real one in every cycle that reads it (a read result, a returning operation in the pipeline, or a back sweep). If it holds, the walker without the term takes the same path. It holds for the first 46 steps (23 cycles) from reset in a bounded check of 30 minutes, and k-induction at depth 40 did not close within an hour (stopped at step 9). Made to drop both terms, the check fails at step 29, and the cover of a skip in a back sweep stays unreached (``make check-v10-fails``). The proof was taken up again in commit 21f46cd. The crossbar inputs of the harness now follow the interface description (Credits, Remote read response) and the specification (Remote reads): a credit only for a request the station holds, a response only with the tag of a request that was sent and not yet ended by ``last``, one response for a partial sum, at most eight for a factor request, nothing in reset. The invariants, each proved as an assertion, tie the reads that return a multiplier (op register and every pipeline stage) to the read entries between the fill pointer and the tail, the pre entries to the jobs that the stream reader has passed, the write-back's staging pointers and its scaling count to the operand register and the multiplier stages, and the credits of the remote-read queue, the station and the port to two. They had to allow a job that the op issuer pops before the stream reader has taken it: a forward column without L entries leaves the op issuer at once while the stream reader still applies its partial sums. The earlier invariant that no job is left in the stream reader between sweeps is false. Cover task ``early_done`` reaches a forward sweep that finishes (``seq_done``) with such a column not yet taken by the stream reader, after a partial sum of zero ends the column before it (step 27, 2 minutes with yices, real SRAM models). Its partial sums are then applied after ``seq_done``. This is outside V10 and is left to its own review. With these invariants ``make check-v10`` proves the property by k-induction at depth 12 (yices, 38 seconds, basecase and induction) after the cover (step 27, 3.5 minutes), under the two assumptions of the forward sweep, which are still not proved. Without the bound on the tail, induction fails on it at once. Without the adjacency rule, induction fails on a fill pointer that rests on a pair entry, whose slot then takes the next read result. A proof of the adjacency rule from the rising rows of the columns was tried and stopped, because a fused read takes its row from the entry FIFO's flags, which would need invariants on the entry FIFO and the factor store's reads in flight. A single cover run of two such pair entries next to each other, with the SRAM models and the crossbar rules, stayed unreached to step 40 and was stopped after about 30 minutes. The cover of task ``order`` for a tail more than eight entries ahead of the fill pointer, run alone with the crossbar rules, stayed unreached to step 53 and was stopped after about 85 minutes. A single run of ``abc pdr`` on the property without the invariants did not close in about 18 minutes and was stopped. ``check-v10-fails`` also drops the credit rule, which fails the credit count at step 5. On commit 21f46cd it passes in 3 minutes: the cover of a skip in a back sweep stays unreached to step 40, the walker without any skip fails the property at step 29, and the free credits fail at step 5.
      - bench runs crossbar, one_server and worst_order (``pair_kept`` without its writes), and core_reset, crossbar, one_server, ring_reset, workload and worst_order (a pair fill in a cycle with a read result); partition run late_pair reaches the term; ``fill_skip`` without that term passes every partition run; ``make check-v10`` (reach and redundant) and ``make check-v10-fails``; ``make check-v10-fails`` (free_credit); task ``early_done``
      - open: redundant by k-induction at depth 12 under two assumptions of the forward sweep that are not proved (the tail within eight entries of the fill pointer, no two pair entries next to each other between them), and no run fails without the term
+   * - V11
+     - A forward sweep can raise ``seq_done`` while the stream reader still holds a solve column without L entries. The op issuer pops such a column at once, and when the column before it ends on a partial sum of zero, the sweep counts as drained. The held column's partial sums are then applied after ``seq_done``. With two such columns that take partial sums in one unit (two roots of separate network islands, for example), late partial-sum requests could read slots that the back sweep reuses.
+     - high
+     - Not reviewed yet. The RTL is frozen at 3741184, and no change was made.
+     - cover task ``early_done`` of the V10 harness (``tests/formal/v10``), reached from reset at step 27 with the real SRAM models; no bench run or pattern has been built for it
+     - open: reached by the cover; whether any host program the compiler writes reaches it, and what a late partial sum does there, are not known
    * - C1
      - Run 28 is marked only as missed at the top's registers, yet it breaks two requirements there: insertion of 621.2 ps against 600 ps and skew across levels of 116.2 ps against 100 ps. With every tap on budget its window would still give 290 + 222.0 + 91.1 = 603.1 ps, so the window limits the cap more than the tap budget does.
      - high
