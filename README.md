@@ -37,8 +37,8 @@ Release 1.0.1 is tagged `v1.0.1`. It is the partition of run 27 and the top of r
 this repository's flow from RTL 3741184. Run 31 differs from run 30 by the top's clock ECO
 stage: threshold-voltage swaps of 15 delay-line buffers and 119 clock gates, two delay-line
 buffers taken out with one net each routed again, and 26 swaps of flops and buffers for hold. It closes the plan's window for
-the top's registers (29.1 ps in run 30). The sign-off runs, the release run of the top and
-`make signoff` on a clean clone of the tagged commit are in `runs/release.rst`. The release is
+the top's registers (29.1 ps in run 30). Its sign-off runs are in `runs/eleventh_pass.rst` and
+`runs/release.rst`. The release is
 made with the pending list as it stands: the clock plan's taps and the V10 proof, both rows of
 our own. The hand-off views come from `make` (`doc/integration.rst`, Views), and the per-tap
 clock budget of every instance is in `doc/integration.rst`, Clocks.
