@@ -141,6 +141,14 @@ Release 1.0.1 is the partition of run 27 with the top of run 31 (``runs/eleventh
 checks). The own checks, run again there after the scan check's fix (commit 21f0045), pass but for
 the taps of the clock plan.
 
+The top's release run (``signoff run signoff/dabola_lu.toml --release -j 6``, its own ``--out``)
+ran in the clean clone of commit 21f0045, beside the lock's folder, and took 80 minutes beside
+other runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS dabola_lu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not done
 --------
 
