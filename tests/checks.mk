@@ -139,10 +139,10 @@ check-survivors-fails:
 	@echo "PASS check-survivors-fails: copies that never read fail both proofs"
 
 # SURVIVORS OF THE TOP'S MUTANT RUN
-# check-top-survivors proves three survivors of run 28 equivalent under the rules the block's
-# neighbours keep: the request station with read_select held at 1 against the original, and
-# lemmas on the original egress and write-back that leave their mutants no state in which they
-# differ (see the run record). check-top-survivors-fails runs each check on a broken input, which
+# check-top-survivors proves four survivors of run 28 equivalent under the rules the block's
+# neighbours keep: the request station with read_select held at 1 and the update receiver with
+# head_injection held at 1 against their originals, and lemmas on the original egress and
+# write-back that leave their mutants no state in which they differ (see the run record). check-top-survivors-fails runs each check on a broken input, which
 # must fail.
 TOP_SURVIVORS_WORK := build/checks/formal_top_survivors
 TOP_SURVIVORS_INPUTS := $(TOP_SURVIVORS_WORK)/inputs
@@ -154,17 +154,23 @@ top-survivors-inputs:
 	patch -s -o - rtl/lu_fifo.sv tests/faults/station_read_select.patch \
 	  | sed 's/^module lu_fifo /module lu_fifo_mutant /' > $(TOP_SURVIVORS_INPUTS)/lu_fifo_mutant.sv
 	patch -s -o - rtl/lu_writeback.sv tests/faults/writeback_issue_unfilled.patch > $(TOP_SURVIVORS_INPUTS)/lu_writeback_fault.sv
+	patch -s -o - rtl/lu_update_receiver.sv tests/faults/head_injection_blocked.patch \
+	  | sed 's/^module lu_update_receiver$$/module lu_update_receiver_mutant/' > $(TOP_SURVIVORS_INPUTS)/lu_update_receiver_mutant.sv
+	grep -q '^module lu_update_receiver_mutant$$' $(TOP_SURVIVORS_INPUTS)/lu_update_receiver_mutant.sv
 
 check-top-survivors: top-survivors-inputs
-	cd tests/formal/top_survivors && for task in station egress writeback; do \
+	cd tests/formal/top_survivors && for task in station egress writeback receiver; do \
 	  sby -f -d $(abspath $(TOP_SURVIVORS_WORK))/$$task survivors.sby $$task || exit 1; done
-	@echo "PASS check-top-survivors: station equivalent, egress compare and write-back slot lemmas proved"
+	@echo "PASS check-top-survivors: station and update receiver equivalent, egress compare and write-back slot lemmas proved"
 
 check-top-survivors-fails: top-survivors-inputs
 	cd tests/formal/top_survivors && for task in station_fails egress_fails writeback_fails; do \
 	  ! sby -f -d $(abspath $(TOP_SURVIVORS_WORK))/$$task survivors.sby $$task || exit 1; \
 	  grep -q "DONE (FAIL" $(abspath $(TOP_SURVIVORS_WORK))/$$task/logfile.txt || exit 1; done
-	@echo "PASS check-top-survivors-fails: a three-entry station, units that send without a credit and an early issue each fail"
+	cd tests/formal/top_survivors && ! sby -f -d $(abspath $(TOP_SURVIVORS_WORK))/receiver_fails survivors.sby receiver_fails
+	grep -q "failed assertion .* at receiver_miter.sv:$$(grep -n 'assert (original == mutant);' tests/formal/top_survivors/receiver_miter.sv | cut -d: -f1)\." \
+	  $(TOP_SURVIVORS_WORK)/receiver_fails/logfile.txt
+	@echo "PASS check-top-survivors-fails: a three-entry station, units that send without a credit, an early issue and a busy pipeline between sweeps each fail"
 
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels, and the flat
