@@ -286,6 +286,9 @@ kind   name          effect in the unit
 5-7    reserved      ignored, credit returned
 =====  ============  =============================================================================
 
+The ingress sends kinds 0 to 4 only. A unit still returns the credit of a reserved kind, as the
+partition's bench checks.
+
 Sequencer ports
 ~~~~~~~~~~~~~~~
 

@@ -577,6 +577,13 @@ Multiply-subtract pipeline (``lu_msub_pipe``): ``op_valid``/``op_ready``, ``op_k
 - The pipeline relies on the scatter buffer returning the old word when one word is read and
   written in the same cycle.
 
+Update receiver and pipeline: the receiver writes factor entries and column table words itself
+and takes the pipeline's op port only for injection words, behind the walker's operations (its
+``op_ready`` is the pipeline's ``op_ready`` while the walker offers no operation). Between sweeps,
+from the unit's ``seq_done`` (or from the core reset) until a ``seq_start`` or an injection word
+reaches the unit, the walker offers no operation and the pipeline is idle, so the receiver's
+``op_ready`` is high.
+
 Remote-read queue and walker: the walker asks with ``req_valid``/``req_ready``, ``req_server``,
 ``req_column``, ``req_section``, ``req_group``, ``req_kind``. The queue returns every response
 in request order on ``q_valid``/``q_ready`` with ``q_value``, ``q_row``, ``q_last`` and

@@ -29,7 +29,7 @@ run must end, and every zero pivot must set top STATUS bit 3 and the unit's pivo
   third forward sweeps start on row 1. The mutant hangs the second solve (watchdog after 87,852
   cycles, 513 of 1,026 voltage words out).
 
-Three survivors change nothing that the block's neighbours can see, and are proved so by
+Four survivors change nothing that the block's neighbours can see, and are proved so by
 ``make check-top-survivors`` (sby, ``tests/formal/top_survivors``). ``make check-top-survivors-fails`` runs
 each check on a broken input, and each fails.
 
@@ -53,13 +53,34 @@ each check on a broken input, and each fails.
   store and the walker read these only with their valid signals was read from the RTL, not proved.
   A write-back that issues a slot before its value arrives fails the check.
 
-One survivor is equivalent by argument only:
+- ``lu_update_receiver.sv:153`` (``head_injection`` held at 1 where it selects
+  ``head_blocked``, unit 3). The mutant holds column-table updates and reserved kinds at the head
+  while ``op_ready`` is low. The receiver is proved equal to its mutant by k-induction (depth 4,
+  7 s), every output in every cycle, from any start of the registers without a reset. The
+  harness assumes what the specification states of the receiver's neighbours, each rule beside
+  its assumption:
 
-- ``lu_update_receiver.sv:153`` (``head_injection`` stuck at 1 where it selects
-  ``head_blocked``). It blocks column-table updates (and reserved kinds) while the pipeline is not
-  ready. The ingress sends column-table updates only while the sequencer is idle, when every
-  walker and pipeline is drained and ``op_ready`` is high, and never sends reserved kinds. No
-  proof was attempted, because it rests on the whole block's state.
+  ======================================================  =========================================
+  assumption                                              rule
+  ======================================================  =========================================
+  at most eight updates sent and not yet credited         interface, Credits
+  only kinds 0 to 4 are sent                              interface, Update bus
+  kinds 0 to 3 arrive only while the unit is between      specification, Resources where requests
+  sweeps                                                  meet (update bus write and a sweep)
+  no sweep and no injection word reaches the unit while   specification, Frames and Solve (a
+  one of its kind 0 to 3 updates is still to be           refactor header waits for every credit,
+  performed                                               and a solve needs valid factors)
+  ``op_ready`` is high between sweeps                     specification, Internal interfaces,
+                                                          update receiver and pipeline
+  ======================================================  =========================================
+
+  The last rule was not stated before, so we added it. It follows from the walker's
+  ``seq_done``, which waits until the pipeline is idle, and from the pipeline's ``op_ready``,
+  which is low only while its skid register holds an operation. The invariants tie every update
+  in the receiver to the harness's record of what was sent and not yet credited, so every
+  column-table update at the head arrived between sweeps, and none has started since.
+  With the last assumption left out (a pipeline that may be busy between sweeps), the outputs
+  differ at step 7 (``check-top-survivors-fails``).
 
 Three survivors change only the order or timing of responses. The tag places every response
 and no output changes, so a bench that sees only the ports could fail on them only by a cycle
@@ -97,8 +118,8 @@ control                15 of 20 (75%)       16 of 20 (80%)
 survivors              9                    7
 =====================  ===================  ====================
 
-The draw is the same. The seven survivors are the three proved above, the one argued and
-the three timing ones.
+The draw is the same. The seven survivors are the four proved above and the three timing
+ones.
 
 =================  =================  =================
 run                run 28             after

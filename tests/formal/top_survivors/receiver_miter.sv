@@ -180,7 +180,7 @@ module receiver_miter;
   always_comb assume (!(started && quiet_before && !quiet) || other_left == '0);
 
   // Between sweeps the walker offers no operation and the idle pipeline takes one at once
-  // (specification, Internal interfaces, update receiver).
+  // (specification, Internal interfaces, update receiver and pipeline).
 `ifndef BUSY_PIPELINE
   always_comb assume (!quiet || op_ready);
 `endif

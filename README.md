@@ -155,9 +155,10 @@ each miss of an own check under a key without a colon. The larger open work:
   hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Run 30's ECO route stopped
   twice on scan-enable pins and routed on its third attempt.
 - Mutant survivors. At the top, run 30's mutant run catches 27 of 30 mutants and 16 of 20
-  control mutants; of its seven survivors three are proved to change nothing the neighbours see
+  control mutants; of its seven survivors four are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
-  gate's reset), one is argued equivalent without a proof (`head_injection`), and three change
+  gate's reset and the update receiver's `head_injection`, the last under the update bus rules
+  of the specification), and three change
   only the order or timing of responses (an arbiter's `after_last`, the walker's
   `diagonal_asked` and the planner compare in `ahead_col`). These three break rules that the
   specification now states, and each fails checkers bound inside the design when applied by
