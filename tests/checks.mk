@@ -138,6 +138,42 @@ check-survivors-fails:
 	grep -q "DONE (FAIL" $(SURVIVOR_WORK)/bank_enable_broken/logfile.txt
 	@echo "PASS check-survivors-fails: copies that never read fail both proofs"
 
+# Survivor 102 of the same run: ahead_col without its planner != PL_IDLE term. The walker,
+# column table and server are proved equal to a copy with the mutant walker, by k-induction
+# with every other register of the copies paired (register_pairs.py writes the pairs from the
+# RTL). The failing case lets seq_start through in the first cycle after the core reset, which
+# the pin register of lu_column rules out, and the outputs must then differ.
+AHEAD_COL_WORK ?= build/checks/ahead_col
+AHEAD_COL_INPUTS := $(AHEAD_COL_WORK)/inputs
+pair_registers = python3 tests/formal/ahead_col/register_pairs.py --module $(1) --top $(2) \
+  --first 'ahead_col_miter.g_copy[0].$(3)' --second 'ahead_col_miter.g_copy[1].$(3)' --out $(AHEAD_COL_INPUTS)/$(1).sv
+.PHONY: check-ahead-col check-ahead-col-fails ahead-col-inputs
+
+ahead-col-inputs:
+	rm -rf $(AHEAD_COL_INPUTS)
+	mkdir -p $(AHEAD_COL_INPUTS)
+	patch -s -o - rtl/lu_walker.sv tests/faults/ahead_col_idle.patch \
+	  | sed 's/^module lu_walker$$/module lu_walker_mutant/' > $(AHEAD_COL_INPUTS)/lu_walker_mutant.sv
+	grep -q '^module lu_walker_mutant$$' $(AHEAD_COL_INPUTS)/lu_walker_mutant.sv
+	$(call pair_registers,walker_pairs,lu_walker,g_walker.u_walker) \
+	  --skip next_state --skip col_busy --skip col_ahead --skip next_word --skip u_next_word_gate.u_icg.enable_latch \
+	  --skip kword --skip bound --skip jword \
+	  rtl/lu_pkg.sv rtl/lu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/lu_walker.sv
+	$(call pair_registers,table_pairs,lu_column_table,u_table) \
+	  --skip held --skip held_addr --skip walk_col_data_valid --skip srv_col_data \
+	  tb/models/fakeram7_128x64.v rtl/lu_sram_column.sv rtl/lu_column_table.sv
+	$(call pair_registers,server_pairs,lu_remote_server,u_server) rtl/lu_pkg.sv rtl/lu_remote_server.sv
+
+check-ahead-col: ahead-col-inputs
+	cd tests/formal/ahead_col && sby -f -d $(abspath $(AHEAD_COL_WORK))/prove ahead_col.sby prove
+	@echo "PASS check-ahead-col: survivor 102 equal to the original at the walker, column table and server"
+
+check-ahead-col-fails: ahead-col-inputs
+	cd tests/formal/ahead_col && ! sby -f -d $(abspath $(AHEAD_COL_WORK))/fails ahead_col.sby fails
+	grep -q "failed assertion .* at ahead_col_miter.sv:$$(grep -n 'assert (outputs\[0\] == outputs\[1\]);' tests/formal/ahead_col/ahead_col_miter.sv | cut -d: -f1)\." \
+	  $(AHEAD_COL_WORK)/fails/logfile.txt
+	@echo "PASS check-ahead-col-fails: a seq_start in the first cycle after the reset makes the outputs differ"
+
 # SURVIVORS OF THE TOP'S MUTANT RUN
 # check-top-survivors proves four survivors of run 28 equivalent under the rules the block's
 # neighbours keep: the request station with read_select held at 1 and the update receiver with

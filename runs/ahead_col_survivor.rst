@@ -1,0 +1,35 @@
+Partition survivor 102
+======================
+
+Survivor 102 of the partition's mutant run 27 holds the ``planner != PL_IDLE`` term of the
+walker's ``ahead_col`` at 1. While the planner is idle, between a core reset and the first
+``seq_start``, the mutant reads column 1 of the column table in the first cycle after the reset,
+keeps the word as the next word, and ``seq_start`` discards it. We now prove it equal to the
+original at the unit's ports instead of arguing it.
+
+``make check-ahead-col`` builds a miter of the walker, the column table and the remote server
+against a copy with the mutant walker (``tests/formal/ahead_col``). One update receiver and the
+pin registers of ``seq_start`` and the update bus, with their core reset, drive both copies. The
+rest of the unit answers with free inputs, which is exact while every output that leaves the
+copies is equal. The column table macro returns one free word a cycle, the same in both copies,
+and the proof asserts that both read the same address whenever both read and write alike. Both
+copies start from the same state. ``register_pairs.py`` pairs every other register and latch
+from the RTL, and the miter states the read-ahead state by hand: equal whenever it is read, and
+the one extra read while the planner is idle.
+
+- Every output in every cycle, except the server's ``srv_fac_addr``, which follows the column
+  table output in every cycle and is compared with ``srv_fac_valid``. That the factor store reads
+  it only then (``srv_hit``, ``srv_bank``) was read from the RTL, not proved.
+- The failing case lets ``seq_start`` through in the first cycle after the reset. The outputs
+  then differ at step 13 (``check-ahead-col-fails``).
+
+=========================  ===========================  ==========
+target                     result                       time
+=========================  ===========================  ==========
+check-ahead-col            PASS, k-induction depth 6    25 min
+check-ahead-col-fails      FAIL at the outputs, step 13 22 min
+=========================  ===========================  ==========
+
+The proof passed on the miter before the failing case's switch (``OUTPUTS_ONLY`` leaves the
+assumptions in place and drops the invariants) was added. In the proof that switch changes
+nothing, and the proof was not run again after it. Neither target is in CI.

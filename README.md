@@ -105,7 +105,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
-| `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
+| `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-ahead-col`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
 | `make strip-image-dabola_lu` | the top's placed strip coloured by unit in `build/flow/dabola_lu/dabola_lu_strip.png`, with each unit's cell count and spread along the strip (`STRIP_FLOW` names another flow build folder, `STRIP_IMAGE` the picture) |
 | `make model` | the Murphi models of the remote-read protocol and the pipeline (outside CI) |
 
@@ -145,7 +145,8 @@ each miss of an own check under a key without a colon. The larger open work:
   (`make check-queue-array-fails`), so the partition bench uses associative arrays.
 - Mutant 102 of the partition's run (`ahead_col` with its idle term stuck at 1) survives. It
   reads the column table ahead while the walker waits for its first sweep after a core reset,
-  which the next `seq_start` discards; it was argued equivalent but not proved. Survivors 12
+  which the next `seq_start` discards; `make check-ahead-col` proves it equal at the unit's
+  ports (`runs/ahead_col_survivor.rst`). Survivors 12
   and 19 (a factor bank and the scatter buffer read enabled in every cycle) are proved
   equivalent under the interface's data qualifiers (`make check-survivors`), which the
   sign-off command's own proof does not finish on this design.
@@ -164,7 +165,8 @@ each miss of an own check under a key without a colon. The larger open work:
   specification now states, and each fails checkers bound inside the design when applied by
   hand (`make check-top-checks` and `check-top-checks-fails`). They still survive the sign-off
   run, because its bench may not look inside the design and its mutants group simulates a
-  flat netlist; see `runs/top_survivors.rst`. In the partition, survivor 102 is argued only.
+  flat netlist; see `runs/top_survivors.rst`. In the partition, survivor 102 is proved equal at
+  the unit's ports by `make check-ahead-col` (`runs/ahead_col_survivor.rst`).
 - The partition has 51,782 cells after synthesis of RTL 3741184 against the plan's estimate of
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
   section). The outline is fixed at RTL freeze in `flow/outline.tcl`: 195.48 x 97.74 um for the
