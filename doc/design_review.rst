@@ -195,7 +195,7 @@ passes.
      - high
      - Not reviewed yet. The RTL is frozen at 3741184, and no change was made.
      - cover task ``early_done`` of the V10 harness (``tests/formal/v10``), reached from reset at step 27 with the real SRAM models; no bench run or pattern has been built for it
-     - open: reached by the cover; whether any host program the compiler writes reaches it, and what a late partial sum does there, are not known
+     - open: reached by the cover; whether any host program the compiler writes reaches it, and what a late partial sum does there, are not known. The proof of top survivor 109 assumes that ``op_ready`` is high between sweeps (specification, Internal interfaces), which this case may break
    * - C1
      - Run 28 is marked only as missed at the top's registers, yet it breaks two requirements there: insertion of 621.2 ps against 600 ps and skew across levels of 116.2 ps against 100 ps. With every tap on budget its window would still give 290 + 222.0 + 91.1 = 603.1 ps, so the window limits the cap more than the tap budget does.
      - high
