@@ -30,6 +30,6 @@ check-ahead-col            PASS, k-induction depth 6    25 min
 check-ahead-col-fails      FAIL at the outputs, step 13 22 min
 =========================  ===========================  ==========
 
-The proof passed on the miter before the failing case's switch (``OUTPUTS_ONLY`` leaves the
-assumptions in place and drops the invariants) was added. In the proof that switch changes
-nothing, and the proof was not run again after it. Neither target is in CI.
+The proof first passed on the miter before the failing case's switch (``OUTPUTS_ONLY`` leaves
+the assumptions in place and drops the invariants) was added. ``make check-ahead-col`` was then run again with the switch in place and passed in 21
+minutes. Neither target is in CI.

@@ -149,6 +149,45 @@ other runs:
 
    SIGNOFF PASS dabola_lu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Release 1.0.1 again from a clean clone of v1.0.1
+------------------------------------------------
+
+``make -k signoff JOBS=8`` ran on a clean clone of the tag ``v1.0.1`` (commit d0c8d9e) beside the
+project's limits, with the build folder of runs 27 and 31. No layout stage ran again. The
+sign-off runs took about 85 minutes, part of them beside the top's release run.
+
+.. code-block:: text
+
+   SIGNOFF PASS lu_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dabola_lu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS remote_latency: worst remote read 8 cycles, limit 9
+   PASS xcheck: no control output unknown in 3853 checked cycles after reset
+   PASS scan lu_column: 5 chains flushed
+   PASS scan dabola_lu: 17 chains flushed
+   PASS physical_shares: hold buffers 4.83% of cell area, SLVT 19.57% of cells
+   FAIL clock_budget: 2 misses, first: FAIL tap/clk/slow: 305.7 ps against 290 ps, u_column2 latest
+   PASS flat_timing: no negative slack, worst func fast hold 8.2 ps; see build/checks/flat_timing.rpt
+
+Its sign-off record is the same, figure for figure, as the committed ``runs/signoff.csv`` of the
+run of d2d2af1, and the README's figures match:
+
+=========================  =====================  =====================
+top figure                 README of v1.0.1       clean clone of v1.0.1
+=========================  =====================  =====================
+setup at SS                +33.6 ps               +33.6 ps
+hold at FF, TT, SS         +4.2, +14.0, +20.6 ps  +4.2, +14.0, +20.6 ps
+port skew at SS, func      14.4 ps                14.4 ps
+clock slew at TT           47.9 ps                47.9 ps
+static IR drop             0.47%                  0.47%
+power                      360.0 mW               360.0 mW
+mutants, all and control   90%, 80%               90%, 80%
+flat hold at SS, FF        +20.6, +8.2 ps         +20.6, +8.2 ps
+checks passed              28 and 29              28 and 29
+=========================  =====================  =====================
+
+The two clock budget misses are the taps of both clocks, the one item of ``signoff/pending``
+that an own check fails.
+
 Not done
 --------
 
