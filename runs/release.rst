@@ -167,8 +167,12 @@ sign-off runs took about 85 minutes, part of them beside the top's release run.
    PASS physical_shares: hold buffers 4.83% of cell area, SLVT 19.57% of cells
    FAIL clock_budget: 2 misses, first: FAIL tap/clk/slow: 305.7 ps against 290 ps, u_column2 latest
    PASS flat_timing: no negative slack, worst func fast hold 8.2 ps; see build/checks/flat_timing.rpt
+   PASS top_checks: 12 runs pass
+   PASS lef_views: size, pins and layers of every abstract agree with its GDS and DEF, see build/checks/lef_views.rpt
+   PASS liberty_views: every arc within its tolerance, see build/checks/liberty_views.rpt
+   PASS flat_netlist_views: the flat netlist gives the figures of the two netlists, see build/checks/flat_netlist_views.rpt
 
-Its sign-off record is the same, figure for figure, as the committed ``runs/signoff.csv`` of the
+The whole ``make -k signoff`` took 108 minutes. Its sign-off record is the same, figure for figure, as the committed ``runs/signoff.csv`` of the
 run of d2d2af1, and the README's figures match:
 
 =========================  =====================  =====================
