@@ -2045,7 +2045,9 @@ module lu_walker
   logic sweep_finished;
   logic swept;                            // every column of the back sweep has drained
 
-  assign drained = job_count == '0 && entry_count == '0 && entry_outstanding == '0
+  // The op issuer pops a column without entries at once, possibly before the stream reader
+  // has applied its partial sums, so the stream reader's own count must be empty as well.
+  assign drained = job_count == '0 && stream_count == '0 && entry_count == '0 && entry_outstanding == '0
                    && stream == ST_IDLE && pre_tail == pre_head && (!back || pre_write == pre_tail)
                    && !op_valid && pipe_idle && pending == '0 && writeback_idle;
   assign between_columns = planner == PL_COLUMN || planner == PL_COLUMN_WAIT || planner == PL_COLUMN_CHECK || planner == PL_END;
