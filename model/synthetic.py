@@ -186,3 +186,34 @@ def full_store_case(seed=5):
     injections = fp32.to_float32([[generator.uniform(-1.0, 1.0) for _ in range(n)]])
     return {"adjacency": [sorted(a) for a in adjacency], "order": order, "unit": unit,
             "matrix": matrix, "injections": injections}
+
+
+def islands_case(arms=2, length=70, seed=17):
+    """Two separate networks, each a bus with feeders of `length` nodes on it. Each island holds
+    more than 128 nodes, so the host's mapping puts both buses on one unit and the feeders on
+    others, and the two buses become that unit's last columns, without L entries and with
+    partial sums. At the first step the first island carries no current, so the partial sum
+    of its bus is zero."""
+    generator = random.Random(seed)
+    adjacency = []
+    islands = []
+
+    def node():
+        adjacency.append(set())
+        return len(adjacency) - 1
+
+    for _ in range(2):
+        bus = node()
+        members = [bus]
+        for _ in range(arms):
+            feeder = [node() for _ in range(length)]
+            for a, b in zip(feeder, feeder[1:]):
+                add_edge(adjacency, a, b)
+            add_edge(adjacency, feeder[-1], bus)
+            members += feeder
+        islands.append(members)
+    matrix = random_matrix(adjacency, generator)
+    injections = np.array([[generator.uniform(-1.0, 1.0) for _ in adjacency] for _ in range(2)])
+    injections[0, islands[0]] = 0.0
+    return {"adjacency": [sorted(a) for a in adjacency], "islands": islands, "matrix": matrix,
+            "injections": fp32.to_float32(injections)}

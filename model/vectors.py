@@ -233,6 +233,86 @@ def isolated_case():
     return stream, plan
 
 
+def two_islands_case():
+    case = synthetic.islands_case()
+    # Ordering, unit mapping and numbering are the host's own.
+    plan = Plan(case["adjacency"])
+    stream = Stream("two_islands")
+    stream.load_structure(plan)
+    matrix32 = fp32.to_float32(case["matrix"])
+    stream.send_conductances(plan, matrix32)
+    stream.refactor()
+    factors = lu_ref.refactor(plan, matrix32)
+    for injections in case["injections"]:
+        stream.solve(plan, injections, lu_ref.solve(plan, factors, injections))
+    bus = plan.position[case["islands"][0][0]]
+    write_partition("two_islands", plan, factors, case["injections"], plan.unit[bus])
+    return stream, plan
+
+
+# PARTITION VIEW
+# One unit's factors as the refactorization leaves them, its column table, and for each step its
+# injection words, the forward partial sums that its requests find at the servers, and its
+# voltage words in read-out order. The partition bench loads the factors without a
+# refactorization and answers the partial-sum requests from this table.
+
+def forward_partials(plan, factors, injections32):
+    """Slot values at the time each column reads them, by (server, slot)."""
+    value = [lu_ref.scalar(v) for v in fp32.flush(plan.permuted(injections32))]
+    slots = [dict() for _ in range(UNITS)]
+    read = {}
+    for segment in range(max(plan.barrier) + 1):
+        for u, columns in enumerate(plan.columns_of):
+            for j in columns:
+                if plan.barrier[j] != segment:
+                    continue
+                for server, slot in plan.forward_sources[j]:
+                    partial = slots[server][slot]
+                    read[(server, slot)] = partial
+                    if not lu_ref.is_zero(partial):
+                        value[j] = lu_ref.msub(value[j], partial, lu_ref.MINUS_ONE)
+                for i in plan.lower[j]:
+                    lu_ref.update_target(plan, slots, value, u, i, (i, j) in plan.forward_first,
+                                         plan.forward_slot, value[j], factors.lower[j][i])
+    return read
+
+
+def factor_value(factors, record):
+    if record.get("source"):
+        return 0
+    i, k = record["row"], record["column"]
+    if i < k:
+        value = factors.upper[k][i]
+    elif i == k:
+        value = factors.reciprocal[k]
+    else:
+        value = factors.lower[k][i]
+    return int(fp32.to_bits(np.float32(value)))
+
+
+def write_partition(name, plan, factors, injection_steps, unit):
+    words = [unit, len(plan.entries[unit])]
+    words += [plan.entry_word(record, factor_value(factors, record)) for record in plan.entries[unit]]
+    table = [plan.column_word(fields) for fields in plan.table[unit]]
+    if len(table) < host.COLUMNS:
+        table.append(0)
+    words += [len(table)] + table
+    words.append(len(injection_steps))
+    for injections32 in injection_steps:
+        words += unit_row_words(plan, injections32)[unit]
+        partials = [(server, slot) for k in plan.columns_of[unit] for server, slot in plan.forward_sources[k]]
+        read = forward_partials(plan, factors, injections32)
+        words.append(len(partials))
+        words += [server << 40 | slot << 32 | int(fp32.to_bits(np.float32(read[(server, slot)])))
+                  for server, slot in partials]
+        voltages = unit_row_words(plan, lu_ref.solve(plan, factors, injections32))[unit]
+        words += voltages[::-1]
+    os.makedirs(VECTORS, exist_ok=True)
+    with open(os.path.join(VECTORS, f"{name}_partition.hex"), "w") as handle:
+        handle.write(GENERATOR_LINE + "\n")
+        handle.write("".join(f"{word:016x}\n" for word in words))
+
+
 def crossbar_network(seed=11):
     """Every unit reads columns of every other unit in one barrier segment, and a chain of
     fifteen barriers crosses the units.
@@ -322,7 +402,8 @@ def main():
                   lambda: reference_case("worst_order", True),
                   one_server_case,
                   crossbar_case,
-                  isolated_case):
+                  isolated_case,
+                  two_islands_case):
         stream, plan = build()
         stream.write()
         frames = sum(1 for word in stream.input if word >> 48 == HEADER_MARK)

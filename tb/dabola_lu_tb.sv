@@ -2326,6 +2326,7 @@ module dabola_lu_tb;
       "one_server": test_play("one_server", 1'b0);
       "crossbar": test_play("crossbar", 1'b0, 1'b1);
       "isolated": test_play("isolated", 1'b0);
+      "two_islands": test_play("two_islands", 1'b0);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();

@@ -418,6 +418,7 @@ module lu_column_tb;
   logic [47:0] remote_pending[$];
   longint remote_due[$];
   int remote_requests;
+  logic [31:0] remote_sums[int];          // partial sums by 128 x server + slot
 
   always @(posedge clk) begin
     xbar_req_out_credit <= 1'b0;
@@ -431,12 +432,16 @@ module lu_column_tb;
       int found;
       int added;
       longint due;
+      int sum_key;
+      bit sum_asked;
       column = int'(xbar_req_out_data[20:14]);
       section = int'(xbar_req_out_data[13:12]);
       group = int'(xbar_req_out_data[11:7]);
       tag = int'(xbar_req_out_data[6:2]);
-      if (!remote_columns || int'(xbar_req_out_data[23:21]) != REMOTE_SERVER || xbar_req_out_data[1:0] != 2'd0
-          || !remote_rows.exists(column))
+      sum_key = 128 * int'(xbar_req_out_data[23:21]) + column;
+      sum_asked = xbar_req_out_data[1:0] == 2'd1 && remote_sums.exists(sum_key);
+      if (!sum_asked && (!remote_columns || int'(xbar_req_out_data[23:21]) != REMOTE_SERVER
+          || xbar_req_out_data[1:0] != 2'd0 || !remote_rows.exists(column)))
         fail($sformatf("unexpected remote request %h", xbar_req_out_data));
       remote_requests++;
       xbar_req_out_credit <= 1'b1;
@@ -444,7 +449,12 @@ module lu_column_tb;
       if (due < cycle + REMOTE_LATENCY) due = cycle + REMOTE_LATENCY;
       found = 0;
       added = 0;
-      for (int n = 0; n < remote_rows[column].size(); n++) begin
+      if (sum_asked) begin
+        remote_pending.push_back({5'(tag), remote_sums[sum_key], 10'd0, 1'b0});
+        remote_due.push_back(due);
+        added++;
+      end
+      for (int n = 0; n < remote_rows[column].size() && !sum_asked; n++) begin
         if (remote_rows[column][n] / 256 == section) begin
           if (found >= GROUP * group && found < GROUP * (group + 1)) begin
             remote_pending.push_back({5'(tag), remote_values[column][n], 10'(remote_rows[column][n]), 1'b0});
@@ -477,7 +487,8 @@ module lu_column_tb;
       if (seq_pivot_zero === 1'b1) pivot_zero_pulses++;
       if (seq_pivot_zero === 1'b1 && pivot_zero_last) fail("seq_pivot_zero high for more than one cycle");
       if (seq_pivot_zero !== 1'b0 && seq_pivot_zero !== 1'b1) fail("seq_pivot_zero is unknown");
-      if (xbar_req_out_valid !== 1'b0 && !remote_columns) fail("remote read request from a column without U entries");
+      if (xbar_req_out_valid !== 1'b0 && !remote_columns && remote_sums.size() == 0)
+        fail("remote read request from a column without U entries");
       if (volt_out_valid !== 1'b0 && !readout) fail("voltage word without a read-out");
       pivot_zero_last = seq_pivot_zero === 1'b1;
     end
@@ -1131,6 +1142,92 @@ module lu_column_tb;
     solve_pattern(LATE_SEED, 0, LATE_FORWARD_BUDGET, LATE_BACK_BUDGET);
   endtask
 
+  // TEST: TWO_ISLANDS
+  // Unit 3 of the model's two_islands case, whose last two columns are the buses of two
+  // separate networks, without L entries and with partial sums from other units. At the first
+  // step the first bus takes a partial sum of zero. The factors are loaded as the
+  // refactorization leaves them, the remote model answers each partial-sum request with the
+  // slot value that the model's forward sweep reads, and in the forward sweep the bound
+  // follows the unit's own seq_reached, as the sequencer's does when every other unit is ahead.
+  logic [63:0] partition_words[4096];
+  bit open_follows;
+  int open_hold;
+
+  always @(posedge clk) begin
+    if (seq_start === 1'b1) begin
+      open_hold <= HOLD_CYCLES;
+    end else if (open_hold > 0) begin
+      open_hold <= open_hold - 1;
+    end else if (open_follows) begin
+      seq_open <= seq_reached;
+    end
+  end
+
+  task automatic load_partition(string name);
+    for (int i = 0; i < 4096; i++) partition_words[i] = 'x;
+    $readmemh({"tb/vectors/", name, "_partition.hex"}, partition_words);
+    if ($isunknown(partition_words[0])) fail($sformatf("no partition view of case %s", name));
+    unit_id = 3'(partition_words[0]);
+  endtask
+
+  task automatic test_two_islands();
+    int at;
+    int count;
+    int steps;
+    at = 1;
+    count = int'(partition_words[at]);
+    at++;
+    for (int i = 0; i < count; i++) begin
+      send_update(UPDATE_FACTOR, i, partition_words[at + i]);
+      if (i % 128 == 127) wait_updates_performed("two_islands factors");
+    end
+    at += count;
+    count = int'(partition_words[at]);
+    at++;
+    for (int c = 0; c < count; c++) send_update(UPDATE_COLUMN, c, partition_words[at + c]);
+    at += count;
+    wait_updates_performed("two_islands structure");
+    steps = int'(partition_words[at]);
+    at++;
+    for (int step = 0; step < steps; step++) begin
+      int forward_cycles;
+      int back_cycles;
+      string what;
+      what = $sformatf("unit %0d, step %0d", unit_id, step);
+      for (int w = 0; w < READOUT_WORDS; w++) send_update(UPDATE_INJECTION, w, partition_words[at + w]);
+      at += READOUT_WORDS;
+      count = int'(partition_words[at]);
+      at++;
+      remote_sums.delete();
+      for (int n = 0; n < count; n++) remote_sums[128 * int'(partition_words[at + n][42:40]) + int'(partition_words[at + n][38:32])] = partition_words[at + n][31:0];
+      at += count;
+      start_sweep(MODE_FORWARD);
+      open_follows = 1'b1;
+      finish_sweep({what, ", forward sweep"}, BARRIER_ALL_DONE, forward_cycles);
+      open_follows = 1'b0;
+      wait_updates_performed({what, ", injections"});
+      start_sweep(MODE_BACK);
+      finish_sweep({what, ", back sweep"}, BARRIER_BACK_DONE, back_cycles);
+      readout = 1'b0;
+      if (readout_words.size() != READOUT_WORDS)
+        fail($sformatf("%s: %0d voltage words, expected %0d", what, readout_words.size(), READOUT_WORDS));
+      for (int k = 0; k < READOUT_WORDS; k++) begin
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] got;
+          logic [31:0] want;
+          got = readout_words[k][32 * half +: 32];
+          want = partition_words[at + k][32 * half +: 32];
+          if (got !== want && !(want[30:0] == 31'd0 && got[30:0] == 31'd0))
+            fail($sformatf("%s: x of local row %0d is %h, the model gives %h", what,
+                           2 * (READOUT_WORDS - 1 - k) + half, got, want));
+        end
+      end
+      at += READOUT_WORDS;
+      note($sformatf("%s: forward sweep %0d cycles, back sweep %0d cycles, %0d partial sums asked for", what,
+                     forward_cycles, back_cycles, remote_requests));
+    end
+  endtask
+
   // TEST: RESET_SWEEP
   // The structure of back_sweep, with a core reset placed in turn in every cycle of a back
   // sweep, from its seq_start to the cycle after its seq_done. Each reset is followed by a
@@ -1191,6 +1288,9 @@ module lu_column_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "column_ports";
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.111;
     watchdog_limit = test_name == "reset_sweep" ? 500us : 200us;
+    open_follows = 1'b0;
+    open_hold = 0;
+    if (test_name == "two_islands") load_partition("two_islands");
     $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
 
     repeat (4) @(posedge ring_clk);
@@ -1209,6 +1309,7 @@ module lu_column_tb;
       "pair_rows": test_pair_rows();
       "late_pair": test_late_pair();
       "reset_sweep": test_reset_sweep();
+      "two_islands": test_two_islands();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

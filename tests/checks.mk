@@ -41,6 +41,19 @@ check-top-checks-fails:
 	grep -q "^fail isolated: .*u_column4\.u_walker\.u_walker_check: column table port free" $(TOP_CHECKS_LOG)
 	@echo "PASS check-top-checks-fails: each of the three survivors fails its checker"
 
+# BENCHES WITH THE DONE CHECKER
+# Every partition and top run with a checker bound to each walker: seq_done only once the
+# stream reader holds no job, and no partial sum taken outside a sweep. The model's
+# two_islands case reaches review finding V11 at both levels, so check-walker-done-islands
+# fails until the walker waits for the stream reader, and stays in as a listed miss.
+.PHONY: check-walker-done check-walker-done-islands
+
+check-walker-done:
+	tests/walker_done/run.sh
+
+check-walker-done-islands:
+	tests/walker_done/run.sh --run two_islands
+
 # BENCH CONSTRUCTS
 # The partition bench keeps its solve structures in associative arrays of queues.
 # The failing case builds the same pushes into a fixed array of 40 queues, which
