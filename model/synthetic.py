@@ -217,3 +217,37 @@ def islands_case(arms=2, length=70, seed=17):
     injections[0, islands[0]] = 0.0
     return {"adjacency": [sorted(a) for a in adjacency], "islands": islands, "matrix": matrix,
             "injections": fp32.to_float32(injections)}
+
+
+def held_sums_case(seed=5):
+    """Three buses on unit 0, each the root of its own island, and a fourth on unit 7. Bus a has
+    one feeder on unit 1, and buses b and d each have a feeder on every other unit, so they
+    take seven partial sums each. Bus c has feeders on units 6 and 5, so in the back sweep
+    unit 7 writes back slots 0 and 1, the buffer rows that held its forward partial sums of b
+    and d. At the first step island a carries no current, and neither do the feeders of b on
+    units 4 to 7, so the forward sweep of unit 0 can end with b and d both still to take their
+    partial sums, and the last sums of b are zero."""
+    generator = random.Random(seed)
+    adjacency = []
+    unit = []
+
+    def node(owner):
+        adjacency.append(set())
+        unit.append(owner)
+        return len(adjacency) - 1
+
+    feeders_a = [node(1)]
+    feeders_b = [node(u) for u in range(1, UNITS)]
+    feeders_d = [node(u) for u in range(1, UNITS)]
+    feeders_c = [node(6), node(5)]
+    buses = [node(0), node(0), node(0), node(7)]
+    for feeders, bus in zip((feeders_a, feeders_b, feeders_d, feeders_c), buses):
+        for feeder in feeders:
+            add_edge(adjacency, feeder, bus)
+    order = feeders_a + feeders_b + feeders_d + feeders_c + buses
+    matrix = random_matrix(adjacency, generator)
+    injections = np.array([[generator.uniform(-1.0, 1.0) for _ in adjacency] for _ in range(2)])
+    injections[0, feeders_a + [buses[0]] + feeders_b[3:]] = 0.0
+    return {"adjacency": [sorted(a) for a in adjacency], "order": order,
+            "unit": [unit[v] for v in order], "matrix": matrix, "bus": buses[2],
+            "injections": fp32.to_float32(injections)}

@@ -250,6 +250,21 @@ def two_islands_case():
     return stream, plan
 
 
+def held_sums_case():
+    case = synthetic.held_sums_case()
+    plan = Plan(case["adjacency"], order=case["order"], unit=case["unit"], processing_key=host.height_key)
+    stream = Stream("held_sums")
+    stream.load_structure(plan)
+    matrix32 = fp32.to_float32(case["matrix"])
+    stream.send_conductances(plan, matrix32)
+    stream.refactor()
+    factors = lu_ref.refactor(plan, matrix32)
+    for injections in case["injections"]:
+        stream.solve(plan, injections, lu_ref.solve(plan, factors, injections))
+    write_partition("held_sums", plan, factors, case["injections"], plan.unit[plan.position[case["bus"]]])
+    return stream, plan
+
+
 # PARTITION VIEW
 # One unit's factors as the refactorization leaves them, its column table, and for each step its
 # injection words, the forward partial sums that its requests find at the servers, and its
@@ -403,7 +418,8 @@ def main():
                   one_server_case,
                   crossbar_case,
                   isolated_case,
-                  two_islands_case):
+                  two_islands_case,
+                  held_sums_case):
         stream, plan = build()
         stream.write()
         frames = sum(1 for word in stream.input if word >> 48 == HEADER_MARK)

@@ -2327,6 +2327,7 @@ module dabola_lu_tb;
       "crossbar": test_play("crossbar", 1'b0, 1'b1);
       "isolated": test_play("isolated", 1'b0);
       "two_islands": test_play("two_islands", 1'b0);
+      "held_sums": test_play("held_sums", 1'b0);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();

@@ -1142,13 +1142,14 @@ module lu_column_tb;
     solve_pattern(LATE_SEED, 0, LATE_FORWARD_BUDGET, LATE_BACK_BUDGET);
   endtask
 
-  // TEST: TWO_ISLANDS
-  // Unit 3 of the model's two_islands case, whose last two columns are the buses of two
-  // separate networks, without L entries and with partial sums from other units. At the first
-  // step the first bus takes a partial sum of zero. The factors are loaded as the
-  // refactorization leaves them, the remote model answers each partial-sum request with the
-  // slot value that the model's forward sweep reads, and in the forward sweep the bound
-  // follows the unit's own seq_reached, as the sequencer's does when every other unit is ahead.
+  // TESTS: TWO_ISLANDS AND HELD_SUMS
+  // One unit of a model case, as model/vectors.py writes it. In both cases the unit's last
+  // columns are buses of separate networks, without L entries and with partial sums from
+  // other units, and at the first step the partial sums of the first bus are zero. The factors
+  // are loaded as the refactorization leaves them, and the remote model answers each
+  // partial-sum request with the slot value that the model's forward sweep reads. In the
+  // forward sweep the bound follows the unit's own seq_reached, as the sequencer's does when
+  // every other unit is ahead.
   logic [63:0] partition_words[4096];
   bit open_follows;
   int open_hold;
@@ -1170,7 +1171,7 @@ module lu_column_tb;
     unit_id = 3'(partition_words[0]);
   endtask
 
-  task automatic test_two_islands();
+  task automatic test_partition_case();
     int at;
     int count;
     int steps;
@@ -1179,14 +1180,14 @@ module lu_column_tb;
     at++;
     for (int i = 0; i < count; i++) begin
       send_update(UPDATE_FACTOR, i, partition_words[at + i]);
-      if (i % 128 == 127) wait_updates_performed("two_islands factors");
+      if (i % 128 == 127) wait_updates_performed({test_name, " factors"});
     end
     at += count;
     count = int'(partition_words[at]);
     at++;
     for (int c = 0; c < count; c++) send_update(UPDATE_COLUMN, c, partition_words[at + c]);
     at += count;
-    wait_updates_performed("two_islands structure");
+    wait_updates_performed({test_name, " structure"});
     steps = int'(partition_words[at]);
     at++;
     for (int step = 0; step < steps; step++) begin
@@ -1290,7 +1291,7 @@ module lu_column_tb;
     watchdog_limit = test_name == "reset_sweep" ? 500us : 200us;
     open_follows = 1'b0;
     open_hold = 0;
-    if (test_name == "two_islands") load_partition("two_islands");
+    if (test_name == "two_islands" || test_name == "held_sums") load_partition(test_name);
     $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
 
     repeat (4) @(posedge ring_clk);
@@ -1309,7 +1310,8 @@ module lu_column_tb;
       "pair_rows": test_pair_rows();
       "late_pair": test_late_pair();
       "reset_sweep": test_reset_sweep();
-      "two_islands": test_two_islands();
+      "two_islands": test_partition_case();
+      "held_sums": test_partition_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -43,16 +43,16 @@ check-top-checks-fails:
 
 # BENCHES WITH THE DONE CHECKER
 # Every partition and top run with a checker bound to each walker: seq_done only once the
-# stream reader holds no job, and no partial sum taken outside a sweep. The model's
-# two_islands case reaches review finding V11 at both levels, so check-walker-done-islands
-# fails until the walker waits for the stream reader, and stays in as a listed miss.
-.PHONY: check-walker-done check-walker-done-islands
+# stream reader holds no job, and no partial sum taken outside a sweep. The model's cases
+# two_islands and held_sums reach review finding V11 at both levels, so check-walker-done-v11
+# fails until the walker waits for its stream reader, and stays in as a listed miss.
+.PHONY: check-walker-done check-walker-done-v11
 
 check-walker-done:
 	tests/walker_done/run.sh
 
-check-walker-done-islands:
-	tests/walker_done/run.sh --run two_islands
+check-walker-done-v11:
+	tests/walker_done/run.sh --run two_islands --run held_sums
 
 # BENCH CONSTRUCTS
 # The partition bench keeps its solve structures in associative arrays of queues.
