@@ -191,11 +191,11 @@ passes.
      - bench runs crossbar, one_server and worst_order (``pair_kept`` without its writes), and core_reset, crossbar, one_server, ring_reset, workload and worst_order (a pair fill in a cycle with a read result); partition run late_pair reaches the term; ``fill_skip`` without that term passes every partition run; ``make check-v10`` (reach and redundant) and ``make check-v10-fails``; ``make check-v10-fails`` (free_credit); task ``early_done``
      - open: redundant by k-induction at depth 12 under two assumptions of the forward sweep that are not proved (the tail within eight entries of the fill pointer, no two pair entries next to each other between them), and no run fails without the term
    * - V11
-     - A forward sweep can raise ``seq_done`` while the stream reader still holds a solve column without L entries. The op issuer pops such a column at once, and when the column before it ends on a partial sum of zero, the sweep counts as drained. The held column's partial sums are then applied after ``seq_done``. With two such columns that take partial sums in one unit (two roots of separate network islands, for example), late partial-sum requests could read slots that the back sweep reuses.
+     - A forward sweep can raise ``seq_done`` while the stream reader still holds a solve column without L entries. The op issuer pops such a column at once, and when the column before it ends on a partial sum of zero, the sweep counts as drained in the cycle in which the stream reader takes the held column up, because ``drained`` asks for an idle stream register but not for ``stream_count`` to be zero. The held column's partial sums are then applied after ``seq_done``. The host's own ordering and mapping give this for two islands of more than 128 nodes each (model case ``two_islands``: two buses, each with two feeders of 70 nodes). Both buses go to unit 3 as its last two columns, and at the first step the first island carries no current, so its bus takes a partial sum of zero. In the top run unit 3 raises ``seq_done`` at cycle 6080 with bus B (local column 71) taken and both of its partial sums still to come. The first is applied at cycle 6082 with no sweep running, the second at cycle 6085, two cycles after the back sweep's ``seq_start``, so ``seq_done`` comes 6 cycles before the stream reader lets the column go. Case ``held_sums`` (explicit mapping) holds two buses with seven partial sums each when ``seq_done`` rises, sends the last request 18 cycles into the back sweep, to a server whose back slots reuse the buffer rows of its forward slots, and raises ``seq_done`` 43 cycles before the stream reader is free.
      - high
-     - Not reviewed yet. The RTL is frozen at 3741184, and no change was made.
-     - cover task ``early_done`` of the V10 harness (``tests/formal/v10``), reached from reset at step 27 with the real SRAM models; no bench run or pattern has been built for it
-     - open: reached by the cover; whether any host program the compiler writes reaches it, and what a late partial sum does there, are not known. The proof of top survivor 109 assumes that ``op_ready`` is high between sweeps (specification, Internal interfaces), which this case may break
+     - None in the RTL, which is frozen at 3741184. A term ``stream_count == '0`` in ``drained`` is expected to close it. In every run the values are still right, for three reasons. The late partial sums update only the held column's own row, which no column of the sweep reads because the column has no L entries. The stream reader finishes the held column before it takes the first job of the back sweep, so that job's multiplier read follows the last update. The unit reports barrier 63 until it has drained, so the sequencer holds the back sweep's bound at 63 and no unit starts a back column, and so writes a back slot, before every late request has been answered. The walker does issue pipeline operations after ``seq_done``, which the rule behind the proof of top survivor 109 (``op_ready`` high between sweeps, specification, Internal interfaces) says it never does. That proof was not run again.
+     - checker ``tb/lu_walker_done_check.sv``, bound to every walker by ``tests/walker_done/run.sh``, fails on ``seq_done`` with a job in the stream reader and on a partial sum taken with no sweep running. On commit 9ff5a71 ``make check-walker-done`` passes the 8 partition runs and 12 top runs with it (about 6 minutes with both builds). ``make check-walker-done-v11`` fails it in partition and top runs ``two_islands`` and ``held_sums``, each of which matches the model in every output word (top solves of 1,478 and 1,480 cycles, and 1,524 and 1,513 cycles).
+     - open: reached by a host program at both levels and kept as a listed miss (``make check-walker-done-v11`` fails). No wrong value, late output or hang was seen
    * - C1
      - Run 28 is marked only as missed at the top's registers, yet it breaks two requirements there: insertion of 621.2 ps against 600 ps and skew across levels of 116.2 ps against 100 ps. With every tap on budget its window would still give 290 + 222.0 + 91.1 = 603.1 ps, so the window limits the cap more than the tap budget does.
      - high
