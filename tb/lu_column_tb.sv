@@ -1200,7 +1200,11 @@ module lu_column_tb;
       count = int'(partition_words[at]);
       at++;
       remote_sums.delete();
-      for (int n = 0; n < count; n++) remote_sums[128 * int'(partition_words[at + n][42:40]) + int'(partition_words[at + n][38:32])] = partition_words[at + n][31:0];
+      for (int n = 0; n < count; n++) begin
+        logic [63:0] word;
+        word = partition_words[at + n];
+        remote_sums[128 * int'(word[42:40]) + int'(word[38:32])] = word[31:0];
+      end
       at += count;
       start_sweep(MODE_FORWARD);
       open_follows = 1'b1;
