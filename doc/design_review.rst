@@ -87,7 +87,7 @@ passes.
      - medium
      - 80 ps at SS, 75 ps at TT and 72 ps at FF, derived from the frozen partition at each corner, with port registers, SRAM clock pins included, within 30 ps of the partition mean (specification, Port budgets).
      - flat timing at SS and FF; signoff clocks
-     - open: flat hold passes on run 31 (+20.6 ps at SS, +8.2 ps at FF), but the partition's SDCs still carry 75, 60 and 40 ps
+     - fixed in the partition's SDCs (commit 9efd357: 80, 75 and 72 ps). Release 1.0.1's partition (run 27) was built and signed off with 75, 60 and 40 ps, and flat hold passes on it (run 31: +20.6 ps at SS, +8.2 ps at FF)
    * - R12
      - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
      - medium
@@ -193,9 +193,9 @@ passes.
    * - V11
      - A forward sweep can raise ``seq_done`` while the stream reader still holds a solve column without L entries. The op issuer pops such a column at once, and when the column before it ends on a partial sum of zero, the sweep counts as drained in the cycle in which the stream reader takes the held column up, because ``drained`` asks for an idle stream register but not for ``stream_count`` to be zero. The held column's partial sums are then applied after ``seq_done``. The host's own ordering and mapping give this for two islands of more than 128 nodes each (model case ``two_islands``: two buses, each with two feeders of 70 nodes). Both buses go to unit 3 as its last two columns, and at the first step the first island carries no current, so its bus takes a partial sum of zero. In the top run unit 3 raises ``seq_done`` at cycle 6080 with bus B (local column 71) taken and both of its partial sums still to come. The first is applied at cycle 6082 with no sweep running, the second at cycle 6085, two cycles after the back sweep's ``seq_start``, so ``seq_done`` comes 6 cycles before the stream reader lets the column go. Case ``held_sums`` (explicit mapping) holds two buses with seven partial sums each when ``seq_done`` rises, sends the last request 18 cycles into the back sweep, to a server whose back slots reuse the buffer rows of its forward slots, and raises ``seq_done`` 43 cycles before the stream reader is free.
      - high
-     - None in the RTL, which is frozen at 3741184. A term ``stream_count == '0`` in ``drained`` is expected to close it. In every run the values are still right, for three reasons. The late partial sums update only the held column's own row, which no column of the sweep reads because the column has no L entries. The stream reader finishes the held column before it takes the first job of the back sweep, so that job's multiplier read follows the last update. The unit reports barrier 63 until it has drained, so the sequencer holds the back sweep's bound at 63 and no unit starts a back column, and so writes a back slot, before every late request has been answered. The walker does issue pipeline operations after ``seq_done``, which the rule behind the proof of top survivor 109 (``op_ready`` high between sweeps, specification, Internal interfaces) says it never does. That proof was not run again.
-     - checker ``tb/lu_walker_done_check.sv``, bound to every walker by ``tests/walker_done/run.sh``, fails on ``seq_done`` with a job in the stream reader and on a partial sum taken with no sweep running. On commit 9ff5a71 ``make check-walker-done`` passes the 8 partition runs and 12 top runs with it (about 6 minutes with both builds). ``make check-walker-done-v11`` fails it in partition and top runs ``two_islands`` and ``held_sums``, each of which matches the model in every output word (top solves of 1,478 and 1,480 cycles, and 1,524 and 1,513 cycles).
-     - open: reached by a host program at both levels and kept as a listed miss (``make check-walker-done-v11`` fails). No wrong value, late output or hang was seen
+     - Commit 2735c9b adds ``stream_count == '0`` to ``drained``, so that a sweep, forward or back, ends and a unit reports its next barrier only once the stream reader has passed every job. In RTL 3741184 the values were still right in every run, for three reasons. The late partial sums update only the held column's own row, which no column of the sweep reads because the column has no L entries. The stream reader finishes the held column before it takes the first job of the back sweep, so that job's multiplier read follows the last update. The unit reports barrier 63 until it has drained, so the sequencer holds the back sweep's bound at 63 and no unit starts a back column, and so writes a back slot, before every late request has been answered. The walker did issue pipeline operations after ``seq_done``, which the rule behind the proof of top survivor 109 (``op_ready`` high between sweeps, specification, Internal interfaces) says it never does.
+     - checker ``tb/lu_walker_done_check.sv``, bound to every walker by ``tests/walker_done/run.sh``, fails on ``seq_done`` with a job in the stream reader and on a partial sum taken with no sweep running. On RTL 3741184 (commit 9ff5a71) ``make check-walker-done`` passed the 8 partition runs and 12 top runs with it, and ``make check-walker-done-v11`` failed it in partition and top runs ``two_islands`` and ``held_sums``, each of which matched the model in every output word (top solves of 1,478 and 1,480 cycles, and 1,524 and 1,513 cycles). With commit 2735c9b both targets pass, and ``make check-walker-done-fails`` puts the old term back in a copy of the walker and fails the checker in partition run ``two_islands``. Both benches give the same cycle counts as before (solve 1,797, refactorization 6,753, ``signoff run --only bench``). All three targets run in CI
+     - fixed in the RTL (2735c9b). Release 1.0.1's layouts carry RTL 3741184
    * - C1
      - Run 28 is marked only as missed at the top's registers, yet it breaks two requirements there: insertion of 621.2 ps against 600 ps and skew across levels of 116.2 ps against 100 ps. With every tap on budget its window would still give 290 + 222.0 + 91.1 = 603.1 ps, so the window limits the cap more than the tap budget does.
      - high

@@ -44,15 +44,22 @@ check-top-checks-fails:
 # BENCHES WITH THE DONE CHECKER
 # Every partition and top run with a checker bound to each walker: seq_done only once the
 # stream reader holds no job, and no partial sum taken outside a sweep. The model's cases
-# two_islands and held_sums reach review finding V11 at both levels, so check-walker-done-v11
-# fails until the walker waits for its stream reader, and stays in as a listed miss.
-.PHONY: check-walker-done check-walker-done-v11
+# two_islands and held_sums reached review finding V11 at both levels in RTL 3741184. The
+# failing case puts that RTL's drained term back in a copy of the walker.
+WALKER_DONE_LOG ?= build/checks/walker_done/fails.log
+.PHONY: check-walker-done check-walker-done-v11 check-walker-done-fails
 
 check-walker-done:
 	tests/walker_done/run.sh
 
 check-walker-done-v11:
 	tests/walker_done/run.sh --run two_islands --run held_sums
+
+check-walker-done-fails:
+	mkdir -p $(dir $(WALKER_DONE_LOG))
+	! tests/walker_done/run.sh --level partition --run two_islands --patch tests/faults/walker_drain_stream.patch > $(WALKER_DONE_LOG) 2>&1
+	grep -q "^fail partition two_islands: .*seq_done of a sweep in mode" $(WALKER_DONE_LOG)
+	@echo "PASS check-walker-done-fails: the walker of RTL 3741184 fails the done checker"
 
 # BENCH CONSTRUCTS
 # The partition bench keeps its solve structures in associative arrays of queues.

@@ -90,7 +90,10 @@ job early-dabola_lu after flow synth-dabola_lu -- \
 job random-start \
   "make check-random-start" \
   "make check-pair-ready" \
-  "make check-top-checks" &
+  "make check-top-checks" \
+  "make check-walker-done" \
+  "make check-walker-done-v11" \
+  "make check-walker-done-fails" &
 wait
 
 passed=0

@@ -4,11 +4,13 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 levels=""
 runs=""
+patch_file=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --level) levels="$levels $2"; shift 2 ;;
     --run) runs="$runs $2"; shift 2 ;;
-    *) echo "usage: $0 [--level partition|top]... [--run NAME]..."; exit 2 ;;
+    --patch) patch_file=$(realpath "$2"); shift 2 ;;
+    *) echo "usage: $0 [--level partition|top]... [--run NAME]... [--patch FILE]"; exit 2 ;;
   esac
 done
 [ -n "$levels" ] || levels="partition top"
@@ -25,6 +27,21 @@ done
 checker=$root/tb/lu_walker_done_check.sv
 [ -f "$checker" ] || fail "no checker $checker"
 work=$root/build/checks/walker_done
+
+# PATCHED RTL
+# A patch is applied to a copy of the RTL, never to the work tree.
+source_root=$root
+if [ -n "$patch_file" ]; then
+  [ -f "$patch_file" ] || fail "no patch $patch_file"
+  command -v patch > /dev/null || fail "missing tool patch"
+  work=$work/$(basename "$patch_file" .patch)
+  source_root=$work/source
+  rm -rf "$source_root"
+  mkdir -p "$source_root"
+  cp -r "$root/rtl" "$source_root/"
+  patch -s -p1 -d "$source_root" < "$patch_file" || fail "patch $(basename "$patch_file") does not apply"
+  echo "patched copy with $(basename "$patch_file")"
+fi
 failed=0
 count=0
 
@@ -38,9 +55,9 @@ for level in $levels; do
   # RUNS AND SOURCES
   # The runs that sign-off lists for the level, or those asked for. Sign-off's benches may
   # not look inside the design, so the checker joins them only here.
-  read -r sources level_runs < <(python3 - "$root" "$level" <<'PYTHON'
+  read -r sources level_runs < <(python3 - "$root" "$level" "$source_root" <<'PYTHON'
 import json, sys, tomllib
-root, level = sys.argv[1], sys.argv[2]
+root, level, source_root = sys.argv[1], sys.argv[2], sys.argv[3]
 if level == "partition":
     design = json.load(open(f"{root}/designs/lu_column.json"))
     config = tomllib.load(open(f"{root}/signoff/lu_column.toml", "rb"))
@@ -51,7 +68,7 @@ else:
     design = json.load(open(f"{root}/design.json"))
     files = design["files"] + [f for f in design["bench"]["files"] if f not in design["files"]]
     plusargs = design["bench"]["plusargs"]
-print(",".join(f"{root}/{f}" for f in files), ",".join(arg.removeprefix("+test=") for arg in plusargs))
+print(",".join(f"{source_root if f.startswith('rtl/') else root}/{f}" for f in files), ",".join(arg.removeprefix("+test=") for arg in plusargs))
 PYTHON
 ) || fail "cannot read the $level runs"
   level_list=$runs

@@ -146,8 +146,9 @@ each miss of an own check under a key without a colon. The larger open work:
   invariants tie the pre FIFO to the pipeline's reads and to the jobs, and the write-back's
   scaling count to its multiplier. The cover task `early_done` of the same harness shows a
   forward sweep that reports done while the stream reader still holds a column without L
-  entries, whose partial sums then come after `seq_done` (review V11, open). It is not reviewed
-  yet, and no bench run reaches it. The top's
+  entries, whose partial sums then come after `seq_done` (review V11). The model's cases
+  `two_islands` and `held_sums` reach it at both levels in RTL 3741184, with every output
+  still right, and commit 2735c9b closes it (`make check-walker-done-v11`). The top's
   bench, run once with the term removed, gives the same outputs and cycle counts in all its
   runs.
 - Verilator 5.046 loses pushes into a fixed array of queues whose size is not a power of two
