@@ -298,7 +298,9 @@ column before the 64 injection words of the step are in its buffer. In a back sw
 in reverse order and a column may start when ``b >= seq_open``. ``seq_reached`` gives the barrier
 field of the oldest column of the unit that is not finished and drained: 63 when all are done in a
 refactor or forward sweep, 0 in a back sweep. ``seq_done`` rises when every column of the sweep is
-finished and drained, and falls at the next ``seq_start``. The sequencer never sends mode 3.
+finished and drained, and falls at the next ``seq_start``. A column is drained once the stream
+reader has applied its partial sums, which for a column without entries can be after the op
+issuer has let it go. The sequencer never sends mode 3.
 
 A back sweep includes the unit's read-out. The unit answers each ``volt_out_credit`` with one
 word on ``volt_out_valid`` and ``volt_out_data``, its scatter buffer words 63 down to 0, each
