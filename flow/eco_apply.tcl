@@ -44,33 +44,57 @@ foreach corner $::env(CORNERS) {
 }
 flow_report 9_eco_hold_before$suffix
 
-# HOLD BUFFERS
+# SETUP AND HOLD REPAIR
 # Routed clock leaves came out up to 24 ps later than their global-route
 # estimate, past the flow's 10 ps hold margin. What the swaps of eco.tcl left
 # is buffered here on the routed parasitics. The routed cells are locked, so
-# that only the new buffers are legalized, and only the nets that touch them
-# are routed again. The top buffers only to ECO_HOLD_MARGIN: its own paths
-# need no allowance for the flat analysis, and 1,070 buffers in the crossbar
-# stations left a route that did not converge.
+# that only new and resized cells are legalized, and only the nets that touch
+# them are routed again. The top buffers only to ECO_HOLD_MARGIN: its own
+# paths need no allowance for the flat analysis, and 1,070 buffers in the
+# crossbar stations left a route that did not converge.
 set hold_margin $::eco_hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 set placed [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [$inst getMaster]
 }
+set setup [sta::format_time [sta::worst_slack_cmd max] 1]
 set hold [sta::format_time [sta::worst_slack_cmd min] 1]
-puts "ECO: hold WNS $hold ps before repair"
+puts "ECO: setup WNS $setup ps, hold WNS $hold ps before repair"
 set added {}
-if {$hold < $hold_margin} {
+set resized {}
+if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
-    puts "Warning: hold repair stopped: $message"
+
+  # Setup misses that no threshold swap could close are sized or buffered.
+  # Run 32's partition kept -3.0 ps on two factor SRAM reads to
+  # xbar_rsp_out_data, whose SRAM output drove 27.6 fF to a gate placed far
+  # from its pin.
+  if {$setup < 0} {
+    if {[catch {repair_timing -setup -setup_margin $::flow_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -max_buffer_percent 1 -verbose} message]} {
+      puts "Warning: setup repair stopped: $message"
+    }
+    puts "ECO: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps after setup repair"
+  }
+  if {[sta::format_time [sta::worst_slack_cmd min] 1] < $hold_margin} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
+      puts "Warning: hold repair stopped: $message"
+    }
   }
   foreach inst [$block getInsts] {
-    if {![dict exists $placed [$inst getName]]} { lappend added $inst }
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+      lappend resized $inst
+      if {[dict get $placed $name] eq "PLACED"} { $inst setPlacementStatus PLACED }
+    }
   }
 
   # A new buffer that abutted a flop left the flop's D pin without an access
@@ -87,9 +111,8 @@ if {$hold < $hold_margin} {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq "PLACED"} { $inst setPlacementStatus PLACED }
   }
-
   set touched [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
@@ -100,14 +123,14 @@ if {$hold < $hold_margin} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
-  puts "ECO: [llength $added] hold buffers, [dict size $touched] nets routed again"
+  puts "ECO: [llength $added] new cells, [llength $resized] resized, [dict size $touched] nets routed again"
 }
 set out [open $reports/9_eco_hold$suffix.rpt w]
-puts $out "hold WNS before $hold ps, buffers [llength $added]"
-foreach inst $added {
+puts $out "setup WNS before $setup ps, hold WNS before $hold ps, new cells [llength $added], resized [llength $resized]"
+foreach inst [concat $added $resized] {
   puts $out "[$inst getName] [[$inst getMaster] getName]"
 }
 close $out
 
-# eco_route.tcl routes the new buffers' nets.
+# eco_route.tcl routes the new and resized cells' nets.
 write_db $::env(RESULTS_DIR)/9_eco_placed.odb

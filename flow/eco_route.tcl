@@ -9,13 +9,16 @@ set results $::env(RESULTS_DIR)
 set round 1
 if {[info exists ::env(ECO_ROUND)]} { set round $::env(ECO_ROUND) }
 set suffix [expr {$round > 1 ? "_$round" : ""}]
-set buffers [lindex [split [exec cat $::env(REPORTS_DIR)/9_eco_hold$suffix.rpt] "\n"] 0]
-if {![regexp {buffers ([0-9]+)} $buffers -> count]} { error "no buffer count in 9_eco_hold$suffix.rpt" }
+set summary [lindex [split [exec cat $::env(REPORTS_DIR)/9_eco_hold$suffix.rpt] "\n"] 0]
+if {![regexp {new cells ([0-9]+), resized ([0-9]+)} $summary -> new resized]} {
+  error "no cell counts in 9_eco_hold$suffix.rpt"
+}
+set count [expr {$new + $resized}]
 set pins {}
 set routed 0
 if {$count == 0} {
   file copy -force $results/9_eco_placed.odb $results/9_eco.odb
-  puts "ECO route: no new buffers, nothing to route"
+  puts "ECO route: no new or resized cells, nothing to route"
   set routed 1
 }
 for {set attempt 1} {!$routed && $attempt <= 4} {incr attempt} {
