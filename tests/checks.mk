@@ -68,9 +68,11 @@ check-queue-array-fails:
 # there. A proof that ends undecided fails the target. check-v10-fails runs a cover that the
 # walker rules out, which must stay unreached, the property alone against a walker that never
 # skips a pair entry, which must fail on it, and the harness with the crossbar's credit rule
-# dropped, which must fail the credit count.
+# dropped, which must fail the credit count. check-v10-adjacent proves the adjacency rule as an
+# assertion, with row and entry invariants of its own, under the bound on the tail alone. It
+# has not closed, so it fails on its time-out.
 V10_WORK ?= build/checks/formal_v10
-.PHONY: check-v10 check-v10-fails
+.PHONY: check-v10 check-v10-fails check-v10-adjacent
 
 check-v10:
 	mkdir -p $(V10_WORK)
@@ -88,6 +90,10 @@ check-v10-fails:
 	grep -q "failed assertion .* at lu_walker_env.sv:$$(grep -n 'assert (3.(u_remote_queue.credits)' tests/formal/v10/lu_walker_env.sv | cut -d: -f1)\." \
 	  $(V10_WORK)/free_credit/logfile.txt
 	@echo "PASS check-v10-fails: no skip in a back sweep, a walker without any skip fails the check, and free credits fail the credit count"
+
+check-v10-adjacent:
+	mkdir -p $(V10_WORK)
+	cd tests/formal/v10 && sby -f -d $(abspath $(V10_WORK))/adjacent pair_fill.sby adjacent
 
 # PAIR ROW PROTOCOL
 # The pipeline's pair_ready against the rules of the specification, proved by k-induction

@@ -544,6 +544,30 @@ module lu_walker_env;
   assign scale_stages = 3'(u_writeback.u_multiplier.s1_valid) + 3'(u_writeback.u_multiplier.s2_valid)
                         + 3'(u_writeback.u_multiplier.out_valid);
 
+  logic [3:0][7:0] job_row;
+  logic [7:0][7:0] job_entries;
+
+  for (genvar i = 0; i < 8; i++) begin : g_job_entries
+    assign job_entries[i] = u_walker.bodies[i].count;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_job_row
+    assign job_row[i] = u_walker.plans[i].row;
+  end
+
+  function automatic logic captures(input logic [2:0] kind);
+    return kind == OP_READ || kind == OP_UPDATE_READ;
+  endfunction
+
+  logic [3:0] capturing;
+  logic [3:0][7:0] capture_addr;
+
+  assign capturing = {walk_op_valid && captures(walk_op_kind),
+                      u_pipe.skid_valid && u_pipe.skid_flags.returns && u_pipe.skid_flags.uses_old,
+                      u_pipe.issue_valid && u_pipe.issue_flags.returns && u_pipe.issue_flags.uses_old,
+                      u_pipe.read_stage_valid && u_pipe.read_stage_flags.returns && u_pipe.read_stage_flags.uses_old};
+  assign capture_addr = {walk_op_addr, u_pipe.skid_addr, u_pipe.issue_addr, u_pipe.read_stage_addr};
+
   pair_fill_proof u_pair_fill_proof (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -590,7 +614,31 @@ module lu_walker_env;
     .stage_fill      (u_writeback.fill),
     .stage_issue     (u_writeback.issue_ptr),
     .stage_product   (u_writeback.product),
-    .stage_head      (u_writeback.head)
+    .stage_head      (u_writeback.head),
+    .pre_take        (u_walker.pre_take),
+    .stream_row      (u_walker.stream_job.row),
+    .job_row         (job_row),
+    .column          (u_walker.column),
+    .read_row        (u_walker.read_row),
+    .read_seen       (u_walker.read_seen),
+    .pair_seen       (u_walker.pair_seen),
+    .pipe_pair_row   (u_pipe.pair_row),
+    .capturing       (capturing),
+    .capture_addr    (capture_addr),
+    .entry_flags     (u_walker.entry_flags),
+    .stream_remaining (u_walker.stream_remaining),
+    .job_remaining   (u_walker.job_remaining),
+    .job_entries     (job_entries),
+    .entry_head      (u_walker.entry_head),
+    .entry_tail      (u_walker.entry_tail),
+    .entry_count     (u_walker.entry_count),
+    .entry_outstanding (u_walker.entry_outstanding),
+    .walk_count      (u_factor_store.walk_count),
+    .walk_read_ptr   (u_factor_store.walk_read_ptr),
+    .walk_write_ptr  (u_factor_store.walk_write_ptr),
+    .walk_queue_tag  (u_factor_store.walk_queue_tag),
+    .fac_data_valid  (fac_data_valid),
+    .fac_data_tag    (fac_data_tag)
   );
 `endif
 

@@ -45,7 +45,31 @@ module pair_fill_proof (
   input logic [3:0] stage_fill,
   input logic [3:0] stage_issue,
   input logic [3:0] stage_product,
-  input logic [3:0] stage_head
+  input logic [3:0] stage_head,
+  input logic       pre_take,
+  input logic [7:0] stream_row,
+  input logic [3:0][7:0] job_row,        // by plan slot
+  input logic [7:0] column,
+  input logic [7:0] read_row,
+  input logic       read_seen,
+  input logic       pair_seen,
+  input logic [7:0] pipe_pair_row,
+  input logic [3:0] capturing,           // op register, skid, issue, read
+  input logic [3:0][7:0] capture_addr,
+  input logic [15:0][4:0] entry_flags,
+  input logic [7:0] stream_remaining,
+  input logic [7:0] job_remaining,
+  input logic [7:0][7:0] job_entries,    // entry count of each job
+  input logic [3:0] entry_head,
+  input logic [3:0] entry_tail,
+  input logic [4:0] entry_count,
+  input logic [4:0] entry_outstanding,
+  input logic [1:0] walk_count,
+  input logic       walk_read_ptr,
+  input logic       walk_write_ptr,
+  input logic [1:0][6:0] walk_queue_tag,
+  input logic       fac_data_valid,
+  input logic [6:0] fac_data_tag
 );
 
   // PLANNER, STREAM READER AND JOB CODES
@@ -122,8 +146,9 @@ module pair_fill_proof (
   // head, and the tail is assumed to stay within eight entries of the fill pointer, so that
   // no slot is taken again before its result. The walker steps over one pair entry at a time,
   // so no two pair entries between the fill pointer and the tail may be next to each other.
-  // Rising column rows rule that out, but a proof needs the rows of the pre FIFO, the entry
-  // FIFO and the pipeline, which these invariants do not carry.
+  // Rising column rows rule that out. With ADJACENT this rule is asserted and the invariants
+  // on rows and entries below are added, and with ASSERT_RULES both rules are asserted for
+  // the reduced harness.
   logic [6:0] pairs_adjacent;
 
   always_comb begin
@@ -133,12 +158,23 @@ module pair_fill_proof (
     end
   end
 
+`ifdef ASSERT_RULES
+  always_comb begin
+    if (rst_n && !back && !refactor) begin
+      assert (unfilled <= 4'd8);
+      assert (pairs_adjacent == 7'd0);
+    end
+  end
+`else
   always_comb begin
     if (rst_n && !back && !refactor) begin
       assume (unfilled <= 4'd8);
+`ifndef ADJACENT
       assume (pairs_adjacent == 7'd0);
+`endif
     end
   end
+`endif
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -330,6 +366,164 @@ module pair_fill_proof (
                  && pre_pair[shadow_fill[2:0]]);
     end
   end
+`ifdef ADJACENT
+  always @(posedge clk) begin
+    if (rst_n && !back && !refactor) assert (pairs_adjacent == 7'd0);
+  end
+
+  // ROWS OF THE FORWARD SWEEP
+  // Jobs come in rising rows, and every read through the pipeline that can catch a pair row
+  // reads a row at or below the latest read entry. A pair entry needs the other row of the
+  // latest read, or the pipeline's pair row, so the entry after a pair entry never is one.
+  localparam logic [1:0] DEST_ENTRIES = 2'd1;
+
+  logic forward;
+  logic [7:0] last_row;                  // row of the latest pre entry of this sweep
+  logic last_valid;
+  logic last_pair;
+
+  assign forward = !back && !refactor;
+
+  always @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      last_valid <= 1'b0;
+    end else if (pre_take) begin
+      last_valid <= 1'b1;
+      last_row <= stream_row;
+      last_pair <= pair_take;
+    end
+  end
+
+  logic [3:0] rows_wrong;
+  logic [7:0] row_here;
+  logic [7:0] row_next;
+
+  always_comb begin
+    rows_wrong = 4'd0;
+    row_here = 8'd0;
+    row_next = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      row_here = job_row[2'(job_stream + 3'(i))];
+      row_next = 4'(i + 1) < stream_count ? job_row[2'(job_stream + 3'(i + 1))] : column;
+      if (4'(i) >= stale && 4'(i) < stream_count) begin
+        if (row_here[7] || row_here >= row_next) rows_wrong[i] = 1'b1;
+        if (i == 0 && stream_holds_entry) begin
+          if (!last_valid || row_here != last_row) rows_wrong[i] = 1'b1;
+        end else if (last_valid && row_here <= last_row) begin
+          rows_wrong[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [3:0] captures_wrong;
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture
+    assign captures_wrong[i] = capturing[i] && (!read_seen || capture_addr[i] > read_row);
+  end
+
+  logic [3:0] stream_other;
+  logic [3:0] stale_entries;
+
+  logic [7:0] remote_entries;
+
+  for (genvar i = 0; i < 8; i++) begin : g_remote_entries
+    assign remote_entries[i] = 4'(i) < window && job_kind[3'(window_start + 3'(i))] == JOB_REMOTE
+                               && job_entries[3'(window_start + 3'(i))] != 8'd0;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_stale_entries
+    assign stale_entries[i] = 4'(i) < stale && job_entries[3'(job_stream + 3'(i))] != 8'd0;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_stream_kind
+    assign stream_other[i] = 4'(i) >= stale && 4'(i) < stream_count && (job_kind[3'(job_stream + 3'(i))] == JOB_SOLVE) == refactor;
+  end
+
+  // Entries in the FIFO and on their way are those still due to the jobs that the stream
+  // reader has passed, and those of the stream job fetched so far.
+  logic [11:0] entries_due;
+
+  always_comb begin
+    entries_due = 12'd0;
+    if (!stream_popped) begin
+      for (int i = 0; i < 8; i++) begin
+        if (4'(i) < passed && job_kind[3'(job_head + 3'(i))] != JOB_REMOTE) begin
+          entries_due = entries_due + 12'(i == 0 ? job_remaining : job_entries[3'(job_head + 3'(i))]);
+        end
+      end
+      if (stream == ST_FETCH) begin
+        if (passed == 4'd0) begin
+          entries_due = entries_due + 12'(job_remaining) - 12'(stream_remaining);
+        end else begin
+          entries_due = entries_due + 12'(job_entries[job_stream]) - 12'(stream_remaining);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (stream_other == 4'd0 && stale_entries == 4'd0 && remote_entries == 8'd0);
+      assert (12'(entry_count) + 12'(entry_outstanding) == entries_due);
+      if (stream_popped && stream == ST_FETCH) assert (stream_remaining == 8'd0);
+      if (stream != ST_IDLE && stream != ST_FETCH) assert (stream_remaining == job_entries[job_stream]);
+      if (stream == ST_FETCH) assert (stream_remaining <= job_entries[job_stream]);
+      if (stream == ST_FETCH && !stream_popped && passed == 4'd0) assert (stream_remaining <= job_remaining);
+      if (job_count != 4'd0) assert (job_remaining <= job_entries[job_head]);
+      if (job_count != 4'd0 && (stream_popped || passed == 4'd0 && stream != ST_FETCH)) assert (job_remaining == job_entries[job_head]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && forward) begin
+      assert (rows_wrong == 4'd0);
+      assert (column <= 8'd128 && (!column[7] || planner == PL_IDLE || planner == PL_END));
+      assert (!last_valid || last_row < column);
+      assert (!last_valid || pre_pair[3'(pre_tail - 4'd1)] == last_pair);
+      assert (!read_seen || last_valid && read_row <= last_row && (!last_pair || read_row < last_row));
+      assert (!pair_seen || read_seen && 9'(pipe_pair_row) <= 9'(read_row) + 9'd1);
+      assert (captures_wrong == 4'd0);
+    end
+  end
+
+  // Entry reads of a solve carry the solve flag, which sets the row of a fused read.
+  logic [15:0] entry_unflagged;
+  logic [1:0] queue_unflagged;
+  logic [1:0] queue_entries;
+  logic [6:0] queue_tag;
+
+  always_comb begin
+    entry_unflagged = 16'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (5'(4'(4'(i) - entry_head)) < entry_count && !entry_flags[i][0]) entry_unflagged[i] = 1'b1;
+    end
+    queue_unflagged = 2'd0;
+    queue_entries = 2'd0;
+    queue_tag = 7'd0;
+    for (int i = 0; i < 2; i++) begin
+      queue_tag = walk_queue_tag[walk_read_ptr ^ 1'(i)];
+      if (2'(i) < walk_count && queue_tag[6:5] == DEST_ENTRIES) begin
+        queue_entries = queue_entries + 2'd1;
+        if (!queue_tag[0]) queue_unflagged[i] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (entry_tail == entry_head + entry_count[3:0]);
+      assert (walk_count <= 2'd2 && walk_write_ptr == (walk_read_ptr ^ walk_count[0]) && 6'(entry_count) + 6'(entry_outstanding) <= 6'd16);
+      assert (entry_outstanding == 5'(queue_entries) + 5'(fac_data_valid && fac_data_tag[6:5] == DEST_ENTRIES));
+      if (!sweep_running) assert (entry_count == 5'd0 && entry_outstanding == 5'd0);
+      if (!refactor) begin
+        assert (entry_unflagged == 16'd0 && queue_unflagged == 2'd0);
+        assert (!fac_data_valid || fac_data_tag[6:5] != DEST_ENTRIES || fac_data_tag[0]);
+      end
+    end
+  end
 `endif
+`endif
+
 
 endmodule
