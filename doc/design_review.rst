@@ -187,9 +187,9 @@ passes.
    * - V10
      - Some paths of the pair rows are reached only through the top's bench, or not at all. ``held_copy``, which takes a pair row that the pipeline caught before the walker asked for it, is reached by the top's runs ``crossbar``, ``one_server`` and ``worst_order``, and the guard that keeps a pair fill out of a cycle with a read result by six of its runs. No partition run reaches either, because the partition bench has no partial sums to hold the stream reader back. The term of ``fill_skip`` that steps the fill pointer over a pair entry taken when every read has returned is reached by no run: without it the next read result is written into the pair entry's slot and the column after it waits for its multiplier.
      - medium
-     - None in the RTL. A partition pattern with a column of more than 16 L entries, which holds the stream reader in its fetch until the read before has returned, did not give such a pair row either. Partition run ``late_pair`` now takes one such pair row in each forward sweep (a pattern with entries up to 12 rows from the diagonal and L entries in column 0), and also reaches ``held_copy`` and the guard of a pair fill in a cycle with a read result. Pattern 10 of ``pair_rows`` reaches ``held_copy`` too. These reaches were counted with a probe in a copy of the bench, since the bench itself does not look inside the partition. Without the term, ``late_pair`` and every other partition run give the same values and the same cycle counts. The formal harness in ``tests/formal/v10`` (``make check-v10``) joins the real walker, pipeline, factor store, column table, write-back and remote-read queue, with the stores' contents, the sequencer's modes and barriers, injection words, other units' reads and the crossbar left free. Its cover of the term is reached at step 27 (about 13 cycles after reset, about 4 minutes with yices), but on a column table that the host would never write (several columns start at entry 0), because the contents are not constrained. The redundancy check follows a second fill pointer that drops the term, and asserts that it equals the real one in every cycle that reads it (a read result, a returning operation in the pipeline, or a back sweep). If it holds, the walker without the term takes the same path. It holds for the first 46 steps (23 cycles) from reset in a bounded check of 30 minutes, and k-induction at depth 40 did not close within an hour (stopped at step 9). Made to drop both terms, the check fails at step 29, and the cover of a skip in a back sweep stays unreached (``make check-v10-fails``). The proof was taken up again in commit 21f46cd. The crossbar inputs of the harness now follow the interface description (Credits, Remote read response) and the specification (Remote reads): a credit only for a request the station holds, a response only with the tag of a request that was sent and not yet ended by ``last``, one response for a partial sum, at most eight for a factor request, nothing in reset. The invariants, each proved as an assertion, tie the reads that return a multiplier (op register and every pipeline stage) to the read entries between the fill pointer and the tail, the pre entries to the jobs that the stream reader has passed, the write-back's staging pointers and its scaling count to the operand register and the multiplier stages, and the credits of the remote-read queue, the station and the port to two. They had to allow a job that the op issuer pops before the stream reader has taken it: a forward column without L entries leaves the op issuer at once while the stream reader still applies its partial sums. The earlier invariant that no job is left in the stream reader between sweeps is false. Cover task ``early_done`` reaches a forward sweep that finishes (``seq_done``) with such a column not yet taken by the stream reader, after a partial sum of zero ends the column before it (step 27, 2 minutes with yices, real SRAM models). Its partial sums are then applied after ``seq_done``. This is outside V10 and is left to its own review. With these invariants ``make check-v10`` proves the property by k-induction at depth 12 (yices, 38 seconds, basecase and induction) after the cover (step 27, 3.5 minutes), under the two assumptions of the forward sweep, which are still not proved. Without the bound on the tail, induction fails on it at once. Without the adjacency rule, induction fails on a fill pointer that rests on a pair entry, whose slot then takes the next read result. A proof of the adjacency rule from the rising rows of the columns was tried and stopped, because a fused read takes its row from the entry FIFO's flags, which would need invariants on the entry FIFO and the factor store's reads in flight. A single cover run of two such pair entries next to each other, with the SRAM models and the crossbar rules, stayed unreached to step 40 and was stopped after about 30 minutes. The cover of task ``order`` for a tail more than eight entries ahead of the fill pointer, run alone with the crossbar rules, stayed unreached to step 53 and was stopped after about 85 minutes. A single run of ``abc pdr`` on the property without the invariants did not close in about 18 minutes and was stopped. ``check-v10-fails`` also drops the credit rule, which fails the credit count at step 5. On commit 21f46cd it passes in 3 minutes: the cover of a skip in a back sweep stays unreached to step 40, the walker without any skip fails the property at step 29, and the free credits fail at step 5.
-     - bench runs crossbar, one_server and worst_order (``pair_kept`` without its writes), and core_reset, crossbar, one_server, ring_reset, workload and worst_order (a pair fill in a cycle with a read result); partition run late_pair reaches the term; ``fill_skip`` without that term passes every partition run; ``make check-v10`` (reach and redundant) and ``make check-v10-fails``; ``make check-v10-fails`` (free_credit); task ``early_done``
-     - open: redundant by k-induction at depth 12 under two assumptions of the forward sweep that are not proved (the tail within eight entries of the fill pointer, no two pair entries next to each other between them), and no run fails without the term
+     - None in the RTL. A partition pattern with a column of more than 16 L entries, which holds the stream reader in its fetch until the read before has returned, did not give such a pair row either. Partition run ``late_pair`` now takes one such pair row in each forward sweep (a pattern with entries up to 12 rows from the diagonal and L entries in column 0), and also reaches ``held_copy`` and the guard of a pair fill in a cycle with a read result. Pattern 10 of ``pair_rows`` reaches ``held_copy`` too. These reaches were counted with a probe in a copy of the bench, since the bench itself does not look inside the partition. Without the term, ``late_pair`` and every other partition run give the same values and the same cycle counts. The formal harness in ``tests/formal/v10`` (``make check-v10``) joins the real walker, pipeline, factor store, column table, write-back and remote-read queue, with the stores' contents, the sequencer's modes and barriers, injection words, other units' reads and the crossbar left free. Its cover of the term is reached at step 27 (about 13 cycles after reset, about 4 minutes with yices), but on a column table that the host would never write (several columns start at entry 0), because the contents are not constrained. The redundancy check follows a second fill pointer that drops the term, and asserts that it equals the real one in every cycle that reads it (a read result, a returning operation in the pipeline, or a back sweep). If it holds, the walker without the term takes the same path. It holds for the first 46 steps (23 cycles) from reset in a bounded check of 30 minutes, and k-induction at depth 40 did not close within an hour (stopped at step 9). Made to drop both terms, the check fails at step 29, and the cover of a skip in a back sweep stays unreached (``make check-v10-fails``). The proof was taken up again in commit 21f46cd. The crossbar inputs of the harness now follow the interface description (Credits, Remote read response) and the specification (Remote reads): a credit only for a request the station holds, a response only with the tag of a request that was sent and not yet ended by ``last``, one response for a partial sum, at most eight for a factor request, nothing in reset. The invariants, each proved as an assertion, tie the reads that return a multiplier (op register and every pipeline stage) to the read entries between the fill pointer and the tail, the pre entries to the jobs that the stream reader has passed, the write-back's staging pointers and its scaling count to the operand register and the multiplier stages, and the credits of the remote-read queue, the station and the port to two. They had to allow a job that the op issuer pops before the stream reader has taken it: a forward column without L entries leaves the op issuer at once while the stream reader still applies its partial sums. The earlier invariant that no job is left in the stream reader between sweeps is false. Cover task ``early_done`` reaches a forward sweep that finishes (``seq_done``) with such a column not yet taken by the stream reader, after a partial sum of zero ends the column before it (step 27, 2 minutes with yices, real SRAM models). Its partial sums are then applied after ``seq_done``. This is outside V10 and is left to its own review. With these invariants ``make check-v10`` proves the property by k-induction at depth 12 (yices, 38 seconds, basecase and induction) after the cover (step 27, 3.5 minutes), under the two assumptions of the forward sweep, which are still not proved. Without the bound on the tail, induction fails on it at once. Without the adjacency rule, induction fails on a fill pointer that rests on a pair entry, whose slot then takes the next read result. A proof of the adjacency rule from the rising rows of the columns was tried and stopped, because a fused read takes its row from the entry FIFO's flags, which would need invariants on the entry FIFO and the factor store's reads in flight. A single cover run of two such pair entries next to each other, with the SRAM models and the crossbar rules, stayed unreached to step 40 and was stopped after about 30 minutes. The cover of task ``order`` for a tail more than eight entries ahead of the fill pointer, run alone with the crossbar rules, stayed unreached to step 53 and was stopped after about 85 minutes. A single run of ``abc pdr`` on the property without the invariants did not close in about 18 minutes and was stopped. ``check-v10-fails`` also drops the credit rule, which fails the credit count at step 5. On commit 21f46cd it passes in 3 minutes: the cover of a skip in a back sweep stays unreached to step 40, the walker without any skip fails the property at step 29, and the free credits fail at step 5. The two assumptions were taken up again in commit 8737d8b. Task ``adjacent`` (``make check-v10-adjacent``) asserts the adjacency rule and keeps only the bound on the tail as an assumption. It adds the invariants that the rule rests on: the jobs from the stream reader to the tail come in rising rows below the planner's column, the stream job's row lies above the row of the last pre entry taken unless the stream job holds that entry, the last entry is a pair entry exactly when the last take was a pair take, ``read_row`` is at or below the last row taken and below it after a pair take, every read from the op register to the read stage that can catch a pair row reads a row at or below ``read_row``, and the pipeline's pair row is at most ``read_row`` + 1. The entry after a pair entry then cannot be one, because its row lies at least two above ``read_row`` and above the pair row. A fused read takes its row from the entry's solve flag, so the task also asserts that every held entry, and every entry read in the factor store's queue or data stage, has that flag outside a refactorization, and that the entries held and in flight are exactly those still due to the jobs that the stream reader has passed plus those of the stream job fetched so far. Fourteen induction runs ended on a counterexample from an unreachable state, and each was removed by one more invariant (the factor store queue's pointers, the entry FIFO's tail, overflowing entry counts, a column past 127 in a column check, stale and remote jobs with entries). The basecase passes at depth 12 in under a minute. The induction step did not finish: with yices at depth 12 the solver stayed at step 7 of 12 for 40 minutes, so the task stops on its time-out and the target fails. The same task at depth 6 stayed at step 1 for 25 minutes and stopped on its time-out. An earlier run of the same invariants at depth 12 stayed at step 7 for 46 minutes and was stopped, and the run before it failed after 20 minutes on the head job's remaining count, which led to the last invariant. The bound on the tail was tried with ``abc pdr``. Task ``rules_pdr`` asserts both rules on a reduced harness in which every SRAM read returns any word and the multiplier and subtractor return any value behind their real valid stages. This only adds behaviour, because arithmetic results reach only data registers, the buffer, the factor store and the outputs, never a control decision, and the reduced harness's SRAM reads are free anyway. It ran for 75 minutes with the invariants of task ``redundant``, proved 10 of its properties (the log does not name which), reached frame 19 without a counterexample and was stopped. No inductive invariant for the bound was found. By hand, the op issuer can pop an entry whose read is in the align stage (a late operation), and up to three more entries can be taken before that read's result is written. The bound then rests on how fast the stream reader takes entries, because a take needs every entry read of the jobs before it to have landed. A count of one case gives exactly eight entries between the fill pointer and the tail in the cycle of the write, which is the limit. This count was not checked by a tool.
+     - bench runs crossbar, one_server and worst_order (``pair_kept`` without its writes), and core_reset, crossbar, one_server, ring_reset, workload and worst_order (a pair fill in a cycle with a read result); partition run late_pair reaches the term; ``fill_skip`` without that term passes every partition run; ``make check-v10`` (reach and redundant) and ``make check-v10-fails``; ``make check-v10-fails`` (free_credit); task ``early_done``; ``make check-v10-adjacent`` (fails, time-out); task ``rules_pdr`` (stopped)
+     - open: redundant by k-induction at depth 12 under two assumptions of the forward sweep that are not proved (the tail within eight entries of the fill pointer, no two pair entries next to each other between them), and no run fails without the term. The adjacency proof (commit 8737d8b) is undecided in induction, and ``abc pdr`` gave no result on either rule
    * - V11
      - A forward sweep can raise ``seq_done`` while the stream reader still holds a solve column without L entries. The op issuer pops such a column at once, and when the column before it ends on a partial sum of zero, the sweep counts as drained. The held column's partial sums are then applied after ``seq_done``. With two such columns that take partial sums in one unit (two roots of separate network islands, for example), late partial-sum requests could read slots that the back sweep reuses.
      - high

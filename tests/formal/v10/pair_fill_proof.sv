@@ -422,9 +422,9 @@ module pair_fill_proof (
     assign captures_wrong[i] = capturing[i] && (!read_seen || capture_addr[i] > read_row);
   end
 
+  // Kinds and entry counts of the jobs
   logic [3:0] stream_other;
   logic [3:0] stale_entries;
-
   logic [7:0] remote_entries;
 
   for (genvar i = 0; i < 8; i++) begin : g_remote_entries
