@@ -148,9 +148,9 @@ each miss of an own check under a key without a colon. The larger open work:
   asserts the adjacency rule with invariants on the rows of the jobs, the pipeline's reads and
   pair row, and the entry FIFO. Its basecase passes at depth 12, but its induction step did not
   finish in 40 minutes (yices, depth 12, and 25 minutes at depth 6), so the target fails on its
-  time-out. `abc pdr` on a reduced
-  harness (free SRAM words and arithmetic results) with both rules asserted gave no result in
-  75 minutes. Both assumptions stay open. The cover task `early_done` of the same harness shows a
+  time-out. `abc pdr` on a reduced harness (free SRAM words and arithmetic results) with both
+  rules asserted gave no result in 75 minutes. Both assumptions stay open. The cover task
+  `early_done` of the same harness shows a
   forward sweep that reports done while the stream reader still holds a column without L
   entries, whose partial sums then come after `seq_done` (review V11, open). It is not reviewed
   yet, and no bench run reaches it. The top's
