@@ -50,14 +50,15 @@ set ring [at_mean_arrival ring_clk]
 set outside [expr {0.55 * $period}]
 
 # The minimum delays hold the boundary against the clock skew and OCV budgeted
-# between a top register and a partition port register on the same column of
-# taps: 80 ps at SS, 75 ps at TT and 72 ps at FF. A flow session that loads
-# both corners takes the FF figure.
-set skew 80
+# between the top's station and the port register: 75 ps at SS, 40 ps at FF,
+# and at TT the SS figure scaled by the partition's insertion at TT against SS
+# (167 over 212 ps), which gives 60 ps. A flow session that loads both corners
+# takes the FF figure.
+set skew 75
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   switch -- $::env(SIGNOFF_ROLE) {
-    fast { set skew 72 }
-    typical { set skew 75 }
+    fast { set skew 40 }
+    typical { set skew 60 }
   }
 }
 

@@ -44,11 +44,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 set outside [expr {0.40 * $period}]
-set skew 80
+set skew 75
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   switch -- $::env(SIGNOFF_ROLE) {
-    fast { set skew 72 }
-    typical { set skew 75 }
+    fast { set skew 40 }
+    typical { set skew 60 }
   }
 }
 
