@@ -866,43 +866,46 @@ top window and the derate on the tree that the two ends do not share (below), 20
 49.7 ps at SS, which leaves 61.3 ps.
 
 Boundary hold. A hold path across a strip port runs between a partition port register and a
-top register hung on the same column of taps. Its budget of clock skew and OCV is the sum of:
+top register hung on the same column of taps. The partition's SDC gives its minimum input and
+output delays from the partition mean (the register that ``at_mean_arrival`` picks), and the
+partition's own run times the clock from its pin to the port register, with the derate. The
+budget of clock skew and OCV therefore holds only what that run cannot see:
 
 - the top window (20 ps), between the top register and its tap plus the partition mean;
-- the port register offset (30 ps), between the partition port register and the partition mean;
-- 5% of the tree that the two ends do not share. This is the partition's tree to its port
-  register (mean + 30 ps), the top's tree to its register (mean + 20 ps), and twice the H-tree
-  from the common node of the two clock paths to the taps (h).
+- 5% of the top's part of the two clock paths. This is the top's tree to its register (mean +
+  20 ps) and twice the H-tree from the common node of the two clock paths to the taps (h).
 
-The window and the offset keep their SS values at every corner, because the top's delay lines
-and the partition's tree do not scale alike (run 28's window was wider on the early side at FF
-than at SS). We budget h at 50 ps at SS, and scale it to the other corners as run 28's H-tree
-scales. Run 28's top trees join the H-tree at its root, up to 132.4 ps before the taps at SS,
-which would need 88 ps. The budget counts the port register offset and the partition's own part
-of the tree, although the partition's run also times them, so it errs on the safe side.
+The window keeps its SS value at every corner, because the top's delay lines and the
+partition's tree do not scale alike (run 28's window was wider on the early side at FF than at
+SS). We budget h at 50 ps at SS, and scale it to the other corners as run 28's H-tree scales.
+Run 28's top trees join the H-tree at its root, up to 132.4 ps before the taps at SS, which
+would need 88 ps.
 
-=======  ==============  =======  =====================================  =====================  ======  ========
-corner   partition mean  h        tree not shared                        window + offset + 5%   budget  SDC of
-         after the tap                                                                                  run 27
-=======  ==============  =======  =====================================  =====================  ======  ========
-SS       222.0 ps        50 ps    252.0 + 242.0 + 2 x 50 = 594.0 ps      20 + 30 + 29.7 = 79.7  80 ps   75 ps
-TT       173.2 ps        42.3 ps  203.2 + 193.2 + 2 x 42.3 = 481.0 ps    20 + 30 + 24.1 = 74.1  75 ps   60 ps
-FF       148.6 ps        38.3 ps  178.6 + 168.6 + 2 x 38.3 = 423.8 ps    20 + 30 + 21.2 = 71.2  72 ps   40 ps
-=======  ==============  =======  =====================================  =====================  ======  ========
+=======  ==============  =======  ===============================  ================  ======
+corner   partition mean  h        top's part                       window + 5%       SDC
+         after the tap
+=======  ==============  =======  ===============================  ================  ======
+SS       222.0 ps        50 ps    242.0 + 2 x 50 = 342.0 ps        20 + 17.1 = 37.1  75 ps
+TT       173.2 ps        42.3 ps  193.2 + 2 x 42.3 = 277.8 ps      20 + 13.9 = 33.9  60 ps
+FF       148.6 ps        38.3 ps  168.6 + 2 x 38.3 = 245.2 ps      20 + 12.3 = 32.3  40 ps
+=======  ==============  =======  ===============================  ================  ======
 
-The 10 ps hold uncertainty comes on top of every figure. The partition's SDCs of run 27 still
-carry 75, 60 and 40 ps, and their TT figure scales the SS one by 167 over 212 ps, an insertion
-of an older tree. Run 28 shows what the FF figure misses. Flat at FF, the path with the least
-hold slack into a partition (an ingress bus register into ``u_column1/upd_data[23]``) sees
-58.6 ps of skew and OCV after pessimism removal, and the one out of a partition
-(``u_column2``'s voltage register into ``u_egress/arrived_data[143]``) sees 48.1 ps. They still
-meet hold, by 71.0 ps behind the partition's hold buffers and by 2.1 ps.
+The 10 ps hold uncertainty comes on top of every figure. The SDC's figures hold the budget with
+38, 26 and 8 ps to spare. Their TT figure scales the SS one by 167 over 212 ps, an insertion of
+an older tree.
 
-The higher figures cost few hold buffers. Timed alone at FF with run 27's layout, 157 of the
-partition's 376 port endpoints have less hold slack than the 32 ps added, 783 ps short in all.
-That is about 58 BUFx2 of 13.5 ps each, 4.2 um2 a partition and 34 um2 for the eight, so the
-block's hold buffers would go from 5.30% to 5.34% of its cell area against the 10% limit. At SS
-and TT no port endpoint falls short (least slack 35.9 and 16.8 ps against 5 and 15 ps added).
+An earlier derivation (review R11) also counted the port register's offset from the mean (30 ps)
+and 5% of the partition's tree to it, which the partition's run already times, and gave 80, 75
+and 72 ps. Run 32 was built with them. Its hold repair at FF put eleven BUFx2 on
+``upd_in_data[61]``, whose port register is clocked 30 ps before the mean, and that input then
+missed setup at SS by 5.0 ps. The SDC keeps 75, 60 and 40 ps.
+
+Flat timing judges the boundary as a whole. In run 28 at FF, the path with the least hold slack
+into a partition (an ingress bus register into ``u_column1/upd_data[23]``) sees 58.6 ps of skew
+and OCV after pessimism removal, and the one out of a partition (``u_column2``'s voltage
+register into ``u_egress/arrived_data[143]``) sees 48.1 ps. Both figures include the port
+register's own offset. They meet hold, by 71.0 ps behind the partition's hold buffers and by
+2.1 ps.
 
 Other boundary paths:
 

@@ -10,10 +10,19 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: SIGNOFF PASS at both levels; one item of our own clock plan and one proof stay
-open.** Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top
-of run 31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`).
-`make signoff` on a clean clone of commit d2d2af1 gave:
+**Status: release 1.0.1 (RTL 3741184) is signed off at both levels. This branch carries RTL
+2735c9b, which fixes review finding V11, and its layouts are not built yet: `make signoff` here
+builds both levels from that RTL and has not been run.** The walker now raises `seq_done` only
+once its stream reader has passed every job. RTL 3741184 could raise it while a column with
+partial sums was still held, which the model's cases `two_islands` and `held_sums` reach at both
+levels, with every output value still right (`make check-walker-done-v11`). The first build of
+the new RTL (run 32, `runs/twelfth_pass.rst`) also carried larger boundary hold budgets, missed
+setup and hold at strip inputs because of them, and was not signed off. The budgets are back
+at run 27's figures, and the partition is being built again.
+
+Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top of run
+31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`). `make
+signoff` on a clean clone of commit d2d2af1 gave:
 
 - `lu_column`: **SIGNOFF PASS**, 28 checks passed, among them lock, drc, lvs, routing, equiv,
   rtl, gatesim, mutants, coverage, slack, clocks, ir and the outline goal.
@@ -29,7 +38,8 @@ of run 31, which is run 30 with a clock ECO on the routed database (`runs/eleven
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
 levels, and the solve meets its cycle target in the bench (1,797 against 1,800 cycles, run B7).
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
-review finding or failing test that calls for it.
+review finding or failing test that calls for it. Commit 2735c9b is the one change since, for
+review finding V11.
 
 ## Release 1.0.1
 
@@ -96,17 +106,18 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
+| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the walker's done checker, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
-| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps and hold buffers on extracted parasitics, with a route of the new buffers' nets and further hold rounds on the routed extraction (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps, then sizing and buffering of what setup they leave and hold buffers on extracted parasitics, with a route of the new and resized cells' nets and further hold rounds on the routed extraction (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement, `8_grt` for trials with the partition's tree) |
 | `make handoff` (also `make`), `HANDOFF_RUN=label` | GDS with the SRAM abstracts, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs of both levels, the flat netlist and `MANIFEST.csv`, in `build/handoff`; `HANDOFF_RUN` names the run that built the layouts, and without it the manifest says that they come from this checkout's flow (`doc/integration.rst`, Views) |
 | `make check-views` | the hand-off's abstracts against their GDS and DEF, its Liberty views against the routed netlist and SPEF of each corner, and its flat netlist against the flat timing of the two netlists; `check-views-fails` and `handoff-fails` show the checks and the hand-off failing on broken inputs |
 | `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks, `check-views` among them |
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
+| `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
 | `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-ahead-col`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
@@ -196,6 +207,13 @@ each miss of an own check under a key without a colon. The larger open work:
   on paths that leave a partition they differ from the flat design (`runs/handoff_views.rst`). The TT views
   are written but not compared with the timer, the hand-off GDS has had no DRC or LVS run of its
   own, and the SRAM cells in it hold their LEF pins and outline only.
-- The partition's boundary hold budgets. Its SDCs carry 75, 60 and 40 ps at SS, TT and FF
-  against the specification's 80, 75 and 72 ps (review R11). Flat hold across the boundary
-  passes (+8.2 ps at FF, run 31), but raising them means building the partition again.
+- The partition's boundary hold budgets. Its SDCs carry 75, 60 and 40 ps at SS, TT and FF.
+  The specification had raised them to 80, 75 and 72 ps (review R11), and run 32, built with
+  those, missed setup at `upd_in_data[61]` (-5.0 ps behind eleven hold buffers) and hold at a
+  ring input (-2.2 ps at FF). The specification now derives 37.1, 33.9 and 32.3 ps from what
+  the partition's own run cannot see. Flat hold across the boundary passes (+8.2 ps at FF, run
+  31).
+- The layouts of RTL 2735c9b. Run 32's partition was not signed off (`runs/twelfth_pass.rst`).
+  The top's clock ECO stage aims at the partition mean of run 27 (222.2 and 84.4 ps after the
+  taps), which a new partition tree moves, so the figures must be measured again on the first
+  routed top of the new partition.
