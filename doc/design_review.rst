@@ -8,7 +8,9 @@ back-sweep step (run B6), V7 from the review of the egress's own reset register 
 output skid register, and V8 to V10 from the review of the late multipliers, pair rows and
 voltage words taken from the scaling (run B7). C1 to C14 came from an independent review of the
 clock budget split (partition tree 255 ps, taps 290 ps), given only the requirements and the
-specification. Each row gives the failing case, its severity, the fix or the reason for none,
+specification. V11 came from a cover of the V10 harness, and B1 to B6 from an independent
+review of the boundary hold budget, given the specification, the partition's SDC and run 32's
+reports. Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. A finding stays open until its test or run exists and
 passes.
 
@@ -85,9 +87,9 @@ passes.
    * - R11
      - The boundary hold budget of 30 ps lies below the 72 ps of skew and OCV that the plan allows.
      - medium
-     - 80 ps at SS, 75 ps at TT and 72 ps at FF, derived from the frozen partition at each corner, with port registers, SRAM clock pins included, within 30 ps of the partition mean (specification, Port budgets).
+     - The budget is derived again from what the partition's own run cannot see (specification, Port budgets; rows B1 to B6): 26.0, 25.2 and 24.8 ps at SS, TT and FF with the window at 20 ps. The 80, 75 and 72 ps counted the port register's offset and the derate on the partition's tree and mean a second time, and run 32, built with them, missed setup at two strip inputs behind the hold buffers they called for and hold at a ring input. The SDCs keep 75, 60 and 40 ps.
      - flat timing at SS and FF; signoff clocks
-     - fixed in the partition's SDCs (commit 9efd357: 80, 75 and 72 ps). Release 1.0.1's partition (run 27) was built and signed off with 75, 60 and 40 ps, and flat hold passes on it (run 31: +20.6 ps at SS, +8.2 ps at FF)
+     - open: the SDCs cover the derived figures, but at FF the window of run 31 (24.1 ps clk, 53.6 ps ring_clk) and the tap term are not judged (B1, B3), so flat timing judges the boundary at FF. Flat hold passes on run 31 (+20.6 ps at SS, +8.2 ps at FF)
    * - R12
      - The M6 strap drop under the SRAM band (about 0.9%) is not seen by a partition run fed over whole pins.
      - medium
@@ -235,13 +237,13 @@ passes.
    * - C7
      - The boundary hold budget rests on a partition insertion of 212 ps, which is stale, and its TT figure (75 x 167/212) with it. The FF figure of 40 ps has no derivation. Flat at FF on run 28, a path into a partition sees 58.6 ps of skew and OCV.
      - high
-     - The budget is derived term by term at each corner from the frozen partition, 80 ps at SS, 75 ps at TT and 72 ps at FF.
+     - The budget is derived term by term at each corner. The figures first given, 80, 75 and 72 ps, counted terms twice (R11, B2); the present derivation gives 26.0, 25.2 and 24.8 ps with the window at 20 ps, and the SDCs' 75, 60 and 40 ps stay.
      - flat timing at SS and FF; partition sign-off with its SDCs
-     - fixed in the specification (Port budgets); open: the partition's SDCs still carry 75, 60 and 40 ps
+     - open with R11: the window at FF is not judged
    * - C8
      - The unshared tree of about 440 ps cannot be derived. With the new split it is at least 494 ps, which puts the SS sum at 74.7 ps against 75 ps before the H-tree below the common node is counted. The 20 ps term had two names.
      - medium
-     - The unshared tree is written out, with a budget of 50 ps at SS for the H-tree from the common node to the taps (run 28: up to 132.4 ps, which would need 88 ps). The 20 ps term is the top window throughout. The higher figures cost about 58 hold buffers a partition (0.05% of the block's cell area).
+     - The unshared tree is written out, with a budget of 50 ps at SS for the H-tree from the common node to the taps (run 28: up to 132.4 ps, which would need 88 ps). The 20 ps term is the top window throughout. The hold buffer cost given for 80, 75 and 72 ps no longer applies, since those figures were withdrawn (R11).
      - flat timing; ``make check-physical-shares``
      - fixed in the specification (Port budgets); open: the common node of the tree of run 29 or run 30 was not measured
    * - C9
@@ -280,3 +282,39 @@ passes.
      - The misses are marked, the ring_clk figures of run 28 are given (taps up to 363.9 ps, spread 24.0 ps, window met, insertion 450.9 ps, skew 30.4 ps across levels), and the 80 ps is stated as our choice.
      - ``make check-clock-budget``
      - fixed in the specification (Clock budget); the ring_clk taps of runs 30 and 31 are 298.9 to 308.7 ps (spread 9.8 ps; run 29: 308.1 to 315.5 ps), over the 290 ps tap budget
+   * - B1
+     - The boundary hold budget takes the top window at its SS limit of 20 ps at every corner, yet nothing judges the window at FF. In run 31 it is 24.1 ps for clk (142 top registers outside) and 53.6 ps for ring_clk (all 61), whose earliest register drives u_column0's ring inputs.
+     - high
+     - None yet. The specification states that the SDC's 40 ps does not hold ring_clk at FF by the budget (at least 54 ps) and that flat timing judges the boundary at FF.
+     - flat timing at FF (run 31: least hold slack +8.2 ps); ``make check-clock-budget`` reports the FF window without judging it
+     - open
+   * - B2
+     - The derivation of 37.1, 33.9 and 32.3 ps counted 5% of the top's tree to the mean, which the partition's run already charges at the reference register's early arrival.
+     - medium
+     - Only 5% of the window and of twice the H-tree below the common node stay: 26.0, 25.2 and 24.8 ps (specification, Port budgets).
+     - run 32's final hold paths (the reference register at its early arrival, 51.8 ps at FF)
+     - fixed in the specification
+   * - B3
+     - The window is judged against the mean of all eight partitions, but the budget needs it against the column's own taps. u_column2's flop mean lies 5.9 ps (SS) and 5.3 ps (FF) above that mean in run 31, and up to about 17.5 ps with the tap spread budget alone.
+     - medium
+     - The tap term T is named in the budget. Neither the check nor the SDC carries it.
+     - ``make check-clock-budget`` (report only)
+     - open
+   * - B4
+     - The record of run 32 gave its setup miss at upd_in_data[61] to a port register clocked 30 ps before the mean. The register lies 5.3 ps after the midway mean; the 30 ps is derate between the reference register's late arrival and the capture register's early one, without pessimism removal. The miss comes from 32 ps more minimum delay on every strip input, and the eleven buffers left +58.3 ps of hold at FF against 72 ps.
+     - medium
+     - The specification and the run record give the cause as measured.
+     - OpenSTA at SS and FF on run 32's final netlist and parasitics
+     - fixed in the documents
+   * - B5
+     - The H-tree term h (50 ps at SS) has never been measured, and the tool's early and late clock arrivals differ by about 7 to 7.5% a side, not 5%. With run 28's 132.4 ps the FF term would be 6.3 ps larger. The reference offset r (0 to 0.5 ps in run 32) is in no budget or check.
+     - low
+     - r is named in the budget. h stays a budget (C8).
+     - none
+     - open
+   * - B6
+     - The minimum output delay holds no hold time of the top's capture register (5.6 to 6.4 ps at FF for SDFHx1), and the setup paragraph does not say that the partition's 500 ps also holds the derate between the reference and the capture register (about 30 ps at SS).
+     - low
+     - None yet. The top's wire covers the hold time in practice.
+     - flat timing at FF
+     - open

@@ -867,45 +867,56 @@ top window and the derate on the tree that the two ends do not share (below), 20
 
 Boundary hold. A hold path across a strip port runs between a partition port register and a
 top register hung on the same column of taps. The partition's SDC gives its minimum input and
-output delays from the partition mean (the register that ``at_mean_arrival`` picks), and the
-partition's own run times the clock from its pin to the port register, with the derate. The
-budget of clock skew and OCV therefore holds only what that run cannot see:
+output delays from the register that ``at_mean_arrival`` picks near the partition mean, and the
+partition's own run times both that register (at its early arrival for inputs, its late one for
+outputs) and the port register, with the derate. The port register's offset from the mean and
+the derate on the partition's tree and on the mean are therefore in that run already. The
+budget holds what the run cannot see:
 
-- the top window (20 ps), between the top register and its tap plus the partition mean;
-- 5% of the top's part of the two clock paths. This is the top's tree to its register (mean +
-  20 ps) and twice the H-tree from the common node of the two clock paths to the taps (h).
+- the top window w, between the top register and its tap plus the partition mean;
+- the tap term T, the distance from the column's taps to the taps' mean, since the window is
+  judged against the mean of all eight partitions;
+- 5% of twice the H-tree from the common node of the two clock paths to the taps (h), and 5%
+  of the window;
+- the reference offset r, between the register that ``at_mean_arrival`` picks and the mean
+  (0 to 0.5 ps in run 32).
 
-The window keeps its SS value at every corner, because the top's delay lines and the
-partition's tree do not scale alike (run 28's window was wider on the early side at FF than at
-SS). We budget h at 50 ps at SS, and scale it to the other corners as run 28's H-tree scales.
-Run 28's top trees join the H-tree at its root, up to 132.4 ps before the taps at SS, which
-would need 88 ps.
+We budget h at 50 ps at SS and scale it to the other corners as run 28's H-tree scales. It has
+not been measured (review C8). With the window at its SS limit of 20 ps, T and r left out:
 
-=======  ==============  =======  ===============================  ================  ======
-corner   partition mean  h        top's part                       window + 5%       SDC
-         after the tap
-=======  ==============  =======  ===============================  ================  ======
-SS       222.0 ps        50 ps    242.0 + 2 x 50 = 342.0 ps        20 + 17.1 = 37.1  75 ps
-TT       173.2 ps        42.3 ps  193.2 + 2 x 42.3 = 277.8 ps      20 + 13.9 = 33.9  60 ps
-FF       148.6 ps        38.3 ps  168.6 + 2 x 38.3 = 245.2 ps      20 + 12.3 = 32.3  40 ps
-=======  ==============  =======  ===============================  ================  ======
+=======  =======  =======================  ======
+corner   h        w + 5% x (w + 2h)        SDC
+=======  =======  =======================  ======
+SS       50 ps    20 + 6.0 = 26.0 ps       75 ps
+TT       42.3 ps  20 + 5.2 = 25.2 ps       60 ps
+FF       38.3 ps  20 + 4.8 = 24.8 ps       40 ps
+=======  =======  =======================  ======
 
-The 10 ps hold uncertainty comes on top of every figure. The SDC's figures hold the budget with
-38, 26 and 8 ps to spare. Their TT figure scales the SS one by 167 over 212 ps, an insertion of
-an older tree.
+The 10 ps hold uncertainty comes on top of every figure, in the partition's run and in flat
+timing alike. The window holds 20 ps only at SS. In run 31 it is 24.1 ps for ``clk`` at FF and
+53.6 ps for ``ring_clk`` at FF, where the top's ring registers run early, and T is 5.9 ps at SS
+and 5.3 ps at FF (``u_column2``). With those figures ``clk`` needs about 33 ps at FF and
+``ring_clk`` at least 54 ps, which the SDC's 40 ps does not hold. The window at FF and T are
+reported by ``make check-clock-budget`` but not judged, so flat timing is what judges the
+boundary at FF (run 31: every boundary path holds, the least slack +8.2 ps at FF). The SDC
+keeps 75, 60 and 40 ps, whose TT figure scales the SS one by 167 over 212 ps, an insertion of an
+older tree.
 
 An earlier derivation (review R11) also counted the port register's offset from the mean (30 ps)
-and 5% of the partition's tree to it, which the partition's run already times, and gave 80, 75
-and 72 ps. Run 32 was built with them. Its hold repair at FF put eleven BUFx2 on
-``upd_in_data[61]``, whose port register is clocked 30 ps before the mean, and that input then
-missed setup at SS by 5.0 ps. The SDC keeps 75, 60 and 40 ps.
+and 5% of the partition's tree and of the mean, which the partition's run already times, and
+gave 80, 75 and 72 ps. Run 32 was built with them. The 32 ps more of minimum delay at FF on every
+strip input made hold repair put eleven BUFx2 on ``upd_in_data[61]``, which then missed setup
+at SS by 5.0 ps (``upd_in_data[52]`` by 2.9 ps). The path's capture register is clocked 5.3 ps
+after the midway mean. Between the reference register's late arrival and the capture register's
+early one lie 30 ps, all of it derate, since the two clock paths get no pessimism removal. At
+FF the eleven buffers left +58.3 ps of hold against 72 ps, so the repair overshot once the
+design was routed.
 
-Flat timing judges the boundary as a whole. In run 28 at FF, the path with the least hold slack
-into a partition (an ingress bus register into ``u_column1/upd_data[23]``) sees 58.6 ps of skew
-and OCV after pessimism removal, and the one out of a partition (``u_column2``'s voltage
-register into ``u_egress/arrived_data[143]``) sees 48.1 ps. Both figures include the port
-register's own offset. They meet hold, by 71.0 ps behind the partition's hold buffers and by
-2.1 ps.
+Flat timing of run 28 at FF gives the path with the least hold slack into a partition (an ingress
+bus register into ``u_column1/upd_data[23]``) 58.6 ps of skew and OCV after pessimism removal,
+and the one out of a partition (``u_column2``'s voltage register into
+``u_egress/arrived_data[143]``) 48.1 ps. Both figures include the port register's own offset.
+They meet hold, by 71.0 ps behind the partition's hold buffers and by 2.1 ps.
 
 Other boundary paths:
 

@@ -1,5 +1,5 @@
 Twelfth pass: the walker's drain fix and the partition's boundary budgets (run 32)
-================================================================================
+==================================================================================
 
 Run 32 is the partition built again from synthesis on eight threads, from RTL 2735c9b and with
 the partition SDCs of commit 9efd357. Two changes against run 27 went into it:
@@ -68,16 +68,24 @@ Boundary budgets
 The final stage times the SDC's own FF figures, and both misses sit at strip inputs:
 
 - ``upd_in_data[61]`` to ``upd_data[61]`` misses setup at SS by 5.0 ps behind eleven BUFx2
-  that hold repair put on it at FF. Its port register is clocked 30 ps before the partition
-  mean, which the partition's own timing holds, and the 72 ps budget counted that offset again.
+  that hold repair put on it at FF (``upd_in_data[52]`` by 2.9 ps). Every strip input got 32 ps
+  more minimum delay at FF. The port register lies 5.3 ps after the midway mean. The 30 ps
+  between the reference register's late arrival and its early one is derate, which gets no
+  pessimism removal between the two clock paths. At FF the eleven buffers left +58.3 ps of
+  hold against 72 ps, so the repair overshot once the design was routed.
 - ``ring_in_data[3]`` to ``u_ring_node/ring_out_data[3]`` misses hold at FF by 2.2 ps. The flow
   repairs the ring inputs to the TT figure (``flow/constraints.tcl``), which was 60 ps and
   became 75 ps in the SDC, while the flow's own override stayed at 60 ps.
 
-The specification's section on port budgets now derives the budget from what the partition's
-run cannot see, the top window and 5% of the top's part of the two clock paths: 37.1, 33.9 and
-32.3 ps at SS, TT and FF, which the SDC's 75, 60 and 40 ps hold. Flat timing of run 31 meets
-hold across every boundary (+8.2 ps at FF).
+The 80, 75 and 72 ps had counted the port register's offset from the mean and the derate on the
+partition's tree and on the mean, which the partition's run already times. The specification's
+section on port budgets now derives the budget from what that run cannot see, the top window,
+the tap term and 5% of the window and of twice the H-tree below the common node: 26.0, 25.2
+and 24.8 ps at SS, TT and FF with the window at 20 ps, which the SDC's 75, 60 and 40 ps hold.
+An independent review of that derivation (review rows B1 to B6) found that the window is judged
+only at SS, while run 31's is 24.1 ps (clk) and 53.6 ps (ring_clk) at FF, so that the budget
+does not hold ring_clk at FF. Flat timing judges the boundary there, and in run 31 it meets
+hold on every boundary path (+8.2 ps at FF).
 
 Not done
 --------

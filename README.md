@@ -210,9 +210,10 @@ each miss of an own check under a key without a colon. The larger open work:
 - The partition's boundary hold budgets. Its SDCs carry 75, 60 and 40 ps at SS, TT and FF.
   The specification had raised them to 80, 75 and 72 ps (review R11), and run 32, built with
   those, missed setup at `upd_in_data[61]` (-5.0 ps behind eleven hold buffers) and hold at a
-  ring input (-2.2 ps at FF). The specification now derives 37.1, 33.9 and 32.3 ps from what
-  the partition's own run cannot see. Flat hold across the boundary passes (+8.2 ps at FF, run
-  31).
+  ring input (-2.2 ps at FF). The specification now derives 26.0, 25.2 and 24.8 ps from what
+  the partition's own run cannot see, with the top window at 20 ps. The window is judged only
+  at SS, and at FF run 31's ring_clk window (53.6 ps) puts that clock's need over the SDC's
+  40 ps (review B1), so flat timing judges the boundary at FF: it passes (+8.2 ps, run 31).
 - The layouts of RTL 2735c9b. Run 32's partition was not signed off (`runs/twelfth_pass.rst`).
   The top's clock ECO stage aims at the partition mean of run 27 (222.2 and 84.4 ps after the
   taps), which a new partition tree moves, so the figures must be measured again on the first
