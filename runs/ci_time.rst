@@ -155,6 +155,13 @@ timed inside CI.
 CI's own run of commit 0eb5074 (tag ``v1.0``), with ``make check-top-checks`` in the random-start
 job, passed in 697 s (11 min 37 s) by CI's record. CI keeps the output of failed runs only, so
 the time of that target inside the run is not known; the whole run stayed within the aim.
+CI's own run of commit aa368a6 passed in 1,076 s (17 min 56 s) by CI's record.
+
+From commit bf01624 the random-start job also runs the walker's done checker on both benches
+(``make check-walker-done``, ``check-walker-done-v11`` and ``check-walker-done-fails``). Alone,
+beside a layout run, they took about 6.5 minutes (the top bench's Verilator build 340 s, the
+partition's 43 s, and 26 runs in about 30 s) and 40 s for the failing case. The job's other
+steps take about 5 minutes, so it should stay shorter than the top's mutants.
 
 Not measured
 ------------
