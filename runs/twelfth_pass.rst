@@ -31,8 +31,8 @@ refactorization cycles (workload)  6,753     6,753
 On RTL 2735c9b, ``signoff run --only lock,design,bench,mutants`` passes at the top (mutants,
 1,461 s at ``-j 4``) and with coverage at the partition (mutants, 1,185 s at ``-j 2``; lines
 99.2%, branches 97.8%), with the same survivors as before. ``make check-top-survivors`` and
-``make check-v10`` give the same results as on RTL 3741184. ``make check-ahead-col``, whose
-miter holds the walker, was not run again.
+``make check-v10`` give the same results as on RTL 3741184, and ``make check-ahead-col``, whose
+miter holds the walker, passes again (22 min).
 
 Run 32 stage by stage
 ---------------------
@@ -87,11 +87,31 @@ only at SS, while run 31's is 24.1 ps (clk) and 53.6 ps (ring_clk) at FF, so tha
 does not hold ring_clk at FF. Flat timing judges the boundary there, and in run 31 it meets
 hold on every boundary path (+8.2 ps at FF).
 
+Sign-off's own timing
+---------------------
+
+``signoff run signoff/lu_column.toml --only slack,clocks`` on run 32's final layout fails only
+setup at SS, and only at the two strip inputs:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 194 s
+           fail setup/func/SS: -0.002773 ns (at least 0), upd_in_data[61] to upd_data[61]$_DFF_P_/D; 2 of 17412 endpoints miss, by 0.003489 ns in all
+   PASS  clocks       16 of 16 items passed, 364 s
+   figures: period_ns=1.111 setup_slack_ns=-0.002773 hold_slack_ns=0.010883
+
+The factor SRAM reads to ``xbar_rsp_out_data`` that the flow reads as misses pass there, and so
+does the ring input's hold. The flow and sign-off take the partition mean at different
+registers (review B5), so the flow's figure on an output budget can lie several ps under
+sign-off's.
+
 Not done
 --------
 
 - Run 32 was not signed off, and its top was not built.
 - The partition is being built again from synthesis with the walker fix and the SDC of run 27
-  (run 33). Its layout and its top against it were not finished when this record was written.
+  (run 33). At global route it reads -11.6 ps on the same SRAM reads to ``xbar_rsp_out_data``
+  in the flow's figures. Its layout and its top against it were not finished when this record
+  was written.
 - The clock ECO stage of the top still aims at the partition mean of run 27 (222.2 and 84.4 ps
   after the taps). A new partition tree needs those figures measured again.
