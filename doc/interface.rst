@@ -15,7 +15,8 @@ Conventions
 - All core ports are timed against ``clk`` and all ring ports against ``ring_clk``.
 - Both resets are active low and synchronous. ``rst_n`` resets the core domain and
   ``ring_rst_n`` the ring domain. ``in_ready`` is low from the first rising edge of ``clk`` at
-  which ``rst_n`` is low, and ``out_valid`` from the second, until the reset has passed.
+  which ``rst_n`` is low, and ``out_valid`` from the second. ``in_ready`` is high again from the
+  second rising edge at which ``rst_n`` is high, and ``out_valid`` stays low until the next frame.
 
 Top ports (``dabola_lu``)
 -------------------------
@@ -62,7 +63,8 @@ bits     field
 42:40    unit (kinds 1, 2 and 3)
 39:30    start address: factor entry address (kinds 1 and 3) or column table address (kind 2)
 29:16    0
-15:0     count: data words (kinds 1 and 2), values (kind 3), 0 (kind 4), 512 (kind 5)
+15:0     count: data words (kinds 1 and 2), values (kind 3), 0 (kind 4), 512 (kind 5). A count
+         of 0 (kinds 1 to 3) is an empty frame, which still clears the factors-valid flag
 =======  =====================================================================================
 
 Data words by kind:
@@ -78,9 +80,12 @@ Data words by kind:
   ``2 (w mod 64)`` (bits 31:0) and ``2 (w mod 64) + 1`` (bits 63:32). A unit with fewer than
   128 columns receives padding values that it stores and never uses.
 
-A header of another kind, with a count other than 512 for kind 5, or with a nonzero reserved
-field is dropped as a bad word. A word that arrives where a header is expected and is not one
-is dropped as well. Every dropped word adds one to ``DROPPED_WORDS``.
+Entry addresses wrap modulo 1,024 and column table addresses modulo 128.
+
+A header of another kind, with a count other than 0 for kind 4 or 512 for kind 5, or with a
+nonzero reserved field is dropped as a bad word. Kinds 4 and 5 ignore the unit and start fields.
+A word that arrives where a header is expected and is not one is dropped as well. Every dropped
+word adds one to ``DROPPED_WORDS``.
 
 Output header:
 
@@ -152,11 +157,13 @@ bits     field     meaning
 49:42    diag      offset of the diagonal entry
 53:50    pf        number of forward-sweep partial-sum sources, at offsets fend to fend+pf-1
 57:54    pb        number of back-sweep partial-sum sources, after the forward ones
-63:58    barrier   number of barriers that precede this column in forward order
+63:58    barrier   number of barriers that precede this column in forward order (0 to 63)
 =======  ========  =================================================================================
 
-A column holds at most 255 entries, sources included. The entries of section s of column c
-are those at offsets ``sec[s]`` to ``sec[s+1]-1``, with ``sec[0] = 0`` and ``sec[4] = fend``.
+A column holds at most 255 entries, sources included. A column's entries, its partial-sum
+sources included, end at or before entry 1,023 (start + fend + pf + pb <= 1,024). The entries of
+section s of column c are those at offsets ``sec[s]`` to ``sec[s+1]-1``, with ``sec[0] = 0`` and
+``sec[4] = fend``.
 
 Partition ports (``lu_column``)
 -------------------------------
@@ -333,18 +340,19 @@ The addressed node replaces byte 3:
   is still in the core domain, either reset of the node is asserted, or the two domains have not
   yet seen the end of the last reset. A write of any other register is not accepted. A rejected
   access has no effect.
-- read result: the data of the last completed read request, never ``8'h5A``. A read completes
-  within 16 ``ring_clk`` cycles of its request frame. A ring reset clears the result to 0 and a
-  core reset keeps it.
+- read result: the data of the last completed read request, even when that is ``8'h5A`` (a read
+  result is never refused). A read result frame whose byte 0 enters at the west pin 16 or more
+  ``ring_clk`` cycles after the read request's byte 0 carries that read's data. A ring reset
+  clears the result to 0 and a core reset keeps it.
 - reserved operation: ``8'h5A`` and no effect.
 
 An accepted access crosses into the core domain through a synchronized request and acknowledge,
 so it is performed a few cycles later. A core reset that starts before the core performs it
 drops it, which can happen to an access accepted up to about three ring cycles after ``rst_n``
 falls. The host confirms a write by reading it back. An access in progress at a ring reset is
-performed at most once. Accesses are accepted again about eight ring cycles after a ring reset
-ends and about four after a core reset ends, and a second access to one node is accepted about
-eight ring cycles after the first.
+performed at most once. Accesses are accepted again at the latest 24 ring cycles after a ring
+reset ends and 30 after a core reset ends, and a second access to one node at the latest 16 ring
+cycles after the first. Each bound is counted to the ring cycle in which the node replaces byte 3.
 
 Top registers (node 8):
 
@@ -370,11 +378,17 @@ addr     name            type  content
 =======  ==============  ====  =================================================================
 0x00     UNIT_ID         RO    ``unit_id``
 0x01     STATUS          RO    bit 0 a sweep is running, bit 1 a pivot of this unit was zero
-0x02     REQUESTS        RO    remote read requests issued in the last sweep (saturates at 0xFF)
+0x02     REQUESTS        RO    remote read requests issued in the last sweep, cleared at each
+                               sweep start (saturates at 0xFF). In a refactorization one for
+                               each remote U entry j of a column k and each section from j's on
+                               that holds entries of k, even when it brings no entry, plus one
+                               after each group of eight. After a solve, the back sweep's
+                               partial-sum requests
 0x03     SCRATCH         RW    scratch byte, for testing the ring
 =======  ==============  ====  =================================================================
 
-Reads of an address that is not listed return 0 and are accepted.
+Reads of an address that is not listed return 0 and are accepted. Every register except
+UNIT_ID reads 0 after a core reset, and a ring reset changes none.
 
 Counters:
 

@@ -26,7 +26,8 @@ Ownership
   columns with lower numbers. Inside a barrier segment the host numbers leaves ahead of their
   parents within windows of 256 columns, and puts the tops of the subtrees (the columns whose
   structure reaches another unit or a later segment) last. The tops then share a section with
-  the separator columns whose U part they make up.
+  the separator columns whose U part they make up. A network of fewer than 1,024 nodes may
+  leave global numbers unused.
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.
@@ -76,7 +77,7 @@ Arithmetic
   store is taken as zero only when it is used as an operand.
 - Multiply-subtract gives ``round(a - round(b c))``. The product is rounded before the
   subtraction, so the result does not depend on whether the adder fuses. An exact zero
-  difference is +0.
+  result is +0, except that (-0) - (+0) is -0, as IEEE-754 gives.
 - The reciprocal gives ``round(1 / x)``, correctly rounded. A zero pivot gives infinity with the
   sign of the pivot and sets the pivot-zero status bits.
 - Scaling gives ``round(f r)``.
@@ -101,7 +102,8 @@ Frames
 Inside a frame every word is data, counted from the header, even when it matches the header
 pattern (a column table word can). A load or conductance header clears the factors-valid flag
 when it is taken, and a refactor header waits until the sequencer is idle and every update
-credit is back.
+credit is back. A load or conductance frame that arrives while a sweep runs waits, with
+``in_ready`` low once two of its words are buffered, until the sequencer is idle.
 
 Structure load
 ~~~~~~~~~~~~~~
@@ -160,10 +162,11 @@ buffer rows 0 to 127 of each unit (local row order). The sequencer starts the fo
 the ingress takes the frame's header, and then the back sweep, during which the units send their
 voltages. A unit starts its first forward column only once its own 64 injection words are in the
 buffer, so the units that receive their words early work while the later ones still receive
-theirs. An injection frame that arrives while the previous solve is still running waits
+theirs. An injection frame that arrives while factors are valid and a solve runs waits
 (``in_ready`` low). One that arrives during a refactorization, or while factors are not valid,
-is taken at stream rate and dropped. The egress then sends a skipped-step header (kind 7, count
-0) in place of the voltages, and ``SKIPPED_STEPS`` counts it.
+is taken at stream rate and dropped, except that it waits while a solve runs or an earlier
+skipped-step header has not yet been sent. The egress then sends a skipped-step header (kind 7,
+count 0) in place of the voltages, and ``SKIPPED_STEPS`` counts it.
 
 Forward sweep (L y = b), for each local column j in increasing order:
 
@@ -348,6 +351,8 @@ next frame's header and the previous frame   the header waits until the last vol
                                              been loaded into the output register
 ring access and core reset                   not accepted (``8'h5A``), no effect
 two ring accesses to one node                the second is not accepted until the first completes
+``STEP`` write and an injection header       order free; the frame's step number and ``STEP``
+                                             follow one order
 ===========================================  ======================================================
 
 Hazards and rules
@@ -1023,9 +1028,8 @@ Cases:
 
 In every run the bench also checks the output stream in each cycle. A word that is offered and
 not taken must be offered again in the next cycle with the same data. The egress sees ``rst_n``
-through the pin register and its own register, so it may drop such a word, and must hold
-``out_valid`` low, only from the cycle after the second rising edge at which ``rst_n`` is low
-until the reset has passed both registers.
+through the pin register and its own register, so it may drop such a word only while a core
+reset holds ``out_valid`` low as the interface gives it (Conventions).
 
 Sign-off's bench may not look inside the design. ``make check-top-checks``
 (``tests/top_checks``) therefore builds the same bench with three checkers bound inside it and
