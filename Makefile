@@ -86,7 +86,7 @@ signoff: handoff
 	signoff run signoff/dabola_lu.toml --record -j $(JOBS)
 	$(MAKE) own-checks
 
-own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing check-top-checks check-views
+own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing check-top-checks check-views check-throughput
 
 # CI
 ci:

@@ -28,8 +28,8 @@ passes.
      - Every update of column k writes row k, so without a bypass a chain of m updates costs 8m cycles, and the write-back holds the next column for about 24 cycles. A full store needs about 6,650 cycles before barriers.
      - high
      - Forward a row's result into the next update of the same row. A finished section moves to a staging FIFO for the reciprocal, the scaling and the write-back.
-     - cycle model; Murphi pipeline model; bench run workload (refactor_cycles)
-     - passes: 6,753 cycles against 7,200
+     - cycle model; Murphi pipeline model; bench run workload (refactor_cycles); ``make check-throughput``
+     - open: 6,925 cycles against 7,200 on the reference network, missed on the network of seed 1036 of its class (7,513)
    * - R2
      - With A taken straight into the pipeline, a unit at a barrier fills its credits with later words, in_ready falls and another unit never gets its level-0 A.
      - high
@@ -40,8 +40,8 @@ passes.
      - 512 injection and 512 voltage words cannot overlap, so a 40-level network at 11 cycles a level needs 1,904 cycles.
      - high
      - Cycle model with the stream words, the per-step pipeline latency, barrier cost and partial-sum reads. Barriers only where a level crosses units.
-     - cycle model; bench run workload (solve_cycles)
-     - passes: solve 1,797 cycles against 1,800
+     - cycle model; bench run workload (solve_cycles); ``make check-throughput``
+     - open: solve 1,799 cycles against 1,800 on the reference network, missed on the networks of seeds 1026 and 1036 of its class (1,832 and 1,835)
    * - R4
      - The 48-bit response has no room for the requester (tag 5, value 32, row 10 and last 1 make 48).
      - medium

@@ -3,8 +3,7 @@ Dabola-LU interface
 
 This note gives every port of the block and of the column-unit partition, every word format
 that crosses them, and the register map of the register ring. It is written so that the
-block can be verified from it. Behaviour behind the ports is in the specification
-(``spec.rst``).
+block can be verified from it. Behaviour behind the ports is in the specification.
 
 Conventions
 -----------

@@ -10,7 +10,7 @@ around a top strip (``dabola_lu``), about 216,000 placed cells and 48 SRAMs.
 
 The host precomputes the fill-reducing ordering, the elimination tree, the factor structure and
 the assignment of columns to units. The block does only numeric work on compressed-column
-factors. Ports, word formats and registers are in ``interface.rst``.
+factors. Ports, word formats and registers are in the interface note.
 
 Algorithm mapping
 -----------------
@@ -31,6 +31,13 @@ Ownership
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.
+- The columns above those subtrees (the separator columns) all go to one unit, the separator
+  unit. A subtree that fits in no unit's remaining room adds its root to the separator columns,
+  and its child subtrees are placed again. Giving a part of the subtree to another unit instead
+  would put a barrier between that part and the rest, so with this rule every separator column
+  comes after one barrier. The separator unit then exchanges subtrees of equal total size with
+  the other units, up to four on a side, as long as it gains entries in separator rows, because
+  its separator columns read those entries locally in the refactorization.
 - The host numbers the units by decreasing count of L entries in barrier segment 0. The
   injection frame serves the units in unit order, so the unit with the least forward work
   before the first barrier gets its words last.
@@ -51,7 +58,7 @@ of the solve, the back sweep in reverse.
 A unit reports the barrier index of its oldest column that is not finished and drained
 (``seq_reached``). The sequencer broadcasts the minimum over the units (the maximum in a back
 sweep) as ``seq_open``. A unit starts a column only when ``seq_open`` allows it
-(``interface.rst``, sequencer ports). A column counts as drained when the multiply-subtract
+(the interface note, Sequencer ports). A column counts as drained when the multiply-subtract
 pipeline holds none of its operations and, in a refactorization, when its last factor entry has
 been written back to the store. This is what keeps remote reads of columns and partial sums
 from seeing values that are not final.
@@ -241,14 +248,14 @@ figure                                        value
 ============================================  ==========================================
 nonzeros of G, of L+U, fill                   3,130, 4,312, 1,182
 elimination tree height                       12
-barriers                                      2 (eight separator columns in unit 5, three in units 6 and 7)
+barriers                                      1 (eleven separator columns, all in unit 7)
 refactorization                               2,990 multiply-subtracts, 1,644 scalings,
-                                              1,024 reciprocals, 83 remote requests
+                                              1,024 reciprocals, 78 remote requests
 forward sweep                                 1,644 multiply-subtracts, 22 partial sums
-back sweep                                    1,644 multiply-subtracts, 66 partial sums,
+back sweep                                    1,644 multiply-subtracts, 58 partial sums,
                                               1,024 scalings
 columns per unit                              128
-factor store entries per unit                 524 to 641 of 1,024
+factor store entries per unit                 518 to 634 of 1,024
 FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
 
@@ -257,33 +264,44 @@ because the voltages leave while the units sweep back. Each unit needs, in each 
 multipliers and about 205 updates, one operation a cycle. In the forward sweep about 50 of the
 multipliers come from pair rows without an operation, and in the back sweep a unit also reads
 those voltage words that it cannot send straight from the scaling. Each barrier costs a round
-trip of about six cycles plus the drain. ``model/cycles.py`` models this schedule, and the
-bench measures the RTL:
+trip of about six cycles plus the drain. The bench measures the RTL on the reference network
+(the workload run) and on sixteen more networks of the same kind, which ``model/network.py``
+builds from the seeds 1025 to 1040 (``make check-throughput``, one refactorization and two
+solves each):
 
-==========================  =============  ============  =================================
-figure                      target         bench         where the cycles go
-==========================  =============  ============  =================================
-solve_cycles                1,800          1,797         injection with the forward sweep
-                                                         975, back sweep with the
-                                                         read-out 822
-refactor_cycles             7,200          6,753         conductance words 2,125, sweep
-                                                         4,332, STATUS polling about 300
-==========================  =============  ============  =================================
+==========================  =======  =========  ==============  ============================
+figure                      target   reference  class, worst    where the cycles go (reference)
+==========================  =======  =========  ==============  ============================
+solve_cycles                1,800    1,799      1,835 (1036)    injection with the forward
+                                                                sweep 969, back sweep with
+                                                                the read-out 830
+refactor_cycles             7,200    6,925      7,513 (1036)    conductance words 2,125,
+                                                                sweep 4,485, STATUS polling
+                                                                about 300
+==========================  =======  =========  ==============  ============================
 
-Both figures meet their targets, the solve by 3 cycles. The last unit to get its injection words
-bounds the forward sweep, and unit 5, which holds eight of the separator columns, then sweeps
-them with two barriers. Their partial sums go into each row one after the other, three cycles
-apart. In the back sweep every unit first waits about 180 cycles for the separator columns.
-The output then follows the slowest unit down its rows, and the top rows of every unit are slow
-because the subtree tops hold most of the U entries and each waits for the x of the one above.
-From the first update of one such column to the first update of the next takes 9 cycles when
-the update carries the multiplier read, and 12 when a partial sum of the row follows the
-update. The cycle model (defaults as built) gives 1,744 cycles on the workload, 53 fewer than
-the bench, because it leaves out the stream reader's wait for long columns and the conditions
-on pair rows. With every multiplier read off the issue slot it gives 1,650. On its chain family
-it meets 1,800 at every chain length it tries with one to six barriers (tree heights 66 to 72),
-up to a height of 50 with eight barriers, and at no height with twelve or more. The bench figures
-above are from the workload run of the RTL as committed with this text.
+Fifteen of the seventeen networks meet both targets. The solve misses its target on the
+networks of seeds 1026 (1,832 cycles) and 1036 (1,835), and the refactorization on 1036
+(7,513). Every network of the class needs one barrier, with 8 to 14 separator columns in the
+separator unit.
+
+The last unit to get its injection words bounds the forward sweep, and the separator unit then
+sweeps its separator columns one after the other, 12 to 13 cycles a column, because each waits
+for the update of its row by the one before and for its partial sums. In the back sweep every
+unit first waits for the separator columns, which take about one cycle for each of their U
+entries (about 170 cycles on the reference network, 209 on the network of seed 1036). The output
+then follows the slowest unit down its rows, and the top rows of every unit are slow because
+the subtree tops hold most of the U entries and each waits for the x of the one above. From the
+first update of one such column to the first update of the next takes 9 cycles when the update
+carries the multiplier read, and 12 when a partial sum of the row follows the update. In the
+refactorization the separator columns read the L entries of every column in their U part,
+mostly from other units, and take 1,388 cycles after the barrier on the reference network and
+2,017 on the network of seed 1036, whose separator columns read 135 remote columns.
+
+``model/cycles.py`` models this schedule. It gives 1,777 solve cycles on the workload, 22 fewer
+than the bench, because it leaves out the stream reader's wait for long columns and the
+conditions on pair rows, and it undercounts the class's networks by 20 to 80 cycles. The
+figures above are from the bench runs of the RTL and host as committed with this text.
 
 Remote reads
 ------------

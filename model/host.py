@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import os
 import sys
 import time
@@ -24,6 +25,7 @@ SLOTS = 128
 SOURCES = 15
 GROUP = 8
 BARRIER_LIMIT = 62
+SWAP_GROUP = 4                    # pieces that change units together at most
 HEADER_MARK = 0xFFA5
 
 FRAME_LOAD_FACTOR = 1
@@ -89,11 +91,12 @@ def tree_height(parent):
 def map_units(parent, columns, gather_top=True):
     """Whole subtrees to one unit where they fit.
 
-    The largest subtrees of at most 128 columns are packed best-fit. A piece that fits nowhere
-    gives away its smallest descendant subtree that makes the rest fit, so the piece keeps its
-    root and only that subtree's columns feed it from another unit. The separator columns above
-    the pieces all go to one unit when gather_top is set, which costs one barrier on a
-    network like the reference; otherwise each goes where it adds the fewest barriers.
+    The largest subtrees of at most 128 columns are packed best-fit. The separator columns above
+    the pieces all go to one unit when gather_top is set, and a piece that then fits nowhere
+    adds its root to them, which keeps every separator column behind one barrier.
+    Otherwise, and when the separator unit has no room left, a piece that fits nowhere gives
+    away its smallest descendant subtree that makes the rest fit, which costs a barrier, and
+    each separator column goes where it adds the fewest barriers.
     """
     n = len(parent)
     children = [[] for _ in range(n)]
@@ -122,6 +125,22 @@ def map_units(parent, columns, gather_top=True):
             room[unit] -= piece_size[root]
             owner_of_piece[root] = unit
             continue
+        placed_there = [k for k, u in owner_of_piece.items() if u == UNITS - 1]
+        if gather_top and (room[UNITS - 1] > 0 or placed_there):
+            # The piece's root joins the separator columns and its subtrees are queued again,
+            # which costs no barrier, where a subtree given to another unit would cost one. A
+            # full separator unit gives back its smallest piece to make room.
+            if room[UNITS - 1] == 0:
+                evicted = min(placed_there, key=lambda k: (piece_size[k], k))
+                del owner_of_piece[evicted]
+                room[UNITS - 1] += piece_size[evicted]
+                queue.append(evicted)
+            top.append(root)
+            room[UNITS - 1] -= 1
+            for child in children[root]:
+                piece_size[child] = size[child]
+            queue = sorted(queue + children[root], key=lambda k: (-piece_size[k], k))
+            continue
         overflow = piece_size[root] - max(room)
         inside = []
         stack = list(children[root])
@@ -131,12 +150,21 @@ def map_units(parent, columns, gather_top=True):
                 continue
             inside.append(k)
             stack.extend(children[k])
-        options = [k for k in inside if size[k] >= overflow and not any(d in detached for d in subtree(children, k))]
-        split = min(options, key=lambda k: (size[k], k))
+        whole = [k for k in inside if not any(d in detached for d in subtree(children, k))]
+        options = [k for k in whole if size[k] >= overflow]
+        if options:
+            split = min(options, key=lambda k: (size[k], k))
+        else:
+            # The free room is split into gaps that are all too small, so the piece gives away
+            # the largest subtree that still fits one of them and is queued again.
+            split = max((k for k in whole if size[k] <= max(room)), key=lambda k: (size[k], -k))
         detached.add(split)
         piece_size[root] -= size[split]
         piece_size[split] = size[split]
         queue = sorted(queue + [root, split], key=lambda k: (-piece_size[k], k))
+
+    if gather_top:
+        swap_toward_top(owner_of_piece, piece_size, children, columns, top)
 
     unit = [-1] * n
     for root, owner in owner_of_piece.items():
@@ -169,6 +197,43 @@ def map_units(parent, columns, gather_top=True):
         level[k] = needed
         room[chosen] -= 1
     return unit, sorted(top)
+
+
+def swap_toward_top(owner_of_piece, piece_size, children, columns, top):
+    """Pieces of one size change places so that the separator unit holds the pieces with the
+    most entries in separator rows, which the separators then read locally."""
+    gathered = set(top)
+    weight = {root: sum(len(gathered.intersection(columns[k])) for k in subtree(children, root))
+              for root in owner_of_piece}
+
+    def groups(pieces):
+        found = []
+        for count in range(1, SWAP_GROUP + 1):
+            for members in itertools.combinations(pieces, count):
+                found.append((sum(piece_size[k] for k in members), sum(weight[k] for k in members), members))
+        return found
+
+    while True:
+        best = None
+        mine = sorted(k for k, u in owner_of_piece.items() if u == UNITS - 1)
+        for other in range(UNITS - 1):
+            theirs = sorted(k for k, u in owner_of_piece.items() if u == other)
+            offered = {}
+            for size, gain, members in groups(theirs):
+                if size not in offered or gain > offered[size][0]:
+                    offered[size] = (gain, members)
+            for size, loss, members in groups(mine):
+                if size in offered and offered[size][0] > loss:
+                    move = (offered[size][0] - loss, other, members, offered[size][1])
+                    if best is None or move[0] > best[0]:
+                        best = move
+        if best is None:
+            return
+        _, other, given, taken = best
+        for k in given:
+            owner_of_piece[k] = other
+        for k in taken:
+            owner_of_piece[k] = UNITS - 1
 
 
 def number_units(unit, columns):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import multiprocessing
 import os
 import random
 import sys
@@ -15,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fp32  # noqa: E402
 import host  # noqa: E402
 import lu_ref  # noqa: E402
+import network  # noqa: E402
 import synthetic  # noqa: E402
 from host import (FRAME_CONDUCTANCE, FRAME_INJECTION, FRAME_LOAD_COLUMN, FRAME_LOAD_FACTOR,  # noqa: E402
                   FRAME_REFACTOR, FRAME_VOLTAGE, HEADER_MARK, UNITS, Plan)
@@ -28,6 +30,9 @@ WORDS_PER_UNIT = 64
 CROSSBAR_TAILS = (3, 1, 2, 8, 1, 1, 8, 2)  # tails of a hub group, by server - reader
 CROSSBAR_READER = 4                        # columns of each reader clique
 CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
+
+CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
+CLASS_SOLVES = 2
 
 MARK_LOAD = 1
 MARK_CONDUCTANCE = 2
@@ -405,12 +410,63 @@ def crossbar_case():
     return stream, plan
 
 
+def class_network(seed):
+    """Plan, conductances, factors and solves of one network of the reference class.
+
+    The injections are those of the first steps from rest, since the cycle counts do not
+    depend on the values and a warm start would take a minute a network.
+    """
+    circuit = network.build_network(seed)
+    plan = Plan([sorted(neighbours) for neighbours in circuit.pattern()])
+    matrix32 = fp32.to_float32(circuit.conductance_matrix(circuit.state_after(0)))
+    factors = lu_ref.refactor(plan, matrix32)
+    run = network.TransientRun(circuit)
+    solves = []
+    for _ in range(CLASS_SOLVES):
+        injections = run.injections()
+        injections32 = fp32.to_float32(injections)
+        solves.append((injections32, lu_ref.solve(plan, factors, injections32)))
+        run.advance(run.solver.solve(injections))
+    return seed, plan, matrix32, solves
+
+
+def class_case(workers):
+    """Every network of the class in turn: structure, conductances, refactorization, solves."""
+    stream = Stream("network_class")
+    with multiprocessing.Pool(workers) as pool:
+        networks = pool.map(class_network, CLASS_SEEDS)
+    lines = [GENERATOR_LINE.replace("//", "#"), "seed  nonzeros  l_entries  height  barriers  separators  solves"]
+    for seed, plan, matrix32, solves in networks:
+        stream.load_structure(plan)
+        stream.send_conductances(plan, matrix32, "pattern")
+        stream.refactor()
+        for injections32, voltages32 in solves:
+            stream.solve(plan, injections32, voltages32)
+        statistics = plan.statistics()
+        lines.append(f"{seed}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
+                     f"{statistics['tree_height']:6d}  {statistics['barriers']:8d}  "
+                     f"{statistics['separator_columns']:10d}  {len(solves):6d}")
+    os.makedirs(VECTORS, exist_ok=True)
+    with open(os.path.join(VECTORS, "network_class_seeds.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[1:]))
+    return stream
+
+
 def main():
     global VECTORS
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=VECTORS, help="folder for the vector files")
-    VECTORS = parser.parse_args().out
+    parser.add_argument("--network-class", action="store_true",
+                        help="write only the case of the reference class's networks")
+    parser.add_argument("--workers", type=int, default=4)
+    arguments = parser.parse_args()
+    VECTORS = arguments.out
     started = time.time()
+    if arguments.network_class:
+        class_case(arguments.workers).write()
+        print(f"run time {time.time() - started:.1f} s")
+        return
     summary = [GENERATOR_LINE.replace("//", "#")]
     summary.append("case          input_words  output_words  frames_in  solves  refactors  marks")
     for build in (lambda: reference_case("workload", False),

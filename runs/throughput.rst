@@ -718,3 +718,100 @@ the back sweep's last read. Each of the two survivors above fails it (the forwar
 the next partition mutant run should count both as caught; the top's mutant run uses only the
 top bench, where ``read_seen`` stays a survivor. One fault put into the pair fill's skip
 (``fill_skip`` without its ``pair_take`` term) is caught by no run (V10).
+
+Separator columns behind one barrier (run B8)
+----------------------------------------------
+
+The workload run measures one network. Sixteen more networks of its kind, built by
+``model/network.py`` with the seeds 1025 to 1040, missed the targets at the RTL and host of run
+B7, and five of them did not even pass the host, which stopped in ``map_units`` (``min() arg is
+an empty sequence``). The RTL is that of run B7 with commit 2735c9b. Only the host changed. The
+bench's new run ``network_class`` plays all seventeen networks in one stream (``make
+check-throughput``), before and after:
+
+.. code-block:: text
+
+   worst solve 1912 cycles (target 1800), worst refactorization 7327 cycles (target 7200)
+   worst solve 1835 cycles (target 1800), worst refactorization 7513 cycles (target 7200)
+
+The "before" line comes from B7's host with only the stop mended (below), since the host as it
+was could not write the case.
+
+Cause
+~~~~~
+
+The eight networks that missed the solve target had two or three barriers, and the four that
+met it by a margin had one. A monitor of ``seq_open``, ``seq_reached`` and the voltage words,
+bound to the top (kept out of the repository), showed where the network of seed 1036 (three
+barriers) lost its cycles in the solve:
+
+.. code-block:: text
+
+   825 u7 reached 1 | 827 open 1 | 888 u7 reached 2 | 890 open 2 | 927 u7 reached 3 | 929 open 3
+   1014 seq_start mode 2 | ... | 1262 open 0 | 1300 out 1 | ... | 1912 out 512
+
+Each barrier is a round trip plus the drain of the unit that reaches it last. The barriers came
+from the host's unit mapping. The subtrees of at most 128 columns are packed best-fit into the
+units, and the separator columns above them go to unit 7. A subtree that fitted nowhere gave a
+descendant subtree to another unit, so the columns between that subtree and the separators were
+one barrier deeper, and a second split in the same place made a third barrier. Where no single
+descendant was large enough to make the rest fit, the host stopped.
+
+Fix
+~~~
+
+- A subtree that fits nowhere adds its root to the separator columns, and its child subtrees are
+  queued again. A full separator unit gives back its smallest subtree first. Every network of
+  the class then needs one barrier, with 8 to 14 separator columns in the separator unit.
+- The old split stays for ``gather_top`` off and for a separator unit that holds no subtree to
+  give back. When no single descendant makes the rest fit, it gives away the largest one that
+  fits some unit, so the host no longer stops.
+- The separator unit exchanges subtrees of equal total size with the other units, up to four on
+  a side, while it gains entries in separator rows, since its separator columns then read those
+  entries from its own store in the refactorization (``swap_toward_top``).
+
+==========  ========  ================  ===============  ================  ===============
+network     barriers  solve before      solve after      refactor before   refactor after
+==========  ========  ================  ===============  ================  ===============
+1024 (ref)  2 to 1    1,797             1,799            6,753             6,923
+1025        1         1,784             1,755            7,131             7,050
+1026        3 to 1    **1,865**         **1,832**        6,833             7,105
+1027        3 to 1    **1,868**         1,777            6,839             6,845
+1028        1         1,751             1,732            6,968             6,883
+1029        1         1,733             1,735            6,769             6,775
+1030        2 to 1    **1,804**         1,795            6,764             7,030
+1031        2 to 1    1,787             1,768            6,739             6,744
+1032        3 to 1    **1,895**         1,788            **7,217**         7,132
+1033        2 to 1    1,783             1,768            6,655             6,655
+1034        2 to 1    1,794             1,763            6,858             6,949
+1035        2 to 1    1,784             1,763            6,759             6,836
+1036        3 to 1    **1,912**         **1,835**        **7,327**         **7,513**
+1037        1         1,751             1,748            6,506             6,501
+1038        3 to 1    **1,884**         1,767            6,845             6,758
+1039        2 to 1    **1,807**         1,756            6,483             6,570
+1040        2 to 1    **1,804**         1,763            6,791             6,877
+==========  ========  ================  ===============  ================  ===============
+
+The class case starts each network from rest, one refactorization and two solves, so its figures
+for seed 1024 differ by a few cycles of STATUS polling from the workload run's (1,799 and
+6,925 with the new host, 1,797 and 6,753 before). The exchanges alone moved the network of seed
+1033 from 1,803 to 1,768 and 1024 from 1,816 to 1,799. The separator unit of seed 1036 holds a
+single subtree of 116 columns, for which no exchange exists.
+
+We tried and dropped this:
+
+- The subtree tops ordered by height across the windows in place of inside them (the tops all
+  land in the last section anyway): worst solve 1,831 against 1,835, but the refactorization
+  rose on four networks, to 7,215 on seed 1032.
+
+Still open
+~~~~~~~~~~
+
+Two networks miss, and ``signoff/pending`` lists them (``throughput_class``). With one barrier
+the separator columns run one after the other in one unit. On the network of seed 1036 they
+take 142 cycles of the forward sweep, 209 of the back sweep (about one cycle for each of their
+169 U entries), and 2,017 cycles of the refactorization after the barrier, where they read 135
+remote columns (1,388 cycles on the reference network). The other units wait at the barrier
+meanwhile. Spreading that work over the units needs an RTL change: the back sweep's remote U
+entries applied by the owners of their rows, or the refactorization's remote columns fetched
+ahead of the barrier. The reference network keeps 1 cycle of margin on its solve.

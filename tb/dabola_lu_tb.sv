@@ -2305,7 +2305,7 @@ module dabola_lu_tb;
     void'(xorshift(out_random));
     in_gap_percent = 12;
     out_stall_percent = 15;
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "network_class") begin
       in_gap_percent = 0;
       out_stall_percent = 0;
     end
@@ -2322,6 +2322,7 @@ module dabola_lu_tb;
 
     case (test_name)
       "workload": test_play("workload", 1'b1);
+      "network_class": test_play("network_class", 1'b1);
       "worst_order": test_play("worst_order", 1'b0);
       "one_server": test_play("one_server", 1'b0);
       "crossbar": test_play("crossbar", 1'b0, 1'b1);

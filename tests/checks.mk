@@ -454,3 +454,31 @@ check-partition-mean:
 	! $(call partition_mean_on,$(PARTITION_MEAN_CASES)/garbled.rpt,garbled)
 	grep -q "^FAIL partition_mean: .*: cannot parse 'u_column3 late" $(PARTITION_MEAN_CASES)/garbled.log
 	@echo "PASS check-partition-mean: the written case gives its figures; a missing report, a missing section and a garbled tap each fail"
+
+# THROUGHPUT ON THE REFERENCE CLASS
+# The top bench plays every network of the class in one stream and holds the
+# worst solve and refactorization to their targets. It takes about fifteen
+# minutes, most of them in the Verilator build, so CI runs only the report's
+# check on a written case and on broken inputs.
+THROUGHPUT_CASE := tests/cases/throughput
+THROUGHPUT_CASES := build/checks/throughput_report
+throughput_report_on = python3 tests/throughput/report.py $(1) $(2) > $(THROUGHPUT_CASES)/$(3).log 2>&1
+.PHONY: check-throughput check-throughput-report
+
+check-throughput:
+	tests/throughput/run.sh
+
+check-throughput-report:
+	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
+	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
+	grep -q "^1036 .* 7513   1835  solve refactor$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^worst solve 1835 cycles (target 1800), worst refactorization 7513 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
+	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
+	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
+	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log
+	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/short_stream.log,$(THROUGHPUT_CASE),short)
+	grep -q "^FAIL throughput report: 3 solves measured for 4$$" $(THROUGHPUT_CASES)/short.log
+	sed 's/^1036 /10x6 /' $(THROUGHPUT_CASE)/network_class_seeds.txt > $(THROUGHPUT_CASES)/garbled/network_class_seeds.txt
+	! $(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASES)/garbled,garbled)
+	grep -q "^FAIL throughput report: cannot parse seed line '10x6 " $(THROUGHPUT_CASES)/garbled.log
+	@echo "PASS check-throughput-report: the written case gives its table; a missing log, a lost solve and a garbled seed line each fail"

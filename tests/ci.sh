@@ -73,6 +73,7 @@ job checks \
   "make check-remote-latency" \
   "make check-xcheck" \
   "make check-partition-mean" \
+  "make check-throughput-report" \
   "signoff run signoff/dabola_lu.toml --only coverage -j 3 --out build/signoff/ci.dabola_lu.coverage" &
 job function-lu_column behind checks -- \
   "signoff run signoff/lu_column.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci.lu_column" &

@@ -42,7 +42,14 @@ signoff` on a clean clone of commit d2d2af1 gave:
   20 ps).
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
-levels, and the solve meets its cycle target in the bench (1,797 against 1,800 cycles, run B7).
+levels. On the reference network the bench's workload run gives 1,799 solve cycles against
+1,800 and 6,925 refactorization cycles against 7,200. On sixteen more networks of the same kind
+(`make check-throughput`, run B8 in `runs/throughput.rst`) the targets are met on fourteen and
+**missed on two**: the solve on the networks of seeds 1026 and 1036 (1,832 and 1,835 cycles) and
+the refactorization on 1036 (7,513 cycles). The miss stands in `signoff/pending`
+(`throughput_class`). The host's unit mapping of this commit keeps every network of the class
+behind one barrier. The release's figures of 1,797 and 6,753 cycles were measured with the
+host before it, which gave up to three barriers and missed the solve on eight of the sixteen.
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it. Commit 2735c9b is the one change since, for
 review finding V11.
@@ -72,8 +79,8 @@ runs and own checks read them. Cycle figures are from the bench of that commit.
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +33.6 ps at SS, hold +4.2 ps at FF (a stream input), +14.0 ps at TT, +20.6 ps at SS | sign-off runs of both levels |
 | flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +20.6 ps at SS, +8.2 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,797 | bench workload run |
-| refactorization after a switching event | 7,200 cycles | 6,753 | bench workload run |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,799 on the reference network; worst of its class 1,835 (**missed** on 2 of 17 networks) | bench workload run; `make check-throughput` (this commit's host) |
+| refactorization after a switching event | 7,200 cycles | 6,925 on the reference network; worst of its class 7,513 (**missed** on 1 of 17) | bench workload run; `make check-throughput` (this commit's host) |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.8 ps (ring_clk); the top's registers 506.2 to 541.8 ps; SS late with derate | `make check-clock-budget` |
 | skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 35.6 ps among the top's registers, 54.2 ps across levels (ring_clk 13.0 ps) | `make check-clock-budget` |
@@ -112,7 +119,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the walker's done checker, the partition mean script's check, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
+| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the walker's done checker, the partition mean script's check, the throughput report's check, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
@@ -124,6 +131,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
+| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network and sixteen more of its class (seeds 1025 to 1040 of `model/network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
@@ -152,9 +160,13 @@ each miss of an own check under a key without a colon. The larger open work:
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
-- Throughput: 1,797 solve cycles against 1,800 (`runs/throughput.rst`, run B7), a margin of 3
-  cycles; any change to the walker, the pipeline or the host numbering needs the workload run
-  again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
+- Throughput (`signoff/pending`, `throughput_class`). With one barrier the separator columns
+  (8 to 14) run one after the other in the separator unit while the other units wait: on the
+  network of seed 1036 they take 142 cycles of the forward sweep, 209 of the back sweep and
+  2,017 of the refactorization, where they read 135 remote columns. Spreading that work over the
+  units needs an RTL change (`runs/throughput.rst`, run B8). The reference network keeps 1
+  cycle of margin on its solve, so any change to the walker, the pipeline or the host needs
+  `make check-throughput` again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and `make check-v10` now proves the term
   redundant by k-induction at depth 12 (yices, 38 s after a cover of 3.5 min, commit 21f46cd)
