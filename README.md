@@ -23,8 +23,13 @@ setup by 20.9 ps after routing on bank 2's SRAM reads to the strip, on a detoure
 on M3; with the partition's global route now resistance-aware for its worst nets, the same
 reads meet setup at global route (+4.6 ps), and run 33's final stage gives +8.8 ps of setup at
 SS and +12.0 ps of hold at FF, and `signoff run signoff/lu_column.toml` gives it SIGNOFF PASS
-(29 checks, the same figures). The top against it (run 34) was still being built at this
-commit, so RTL 2735c9b has no signed-off top yet.
+(29 checks, the same figures). The top against it (run 34) was not finished, so RTL 2735c9b has
+no signed-off top yet. Since run 33's sign-off the host's unit mapping has changed (run B8 in
+`runs/throughput.rst`), and with it the bench's workload vectors, which every sign-off run
+reads, so both levels need their sign-off runs again. The RTL, and so the layouts, are
+unchanged. The partition's rebuild from this commit (run 35, the same flow as run 33) had
+reached detailed routing, with the same figures as run 33 at global route, when this commit
+was made.
 
 Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top of run
 31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`). `make
