@@ -27,9 +27,10 @@ SS and +12.0 ps of hold at FF, and `signoff run signoff/lu_column.toml` gives it
 no signed-off top yet. Since run 33's sign-off the host's unit mapping has changed (run B8 in
 `runs/throughput.rst`), and with it the bench's workload vectors, which every sign-off run
 reads, so both levels need their sign-off runs again. The RTL, and so the layouts, are
-unchanged. The partition's rebuild from this commit (run 35, the same flow as run 33) had
-reached detailed routing, with the same figures as run 33 at global route, when this commit
-was made.
+unchanged. The partition's rebuild (run 35, the same flow as run 33) had routed with no
+violation and was in its ECO route when this commit was made, with run 33's figures at every
+stage so far (+4.6 ps setup and +15.0 ps hold at global route, -0.6 ps and +10.2 ps after the
+ECO's 24 threshold swaps, the same AND2 sized up).
 
 Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top of run
 31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`). `make
