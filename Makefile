@@ -86,7 +86,16 @@ signoff: handoff
 	signoff run signoff/dabola_lu.toml --record -j $(JOBS)
 	$(MAKE) own-checks
 
-own-checks: check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget check-flat-timing check-top-checks check-views check-throughput
+# Every own check runs, whatever the checks before it gave, and the target
+# fails at the end if any of them failed, naming them.
+OWN_CHECKS ?= check-remote-latency check-xcheck check-scan check-physical-shares check-clock-budget \
+  check-flat-timing check-top-checks check-views check-throughput
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks: $(words $(OWN_CHECKS)) checks"
 
 # CI
 ci:
