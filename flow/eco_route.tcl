@@ -14,7 +14,11 @@ if {![regexp {new cells ([0-9]+), resized ([0-9]+)} $summary -> new resized]} {
   error "no cell counts in 9_eco_hold$suffix.rpt"
 }
 set count [expr {$new + $resized}]
+# In the first round, ECO_ROUTE_PINS may name the pins that the failed
+# attempts of an earlier run of this stage on the same placed database named,
+# so that the first attempt starts where that run's last one did.
 set pins {}
+if {$round == 1 && [info exists ::env(ECO_ROUTE_PINS)]} { set pins [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] }
 set routed 0
 if {$count == 0} {
   file copy -force $results/9_eco_placed.odb $results/9_eco.odb

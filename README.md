@@ -129,7 +129,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
-| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps, then sizing and buffering of what setup they leave and hold buffers on extracted parasitics, with a route of the new and resized cells' nets and further hold rounds on the routed extraction (`eco-`), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make final-LEVEL` | on from placement: clock tree with the scan chains put in order by clock leaf (`cts-`), global route (`grt-`), detailed route (`route-`), the ECO stage's threshold-voltage swaps, then sizing and buffering of what setup they leave and hold buffers on extracted parasitics, with a route of the new and resized cells' nets and further hold rounds on the routed extraction (`eco-`; the route takes up the wires of each net whose pin stopped an attempt with DRT-1231 and tries again, and `ECO_ROUTE_PINS` may name the pins that an earlier run of the stage on the same database stopped on), fill, netlist, SPEF and GDS; each stage saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make views-lu_column` | the routed partition's abstract LEF and one Liberty view per corner, for the top (`VIEW_SOURCE=6_detail_place` for early views from placement, `8_grt` for trials with the partition's tree) |
 | `make handoff` (also `make`), `HANDOFF_RUN=label` | GDS with the SRAM abstracts, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDCs of both levels, the flat netlist and `MANIFEST.csv`, in `build/handoff`; `HANDOFF_RUN` names the run that built the layouts, and without it the manifest says that they come from this checkout's flow (`doc/integration.rst`, Views) |
 | `make check-views` | the hand-off's abstracts against their GDS and DEF, its Liberty views against the routed netlist and SPEF of each corner, and its flat netlist against the flat timing of the two netlists; `check-views-fails` and `handoff-fails` show the checks and the hand-off failing on broken inputs |
