@@ -43,7 +43,11 @@ release 1.0.1. Run 32 is the twelfth pass's partition, RTL 2735c9b with
 the boundary hold budgets of review R11, through its final stage (the flow's figures: setup at
 SS, hold at FF); it was not signed off. Run 33 is the thirteenth pass's partition, RTL 2735c9b
 with run 27's boundary budgets and resistance-aware global routing, through its final stage (the
-sign-off's figures: setup at SS, hold at FF), whose full sign-off run gives SIGNOFF PASS.
+sign-off's figures: setup at SS, hold at FF), whose full sign-off run gives SIGNOFF PASS. Run 34
+is the top against run 33's views, read to global route and not finished. Run 35 is the
+fourteenth pass's partition, run 33's inputs built again from synthesis, with run 33's figures
+at every stage (the sign-off's figures: setup at SS, hold at FF), signed off again on the bench
+vectors of run B8. Run 36 is the top against run 35's views.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -81,6 +85,8 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 31   dabola_lu   3741184   sign-off        33.6      0.0          4.2    0         0    7,722       44,354   15.6%  eleventh_pass.rst
 32   lu_column   2735c9b   final           -5.0      -0.008       -2.2   0         0    --          --       --     twelfth_pass.rst
 33   lu_column   2735c9b   sign-off        8.8       0.0          12.0   0         0    7,970       --       --     thirteenth_pass.rst
+34   dabola_lu   2735c9b   global route    6.2       0.0          10.0   --        --   --          --       --     thirteenth_pass.rst
+35   lu_column   2735c9b   sign-off        8.8       0.0          12.0   0         0    7,970       --       --     fourteenth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):
@@ -95,4 +101,5 @@ B4   0749acc   1,945         6,933            throughput.rst
 B5   0749acc   1,909         6,933            throughput.rst
 B6   ec407cf   1,877         6,753            throughput.rst
 B7   3741184   1,797         6,753            throughput.rst
+B8   2735c9b   1,799         6,925            throughput.rst
 ===  ========  ============  ===============  =========================

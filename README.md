@@ -11,26 +11,27 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: release 1.0.1 (RTL 3741184) is signed off at both levels. This branch carries RTL
-2735c9b, which fixes review finding V11, and its layouts are not built yet: `make signoff` here
-builds both levels from that RTL and has not been run.** The walker now raises `seq_done` only
-once its stream reader has passed every job. RTL 3741184 could raise it while a column with
-partial sums was still held, which the model's cases `two_islands` and `held_sums` reach at both
-levels, with every output value still right (`make check-walker-done-v11`). The first build of
-the new RTL (run 32, `runs/twelfth_pass.rst`) also carried larger boundary hold budgets, missed
-setup and hold at strip inputs because of them, and was not signed off. The budgets are back
-at run 27's figures. The partition's next build (run 33, `runs/thirteenth_pass.rst`) missed
-setup by 20.9 ps after routing on bank 2's SRAM reads to the strip, on a detoured net and a net
-on M3; with the partition's global route now resistance-aware for its worst nets, the same
-reads meet setup at global route (+4.6 ps), and run 33's final stage gives +8.8 ps of setup at
-SS and +12.0 ps of hold at FF, and `signoff run signoff/lu_column.toml` gives it SIGNOFF PASS
-(29 checks, the same figures). The top against it (run 34) was not finished, so RTL 2735c9b has
-no signed-off top yet. Since run 33's sign-off the host's unit mapping has changed (run B8 in
-`runs/throughput.rst`), and with it the bench's workload vectors, which every sign-off run
-reads, so both levels need their sign-off runs again. The RTL, and so the layouts, are
-unchanged. The partition's rebuild (run 35, the same flow as run 33) had routed with no
-violation and was in its ECO route when this commit was made, with run 33's figures at every
-stage so far (+4.6 ps setup and +15.0 ps hold at global route, -0.6 ps and +10.2 ps after the
-ECO's 24 threshold swaps, the same AND2 sized up).
+2735c9b, which fixes review finding V11. Its partition (run 35) is signed off; its top is not
+built to the end yet, so `make signoff` here has not been run.** The walker now raises
+`seq_done` only once its stream reader has passed every job. RTL 3741184 could raise it while a
+column with partial sums was still held, which the model's cases `two_islands` and `held_sums`
+reach at both levels, with every output value still right (`make check-walker-done-v11`). The
+first build of the new RTL (run 32, `runs/twelfth_pass.rst`) also carried larger boundary hold
+budgets, missed setup and hold at strip inputs because of them, and was not signed off. The
+budgets are back at run 27's figures. The partition's next build (run 33,
+`runs/thirteenth_pass.rst`) missed setup by 20.9 ps after routing on bank 2's SRAM reads to the
+strip, on a detoured net and a net on M3; with the partition's global route now resistance-aware
+for its worst nets, the same reads meet setup at global route (+4.6 ps). Since then the host's
+unit mapping has changed (run B8 in `runs/throughput.rst`), and with it the bench's workload
+vectors, which every sign-off run reads; the RTL, and so the layouts, are unchanged. The
+partition built again from the same inputs (run 35, `runs/fourteenth_pass.rst`) gives run 33's
+figures at every stage and the same routed picture: +8.8 ps of setup at SS and +12.0 ps of hold
+at FF. `signoff run signoff/lu_column.toml --record` on it gives SIGNOFF PASS (28 checks) with
+the new vectors' 1,799 solve and 6,925 refactorization cycles, which `runs/signoff.csv` now
+records for the partition. The top against run 35's views (run 36) gives +6.2 ps of setup and
++10.0 ps of hold at global route and was in detailed routing when this commit was made. The
+top's rows of `runs/signoff.csv` are still run 31's, so its next sign-off run needs `--record`,
+as `make signoff` gives it.
 
 Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top of run
 31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`). `make
@@ -240,11 +241,14 @@ each miss of an own check under a key without a colon. The larger open work:
   at SS, and at FF run 31's ring_clk window (53.6 ps) puts that clock's need over the SDC's
   40 ps (review B1), so flat timing judges the boundary at FF: it passes (+8.2 ps, run 31).
 - The layouts of RTL 2735c9b. Run 32's partition was not signed off (`runs/twelfth_pass.rst`),
-  run 33's partition passes sign-off, and its top (run 34) is not finished
-  (`runs/thirteenth_pass.rst`). The top's clock ECO
+  the partition of runs 33 and 35 passes sign-off, and its top (run 36) is not finished
+  (`runs/fourteenth_pass.rst`). The top's clock ECO
   stage aims at the partition mean of run 27 (222.2 and 84.4 ps after the taps), which a new
   partition tree moves; `make partition-mean` measures it on the first routed top of the new
   partition.
-- The ECO route's start. Each of run 33's ECO route attempts left more than 700 violations after
-  its first iteration on a database whose detailed route had ended with none, and three of them
-  stopped on scan enable pins without an access point (DRT-1231), for one resized AND2.
+- The ECO route's start. Each of the ECO route attempts of runs 33 and 35 left more than 700
+  violations after its first iteration on a database whose detailed route had ended with none,
+  and three of them stopped on scan enable pins without an access point (DRT-1231), for one
+  resized AND2. A fresh session's detailed route runs pin access and track assignment over the
+  whole partition and visits the whole die, so an attempt takes 25 to 110 minutes; reading pin
+  access from the database (`-no_pin_access`) was not tried.
