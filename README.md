@@ -29,7 +29,7 @@ figures at every stage and the same routed picture: +8.8 ps of setup at SS and +
 at FF. `signoff run signoff/lu_column.toml --record` on it gives SIGNOFF PASS (28 checks) with
 the new vectors' 1,799 solve and 6,925 refactorization cycles, which `runs/signoff.csv` now
 records for the partition. The top against run 35's views (run 36) gives +6.2 ps of setup and
-+10.0 ps of hold at global route and was in detailed routing when this commit was made. The
++10.0 ps of hold at global route, routed with no violation, and was in its ECO stage when this commit was made. The
 top's rows of `runs/signoff.csv` are still run 31's, so its next sign-off run needs `--record`,
 as `make signoff` gives it.
 
