@@ -62,7 +62,7 @@ bits     field
 42:40    unit (kinds 1, 2 and 3)
 39:30    start address: factor entry address (kinds 1 and 3) or column table address (kind 2)
 29:16    0
-15:0     count: data words (kinds 1 and 2), values (kind 3), 0 (kind 4), 512 (kind 5). A count
+15:0     count: data words (kinds 1 and 2), value slots (kind 3), 0 (kind 4), 512 (kind 5). A count
          of 0 (kinds 1 to 3) is an empty frame, which still clears the factors-valid flag
 =======  =====================================================================================
 
@@ -70,10 +70,12 @@ Data words by kind:
 
 - Load factor entries: each word is one factor entry, written to entries start, start+1, and so on.
 - Load column table: each word is one column table word, written to start, start+1, and so on.
-- Conductance: two FP32 values a word, value 2w in bits 31:0 and value 2w+1 in bits 63:32 of
-  word w. Value v goes to the value field of entry start+v. The row and flag fields of the entry
-  are kept. With an odd count the upper half of the last word is ignored. There are
-  ``ceil(count/2)`` data words.
+- Conductance: two value slots a word, slot 2w in bits 31:0 and slot 2w+1 in bits 63:32 of
+  word w. The slots are taken in order, with an entry address that starts at start. A slot that
+  holds an FP32 value writes it to the value field of that entry and moves the address on by
+  one. The row and flag fields of the entry are kept. A skip slot, with ``16'hFFA5`` in its bits
+  31:16 and 0 in bits 15:10, writes nothing and moves the address on by its bits 9:0. With an odd
+  count the upper half of the last word is ignored. There are ``ceil(count/2)`` data words.
 - Refactor: no data words.
 - Injection: 512 words. Word w carries the injections of unit ``w / 64``, local rows
   ``2 (w mod 64)`` (bits 31:0) and ``2 (w mod 64) + 1`` (bits 63:32). A unit with fewer than

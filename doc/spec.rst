@@ -129,6 +129,14 @@ factor entry at stream rate, by a read-modify-write of the value field. Entries 
 into the store and not straight into the pipeline, the input stream never waits for a level or a
 section, and the refactorization cannot deadlock on it.
 
+The host leaves out a run of such entries with one skip slot (interface note, Stream words), so a
+gap costs one value slot and no header. The ingress turns each data word into at most one
+update: a pair of values at two consecutive entries, one value (a word whose only value sits in
+its upper slot moves it into the lower half), or nothing for a word of two skip slots, which
+takes no credit. A skip slot marks its half like a header, but the kind field that a word with
+a skip in its upper slot shows in bits 47:44 is 0, so a decoder that looks for a header after a
+reset drops such a word as a bad word.
+
 A refactor header starts the refactorization once every earlier update has been performed in the
 units (all update credits are back at the ingress). For each local column k in order, and for
 each section s that holds entries of column k, in increasing order:
@@ -1023,8 +1031,8 @@ Cases:
 
 - ``workload``: the reference network, structure load, conductances, refactorization, four
   solve steps, a switching event (new conductances and refactorization), and three more
-  solve steps. Conductance frames carry the entries of A, interleaved over the units, and
-  leave out fill only where a gap is longer than two entries, since a new header costs as much.
+  solve steps. Conductance frames carry the entries of A, 256 value slots a frame interleaved
+  over the units, with a skip slot in place of each gap.
   The run prints ``FIGURE solve_cycles N`` (the worst solve, from the first injection word
   accepted to the last voltage word accepted) and ``FIGURE refactor_cycles N`` (the worst
   refactorization, from the first conductance word accepted to the moment the block accepts the

@@ -181,17 +181,31 @@ class Block:
             if kind == FRAME_CONDUCTANCE and refactor_start is None:
                 refactor_start = self.cycle
             self.cycle += 1
+            address = start
             for index, word in enumerate(data):
+                if kind == FRAME_CONDUCTANCE:
+                    # a skip slot writes nothing and moves the entry address on by its count
+                    values = 0
+                    for half in range(2):
+                        if 2 * index + half < count:
+                            bits = word >> (32 * half) & 0xFFFFFFFF
+                            if bits >> 16 == HEADER_MARK:
+                                address = (address + (bits & 0x3FF)) % 1024
+                            else:
+                                unit.values[address] = fp32.from_bits(bits)
+                                address = (address + 1) % 1024
+                                values += 1
+                    if values:
+                        self.cycle = self.send_update(unit_number, self.cycle)
+                    else:
+                        self.cycle += 1
+                    continue
                 self.cycle = self.send_update(unit_number, self.cycle)
                 if kind == FRAME_LOAD_FACTOR:
                     unit.entries[start + index] = unpack(word, ENTRY_FIELDS)
                     unit.values[start + index] = fp32.from_bits(word & 0xFFFFFFFF)
-                elif kind == FRAME_LOAD_COLUMN:
-                    unit.table[start + index] = unpack(word, COLUMN_FIELDS)
                 else:
-                    for half in range(2):
-                        if 2 * index + half < count:
-                            unit.values[start + 2 * index + half] = fp32.from_bits(word >> (32 * half) & 0xFFFFFFFF)
+                    unit.table[start + index] = unpack(word, COLUMN_FIELDS)
         return self
 
     def solve(self, data):

@@ -150,14 +150,36 @@ module lu_ingress
   assign conductance = frame_kind == FRAME_CONDUCTANCE;
   assign pair = remaining != 16'd1;
   assign target = injection ? address[8:6] : frame_unit;
-  assign update_addr = injection ? {4'd0, address[5:0]} : address;
   assign last_word = conductance ? remaining <= 16'd2 : remaining == 16'd1;
+
+  // Skip slots of a conductance word
+  // A value slot marked like a header writes nothing and moves the entry address on by its
+  // count. A word whose only value sits in the upper slot goes out as a single value, moved
+  // into the lower half, and a word of skips alone goes nowhere.
+  logic                  low_skip;
+  logic                  high_skip;
+  logic                  high_value;
+  logic                  carries_update;
+  logic [9:0]            low_step;
+  logic [9:0]            high_step;
+  logic [9:0]            value_addr;
+  logic [63:0]           update_data;
+
+  assign low_skip = word[31:16] == HEADER_MARK;
+  assign high_skip = word[63:48] == HEADER_MARK;
+  assign high_value = pair && !high_skip;
+  assign carries_update = !conductance || !low_skip || high_value;
+  assign low_step = low_skip ? word[9:0] : 10'd1;
+  assign high_step = !pair ? 10'd0 : high_skip ? word[41:32] : 10'd1;
+  assign value_addr = low_skip ? address + word[9:0] : address;
+  assign update_addr = injection ? {4'd0, address[5:0]} : conductance ? value_addr : address;
+  assign update_data = conductance && low_skip ? {word[31:0], word[63:32]} : word;
 
   always_comb begin
     case (frame_kind)
       FRAME_LOAD_FACTOR: update_kind = UPDATE_FACTOR;
       FRAME_LOAD_COLUMN: update_kind = UPDATE_COLUMN;
-      FRAME_CONDUCTANCE: update_kind = pair ? UPDATE_VALUE_PAIR : UPDATE_VALUE;
+      FRAME_CONDUCTANCE: update_kind = !low_skip && high_value ? UPDATE_VALUE_PAIR : UPDATE_VALUE;
       default: update_kind = UPDATE_INJECTION;
     endcase
   end
@@ -202,8 +224,8 @@ module lu_ingress
         end
       end
       FRAME_DATA: begin
-        send = word_valid && credit_left[target];
-        pop = send;
+        send = word_valid && credit_left[target] && carries_update;
+        pop = word_valid && (credit_left[target] || !carries_update);
       end
       FRAME_DROP: begin
         pop = word_valid;
@@ -229,9 +251,9 @@ module lu_ingress
           end
         end
         FRAME_DATA: begin
-          if (send && last_word && injection) begin
+          if (pop && last_word && injection) begin
             state <= SOLVE_WAIT;
-          end else if (send && last_word) begin
+          end else if (pop && last_word) begin
             state <= EXPECT_HEADER;
           end
         end
@@ -264,8 +286,8 @@ module lu_ingress
       frame_kind <= FRAME_INJECTION;
       address <= '0;
       remaining <= INJECTION_WORDS;
-    end else if (send) begin
-      address <= address + (conductance ? 10'd2 : 10'd1);
+    end else if (state == FRAME_DATA && pop) begin
+      address <= conductance ? address + low_step + high_step : address + 10'd1;
       remaining <= remaining - (conductance && pair ? 16'd2 : 16'd1);
     end else if (state == FRAME_DROP && pop) begin
       remaining <= remaining - 16'd1;
@@ -360,7 +382,7 @@ module lu_ingress
     stage_unit <= target;
     stage_kind <= update_kind;
     stage_addr <= update_addr;
-    stage_data <= word;
+    stage_data <= update_data;
   end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_bus
