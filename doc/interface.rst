@@ -134,7 +134,11 @@ bits     field     meaning
 61       single    U entry only: column ``row`` has at most seven L entries in every section, so one
                    request brings all of them (0 is always allowed; 1 on a wider column hangs the
                    walker)
-63:62    0         reserved
+62       indep     U entry only: no earlier U entry of the column whose column lies in another unit
+                   has an L entry in row ``row``, so the read of f(row) may go ahead of those
+                   entries' remote updates (0 is always allowed; 1 where such an entry exists
+                   gives a wrong factor)
+63       0         reserved
 =======  ========  =================================================================================
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the

@@ -157,6 +157,10 @@ each section s that holds entries of column k, in increasing order:
      a remote request ahead of the update work only when one group is sure to hold the whole
      section: when column k has fewer than eight entries after row j in the section, or when
      the host has set the entry's ``single`` flag.
+   - The read of f(j) waits for every earlier update of row j that is still to be issued. The
+     rows of a remote column's entries are known only when they arrive, so the read also waits
+     for the remote U entries before it, unless the host has set the entry's ``indep`` flag,
+     which it does when none of those remote columns has an L entry in row j.
    - An L entry whose value is zero (either sign) is skipped.
 
 3. Write-back. The unit waits until the pipeline holds no operation of the section, reads each
@@ -391,7 +395,8 @@ buffer row read while an update to it     the pipeline forwards the in-flight re
 is in flight                              adder; a chain of updates into one row costs the adder
                                           latency
 f(j) used before its last update          f(j) is read through the pipeline, after every earlier
-                                          operation on row j
+                                          operation on row j; it passes a remote job only with
+                                          ``indep`` set
 column read before its write-back         a column is pending until its last entry is in the store;
                                           local reads of a pending column wait
 remote column or partial sum not final    the host puts a barrier between producer and consumer; a

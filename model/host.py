@@ -374,9 +374,15 @@ class Plan:
                 start = len(records)
                 rows = self.upper[k] + [k] + self.lower[k]
                 a_rows = set(self.a_pattern[k]) | {k} | {j for j in self.upper[k] if k in self.a_pattern[j]}
+                remote_rows = set()
                 for i in rows:
                     owner = self.unit[i]
                     single = i < k and max(self.section_counts(i), default=0) < GROUP
+                    # the multiplier read of f(i) may pass the remote jobs before it when none
+                    # of them writes row i
+                    independent = i < k and i not in remote_rows
+                    if i < k and owner != u:
+                        remote_rows.update(self.lower[i])
                     if i < k:
                         first = (i, k) in self.back_first
                         slot = self.back_slot[u].get(i, 0) if owner != u else 0
@@ -387,7 +393,8 @@ class Plan:
                         first, slot = False, 0
                     self.address[(i, k)] = len(records)
                     records.append({"row": i, "column": k, "owner": owner, "local": self.local[i],
-                                    "slot": slot, "a": i in a_rows, "first": first, "single": single})
+                                    "slot": slot, "a": i in a_rows, "first": first, "single": single,
+                                    "independent": independent})
                 end = len(records)
                 for server, slot in self.forward_sources[k] + self.back_sources[k]:
                     records.append({"row": k, "column": k, "owner": server, "local": slot,
@@ -415,7 +422,7 @@ class Plan:
     def entry_word(self, record, value_bits=0):
         return (int(value_bits) | record["row"] << 32 | record["owner"] << 42 | record["local"] << 45
                 | record["slot"] << 52 | int(record["a"]) << 59 | int(record["first"]) << 60
-                | int(record.get("single", False)) << 61)
+                | int(record.get("single", False)) << 61 | int(record.get("independent", False)) << 62)
 
     def column_word(self, fields):
         sections = fields["sections"]

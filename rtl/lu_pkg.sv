@@ -65,7 +65,8 @@ package lu_pkg;
 
   // FACTOR ENTRY
   typedef struct packed {
-    logic [1:0] reserved;
+    logic reserved;
+    logic independent;                    // U entry: no earlier remote U entry of the column writes its row
     logic single;                         // U entry: column row has at most seven L entries a section
     logic first;
     logic a;

@@ -168,6 +168,7 @@ module lu_walker
     logic [6:0] column;
     logic [1:0] section;
     logic single;                         // the remote column fits one group
+    logic independent;                    // the multiplier read may pass remote jobs
     logic last;                           // the column's last section
   } job_t;
 
@@ -191,6 +192,7 @@ module lu_walker
     logic [2:0] server;
     logic [1:0] section;
     logic single;
+    logic independent;
     logic last;
   } plan_t;
 
@@ -209,6 +211,7 @@ module lu_walker
     joined.server = plan.server;
     joined.section = plan.section;
     joined.single = plan.single;
+    joined.independent = plan.independent;
     joined.last = plan.last;
     return joined;
   endfunction
@@ -300,6 +303,7 @@ module lu_walker
     plan_new.server = job_new.server;
     plan_new.section = job_new.section;
     plan_new.single = job_new.single;
+    plan_new.independent = job_new.independent;
     plan_new.last = job_new.last;
   end
 
@@ -538,6 +542,7 @@ module lu_walker
         job_new.column = upper_head.local_index;
         job_new.section = section[1:0];
         job_new.single = upper_after < 8'd8 || upper_head.single;
+        job_new.independent = upper_head.independent;
         job_push = job_room && uoffset != upper_end && upper_valid && upper_head.owner != unit_id;
       end
       PL_JCOLUMN_PUSH: begin
@@ -547,6 +552,7 @@ module lu_walker
         job_new.value = entry_value;
         job_new.address = jword.start + 10'(jlo);
         job_new.count = jcount;
+        job_new.independent = entry.independent;
         job_push = job_room && jcount != 8'd0 && !pending[entry.local_index];
       end
       PL_STAGE: begin
@@ -1503,8 +1509,10 @@ module lu_walker
 
   // A write or read of the stream job's row may pass operations of earlier jobs that are still
   // to be issued, as long as none of them writes that row. Remote entries are unknown until
-  // they arrive, so nothing passes a remote job.
-  assign hoist_free = (taken ? entry_outstanding == '0 : earlier_outstanding == '0) && remote_passed == '0 && !row_busy;
+  // they arrive, so only a multiplier read that the host has marked independent passes a
+  // remote job.
+  assign hoist_free = (taken ? entry_outstanding == '0 : earlier_outstanding == '0)
+                      && (remote_passed == '0 || stream_job.independent) && !row_busy;
   assign hoist_ok = hoist_free && pre_room && lead_ok;
   assign pre_issue = (phase == ST_PRE || fetch_pre) && hoist_ok && !pair_hit && (!op_valid || op_ready);
 
