@@ -77,14 +77,18 @@ Data words by kind:
   31:16 and 0 in bits 15:10, writes nothing and moves the address on by its bits 9:0. With an odd
   count the upper half of the last word is ignored. There are ``ceil(count/2)`` data words.
 - Refactor: no data words.
-- Injection: 512 words. Word w carries the injections of unit ``w / 64``, local rows
-  ``2 (w mod 64)`` (bits 31:0) and ``2 (w mod 64) + 1`` (bits 63:32). A unit with fewer than
-  128 columns receives padding values that it stores and never uses.
+- Injection: 512 words, each with the injections of one buffer word of one unit, local rows
+  ``2 r`` (bits 31:0) and ``2 r + 1`` (bits 63:32). With header bit 40 clear, word w goes to
+  unit ``w / 64`` with ``r = w mod 64``. With bit 40 set (an ordered frame) the words take the
+  units in turn: word w goes to unit ``w mod 8``, and it is that unit's word ``k = w / 8``, which
+  the unit writes to buffer word ``r = order[k]`` of its injection order (Factor store entry). A
+  unit with fewer than 128 columns receives padding values that it stores and never uses.
 
 Entry addresses wrap modulo 1,024 and column table addresses modulo 128.
 
 A header of another kind, with a count other than 0 for kind 4 or 512 for kind 5, or with a
-nonzero reserved field is dropped as a bad word. Kinds 4 and 5 ignore the unit and start fields.
+nonzero reserved field is dropped as a bad word. Kind 4 ignores the unit and start fields, and
+kind 5 ignores them except bit 40, which marks an ordered frame.
 A word that arrives where a header is expected and is not one is dropped as well. Every dropped
 word adds one to ``DROPPED_WORDS``.
 
@@ -138,8 +142,19 @@ bits     field     meaning
                    has an L entry in row ``row``, so the read of f(row) may go ahead of those
                    entries' remote updates (0 is always allowed; 1 where such an entry exists
                    gives a wrong factor)
-63       0         reserved
+63       order     the entry holds injection order fields, not a factor entry (below)
 =======  ========  =================================================================================
+
+In the diagonal entry of a column the slot field holds the column's injection need: the number
+of its unit's words of an ordered injection frame that must be in the buffer before the forward
+sweep reads y(k). The host sets it to cover row k and every row of the unit that the column
+writes. A need of 0 waits for all 64 words, as does any column after a frame that is not
+ordered, and any column of a later barrier segment or with forward partial-sum sources.
+
+An entry with bit 63 set loads eight fields of the unit's injection order when a load frame
+writes it: field f (bits ``6 f + 5`` to ``6 f``) gives ``order[8 g + f]``, with ``g`` the entry
+address modulo 8. The unit keeps the order through a core reset, like the rest of the structure.
+The entry is stored as well, so it must lie outside every column's entries.
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the
 diagonal, and the L part. The partial-sum source entries follow them, forward sweep sources
@@ -295,18 +310,20 @@ kind   name          effect in the unit
 3      value         value field of entry ``addr`` gets ``data[31:0]``
 4      injection     scatter buffer word ``addr[5:0]`` gets ``data`` (local rows ``2 addr`` and
                      ``2 addr + 1``)
-5-7    reserved      ignored, credit returned
+6      ordered       scatter buffer word ``order[addr[5:0]]`` gets ``data``, for word ``addr`` of
+       injection     an ordered injection frame
+5, 7   reserved      ignored, credit returned
 =====  ============  =============================================================================
 
-The ingress sends kinds 0 to 4 only. A unit still returns the credit of a reserved kind, as the
+The ingress sends kinds 0 to 4 and 6 only. A unit still returns the credit of a reserved kind, as the
 partition's bench checks.
 
 Sequencer ports
 ~~~~~~~~~~~~~~~
 
 ``seq_start`` pulses for one cycle with ``seq_mode`` valid. In a refactor or forward sweep a column
-whose barrier field is b may start when ``b <= seq_open``. In a forward sweep a unit also starts no
-column before the 64 injection words of the step are in its buffer. In a back sweep the columns run
+whose barrier field is b may start when ``b <= seq_open``. In a forward sweep a column also waits
+for its injection words, as the specification describes under Solve. In a back sweep the columns run
 in reverse order and a column may start when ``b >= seq_open``. ``seq_reached`` gives the barrier
 field of the oldest column of the unit that is not finished and drained: 63 when all are done in a
 refactor or forward sweep, 0 in a back sweep. ``seq_done`` rises when every column of the sweep is

@@ -38,9 +38,13 @@ Ownership
   comes after one barrier. The separator unit then exchanges subtrees of equal total size with
   the other units, up to four on a side, as long as it gains entries in separator rows, because
   its separator columns read those entries locally in the refactorization.
-- The host numbers the units by decreasing count of L entries in barrier segment 0. The
-  injection frame serves the units in unit order, so the unit with the least forward work
-  before the first barrier gets its words last.
+- The host numbers the units by decreasing count of L entries in barrier segment 0.
+- The host sends ordered injection frames, which take the units in turn. Each unit gets its 64
+  words in the order in which its columns first need them: for each local column in turn, the
+  words of its own row and of every row of the unit that it writes, highest row first, that
+  have not been sent yet. The unused words come last. The host loads this order with the
+  structure, and sets each column's need (the count of the unit's words that cover its rows) in
+  its diagonal entry.
 - A unit keeps its columns in its factor store (1,024 entries) and describes them in its column
   table (128 words). Its local columns are processed in increasing local index, which is also
   increasing global order.
@@ -179,9 +183,13 @@ Solve
 An injection frame that arrives while factors are valid and the block is idle is written into
 buffer rows 0 to 127 of each unit (local row order). The sequencer starts the forward sweep when
 the ingress takes the frame's header, and then the back sweep, during which the units send their
-voltages. A unit starts its first forward column only once its own 64 injection words are in the
-buffer, so the units that receive their words early work while the later ones still receive
-theirs. An injection frame that arrives while factors are valid and a solve runs waits
+voltages. In an ordered frame the units get their words in turn, one word in eight each, so all
+of them sweep while the frame arrives. A forward column of barrier segment 0 without partial-sum
+sources reads y(j) only once its need (the count in its diagonal entry) of the unit's words are
+in the buffer. Its own row and every row of the unit that it writes lie in those words, and its
+updates follow the read, so no update meets a row before its injection. Every other forward
+column, and every column after a frame that is not ordered, starts only once all 64 of the
+unit's words are in. An injection frame that arrives while factors are valid and a solve runs waits
 (``in_ready`` low). One that arrives during a refactorization, or while factors are not valid,
 is taken at stream rate and dropped, except that it waits while a solve runs or an earlier
 skipped-step header has not yet been sent. The egress then sends a skipped-step header (kind 7,
@@ -367,8 +375,8 @@ partial-sum read and pipeline read           the partial-sum read takes the buff
                                              pipeline stalls for that cycle
 update bus write and a sweep                 the ingress sends structure and conductance updates
                                              only while the sequencer is idle; injection words go
-                                             out during the forward sweep, and each unit's walker
-                                             waits for its own 64 words
+                                             out during the forward sweep, and each forward
+                                             column waits for the injection words it needs
 voltage words of units at the egress         each word takes the buffer slot of its index in the
                                              frame, so the output keeps frame order whichever unit
                                              answers first
@@ -397,6 +405,8 @@ is in flight                              adder; a chain of updates into one row
 f(j) used before its last update          f(j) is read through the pipeline, after every earlier
                                           operation on row j; it passes a remote job only with
                                           ``indep`` set
+forward update of a row before its        a column reads y(j), and then updates, only once its
+injection word                            need of injection words is in the buffer
 column read before its write-back         a column is pending until its last entry is in the store;
                                           local reads of a pending column wait
 remote column or partial sum not final    the host puts a barrier between producer and consumer; a

@@ -95,6 +95,9 @@ class Unit:
         self.buffer = np.zeros(256, dtype=np.float32)
         self.slot_ready = {}
         self.written = {}
+        self.order = list(range(64))  # injection order: buffer word of the k-th word
+        self.word_arrivals = []       # cycle at which each of the step's injection words is in
+        self.ordered = False
 
     def columns(self):
         result = []
@@ -167,7 +170,7 @@ class Block:
         for kind, unit_number, start, count, data in decode_stream(words):
             unit = self.units[unit_number]
             if kind == FRAME_INJECTION:
-                self.solve(data)
+                self.solve(data, ordered=bool(unit_number & 1))
                 continue
             if kind == FRAME_REFACTOR:
                 self.cycle = max(self.cycle + 1, self.updates_performed())
@@ -202,27 +205,43 @@ class Block:
                     continue
                 self.cycle = self.send_update(unit_number, self.cycle)
                 if kind == FRAME_LOAD_FACTOR:
-                    unit.entries[start + index] = unpack(word, ENTRY_FIELDS)
-                    unit.values[start + index] = fp32.from_bits(word & 0xFFFFFFFF)
+                    address = (start + index) % 1024
+                    unit.entries[address] = unpack(word, ENTRY_FIELDS)
+                    unit.values[address] = fp32.from_bits(word & 0xFFFFFFFF)
+                    if word >> 63:
+                        for f in range(8):
+                            unit.order[8 * (address % 8) + f] = word >> (6 * f) & 0x3F
                 else:
                     unit.table[start + index] = unpack(word, COLUMN_FIELDS)
         return self
 
-    def solve(self, data):
+    def solve(self, data, ordered=False):
         latency = self.latency
         start = self.cycle
         cycle = start + 1
-        unit_ready = []
+        unit_ready = [0] * UNITS
+        for unit in self.units:
+            unit.word_arrivals = []
+            unit.ordered = ordered
         for w, word in enumerate(data):
-            number, local = w // 64, w % 64
+            # an ordered frame takes the units in turn, each in its loaded order
+            if ordered:
+                number, k = w % UNITS, w // UNITS
+                local = self.units[number].order[k]
+            else:
+                number, k = w // 64, w % 64
+                local = k
             cycle = self.send_update(number, cycle)
-            buffer = self.units[number].buffer
-            buffer[2 * local] = fp32.from_bits(word & 0xFFFFFFFF)
-            buffer[2 * local + 1] = fp32.from_bits(word >> 32)
-            if local == 63:
-                unit_ready.append(max(cycle + latency.ingress, max(self.credits[number])) + latency.sweep_start)
+            unit = self.units[number]
+            unit.buffer[2 * local] = fp32.from_bits(word & 0xFFFFFFFF)
+            unit.buffer[2 * local + 1] = fp32.from_bits(word >> 32)
+            unit.word_arrivals.append(cycle + latency.ingress)
+            if k == 63:
+                unit_ready[number] = max(cycle + latency.ingress, max(self.credits[number])) + latency.sweep_start
         forward_start = max(cycle + latency.ingress, self.updates_performed()) + latency.sweep_start
         starts = unit_ready if latency.overlap_input else None
+        if ordered:
+            starts = [start + 1 + latency.sweep_start] * UNITS
         if starts:
             forward_start = min(starts)
         forward_end = self.sweep("forward", forward_start, starts)
@@ -492,7 +511,11 @@ class Walker:
                 last_row, last_cycle = self.last_read
                 paired = last_row == row ^ 1 and self.last_write.get(row, -NEVER) < last_cycle
             if forward:
-                issue = self.issue(self.row_ready(row), early=True, multiplier=True, paired=paired)
+                # the column's injection words, by the count in its diagonal entry
+                need = unit.entries[diagonal]["slot"] if unit.ordered and barrier == 0 else 0
+                words_in = unit.word_arrivals[need - 1] if need else unit.word_arrivals[-1]
+                issue = self.issue(max(self.row_ready(row), words_in), early=True, multiplier=True,
+                                   paired=paired)
                 multiplier = unit.buffer[row]
                 ready = issue + latency.read_result - latency.late_multiplier
             else:

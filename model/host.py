@@ -327,6 +327,7 @@ class Plan:
             for index, k in enumerate(self.columns_of[u]):
                 self.local[k] = index
         self.assign_slots()
+        self.order_injections()
         self.lay_out()
 
     # PARTIAL SUMS
@@ -361,6 +362,43 @@ class Plan:
             self.back_sources[k] = [(s, self.back_slot[s][k]) for s in servers]
             assert len(self.forward_sources[k]) <= SOURCES and len(self.back_sources[k]) <= SOURCES
 
+    # INJECTION ORDER
+
+    def order_injections(self):
+        """Each unit's 64 injection words in the order its columns first need them, and for each
+        column the count of its unit's words that it needs: those of its own row and of every
+        row of its unit that it writes."""
+        self.injection_order = []
+        self.need = [0] * self.n
+        for u in range(UNITS):
+            order = []
+            position = {}
+            for c, k in enumerate(self.columns_of[u]):
+                rows = [c] + [self.local[i] for i in self.lower[k] if self.unit[i] == u]
+                for r in sorted(rows, reverse=True):
+                    if r // 2 not in position:
+                        position[r // 2] = len(order)
+                        order.append(r // 2)
+                self.need[k] = 1 + max(position[r // 2] for r in rows)
+            order += [w for w in range(COLUMNS // 2) if w not in position]
+            self.injection_order.append(order)
+
+    def order_words(self, u):
+        """Factor entry words that load a unit's injection order, eight fields each."""
+        words = []
+        for group in range(8):
+            fields = 0
+            for f in range(8):
+                fields |= self.injection_order[u][8 * group + f] << (6 * f)
+            words.append(1 << 63 | fields)
+        return words
+
+    def order_address(self, u):
+        """First entry of the order words: the first multiple of eight past the unit's entries."""
+        address = -(-len(self.entries[u]) // 8) * 8
+        assert address + 8 <= ENTRIES
+        return address
+
     # FACTOR STORE AND COLUMN TABLE
 
     def lay_out(self):
@@ -390,7 +428,7 @@ class Plan:
                         first = (i, k) in self.forward_first
                         slot = self.forward_slot[u].get(i, 0) if owner != u else 0
                     else:
-                        first, slot = False, 0
+                        first, slot = False, self.need[k]
                     self.address[(i, k)] = len(records)
                     records.append({"row": i, "column": k, "owner": owner, "local": self.local[i],
                                     "slot": slot, "a": i in a_rows, "first": first, "single": single,

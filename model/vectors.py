@@ -27,6 +27,7 @@ CHUNK_VALUES = 64
 SKIP_CHUNK = 256                           # value slots of one skip-packed frame
 SKIP_MAX = 1023
 WORDS_PER_UNIT = 64
+ORDER_BIT = 40                             # injection header: the words follow the units' orders
 
 CROSSBAR_TAILS = (3, 1, 2, 8, 1, 1, 8, 2)  # tails of a hub group, by server - reader
 CROSSBAR_READER = 4                        # columns of each reader clique
@@ -115,6 +116,9 @@ class Stream:
             words = [plan.entry_word(record) for record in plan.entries[u]]
             self.input.append(input_header(FRAME_LOAD_FACTOR, u, 0, len(words)))
             self.input += words
+            words = plan.order_words(u)
+            self.input.append(input_header(FRAME_LOAD_FACTOR, u, plan.order_address(u), len(words)))
+            self.input += words
             table = [plan.column_word(fields) for fields in plan.table[u]]
             if len(table) < host.COLUMNS:
                 table.append(0)
@@ -167,8 +171,8 @@ class Stream:
     def solve(self, plan, injections32, voltages32):
         self.step += 1
         self.mark(MARK_INJECTION, self.solves, len(self.output))
-        self.input.append(input_header(FRAME_INJECTION, count=UNITS * WORDS_PER_UNIT))
-        self.input += unit_words(plan, injections32)
+        self.input.append(input_header(FRAME_INJECTION, count=UNITS * WORDS_PER_UNIT) | 1 << ORDER_BIT)
+        self.input += ordered_words(plan, injections32)
         self.output.append(output_header(FRAME_VOLTAGE, self.step, UNITS * WORDS_PER_UNIT))
         self.output += voltage_words(plan, voltages32)
         self.solves += 1
@@ -186,9 +190,11 @@ class Stream:
                 handle.write("".join(f"{word:016x}\n" for word in words))
 
 
-def unit_words(plan, vector32):
-    """512 words of two FP32 values, unit by unit in local row order; unused rows are zero."""
-    return [word for words in unit_row_words(plan, vector32) for word in words]
+def ordered_words(plan, vector32):
+    """512 words of two FP32 values, the units in turn (word w of unit w mod 8), each unit's
+    words in its injection order; unused rows are zero."""
+    per_unit = unit_row_words(plan, vector32)
+    return [per_unit[u][plan.injection_order[u][k]] for k in range(WORDS_PER_UNIT) for u in range(UNITS)]
 
 
 def voltage_words(plan, vector32):

@@ -156,6 +156,7 @@ module lu_column
   logic inject_valid;
   logic [5:0] inject_word;
   logic [63:0] inject_data;
+  logic inject_ordered;
 
   // Injections arrive before the walker issues anything in a forward sweep; the walker still
   // goes first.
@@ -309,7 +310,8 @@ module lu_column
     .op_valid   (inject_valid),
     .op_ready   (op_ready && !walk_op_valid),
     .op_word    (inject_word),
-    .op_data    (inject_data)
+    .op_data    (inject_data),
+    .op_ordered (inject_ordered)
   );
 
   // REMOTE READS
@@ -427,16 +429,20 @@ module lu_column
   );
 
   // INJECTIONS
-  // The forward sweep starts with the injection frame, so the walker waits for its own 64 words.
-  // The count clears at the start of every other sweep, which lies between two frames.
+  // The forward sweep starts with the injection frame, so the walker waits for the words that a
+  // column needs, or for all 64 of a frame that is not ordered. The count clears at the start of
+  // every other sweep, which lies between two frames.
   logic [6:0] injection_words;
   logic injected;
+  logic injection_ordered;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || sweep_start && sweep_mode != MODE_FORWARD) begin
       injection_words <= 7'd0;
+      injection_ordered <= 1'b0;
     end else if (inject_valid && op_ready && !walk_op_valid) begin
       injection_words <= injection_words + 7'd1;
+      injection_ordered <= inject_ordered;
     end
   end
 
@@ -453,6 +459,8 @@ module lu_column
     .seq_start       (sweep_start),
     .seq_mode        (sweep_mode),
     .injected        (injected),
+    .injection_count (injection_words),
+    .injection_order (injection_ordered),
     .seq_open        (barrier_open),
     .seq_reached     (seq_reached),
     .seq_done        (seq_done),

@@ -4,7 +4,7 @@ module lu_ingress
   import lu_pkg::FRAME_LOAD_FACTOR, lu_pkg::FRAME_LOAD_COLUMN, lu_pkg::FRAME_CONDUCTANCE;
   import lu_pkg::FRAME_REFACTOR, lu_pkg::FRAME_INJECTION;
   import lu_pkg::UPDATE_FACTOR, lu_pkg::UPDATE_COLUMN, lu_pkg::UPDATE_VALUE_PAIR, lu_pkg::UPDATE_VALUE;
-  import lu_pkg::UPDATE_INJECTION;
+  import lu_pkg::UPDATE_INJECTION, lu_pkg::UPDATE_INJECTION_ORDERED;
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -136,6 +136,7 @@ module lu_ingress
   logic [UNIT_WIDTH-1:0] frame_unit;
   logic [9:0]            address;    // next entry or word, or the injection word index
   logic [15:0]           remaining;  // words, or values of a conductance frame
+  logic                  ordered;    // injection words take the units in turn
 
   // Update of the next data word
   logic                  injection;
@@ -149,7 +150,9 @@ module lu_ingress
   assign injection = frame_kind == FRAME_INJECTION;
   assign conductance = frame_kind == FRAME_CONDUCTANCE;
   assign pair = remaining != 16'd1;
-  assign target = injection ? address[8:6] : frame_unit;
+  // Words of an ordered injection frame take the units in turn, and each unit places its
+  // k-th word by the order its host loaded.
+  assign target = !injection ? frame_unit : ordered ? address[2:0] : address[8:6];
   assign last_word = conductance ? remaining <= 16'd2 : remaining == 16'd1;
 
   // Skip slots of a conductance word
@@ -172,7 +175,8 @@ module lu_ingress
   assign low_step = low_skip ? word[9:0] : 10'd1;
   assign high_step = !pair ? 10'd0 : high_skip ? word[41:32] : 10'd1;
   assign value_addr = low_skip ? address + word[9:0] : address;
-  assign update_addr = injection ? {4'd0, address[5:0]} : conductance ? value_addr : address;
+  assign update_addr = !injection ? (conductance ? value_addr : address)
+                       : ordered ? {4'd0, address[8:3]} : {4'd0, address[5:0]};
   assign update_data = conductance && low_skip ? {word[31:0], word[63:32]} : word;
 
   always_comb begin
@@ -180,7 +184,7 @@ module lu_ingress
       FRAME_LOAD_FACTOR: update_kind = UPDATE_FACTOR;
       FRAME_LOAD_COLUMN: update_kind = UPDATE_COLUMN;
       FRAME_CONDUCTANCE: update_kind = !low_skip && high_value ? UPDATE_VALUE_PAIR : UPDATE_VALUE;
-      default: update_kind = UPDATE_INJECTION;
+      default: update_kind = ordered ? UPDATE_INJECTION_ORDERED : UPDATE_INJECTION;
     endcase
   end
 
@@ -277,6 +281,7 @@ module lu_ingress
       frame_unit <= '0;
       address <= '0;
       remaining <= '0;
+      ordered <= 1'b0;
     end else if (take_frame) begin
       frame_kind <= header_kind;
       frame_unit <= word[42:40];
@@ -286,6 +291,7 @@ module lu_ingress
       frame_kind <= FRAME_INJECTION;
       address <= '0;
       remaining <= INJECTION_WORDS;
+      ordered <= word[40];
     end else if (state == FRAME_DATA && pop) begin
       address <= conductance ? address + low_step + high_step : address + 10'd1;
       remaining <= remaining - (conductance && pair ? 16'd2 : 16'd1);

@@ -32,6 +32,7 @@ package lu_pkg;
   localparam logic [2:0] UPDATE_VALUE_PAIR = 3'd2;
   localparam logic [2:0] UPDATE_VALUE = 3'd3;
   localparam logic [2:0] UPDATE_INJECTION = 3'd4;
+  localparam logic [2:0] UPDATE_INJECTION_ORDERED = 3'd6;
 
   // SWEEP MODES
   localparam logic [1:0] MODE_REFACTOR = 2'd0;
@@ -65,7 +66,7 @@ package lu_pkg;
 
   // FACTOR ENTRY
   typedef struct packed {
-    logic reserved;
+    logic order;                          // the entry holds eight injection order fields
     logic independent;                    // U entry: no earlier remote U entry of the column writes its row
     logic single;                         // U entry: column row has at most seven L entries a section
     logic first;

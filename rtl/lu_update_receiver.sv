@@ -29,7 +29,8 @@ module lu_update_receiver
   output logic             op_valid,
   input  logic             op_ready,
   output logic [5:0]       op_word,
-  output logic [63:0]      op_data
+  output logic [63:0]      op_data,
+  output logic             op_ordered
 );
 
   // The ingress sends updates only while the sequencer is idle, so the receiver uses the
@@ -37,8 +38,40 @@ module lu_update_receiver
   // performed, and its credit goes back, once nothing can hold it off: a conductance value
   // when its entry is read, because the write follows in the next cycle.
 
+  // INJECTION ORDER
+  // Word k of an ordered injection frame goes to buffer word order[k]. A factor entry with its
+  // order bit set loads eight fields, group addr[2:0], and is stored as well. The fields have no
+  // reset, because they belong to the structure, which a core reset keeps.
+  logic [63:0][5:0] order;
+  logic order_load;
+  logic [2:0] order_group;
+  logic [47:0] order_fields;
+
+  for (genvar g = 0; g < 8; g++) begin : g_order_group
+    logic group_clk;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (order_load && order_group == 3'(g)),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    logic [47:0] fields;
+
+    always_ff @(posedge group_clk) begin
+      fields <= order_fields;
+    end
+
+    for (genvar f = 0; f < 8; f++) begin : g_field
+      assign order[8 * g + f] = fields[6 * f +: 6];
+    end
+  end
+
   // INPUT FIFO
-  // An update that finds the FIFO empty is taken straight from the port register.
+  // An update that finds the FIFO empty is taken straight from the port register, except an
+  // ordered injection word, whose buffer word is looked up on its way into a slot.
   localparam int INDEX = $clog2(UPDATE_CREDITS);
 
   logic [UPDATE_CREDITS-1:0][2:0] slot_kind;
@@ -52,8 +85,13 @@ module lu_update_receiver
   logic pop;
   logic fifo_pop;
 
+  logic port_ordered;
+  logic [9:0] slot_addr_new;
+
   assign fifo_empty = count == '0;
   assign push = upd_valid && !(fifo_empty && pop);
+  assign port_ordered = upd_kind == UPDATE_INJECTION_ORDERED;
+  assign slot_addr_new = port_ordered ? {4'd0, order[upd_addr[5:0]]} : upd_addr;
   assign fifo_pop = pop && !fifo_empty;
 
   always_ff @(posedge clk) begin
@@ -89,7 +127,7 @@ module lu_update_receiver
 
     always_ff @(posedge slot_clk) begin
       kind <= upd_kind;
-      addr <= upd_addr;
+      addr <= slot_addr_new;
       data <= upd_data;
     end
 
@@ -105,7 +143,7 @@ module lu_update_receiver
   logic [9:0] head_next_addr;
   logic [63:0] head_data;
 
-  assign head_valid = !fifo_empty || upd_valid;
+  assign head_valid = !fifo_empty || upd_valid && !port_ordered;
   assign head_kind = !fifo_empty ? slot_kind[read_ptr] : upd_kind;
   assign head_addr = !fifo_empty ? slot_addr[read_ptr] : upd_addr;
   assign head_next_addr = head_addr + 10'd1;
@@ -138,7 +176,7 @@ module lu_update_receiver
 
   assign head_modify = head_kind == UPDATE_VALUE_PAIR || head_kind == UPDATE_VALUE;
   assign head_factor = head_kind == UPDATE_FACTOR;
-  assign head_injection = head_kind == UPDATE_INJECTION;
+  assign head_injection = head_kind == UPDATE_INJECTION || head_kind == UPDATE_INJECTION_ORDERED;
 
   for (genvar b = 0; b < 4; b++) begin : g_head_bank
     assign head_read_banks[b] = head_addr[1:0] == 2'(b) || (head_kind == UPDATE_VALUE_PAIR && head_next_addr[1:0] == 2'(b));
@@ -219,6 +257,12 @@ module lu_update_receiver
   assign op_valid = head_valid && head_injection;
   assign op_word = head_addr[5:0];
   assign op_data = head_data;
+  assign op_ordered = head_kind == UPDATE_INJECTION_ORDERED;
+
+  // Order fields from the factor entry being written
+  assign order_load = rst_n && head_go && head_factor && head_data[63];
+  assign order_group = head_addr[2:0];
+  assign order_fields = head_data[47:0];
 
   // CREDITS
   always_ff @(posedge clk) begin

@@ -11,6 +11,8 @@ module lu_walker
   input  logic        seq_start,
   input  logic [1:0]  seq_mode,
   input  logic        injected,           // every injection word of the step is in the buffer
+  input  logic [6:0]  injection_count,    // injection words in the buffer
+  input  logic        injection_order,    // they follow the host's order
   input  logic [5:0]  seq_open,
   output logic [5:0]  seq_reached,
   output logic        seq_done,
@@ -577,8 +579,11 @@ module lu_walker
           job_new.sums_address = kword.start + 10'(kword.fend) + 10'(kword.forward_sources);
           job_new.sums_count = kword.back_sources;
         end else begin
+          // The diagonal entry brings the count of injection words that the column needs.
           if (kword.fend != kword.diag + 8'd1) begin
             job_new.pre = PRE_READ;
+            job_new.lead = 1'b1;
+            job_new.value = 32'(kword.start + 10'(kword.diag));
           end else begin
             job_new.pre = PRE_NONE;
           end
@@ -599,8 +604,10 @@ module lu_walker
   logic list_end;
 
   assign list_end = !back && kword.fend == 8'd0;
+  // A column of the first segment waits for its injection words through its diagonal, any
+  // other forward column for all of them.
   assign column_start = planner == PL_COLUMN_CHECK && !list_end && barrier_open
-                        && (mode != MODE_FORWARD || injected);
+                        && (mode != MODE_FORWARD || injected || kword.barrier == 6'd0 && kword.forward_sources == 4'd0);
   assign column_finish = planner == PL_COLUMN_CHECK && column_start && !refactor && (job_push || !solve_needed)
                          || planner == PL_STAGE && job_push && section_pick == 3'd4;
 
@@ -1166,9 +1173,51 @@ module lu_walker
       if (lead_read_done) begin
         diagonal_tail <= diagonal_tail + 1'b1;
       end
-      if (scale_valid) begin
+      if (scale_valid || !back && pre_take) begin
         diagonal_head <= diagonal_head + 1'b1;
       end
+    end
+  end
+
+  // INJECTION NEEDS
+  // In the forward sweep the slot field of a diagonal entry gives the count of injection words
+  // that must be in the buffer before the column reads y(j), in the order of an ordered frame.
+  // Every row that the column writes is among them, and its operations follow the read. A
+  // count of 0, or a frame that is not ordered, waits for all 64 words. Each slot's verdict is
+  // registered, so a diagonal counts as landed one cycle after it arrives.
+  logic [DIAGONAL_DEPTH-1:0] need_met;
+  logic [PRE_INDEX:0] diagonal_landed;
+
+  for (genvar i = 0; i < DIAGONAL_DEPTH; i++) begin : g_need_slot
+    logic slot_clk;
+    logic [6:0] need;
+
+    lu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lead_read_done && diagonal_tail[DIAGONAL_INDEX-1:0] == DIAGONAL_INDEX'(i)),
+      .reset       (!rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      need <= fac_data[58:52];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        need_met[i] <= 1'b0;
+      end else begin
+        need_met[i] <= injected || injection_order && need != 7'd0 && injection_count >= need;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_start) begin
+      diagonal_landed <= '0;
+    end else begin
+      diagonal_landed <= diagonal_tail;
     end
   end
 
@@ -1207,7 +1256,8 @@ module lu_walker
   end
 
   // The stream job's diagonal is the next one after those of the pre entries taken so far.
-  assign lead_ok = !stream_job.lead || diagonal_tail != pre_tail;
+  assign lead_ok = !stream_job.lead
+                   || (back ? diagonal_tail != pre_tail : diagonal_landed != pre_tail && need_met[pre_tail[DIAGONAL_INDEX-1:0]]);
 
   always_ff @(posedge clk) begin
     if (ask == ASK_IDLE) begin

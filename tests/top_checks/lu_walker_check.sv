@@ -13,7 +13,7 @@ module lu_walker_check #(
   input logic [6:0] fac_tag,
   input logic       fac_data_valid,
   input logic [6:0] fac_data_tag,
-  input logic       scale_valid,
+  input logic       diagonal_taken,     // a scaling, or a forward multiplier read, takes the head diagonal
   input logic [3:0] diagonal_asked,
   input logic       lead_waiting,       // the prefetcher holds a diagonal read and the store port is its
 
@@ -40,7 +40,7 @@ module lu_walker_check #(
   // Counted at the walker's store and scaling ports since the sweep started.
   int asked;
   int landed;
-  int scaled;
+  int taken;
   logic lead_sent;
   logic lead_landed;
 
@@ -51,11 +51,11 @@ module lu_walker_check #(
     if (!rst_n || seq_start) begin
       asked <= 0;
       landed <= 0;
-      scaled <= 0;
+      taken <= 0;
     end else begin
       asked <= asked + int'(lead_sent);
       landed <= landed + int'(lead_landed);
-      scaled <= scaled + int'(scale_valid);
+      taken <= taken + int'(diagonal_taken);
     end
   end
 
@@ -65,16 +65,16 @@ module lu_walker_check #(
         $error("diagonal_asked is %0d, the walker has sent %0d diagonal reads in this sweep (%0d mod 16)",
                diagonal_asked, asked, asked % 16);
       end
-      if (asked - scaled > DIAGONALS) begin
-        $error("%0d diagonals asked for and not taken by a scaling, the FIFO holds %0d",
-               asked - scaled, DIAGONALS);
+      if (asked - taken > DIAGONALS) begin
+        $error("%0d diagonals asked for and not taken, the FIFO holds %0d",
+               asked - taken, DIAGONALS);
       end
-      if (scale_valid && scaled >= landed) begin
-        $error("scaling %0d takes a diagonal before it has arrived (%0d arrived)", scaled + 1, landed);
+      if (diagonal_taken && taken >= landed) begin
+        $error("diagonal %0d taken before it has arrived (%0d arrived)", taken + 1, landed);
       end
-      if (lead_waiting && asked - scaled < DIAGONALS && !(fac_valid && fac_tag[6:5] == DEST_LEAD)) begin
+      if (lead_waiting && asked - taken < DIAGONALS && !(fac_valid && fac_tag[6:5] == DEST_LEAD)) begin
         $error("diagonal read held back with %0d of %0d diagonals outstanding",
-               asked - scaled, DIAGONALS);
+               asked - taken, DIAGONALS);
       end
     end
   end
@@ -116,7 +116,7 @@ bind lu_walker lu_walker_check u_walker_check (
   .fac_tag        (fac_tag),
   .fac_data_valid (fac_data_valid),
   .fac_data_tag   (fac_data_tag),
-  .scale_valid    (scale_valid),
+  .diagonal_taken (scale_valid || mode == MODE_FORWARD && pre_take),
   .diagonal_asked (diagonal_asked),
   .lead_waiting   (ask == ASK_LEAD && !upper_read),
   .planner_working(planner inside {PL_COLUMN_CHECK, PL_LOAD, PL_UENTRY, PL_JCOLUMN_WAIT, PL_JCOLUMN_PUSH, PL_STAGE}),
