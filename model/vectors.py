@@ -79,18 +79,60 @@ def a_runs(plan, unit, gap):
     return runs
 
 
+def is_skip(value):
+    return value >> 16 == HEADER_MARK
+
+
+def word_banks(slots, index):
+    """Factor store banks of the update that the data word of slots index and index + 1 makes,
+    or None for a word of two skip slots."""
+    (low_address, low), (high_address, high) = slots[index], slots[index + 1]
+    if not is_skip(low) and not is_skip(high):
+        return {low_address % 4, (low_address + 1) % 4}
+    if not is_skip(low):
+        return {low_address % 4}
+    if not is_skip(high):
+        return {high_address % 4}
+    return None
+
+
+def conflicts(slots, first_word):
+    """Updates, from data word first_word on, that meet the banks of the update before them, each
+    of which holds the unit's update receiver for a cycle."""
+    count = 0
+    previous = word_banks(slots, 2 * first_word - 2) if first_word else None
+    for w in range(first_word, len(slots) // 2):
+        banks = word_banks(slots, 2 * w)
+        if banks and previous and banks & previous:
+            count += 1
+        previous = banks
+    return count
+
+
 def skip_slots(plan, unit, image):
-    """A unit's value slots with their entry addresses: each entry of A, and one skip slot for
-    each gap between them."""
+    """A unit's value slots with their entry addresses: each entry of A, and for each gap between
+    them a skip slot, after up to three fill entries sent as zero where that keeps an update off
+    the banks of the one before (a slot costs half a cycle, a held update a whole one)."""
     slots = []
     runs = a_runs(plan, unit, 0)
     for number, (start, end) in enumerate(runs):
         if number:
             gap_start = runs[number - 1][1]
-            while gap_start < start:
-                step = min(start - gap_start, SKIP_MAX)
-                slots.append((gap_start, HEADER_MARK << 16 | step))
-                gap_start += step
+            best = None
+            for zeros in range(min(3, start - gap_start) + 1):
+                trial = [(address, 0) for address in range(gap_start, gap_start + zeros)]
+                address = gap_start + zeros
+                while address < start:
+                    step = min(start - address, SKIP_MAX)
+                    trial.append((address, HEADER_MARK << 16 | step))
+                    address += step
+                ahead = slots + trial + [(a, int(image[a])) for a in range(start, min(end, start + 3))]
+                ahead = ahead[:len(ahead) // 2 * 2]
+                first_word = max(len(slots) // 2 - 1, 0)
+                cost = len(trial) + 2 * conflicts(ahead, first_word)
+                if best is None or cost < best[0]:
+                    best = (cost, trial)
+            slots += best[1]
         slots += [(address, int(image[address])) for address in range(start, end)]
     return slots
 
