@@ -218,6 +218,10 @@ module lu_walker
     return joined;
   endfunction
 
+  function automatic logic first_segment(input column_t word);
+    return word.barrier == 6'd0 && word.forward_sources == 4'd0;
+  endfunction
+
   function automatic logic [7:0] section_bound(input column_t word, input logic [2:0] index);
     case (index)
       3'd0: section_bound = 8'd0;
@@ -372,6 +376,7 @@ module lu_walker
   logic [7:0] column_count;
   logic [7:0] next_column;
   column_t kword;                         // column k
+  logic kword_local;                      // column k is in segment 0 and has no forward sums
   column_t jword;                         // column j of the U entry at hand
   column_t next_word;                     // column after k, read ahead
   next_t next_state;
@@ -604,10 +609,10 @@ module lu_walker
   logic list_end;
 
   assign list_end = !back && kword.fend == 8'd0;
-  // A column of the first segment waits for its injection words through its diagonal, any
-  // other forward column for all of them.
+  // A column of the first segment without partial sums waits for its injection words through
+  // its diagonal, any other forward column for all of them.
   assign column_start = planner == PL_COLUMN_CHECK && !list_end && barrier_open
-                        && (mode != MODE_FORWARD || injected || kword.barrier == 6'd0 && kword.forward_sources == 4'd0);
+                        && (mode != MODE_FORWARD || injected || kword_local);
   assign column_finish = planner == PL_COLUMN_CHECK && column_start && !refactor && (job_push || !solve_needed)
                          || planner == PL_STAGE && job_push && section_pick == 3'd4;
 
@@ -783,6 +788,7 @@ module lu_walker
 
   always_ff @(posedge kword_clk) begin
     kword <= planner == PL_COLUMN_WAIT ? col_data : column_word_now;
+    kword_local <= planner == PL_COLUMN_WAIT ? first_segment(col_data) : first_segment(column_word_now);
   end
 
   always_ff @(posedge jword_clk) begin
@@ -1183,10 +1189,15 @@ module lu_walker
   // In the forward sweep the slot field of a diagonal entry gives the count of injection words
   // that must be in the buffer before the column reads y(j), in the order of an ordered frame.
   // Every row that the column writes is among them, and its operations follow the read. A
-  // count of 0, or a frame that is not ordered, waits for all 64 words. Each slot's verdict is
-  // registered, so a diagonal counts as landed one cycle after it arrives.
-  logic [DIAGONAL_DEPTH-1:0] need_met;
-  logic [PRE_INDEX:0] diagonal_landed;
+  // count of 0, or a frame that is not ordered, waits for all 64 words. The verdict for the next
+  // pre entry is registered, for the entry after it as well, and pre_take only selects between
+  // the two, so the multiplier read sees a flop. A diagonal therefore counts one cycle after it
+  // lands.
+  logic [DIAGONAL_DEPTH-1:0][6:0] diagonal_need;
+  logic [PRE_INDEX:0] pre_tail_after;
+  logic need_here;
+  logic need_after;
+  logic lead_ready;                       // the next pre entry's diagonal is in and its words too
 
   for (genvar i = 0; i < DIAGONAL_DEPTH; i++) begin : g_need_slot
     logic slot_clk;
@@ -1204,20 +1215,22 @@ module lu_walker
       need <= fac_data[58:52];
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        need_met[i] <= 1'b0;
-      end else begin
-        need_met[i] <= injected || injection_order && need != 7'd0 && injection_count >= need;
-      end
-    end
+    assign diagonal_need[i] = need;
   end
+
+  function automatic logic words_in(input logic [6:0] need);
+    return injected || injection_order && need != 7'd0 && injection_count >= need;
+  endfunction
+
+  assign pre_tail_after = pre_tail + 1'b1;
+  assign need_here = diagonal_tail != pre_tail && words_in(diagonal_need[pre_tail[DIAGONAL_INDEX-1:0]]);
+  assign need_after = diagonal_tail != pre_tail_after && words_in(diagonal_need[pre_tail_after[DIAGONAL_INDEX-1:0]]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || seq_start) begin
-      diagonal_landed <= '0;
+      lead_ready <= 1'b0;
     end else begin
-      diagonal_landed <= diagonal_tail;
+      lead_ready <= pre_take ? need_after : need_here;
     end
   end
 
@@ -1256,8 +1269,7 @@ module lu_walker
   end
 
   // The stream job's diagonal is the next one after those of the pre entries taken so far.
-  assign lead_ok = !stream_job.lead
-                   || (back ? diagonal_tail != pre_tail : diagonal_landed != pre_tail && need_met[pre_tail[DIAGONAL_INDEX-1:0]]);
+  assign lead_ok = !stream_job.lead || (back ? diagonal_tail != pre_tail : lead_ready);
 
   always_ff @(posedge clk) begin
     if (ask == ASK_IDLE) begin
