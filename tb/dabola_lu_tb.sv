@@ -1831,6 +1831,7 @@ module dabola_lu_tb;
   localparam int STARVED_CYCLES = 30;       // longer than a credit round trip
 
   int unit_columns[8];
+  int injection_order[8][64];             // buffer word of each unit's k-th word of an ordered frame
   int solve_header[$];                    // input index of each injection header sent
   int solve_output[$];                    // expected output index of each voltage header
   int solve_step[$];
@@ -1850,6 +1851,19 @@ module dabola_lu_tb;
       for (int w = 1; w < frame_length[f]; w++) begin
         word = case_in[frame_start[f] + w];
         if (word[41:34] != 8'd0 && first + w > unit_columns[unit]) unit_columns[unit] = first + w;
+      end
+    end
+    // injection order: factor entries with bit 63 set, eight fields each, group address mod 8
+    foreach (injection_order[u, k]) injection_order[u][k] = k;
+    for (int f = 0; f < frame_start.size(); f++) begin
+      if (frame_kind[f] != KIND_LOAD_FACTOR) continue;
+      unit = int'(case_in[frame_start[f]][42:40]);
+      first = int'(case_in[frame_start[f]][39:30]);
+      for (int w = 1; w < frame_length[f]; w++) begin
+        word = case_in[frame_start[f] + w];
+        if (!word[63]) continue;
+        for (int field = 0; field < 8; field++)
+          injection_order[unit][8 * ((first + w - 1) % 8) + field] = int'(word[6 * field +: 6]);
       end
     end
     padded = 0;
@@ -1872,15 +1886,19 @@ module dabola_lu_tb;
     return {8'h45, 8'(tag), 8'(unit), 8'(row)};
   endfunction
 
+  // Word i of an ordered frame (header bit 40) holds unit i mod 8, buffer word
+  // injection_order[unit][i / 8]; word i of a plain frame unit i / 64, buffer word i mod 64.
   task automatic push_tagged_injection(int frame, int tag, int header_index);
     logic [63:0] word;
+    logic ordered;
     int unit;
     int pair;
     push_word(case_in[frame_start[frame]], header_index, 1'b0);
+    ordered = case_in[frame_start[frame]][40];
     for (int i = 0; i < FRAME_WORDS; i++) begin
       word = case_in[frame_start[frame] + 1 + i];
-      unit = i / 64;
-      pair = i % 64;
+      unit = ordered ? i % 8 : i / 64;
+      pair = ordered ? injection_order[unit][i / 8] : i % 64;
       if (2 * pair + 1 >= unit_columns[unit]) word[63:32] = padding_value(unit, 2 * pair + 1, tag);
       if (2 * pair >= unit_columns[unit]) word[31:0] = padding_value(unit, 2 * pair, tag);
       push_word(word, -1, 1'b0);

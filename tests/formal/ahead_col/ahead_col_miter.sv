@@ -84,7 +84,8 @@ module ahead_col_miter;
     .op_valid   (),
     .op_ready   (free[16]),
     .op_word    (),
-    .op_data    ()
+    .op_data    (),
+    .op_ordered ()
   );
 
   // TWO COPIES
@@ -147,6 +148,8 @@ module ahead_col_miter;
     logic        seq_start;
     logic [1:0]  seq_mode;
     logic        injected;
+    logic [6:0]  injection_count;
+    logic        injection_order;
     logic [5:0]  seq_open;
     logic [5:0]  seq_reached;
     logic        seq_done;
@@ -245,6 +248,9 @@ module ahead_col_miter;
     assign seq_start = sweep_start;
     assign seq_mode = free[21:20];
     assign injected = free[22];
+    // Frames are not ordered here, so every forward column waits for all 64 words.
+    assign injection_count = {injected, 6'd0};
+    assign injection_order = 1'b0;
     assign seq_open = free[28:23];
     assign fac_ready = free[29];
     assign fac_data_valid = free[30];

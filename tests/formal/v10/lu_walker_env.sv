@@ -411,6 +411,8 @@ module lu_walker_env;
     .seq_start       (seq_start),
     .seq_mode        (seq_mode),
     .injected        (injected),
+    .injection_count ({injected, 6'd0}),
+    .injection_order (1'b0),
     .seq_open        (seq_open),
     .seq_reached     (seq_reached),
     .seq_done        (seq_done),
