@@ -153,8 +153,9 @@ ordered, and any column of a later barrier segment or with forward partial-sum s
 
 An entry with bit 63 set loads eight fields of the unit's injection order when a load frame
 writes it: field f (bits ``6 f + 5`` to ``6 f``) gives ``order[8 g + f]``, with ``g`` the entry
-address modulo 8. The unit keeps the order through a core reset, like the rest of the structure.
-The entry is stored as well, so it must lie outside every column's entries.
+address modulo 8. The unit keeps the order through a core reset, like the rest of the structure,
+and until the first such load an ordered frame's words go to undefined buffer words. The entry
+is stored as well, so it must lie outside every column's entries.
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the
 diagonal, and the L part. The partial-sum source entries follow them, forward sweep sources

@@ -275,7 +275,8 @@ forward sweep                                 1,644 multiply-subtracts, 22 parti
 back sweep                                    1,644 multiply-subtracts, 58 partial sums,
                                               1,024 scalings
 columns per unit                              128
-factor store entries per unit                 518 to 634 of 1,024
+factor store entries per unit                 518 to 634 of 1,024, and eight words of
+                                              injection order
 FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
 
@@ -292,22 +293,23 @@ solves each):
 ==========================  =======  =========  ==============  ============================
 figure                      target   reference  class, worst    where the cycles go (reference)
 ==========================  =======  =========  ==============  ============================
-solve_cycles                1,800    1,799      1,835 (1036)    injection with the forward
-                                                                sweep 969, back sweep with
-                                                                the read-out 830
-refactor_cycles             7,200    6,925      7,513 (1036)    conductance words 2,125,
-                                                                sweep 4,485, STATUS polling
-                                                                about 300
+solve_cycles                1,800    1,728      1,762 (1036)    injection with the forward
+                                                                sweep 895, back sweep with
+                                                                the read-out 833
+refactor_cycles             7,200    6,617      7,125 (1036)    conductance words 1,978,
+                                                                sweep and STATUS polling
+                                                                4,639
 ==========================  =======  =========  ==============  ============================
 
-Fifteen of the seventeen networks meet both targets. The solve misses its target on the
-networks of seeds 1026 (1,832 cycles) and 1036 (1,835), and the refactorization on 1036
-(7,513). Every network of the class needs one barrier, with 8 to 14 separator columns in the
-separator unit.
+All seventeen networks meet both targets, the worst solve by 38 cycles and the worst
+refactorization by 75. Every network of the class needs one barrier, with 8 to 14 separator
+columns in the separator unit.
 
-The last unit to get its injection words bounds the forward sweep, and the separator unit then
-sweeps its separator columns one after the other, 12 to 13 cycles a column, because each waits
-for the update of its row by the one before and for its partial sums. In the back sweep every
+The ordered injection frame lets every unit sweep its first segment while the words arrive. On
+the network of seed 1036 the last unit reaches the barrier at cycle 747 of the solve, against
+821 with the units served one after the other. The
+separator unit then sweeps its separator columns one after the other, 12 to 13 cycles a column,
+because each waits for the update of its row by the one before and for its partial sums. In the back sweep every
 unit first waits for the separator columns, which take about one cycle for each of their U
 entries (about 170 cycles on the reference network, 209 on the network of seed 1036). The output
 then follows the slowest unit down its rows, and the top rows of every unit are slow because
@@ -315,13 +317,14 @@ the subtree tops hold most of the U entries and each waits for the x of the one 
 first update of one such column to the first update of the next takes 9 cycles when the update
 carries the multiplier read, and 12 when a partial sum of the row follows the update. In the
 refactorization the separator columns read the L entries of every column in their U part,
-mostly from other units, and take 1,388 cycles after the barrier on the reference network and
-2,017 on the network of seed 1036, whose separator columns read 135 remote columns.
+mostly from other units, and take 1,800 cycles after the barrier on the network of seed 1036,
+whose separator columns read 135 remote columns. Most of that time each U entry waits for the
+update of its row by the remote column before it, a chain that the ``indep`` flag cannot break.
 
-``model/cycles.py`` models this schedule. It gives 1,777 solve cycles on the workload, 22 fewer
-than the bench, because it leaves out the stream reader's wait for long columns and the
-conditions on pair rows, and it undercounts the class's networks by 20 to 80 cycles. The
-figures above are from the bench runs of the RTL and host as committed with this text.
+``model/cycles.py`` models this schedule, ordered frames included. It undercounts the class's
+networks by 20 to 80 cycles, because it leaves out the stream reader's wait for long columns
+and the conditions on pair rows. The figures above are from the bench's ``network_class`` run
+of the RTL and host as committed with this text (run B9 of the throughput record).
 
 Remote reads
 ------------

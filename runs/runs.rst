@@ -102,4 +102,5 @@ B5   0749acc   1,909         6,933            throughput.rst
 B6   ec407cf   1,877         6,753            throughput.rst
 B7   3741184   1,797         6,753            throughput.rst
 B8   2735c9b   1,799         6,925            throughput.rst
+B9   3267c1b   1,728         6,624            throughput.rst
 ===  ========  ============  ===============  =========================

@@ -49,14 +49,15 @@ signoff` on a clean clone of commit d2d2af1 gave:
   20 ps).
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
-levels. On the reference network the bench's workload run gives 1,799 solve cycles against
-1,800 and 6,925 refactorization cycles against 7,200. On sixteen more networks of the same kind
-(`make check-throughput`, run B8 in `runs/throughput.rst`) the targets are met on fourteen and
-**missed on two**: the solve on the networks of seeds 1026 and 1036 (1,832 and 1,835 cycles) and
-the refactorization on 1036 (7,513 cycles). The miss stands in `signoff/pending`
-(`throughput_class`). The host's unit mapping of this commit keeps every network of the class
-behind one barrier. The release's figures of 1,797 and 6,753 cycles were measured with the
-host before it, which gave up to three barriers and missed the solve on eight of the sixteen.
+levels. On the reference network the bench's workload run gives 1,728 solve cycles against
+1,800 and 6,624 refactorization cycles against 7,200. On sixteen more networks of the same kind
+(`make check-throughput`, run B9 in `runs/throughput.rst`) every network meets both targets,
+the worst solve by 38 cycles (1,762 on seed 1036) and the worst refactorization by 75 (7,125 on
+1036). Run B9 changed the RTL of both levels (ordered injection frames, skip slots in
+conductance frames, the `indep` entry flag and `REMOTE_READS` 24), so the layouts and sign-off
+runs described here are of RTL 2735c9b and have to be built again; the bench's recorded cycle
+figures in `runs/signoff.csv` (1,799 and 6,925) change with it. The release's figures of 1,797
+and 6,753 cycles were measured with an earlier host.
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it. Commit 2735c9b is the one change since, for
 review finding V11.
@@ -86,8 +87,8 @@ runs and own checks read them. Cycle figures are from the bench of that commit.
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +33.6 ps at SS, hold +4.2 ps at FF (a stream input), +14.0 ps at TT, +20.6 ps at SS | sign-off runs of both levels |
 | flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +20.6 ps at SS, +8.2 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,799 on the reference network; worst of its class 1,835 (**missed** on 2 of 17 networks) | bench workload run; `make check-throughput` (this commit's host) |
-| refactorization after a switching event | 7,200 cycles | 6,925 on the reference network; worst of its class 7,513 (**missed** on 1 of 17) | bench workload run; `make check-throughput` (this commit's host) |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,728 on the reference network; worst of its class 1,762 (seed 1036) | bench workload run; `make check-throughput` (run B9, RTL not yet laid out) |
+| refactorization after a switching event | 7,200 cycles | 6,624 on the reference network; worst of its class 7,125 (seed 1036) | bench workload run; `make check-throughput` (run B9, RTL not yet laid out) |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.8 ps (ring_clk); the top's registers 506.2 to 541.8 ps; SS late with derate | `make check-clock-budget` |
 | skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 35.6 ps among the top's registers, 54.2 ps across levels (ring_clk 13.0 ps) | `make check-clock-budget` |
@@ -167,13 +168,13 @@ each miss of an own check under a key without a colon. The larger open work:
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
-- Throughput (`signoff/pending`, `throughput_class`). With one barrier the separator columns
-  (8 to 14) run one after the other in the separator unit while the other units wait: on the
-  network of seed 1036 they take 142 cycles of the forward sweep, 209 of the back sweep and
-  2,017 of the refactorization, where they read 135 remote columns. Spreading that work over the
-  units needs an RTL change (`runs/throughput.rst`, run B8). The reference network keeps 1
-  cycle of margin on its solve, so any change to the walker, the pipeline or the host needs
-  `make check-throughput` again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
+- Throughput margin. Every network of the class meets both targets with run B9's RTL, by 38
+  solve cycles and 75 refactorization cycles on seed 1036. The separator columns still run one
+  after the other in the separator unit, and heavier networks of the same kind were not run
+  (`runs/throughput.rst`, run B9). The new RTL has not been placed or timed, and the design
+  review has not seen its ordered frames, skip slots or `REMOTE_READS` 24. The partition now
+  synthesizes to 55,387 cells (7,161.2 um2), which with its SRAMs fills 56.0% of its core, so its
+  outline has to grow before the next placement. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and `make check-v10` now proves the term
   redundant by k-induction at depth 12 (yices, 38 s after a cover of 3.5 min, commit 21f46cd)
