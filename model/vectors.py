@@ -17,6 +17,7 @@ import fp32  # noqa: E402
 import host  # noqa: E402
 import lu_ref  # noqa: E402
 import network  # noqa: E402
+import substation_network  # noqa: E402
 import synthetic  # noqa: E402
 from host import (FRAME_CONDUCTANCE, FRAME_INJECTION, FRAME_LOAD_COLUMN, FRAME_LOAD_FACTOR,  # noqa: E402
                   FRAME_REFACTOR, FRAME_VOLTAGE, HEADER_MARK, UNITS, Plan)
@@ -411,7 +412,7 @@ def crossbar_case():
 
 
 def class_network(seed):
-    """Plan, conductances, factors and solves of one network of the reference class.
+    """Plan and refactorizations with their solves of one network of the reference class.
 
     The injections are those of the first steps from rest, since the cycle counts do not
     depend on the values and a warm start would take a minute a network.
@@ -427,29 +428,74 @@ def class_network(seed):
         injections32 = fp32.to_float32(injections)
         solves.append((injections32, lu_ref.solve(plan, factors, injections32)))
         run.advance(run.solver.solve(injections))
-    return seed, plan, matrix32, solves
+    return str(seed), plan, [(matrix32, solves)], None
 
 
-def class_case(workers):
-    """Every network of the class in turn: structure, conductances, refactorization, solves."""
+def substation_class_network(name):
+    """Plan, both refactorizations and all solves of one substation network.
+
+    The name gives kind and seed (B3), and with "-numbered" (B3-numbered) the network keeps its
+    own numbering and units in place of the host's ordering and mapping.
+    """
+    kind_seed, _, layout = name.partition("-")
+    built = substation_network.build_network(kind_seed[0], int(kind_seed[1:]))
+    if layout == "numbered":
+        plan = Plan(built.adjacency, *substation_network.numbered_layout(built))
+    else:
+        plan = Plan(built.adjacency)
+    phases = []
+    error = 0.0
+    for step, injections in enumerate(built.injections):
+        if step == 0 or step == built.event_step:
+            matrix64 = built.matrices[int(step >= built.event_step)]
+            matrix32 = fp32.to_float32(matrix64)
+            factors = lu_ref.refactor(plan, matrix32)
+            phases.append((matrix32, []))
+        injections32 = fp32.to_float32(injections)
+        voltages32 = lu_ref.solve(plan, factors, injections32)
+        exact = np.linalg.solve(matrix64, injections32.astype(np.float64))
+        error = max(error, lu_ref.relative_error(voltages32.astype(np.float64), exact))
+        phases[-1][1].append((injections32, voltages32))
+    return name, plan, phases, error
+
+
+def class_member(name):
+    if name.isdigit():
+        return class_network(int(name))
+    return substation_class_network(name)
+
+
+def class_case(workers, names):
+    """Every network in turn: structure, and for each refactorization the conductances, the
+    refactor header and its solves."""
     stream = Stream("network_class")
     with multiprocessing.Pool(workers) as pool:
-        networks = pool.map(class_network, CLASS_SEEDS)
-    lines = [GENERATOR_LINE.replace("//", "#"), "seed  nonzeros  l_entries  height  barriers  separators  solves"]
-    for seed, plan, matrix32, solves in networks:
+        networks = pool.map(class_member, names)
+    lines = [GENERATOR_LINE.replace("//", "#"),
+             "network      nonzeros  l_entries  height  barriers  separators  refactors  solves  words"]
+    notes = []
+    for name, plan, phases, error in networks:
         stream.load_structure(plan)
-        stream.send_conductances(plan, matrix32, "pattern")
-        stream.refactor()
-        for injections32, voltages32 in solves:
-            stream.solve(plan, injections32, voltages32)
+        for matrix32, solves in phases:
+            start = len(stream.input)
+            stream.send_conductances(plan, matrix32, "pattern")
+            stream.refactor()
+            words = len(stream.input) - start
+            for injections32, voltages32 in solves:
+                stream.solve(plan, injections32, voltages32)
         statistics = plan.statistics()
-        lines.append(f"{seed}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
+        lines.append(f"{name:11s}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
                      f"{statistics['tree_height']:6d}  {statistics['barriers']:8d}  "
-                     f"{statistics['separator_columns']:10d}  {len(solves):6d}")
+                     f"{statistics['separator_columns']:10d}  {len(phases):9d}  "
+                     f"{sum(len(solves) for _, solves in phases):6d}  {words:5d}")
+        if error is not None:
+            units = sorted({plan.unit[k] for k in range(plan.n) if plan.barrier[k] > 0})
+            notes.append(f"{name}: separator unit {' '.join(map(str, units))}, "
+                          f"FP32 error against a float64 solve {error:.1e}")
     os.makedirs(VECTORS, exist_ok=True)
     with open(os.path.join(VECTORS, "network_class_seeds.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[1:]))
+    print("\n".join(lines[1:] + notes))
     return stream
 
 
@@ -459,12 +505,18 @@ def main():
     parser.add_argument("--out", default=VECTORS, help="folder for the vector files")
     parser.add_argument("--network-class", action="store_true",
                         help="write only the case of the reference class's networks")
+    parser.add_argument("--networks", nargs="+", metavar="NAME",
+                        help="write, as the class case, the networks named (1030, A1, A1-numbered)")
     parser.add_argument("--workers", type=int, default=4)
     arguments = parser.parse_args()
     VECTORS = arguments.out
     started = time.time()
-    if arguments.network_class:
-        class_case(arguments.workers).write()
+    if arguments.network_class or arguments.networks:
+        if arguments.network_class:
+            names = [str(seed) for seed in CLASS_SEEDS]
+        else:
+            names = arguments.networks
+        class_case(arguments.workers, names).write()
         print(f"run time {time.time() - started:.1f} s")
         return
     summary = [GENERATOR_LINE.replace("//", "#")]

@@ -471,14 +471,17 @@ check-throughput:
 check-throughput-report:
 	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
 	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
-	grep -q "^1036 .* 7513   1835  solve refactor$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^1036 .*  2170      7513   1835  solve refactor$$" $(THROUGHPUT_CASES)/case.log
 	grep -q "^worst solve 1835 cycles (target 1800), worst refactorization 7513 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
 	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
 	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/short_stream.log,$(THROUGHPUT_CASE),short)
-	grep -q "^FAIL throughput report: 3 solves measured for 4$$" $(THROUGHPUT_CASES)/short.log
+	grep -q "^FAIL throughput report: 33 solves measured for 34$$" $(THROUGHPUT_CASES)/short.log
+	awk '!(/refactorization from input word/ && !lost++)' $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/lost_refactor.log
+	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/lost_refactor.log,$(THROUGHPUT_CASE),lost)
+	grep -q "^FAIL throughput report: 16 refactorizations measured for 17$$" $(THROUGHPUT_CASES)/lost.log
 	sed 's/^1036 /10x6 /' $(THROUGHPUT_CASE)/network_class_seeds.txt > $(THROUGHPUT_CASES)/garbled/network_class_seeds.txt
 	! $(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASES)/garbled,garbled)
-	grep -q "^FAIL throughput report: cannot parse seed line '10x6 " $(THROUGHPUT_CASES)/garbled.log
-	@echo "PASS check-throughput-report: the written case gives its table; a missing log, a lost solve and a garbled seed line each fail"
+	grep -q "^FAIL throughput report: cannot parse network line '10x6 " $(THROUGHPUT_CASES)/garbled.log
+	@echo "PASS check-throughput-report: the written case gives its table; a missing log, a lost solve, a lost refactorization and a garbled network line each fail"

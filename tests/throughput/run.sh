@@ -27,7 +27,7 @@ mkdir -p "$work"
 if [ -z "$vectors" ]; then
   vectors=$work/vectors
   rm -rf "$vectors"
-  python3 "$root/model/vectors.py" --network-class --out "$vectors" --workers 8 > "$work/vectors.log" 2>&1 \
+  python3 "$root/model/vectors.py" --network-class --out "$vectors" --workers 4 > "$work/vectors.log" 2>&1 \
     || { tail -n 5 "$work/vectors.log"; fail "the class vectors were not written (log in $work/vectors.log)"; }
 fi
 [ -f "$vectors/network_class_in.hex" ] || fail "no network_class vectors in $vectors"
