@@ -34,6 +34,7 @@ CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
 
 CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
 CLASS_SOLVES = 2
+CLASS_SUBSTATIONS = ("B6", "C3", "B3-numbered")   # worst by the host, worst of kind C, worst as numbered
 
 MARK_LOAD = 1
 MARK_CONDUCTANCE = 2
@@ -504,7 +505,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=VECTORS, help="folder for the vector files")
     parser.add_argument("--network-class", action="store_true",
-                        help="write only the case of the reference class's networks")
+                        help="write only the class case: the reference class's networks and three substation networks")
     parser.add_argument("--networks", nargs="+", metavar="NAME",
                         help="write, as the class case, the networks named (1030, A1, A1-numbered)")
     parser.add_argument("--workers", type=int, default=4)
@@ -513,7 +514,7 @@ def main():
     started = time.time()
     if arguments.network_class or arguments.networks:
         if arguments.network_class:
-            names = [str(seed) for seed in CLASS_SEEDS]
+            names = [str(seed) for seed in CLASS_SEEDS] + list(CLASS_SUBSTATIONS)
         else:
             names = arguments.networks
         class_case(arguments.workers, names).write()

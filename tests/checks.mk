@@ -455,9 +455,9 @@ check-partition-mean:
 	grep -q "^FAIL partition_mean: .*: cannot parse 'u_column3 late" $(PARTITION_MEAN_CASES)/garbled.log
 	@echo "PASS check-partition-mean: the written case gives its figures; a missing report, a missing section and a garbled tap each fail"
 
-# THROUGHPUT ON THE REFERENCE CLASS
-# The top bench plays every network of the class in one stream and holds the
-# worst solve and refactorization to their targets. It takes about fifteen
+# THROUGHPUT ON THE REFERENCE CLASS AND SUBSTATION NETWORKS
+# The top bench plays the class's networks and three substation networks in one
+# stream and holds the worst solve and refactorization to their targets. It takes about fifteen
 # minutes, most of them in the Verilator build, so CI runs only the report's
 # check on a written case and on broken inputs.
 THROUGHPUT_CASE := tests/cases/throughput
@@ -472,15 +472,16 @@ check-throughput-report:
 	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
 	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
 	grep -q "^1036 .*  2170      7513   1835  solve refactor$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^worst solve 1835 cycles (target 1800), worst refactorization 7513 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^B3-numbered .*  2354      6980   1808  solve$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^worst solve 1987 cycles (target 1800), worst refactorization 8511 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
 	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
 	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/short_stream.log,$(THROUGHPUT_CASE),short)
-	grep -q "^FAIL throughput report: 33 solves measured for 34$$" $(THROUGHPUT_CASES)/short.log
+	grep -q "^FAIL throughput report: 54 solves measured for 55$$" $(THROUGHPUT_CASES)/short.log
 	awk '!(/refactorization from input word/ && !lost++)' $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/lost_refactor.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/lost_refactor.log,$(THROUGHPUT_CASE),lost)
-	grep -q "^FAIL throughput report: 16 refactorizations measured for 17$$" $(THROUGHPUT_CASES)/lost.log
+	grep -q "^FAIL throughput report: 22 refactorizations measured for 23$$" $(THROUGHPUT_CASES)/lost.log
 	sed 's/^1036 /10x6 /' $(THROUGHPUT_CASE)/network_class_seeds.txt > $(THROUGHPUT_CASES)/garbled/network_class_seeds.txt
 	! $(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASES)/garbled,garbled)
 	grep -q "^FAIL throughput report: cannot parse network line '10x6 " $(THROUGHPUT_CASES)/garbled.log

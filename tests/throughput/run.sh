@@ -23,7 +23,8 @@ done
 mkdir -p "$work"
 
 # VECTORS
-# Every network of the reference class in one stream, written from the model.
+# The networks of the reference class and three substation networks in one stream,
+# written from the model.
 if [ -z "$vectors" ]; then
   vectors=$work/vectors
   rm -rf "$vectors"
@@ -58,4 +59,4 @@ python3 "$root/tests/throughput/report.py" "$log" "$vectors" > "$work/class.rpt"
 cat "$work/class.rpt"
 [ $status -eq 0 ] || fail "the bench ended with status $status (log in $log)"
 grep -q '^BENCH PASS' "$log" || fail "$(grep -m 1 'BENCH FAIL\|over its target\|%Error' "$log" || echo "no bench verdict") (log in $log)"
-echo "PASS throughput: every network of the class meets both targets"
+echo "PASS throughput: every network of the case meets both targets"
