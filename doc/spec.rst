@@ -265,22 +265,23 @@ multipliers and about 205 updates, one operation a cycle. In the forward sweep a
 multipliers come from pair rows without an operation, and in the back sweep a unit also reads
 those voltage words that it cannot send straight from the scaling. Each barrier costs a round
 trip of about six cycles plus the drain. The bench measures the RTL on the reference network
-(the workload run) and on sixteen more networks of the same kind, which ``model/network.py``
-builds from the seeds 1025 to 1040 (``make check-throughput``, one refactorization and two
-solves each):
+(the workload run), on sixteen more networks of the same kind, which ``model/network.py``
+builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on three
+substation networks (below). ``make check-throughput`` plays all twenty in one stream:
 
-==========================  =======  =========  ==============  ============================
-figure                      target   reference  class, worst    where the cycles go (reference)
-==========================  =======  =========  ==============  ============================
-solve_cycles                1,800    1,799      1,835 (1036)    injection with the forward
-                                                                sweep 969, back sweep with
-                                                                the read-out 830
-refactor_cycles             7,200    6,925      7,513 (1036)    conductance words 2,125,
-                                                                sweep 4,485, STATUS polling
-                                                                about 300
-==========================  =======  =========  ==============  ============================
+================  ======  =========  ============  ============  ===============================
+figure            target  reference  class, worst  substation    where the cycles go (reference)
+                                                   networks,
+                                                   worst
+================  ======  =========  ============  ============  ===============================
+solve_cycles      1,800   1,799      1,835 (1036)  1,987 (B6)    injection with the forward
+                                                                 sweep 969, back sweep with the
+                                                                 read-out 830
+refactor_cycles   7,200   6,925      7,513 (1036)  8,511 (B6)    conductance words 2,125, sweep
+                                                                 4,485, STATUS polling about 300
+================  ======  =========  ============  ============  ===============================
 
-Fifteen of the seventeen networks meet both targets. The solve misses its target on the
+Fifteen of the seventeen networks of the class meet both targets. The solve misses its target on the
 networks of seeds 1026 (1,832 cycles) and 1036 (1,835), and the refactorization on 1036
 (7,513). Every network of the class needs one barrier, with 8 to 14 separator columns in the
 separator unit.
@@ -300,8 +301,75 @@ mostly from other units, and take 1,388 cycles after the barrier on the referenc
 
 ``model/cycles.py`` models this schedule. It gives 1,777 solve cycles on the workload, 22 fewer
 than the bench, because it leaves out the stream reader's wait for long columns and the
-conditions on pair rows, and it undercounts the class's networks by 20 to 80 cycles. The
-figures above are from the bench runs of the RTL and host as committed with this text.
+conditions on pair rows, and it undercounts the class's networks by 20 to 80 cycles.
+
+Substation networks
+~~~~~~~~~~~~~~~~~~~
+
+``model/substation_network.py`` builds a second kind of 1,024-node network from a kind (A, B or
+C) and a seed. It has more loops in its feeders than the reference class, and its separator is
+a 230 kV ring of 14 buses:
+
+- Eight substations, one a unit, of 128 nodes, except the one in the unit of the ring buses,
+  which has 114. A substation has five buses (mv1, mv2, tr1, tr2 and hv) and five or six
+  feeders, which share the rest of its nodes equally.
+- A feeder is a chain of segments, a protection node on the last segment and a breaker on the
+  protection node. Its other nodes are loads, each tied to a segment, some also to the
+  protection node or a second segment (cross ties) or to the next load (filters).
+- Kind A is shallow: breakers, mv1, mv2, tr1 and tr2 all tie to hv. Kind B is deep: the
+  breakers tie to mv1 and mv2 in turn, mv1 and mv2 to each other and through tr1 and tr2 to hv.
+  Kind C is shallow with one or two segments a feeder, fewer cross ties, each ring tie kept with
+  probability 0.3 and no ring chords.
+- Each hv ties to two neighbouring ring buses. Each branch has a conductance of 10^u with u
+  uniform in [-1.5, 1.5], and each diagonal is its row's sum of magnitudes times 1.05 to 1.55
+  plus a conductance to ground of 10^v with v uniform in [-2, 1].
+- The switching event gives two branches new values, so the pattern does not change. A run is
+  the structure load, conductances, a refactorization and four solves, then the event's
+  conductances, a refactorization and three solves.
+
+The generator numbers each substation's loads first and its hv last, interleaves the
+substations 16 nodes at a time and puts the ring buses at the end. That numbering is itself an
+elimination order whose separator is the ring, with one substation a unit. The host orders and
+maps a network by its own rules, and a network named with ``-numbered`` (such as
+``B3-numbered``) keeps its own order and units, which the host then numbers as usual. Seeds 1
+to 6 of each kind give, with one barrier in every network that maps (run B9):
+
+=====  ========  =========  ==========  ==========  ==============  ===========  ===========
+kind   layout    nonzeros   L entries   separator   conductance     solve        refactor
+                                        unit        words
+=====  ========  =========  ==========  ==========  ==============  ===========  ===========
+A      host      3,832 to   1,799 to    4 to 7      2,311 to 2,378  1,780 to     6,842 to
+                 3,870      1,830                                   1,938        8,257
+A      numbered  3,832 to   1,697 to    7           2,266 to 2,320  1,664 to     6,355 to
+                 3,874      1,755                                   1,721        6,767
+B      host      3,848 to   1,840 to    1, 3, 6, 7  2,354 to 2,442  1,846 to     7,793 to
+                 3,932      1,939                                   1,987        8,505
+B      numbered  3,848 to   1,687 to    6, 7        2,254 to 2,354  1,753 to     6,693 to
+                 3,932      1,788                                   1,808        7,060
+C      host      3,670 to   1,476 to    5, 6, 7     2,045 to 2,099  1,678 to     5,795 to
+                 3,744      1,539                                   1,912        7,056
+C      numbered  3,670 to   1,392 to    7           1,973 to 2,020  1,638 to     5,339 to
+                 3,744      1,443                                   1,698        5,828
+=====  ========  =========  ==========  ==========  ==============  ===========  ===========
+
+The host cannot map network A6, whose separator unit would need 222 back-sweep partial-sum
+slots of its 128, so its host row covers A1 to A5. Conductance words count the words of the
+conductance frames and the refactor header, one cycle each at stream rate. As the host lays
+them out, 14 of the 17 networks miss the solve target and 10 the refactorization target. As
+numbered, only B3 misses, its solve by 8 cycles. The separator columns of the numbered layout
+are ring buses, and the only U entries in rows of another unit are the 14 of the other units'
+hv buses. The host's nested dissection takes two to five ring buses into its separator and
+leaves the rest in the subtrees below it. Its separator columns then hold 14 to 137 U entries
+in rows of other units (more than 90 in nine of the seventeen networks), which the separator
+unit reads one after the other in the refactorization.
+
+``make check-throughput`` plays B6 (the worst figures by the host), C3 (the worst of kind C, a
+miss of the solve alone) and B3-numbered (the only miss as numbered). There B6 refactors in
+8,511 cycles and B3-numbered in 6,980, a few cycles more than in the streams of the table,
+because the STATUS polls meet the ring clock at another phase.
+
+The figures in this section are from the bench runs of the RTL and host as committed with
+this text.
 
 Remote reads
 ------------
