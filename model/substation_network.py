@@ -29,7 +29,6 @@ GROUND_EXPONENT = (-2.0, 1.0)
 DIAGONAL_SCALE = (1.05, 1.55)
 STEPS_BEFORE_EVENT = 4
 STEPS_AFTER_EVENT = 3
-SEEDS = range(1, 7)
 
 # Kind A is shallow, B deep, C shallow with short feeders and fewer loops.
 KINDS = {
@@ -41,8 +40,6 @@ KINDS = {
 
 class Network:
     def __init__(self, kind, seed):
-        self.kind = kind
-        self.seed = seed
         self.name = f"{kind}{seed}"
         self.edges = []
         self.edge_set = set()
