@@ -457,9 +457,9 @@ check-partition-mean:
 
 # THROUGHPUT ON THE REFERENCE CLASS AND SUBSTATION NETWORKS
 # The top bench plays the class's networks and three substation networks in one
-# stream and holds the worst solve and refactorization to their targets. It takes about fifteen
-# minutes, most of them in the Verilator build, so CI runs only the report's
-# check on a written case and on broken inputs.
+# stream and holds the worst solve and refactorization to their targets. It
+# takes about eleven minutes, most of them in the Verilator build, so CI runs
+# only the report's check on a written case and on broken inputs.
 THROUGHPUT_CASE := tests/cases/throughput
 THROUGHPUT_CASES := build/checks/throughput_report
 throughput_report_on = python3 tests/throughput/report.py $(1) $(2) > $(THROUGHPUT_CASES)/$(3).log 2>&1
