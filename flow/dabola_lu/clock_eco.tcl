@@ -85,15 +85,15 @@ proc off {span target} {
 
 # TARGETS
 # The partitions' mean lies a fixed time after their taps, since the
-# partition's layout is frozen (run 27): in make check-clock-budget on run 30
-# (flat, routed, late at SS), 222.2 ps for clk and 84.4 ps for ring_clk after
-# the taps' mean read at the partition pins, as this session reads them. The
-# partition's own insertion file (its mean from its pin, midway between early
-# and late) gives 219.6 and 86.5 ps late, 2.6 ps early and 2.1 ps late
-# against those. A new partition tree moves them: make partition-mean
+# partition's layout is frozen (run 35): make partition-mean on run 36's ECO
+# stage (flat, routed, late at SS) gives 216.5 ps for clk and 84.6 ps for
+# ring_clk after the taps' mean read at the partition pins, as this session
+# reads them. The partition's own insertion file (its mean from its pin,
+# midway between early and late) gives 203.8 and 82.8 ps, so it cannot
+# stand in for them. A new partition tree moves them: make partition-mean
 # measures them on the top after its ECO stage, whose H-tree this stage
 # leaves as it is, and prints the line to put here.
-set partition_mean [dict create clk 222.2 ring_clk 84.4]
+set partition_mean [dict create clk 216.5 ring_clk 84.6]
 set targets [dict create]
 foreach clock {clk ring_clk} {
   set taps {}
