@@ -23,11 +23,12 @@ done
 mkdir -p "$work"
 
 # VECTORS
-# Every network of the reference class in one stream, written from the model.
+# The networks of the reference class and three substation networks in one stream,
+# written from the model.
 if [ -z "$vectors" ]; then
   vectors=$work/vectors
   rm -rf "$vectors"
-  python3 "$root/model/vectors.py" --network-class --out "$vectors" --workers 8 > "$work/vectors.log" 2>&1 \
+  python3 "$root/model/vectors.py" --network-class --out "$vectors" --workers 4 > "$work/vectors.log" 2>&1 \
     || { tail -n 5 "$work/vectors.log"; fail "the class vectors were not written (log in $work/vectors.log)"; }
 fi
 [ -f "$vectors/network_class_in.hex" ] || fail "no network_class vectors in $vectors"
@@ -58,4 +59,4 @@ python3 "$root/tests/throughput/report.py" "$log" "$vectors" > "$work/class.rpt"
 cat "$work/class.rpt"
 [ $status -eq 0 ] || fail "the bench ended with status $status (log in $log)"
 grep -q '^BENCH PASS' "$log" || fail "$(grep -m 1 'BENCH FAIL\|over its target\|%Error' "$log" || echo "no bench verdict") (log in $log)"
-echo "PASS throughput: every network of the class meets both targets"
+echo "PASS throughput: every network of the case meets both targets"
