@@ -288,23 +288,24 @@ those voltage words that it cannot send straight from the scaling. Each barrier 
 trip of about six cycles plus the drain. The bench measures the RTL on the reference network
 (the workload run), on sixteen more networks of the same kind, which ``model/network.py``
 builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on three
-substation networks (below). ``make check-throughput`` plays all twenty in one stream, and on
-the seventeen networks of the class it gives:
+substation networks (below). ``make check-throughput`` plays all twenty in one stream:
 
-==========================  =======  =========  ==============  ============================
-figure                      target   reference  class, worst    where the cycles go (reference)
-==========================  =======  =========  ==============  ============================
-solve_cycles                1,800    1,728      1,762 (1036)    injection with the forward
-                                                                sweep 895, back sweep with
-                                                                the read-out 833
-refactor_cycles             7,200    6,617      7,125 (1036)    conductance words 1,978,
-                                                                sweep and STATUS polling
-                                                                4,639
-==========================  =======  =========  ==============  ============================
+================  ======  =========  ============  ============  ===============================
+figure            target  reference  class, worst  substation    where the cycles go (reference)
+                                                   networks,
+                                                   worst
+================  ======  =========  ============  ============  ===============================
+solve_cycles      1,800   1,728      1,762 (1036)  1,827 (B6)    injection with the forward
+                                                                 sweep 895, back sweep with the
+                                                                 read-out 833
+refactor_cycles   7,200   6,617      7,125 (1036)  8,161 (B6)    conductance words 1,978, sweep
+                                                                 and STATUS polling 4,639
+================  ======  =========  ============  ============  ===============================
 
-All seventeen networks meet both targets, the worst solve by 38 cycles and the worst
-refactorization by 75. Every network of the class needs one barrier, with 8 to 14 separator
-columns in the separator unit.
+All seventeen networks of the class meet both targets, the worst solve by 38 cycles and the
+worst refactorization by 75. Every network of the class needs one barrier, with 8 to 14
+separator columns in the separator unit. Of the three substation networks, C3 and B3-numbered
+meet both targets and B6 misses both.
 
 The ordered injection frame lets every unit sweep its first segment while the words arrive. On
 the network of seed 1036 the last unit reaches the barrier at cycle 747 of the solve, against
@@ -324,8 +325,7 @@ update of its row by the remote column before it, a chain that the ``indep`` fla
 
 ``model/cycles.py`` models this schedule, ordered frames included. It undercounts the class's
 networks by 20 to 80 cycles, because it leaves out the stream reader's wait for long columns
-and the conditions on pair rows. The figures above are from the bench's ``network_class`` run
-of the RTL and host as committed with this text (run B10 of the throughput record).
+and the conditions on pair rows.
 
 Substation networks
 ~~~~~~~~~~~~~~~~~~~
@@ -356,44 +356,45 @@ substations 16 nodes at a time and puts the ring buses at the end. That numberin
 elimination order whose separator is the ring, with one substation a unit. The host orders and
 maps a network by its own rules, and a network named with ``-numbered`` (such as
 ``B3-numbered``) keeps its own order and units, which the host then numbers as usual. Seeds 1
-to 6 of each kind give, with one barrier in every network that maps (run B9):
+to 6 of each kind give, with one barrier in every network that maps:
 
 =====  ========  =========  ==========  ==========  ==============  ===========  ===========
 kind   layout    nonzeros   L entries   separator   conductance     solve        refactor
                                         unit        words
 =====  ========  =========  ==========  ==========  ==============  ===========  ===========
-A      host      3,832 to   1,799 to    4 to 7      2,311 to 2,378  1,780 to     6,842 to
-                 3,870      1,830                                   1,938        8,257
-A      numbered  3,832 to   1,697 to    7           2,266 to 2,320  1,664 to     6,355 to
-                 3,874      1,755                                   1,721        6,767
-B      host      3,848 to   1,840 to    1, 3, 6, 7  2,354 to 2,442  1,846 to     7,793 to
-                 3,932      1,939                                   1,987        8,505
-B      numbered  3,848 to   1,687 to    6, 7        2,254 to 2,354  1,753 to     6,693 to
-                 3,932      1,788                                   1,808        7,060
-C      host      3,670 to   1,476 to    5, 6, 7     2,045 to 2,099  1,678 to     5,795 to
-                 3,744      1,539                                   1,912        7,056
-C      numbered  3,670 to   1,392 to    7           1,973 to 2,020  1,638 to     5,339 to
-                 3,744      1,443                                   1,698        5,828
+A      host      3,832 to   1,799 to    4 to 7      2,230 to 2,288  1,606 to     6,686 to
+                 3,870      1,830                                   1,758        7,916
+A      numbered  3,832 to   1,697 to    7           2,202 to 2,254  1,494 to     6,208 to
+                 3,874      1,755                                   1,557        6,702
+B      host      3,848 to   1,840 to    1, 3, 6, 7  2,261 to 2,339  1,668 to     7,623 to
+                 3,932      1,939                                   1,827        8,164
+B      numbered  3,848 to   1,687 to    6, 7        2,196 to 2,287  1,589 to     6,552 to
+                 3,932      1,788                                   1,618        6,969
+C      host      3,670 to   1,476 to    5, 6, 7     1,989 to 2,040  1,480 to     5,645 to
+                 3,744      1,539                                   1,645        6,751
+C      numbered  3,670 to   1,392 to    7           1,922 to 1,967  1,406 to     5,201 to
+                 3,744      1,443                                   1,444        5,781
 =====  ========  =========  ==========  ==========  ==============  ===========  ===========
 
 The host cannot map network A6, whose separator unit would need 222 back-sweep partial-sum
 slots of its 128, so its host row covers A1 to A5. Conductance words count the words of the
 conductance frames and the refactor header, one cycle each at stream rate. As the host lays
-them out, 14 of the 17 networks miss the solve target and 10 the refactorization target. As
-numbered, only B3 misses, its solve by 8 cycles. The separator columns of the numbered layout
-are ring buses, and the only U entries in rows of another unit are the 14 of the other units'
-hv buses. The host's nested dissection takes two to five ring buses into its separator and
-leaves the rest in the subtrees below it. Its separator columns then hold 14 to 137 U entries
-in rows of other units (more than 90 in nine of the seventeen networks), which the separator
-unit reads one after the other in the refactorization.
+them out, B6 misses the solve target, by 27 cycles, and ten of the 17 networks miss the
+refactorization target (A1, A3 to A5 and every network of kind B), B6 by 964 cycles. As
+numbered, all eighteen meet both, the worst solve by 182 cycles and the worst refactorization by
+231. The separator columns of the numbered layout are ring buses, and the only U entries in rows
+of another unit are the 14 of the other units' hv buses. The host's nested dissection takes two
+to five ring buses into its separator and leaves the rest in the subtrees below it. Its
+separator columns then hold 14 to 137 U entries in rows of other units (more than 90 in nine of
+the seventeen networks), which the separator unit reads one after the other in the
+refactorization, each waiting for the update of its row by the remote column before it.
 
-``make check-throughput`` plays B6 (the worst figures by the host), C3 (the worst of kind C, a
-miss of the solve alone) and B3-numbered (the only miss as numbered). There B6 refactors in
-8,511 cycles and B3-numbered in 6,980, a few cycles more than in the streams of the table,
-because the STATUS polls meet the ring clock at another phase.
+``make check-throughput`` plays B6, C3 and B3-numbered. There B6 refactors in 8,161 cycles, 3
+fewer than in its stream of the table, because the STATUS polls meet the ring clock at another
+phase.
 
-The figures in this section are from run B9 of the throughput record, on the RTL and host of
-run B8.
+The figures in this section are from the bench's ``network_class`` runs of the RTL and host as
+committed with this text (runs B10 and B11 of the throughput record).
 
 Remote reads
 ------------

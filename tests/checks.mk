@@ -471,9 +471,9 @@ check-throughput:
 check-throughput-report:
 	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
 	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
-	grep -q "^1036 .*  2170      7513   1835  solve refactor$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^B3-numbered .*  2354      6980   1808  solve$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^worst solve 1987 cycles (target 1800), worst refactorization 8511 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^1036 .*  2011      7125   1762  -$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^B6 .*  2261      8161   1827  solve refactor$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^worst solve 1827 cycles (target 1800), worst refactorization 8161 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
 	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
 	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log

@@ -53,7 +53,11 @@ levels. On the reference network the bench's workload run gives 1,728 solve cycl
 1,800 and 6,624 refactorization cycles against 7,200. On sixteen more networks of the same kind
 (`make check-throughput`, run B10 in `runs/throughput.rst`) every network meets both targets,
 the worst solve by 38 cycles (1,762 on seed 1036) and the worst refactorization by 75 (7,125 on
-1036). Run B10 changed the RTL of both levels (ordered injection frames, skip slots in
+1036). On the heavier substation networks of `model/substation_network.py` (run B11) the host's
+layout still **misses** the refactorization target on ten of seventeen networks and the solve on
+one (B6: 1,827 and 8,164 cycles), and network A6 does not map. Laid out as numbered, all eighteen
+meet both targets. The miss stands in `signoff/pending` (`throughput_class`). Run B10 changed
+the RTL of both levels (ordered injection frames, skip slots in
 conductance frames, the `indep` entry flag and `REMOTE_READS` 24), so the layouts and sign-off
 runs described here are of RTL 2735c9b and have to be built again; the bench's recorded cycle
 figures in `runs/signoff.csv` (1,799 and 6,925) change with it. The release's figures of 1,797
@@ -87,8 +91,8 @@ runs and own checks read them. Cycle figures are from the bench of that commit.
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +33.6 ps at SS, hold +4.2 ps at FF (a stream input), +14.0 ps at TT, +20.6 ps at SS | sign-off runs of both levels |
 | flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +20.6 ps at SS, +8.2 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,728 on the reference network; worst of its class 1,762 (seed 1036) | bench workload run; `make check-throughput` (run B10, RTL not yet laid out) |
-| refactorization after a switching event | 7,200 cycles | 6,624 on the reference network; worst of its class 7,125 (seed 1036) | bench workload run; `make check-throughput` (run B10, RTL not yet laid out) |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,728 on the reference network; worst of its class 1,762 (seed 1036); substation network B6 1,827 (**missed**) | bench workload run; `make check-throughput` (runs B10 and B11, RTL not yet laid out) |
+| refactorization after a switching event | 7,200 cycles | 6,624 on the reference network; worst of its class 7,125 (seed 1036); substation network B6 8,161 (**missed**, 10 of 17 substation networks by the host's layout) | bench workload run; `make check-throughput` (runs B10 and B11, RTL not yet laid out) |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.8 ps (ring_clk); the top's registers 506.2 to 541.8 ps; SS late with derate | `make check-clock-budget` |
 | skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 35.6 ps among the top's registers, 54.2 ps across levels (ring_clk 13.0 ps) | `make check-clock-budget` |
@@ -139,7 +143,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
-| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network and sixteen more of its class (seeds 1025 to 1040 of `model/network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
+| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and three substation networks of `model/substation_network.py` (B6 and C3 as the host lays them out, B3 as numbered), each network's figures and the worst held to the targets; its report's check runs on a written case and on four broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
@@ -168,10 +172,14 @@ each miss of an own check under a key without a colon. The larger open work:
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
-- Throughput margin. Every network of the class meets both targets with run B10's RTL, by 38
-  solve cycles and 75 refactorization cycles on seed 1036. The separator columns still run one
-  after the other in the separator unit, and heavier networks of the same kind were not run
-  (`runs/throughput.rst`, run B10). The new RTL has not been placed or timed, and the design
+- Throughput (`signoff/pending`, `throughput_class`). Every network of the class meets both
+  targets with run B10's RTL, by 38 solve cycles and 75 refactorization cycles on seed 1036. On
+  the substation networks the host takes only two to five of the 14 ring buses into its
+  separator, whose columns then read up to 137 remote columns one after the other in the
+  separator unit, and ten of the seventeen networks that map miss the refactorization target by
+  up to 964 cycles (B6). As numbered, with the whole ring as separator, every network meets both
+  targets (`runs/throughput.rst`, runs B9 to B11). A host ordering that finds the whole ring is
+  the next step. The new RTL has not been placed or timed, and the design
   review has not seen its ordered frames, skip slots or `REMOTE_READS` 24. The partition now
   synthesizes to 55,387 cells (7,161.2 um2), which with its SRAMs fills 56.0% of its core, so its
   outline has to grow before the next placement. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
