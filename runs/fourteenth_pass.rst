@@ -114,7 +114,5 @@ global route, before repair                 -42.5 / +3.1
 global route, after repair                  +6.2 / +10.0
 ==========================================  ==============
 
-Its detailed route ended with no violation (``9_route.odb`` saved), and it was in its ECO stage
-when this record was written. Its clock ECO still aims at run 27's
-partition mean (222.2 and 84.4 ps after the taps); ``make partition-mean`` measures the new one
-after the top's ECO stage.
+Its detailed route ended with no violation. The rest of the run, from the ECO stage to
+sign-off, is in ``runs/fifteenth_pass.rst``.

@@ -47,7 +47,9 @@ sign-off's figures: setup at SS, hold at FF), whose full sign-off run gives SIGN
 is the top against run 33's views, read to global route and not finished. Run 35 is the
 fourteenth pass's partition, run 33's inputs built again from synthesis, with run 33's figures
 at every stage (the sign-off's figures: setup at SS, hold at FF), signed off again on the bench
-vectors of run B8. Run 36 is the top against run 35's views.
+vectors of run B8. Run 36 is the fifteenth pass's top against run 35's views, with the clock
+ECO aimed at the new partition's mean (the sign-off's figures: setup at SS, hold at FF), whose
+full sign-off run gives SIGNOFF PASS; it and run 35 are the layouts of release 1.1.
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -87,6 +89,7 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 33   lu_column   2735c9b   sign-off        8.8       0.0          12.0   0         0    7,970       --       --     thirteenth_pass.rst
 34   dabola_lu   2735c9b   global route    6.2       0.0          10.0   --        --   --          --       --     thirteenth_pass.rst
 35   lu_column   2735c9b   sign-off        8.8       0.0          12.0   0         0    7,970       --       --     fourteenth_pass.rst
+36   dabola_lu   2735c9b   sign-off        7.2       0.0          7.0    0         0    7,677       43,850   15.8%  fifteenth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

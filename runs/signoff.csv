@@ -1,19 +1,19 @@
 name,figure,value
-dabola_lu,bench_refactor_cycles,6753
-dabola_lu,bench_solve_cycles,1797
-dabola_lu,cell_area_um2,7722.43
+dabola_lu,bench_refactor_cycles,6925
+dabola_lu,bench_solve_cycles,1799
+dabola_lu,cell_area_um2,7676.84
 dabola_lu,core_area_um2,206167
 dabola_lu,die_area_um2,207333
 dabola_lu,excepted_endpoints,299
 dabola_lu,exceptions,12
-dabola_lu,hold_slack_ns,0.004199
+dabola_lu,hold_slack_ns,0.007023
 dabola_lu,max_delays_ns,11.111
 dabola_lu,period_ns,1.111
-dabola_lu,power_mw,359.954
-dabola_lu,setup_slack_ns,0.03358
+dabola_lu,power_mw,359.415
+dabola_lu,setup_slack_ns,0.007178
 dabola_lu,synth_cells,33237
 dabola_lu,timed_endpoints,58071
-dabola_lu,wire_length_um,756430
+dabola_lu,wire_length_um,755836
 lu_column,bench_refactor_cycles,6925
 lu_column,bench_solve_cycles,1799
 lu_column,cell_area_um2,7970.43

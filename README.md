@@ -10,98 +10,81 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: release 1.0.1 (RTL 3741184) is signed off at both levels. This branch carries RTL
-2735c9b, which fixes review finding V11. Its partition (run 35) is signed off; its top is not
-built to the end yet, so `make signoff` here has not been run.** The walker now raises
-`seq_done` only once its stream reader has passed every job. RTL 3741184 could raise it while a
-column with partial sums was still held, which the model's cases `two_islands` and `held_sums`
-reach at both levels, with every output value still right (`make check-walker-done-v11`). The
-first build of the new RTL (run 32, `runs/twelfth_pass.rst`) also carried larger boundary hold
-budgets, missed setup and hold at strip inputs because of them, and was not signed off. The
-budgets are back at run 27's figures. The partition's next build (run 33,
-`runs/thirteenth_pass.rst`) missed setup by 20.9 ps after routing on bank 2's SRAM reads to the
-strip, on a detoured net and a net on M3; with the partition's global route now resistance-aware
-for its worst nets, the same reads meet setup at global route (+4.6 ps). Since then the host's
-unit mapping has changed (run B8 in `runs/throughput.rst`), and with it the bench's workload
-vectors, which every sign-off run reads; the RTL, and so the layouts, are unchanged. The
-partition built again from the same inputs (run 35, `runs/fourteenth_pass.rst`) gives run 33's
-figures at every stage and the same routed picture: +8.8 ps of setup at SS and +12.0 ps of hold
-at FF. `signoff run signoff/lu_column.toml --record` on it gives SIGNOFF PASS (28 checks) with
-the new vectors' 1,799 solve and 6,925 refactorization cycles, which `runs/signoff.csv` now
-records for the partition. The top against run 35's views (run 36) gives +6.2 ps of setup and
-+10.0 ps of hold at global route, routed with no violation, and was in its ECO stage when this commit was made. The
-top's rows of `runs/signoff.csv` are still run 31's, so its next sign-off run needs `--record`,
-as `make signoff` gives it.
+**Status: release 1.1 (RTL 2735c9b) is signed off at both levels: the partition of run 35 and
+the top of run 36, `runs/fifteenth_pass.rst`.** `make signoff` on a clean clone of commit
+12ba0fb gave SIGNOFF PASS for `lu_column` (28 checks) and for `dabola_lu` (29 checks).
+Its own checks pass except three misses that stand in `signoff/pending`: the throughput targets
+on networks beyond the reference one (`throughput_class`), and the tap budget and the top
+window of our own clock plan (`clock_budget_taps`, `clock_budget_window`). Every clock target
+of the requirements is met. The own checks were run one by one on the same layouts in the work tree (`runs/fifteenth_pass.rst`).
 
-Release 1.0.1 describes the layouts of RTL 3741184: the partition of run 27 and the top of run
-31, which is run 30 with a clock ECO on the routed database (`runs/eleventh_pass.rst`). `make
-signoff` on a clean clone of commit d2d2af1 gave:
-
-- `lu_column`: **SIGNOFF PASS**, 28 checks passed, among them lock, drc, lvs, routing, equiv,
-  rtl, gatesim, mutants, coverage, slack, clocks, ir and the outline goal.
-- `dabola_lu`: **SIGNOFF PASS**, 29 checks passed, among them lock, drc, lvs, routing, clocks,
-  levels, mutants and the outline goal.
-- The own checks pass (scan flush, four-state reset, remote-read latency, flat timing at SS and
-  FF in func and shift, hold and SLVT shares, the top bench's survivor checkers, the hand-off
-  views), except the tap budget of our own clock plan in `make check-clock-budget`: the taps
-  arrive up to 305.7 ps after the clock pin against 290 ps. Every clock target of the
-  requirements is met, and so is the plan's window for the top's registers (19.6 ps against
-  20 ps).
+RTL 2735c9b fixes review finding V11: the walker raises `seq_done` only once its stream reader
+has passed every job. RTL 3741184 (release 1.0.1) could raise it while a column with partial
+sums was still held, which the model's cases `two_islands` and `held_sums` reach at both levels,
+with every output value still right (`make check-walker-done-v11`). The partition of the new
+RTL was first built with larger boundary hold budgets (run 32, `runs/twelfth_pass.rst`) and
+then with run 27's budgets and a resistance-aware global route for its worst nets (runs 33 and
+35, `runs/thirteenth_pass.rst` and `runs/fourteenth_pass.rst`). The top's clock ECO stage now
+aims at the new partition's mean arrival, 216.5 ps (clk) and 84.6 ps (ring_clk) after the taps.
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
 levels. On the reference network the bench's workload run gives 1,799 solve cycles against
-1,800 and 6,925 refactorization cycles against 7,200. On sixteen more networks of the same kind
-(`make check-throughput`, run B8 in `runs/throughput.rst`) the targets are met on fourteen and
-**missed on two**: the solve on the networks of seeds 1026 and 1036 (1,832 and 1,835 cycles) and
-the refactorization on 1036 (7,513 cycles). The miss stands in `signoff/pending`
-(`throughput_class`). The host's unit mapping of this commit keeps every network of the class
-behind one barrier. The release's figures of 1,797 and 6,753 cycles were measured with the
-host before it, which gave up to three barriers and missed the solve on eight of the sixteen.
+1,800 and 6,925 refactorization cycles against 7,200. `make check-throughput` plays sixteen more
+networks of the same kind (seeds 1025 to 1040 of `model/network.py`) and three substation
+networks of `model/substation_network.py`, whose feeders hold more loops and whose separator is
+a ring of 14 buses (runs B8 and B9 in `runs/throughput.rst`). The targets are **missed**:
+
+- the solve on seeds 1026 and 1036 (1,832 and 1,835 cycles) and on the substation networks B6,
+  C3 and B3 as numbered (1,987, 1,912 and 1,808 cycles);
+- the refactorization on seed 1036 (7,513 cycles) and on B6 (8,511 cycles).
+
+On eighteen substation networks the host's ordering takes only two to five ring buses into its
+separator, and 14 of 17 miss the solve; numbered with the ring as separator, 17 of 18 meet both
+targets. The miss stands in `signoff/pending` (`throughput_class`) with its cause.
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it. Commit 2735c9b is the one change since, for
 review finding V11.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is tagged `v1.0.1`. It is the partition of run 27 and the top of run 31, built by
-this repository's flow from RTL 3741184. Run 31 differs from run 30 by the top's clock ECO
-stage: threshold-voltage swaps of 15 delay-line buffers and 119 clock gates, two delay-line
-buffers taken out with one net each routed again, and 26 swaps of flops and buffers for hold. It closes the plan's window for
-the top's registers (29.1 ps in run 30). Its sign-off runs are in `runs/eleventh_pass.rst` and
-`runs/release.rst`. The release is
-made with the pending list as it stands: the clock plan's taps and the V10 proof, both rows of
-our own. The hand-off views come from `make` (`doc/integration.rst`, Views), and the per-tap
-clock budget of every instance is in `doc/integration.rst`, Clocks.
+Release 1.1 is tagged `v1.1`. It is the partition of run 35 and the top of run 36, built by
+this repository's flow from RTL 2735c9b. The release is made with the pending list as it
+stands: the throughput misses, the clock plan's taps and top window, and the V10 proof. The
+hand-off views come from `make` (`doc/integration.rst`, Views). The top's DRC ran on the
+default draw of 420 of 2,100 windows only; the two further draws of release 1.0 were not
+repeated.
 
-Release 1.0 (tag `v1.0`) is the same partition with the top of run 30. `make signoff` on a clean
-clone of `v1.0` gave SIGNOFF PASS at both levels with the figures that release names.
+Release 1.0.1 (tag `v1.0.1`) is the partition of run 27 and the top of run 31, from RTL
+3741184 (`runs/eleventh_pass.rst`, `runs/release.rst`). Release 1.0 (tag `v1.0`) is the same
+partition with the top of run 30.
 
 ## Targets and measured results
 
-Figures are from the layouts of RTL 3741184 built from this repository (the partition of run 27
-and the top of run 31) and from `make signoff` on a clean clone of commit d2d2af1, whose sign-off
-runs and own checks read them. Cycle figures are from the bench of that commit.
+Figures are from the layouts of RTL 2735c9b built from this repository (the partition of run 35
+and the top of run 36) and from `make signoff` on a clean clone of commit 12ba0fb, whose
+sign-off runs read them, and from the own checks on the same layouts. Cycle figures are from
+the bench of this commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz at SS | partition: setup +7.6 ps at SS (an output port budget; +9.2 ps between registers), hold +10.0 ps at FF, +16.8 ps at TT (a ring output port). Top: setup +33.6 ps at SS, hold +4.2 ps at FF (a stream input), +14.0 ps at TT, +20.6 ps at SS | sign-off runs of both levels |
-| flat setup and hold with parasitics | both levels together | func setup +9.2 ps at SS, shift setup +941.4 ps at SS; hold +20.6 ps at SS, +8.2 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,799 on the reference network; worst of its class 1,835 (**missed** on 2 of 17 networks) | bench workload run; `make check-throughput` (this commit's host) |
-| refactorization after a switching event | 7,200 cycles | 6,925 on the reference network; worst of its class 7,513 (**missed** on 1 of 17) | bench workload run; `make check-throughput` (this commit's host) |
+| core clock | 900 MHz at SS | partition: setup +8.8 ps at SS (the column table's SRAM to a write-back clock gate; +16.2 ps at an output port), hold +12.0 ps at FF, +19.9 ps at TT (a ring output port), +30.3 ps at SS. Top: setup +7.2 ps at SS (`out_data[30]`, an output port budget; +16.8 ps between registers), hold +7.0 ps at FF (the reset input `rst_n`), +11.1 ps at TT, +13.0 ps at SS | sign-off runs of both levels |
+| flat setup and hold with parasitics | both levels together | func setup +7.5 ps at SS (`out_data[30]`), shift setup +942.0 ps at SS; hold +12.5 ps at SS, +8.0 ps at FF | `make check-flat-timing` |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,799 on the reference network; worst of its class 1,835 (**missed** on 2 of 17 networks); substation networks up to 1,987 (**missed** on all 3 in the check) | bench workload run; `make check-throughput` |
+| refactorization after a switching event | 7,200 cycles | 6,925 on the reference network; worst of its class 7,513 (**missed** on 1 of 17); substation networks up to 8,511 (**missed** on 1 of 3) | bench workload run; `make check-throughput` |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
-| insertion delay, clock pin to any flop or SRAM | 600 ps | 551.9 ps (clk, a partition flop), 394.8 ps (ring_clk); the top's registers 506.2 to 541.8 ps; SS late with derate | `make check-clock-budget` |
-| skew within a partition / across levels | 80 / 100 ps | 44.3 ps in a partition, 35.6 ps among the top's registers, 54.2 ps across levels (ring_clk 13.0 ps) | `make check-clock-budget` |
-| port skew at the partitions' boundary | 55.6 ps | 14.4 ps at SS (func) | top sign-off run, clocks group |
-| clock slew | 60 ps at TT | 47.9 ps at the worst clock pin | top sign-off run, clocks group |
-| clock plan (ours): taps, tap transition, partition tree, top window | 290 ps, spread 20 ps; 25 ps; 255 ps, spread 60 ps; 20 ps | taps 296.6 to 305.7 ps (**missed**), spread 9.1 ps; transition up to 24.3 ps; tree 245.3 to 246.2 ps, spread 44.3 ps; top window 19.6 ps (clk), 5.8 ps (ring_clk) | `make check-clock-budget` |
-| hold buffers | 10% of cell area | 4.83% (partition 4.71%, top 5.81%) | `make check-physical-shares` |
-| SLVT cells | 32% | 19.57% | `make check-physical-shares` |
-| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.61%; top 0.47% | sign-off runs |
-| power, workload run | | 359.9 mW for the block (43.9 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
+| insertion delay, clock pin to any flop or SRAM | 600 ps | 538.7 ps (clk, a partition flop), 396.9 ps (ring_clk); the top's registers 495.5 to 533.4 ps; SS late with derate | `make check-clock-budget` |
+| skew within a partition / across levels | 80 / 100 ps | 40.3 ps in a partition, 37.9 ps among the top's registers, 50.9 ps across levels (ring_clk 10.2 ps) | `make check-clock-budget` |
+| port skew at the partitions' boundary | 55.6 ps | 18.1 ps at SS (func); 16.0 ps inside the partition | sign-off runs, clocks group |
+| clock slew | 60 ps at TT | 33.3 ps at the worst clock pin | top sign-off run, clocks group |
+| clock plan (ours): taps, tap transition, partition tree, top window | 290 ps, spread 20 ps; 25 ps; 255 ps, spread 60 ps; 20 ps | taps 291.2 to 301.2 ps (**missed**), spread 10.0 ps; transition up to 23.3 ps; tree 236.8 to 237.6 ps, spread 40.3 ps; top window 20.8 ps (clk, **missed**, 3 of 10,831 registers), 4.3 ps (ring_clk) | `make check-clock-budget` |
+| hold buffers | 10% of cell area | 4.73% (partition 4.65%, top 5.42%) | `make check-physical-shares` |
+| SLVT cells | 32% | 20.16% | `make check-physical-shares` |
+| static IR drop per rail | 3% (1% partition, 2% top) | partition 0.58%; top 0.44% | sign-off runs |
+| power, workload run | | 359.4 mW for the block (43.8 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
 | mutants | signoff's bars | partition 93.3% (control 95%), top 90% (control 80%) | sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
-| DRC | no violation | 0 on 420 of 2,100 windows at the top (default draw), and on two more draws (`runs/release.rst`) | sign-off drc group |
+| DRC | no violation | 0 on 40 of 200 windows of the partition and on 420 of 2,100 at the top (default draws) | sign-off drc group |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
 
 ## Layout
@@ -155,14 +138,21 @@ each miss of an own check under a key without a colon. The larger open work:
 
 - The clock plan's tap budget (our own, `signoff/pending`). Three builds missed 290 ps: run
   28 at minimum width, run 29 with 0.16 um wires and run 30 with a spacing rule and two trunk
-  repeaters, whose taps come out at 296.6 to 305.7 ps (clk) and 298.9 to 308.7 ps (ring_clk);
-  run 31 keeps run 30's H-tree. The kit's extraction rules hold one width a layer, so wide
+  repeaters, whose taps come out at 296.6 to 305.7 ps (clk) and 298.9 to 308.7 ps (ring_clk).
+  Runs 31 and 36 keep run 30's H-tree, and run 36's taps come out at 291.2 to 301.2 ps (clk)
+  and 303.9 to 310.5 ps (ring_clk). The kit's extraction rules hold one width a layer, so wide
   wires do not help, and the budget was set for about 650 um of wire where the frozen die
   needs about 770 um. Every clock target of the requirements is met.
-- The clock ECO of run 31 moved the top's registers' mean arrival 4.2 ps earlier at FF, and
-  the stream inputs, whose budgets count from that mean, now hold by +4.2 ps at FF in sign-off
-  (run 30: +7.7 ps). Their hold buffers are already RVT; a larger margin needs hold buffers
-  and another route.
+- The clock plan's top window (our own, `signoff/pending`). In run 36, 3 of the top's 10,831
+  clk registers lie 20.8 ps after the partitions' mean against 20 ps, the latest of the group
+  `clk_registers_2`, whose registers span 37.8 ps on run 36's placement. The clock ECO stage
+  tunes a group's line in steps of about 3.4 ps and 17 ps, and no step puts both ends of that
+  group inside the window (`runs/fifteenth_pass.rst`). A trim below the group's line, on the
+  leaf buffers of its late registers, was not tried.
+- The top's input ports hold with the least margin at FF, because their budgets count from
+  the mean clock arrival of the top's registers, which the clock ECO stage moves. Run 31's
+  stream inputs held by +4.2 ps; run 36's worst is the reset input `rst_n` at +7.0 ps. Their
+  hold buffers are already RVT, so a larger margin needs more hold buffers and another route.
 - The strip's placement. Held by regions at the east end (egress) and beside their partitions
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
@@ -171,9 +161,13 @@ each miss of an own check under a key without a colon. The larger open work:
   (8 to 14) run one after the other in the separator unit while the other units wait: on the
   network of seed 1036 they take 142 cycles of the forward sweep, 209 of the back sweep and
   2,017 of the refactorization, where they read 135 remote columns. Spreading that work over the
-  units needs an RTL change (`runs/throughput.rst`, run B8). The reference network keeps 1
-  cycle of margin on its solve, so any change to the walker, the pipeline or the host needs
-  `make check-throughput` again. Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
+  units needs an RTL change (`runs/throughput.rst`, run B8). On the substation networks the
+  host's ordering takes only two to five of the 14 ring buses into its separator, whose
+  columns then read up to 137 remote columns, and it cannot map network A6 (222 back-sweep
+  partial-sum slots of 128); numbered with the ring as separator, 17 of 18 meet both targets
+  (run B9). The reference network keeps 1 cycle of margin on its solve, so any change to the
+  walker, the pipeline or the host needs `make check-throughput` again.
+- Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and `make check-v10` now proves the term
   redundant by k-induction at depth 12 (yices, 38 s after a cover of 3.5 min, commit 21f46cd)
@@ -207,8 +201,9 @@ each miss of an own check under a key without a colon. The larger open work:
   pins so far, on nets the ECO did not touch. Each attempt runs in a process of its own from the
   placed database; see `runs/sixth_pass.rst`. The partition avoids the ECO route by repairing
   hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Run 30's ECO route stopped
-  twice on scan-enable pins and routed on its third attempt.
-- Mutant survivors. At the top, run 31's mutant run catches 27 of 30 mutants and 16 of 20
+  twice on scan-enable pins and routed on its third attempt; both rounds of run 36's routed on
+  their first.
+- Mutant survivors. At the top, run 36's mutant run catches 27 of 30 mutants and 16 of 20
   control mutants; of its seven survivors four are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
   gate's reset and the update receiver's `head_injection`, the last under the update bus rules
@@ -240,12 +235,6 @@ each miss of an own check under a key without a colon. The larger open work:
   the partition's own run cannot see, with the top window at 20 ps. The window is judged only
   at SS, and at FF run 31's ring_clk window (53.6 ps) puts that clock's need over the SDC's
   40 ps (review B1), so flat timing judges the boundary at FF: it passes (+8.2 ps, run 31).
-- The layouts of RTL 2735c9b. Run 32's partition was not signed off (`runs/twelfth_pass.rst`),
-  the partition of runs 33 and 35 passes sign-off, and its top (run 36) is not finished
-  (`runs/fourteenth_pass.rst`). The top's clock ECO
-  stage aims at the partition mean of run 27 (222.2 and 84.4 ps after the taps), which a new
-  partition tree moves; `make partition-mean` measures it on the first routed top of the new
-  partition.
 - The ECO route's start. Each of the ECO route attempts of runs 33 and 35 left more than 700
   violations after its first iteration on a database whose detailed route had ended with none,
   and three of them stopped on scan enable pins without an access point (DRT-1231), for one
