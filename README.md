@@ -10,13 +10,13 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: release 1.1 (RTL 2735c9b) is signed off at both levels: the partition of run 35 and
-the top of run 36, `runs/fifteenth_pass.rst`.** `make signoff` on a clean clone of commit
-12ba0fb gave SIGNOFF PASS for `lu_column` (28 checks) and for `dabola_lu` (29 checks).
-Its own checks pass except three misses that stand in `signoff/pending`: the throughput targets
-on networks beyond the reference one (`throughput_class`), and the tap budget and the top
-window of our own clock plan (`clock_budget_taps`, `clock_budget_window`). Every clock target
-of the requirements is met. The own checks were run one by one on the same layouts in the work tree (`runs/fifteenth_pass.rst`).
+**Status: release 1.1 (RTL 2735c9b) passes sign-off at both levels: the partition of run 35
+and the top of run 36 (`runs/fifteenth_pass.rst`).** `make signoff` on a clean clone of commit
+12ba0fb gave SIGNOFF PASS for `lu_column` (28 checks) and for `dabola_lu` (29 checks). The
+project's own checks, run one at a time on the same layouts, pass except for three misses
+that stand in `signoff/pending`: the throughput targets on networks beyond the reference one
+(`throughput_class`), and the tap budget and the top window of our own clock plan
+(`clock_budget_taps`, `clock_budget_window`). Every clock target of the requirements is met.
 
 RTL 2735c9b fixes review finding V11: the walker raises `seq_done` only once its stream reader
 has passed every job. RTL 3741184 (release 1.0.1) could raise it while a column with partial
