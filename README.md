@@ -16,7 +16,9 @@ and the top of run 36 (`runs/fifteenth_pass.rst`).** `make signoff` on a clean c
 project's own checks, run one at a time on the same layouts, pass except for three misses
 that stand in `signoff/pending`: the throughput targets on networks beyond the reference one
 (`throughput_class`), and the tap budget and the top window of our own clock plan
-(`clock_budget_taps`, `clock_budget_window`). Every clock target of the requirements is met.
+(`clock_budget_taps`, `clock_budget_window`). The hand-off's flat netlist comparison in
+`make check-views` had not finished when this was committed. Every clock target of the
+requirements is met.
 
 RTL 2735c9b fixes review finding V11: the walker raises `seq_done` only once its stream reader
 has passed every job. RTL 3741184 (release 1.0.1) could raise it while a column with partial
@@ -47,7 +49,7 @@ review finding V11.
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. It is the partition of run 35 and the top of run 36, built by
+Release 1.1 is tagged `v1.1` and signed off from commit 12ba0fb. It is the partition of run 35 and the top of run 36, built by
 this repository's flow from RTL 2735c9b. The release is made with the pending list as it
 stands: the throughput misses, the clock plan's taps and top window, and the V10 proof. The
 hand-off views come from `make` (`doc/integration.rst`, Views). The top's DRC ran on the
