@@ -2,7 +2,7 @@
 package lu_pkg;
 
   // SIZING
-  localparam int REMOTE_READS = 24;       // outstanding remote entries per unit
+  localparam int REMOTE_READS = 16;       // outstanding remote entries per unit
   localparam int UNITS = 8;
   localparam int COLUMNS = 128;           // columns per unit
   localparam int ENTRIES = 1024;          // factor entries per unit
