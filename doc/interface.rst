@@ -81,7 +81,8 @@ Data words by kind:
   ``2 r`` (bits 31:0) and ``2 r + 1`` (bits 63:32). With header bit 40 clear, word w goes to
   unit ``w / 64`` with ``r = w mod 64``. With bit 40 set (an ordered frame) the words take the
   units in turn: word w goes to unit ``w mod 8``, and it is that unit's word ``k = w / 8``, which
-  the unit writes to buffer word ``r = order[k]`` of its injection order (Factor store entry). A
+  the unit writes to buffer word ``r = 2 order[k / 2] + k mod 2`` of its injection order, which
+  moves the words in pairs (Factor store entry). A
   unit with fewer than 128 columns receives padding values that it stores and never uses.
 
 Entry addresses wrap modulo 1,024 and column table addresses modulo 128.
@@ -152,9 +153,10 @@ writes. A need of 0 waits for all 64 words, as does any column after a frame tha
 ordered, and any column of a later barrier segment or with forward partial-sum sources.
 
 An entry with bit 63 set loads eight fields of the unit's injection order when a load frame
-writes it: field f (bits ``6 f + 5`` to ``6 f``) gives ``order[8 g + f]``, with ``g`` the entry
-address modulo 8. The unit keeps the order through a core reset, like the rest of the structure,
-and until the first such load an ordered frame's words go to undefined buffer words. The entry
+writes it: field f (bits ``5 f + 4`` to ``5 f``) gives ``order[8 g + f]``, with ``g`` the entry
+address modulo 4. Field ``order[p]`` names the pair of buffer words that the unit's words
+``2 p`` and ``2 p + 1`` of an ordered frame go to. The unit keeps the order through a core
+reset, like the rest of the structure, and until the first such load an ordered frame's words go to undefined buffer words. The entry
 is stored as well, so it must lie outside every column's entries.
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the
@@ -311,8 +313,8 @@ kind   name          effect in the unit
 3      value         value field of entry ``addr`` gets ``data[31:0]``
 4      injection     scatter buffer word ``addr[5:0]`` gets ``data`` (local rows ``2 addr`` and
                      ``2 addr + 1``)
-6      ordered       scatter buffer word ``order[addr[5:0]]`` gets ``data``, for word ``addr`` of
-       injection     an ordered injection frame
+6      ordered       scatter buffer word ``2 order[addr[5:1]] + addr[0]`` gets ``data``, for word
+       injection     ``addr`` of an ordered injection frame
 5, 7   reserved      ignored, credit returned
 =====  ============  =============================================================================
 

@@ -28,6 +28,12 @@ Ownership
   structure reaches another unit or a later segment) last. The tops then share a section with
   the separator columns whose U part they make up. A network of fewer than 1,024 nodes may
   leave global numbers unused.
+- The elimination order is a nested dissection. A part that fits one unit is numbered with
+  the nodes that tie it to the separators above it last, so that only their columns reach the
+  separator rows and the separator unit reads few remote columns. A part of up to 16 nodes over
+  one unit is split by the one or two nodes whose removal leaves parts that fit a unit, with the
+  fewest ties into those parts, which takes lightly tied ring buses into the separator rather
+  than a substation's own bus.
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.
@@ -40,11 +46,11 @@ Ownership
   its separator columns read those entries locally in the refactorization.
 - The host numbers the units by decreasing count of L entries in barrier segment 0.
 - The host sends ordered injection frames, which take the units in turn. Each unit gets its 64
-  words in the order in which its columns first need them: for each local column in turn, the
-  words of its own row and of every row of the unit that it writes, highest row first, that
-  have not been sent yet. The unused words come last. The host loads this order with the
-  structure, and sets each column's need (the count of the unit's words that cover its rows) in
-  its diagonal entry.
+  words in pairs of buffer words (local rows 4p to 4p + 3), in the order in which its columns
+  first need them: for each local column in turn, the pairs of its own row and of every row of
+  the unit that it writes, highest row first, that have not been sent yet. The unused pairs come
+  last. The host loads this order with the structure, and sets each column's need (the count of
+  the unit's words that cover its rows) in its diagonal entry.
 - A unit keeps its columns in its factor store (1,024 entries) and describes them in its column
   table (128 words). Its local columns are processed in increasing local index, which is also
   increasing global order.

@@ -210,7 +210,9 @@ class Block:
                     unit.values[address] = fp32.from_bits(word & 0xFFFFFFFF)
                     if word >> 63:
                         for f in range(8):
-                            unit.order[8 * (address % 8) + f] = word >> (6 * f) & 0x3F
+                            pair = word >> (5 * f) & 0x1F
+                            k = 2 * (8 * (address % 4) + f)
+                            unit.order[k:k + 2] = [2 * pair, 2 * pair + 1]
                 else:
                     unit.table[start + index] = unpack(word, COLUMN_FIELDS)
         return self

@@ -26,6 +26,7 @@ SOURCES = 15
 GROUP = 8
 BARRIER_LIMIT = 62
 SWAP_GROUP = 4                    # pieces that change units together at most
+ORDER_ENTRIES = 4                 # factor entries that hold a unit's injection order
 HEADER_MARK = 0xFFA5
 
 FRAME_LOAD_FACTOR = 1
@@ -365,9 +366,9 @@ class Plan:
     # INJECTION ORDER
 
     def order_injections(self):
-        """Each unit's 64 injection words in the order its columns first need them, and for each
-        column the count of its unit's words that it needs: those of its own row and of every
-        row of its unit that it writes."""
+        """Each unit's 64 injection words in pairs, in the order its columns first need them, and
+        for each column the count of its unit's words that it needs: those of its own row and of
+        every row of its unit that it writes."""
         self.injection_order = []
         self.need = [0] * self.n
         for u in range(UNITS):
@@ -376,27 +377,31 @@ class Plan:
             for c, k in enumerate(self.columns_of[u]):
                 rows = [c] + [self.local[i] for i in self.lower[k] if self.unit[i] == u]
                 for r in sorted(rows, reverse=True):
-                    if r // 2 not in position:
-                        position[r // 2] = len(order)
-                        order.append(r // 2)
-                self.need[k] = 1 + max(position[r // 2] for r in rows)
-            order += [w for w in range(COLUMNS // 2) if w not in position]
+                    if r // 4 not in position:
+                        position[r // 4] = len(order)
+                        order.append(r // 4)
+                self.need[k] = 2 * (1 + max(position[r // 4] for r in rows))
+            order += [p for p in range(COLUMNS // 4) if p not in position]
             self.injection_order.append(order)
+
+    def word_order(self, u):
+        """Buffer word of each of a unit's 64 words of an ordered frame."""
+        return [2 * self.injection_order[u][k // 2] + k % 2 for k in range(COLUMNS // 2)]
 
     def order_words(self, u):
         """Factor entry words that load a unit's injection order, eight fields each."""
         words = []
-        for group in range(8):
+        for group in range(ORDER_ENTRIES):
             fields = 0
             for f in range(8):
-                fields |= self.injection_order[u][8 * group + f] << (6 * f)
+                fields |= self.injection_order[u][8 * group + f] << (5 * f)
             words.append(1 << 63 | fields)
         return words
 
     def order_address(self, u):
-        """First entry of the order words: the first multiple of eight past the unit's entries."""
-        address = -(-len(self.entries[u]) // 8) * 8
-        assert address + 8 <= ENTRIES
+        """First entry of the order words: the first multiple of four past the unit's entries."""
+        address = -(-len(self.entries[u]) // ORDER_ENTRIES) * ORDER_ENTRIES
+        assert address + ORDER_ENTRIES <= ENTRIES
         return address
 
     # FACTOR STORE AND COLUMN TABLE

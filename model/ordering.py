@@ -3,6 +3,8 @@ from collections import deque
 LEAF_SIZE = 3
 SEPARATOR_WEIGHT = 16
 PAIR_BLOCK_LIMIT = 80
+UNIT_COLUMNS = 128
+PEEL_LIMIT = 16                    # nodes over one unit that a peel may take off
 
 
 def components(adjacency, nodes):
@@ -155,6 +157,27 @@ def find_separator(adjacency, nodes):
     return best[1]
 
 
+def peel(adjacency, nodes):
+    """One or two nodes whose removal leaves parts that each fit a unit, with the fewest ties
+    into those parts, or None.
+
+    Each tie between a separator column and a part becomes an entry that the separator unit may
+    have to read from another unit, so a few lightly tied nodes (ring buses) are peeled off ahead
+    of a node that holds the part together (a substation's bus).
+    """
+    member = set(nodes)
+    best = None
+    candidates = [[v] for v in nodes]
+    candidates += [[a, b] for index, a in enumerate(nodes) for b in nodes[index + 1:]]
+    for removed in candidates:
+        ties = sum(1 for v in removed for w in adjacency[v] if w in member and w not in removed)
+        if best is not None and (ties, len(removed)) >= best[0]:
+            continue
+        if largest_part(adjacency, nodes, removed) <= UNIT_COLUMNS:
+            best = ((ties, len(removed)), removed)
+    return best[1] if best else None
+
+
 def minimum_degree(adjacency, nodes):
     """Exact minimum degree on the elimination graph of a node set.
 
@@ -185,11 +208,29 @@ def nested_dissection(adjacency, nodes=None):
         if task == "emit":
             order.extend(group)
             continue
+        if task == "piece":
+            # A part that fits a unit is numbered with the nodes that tie it to the separators
+            # above it last, so that only their columns reach the separator rows.
+            member = set(group)
+            exits = [v for v in group if any(w not in member for w in adjacency[v])]
+            inner = [v for v in group if v not in set(exits)]
+            work.append(("emit", minimum_degree(adjacency, exits) if len(exits) <= LEAF_SIZE
+                         else nested_dissection(adjacency, exits)))
+            if inner:
+                work.append(("dissect", inner))
+            continue
         for part in reversed(components(adjacency, group)):
             if len(part) <= LEAF_SIZE:
                 work.append(("emit", minimum_degree(adjacency, part)))
                 continue
-            separator = find_separator(adjacency, part)
+            if len(group) > UNIT_COLUMNS >= len(part) and len(part) < len(nodes):
+                work.append(("piece", part))
+                continue
+            separator = None
+            if UNIT_COLUMNS < len(part) <= UNIT_COLUMNS + PEEL_LIMIT:
+                separator = peel(adjacency, part)
+            if separator is None:
+                separator = find_separator(adjacency, part)
             remaining = sorted(set(part) - set(separator))
             work.append(("emit", separator))
             work.append(("dissect", remaining))

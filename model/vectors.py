@@ -238,7 +238,8 @@ def ordered_words(plan, vector32):
     """512 words of two FP32 values, the units in turn (word w of unit w mod 8), each unit's
     words in its injection order; unused rows are zero."""
     per_unit = unit_row_words(plan, vector32)
-    return [per_unit[u][plan.injection_order[u][k]] for k in range(WORDS_PER_UNIT) for u in range(UNITS)]
+    order = [plan.word_order(u) for u in range(UNITS)]
+    return [per_unit[u][order[u][k]] for k in range(WORDS_PER_UNIT) for u in range(UNITS)]
 
 
 def voltage_words(plan, vector32):

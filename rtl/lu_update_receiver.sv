@@ -39,33 +39,34 @@ module lu_update_receiver
   // when its entry is read, because the write follows in the next cycle.
 
   // INJECTION ORDER
-  // Word k of an ordered injection frame goes to buffer word order[k]. A factor entry with its
-  // order bit set loads eight fields, group addr[2:0], and is stored as well. The fields have no
-  // reset, because they belong to the structure, which a core reset keeps.
-  logic [63:0][5:0] order;
+  // Words 2k and 2k+1 of an ordered injection frame go to buffer words 2 order[k] and
+  // 2 order[k] + 1. A factor entry with its order bit set loads eight fields, group addr[1:0],
+  // and is stored as well. The fields have no reset, because they belong to the structure, which
+  // a core reset keeps.
+  logic [31:0][4:0] order;
   logic order_load;
-  logic [2:0] order_group;
-  logic [47:0] order_fields;
+  logic [1:0] order_group;
+  logic [39:0] order_fields;
 
-  for (genvar g = 0; g < 8; g++) begin : g_order_group
+  for (genvar g = 0; g < 4; g++) begin : g_order_group
     logic group_clk;
 
     lu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (order_load && order_group == 3'(g)),
+      .enable      (order_load && order_group == 2'(g)),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
-    logic [47:0] fields;
+    logic [39:0] fields;
 
     always_ff @(posedge group_clk) begin
       fields <= order_fields;
     end
 
     for (genvar f = 0; f < 8; f++) begin : g_field
-      assign order[8 * g + f] = fields[6 * f +: 6];
+      assign order[8 * g + f] = fields[5 * f +: 5];
     end
   end
 
@@ -91,7 +92,7 @@ module lu_update_receiver
   assign fifo_empty = count == '0;
   assign push = upd_valid && !(fifo_empty && pop);
   assign port_ordered = upd_kind == UPDATE_INJECTION_ORDERED;
-  assign slot_addr_new = port_ordered ? {4'd0, order[upd_addr[5:0]]} : upd_addr;
+  assign slot_addr_new = port_ordered ? {4'd0, order[upd_addr[5:1]], upd_addr[0]} : upd_addr;
   assign fifo_pop = pop && !fifo_empty;
 
   always_ff @(posedge clk) begin
@@ -261,8 +262,8 @@ module lu_update_receiver
 
   // Order fields from the factor entry being written
   assign order_load = rst_n && head_go && head_factor && head_data[63];
-  assign order_group = head_addr[2:0];
-  assign order_fields = head_data[47:0];
+  assign order_group = head_addr[1:0];
+  assign order_fields = head_data[39:0];
 
   // CREDITS
   always_ff @(posedge clk) begin
