@@ -5,6 +5,7 @@ SEPARATOR_WEIGHT = 16
 PAIR_BLOCK_LIMIT = 80
 UNIT_COLUMNS = 128
 PEEL_LIMIT = 16                    # nodes over one unit that a peel may take off
+SPLIT_NODES = 8                    # nodes that a split of a two-unit part may take
 
 
 def components(adjacency, nodes):
@@ -159,23 +160,42 @@ def find_separator(adjacency, nodes):
 
 def peel(adjacency, nodes):
     """One or two nodes whose removal leaves parts that each fit a unit, with the fewest ties
-    into those parts, or None.
+    between those parts and the separators, or None.
 
-    Each tie between a separator column and a part becomes an entry that the separator unit may
-    have to read from another unit, so a few lightly tied nodes (ring buses) are peeled off ahead
-    of a node that holds the part together (a substation's bus).
+    Each such tie becomes an entry that the separator unit may have to read from another unit,
+    so a node that already ties to the separators above (a ring bus) is peeled off ahead of one
+    that holds the part together (a substation's bus) or hangs from it (a load).
     """
     member = set(nodes)
     best = None
     candidates = [[v] for v in nodes]
     candidates += [[a, b] for index, a in enumerate(nodes) for b in nodes[index + 1:]]
     for removed in candidates:
-        ties = sum(1 for v in removed for w in adjacency[v] if w in member and w not in removed)
-        if best is not None and (ties, len(removed)) >= best[0]:
+        inward = sum(1 for v in removed for w in adjacency[v] if w in member and w not in removed)
+        outward = sum(1 for v in removed for w in adjacency[v] if w not in member)
+        score = (inward - outward, len(removed))
+        if best is not None and score >= best[0]:
             continue
         if largest_part(adjacency, nodes, removed) <= UNIT_COLUMNS:
-            best = ((ties, len(removed)), removed)
+            best = (score, removed)
     return best[1] if best else None
+
+
+def split(adjacency, nodes):
+    """Up to SPLIT_NODES nodes, taken one at a time by the fewest ties into the part less those
+    to the separators above, until every part left fits a unit, or None."""
+    member = set(nodes)
+    removed = []
+    while len(removed) < SPLIT_NODES:
+        left = member - set(removed)
+        def score(v):
+            inward = sum(1 for w in adjacency[v] if w in left)
+            outward = sum(1 for w in adjacency[v] if w not in left)
+            return (inward - outward, v)
+        removed.append(min(left, key=score))
+        if largest_part(adjacency, nodes, removed) <= UNIT_COLUMNS:
+            return removed
+    return None
 
 
 def minimum_degree(adjacency, nodes):
@@ -229,6 +249,8 @@ def nested_dissection(adjacency, nodes=None):
             separator = None
             if UNIT_COLUMNS < len(part) <= UNIT_COLUMNS + PEEL_LIMIT:
                 separator = peel(adjacency, part)
+            elif UNIT_COLUMNS < len(part) <= 2 * UNIT_COLUMNS + PEEL_LIMIT:
+                separator = split(adjacency, part)
             if separator is None:
                 separator = find_separator(adjacency, part)
             remaining = sorted(set(part) - set(separator))
