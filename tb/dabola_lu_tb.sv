@@ -1842,6 +1842,7 @@ module dabola_lu_tb;
     int unit;
     int first;
     int padded;
+    int pair;
     logic [63:0] word;
     foreach (unit_columns[u]) unit_columns[u] = 0;
     for (int f = 0; f < frame_start.size(); f++) begin
@@ -1853,7 +1854,7 @@ module dabola_lu_tb;
         if (word[41:34] != 8'd0 && first + w > unit_columns[unit]) unit_columns[unit] = first + w;
       end
     end
-    // injection order: factor entries with bit 63 set, eight fields each, group address mod 8
+    // injection order: factor entries with bit 63 set, eight pair fields each, group address mod 4
     foreach (injection_order[u, k]) injection_order[u][k] = k;
     for (int f = 0; f < frame_start.size(); f++) begin
       if (frame_kind[f] != KIND_LOAD_FACTOR) continue;
@@ -1862,8 +1863,11 @@ module dabola_lu_tb;
       for (int w = 1; w < frame_length[f]; w++) begin
         word = case_in[frame_start[f] + w];
         if (!word[63]) continue;
-        for (int field = 0; field < 8; field++)
-          injection_order[unit][8 * ((first + w - 1) % 8) + field] = int'(word[6 * field +: 6]);
+        for (int field = 0; field < 8; field++) begin
+          pair = 8 * ((first + w - 1) % 4) + field;
+          injection_order[unit][2 * pair] = 2 * int'(word[5 * field +: 5]);
+          injection_order[unit][2 * pair + 1] = 2 * int'(word[5 * field +: 5]) + 1;
+        end
       end
     end
     padded = 0;
