@@ -28,12 +28,18 @@ Ownership
   structure reaches another unit or a later segment) last. The tops then share a section with
   the separator columns whose U part they make up. A network of fewer than 1,024 nodes may
   leave global numbers unused.
-- The elimination order is a nested dissection. A part that fits one unit is numbered with
-  the nodes that tie it to the separators above it last, so that only their columns reach the
-  separator rows and the separator unit reads few remote columns. A part of up to 16 nodes over
-  one unit is split by the one or two nodes whose removal leaves parts that fit a unit, with the
-  fewest ties into those parts, which takes lightly tied ring buses into the separator rather
-  than a substation's own bus.
+- The host orders a network in two ways, by a nested dissection and in the order of its node
+  numbers, and keeps the order that fits every limit of the block with fewer refactorization
+  updates. A network numbered by the rules of this section, such as a substation network with
+  its ring last, keeps its own numbering, because the dissection seldom takes the whole ring
+  into its separator.
+- In the nested dissection a part that fits one unit is numbered with the nodes that tie it to
+  the separators above it last, so that only their columns reach the separator rows and the
+  separator unit reads few remote columns. A part of up to 16 nodes over one unit loses the one
+  or two nodes whose removal leaves parts that fit a unit, with the fewest ties into those
+  parts less their ties to the separators above. A part of up to two units and 16 nodes loses
+  such nodes one at a time, up to eight, until every part fits a unit. Both rules take lightly
+  tied ring buses into the separator rather than a substation's own bus.
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors.

@@ -295,6 +295,26 @@ def assign_barriers(unit, columns):
 
 # PLAN
 
+class LimitError(ValueError):
+    pass
+
+
+def plan_network(adjacency, processing_key=None):
+    """The host's plan: its nested dissection, or the network's own numbering where that fits
+    every limit of the block with fewer refactorization updates.
+
+    A network numbered by the rules of the host, as a generator of substation networks numbers
+    them, often keeps its whole ring as the separator, which the dissection does not find.
+    """
+    options = {"processing_key": processing_key} if processing_key else {}
+    plans = [Plan(adjacency, **options)]
+    try:
+        plans.append(Plan(adjacency, list(range(len(adjacency))), **options))
+    except LimitError:
+        pass
+    return min(plans, key=lambda plan: plan.statistics()["refactor_updates"])
+
+
 class Plan:
     """Everything the host sends for one network pattern."""
 
@@ -352,7 +372,9 @@ class Plan:
                     self.back_slot[u][j] = len(self.back_slot[u])
                     self.back_first.add((j, k))
         for u in range(UNITS):
-            assert len(self.forward_slot[u]) <= SLOTS and len(self.back_slot[u]) <= SLOTS
+            if len(self.forward_slot[u]) > SLOTS or len(self.back_slot[u]) > SLOTS:
+                raise LimitError(f"unit {u} needs {len(self.forward_slot[u])} forward and "
+                                 f"{len(self.back_slot[u])} back partial-sum slots of {SLOTS}")
 
         self.forward_sources = [[] for _ in range(self.n)]
         self.back_sources = [[] for _ in range(self.n)]
@@ -361,7 +383,8 @@ class Plan:
             self.forward_sources[k] = [(s, self.forward_slot[s][k]) for s in servers]
             servers = sorted({self.unit[i] for i in self.lower[k]} - {self.unit[k]})
             self.back_sources[k] = [(s, self.back_slot[s][k]) for s in servers]
-            assert len(self.forward_sources[k]) <= SOURCES and len(self.back_sources[k]) <= SOURCES
+            if len(self.forward_sources[k]) > SOURCES or len(self.back_sources[k]) > SOURCES:
+                raise LimitError(f"column {k} has more than {SOURCES} partial-sum sources")
 
     # INJECTION ORDER
 
@@ -401,7 +424,8 @@ class Plan:
     def order_address(self, u):
         """First entry of the order words: the first multiple of four past the unit's entries."""
         address = -(-len(self.entries[u]) // ORDER_ENTRIES) * ORDER_ENTRIES
-        assert address + ORDER_ENTRIES <= ENTRIES
+        if address + ORDER_ENTRIES > ENTRIES:
+            raise LimitError(f"unit {u} has no room for its injection order")
         return address
 
     # FACTOR STORE AND COLUMN TABLE
@@ -451,9 +475,12 @@ class Plan:
                     "diagonal": len(self.upper[k]),
                     "forward": len(self.forward_sources[k]), "back": len(self.back_sources[k]),
                     "barrier": self.barrier[k], "column": k})
-                assert len(records) - start <= COLUMN_ENTRIES
-            assert len(records) <= ENTRIES, (u, len(records))
-        assert max(self.barrier) <= BARRIER_LIMIT
+                if len(records) - start > COLUMN_ENTRIES:
+                    raise LimitError(f"column {k} holds {len(records) - start} entries of {COLUMN_ENTRIES}")
+            if len(records) > ENTRIES:
+                raise LimitError(f"unit {u} holds {len(records)} factor entries of {ENTRIES}")
+        if max(self.barrier) > BARRIER_LIMIT:
+            raise LimitError(f"{max(self.barrier)} barriers of {BARRIER_LIMIT}")
 
     def section_counts(self, k):
         """L entries of column k in each section."""
@@ -549,7 +576,7 @@ def load_case(network_path=NETWORK_PATH, injections_path=INJECTIONS_PATH):
 def main():
     started = time.time()
     circuit, adjacency, _ = load_case()
-    plan = Plan(adjacency)
+    plan = plan_network(adjacency)
     for name, value in plan.statistics().items():
         print(f"{name:22s} {value}")
     print(f"run time {time.time() - started:.1f} s")

@@ -11,7 +11,7 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp32  # noqa: E402
-from host import Plan, load_case  # noqa: E402
+from host import Plan, load_case, plan_network  # noqa: E402
 
 ZERO = np.float32(0.0)
 MINUS_ONE = np.float32(-1.0)
@@ -126,7 +126,7 @@ def relative_error(approximate, exact):
 
 def check_case():
     circuit, adjacency, injections = load_case()
-    plan = Plan(adjacency)
+    plan = plan_network(adjacency)
     results = []
     event_step = circuit.events[0][0]
     for phase, step in (("before event", 0), ("after event", event_step)):

@@ -18,6 +18,8 @@ UNITS = 8
 BLOCK = 16                         # nodes a unit in each turn of the numbering
 SUBSTATION_NODES = 128
 SEPARATOR_SUBSTATION_NODES = 114   # the substation in the unit of the ring buses
+WIDE_SUBSTATION_NODES = 129        # one over a unit, so the hv bus joins the separator
+WIDE_SEPARATOR_SUBSTATION_NODES = 107
 STATION_BUSES = 5
 RING_BUSES = 14
 RING_ORDER = (2, 3, 4, 8, 9, 10, 0, 1, 5, 6, 7, 11, 12, 13)
@@ -126,27 +128,41 @@ def build_substation(generator, options, size):
 
 # NETWORK
 
-def build_network(kind, seed):
+def build_network(kind, seed, wide=False):
     """One network of the kind, numbered unit by unit in turns of 16 nodes, the ring buses last.
 
-    Substation u lies in unit u, and the ring buses join substation 7 in unit 7.
+    Substation u lies in unit u, and the ring buses join substation 7 in unit 7. In a wide
+    network substations 0 to 6 have 129 nodes and substation 7 has 107. Their hv buses then
+    fit in no unit, so they join the separator in unit 7 and are numbered ahead of the ring.
     """
     options = KINDS[kind]
-    generator = random.Random(f"substation network {kind} {seed}")
-    network = Network(kind, seed)
-
-    sizes = [SUBSTATION_NODES] * (UNITS - 1) + [SEPARATOR_SUBSTATION_NODES]
+    if wide:
+        generator = random.Random(f"substation network {kind} {seed} wide")
+        network = Network(kind, seed)
+        network.name += "-wide"
+        sizes = [WIDE_SUBSTATION_NODES] * (UNITS - 1) + [WIDE_SEPARATOR_SUBSTATION_NODES]
+    else:
+        generator = random.Random(f"substation network {kind} {seed}")
+        network = Network(kind, seed)
+        sizes = [SUBSTATION_NODES] * (UNITS - 1) + [SEPARATOR_SUBSTATION_NODES]
     stations = [build_substation(generator, options, size) for size in sizes]
 
     # GLOBAL NUMBERS
+    # The hv bus is the last local node, so a wide substation leaves it out of its turns.
     number = [[0] * size for size in sizes]
+    in_turns = [min(size, SUBSTATION_NODES) for size in sizes]
     following = 0
     for start in range(0, SUBSTATION_NODES, BLOCK):
-        for u, size in enumerate(sizes):
+        for u, size in enumerate(in_turns):
             for local in range(start, min(start + BLOCK, size)):
                 number[u][local] = following
                 network.unit[following] = u
                 following += 1
+    for u, size in enumerate(sizes):
+        if size > SUBSTATION_NODES:
+            number[u][size - 1] = following
+            network.unit[following] = UNITS - 1
+            following += 1
     ring = [0] * RING_BUSES
     for bus in RING_ORDER:
         ring[bus] = following
@@ -223,9 +239,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kind", choices=sorted(KINDS), default="A")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--wide", action="store_true", help="substations of 129 nodes in seven units")
     arguments = parser.parse_args()
-    network = build_network(arguments.kind, arguments.seed)
-    for label, plan in (("host", host.Plan(network.adjacency)),
+    network = build_network(arguments.kind, arguments.seed, arguments.wide)
+    for label, plan in (("host", host.plan_network(network.adjacency)),
                         ("numbered", host.Plan(network.adjacency, *numbered_layout(network)))):
         statistics = plan.statistics()
         separator_units = sorted({plan.unit[k] for k in range(plan.n) if plan.barrier[k] > 0})

@@ -36,7 +36,7 @@ CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
 
 CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
 CLASS_SOLVES = 2
-CLASS_SUBSTATIONS = ("B6", "C3", "B3-numbered")   # worst by the host, worst of kind C, worst as numbered
+CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "B14-numbered", "A5-wide-numbered")   # worst by the host, worst as numbered
 
 MARK_LOAD = 1
 MARK_CONDUCTANCE = 2
@@ -267,7 +267,7 @@ def reference_case(name, worst_order):
     circuit, adjacency, injections = host.load_case()
     # The worst-order case keeps the plain height numbering, so that the bench also sees the
     # reference network under a second column schedule.
-    plan = Plan(adjacency, processing_key=host.height_key if worst_order else host.boundary_key)
+    plan = host.plan_network(adjacency, host.height_key if worst_order else host.boundary_key)
     stream = Stream(name)
     stream.load_structure(plan)
     event_step = circuit.events[0][0]
@@ -313,7 +313,7 @@ def isolated_case():
 
 def two_islands_case():
     case = synthetic.islands_case()
-    # Ordering, unit mapping and numbering are the host's own.
+    # Ordering, unit mapping and numbering are those of the host's nested dissection.
     plan = Plan(case["adjacency"])
     stream = Stream("two_islands")
     stream.load_structure(plan)
@@ -490,7 +490,7 @@ def class_network(seed):
     depend on the values and a warm start would take a minute a network.
     """
     circuit = network.build_network(seed)
-    plan = Plan([sorted(neighbours) for neighbours in circuit.pattern()])
+    plan = host.plan_network([sorted(neighbours) for neighbours in circuit.pattern()])
     matrix32 = fp32.to_float32(circuit.conductance_matrix(circuit.state_after(0)))
     factors = lu_ref.refactor(plan, matrix32)
     run = network.TransientRun(circuit)
@@ -506,15 +506,18 @@ def class_network(seed):
 def substation_class_network(name):
     """Plan, both refactorizations and all solves of one substation network.
 
-    The name gives kind and seed (B3), and with "-numbered" (B3-numbered) the network keeps its
-    own numbering and units in place of the host's ordering and mapping.
+    The name gives kind and seed (B3). With "-wide" (B3-wide) seven substations have 129 nodes,
+    and with "-numbered" (B3-numbered) the network keeps its own numbering and units in place of
+    the host's ordering and mapping.
     """
-    kind_seed, _, layout = name.partition("-")
-    built = substation_network.build_network(kind_seed[0], int(kind_seed[1:]))
-    if layout == "numbered":
+    kind_seed, *options = name.split("-")
+    if not set(options) <= {"wide", "numbered"}:
+        raise ValueError(f"unknown substation network {name}")
+    built = substation_network.build_network(kind_seed[0], int(kind_seed[1:]), "wide" in options)
+    if "numbered" in options:
         plan = Plan(built.adjacency, *substation_network.numbered_layout(built))
     else:
-        plan = Plan(built.adjacency)
+        plan = host.plan_network(built.adjacency)
     phases = []
     error = 0.0
     for step, injections in enumerate(built.injections):
@@ -544,7 +547,7 @@ def class_case(workers, names):
     with multiprocessing.Pool(workers) as pool:
         networks = pool.map(class_member, names)
     lines = [GENERATOR_LINE.replace("//", "#"),
-             "network      nonzeros  l_entries  height  barriers  separators  refactors  solves  words"]
+             "network            nonzeros  l_entries  height  barriers  separators  refactors  solves  words"]
     notes = []
     for name, plan, phases, error in networks:
         stream.load_structure(plan)
@@ -556,7 +559,7 @@ def class_case(workers, names):
             for injections32, voltages32 in solves:
                 stream.solve(plan, injections32, voltages32)
         statistics = plan.statistics()
-        lines.append(f"{name:11s}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
+        lines.append(f"{name:17s}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
                      f"{statistics['tree_height']:6d}  {statistics['barriers']:8d}  "
                      f"{statistics['separator_columns']:10d}  {len(phases):9d}  "
                      f"{sum(len(solves) for _, solves in phases):6d}  {words:5d}")
