@@ -42,7 +42,10 @@ Ownership
   tied ring buses into the separator rather than a substation's own bus.
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
-  updates stay inside a unit and only separator columns read remote factors.
+  updates stay inside a unit and only separator columns read remote factors. It packs them
+  largest first, each into the unit with the least room that fits it. Where it keeps a
+  network's numbering it also packs the subtrees that hang from one column together, and of the
+  two it keeps the packing with fewer partial sums.
 - The columns above those subtrees (the separator columns) all go to one unit, the separator
   unit. A subtree that fits in no unit's remaining room adds its root to the separator columns,
   and its child subtrees are placed again. Giving a part of the subtree to another unit instead
@@ -278,16 +281,16 @@ switching event opens one feeder breaker and closes a bus tie, so the pattern do
 ============================================  ==========================================
 figure                                        value
 ============================================  ==========================================
-nonzeros of G, of L+U, fill                   3,130, 4,312, 1,182
-elimination tree height                       12
-barriers                                      1 (eleven separator columns, all in unit 7)
-refactorization                               2,990 multiply-subtracts, 1,644 scalings,
-                                              1,024 reciprocals, 78 remote requests
-forward sweep                                 1,644 multiply-subtracts, 22 partial sums
-back sweep                                    1,644 multiply-subtracts, 58 partial sums,
+nonzeros of G, of L+U, fill                   3,130, 4,304, 1,174
+elimination tree height                       15
+barriers                                      1 (16 separator columns, all in unit 7)
+refactorization                               2,982 multiply-subtracts, 1,640 scalings,
+                                              1,024 reciprocals, 36 remote requests
+forward sweep                                 1,640 multiply-subtracts, 19 partial sums
+back sweep                                    1,640 multiply-subtracts, 23 partial sums,
                                               1,024 scalings
 columns per unit                              128
-factor store entries per unit                 518 to 634 of 1,024, and eight words of
+factor store entries per unit                 520 to 591 of 1,024, and four words of
                                               injection order
 FP32 error against a float64 solve            1.3e-5 (relative 2-norm)
 ============================================  ==========================================
@@ -299,45 +302,44 @@ multipliers come from pair rows without an operation, and in the back sweep a un
 those voltage words that it cannot send straight from the scaling. Each barrier costs a round
 trip of about six cycles plus the drain. The bench measures the RTL on the reference network
 (the workload run), on sixteen more networks of the same kind, which ``model/network.py``
-builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on three
-substation networks (below). ``make check-throughput`` plays all twenty in one stream:
+builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on six
+substation networks (below). ``make check-throughput`` plays all 23 in one stream:
 
 ================  ======  =========  ============  ============  ===============================
 figure            target  reference  class, worst  substation    where the cycles go (reference)
                                                    networks,
                                                    worst
 ================  ======  =========  ============  ============  ===============================
-solve_cycles      1,800   1,728      1,762 (1036)  1,827 (B6)    injection with the forward
-                                                                 sweep 895, back sweep with the
-                                                                 read-out 833
-refactor_cycles   7,200   6,617      7,125 (1036)  8,161 (B6)    conductance words 1,978, sweep
-                                                                 and STATUS polling 4,639
+solve_cycles      1,800   1,734      1,769 (1029)  1,658         injection with the forward
+                                                   (B14-         sweep 893, back sweep with the
+                                                   numbered)     read-out 841
+refactor_cycles   7,200   6,354      6,564 (1029)  7,082         conductance words 1,980, sweep
+                                                   (B14-         and STATUS polling 4,374
+                                                   numbered)
 ================  ======  =========  ============  ============  ===============================
 
-All seventeen networks of the class meet both targets, the worst solve by 38 cycles and the
-worst refactorization by 75. Every network of the class needs one barrier, with 8 to 14
-separator columns in the separator unit. Of the three substation networks, C3 and B3-numbered
-meet both targets and B6 misses both.
+All seventeen networks of the class meet both targets, the worst solve by 31 cycles and the
+worst refactorization by 636. Every network of the class needs one barrier, with 8 to 17
+separator columns in the separator unit. The six substation networks of the check meet both
+targets as well.
 
-The ordered injection frame lets every unit sweep its first segment while the words arrive. On
-the network of seed 1036 the last unit reaches the barrier at cycle 747 of the solve, against
-821 with the units served one after the other. The
-separator unit then sweeps its separator columns one after the other, 12 to 13 cycles a column,
-because each waits for the update of its row by the one before and for its partial sums. In the back sweep every
-unit first waits for the separator columns, which take about one cycle for each of their U
-entries (about 170 cycles on the reference network, 209 on the network of seed 1036). The output
-then follows the slowest unit down its rows, and the top rows of every unit are slow because
-the subtree tops hold most of the U entries and each waits for the x of the one above. From the
-first update of one such column to the first update of the next takes 9 cycles when the update
-carries the multiplier read, and 12 when a partial sum of the row follows the update. In the
+The ordered injection frame lets every unit sweep its first segment while the words arrive,
+since a column starts once the pairs of buffer words that it reads are in. The separator unit
+then sweeps its separator columns one after the other, because each waits for the update of its
+row by the one before and for its partial sums. In the back sweep every unit first waits for
+the separator columns, which take about one cycle for each of their U entries. The output then
+follows the slowest unit down its rows, and the top rows of every unit are slow because the
+subtree tops hold most of the U entries and each waits for the x of the one above. In the
 refactorization the separator columns read the L entries of every column in their U part,
-mostly from other units, and take 1,800 cycles after the barrier on the network of seed 1036,
-whose separator columns read 135 remote columns. Most of that time each U entry waits for the
-update of its row by the remote column before it, a chain that the ``indep`` flag cannot break.
+mostly from other units, and each such U entry waits for the update of its row by the remote
+column before it, a chain that the ``indep`` flag cannot break. The host's ordering keeps that
+chain short: the nodes that tie a part to the separators come last in the part, and lightly
+tied nodes are peeled into the separator, so the reference network's separator columns read 36
+remote columns.
 
-``model/cycles.py`` models this schedule, ordered frames included. It undercounts the class's
-networks by 20 to 80 cycles, because it leaves out the stream reader's wait for long columns
-and the conditions on pair rows.
+``model/cycles.py`` models this schedule, ordered frames included. It undercounted the class's
+networks by 20 to 80 cycles in run B10, because it leaves out the stream reader's wait for long
+columns and the conditions on pair rows.
 
 Substation networks
 ~~~~~~~~~~~~~~~~~~~
@@ -359,54 +361,63 @@ a 230 kV ring of 14 buses:
 - Each hv ties to two neighbouring ring buses. Each branch has a conductance of 10^u with u
   uniform in [-1.5, 1.5], and each diagonal is its row's sum of magnitudes times 1.05 to 1.55
   plus a conductance to ground of 10^v with v uniform in [-2, 1].
+- A wide network (``-wide``, kinds A and B) has seven substations of 129 nodes and one of 107.
+  A substation of 129 nodes fits in no unit, so its hv bus joins the ring buses in the
+  separator unit, which then holds up to 21 separator columns beside its own substation.
 - The switching event gives two branches new values, so the pattern does not change. A run is
   the structure load, conductances, a refactorization and four solves, then the event's
   conductances, a refactorization and three solves.
 
 The generator numbers each substation's loads first and its hv last, interleaves the
-substations 16 nodes at a time and puts the ring buses at the end. That numbering is itself an
-elimination order whose separator is the ring, with one substation a unit. The host orders and
-maps a network by its own rules, and a network named with ``-numbered`` (such as
-``B3-numbered``) keeps its own order and units, which the host then numbers as usual. Seeds 1
-to 6 of each kind give, with one barrier in every network that maps:
+substations 16 nodes at a time and puts the ring buses at the end, with the hv buses of a wide
+network just ahead of them. That numbering is itself an elimination order whose separator is
+the ring, with one substation a unit. The host keeps it on every network below, because it
+gives fewer refactorization updates than the nested dissection, and maps the units by its own
+rules. A network named with ``-numbered`` (such as ``B3-numbered``) keeps the generator's units
+as well, which the host then numbers as usual. With one barrier in every network:
 
-=====  ========  =========  ==========  ==========  ==============  ===========  ===========
-kind   layout    nonzeros   L entries   separator   conductance     solve        refactor
-                                        unit        words
-=====  ========  =========  ==========  ==========  ==============  ===========  ===========
-A      host      3,832 to   1,799 to    4 to 7      2,230 to 2,288  1,606 to     6,686 to
-                 3,870      1,830                                   1,758        7,916
-A      numbered  3,832 to   1,697 to    7           2,202 to 2,254  1,494 to     6,208 to
-                 3,874      1,755                                   1,557        6,702
-B      host      3,848 to   1,840 to    1, 3, 6, 7  2,261 to 2,339  1,668 to     7,623 to
-                 3,932      1,939                                   1,827        8,164
-B      numbered  3,848 to   1,687 to    6, 7        2,196 to 2,287  1,589 to     6,552 to
-                 3,932      1,788                                   1,618        6,969
-C      host      3,670 to   1,476 to    5, 6, 7     1,989 to 2,040  1,480 to     5,645 to
-                 3,744      1,539                                   1,645        6,751
-C      numbered  3,670 to   1,392 to    7           1,922 to 1,967  1,406 to     5,201 to
-                 3,744      1,443                                   1,444        5,781
-=====  ========  =========  ==========  ==========  ==============  ===========  ===========
+=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
+kind     layout    seeds     nonzeros   L entries   separator  conductance  solve        refactor
+                                                    unit       words
+=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
+A        host      1 to 6    3,832 to   1,697 to    7          2,202 to     1,520 to     6,207 to
+                             3,874      1,755                  2,254        1,584        6,702
+A        numbered  1 to 6    3,832 to   1,697 to    7          2,202 to     1,520 to     6,207 to
+                             3,874      1,755                  2,254        1,584        6,702
+B        host      1 to 6    3,848 to   1,687 to    6, 7       2,196 to     1,609 to     6,554 to
+                             3,932      1,788                  2,287        1,640        6,968
+B        numbered  1 to 18   3,846 to   1,687 to    3, 6, 7    2,196 to     1,573 to     6,470 to
+                             3,932      1,788                  2,287        1,658        7,082
+C        host      1 to 6    3,670 to   1,392 to    7          1,922 to     1,431 to     5,291 to
+                             3,744      1,443                  1,967        1,461        5,778
+C        numbered  1 to 6    3,670 to   1,392 to    7          1,922 to     1,431 to     5,291 to
+                             3,744      1,443                  1,967        1,461        5,781
+A wide   host      1 to 14   3,808 to   1,651 to    3, 7       2,192 to     1,591 to     6,641 to
+                             3,880      1,735                  2,266        1,644        7,078
+A wide   numbered  1 to 14   3,808 to   1,651 to    3, 7       2,194 to     1,596 to     6,639 to
+                             3,880      1,735                  2,268        1,640        7,077
+B wide   host      1 to 14   3,816 to   1,689 to    7          2,209 to     1,612 to     6,570 to
+                             3,902      1,768                  2,276        1,663        6,902
+B wide   numbered  1 to 14   3,816 to   1,689 to    7          2,209 to     1,612 to     6,570 to
+                             3,902      1,768                  2,276        1,663        6,905
+=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
 
-The host cannot map network A6, whose separator unit would need 222 back-sweep partial-sum
-slots of its 128, so its host row covers A1 to A5. Conductance words count the words of the
-conductance frames and the refactor header, one cycle each at stream rate. As the host lays
-them out, B6 misses the solve target, by 27 cycles, and ten of the 17 networks miss the
-refactorization target (A1, A3 to A5 and every network of kind B), B6 by 964 cycles. As
-numbered, all eighteen meet both, the worst solve by 182 cycles and the worst refactorization by
-231. The separator columns of the numbered layout are ring buses, and the only U entries in rows
-of another unit are the 14 of the other units' hv buses. The host's nested dissection takes two
-to five ring buses into its separator and leaves the rest in the subtrees below it. Its
-separator columns then hold 14 to 137 U entries in rows of other units (more than 90 in nine of
-the seventeen networks), which the separator unit reads one after the other in the
-refactorization, each waiting for the update of its row by the remote column before it.
+Conductance words count the words of the conductance frames and the refactor header, one cycle
+each at stream rate. All 104 networks meet both targets, the worst solve by 137 cycles (B4-wide,
+both as the host lays it out and as numbered) and the worst refactorization by 118
+(B14-numbered).
+On a wide network the feeders of a substation hang from its hv bus, a separator column, and
+the host packs them into one unit (Ownership), which gives about 7 forward partial sums where a
+packing by size alone spread them over up to five units and gave about 24.
 
-``make check-throughput`` plays B6, C3 and B3-numbered. There B6 refactors in 8,161 cycles, 3
-fewer than in its stream of the table, because the STATUS polls meet the ring clock at another
-phase.
+Where a network's own numbering does not map, or gives more updates, the host uses its nested
+dissection alone. On the 28 wide networks that ordering would miss the refactorization target
+on 10 (worst 7,554 cycles on A5-wide), because it takes only part of the ring and of the hv
+buses into its separator.
 
-The figures in this section are from the bench's ``network_class`` runs of the RTL and host as
-committed with this text (runs B10 and B11 of the throughput record).
+``make check-throughput`` plays B3, A6, A10-wide and A5-wide as the host lays them out, and
+B14-numbered and A5-wide-numbered. The figures in this section are from the bench's ``network_class`` runs
+of the RTL and host as committed with this text (run B12 of the throughput record).
 
 Remote reads
 ------------

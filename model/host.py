@@ -89,7 +89,7 @@ def tree_height(parent):
 
 # UNIT MAPPING
 
-def map_units(parent, columns, gather_top=True):
+def map_units(parent, columns, gather_top=True, grouped=False):
     """Whole subtrees to one unit where they fit.
 
     The largest subtrees of at most 128 columns are packed best-fit. The separator columns above
@@ -98,6 +98,8 @@ def map_units(parent, columns, gather_top=True):
     Otherwise, and when the separator unit has no room left, a piece that fits nowhere gives
     away its smallest descendant subtree that makes the rest fit, which costs a barrier, and
     each separator column goes where it adds the fewest barriers.
+    With grouped set, the pieces that hang from one column are packed together, largest group
+    first, each into a unit that already holds one of them where it fits.
     """
     n = len(parent)
     children = [[] for _ in range(n)]
@@ -112,15 +114,27 @@ def map_units(parent, columns, gather_top=True):
     pieces = [k for k in range(n) if size[k] <= COLUMNS and (parent[k] < 0 or size[parent[k]] > COLUMNS)]
     piece_size = {k: size[k] for k in pieces}
     detached = set()
+    group_size = {}
+    for k in pieces:
+        group_size[parent[k]] = group_size.get(parent[k], 0) + size[k]
+
+    def queued(roots):
+        if grouped:
+            return sorted(roots, key=lambda k: (-group_size.get(parent[k], 0), parent[k], -piece_size[k], k))
+        return sorted(roots, key=lambda k: (-piece_size[k], k))
 
     room = [COLUMNS] * UNITS
     if gather_top:
         room[UNITS - 1] -= len(top)
     owner_of_piece = {}
-    queue = sorted(pieces, key=lambda k: (-piece_size[k], k))
+    queue = queued(pieces)
     while queue:
         root = queue.pop(0)
         fitting = [u for u in range(UNITS) if room[u] >= piece_size[root]]
+        if grouped:
+            siblings = {u for k, u in owner_of_piece.items() if parent[k] == parent[root] and parent[k] >= 0}
+            whole = [u for u in fitting if room[u] >= group_size.get(parent[root], 0)]
+            fitting = [u for u in fitting if u in siblings] or whole or fitting
         if fitting:
             unit = min(fitting, key=lambda u: (room[u], u))
             room[unit] -= piece_size[root]
@@ -140,7 +154,7 @@ def map_units(parent, columns, gather_top=True):
             room[UNITS - 1] -= 1
             for child in children[root]:
                 piece_size[child] = size[child]
-            queue = sorted(queue + children[root], key=lambda k: (-piece_size[k], k))
+            queue = queued(queue + children[root])
             continue
         overflow = piece_size[root] - max(room)
         inside = []
@@ -162,7 +176,7 @@ def map_units(parent, columns, gather_top=True):
         detached.add(split)
         piece_size[root] -= size[split]
         piece_size[split] = size[split]
-        queue = sorted(queue + [root, split], key=lambda k: (-piece_size[k], k))
+        queue = queued(queue + [root, split])
 
     if gather_top:
         swap_toward_top(owner_of_piece, piece_size, children, columns, top)
@@ -304,27 +318,35 @@ def plan_network(adjacency, processing_key=None):
     every limit of the block with fewer refactorization updates.
 
     A network numbered by the rules of the host, as a generator of substation networks numbers
-    them, often keeps its whole ring as the separator, which the dissection does not find.
+    them, often keeps its whole ring as the separator, which the dissection does not find. The
+    numbering is mapped twice, with the pieces packed by size and packed by the column they hang
+    from, and of equal updates the plan with fewer partial sums is kept.
     """
     options = {"processing_key": processing_key} if processing_key else {}
     plans = [Plan(adjacency, **options)]
-    try:
-        plans.append(Plan(adjacency, list(range(len(adjacency))), **options))
-    except LimitError:
-        pass
-    return min(plans, key=lambda plan: plan.statistics()["refactor_updates"])
+    for grouped in (False, True):
+        try:
+            plans.append(Plan(adjacency, list(range(len(adjacency))), grouped=grouped, **options))
+        except LimitError:
+            pass
+
+    def cost(plan):
+        statistics = plan.statistics()
+        return statistics["refactor_updates"], statistics["forward_sources"] + statistics["back_sources"]
+    return min(plans, key=cost)
 
 
 class Plan:
     """Everything the host sends for one network pattern."""
 
-    def __init__(self, adjacency, order=None, unit=None, processing_key=boundary_key, gather_top=True):
+    def __init__(self, adjacency, order=None, unit=None, processing_key=boundary_key, gather_top=True,
+                 grouped=False):
         self.n = len(adjacency)
         if order is None:
             order = ordering.nested_dissection(adjacency)
         parent, columns, _ = symbolic(adjacency, order)
         if unit is None:
-            unit, _ = map_units(parent, columns, gather_top)
+            unit, _ = map_units(parent, columns, gather_top, grouped)
             unit = number_units(unit, columns)
         barrier = assign_barriers(unit, columns)
 

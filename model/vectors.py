@@ -36,7 +36,7 @@ CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
 
 CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
 CLASS_SOLVES = 2
-CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "B14-numbered", "A5-wide-numbered")   # worst by the host, worst as numbered
+CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "A5-wide", "B14-numbered", "A5-wide-numbered")   # worst by the host, worst as numbered
 
 MARK_LOAD = 1
 MARK_CONDUCTANCE = 2

@@ -472,16 +472,16 @@ check-throughput-report:
 	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
 	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
 	grep -q "^1036 .*  2015      6497   1723  -$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^A10-wide .*  2230      7312   1695  refactor$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^worst solve 1769 cycles (target 1800), worst refactorization 7312 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^B14-numbered .*  2273      7082   1658  -$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^worst solve 1769 cycles (target 1800), worst refactorization 7082 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
 	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
 	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/short_stream.log,$(THROUGHPUT_CASE),short)
-	grep -q "^FAIL throughput report: 68 solves measured for 69$$" $(THROUGHPUT_CASES)/short.log
+	grep -q "^FAIL throughput report: 75 solves measured for 76$$" $(THROUGHPUT_CASES)/short.log
 	awk '!(/refactorization from input word/ && !lost++)' $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/lost_refactor.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/lost_refactor.log,$(THROUGHPUT_CASE),lost)
-	grep -q "^FAIL throughput report: 26 refactorizations measured for 27$$" $(THROUGHPUT_CASES)/lost.log
+	grep -q "^FAIL throughput report: 28 refactorizations measured for 29$$" $(THROUGHPUT_CASES)/lost.log
 	sed 's/^1036 /10x6 /' $(THROUGHPUT_CASE)/network_class_seeds.txt > $(THROUGHPUT_CASES)/garbled/network_class_seeds.txt
 	! $(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASES)/garbled,garbled)
 	grep -q "^FAIL throughput report: cannot parse network line '10x6 " $(THROUGHPUT_CASES)/garbled.log
