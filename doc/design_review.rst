@@ -10,7 +10,9 @@ voltage words taken from the scaling (run B7). C1 to C14 came from an independen
 clock budget split (partition tree 255 ps, taps 290 ps), given only the requirements and the
 specification. V11 came from a cover of the V10 harness, and B1 to B6 from an independent
 review of the boundary hold budget, given the specification, the partition's SDC and run 32's
-reports. Each row gives the failing case, its severity, the fix or the reason for none,
+reports. T1 to T12 came from a review of the throughput change (ordered injection frames,
+injection order in pairs, skip slots, the ``indep`` flag and the host changes of run B12),
+given the RTL diff, the interface and the specification; nothing was run for it. Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. A finding stays open until its test or run exists and
 passes.
 
@@ -318,3 +320,75 @@ passes.
      - The specification names t_h as a term of the output budget (31.2 ps at FF against the SDC's 40 ps) and says that the partition's 500 ps also hold the derate between the reference and the port register. The SS and TT hold times have not been read from paths.
      - flat timing at FF
      - fixed in the specification; open until flat timing of the next signed-off layouts passes
+   * - T1
+     - The 32 order fields are not required to name each pair once, nor to be loaded with every structure. A pair named twice leaves another unwritten, and its rows keep an earlier step's injections with no flag.
+     - high
+     - The interface requires each pair exactly once and all four order entries with every structure load (Factor store entry). The host writes them so.
+     - none; a run with a pair named twice is not written
+     - fixed in the interface; open for a test
+   * - T2
+     - At the partition ports the injection words of a frame are not said to be 64 words of one kind in address order, a need of 65 to 127 is not said to wait for all words, and the end of the forward sweep after all 64 words was stated only in the specification.
+     - medium
+     - The three rules are in the interface (Factor store entry, Update bus).
+     - bench runs workload and back_to_back (the ingress sends them so)
+     - fixed in the interface
+   * - T3
+     - No check shows a wrong ``indep`` flag or a need that is too small being seen; the benches compare voltages on the host's own flags.
+     - medium
+     - None yet. A vector mutant with bit 62 set where the rule forbids it, and one with a need cut by 2, must each fail the bench.
+     - none
+     - open
+   * - T4
+     - The design review had no rows for the throughput change.
+     - medium
+     - Rows T1 to T12.
+     - this table
+     - fixed
+   * - T5
+     - The need path has no formal or partition-level coverage: both formal harnesses tie the injection order to 0, the partition bench sends no kind 6 word and no order entry, and every top run sends ordered frames only.
+     - medium
+     - None yet. A partition run with an order load and kind 6 words, and a top case that alternates plain and ordered frames.
+     - none; check-v10 was not rerun on this walker
+     - open
+   * - T6
+     - An ordered frame before any order load has no defined outcome, the top bench's model takes the identity order there, and a scan shift loses the order although the structure in the SRAMs is kept.
+     - low
+     - The interface gives that step's voltages as undefined until all four entries are loaded again, after power-up and after a scan shift. The bench's model is unchanged.
+     - none
+     - fixed in the interface; the bench model is unchanged
+   * - T7
+     - The host checked the order entries' room only when writing the load frames, so a plan could be chosen that then failed to load, and the interface's entry limit left the order entries out.
+     - low
+     - The host checks the room when it lays out the plan, so such a plan is set aside (LimitError), and the interface counts the order entries in the store.
+     - ``make check-vectors`` (vectors unchanged)
+     - fixed
+   * - T8
+     - The block tests only bits 31:16 of a skip slot, where the interface also requires bits 15:10 to be 0.
+     - low
+     - The interface says that the block does not test bits 15:10 and that the host keeps them at 0.
+     - none
+     - fixed in the interface
+   * - T9
+     - A skip slot may leave an A entry unwritten after a refactorization, which then refactors from its old factor value; only the specification said that every refactorization takes the whole of A.
+     - medium
+     - The interface requires a value for every entry with ``a`` set between two refactor headers.
+     - bench runs workload and network_class (the host sends every A entry)
+     - fixed in the interface
+   * - T10
+     - Four comments in ``lu_column.sv`` and ``lu_walker.sv`` describe the walker before ordered frames.
+     - low
+     - None yet: an edit of the RTL would send the partition of run 38 back to synthesis. They go with the next RTL change.
+     - none
+     - open
+   * - T11
+     - The README, ``signoff/pending`` and the specification gave the old throughput misses and a run record that did not exist yet.
+     - medium
+     - Run B12 is recorded, the README and the specification give its figures, and the pending row is gone with the miss.
+     - ``make check-throughput``
+     - fixed
+   * - T12
+     - An injection word write may stall a unit's pipeline for up to about 5 cycles in a busy forward sweep, and a unit whose update FIFO fills stalls the one ingress for all units (suspicion, throughput only).
+     - low
+     - None; the figures include the effect.
+     - none; the stalls were not counted
+     - open

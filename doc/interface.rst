@@ -74,8 +74,13 @@ Data words by kind:
   word w. The slots are taken in order, with an entry address that starts at start. A slot that
   holds an FP32 value writes it to the value field of that entry and moves the address on by
   one. The row and flag fields of the entry are kept. A skip slot, with ``16'hFFA5`` in its bits
-  31:16 and 0 in bits 15:10, writes nothing and moves the address on by its bits 9:0. With an odd
-  count the upper half of the last word is ignored. There are ``ceil(count/2)`` data words.
+  31:16 and 0 in bits 15:10, writes nothing and moves the address on by its bits 9:0. The block
+  tests bits 31:16 only, so the host must keep bits 15:10 at 0. With an odd count the upper half
+  of the last word is ignored. There are ``ceil(count/2)`` data words.
+- Every entry with ``a`` set must get a value from a conductance frame after the last
+  refactorization and before the next refactor header, because the refactorization overwrites
+  the value field with the factor. A skip slot may pass over such an entry only where an
+  earlier frame of the same round has written it.
 - Refactor: no data words.
 - Injection: 512 words, each with the injections of one buffer word of one unit, local rows
   ``2 r`` (bits 31:0) and ``2 r + 1`` (bits 63:32). With header bit 40 clear, word w goes to
@@ -149,15 +154,22 @@ bits     field     meaning
 In the diagonal entry of a column the slot field holds the column's injection need: the number
 of its unit's words of an ordered injection frame that must be in the buffer before the forward
 sweep reads y(k). The host sets it to cover row k and every row of the unit that the column
-writes. A need of 0 waits for all 64 words, as does any column after a frame that is not
-ordered, and any column of a later barrier segment or with forward partial-sum sources.
+writes. A need of 0, or of 65 to 127, waits for all 64 words, as does any column after a frame
+that is not ordered, and any column of a later barrier segment or with forward partial-sum
+sources. Whatever the needs, a unit finishes its forward sweep only once all 64 of its words are
+in.
 
 An entry with bit 63 set loads eight fields of the unit's injection order when a load frame
 writes it: field f (bits ``5 f + 4`` to ``5 f``) gives ``order[8 g + f]``, with ``g`` the entry
 address modulo 4. Field ``order[p]`` names the pair of buffer words that the unit's words
-``2 p`` and ``2 p + 1`` of an ordered frame go to. The unit keeps the order through a core
-reset, like the rest of the structure, and until the first such load an ordered frame's words go to undefined buffer words. The entry
-is stored as well, so it must lie outside every column's entries.
+``2 p`` and ``2 p + 1`` of an ordered frame go to. The 32 fields must name each pair exactly
+once: a pair named twice leaves another unwritten, whose rows then keep the injections of an
+earlier step, and nothing flags it. The host loads all four order entries with every structure
+load. The unit keeps the order through a core reset, like the rest of the structure. A scan
+shift and the power-up leave it undefined, and an ordered frame then sends its words to
+undefined buffer words, so that step's voltages are undefined, until all four entries are
+loaded again. Order entries are stored as well, so they must lie outside every column's entries
+and within the 1,024 entries of the store.
 
 A column's entries are contiguous, sorted by row: the U part (rows below the column), the
 diagonal, and the L part. The partial-sum source entries follow them, forward sweep sources
@@ -319,7 +331,8 @@ kind   name          effect in the unit
 =====  ============  =============================================================================
 
 The ingress sends kinds 0 to 4 and 6 only. A unit still returns the credit of a reserved kind, as the
-partition's bench checks.
+partition's bench checks. The injection words of one frame are 64 words of one kind, 4 or 6, in
+address order 0 to 63, and the unit counts them to release its columns' needs.
 
 Sequencer ports
 ~~~~~~~~~~~~~~~

@@ -307,7 +307,8 @@ substation networks (below). ``make check-throughput`` plays all 23 in one strea
 
 ================  ======  =========  ============  ============  ===============================
 figure            target  reference  class, worst  substation    where the cycles go (reference)
-                                                   networks,
+                                                   networks of
+                                                   the check,
                                                    worst
 ================  ======  =========  ============  ============  ===============================
 solve_cycles      1,800   1,734      1,769 (1029)  1,658         injection with the forward
@@ -337,9 +338,9 @@ chain short: the nodes that tie a part to the separators come last in the part, 
 tied nodes are peeled into the separator, so the reference network's separator columns read 36
 remote columns.
 
-``model/cycles.py`` models this schedule, ordered frames included. It undercounted the class's
-networks by 20 to 80 cycles in run B10, because it leaves out the stream reader's wait for long
-columns and the conditions on pair rows.
+``model/cycles.py`` models this schedule, ordered frames included. On the RTL of run B10 it
+undercounted the class's networks by 20 to 80 cycles, because it leaves out the stream reader's
+wait for long columns and the conditions on pair rows. It was not compared with this RTL.
 
 Substation networks
 ~~~~~~~~~~~~~~~~~~~
@@ -629,19 +630,19 @@ Column unit ``lu_column``:
 ===========================  =======  ==========  ========
 unit                         cells    flip-flops  area
 ===========================  =======  ==========  ========
-multiply-subtract pipeline   9,047    981         1,125.2
+multiply-subtract pipeline   9,064    981         1,126.9
 section scatter buffer       251      1           23.3
 pivot reciprocal (two)       2,914    298         361.6
-write-back                   7,811    1,039       982.1
-column walker                17,740   3,798       2,431.3
-update receiver              3,263    703         434.5
+write-back                   7,828    1,039       983.9
+column walker                18,145   3,863       2,477.6
+update receiver              3,764    863         510.5
 factor store                 2,624    235         279.4
 column table                 118      9           11.5
-remote-read queue            5,323    935         674.2
+remote-read queue            5,619    935         716.5
 remote-read server           1,652    195         202.7
 ring node and registers      545      104         70.5
-partition top level          412      104         53.1
-total                        51,700   8,402       6,649.3
+partition top level          417      105         53.5
+total                        52,941   8,628       6,817.9
 SRAMs                        6                    3,371.1
 ===========================  =======  ==========  ========
 
@@ -652,29 +653,29 @@ unit                         cells    flip-flops  area
 ===========================  =======  ==========  ========
 crossbars                    23,280   7,928       3,982.0
 sequencer                    1,140    112         147.9
-ingress                      3,059    993         448.2
+ingress                      3,431    994         489.4
 egress                       5,362    1,763       804.1
 ring node and registers      571      95          70.9
 top level                    4        1           0.5
-total                        33,416   10,892      5,453.6
+total                        33,788   10,893      5,494.9
 partitions                   8
 ===========================  =======  ==========  ========
 
-- The walker is a third of the partition and holds 3,798 flip-flops.
+- The walker is a third of the partition and holds 3,863 flip-flops.
 - The partition holds two FP32 multipliers of 3,655 cells each, one in the pipeline and one in
   the write-back for the scaling, besides the pipeline's subtractor (2,544 cells) and the two
   reciprocal units.
 - The crossbars are 70% of the top. Their eight response ingress stations take 13,888 cells and
   6,424 flip-flops, because each keeps a FIFO of 16 responses of 48 bits in flip-flops.
 
-The flow's own synthesis of the same RTL (runs 27 and 28, ``synth_stat.txt``) gives 51,782
-standard cells for the partition and 33,237 for the top (51,788 and 33,245 with the SRAMs and
-partitions), against 51,700 and 33,416 here. The tables have 82 cells fewer (0.16%) and 179
-more (0.54%), and cell area differs by 3.6 um2 (0.05%) and 16.3 um2 (0.30%). The flow keeps
+The flow's own synthesis of the same RTL (run 38 and its top, ``synth_stat.txt``) gives 52,614
+standard cells for the partition and 33,551 for the top (52,620 and 33,559 with the SRAMs and
+partitions), against 52,941 and 33,788 here. The tables have 327 cells more (0.62%) and 237
+more (0.71%), and cell area differs by 48.8 um2 (0.72%) and 22.5 um2 (0.41%). The flow keeps
 every module too (``SYNTH_HIERARCHICAL`` with a minimum keep size of 0), so no logic moves
 between units. The difference is ABC's mapping, which changes with the names and order of the
-nets that it is given. The flow maps its own two copies of ``lu_fp_mul``, which have the same
-RTL, to 3,669 and 3,777 cells. Single units here differ from the flow's by up to 4.4%
+nets that it is given. In runs 27 and 28 the flow mapped its own two copies of ``lu_fp_mul``,
+which have the same RTL, to 3,669 and 3,777 cells, and single units here differed by up to 4.4%
 (reciprocal units -134 cells, remote-read queue +211), so a unit's figure is good to a few
 percent.
 
@@ -802,7 +803,9 @@ die width                                       2 x 97.74 = 195.48 um (3,620 sit
 core and utilization                            194.40 x 96.66 um, 18,791 um2, 53.8%
 ==============================================  ==============================================
 
-One row pair less (97.20 um) would give 54.4%, so this is the smallest outline on the grid. The
+One row pair less (97.20 um) would give 54.4%, so this is the smallest outline on the grid.
+The RTL of run 38 synthesizes to 52,614 cells, a design area of 10,221 um2 and 54.4% of the same
+core. The
 cells take almost twice the 3,500 um2 first estimated, because the partition has twice the
 estimated cells (see Cells per unit). The first estimate of the outline was about 160 x 80 um.
 

@@ -503,6 +503,8 @@ class Plan:
                 raise LimitError(f"unit {u} holds {len(records)} factor entries of {ENTRIES}")
         if max(self.barrier) > BARRIER_LIMIT:
             raise LimitError(f"{max(self.barrier)} barriers of {BARRIER_LIMIT}")
+        for u in range(UNITS):
+            self.order_address(u)
 
     def section_counts(self, k):
         """L entries of column k in each section."""

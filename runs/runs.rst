@@ -106,4 +106,5 @@ B6   ec407cf   1,877         6,753            throughput.rst
 B7   3741184   1,797         6,753            throughput.rst
 B8   2735c9b   1,799         6,925            throughput.rst
 B10  3267c1b   1,728         6,624            throughput.rst
+B12  72b4627   1,734         6,354            throughput.rst
 ===  ========  ============  ===============  =========================

@@ -11,41 +11,54 @@ ring: 48 SRAMs in all.
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
 **Status: release 1.1 (RTL 2735c9b) passes sign-off at both levels: the partition of run 35
-and the top of run 36 (`runs/fifteenth_pass.rst`).** `make signoff` on a clean clone of commit
-12ba0fb gave SIGNOFF PASS for `lu_column` (28 checks) and for `dabola_lu` (29 checks). The
-project's own checks, run one at a time on the same layouts, pass except for three misses
-that stand in `signoff/pending`: the throughput targets on networks beyond the reference one
-(`throughput_class`), and the tap budget and the top window of our own clock plan
-(`clock_budget_taps`, `clock_budget_window`). The hand-off's flat netlist comparison in
-`make check-views` had not finished when this was committed. Every clock target of the
+and the top of run 36 (`runs/fifteenth_pass.rst`). The RTL of this commit is newer. It meets
+the throughput targets that release 1.1 misses, and it has not been laid out and signed off
+yet (run 38 below).** `make signoff` on a clean clone of commit 12ba0fb gave SIGNOFF PASS for
+`lu_column` (28 checks) and for `dabola_lu` (29 checks). The project's own checks, run one at a
+time on the same layouts, passed except for three misses: the throughput targets on networks
+beyond the reference one, and the tap budget and the top window of our own clock plan
+(`clock_budget_taps`, `clock_budget_window` in `signoff/pending`). Every clock target of the
 requirements is met.
 
 RTL 2735c9b fixes review finding V11: the walker raises `seq_done` only once its stream reader
 has passed every job. RTL 3741184 (release 1.0.1) could raise it while a column with partial
 sums was still held, which the model's cases `two_islands` and `held_sums` reach at both levels,
-with every output value still right (`make check-walker-done-v11`). The partition of the new
-RTL was first built with larger boundary hold budgets (run 32, `runs/twelfth_pass.rst`) and
-then with run 27's budgets and a resistance-aware global route for its worst nets (runs 33 and
-35, `runs/thirteenth_pass.rst` and `runs/fourteenth_pass.rst`). The top's clock ECO stage now
-aims at the new partition's mean arrival, 216.5 ps (clk) and 84.6 ps (ring_clk) after the taps.
+with every output value still right (`make check-walker-done-v11`). The top's clock ECO stage
+aims at the partition's mean arrival, 216.5 ps (clk) and 84.6 ps (ring_clk) after the taps, as
+measured on run 36.
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
-levels. On the reference network the bench's workload run gives 1,799 solve cycles against
-1,800 and 6,925 refactorization cycles against 7,200. `make check-throughput` plays sixteen more
-networks of the same kind (seeds 1025 to 1040 of `model/network.py`) and three substation
+levels. On the reference network the bench's workload run gives 1,734 solve cycles against
+1,800 and 6,354 refactorization cycles against 7,200. `make check-throughput` plays sixteen more
+networks of the same kind (seeds 1025 to 1040 of `model/network.py`) and six substation
 networks of `model/substation_network.py`, whose feeders hold more loops and whose separator is
-a ring of 14 buses (runs B8 and B9 in `runs/throughput.rst`). The targets are **missed**:
+a ring of 14 buses, in two of them with the hv buses of substations of 129 nodes. Every network
+meets both targets: the worst solve takes 1,769 cycles (seed 1029) and the worst
+refactorization 7,082 (B14-numbered). A survey of 104 substation networks, as the host lays
+them out and as numbered by the specification's ownership rules, meets both as well (run B12
+in `runs/throughput.rst`). Release 1.1's RTL misses on seeds 1026 and 1036 and on the
+substation networks (up to 1,987 and 8,511 cycles).
 
-- the solve on seeds 1026 and 1036 (1,832 and 1,835 cycles) and on the substation networks B6,
-  C3 and B3 as numbered (1,987, 1,912 and 1,808 cycles);
-- the refactorization on seed 1036 (7,513 cycles) and on B6 (8,511 cycles).
+The throughput mend is in the RTL and in the host. Injection frames are ordered across the
+units, and a unit starts a forward column once the pairs of buffer words that it reads are in.
+Conductance frames leave fill out with skip slots, and a factor entry flag lets a multiplier
+read pass remote jobs that do not write its row. The host numbers the nodes that tie a part to
+the separators last, peels lightly tied nodes into the separator, and keeps a network's own
+numbering where that gives fewer refactorization updates.
 
-On eighteen substation networks the host's ordering takes only two to five ring buses into its
-separator, and 14 of 17 miss the solve; numbered with the ring as separator, 17 of 18 meet both
-targets. The miss stands in `signoff/pending` (`throughput_class`) with its cause.
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
-review finding or failing test that calls for it. Commit 2735c9b is the one change since, for
-review finding V11.
+review finding or failing test that calls for it. Commit 2735c9b (review finding V11) and the
+throughput commits b8f8067 to 72b4627 (the misses of `make check-throughput`) are the changes
+since.
+
+## Layout of this RTL
+
+Run 38 builds the partition of this RTL (RTL 72b4627). Synthesis gives 10,221 um2 with the
+SRAMs, 54.4% of the core. After the clock tree setup holds by +10.9 ps and hold by +12.6 ps,
+and after global route by +6.2 ps and +15.0 ps, with no antenna violation (the flow's own
+figures at SS and FF). Its detailed route was running when this was committed. The top of this
+RTL and the sign-off runs of both levels are still to come, so the layout figures below are
+those of release 1.1.
 
 ## Release 1.1
 
@@ -64,15 +77,16 @@ partition with the top of run 30.
 
 Figures are from the layouts of RTL 2735c9b built from this repository (the partition of run 35
 and the top of run 36) and from `make signoff` on a clean clone of commit 12ba0fb, whose
-sign-off runs read them, and from the own checks on the same layouts. Cycle figures are from
-the bench of this commit.
+sign-off runs read them, and from the own checks on the same layouts. Cycle and mutant figures
+are from the bench of this commit and from `signoff run --only lock,design,bench,mutants` on
+it.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +8.8 ps at SS (the column table's SRAM to a write-back clock gate; +16.2 ps at an output port), hold +12.0 ps at FF, +19.9 ps at TT (a ring output port), +30.3 ps at SS. Top: setup +7.2 ps at SS (`out_data[30]`, an output port budget; +16.8 ps between registers), hold +7.0 ps at FF (the reset input `rst_n`), +11.1 ps at TT, +13.0 ps at SS | sign-off runs of both levels |
 | flat setup and hold with parasitics | both levels together | func setup +7.5 ps at SS (`out_data[30]`), shift setup +942.0 ps at SS; hold +12.5 ps at SS, +8.0 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,799 on the reference network; worst of its class 1,835 (**missed** on 2 of 17 networks); substation networks up to 1,987 (**missed** on all 3 in the check) | bench workload run; `make check-throughput` |
-| refactorization after a switching event | 7,200 cycles | 6,925 on the reference network; worst of its class 7,513 (**missed** on 1 of 17); substation networks up to 8,511 (**missed** on 1 of 3) | bench workload run; `make check-throughput` |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,734 on the reference network; worst of its class 1,769 (seed 1029); substation networks up to 1,658 in the check (B14-numbered) and 1,663 in the survey of 104 | bench workload run; `make check-throughput`; run B12 |
+| refactorization after a switching event | 7,200 cycles | 6,354 on the reference network; worst of its class 6,564 (seed 1029); substation networks up to 7,082 in the check and in the survey (B14-numbered) | bench workload run; `make check-throughput`; run B12 |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 538.7 ps (clk, a partition flop), 396.9 ps (ring_clk); the top's registers 495.5 to 533.4 ps; SS late with derate | `make check-clock-budget` |
 | skew within a partition / across levels | 80 / 100 ps | 40.3 ps in a partition, 37.9 ps among the top's registers, 50.9 ps across levels (ring_clk 10.2 ps) | `make check-clock-budget` |
@@ -84,7 +98,7 @@ the bench of this commit.
 | static IR drop per rail | 3% (1% partition, 2% top) | partition 0.58%; top 0.44% | sign-off runs |
 | power, workload run | | 359.4 mW for the block (43.8 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
-| mutants | signoff's bars | partition 93.3% (control 95%), top 90% (control 80%) | sign-off runs |
+| mutants | signoff's bars | partition 93.3% (control 90%), top 86.7% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
 | DRC | no violation | 0 on 40 of 200 windows of the partition and on 420 of 2,100 at the top (default draws) | sign-off drc group |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
@@ -123,7 +137,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
-| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network and sixteen more of its class (seeds 1025 to 1040 of `model/network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
+| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and six substation networks (`model/substation_network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
@@ -159,16 +173,16 @@ each miss of an own check under a key without a colon. The larger open work:
   (crossbar stations), placement missed setup by 48.2 ps on the request arbitration loop, so the
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
-- Throughput (`signoff/pending`, `throughput_class`). With one barrier the separator columns
-  (8 to 14) run one after the other in the separator unit while the other units wait: on the
-  network of seed 1036 they take 142 cycles of the forward sweep, 209 of the back sweep and
-  2,017 of the refactorization, where they read 135 remote columns. Spreading that work over the
-  units needs an RTL change (`runs/throughput.rst`, run B8). On the substation networks the
-  host's ordering takes only two to five of the 14 ring buses into its separator, whose
-  columns then read up to 137 remote columns, and it cannot map network A6 (222 back-sweep
-  partial-sum slots of 128); numbered with the ring as separator, 17 of 18 meet both targets
-  (run B9). The reference network keeps 1 cycle of margin on its solve, so any change to the
-  walker, the pipeline or the host needs `make check-throughput` again.
+- Throughput. This RTL meets both targets on every network of the check and of the survey,
+  with 31 cycles of margin on the solve (seed 1029) and 118 on the refactorization
+  (B14-numbered), so any change to the walker, the pipeline or the host needs
+  `make check-throughput` again. The separator columns still run one after the other in the
+  separator unit. A network numbered at random leaves the host only its nested dissection,
+  which misses the refactorization on 10 of the 28 wide substation networks (worst 7,554
+  cycles on A5-wide, run B12).
+- Layout and sign-off of this RTL. Release 1.1's layouts are of RTL 2735c9b, which misses the
+  throughput targets. The partition of this RTL is run 38; its top, both sign-off runs, the
+  own checks on the layouts and the hand-off views are still to come.
 - Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and `make check-v10` now proves the term
