@@ -179,9 +179,9 @@ passes.
    * - V8
      - No partition run takes a multiplier from a pair row: in ``back_sweep`` every multiplier comes from a read, so the pair registers are checked only through the top's bench. Two mutants in the new logic survive. With ``held_catch``'s row compare stuck at 0, the held register takes the row from the latest pair row one cycle later, which costs 3 cycles on the workload (1,800, within the target). With ``read_seen`` set at the start of a sweep, a forward sweep whose first column shares its buffer word with the back sweep's last multiplier read takes that column as a pair row. The injection words have dropped the pipeline's pair row, no read of the other row follows, and the walker hangs. Neither is a fault of the RTL, which clears ``read_seen`` at ``seq_start``.
      - medium
-     - None in the RTL. Partition run ``pair_rows`` solves six seeded patterns twice back to back, with most forward multipliers taken from pair rows while the other row's read is still in the pipeline. Column 0 has no L entries and column 1 updates row 0 in the back sweep, so each second solve starts its forward sweep on the other row of the last read. Each sweep is held to its cycle count as built, because a pair row held a cycle late changes no value. The budgets were measured again once the bench loaded every entry (forward 174, 179, 186 and 194 cycles became 218, 205, 229 and 224, back 241, 227, 302 and 246 became 247, 228, 304 and 247), with the RTL unchanged. On the full structures the ``held_catch`` mutant kept every count of the four patterns, so pattern 476 was added (forward 208, back 234), and pattern 10 for V4 (forward 184, back 232).
+     - None in the RTL. Partition run ``pair_rows`` solves six seeded patterns twice back to back, with most forward multipliers taken from pair rows while the other row's read is still in the pipeline. Column 0 has no L entries and column 1 updates row 0 in the back sweep, so each second solve starts its forward sweep on the other row of the last read. Each sweep is held to its cycle count as built, because a pair row held a cycle late changes no value. The budgets were measured again once the bench loaded every entry (forward 174, 179, 186 and 194 cycles became 218, 205, 229 and 224, back 241, 227, 302 and 246 became 247, 228, 304 and 247), with the RTL unchanged. On the full structures the ``held_catch`` mutant kept every count of the four patterns, so pattern 476 was added (forward 208, back 234), and pattern 10 for V4 (forward 184, back 232). Later RTL changes took one cycle off each of these forward sweeps and two off pattern 476's (206 cycles), so the mutant's 208 met the old budget and survived the partition's mutant run again. Each sweep is now held to its count as built exactly, since the mutant can also shorten a sweep: pattern 94, added for that, takes 200 cycles with it against 203.
      - partition bench run pair_rows (the ``held_catch`` mutant ends pattern 476's first forward sweep in 210 cycles against 208, the ``read_seen`` mutant hangs the first forward sweep of pattern 22, because ``read_row`` starts at 0 in Verilator and column 1 is taken as the pair of row 0) The ``held_catch`` kill rested on two cycles of pattern 476's budget. ``make check-pair-ready`` now proves by k-induction on ``lu_msub_pipe``, with every input free, that ``pair_ready`` follows the specification's rule (the locked row is kept from the latest pair row, or from the read of its other row when that read reaches the read stage, and ``pair_ready`` rises in the cycle after no writer of the row is left in front of the write stage). The pipeline with the row compare stuck at 0 fails it at step 4 (``make check-pair-ready-fails``). The ``read_seen`` kill did not rest on Verilator's zero start after all: from three random starts and from all ones the fault still hangs ``pair_rows`` in the second solve of pattern 22, whose forward sweep starts on the other row of the back sweep's last read, and it also hangs ``reset_sweep`` after the reset at cycle 260, where ``read_row`` keeps the cut sweep's row (``make check-random-start-fails``).
-     - passes: the ``held_catch`` fault fails the pair row proof and pattern 476's budget; the ``read_seen`` fault fails ``pair_rows`` and ``reset_sweep`` from zero, random and all-ones starts; top run ``isolated`` starts every unit's forward sweep on the other row of the back sweep's last read (local column 0 has no forward work), and run 28's top survivor, which sets ``read_seen`` from the start of a sweep, hangs it
+     - passes: the ``held_catch`` fault fails the pair row proof, and ``pair_rows`` on pattern 476's count (208 cycles against 206, ``make check-held-catch-fails``) and on pattern 94's (200 against 203); the ``read_seen`` fault fails ``pair_rows`` and ``reset_sweep`` from zero, random and all-ones starts; top run ``isolated`` starts every unit's forward sweep on the other row of the back sweep's last read (local column 0 has no forward work), and run 28's top survivor, which sets ``read_seen`` from the start of a sweep, hangs it
    * - V9
      - Two terms in the new logic guard cases that no solve reaches, so a fault in them changes no output. ``pair_stale`` drops a row that a put wrote in the cycle before the capture. Puts come only in the back sweep, and a row then put lies above the read row. The other row of an odd row's read lies below it and is put only after its own column, and the other row of an even row's read lies above it and is never a stream row again in the sweep. ``high_caught`` is cleared at ``seq_start``, but a back sweep ends with the scaling of row 0, which clears it, and a forward sweep or a refactorization only clears it further.
      - low

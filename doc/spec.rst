@@ -1255,19 +1255,19 @@ back_sweep            solves of 40 local columns with integer values, every volt
                       while the column ahead still issues; two solves back to back, then ``rst_n``
                       124 cycles into a back sweep with a scaling of the chain in flight,
                       injections from the first cycle after the reset and a solve that matches
-pair_rows             six seeded patterns of 40 columns with entries and reciprocals of +1 or -1,
+pair_rows             seven seeded patterns of 40 columns with entries and reciprocals of +1 or -1,
                       each solved twice back to back, every voltage word bit for bit: most
                       forward multipliers are taken from pair rows while the read of the other
                       row is still in the pipeline; column 0 has no L entries and column 1 updates
                       row 0, so the back sweep's last multiplier read is of row 0 and the next
-                      forward sweep starts with column 1; each sweep within its cycle budget for
-                      the pattern (forward 218, 205, 229, 224, 184 and 208, back 247, 228, 304,
-                      247, 232 and 234 cycles, the counts of the RTL as built), so that a pair
-                      row that is held a cycle late fails
+                      forward sweep starts with column 1; each sweep in exactly the cycles of the
+                      RTL as built (forward 217, 204, 228, 223, 183, 206 and 203, back 247, 228,
+                      304, 247, 232, 234 and 243), so that a pair row that is held a cycle late
+                      fails (two cycles more in pattern 476, three fewer in pattern 94)
 late_pair             a denser pattern of the same kind, with entries up to 12 rows from the
                       diagonal and L entries in column 0 (110 U and 112 L entries), solved twice:
                       in each forward sweep one pair row is taken after every read has returned;
-                      forward 273 and back 317 cycles as built
+                      forward 267 and back 317 cycles exactly, as built
 reset_sweep           the structure of back_sweep with ``rst_n`` placed in turn in every cycle of a
                       back sweep, from its ``seq_start`` to the cycle after ``seq_done`` (289 resets);
                       outputs low in each reset, injections from the first cycle after it, and a

@@ -1057,17 +1057,20 @@ module lu_column_tb;
   // every reciprocal +1 or -1, so the results stay exact. In every pattern column 0 has no L
   // entries and column 1 updates row 0 in the back sweep, so the back sweep's last multiplier
   // read is of row 0 and the next forward sweep starts with column 1, the other row of that
-  // word. Each sweep must also finish within its cycle budget for the pattern, because a pair
-  // row taken a cycle late changes no value. The budgets are the counts of run B7's RTL as
-  // built, measured on these patterns with every entry loaded (both solves of a pattern
-  // take the same count). They hold the sweeps to that count and come from no target.
+  // word. Each sweep must also take exactly its cycle count for the pattern, because a pair
+  // row taken a cycle late changes no value. The counts are those of the RTL as built,
+  // measured on these patterns with every entry loaded (both solves of a pattern take the
+  // same count), and come from no target. They are held exactly and not as a bound, because
+  // a late pair row can also shorten a sweep, and a faster RTL would leave slack under a
+  // bound. A change that moves a count sets the new one here.
   // Pattern 10 gives pair rows close enough that a multiplier compared with two bits of
-  // the entry number would be taken from the wrong entry. In pattern 476 a pair row that
-  // the pipeline holds one cycle late lengthens the forward sweep.
-  localparam int PAIR_PATTERNS = 6;
-  int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744, 10, 476};
-  int pair_forward_budget[PAIR_PATTERNS] = '{218, 205, 229, 224, 184, 208};
-  int pair_back_budget[PAIR_PATTERNS] = '{247, 228, 304, 247, 232, 234};
+  // the entry number would be taken from the wrong entry. A pair row that the pipeline
+  // holds one cycle after its read reaches the read stage makes the forward sweep of
+  // pattern 476 two cycles longer and that of pattern 94 three cycles shorter.
+  localparam int PAIR_PATTERNS = 7;
+  int pair_seeds[PAIR_PATTERNS] = '{22, 491, 1226, 1744, 10, 476, 94};
+  int pair_forward_cycles[PAIR_PATTERNS] = '{217, 204, 228, 223, 183, 206, 203};
+  int pair_back_cycles[PAIR_PATTERNS] = '{247, 228, 304, 247, 232, 234, 243};
   int pattern_state;
 
   function automatic int pattern_draw(int range);
@@ -1099,7 +1102,7 @@ module lu_column_tb;
     load_solve_structure();
   endtask
 
-  task automatic solve_pattern(int seed, int injection_seed, int forward_budget, int back_budget);
+  task automatic solve_pattern(int seed, int injection_seed, int forward_count, int back_count);
     for (int n = 0; n < 2; n++) begin
       int forward_cycles;
       int back_cycles;
@@ -1114,32 +1117,32 @@ module lu_column_tb;
       finish_sweep({what, ", back sweep"}, BARRIER_BACK_DONE, back_cycles);
       check_readout(what);
       note($sformatf("%s: forward sweep %0d cycles, back sweep %0d cycles", what, forward_cycles, back_cycles));
-      if (forward_cycles > forward_budget)
-        fail($sformatf("%s: forward sweep %0d cycles, budget %0d", what, forward_cycles, forward_budget));
-      if (back_cycles > back_budget)
-        fail($sformatf("%s: back sweep %0d cycles, budget %0d", what, back_cycles, back_budget));
+      if (forward_cycles != forward_count)
+        fail($sformatf("%s: forward sweep %0d cycles, %0d as built", what, forward_cycles, forward_count));
+      if (back_cycles != back_count)
+        fail($sformatf("%s: back sweep %0d cycles, %0d as built", what, back_cycles, back_count));
     end
   endtask
 
   task automatic test_pair_rows();
     for (int p = 0; p < PAIR_PATTERNS; p++) begin
       pair_structure(pair_seeds[p]);
-      solve_pattern(pair_seeds[p], p, pair_forward_budget[p], pair_back_budget[p]);
+      solve_pattern(pair_seeds[p], p, pair_forward_cycles[p], pair_back_cycles[p]);
     end
   endtask
 
   // TEST: LATE_PAIR
   // A denser pattern, with entries up to twelve rows from the diagonal and L entries in
   // column 0. In each forward sweep the walker takes one pair row after every read of the
-  // sweep has returned, which is the only case of the second term of fill_skip. The budgets
-  // are the counts as built, measured like those of pair_rows.
+  // sweep has returned, which is the only case of the second term of fill_skip. The sweeps
+  // are held to their counts as built, like those of pair_rows.
   localparam int LATE_SEED = 11;
-  localparam int LATE_FORWARD_BUDGET = 273;
-  localparam int LATE_BACK_BUDGET = 317;
+  localparam int LATE_FORWARD_CYCLES = 267;
+  localparam int LATE_BACK_CYCLES = 317;
 
   task automatic test_late_pair();
     pair_structure(LATE_SEED, 12, 2, 4, 0);
-    solve_pattern(LATE_SEED, 0, LATE_FORWARD_BUDGET, LATE_BACK_BUDGET);
+    solve_pattern(LATE_SEED, 0, LATE_FORWARD_CYCLES, LATE_BACK_CYCLES);
   endtask
 
   // TESTS: TWO_ISLANDS AND HELD_SUMS
