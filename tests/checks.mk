@@ -138,6 +138,22 @@ check-pair-ready-fails:
 	grep -q "DONE (FAIL" $(PAIR_WORK)/held_catch_row/logfile.txt
 	@echo "PASS check-pair-ready-fails: a held register that misses the read fails the pair row rules"
 
+# The same fault in the partition bench, where sign-off's mutant run sees it: pair_rows and
+# late_pair from three random starts and from all ones, each sweep held to its count as built.
+# The held row a cycle late changes no value, but pattern 476's forward sweep takes two cycles
+# more. The run stops there, before pattern 94, whose forward sweep the fault shortens by three.
+HELD_CATCH_LOG ?= build/checks/held_catch_fails.log
+.PHONY: check-held-catch check-held-catch-fails
+
+check-held-catch:
+	tests/random_start/run.sh --run pair_rows --run late_pair
+
+check-held-catch-fails:
+	mkdir -p $(dir $(HELD_CATCH_LOG))
+	! tests/random_start/run.sh --patch tests/faults/held_catch_row.patch --run pair_rows --run late_pair > $(HELD_CATCH_LOG) 2>&1
+	grep -q "^fail pair_rows, start 2 seed 1: .*pattern 476, solve 1: forward sweep 208 cycles, 206 as built" $(HELD_CATCH_LOG)
+	@echo "PASS check-held-catch-fails: a held register that misses the read fails pair_rows on its sweep count"
+
 # MUTANT SURVIVORS
 # Equivalence proofs for two survivors of the partition's mutant run: the scatter buffer
 # SRAM read in every cycle, against lu_msub_pipe, and bank 1 of the factor store enabled in

@@ -3,10 +3,12 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 patch_file=""
+asked=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --patch) patch_file=$(realpath "$2"); shift 2 ;;
-    *) echo "usage: $0 [--patch FILE]"; exit 2 ;;
+    --run) asked="$asked $2"; shift 2 ;;
+    *) echo "usage: $0 [--patch FILE] [--run NAME]..."; exit 2 ;;
   esac
 done
 
@@ -39,7 +41,7 @@ for tool in verilator python3 timeout; do
 done
 
 # RUNS
-# The partition bench's runs as sign-off lists them.
+# The partition bench's runs as sign-off lists them, or those of them asked for.
 runs=$(python3 -c '
 import sys, tomllib
 config = tomllib.load(open(sys.argv[1], "rb"))
@@ -47,6 +49,12 @@ benches = [b for b in config.get("extra_bench", []) if b["top"] == "lu_column_tb
 print(" ".join(arg.removeprefix("+test=") for b in benches for arg in b["plusargs"]))
 ' "$root/signoff/lu_column.toml") || fail "cannot read the partition runs"
 [ -n "$runs" ] || fail "no partition run in signoff/lu_column.toml"
+if [ -n "$asked" ]; then
+  for run in $asked; do
+    [[ " $runs " == *" $run "* ]] || fail "$run is not a partition run of signoff/lu_column.toml"
+  done
+  runs=$asked
+fi
 
 # BUILD
 # Verilator gives every register and memory an initial value that +verilator+rand+reset

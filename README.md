@@ -141,7 +141,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
-| `make check-random-start`, `check-pair-ready`, `check-survivors`, `check-ahead-col`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
+| `make check-random-start`, `check-pair-ready`, `check-held-catch`, `check-survivors`, `check-ahead-col`, `check-top-survivors` | the partition runs from random and all-ones starts, the pipeline's pair row rules by k-induction, the runs `pair_rows` and `late_pair` from those starts with each sweep at its cycle count as built, and equivalence proofs of mutant survivors of the partition and of the top; each has a `-fails` target on a broken input |
 | `make strip-image-dabola_lu` | the top's placed strip coloured by unit in `build/flow/dabola_lu/dabola_lu_strip.png`, with each unit's cell count and spread along the strip (`STRIP_FLOW` names another flow build folder, `STRIP_IMAGE` the picture) |
 | `make model` | the Murphi models of the remote-read protocol and the pipeline (outside CI) |
 
