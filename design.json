@@ -71,7 +71,6 @@
       "+test=worst_order",
       "+test=one_server",
       "+test=crossbar",
-      "+test=crossbar_rotated",
       "+test=isolated",
       "+test=core_reset",
       "+test=ring_reset",

@@ -1160,10 +1160,10 @@ Cases:
   level, so that eight requests meet at one server and responses meet at requesters.
 - ``crossbar``: a structure with a reader clique in every unit and a hub group on every unit,
   fifteen barriers and more than 512 staged entries per unit, so that response FIFOs fill and
-  every barrier value occurs.
-- ``crossbar_rotated``: the same network with unit u's columns in unit u + 2 (mod 8). Unit 4
-  then takes unit 2's part, whose write-backs meet remote reads of their factor bank, so its
-  factor store queues write-backs as well. In ``crossbar`` no write-back of unit 4 waits.
+  every barrier value occurs. The same network then follows with unit u's columns in unit u + 2
+  (mod 8), with its own structure load, two refactorizations and three solves. Unit 4 then takes
+  unit 2's part, whose write-backs meet remote reads of their factor bank, so its factor store
+  queues write-backs as well. In the first layout no write-back of unit 4 waits.
 - ``isolated``: eight separate networks, one a unit, each a node tied only to ground followed by
   a binary tree of eight nodes. Local column 0 of every unit has no forward work, so a forward
   sweep that follows a back sweep starts on the other row of that back sweep's last read. Local
@@ -1192,9 +1192,8 @@ one_server          every output word; eight units reading one server (collision
                     then a refactorization with one zero pivot in unit 0 (top STATUS 09, unit 0's
                     pivot-zero bit alone), a clean refactorization and a solve that matches the model
 crossbar            every output word; full response FIFOs, fifteen barriers, STATUS read in every
-                    phase, unlisted registers read 0, output held off during a read-out
-crossbar_rotated    every output word; write-backs of unit 4 that wait behind remote reads of their
-                    bank
+                    phase, unlisted registers read 0, output held off during a read-out; in the
+                    second layout, write-backs of unit 4 that wait behind remote reads of their bank
 isolated            every output word of three solves back to back; then twice a core reset and a
                     refactorization with a zero pivot in every unit, first in local column 0 and then
                     in column 1, so that each of a unit's two reciprocal units sees one (top STATUS

@@ -466,22 +466,25 @@ def crossbar_network(seed=11):
     }
 
 
-def crossbar_case(name="crossbar", rotation=0):
-    case = crossbar_network()
-    # Unit u's columns go to unit u + rotation (mod 8).
-    case["unit"] = [(owner + rotation) % UNITS for owner in case["unit"]]
-    # Laid out for the plain height numbering, as the docstring of crossbar_network describes.
-    plan = Plan(case["adjacency"], order=case["order"], unit=case["unit"], processing_key=host.height_key)
-    stream = Stream(name)
-    stream.load_structure(plan)
-    # Two refactorizations, so that every unit has staged more than 512 entries by the second.
-    solves = ((case["matrices"][0], case["injections"][:2]), (case["matrices"][1], case["injections"][2:]))
-    for matrix32, injections in solves:
-        stream.send_conductances(plan, matrix32)
-        stream.refactor()
-        factors = lu_ref.refactor(plan, matrix32)
-        for injection in injections:
-            stream.solve(plan, injection, lu_ref.solve(plan, factors, injection))
+def crossbar_case():
+    stream = Stream("crossbar")
+    # The network again with unit u's columns in unit u + 2 (mod 8). No write-back of unit 4
+    # meets a remote read of its bank in the first layout, so unit 4's factor store never
+    # queues one. In the second unit 4 takes unit 2's part, which meets the most.
+    for rotation in (0, 2):
+        case = crossbar_network()
+        case["unit"] = [(owner + rotation) % UNITS for owner in case["unit"]]
+        # Laid out for the plain height numbering, as the docstring of crossbar_network describes.
+        plan = Plan(case["adjacency"], order=case["order"], unit=case["unit"], processing_key=host.height_key)
+        stream.load_structure(plan)
+        # Two refactorizations, so that every unit has staged more than 512 entries by the second.
+        solves = ((case["matrices"][0], case["injections"][:2]), (case["matrices"][1], case["injections"][2:]))
+        for matrix32, injections in solves:
+            stream.send_conductances(plan, matrix32)
+            stream.refactor()
+            factors = lu_ref.refactor(plan, matrix32)
+            for injection in injections:
+                stream.solve(plan, injection, lu_ref.solve(plan, factors, injection))
     return stream, plan
 
 
@@ -597,21 +600,18 @@ def main():
         print(f"run time {time.time() - started:.1f} s")
         return
     summary = [GENERATOR_LINE.replace("//", "#")]
-    summary.append("case              input_words  output_words  frames_in  solves  refactors  marks")
+    summary.append("case          input_words  output_words  frames_in  solves  refactors  marks")
     for build in (lambda: reference_case("workload", False),
                   lambda: reference_case("worst_order", True),
                   one_server_case,
                   crossbar_case,
-                  # In crossbar no write-back of unit 4 meets a remote read of its bank, so unit 4's
-                  # factor store never queues one. Here unit 4 takes unit 2's part, which meets the most.
-                  lambda: crossbar_case("crossbar_rotated", 2),
                   isolated_case,
                   two_islands_case,
                   held_sums_case):
         stream, plan = build()
         stream.write()
         frames = sum(1 for word in stream.input if word >> 48 == HEADER_MARK)
-        summary.append(f"{stream.name:16s}  {len(stream.input):11d}  {len(stream.output):12d}  "
+        summary.append(f"{stream.name:12s}  {len(stream.input):11d}  {len(stream.output):12d}  "
                        f"{frames:9d}  {stream.solves:6d}  {stream.refactors:9d}  {len(stream.marks):5d}")
     with open(os.path.join(VECTORS, "summary.txt"), "w") as handle:
         handle.write("\n".join(summary) + "\n")

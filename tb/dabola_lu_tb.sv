@@ -1151,7 +1151,7 @@ module dabola_lu_tb;
         fail($sformatf("%s: top register %0d reads %h", what, r, snapshot[TOP_NODE][r]));
   endtask
 
-  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER, CROSSBAR, CROSSBAR_ROTATED
+  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER, CROSSBAR
   task automatic test_play(string name, bit figures, bit watch = 1'b0);
     int value;
     longint refactor_cycles;
@@ -2348,7 +2348,6 @@ module dabola_lu_tb;
       "worst_order": test_play("worst_order", 1'b0);
       "one_server": test_play("one_server", 1'b0);
       "crossbar": test_play("crossbar", 1'b0, 1'b1);
-      "crossbar_rotated": test_play("crossbar_rotated", 1'b0);
       "isolated": test_play("isolated", 1'b0);
       "two_islands": test_play("two_islands", 1'b0);
       "held_sums": test_play("held_sums", 1'b0);
