@@ -33,3 +33,18 @@ check-ahead-col-fails      FAIL at the outputs, step 13 22 min
 The proof first passed on the miter before the failing case's switch (``OUTPUTS_ONLY`` leaves
 the assumptions in place and drops the invariants) was added. ``make check-ahead-col`` was then run again with the switch in place and passed in 21
 minutes. Neither target is in CI.
+
+On RTL 72b4627 the basecase of ``make check-ahead-col`` failed after 16 minutes, at step 5 on
+the generated pair of ``kword_local``:
+
+.. code-block:: text
+
+   summary:   failed assertion ahead_col_miter._witness_.check_12039 at walker_pairs.sv:304.7-304.131 step 5
+
+The walker gained ``kword_local`` (column k in segment 0 without forward sums), which is loaded
+with ``kword`` behind the same clock gate. The gate is open in reset, so both registers take the
+column table output, which may differ between the copies, and only the column check reads
+``kword_local``. The harness now treats it as it treats ``kword``: left out of the generated
+pairs, equal at the start and equal whenever the planner is in the states 3 to 8. The proof
+then passed in 30 minutes (basecase 22.7 minutes, induction depth 6), with a load of about 14 on
+15 cores.

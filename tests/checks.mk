@@ -203,7 +203,7 @@ ahead-col-inputs:
 	grep -q '^module lu_walker_mutant$$' $(AHEAD_COL_INPUTS)/lu_walker_mutant.sv
 	$(call pair_registers,walker_pairs,lu_walker,g_walker.u_walker) \
 	  --skip next_state --skip col_busy --skip col_ahead --skip next_word --skip u_next_word_gate.u_icg.enable_latch \
-	  --skip kword --skip bound --skip jword \
+	  --skip kword --skip kword_local --skip bound --skip jword \
 	  rtl/lu_pkg.sv rtl/lu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/lu_walker.sv
 	$(call pair_registers,table_pairs,lu_column_table,u_table) \
 	  --skip held --skip held_addr --skip walk_col_data_valid --skip srv_col_data \

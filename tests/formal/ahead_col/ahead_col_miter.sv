@@ -439,14 +439,15 @@ module ahead_col_miter;
     if (!started) begin
       assume (ahead[0] == ahead[1]);
       assume (g_copy[0].g_walker.u_walker.kword == g_copy[1].g_walker.u_walker.kword);
+      assume (g_copy[0].g_walker.u_walker.kword_local == g_copy[1].g_walker.u_walker.kword_local);
       assume (g_copy[0].g_walker.u_walker.jword == g_copy[1].g_walker.u_walker.jword);
     end
   end
 
   // COLUMN WORDS
   // The planner's word registers sit behind clock gates that are open in reset, so a reset
-  // loads them from the column table output, which may differ. kword is loaded again before
-  // the column check reads it, and jword before the push of a U entry's column.
+  // loads them from the column table output, which may differ. kword and kword_local are loaded
+  // again before the column check reads them, and jword before the push of a U entry's column.
   logic [3:0] planner;
 
   assign planner = g_copy[0].g_walker.u_walker.planner;
@@ -455,6 +456,7 @@ module ahead_col_miter;
     if (settled && invariants) begin
       if (planner >= 4'd3 && planner <= 4'd8) begin
         assert (g_copy[0].g_walker.u_walker.kword == g_copy[1].g_walker.u_walker.kword);
+        assert (g_copy[0].g_walker.u_walker.kword_local == g_copy[1].g_walker.u_walker.kword_local);
       end
       if (planner == 4'd7) begin
         assert (g_copy[0].g_walker.u_walker.jword == g_copy[1].g_walker.u_walker.jword);
