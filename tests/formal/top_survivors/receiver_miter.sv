@@ -128,7 +128,7 @@ module receiver_miter;
   // UPDATES IN THE UNIT
   // Sent on the pins and not yet answered by a credit, oldest first. The unit performs its
   // updates in order, so each credit answers the oldest. other marks the structure and
-  // conductance updates (kinds 0 to 3).
+  // conductance updates (kinds 0 to 3), as against injection words (kinds 4 and 6).
   logic [3:0] outstanding;
   logic [UPDATE_CREDITS-1:0] other;
   logic [UPDATE_CREDITS-1:0] other_left;
@@ -143,7 +143,7 @@ module receiver_miter;
       other <= '0;
     end else begin
       outstanding <= kept + 4'(send);
-      other <= other_left | (UPDATE_CREDITS'(send && send_kind != UPDATE_INJECTION) << kept);
+      other <= other_left | (UPDATE_CREDITS'(send && send_kind < UPDATE_INJECTION) << kept);
     end
   end
 
@@ -164,13 +164,13 @@ module receiver_miter;
   // Credits).
   always_comb assume (!send || outstanding - 4'(original.upd_credit) < 4'(UPDATE_CREDITS));
 
-  // The ingress sends kinds 0 to 4 only (interface, Update bus).
-  always_comb assume (!send || send_kind <= UPDATE_INJECTION);
+  // The ingress sends kinds 0 to 4 and 6 only (interface, Update bus).
+  always_comb assume (!send || send_kind <= UPDATE_INJECTION || send_kind == UPDATE_INJECTION_ORDERED);
 
   // Structure and conductance updates go out only while the sequencer is idle, so they
   // reach a unit between its sweeps (specification, Resources where requests meet, update
   // bus write and a sweep).
-  always_comb assume (!send || send_kind == UPDATE_INJECTION || quiet);
+  always_comb assume (!send || send_kind >= UPDATE_INJECTION || quiet);
 
   // A refactorization starts only when every update credit is back, and a solve only with
   // valid factors, which every load or conductance header clears until the next
@@ -184,6 +184,20 @@ module receiver_miter;
 `ifndef BUSY_PIPELINE
   always_comb assume (!quiet || op_ready);
 `endif
+
+  // INJECTION ORDER
+  // The order fields have no reset and keep the structure's order through a core reset, so
+  // an ordered word before the first load goes to an undefined buffer word (interface,
+  // Factor store entry). Both copies start with the same fields and gate latches, as one unit
+  // would.
+  for (genvar g = 0; g < 4; g++) begin : g_order
+    always_comb begin
+      if (!started) begin
+        assume (u_original.g_order_group[g].fields == u_mutant.g_order_group[g].fields);
+        assume (u_original.g_order_group[g].u_gate.u_icg.enable_latch == u_mutant.g_order_group[g].u_gate.u_icg.enable_latch);
+      end
+    end
+  end
 
   // SAME OUTPUTS
   always @(posedge clk) begin
@@ -216,6 +230,7 @@ module receiver_miter;
       assert (u_original.write_valid == u_mutant.write_valid);
       assert (u_original.upd_credit == u_mutant.upd_credit);
       assert (u_original.u_write_gate.u_icg.enable_latch == u_mutant.u_write_gate.u_icg.enable_latch);
+      assert (u_original.order == u_mutant.order);
       assert (outstanding <= 4'(UPDATE_CREDITS));
       assert (u_original.write_ptr == read_ptr + INDEX'(count));
       if (u_original.write_valid) begin
@@ -228,8 +243,16 @@ module receiver_miter;
       assert ((other >> outstanding) == '0);
       assert (other == '0 || quiet_before);
       if (upd_valid) begin
-        assert (other[4'(credit_due) + 4'(count)] == (upd_kind != UPDATE_INJECTION));
-        assert (upd_kind <= UPDATE_INJECTION);
+        assert (other[4'(credit_due) + 4'(count)] == (upd_kind < UPDATE_INJECTION));
+        assert (upd_kind <= UPDATE_INJECTION || upd_kind == UPDATE_INJECTION_ORDERED);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_order_latch
+    always @(posedge clk) begin
+      if (started) begin
+        assert (u_original.g_order_group[g].u_gate.u_icg.enable_latch == u_mutant.g_order_group[g].u_gate.u_icg.enable_latch);
       end
     end
   end
@@ -246,8 +269,8 @@ module receiver_miter;
           assert (u_original.g_slot[i].kind == u_mutant.g_slot[i].kind);
           assert (u_original.g_slot[i].addr == u_mutant.g_slot[i].addr);
           assert (u_original.g_slot[i].data == u_mutant.g_slot[i].data);
-          assert (u_original.g_slot[i].kind <= UPDATE_INJECTION);
-          assert (other[4'(credit_due) + 4'(place)] == (u_original.g_slot[i].kind != UPDATE_INJECTION));
+          assert (u_original.g_slot[i].kind <= UPDATE_INJECTION || u_original.g_slot[i].kind == UPDATE_INJECTION_ORDERED);
+          assert (other[4'(credit_due) + 4'(place)] == (u_original.g_slot[i].kind < UPDATE_INJECTION));
         end
       end
     end
