@@ -98,7 +98,7 @@ it.
 | static IR drop per rail | 3% (1% partition, 2% top) | partition 0.58%; top 0.44% | sign-off runs |
 | power, workload run | | 359.4 mW for the block (43.8 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
-| mutants | signoff's bars | partition 93.3% (control 90%), top 86.7% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
+| mutants | signoff's bars | partition 93.3% (control 95%), top 86.7% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
 | DRC | no violation | 0 on 40 of 200 windows of the partition and on 420 of 2,100 at the top (default draws) | sign-off drc group |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
