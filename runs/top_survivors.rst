@@ -64,7 +64,10 @@ each check on a broken input, and each fails.
   assumption                                              rule
   ======================================================  =========================================
   at most eight updates sent and not yet credited         interface, Credits
-  only kinds 0 to 4 are sent                              interface, Update bus
+  only kinds 0 to 4 and 6 are sent                        interface, Update bus
+  both copies start with the same injection order fields  interface, Factor store entry (the
+                                                          order is kept through a core reset
+                                                          and undefined before its first load)
   kinds 0 to 3 arrive only while the unit is between      specification, Resources where requests
   sweeps                                                  meet (update bus write and a sweep)
   no sweep and no injection word reaches the unit while   specification, Frames and Solve (a
@@ -245,3 +248,105 @@ skipped cycles without requests, gave 74.7 s against 81.7 s (9% more).
 Not checked: the mutants group with the checkers, which cannot see them; the checkers from
 random or all-ones starts, since ``make check-top-checks`` runs from Verilator's default start
 only. Neither CI nor ``make signoff`` runs ``make check-top-checks`` yet.
+
+Write-back slot 0, row bit 6
+----------------------------
+
+The top's mutant run on RTL 72b4627 (``signoff run signoff/dabola_lu.toml --only
+lock,design,bench,mutants``) passes its bars and lists one survivor that no check covered:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/lu_factor_store.sv:160: u_column4.u_factor_store.g_wb_slot[0].data[38] inverted (Yosys's $dff, pin Q, bit 38 of 64)
+
+Bit 38 of a factor entry is bit 6 of its row field (Factor store entry, bits 41:32). The
+write-back sends the entry's upper half as the walker read it, so the slot carries the stored
+row, and the factor store writes the slot's word to the bank when the slot is the queue's head.
+The row is read back in the next refactorization: the walker takes ``row[7:0]`` as the buffer
+row of a local load, an update and a staged entry, and the server returns the row in every
+factor response. Solves address rows by owner and local index or slot, not by the row field.
+The mutant therefore changes visible results, and no formal proof of equivalence applies.
+
+It survived because no run reaches it. A write-back waits in the two-entry queue only when a
+remote read takes its bank in the same cycle (update bus writes do not meet a sweep), and the
+first one after a reset goes to slot 0. A probe in a copy of the design counted the queued
+write-backs per unit over all twelve runs. Only ``crossbar`` (318), ``one_server`` (16) and
+``back_to_back`` (8) queue any, and none in unit 4. In ``crossbar`` unit 4's part of the
+network meets no remote read of its bank.
+
+We first added a thirteenth run on a case of its own. Sign-off's design group allows at most
+twelve runs (``fail bench/runs: 13 runs (at most 12)``), so the run ``crossbar`` now plays its
+network twice: as before, and then with unit u's columns in unit u + 2 (mod 8), with its own
+structure load, two refactorizations and three solves. Unit 4 takes unit 2's part. With the
+second layout played alone, the probe counts 45 write-backs through unit 4's slot 0, 23 in its
+first refactorization and 22 in its second. The first layout's 11,825 input and 1,539 output
+words are unchanged.
+
+``make check-slot-row-fails`` applies the mutant by hand (``tests/faults/wb_slot_row_bit6.patch``,
+unit 4 alone) and runs ``crossbar`` with the checker build of ``tests/top_checks``. The run must
+fail, and its first wrong voltage must come after the first layout's output words. The mutant fails on three voltage words of the second layout's third solve, the first solve
+after a refactorization that read the inverted rows back. The first layout passes, as in the
+sign-off run:
+
+.. code-block:: text
+
+   [74489773] cycle 67047: output word 2898 (expected word 2898): got 3da4519e3defecd1, expected 3da4519e3e1c600e
+   [74734193] cycle 67267 ring cycle 7474: 3 output mismatches from output word 2898
+   BENCH FAIL crossbar
+
+The run takes 82 us of simulated time where it took 45 us, and sign-off's bench group notes
+that the twelve runs now take 42 s together, over the 40 s beyond which it warns that the
+mutants and gate-level groups slow down:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 231 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+The mutants group was not run again, so the kill in the sign-off run itself is not yet seen.
+
+Checks on RTL 72b4627
+---------------------
+
+The RTL changed since the survivor checks last ran: the update receiver decodes the injection
+order in pairs of buffer words, and the walker and the ingress changed too. We ran every
+survivor check of both levels on it, one at a time, on a machine with a load of 10 to 14 on 15
+cores. Every fault patch and every mutated copy still applies to its line.
+
+==============================  ======================================================  =========
+target                          result                                                  time
+==============================  ======================================================  =========
+check-top-survivors             PASS: station (PDR), egress (k-induction, depth 6),     23.0 min
+                                write-back (PDR), receiver (k-induction, depth 4)
+check-top-survivors-fails       PASS: all four checks fail on their broken inputs,      12 s
+                                the receiver at step 7 on ``assert (original ==
+                                mutant)``
+receiver task of                PASS with kind 6 allowed (k-induction, depth 4)         28 s
+check-top-survivors
+check-top-survivors-fails       PASS again with kind 6 allowed, the receiver at step 7  11 s
+check-survivors                 PASS: section read and bank enable                      14 s
+check-survivors-fails           PASS: both copies that never read fail the basecase     6 s
+check-ahead-col                 FAIL on the pair of ``kword_local`` (basecase, step 5)  15.9 min
+check-ahead-col                 PASS with the harness brought up to date                30.2 min
+check-ahead-col-fails           not finished: BMC at step 3 of 16 after 45 min,         stopped
+                                stopped (it failed at step 13 in 22 min before)
+check-slot-row-fails            PASS: the crossbar run fails from output word 2,898,    13.4 min
+                                in the second layout
+check-slot-row                  PASS: the crossbar run on the original design           14.0 min
+==============================  ======================================================  =========
+
+The egress proof took 22.4 minutes where it took 10 to 14, and the receiver proof 20 s where it
+took 7 s. Both receiver results in the first rows still rest on the old rule that the ingress
+sends kinds 0 to 4 only. The interface now adds kind 6 (ordered injection), which the receiver
+looks up in its order fields. The receiver harness now allows kind 6, counts it with the
+injection words (it may arrive in a sweep and takes no part in the rule on structure and
+conductance updates), starts both copies with the same order fields and gate latches, and
+asserts both equal in every cycle. The receiver proof then passes in 28 s and the failing case
+still fails at step 7 on the outputs. With the order fields free at the start, the invariant on
+them fails at step 3, a check made in a scratch copy. The full ``make check-top-survivors`` was
+not run again after this change, because its egress proof takes over 20 minutes and reads
+nothing that changed. The change to the partition survivor 102 harness is described in its own
+record.
+
+``make check-ahead-col-fails`` on the updated harness stayed at step 3 for the whole run, so
+the failing case of the partition survivor is not yet seen on RTL 72b4627 and stays open.

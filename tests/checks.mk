@@ -254,6 +254,24 @@ check-top-survivors-fails: top-survivors-inputs
 	  $(TOP_SURVIVORS_WORK)/receiver_fails/logfile.txt
 	@echo "PASS check-top-survivors-fails: a three-entry station, units that send without a credit, an early issue and a busy pipeline between sweeps each fail"
 
+# Survivor 1 of the top's mutant run on RTL 72b4627: bit 38 of write-back slot 0 inverted in
+# unit 4's factor store. It is the entry's row bit 6, which the next refactorization reads back.
+# The slot takes a write-back only when a remote read holds its bank, which no write-back of
+# unit 4 meets in the crossbar network as first laid out. The crossbar run then plays it again
+# with unit u's columns in unit u + 2, and the mutant must fail there, after the first layout's
+# 1,539 output words.
+SLOT_ROW_LOG := build/checks/top_checks/wb_slot_row_bit6/run_crossbar.log
+.PHONY: check-slot-row check-slot-row-fails
+
+check-slot-row:
+	tests/top_checks/run.sh --run crossbar
+
+check-slot-row-fails:
+	! tests/top_checks/run.sh --patch tests/faults/wb_slot_row_bit6.patch --run crossbar
+	grep -q "^BENCH FAIL crossbar" $(SLOT_ROW_LOG)
+	awk '/output mismatches from output word/ && !found { first = $$NF; found = 1 } END { exit !(found && first >= 1539) }' $(SLOT_ROW_LOG)
+	@echo "PASS check-slot-row-fails: row bit 6 inverted in unit 4's write-back slot 0 fails the crossbar run in its second layout"
+
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels, and the flat
 # timing reads the flat netlist. TOP_NETLIST, TOP_SPEF, COLUMN_NETLIST,

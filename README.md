@@ -136,6 +136,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make signoff` | `make handoff`, then `signoff run` on both levels and the project's own checks (`make own-checks`, `check-views` among them), each of which runs whatever the ones before it gave; the target fails at the end and names the checks that failed |
 | `make check-scan`, `check-flat-timing`, `check-clock-budget`, `check-physical-shares` | the own checks on the final netlists and databases (the flat timing on the flat netlist); each has a `-fails` target that shows it failing on a broken input |
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
+| `make check-slot-row` | the run `crossbar` of the same checker build; `check-slot-row-fails` applies the top's mutant of unit 4's write-back slot 0 (row bit 6), which must fail the run's second layout of the network |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
 | `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and six substation networks (`model/substation_network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
@@ -229,7 +230,11 @@ each miss of an own check under a key without a colon. The larger open work:
   specification now states, and each fails checkers bound inside the design when applied by
   hand (`make check-top-checks` and `check-top-checks-fails`). They still survive the sign-off
   run, because its bench may not look inside the design and its mutants group simulates a
-  flat netlist; see `runs/top_survivors.rst`. In the partition, survivor 102 is proved equal at
+  flat netlist; see `runs/top_survivors.rst`. The mutant run on RTL 72b4627 left one survivor
+  that no check covered, bit 38 of unit 4's write-back slot 0 (row bit 6 of a stored entry). No
+  run queued a write-back in unit 4. The crossbar run now plays its network a second time with
+  the units rotated by two, which does, and the mutant applied by hand fails it (`make
+  check-slot-row-fails`). In the partition, survivor 102 is proved equal at
   the unit's ports by `make check-ahead-col` (`runs/ahead_col_survivor.rst`).
 - The partition has 51,782 cells after synthesis of RTL 3741184 against the plan's estimate of
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
