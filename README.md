@@ -98,7 +98,7 @@ it.
 | static IR drop per rail | 3% (1% partition, 2% top) | partition 0.58%; top 0.44% | sign-off runs |
 | power, workload run | | 359.4 mW for the block (43.8 mW a partition); the SRAMs' part rests on typical-only views and is an estimate | top sign-off run, power group |
 | scan | every chain shifts | 5 partition chains and 17 top chains flushed on the final netlists | `make check-scan` |
-| mutants | signoff's bars | partition 93.3% (control 95%), top 86.7% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
+| mutants | signoff's bars | partition 93.3% (control 95%), top 90% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
 | DRC | no violation | 0 on 40 of 200 windows of the partition and on 420 of 2,100 at the top (default draws) | sign-off drc group |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
@@ -234,7 +234,11 @@ each miss of an own check under a key without a colon. The larger open work:
   that no check covered, bit 38 of unit 4's write-back slot 0 (row bit 6 of a stored entry). No
   run queued a write-back in unit 4. The crossbar run now plays its network a second time with
   the units rotated by two, which does, and the mutant applied by hand fails it (`make
-  check-slot-row-fails`). In the partition, survivor 102 is proved equal at
+  check-slot-row-fails`), and the sign-off command's mutant run on the new bench catches it, 27
+  of 30 mutants and 16 of 20 control mutants, with run 36's seven survivors left. In the
+  partition, survivor 106 (the pipeline's `held_catch` row compare, which only delays
+  `pair_ready` by a cycle) is caught since the runs `pair_rows` and `late_pair` hold each sweep
+  to its exact cycle count (`make check-held-catch-fails`), and survivor 102 is proved equal at
   the unit's ports by `make check-ahead-col` (`runs/ahead_col_survivor.rst`).
 - The partition has 51,782 cells after synthesis of RTL 3741184 against the plan's estimate of
   25,000 (`make cell-table` gives the count per unit, in the specification's floorplan
