@@ -56,9 +56,12 @@ since.
 Run 38 builds the partition of this RTL (RTL 72b4627). Synthesis gives 10,221 um2 with the
 SRAMs, 54.4% of the core. After the clock tree setup holds by +10.9 ps and hold by +12.6 ps,
 and after global route by +6.2 ps and +15.0 ps, with no antenna violation (the flow's own
-figures at SS and FF). Its detailed route was running when this was committed. The top of this
-RTL and the sign-off runs of both levels are still to come, so the layout figures below are
-those of release 1.1.
+figures at SS and FF). Its detailed route ends with no violation, and the ECO stage's swaps
+give +5.0 ps and +8.3 ps; the stage's hold buffer and route were still running when this was
+committed. A trial of the top through placement against run 38's global-route views meets
+setup by +1.4 ps (run 39). The rest of both layouts and the sign-off runs of both levels are
+still to come, so the layout figures below are those of release 1.1
+(`runs/sixteenth_pass.rst`).
 
 ## Release 1.1
 
