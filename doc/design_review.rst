@@ -335,9 +335,9 @@ passes.
    * - T3
      - No check shows a wrong ``indep`` flag or a need that is too small being seen; the benches compare voltages on the host's own flags.
      - medium
-     - None yet. A vector mutant with bit 62 set where the rule forbids it, and one with a need cut by 2, must each fail the bench.
-     - none
-     - open
+     - Vector mutants, each one word of a case's structure load changed by ``tests/cases/vector_mutant.py``, which the top bench must fail on its voltages: bit 62 set on the first U entry where the interface forbids it that directly follows the remote U entry writing its row, and the need cut by 2 of the first column whose left-out pair of buffer words holds, in its second word, a row that the column updates. The script's unchanged copies pass (``make check-vector-mutants``).
+     - ``make check-need-fails``: the workload with the need of column 47 (unit 0) cut from 8 to 6 fails on output word 49 of step 1 (one ulp). ``make check-indep-fails``: the crossbar case with ``indep`` on U(330,338) fails from output word 329. ``make check-indep-workload-fails``: the workload with ``indep`` on U(967,1009) passes, with every voltage and cycle count unchanged. ``make vector-mutant-sweep`` sets each entry of the rule's kind on its own: 3 of the workload's 18 and 56 of the crossbar case's 64 fail. Of the workload's 202 columns whose need a cut of 2 makes too small, 119 fail: 18 of the 20 whose left-out second word holds a row they update, 21 of 86 with such a row in the first word only, and 80 of 96 with their own row alone.
+     - open: a forbidden ``indep`` flag is seen only where the walker reads the row before it has applied the remote update, which the workload's own mutant does not meet in its run (``signoff/pending``)
    * - T4
      - The design review had no rows for the throughput change.
      - medium
@@ -347,9 +347,9 @@ passes.
    * - T5
      - The need path has no formal or partition-level coverage: both formal harnesses tie the injection order to 0, the partition bench sends no kind 6 word and no order entry, and every top run sends ordered frames only.
      - medium
-     - None yet. A partition run with an order load and kind 6 words, and a top case that alternates plain and ordered frames.
-     - none; check-v10 was not rerun on this walker
-     - open
+     - Case ``mixed_frames``: the reference network's first six steps with plain, ordered, ordered, plain, plain and ordered injection frames. The top bench plays it, and the partition bench plays it as the separator unit (unit 7) sees it, with its four order entries loaded and its words sent as update kinds 4 and 6, one every eight cycles from the forward sweep's ``seq_start``.
+     - ``make check-mixed-frames``: both runs match the model in every voltage word (partition forward sweeps 986 cycles after plain and 801 after ordered words). ``make check-mixed-frames-fails``: the partition view with the need of column 572 cut from 36 to 34 matches in its plain first step and fails its first ordered step. check-v10 was not rerun on this walker.
+     - fixed at both bench levels; open for the formal harnesses, which still tie the injection order to 0
    * - T6
      - An ordered frame before any order load has no defined outcome, the top bench's model takes the identity order there, and a scan shift loses the order although the structure in the SRAMs is kept.
      - low

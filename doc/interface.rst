@@ -147,7 +147,7 @@ bits     field     meaning
 62       indep     U entry only: no earlier U entry of the column whose column lies in another unit
                    has an L entry in row ``row``, so the read of f(row) may go ahead of those
                    entries' remote updates (0 is always allowed; 1 where such an entry exists
-                   gives a wrong factor)
+                   can give a wrong factor, whenever the read comes before such an update)
 63       order     the entry holds injection order fields, not a factor entry (below)
 =======  ========  =================================================================================
 

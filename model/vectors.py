@@ -34,6 +34,9 @@ CROSSBAR_TAILS = (3, 1, 2, 8, 1, 1, 8, 2)  # tails of a hub group, by server - r
 CROSSBAR_READER = 4                        # columns of each reader clique
 CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
 
+MIXED_FRAMES = (False, True, True, False, False, True)   # ordered or plain, by step
+PARTITION_GAP = 8                          # cycles between a unit's words of an ordered frame at stream rate
+
 CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
 CLASS_SOLVES = 2
 CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "A5-wide", "B14-numbered", "A5-wide-numbered")   # worst by the host, worst as numbered
@@ -212,11 +215,16 @@ class Stream:
 
     # SOLVES
 
-    def solve(self, plan, injections32, voltages32):
+    def solve(self, plan, injections32, voltages32, ordered=True):
         self.step += 1
         self.mark(MARK_INJECTION, self.solves, len(self.output))
-        self.input.append(input_header(FRAME_INJECTION, count=UNITS * WORDS_PER_UNIT) | 1 << ORDER_BIT)
-        self.input += ordered_words(plan, injections32)
+        header = input_header(FRAME_INJECTION, count=UNITS * WORDS_PER_UNIT)
+        if ordered:
+            self.input.append(header | 1 << ORDER_BIT)
+            self.input += ordered_words(plan, injections32)
+        else:
+            self.input.append(header)
+            self.input += plain_words(plan, injections32)
         self.output.append(output_header(FRAME_VOLTAGE, self.step, UNITS * WORDS_PER_UNIT))
         self.output += voltage_words(plan, voltages32)
         self.solves += 1
@@ -240,6 +248,13 @@ def ordered_words(plan, vector32):
     per_unit = unit_row_words(plan, vector32)
     order = [plan.word_order(u) for u in range(UNITS)]
     return [per_unit[u][order[u][k]] for k in range(WORDS_PER_UNIT) for u in range(UNITS)]
+
+
+def plain_words(plan, vector32):
+    """512 words of two FP32 values, unit after unit (word w of unit w / 64), each unit's words in
+    local row order."""
+    per_unit = unit_row_words(plan, vector32)
+    return [word for u in range(UNITS) for word in per_unit[u]]
 
 
 def voltage_words(plan, vector32):
@@ -279,6 +294,25 @@ def reference_case(name, worst_order):
             stream.refactor()
             factors = lu_ref.refactor(plan, matrix32)
         stream.solve(plan, injections[step], lu_ref.solve(plan, factors, injections[step]))
+    return stream, plan
+
+
+def mixed_frames_case():
+    """The reference network's first steps with plain and ordered injection frames in turn, so
+    that each kind follows each, and the separator unit's view of the same steps."""
+    circuit, adjacency, injections = host.load_case()
+    plan = host.plan_network(adjacency, host.boundary_key)
+    stream = Stream("mixed_frames")
+    stream.load_structure(plan)
+    matrix32 = fp32.to_float32(circuit.conductance_matrix(circuit.state_after(0)))
+    stream.send_conductances(plan, matrix32, "pattern")
+    stream.refactor()
+    factors = lu_ref.refactor(plan, matrix32)
+    steps = injections[:len(MIXED_FRAMES)]
+    for ordered, injections32 in zip(MIXED_FRAMES, steps):
+        stream.solve(plan, injections32, lu_ref.solve(plan, factors, injections32), ordered)
+    separator = plan.unit[max(range(plan.n), key=lambda k: plan.barrier[k])]
+    write_partition("mixed_frames", plan, factors, steps, separator, MIXED_FRAMES, PARTITION_GAP)
     return stream, plan
 
 
@@ -344,10 +378,15 @@ def held_sums_case():
 
 
 # PARTITION VIEW
-# One unit's factors as the refactorization leaves them, its column table, and for each step its
-# injection words, the forward partial sums that its requests find at the servers, and its
-# voltage words in read-out order. The partition bench loads the factors without a
-# refactorization and answers the partial-sum requests from this table.
+# One unit's factors as the refactorization leaves them, its column table and its injection
+# order entries, and for each step the update kind of its injection words (4 plain, 6 ordered)
+# with the cycles between them, the words in the order they are sent, the forward partial sums
+# that its requests find at the servers, and its voltage words in read-out order. The partition
+# bench loads the factors without a refactorization and answers the partial-sum requests from
+# this table. With 0 cycles between them the words are all sent before the forward sweep starts,
+# and otherwise from its seq_start on.
+UPDATE_INJECTION = 4
+UPDATE_ORDERED = 6
 
 def forward_partials(plan, factors, injections32):
     """Slot values at the time each column reads them, by (server, slot)."""
@@ -383,16 +422,25 @@ def factor_value(factors, record):
     return int(fp32.to_bits(np.float32(value)))
 
 
-def write_partition(name, plan, factors, injection_steps, unit):
+def write_partition(name, plan, factors, injection_steps, unit, ordered_steps=None, gap=0):
     words = [unit, len(plan.entries[unit])]
     words += [plan.entry_word(record, factor_value(factors, record)) for record in plan.entries[unit]]
     table = [plan.column_word(fields) for fields in plan.table[unit]]
     if len(table) < host.COLUMNS:
         table.append(0)
     words += [len(table)] + table
+    words += [plan.order_address(unit)] + plan.order_words(unit)
     words.append(len(injection_steps))
-    for injections32 in injection_steps:
-        words += unit_row_words(plan, injections32)[unit]
+    if ordered_steps is None:
+        ordered_steps = [False] * len(injection_steps)
+    for ordered, injections32 in zip(ordered_steps, injection_steps):
+        row_words = unit_row_words(plan, injections32)[unit]
+        if ordered:
+            words.append(UPDATE_ORDERED | gap << 8)
+            words += [row_words[r] for r in plan.word_order(unit)]
+        else:
+            words.append(UPDATE_INJECTION | gap << 8)
+            words += row_words
         partials = [(server, slot) for k in plan.columns_of[unit] for server, slot in plan.forward_sources[k]]
         read = forward_partials(plan, factors, injections32)
         words.append(len(partials))
@@ -607,7 +655,8 @@ def main():
                   crossbar_case,
                   isolated_case,
                   two_islands_case,
-                  held_sums_case):
+                  held_sums_case,
+                  mixed_frames_case):
         stream, plan = build()
         stream.write()
         frames = sum(1 for word in stream.input if word >> 48 == HEADER_MARK)

@@ -163,6 +163,12 @@ beside a layout run, they took about 6.5 minutes (the top bench's Verilator buil
 partition's 43 s, and 26 runs in about 30 s) and 40 s for the failing case. The job's other
 steps take about 5 minutes, so it should stay shorter than the top's mutants.
 
+The random-start job then runs ``make check-mixed-frames``, ``check-mixed-frames-fails``,
+``check-vector-mutants``, ``check-need-fails`` and ``check-indep-fails`` on the top build of
+``check-top-checks`` and the partition build of ``check-walker-done-v11``, so they add no
+Verilator build. Beside another bench build and a layout run, the five took 20 s
+together with both builds in place.
+
 Not measured
 ------------
 

@@ -1151,7 +1151,7 @@ module dabola_lu_tb;
         fail($sformatf("%s: top register %0d reads %h", what, r, snapshot[TOP_NODE][r]));
   endtask
 
-  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER, CROSSBAR
+  // TEST: WORKLOAD, WORST_ORDER, ONE_SERVER, CROSSBAR, MIXED_FRAMES
   task automatic test_play(string name, bit figures, bit watch = 1'b0);
     int value;
     longint refactor_cycles;
@@ -2351,6 +2351,7 @@ module dabola_lu_tb;
       "isolated": test_play("isolated", 1'b0);
       "two_islands": test_play("two_islands", 1'b0);
       "held_sums": test_play("held_sums", 1'b0);
+      "mixed_frames": test_play("mixed_frames", 1'b0);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_access": test_ring_access();

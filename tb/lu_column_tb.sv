@@ -7,7 +7,9 @@ module lu_column_tb;
   localparam int UPDATE_COLUMN = 1;
   localparam int UPDATE_VALUE_PAIR = 2;
   localparam int UPDATE_VALUE = 3;
+  localparam int UPDATE_INJECTION = 4;
   localparam int UPDATE_RESERVED = 5;
+  localparam int UPDATE_ORDERED = 6;
 
   // CREDITS AND LATENCIES
   localparam int UPDATE_CREDITS = 8;
@@ -788,7 +790,6 @@ module lu_column_tb;
   //   24        U entries on rows 3 and 5
   //   23 to 12  no U entries but column 22 (rows 0 to 2), and no column above writes these rows
   //   11 to 0   each column updates the row of the next, every third one also the row three down
-  localparam int UPDATE_INJECTION = 4;
   localparam int MODE_FORWARD = 1;
   localparam int MODE_BACK = 2;
   localparam int BARRIER_BACK_DONE = 0;
@@ -1145,15 +1146,19 @@ module lu_column_tb;
     solve_pattern(LATE_SEED, 0, LATE_FORWARD_CYCLES, LATE_BACK_CYCLES);
   endtask
 
-  // TESTS: TWO_ISLANDS AND HELD_SUMS
-  // One unit of a model case, as model/vectors.py writes it. In both cases the unit's last
-  // columns are buses of separate networks, without L entries and with partial sums from
-  // other units, and at the first step the partial sums of the first bus are zero. The factors
-  // are loaded as the refactorization leaves them, and the remote model answers each
-  // partial-sum request with the slot value that the model's forward sweep reads. In the
-  // forward sweep the bound follows the unit's own seq_reached, as the sequencer's does when
-  // every other unit is ahead.
+  // TESTS: TWO_ISLANDS, HELD_SUMS AND MIXED_FRAMES
+  // One unit of a model case, as model/vectors.py writes it. In two_islands and held_sums the
+  // unit's last columns are buses of separate networks, without L entries and with partial
+  // sums from other units, and at the first step the partial sums of the first bus are zero.
+  // Their injection words all go in before the forward sweep. mixed_frames is the separator
+  // unit of the reference network, with its injection order loaded, and takes plain and
+  // ordered injection words in turn, one every eight cycles from the forward sweep's
+  // seq_start, as an ordered frame at stream rate brings them. The factors are loaded as the
+  // refactorization leaves them, and the remote model answers each partial-sum request with the
+  // slot value that the model's forward sweep reads. In the forward sweep the bound follows the
+  // unit's own seq_reached, as the sequencer's does when every other unit is ahead.
   logic [63:0] partition_words[4096];
+  string vector_dir;
   bit open_follows;
   int open_hold;
 
@@ -1169,7 +1174,7 @@ module lu_column_tb;
 
   task automatic load_partition(string name);
     for (int i = 0; i < 4096; i++) partition_words[i] = 'x;
-    $readmemh({"tb/vectors/", name, "_partition.hex"}, partition_words);
+    $readmemh({vector_dir, "/", name, "_partition.hex"}, partition_words);
     if ($isunknown(partition_words[0])) fail($sformatf("no partition view of case %s", name));
     unit_id = 3'(partition_words[0]);
   endtask
@@ -1190,16 +1195,26 @@ module lu_column_tb;
     at++;
     for (int c = 0; c < count; c++) send_update(UPDATE_COLUMN, c, partition_words[at + c]);
     at += count;
+    for (int g = 0; g < 4; g++) send_update(UPDATE_FACTOR, int'(partition_words[at]) + g, partition_words[at + 1 + g]);
+    at += 5;
     wait_updates_performed({test_name, " structure"});
     steps = int'(partition_words[at]);
     at++;
     for (int step = 0; step < steps; step++) begin
       int forward_cycles;
       int back_cycles;
+      int kind;
+      int gap;
+      int first;
       string what;
-      what = $sformatf("unit %0d, step %0d", unit_id, step);
-      for (int w = 0; w < READOUT_WORDS; w++) send_update(UPDATE_INJECTION, w, partition_words[at + w]);
-      at += READOUT_WORDS;
+      kind = int'(partition_words[at][2:0]);
+      gap = int'(partition_words[at][15:8]);
+      what = $sformatf("unit %0d, step %0d (update kind %0d)", unit_id, step, kind);
+      if (kind != UPDATE_INJECTION && kind != UPDATE_ORDERED) fail($sformatf("%s: the view gives injection kind %0d", what, kind));
+      first = at + 1;
+      if (gap == 0)
+        for (int w = 0; w < READOUT_WORDS; w++) send_update(kind, w, partition_words[first + w]);
+      at = first + READOUT_WORDS;
       count = int'(partition_words[at]);
       at++;
       remote_sums.delete();
@@ -1211,6 +1226,14 @@ module lu_column_tb;
       at += count;
       start_sweep(MODE_FORWARD);
       open_follows = 1'b1;
+      if (gap > 0) begin
+        fork
+          for (int w = 0; w < READOUT_WORDS; w++) begin
+            wait_clk(gap);
+            send_update(kind, w, partition_words[first + w]);
+          end
+        join_none
+      end
       finish_sweep({what, ", forward sweep"}, BARRIER_ALL_DONE, forward_cycles);
       open_follows = 1'b0;
       wait_updates_performed({what, ", injections"});
@@ -1298,7 +1321,8 @@ module lu_column_tb;
     watchdog_limit = test_name == "reset_sweep" ? 500us : 200us;
     open_follows = 1'b0;
     open_hold = 0;
-    if (test_name == "two_islands" || test_name == "held_sums") load_partition(test_name);
+    if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "tb/vectors";
+    if (test_name == "two_islands" || test_name == "held_sums" || test_name == "mixed_frames") load_partition(test_name);
     $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
 
     repeat (4) @(posedge ring_clk);
@@ -1319,6 +1343,7 @@ module lu_column_tb;
       "reset_sweep": test_reset_sweep();
       "two_islands": test_partition_case();
       "held_sums": test_partition_case();
+      "mixed_frames": test_partition_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

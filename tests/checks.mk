@@ -272,6 +272,90 @@ check-slot-row-fails:
 	awk '/output mismatches from output word/ && !found { first = $$NF; found = 1 } END { exit !(found && first >= 1539) }' $(SLOT_ROW_LOG)
 	@echo "PASS check-slot-row-fails: row bit 6 inverted in unit 4's write-back slot 0 fails the crossbar run in its second layout"
 
+# PLAIN AND ORDERED INJECTION FRAMES
+# The reference network's first six steps with plain and ordered injection frames in turn, so
+# that each kind follows each: top run mixed_frames, and partition run mixed_frames, in which the
+# separator unit gets its order entries with the structure and its words as update kinds 4 and 6,
+# one every eight cycles from the forward sweep's seq_start. The failing case is the partition
+# view with one column's need cut by 2, whose plain first step must still match and whose first
+# ordered step must not. The runs reuse the builds of make check-top-checks and check-walker-done.
+VECTOR_MUTANTS := build/checks/vector_mutants
+TOP_RUNS := build/checks/top_checks/plain
+PARTITION_RUNS := build/checks/walker_done/partition
+vector_mutant = python3 tests/cases/vector_mutant.py --case $(1) --view $(2) --mutation $(3) --out $(VECTOR_MUTANTS)/$(4)
+top_vectors = tests/top_checks/run.sh --reuse --vectors $(VECTOR_MUTANTS)/$(1) --run $(2)
+partition_vectors = tests/walker_done/run.sh --level partition --reuse --vectors $(VECTOR_MUTANTS)/$(1) --run $(2)
+.PHONY: check-mixed-frames check-mixed-frames-fails
+
+check-mixed-frames:
+	tests/top_checks/run.sh --reuse --run mixed_frames
+	tests/walker_done/run.sh --level partition --reuse --run mixed_frames
+
+check-mixed-frames-fails:
+	$(call vector_mutant,mixed_frames,partition,need,partition_need)
+	! $(call partition_vectors,partition_need,mixed_frames)
+	grep -q "step 0 (update kind 4): forward sweep" $(PARTITION_RUNS)/run_mixed_frames_partition_need.log
+	grep -q "step 1 (update kind 6): x of local row [0-9]* is .*, the model gives" $(PARTITION_RUNS)/run_mixed_frames_partition_need.log
+	@echo "PASS check-mixed-frames-fails: a need cut by 2 passes the plain step and fails the first ordered step"
+
+# WRONG INDEP FLAG AND SHORT NEED
+# One word of a case's structure load changed by tests/cases/vector_mutant.py, which prints the
+# entry and the rule that picked it: the indep flag set on a U entry where the interface forbids
+# it, or a column's need cut by 2. The model's voltages do not depend on the flags, so each
+# mutant must fail the top bench on its voltages. check-vector-mutants runs the script's
+# unchanged copies, which must pass.
+.PHONY: check-vector-mutants check-need-fails check-indep-fails check-indep-workload-fails
+
+check-vector-mutants:
+	$(call vector_mutant,workload,top,none,unchanged)
+	$(call vector_mutant,crossbar,top,none,unchanged)
+	$(call vector_mutant,mixed_frames,partition,none,unchanged)
+	$(call top_vectors,unchanged,workload) --run crossbar
+	$(call partition_vectors,unchanged,mixed_frames)
+
+check-need-fails:
+	$(call vector_mutant,workload,top,need,need)
+	! $(call top_vectors,need,workload)
+	grep -q "^BENCH FAIL workload" $(TOP_RUNS)/run_workload_need.log
+	grep -q "output mismatches from output word" $(TOP_RUNS)/run_workload_need.log
+	@echo "PASS check-need-fails: the workload with a need cut by 2 fails on its voltages"
+
+check-indep-fails:
+	$(call vector_mutant,crossbar,top,indep,indep_crossbar)
+	! $(call top_vectors,indep_crossbar,crossbar)
+	grep -q "^BENCH FAIL crossbar" $(TOP_RUNS)/run_crossbar_indep_crossbar.log
+	grep -q "output mismatches from output word" $(TOP_RUNS)/run_crossbar_indep_crossbar.log
+	@echo "PASS check-indep-fails: the crossbar case with a forbidden indep flag fails on its voltages"
+
+# Listed miss (signoff/pending). The same rule on the workload sets indep on U(967,1009), and the
+# bench passes it with every voltage and every cycle count unchanged.
+check-indep-workload-fails:
+	$(call vector_mutant,workload,top,indep,indep_workload)
+	@if $(call top_vectors,indep_workload,workload); then \
+	  echo "MISS check-indep-workload-fails: the workload with a forbidden indep flag passes the bench"; exit 1; fi
+	grep -q "output mismatches from output word" $(TOP_RUNS)/run_workload_indep_workload.log
+	@echo "PASS check-indep-workload-fails: the workload with a forbidden indep flag fails on its voltages"
+
+# Every mutant of both kinds on its own, from the indep entries of the workload and of the
+# crossbar case's first layout to every column of the workload whose need a cut of 2 makes too
+# small, and the count of those that pass and fail by kind. Outside CI: about 300 runs.
+VECTOR_SWEEP := $(VECTOR_MUTANTS)/every
+.PHONY: vector-mutant-sweep
+
+vector-mutant-sweep:
+	rm -rf $(VECTOR_SWEEP)
+	python3 tests/cases/vector_mutant.py --case workload --mutation indep --every --out $(VECTOR_SWEEP)/workload_indep > /dev/null
+	python3 tests/cases/vector_mutant.py --case crossbar --mutation indep --every --out $(VECTOR_SWEEP)/crossbar_indep > /dev/null
+	python3 tests/cases/vector_mutant.py --case workload --mutation need --every --out $(VECTOR_SWEEP)/workload_need > /dev/null
+	for set in workload_indep:workload crossbar_indep:crossbar workload_need:workload; do \
+	  for dir in $(VECTOR_SWEEP)/$${set%:*}/*; do \
+	    tests/top_checks/run.sh --reuse --vectors $$dir --run $${set#*:} | grep -E "^(pass|fail) " \
+	      | sed "s|^|$${set%:*} $$(basename $$dir) |"; \
+	  done; \
+	done > $(VECTOR_SWEEP)/results.txt
+	awk '{ sub(/_[0-9]+_[0-9]+/, "", $$2); count[$$1 " " $$2 " " $$3]++ } END { for (key in count) print key, count[key] }' \
+	  $(VECTOR_SWEEP)/results.txt | sort
+
 # STA AND PHYSICAL CHECKS
 # They read the final netlists, SPEF and databases of both levels, and the flat
 # timing reads the flat netlist. TOP_NETLIST, TOP_SPEF, COLUMN_NETLIST,

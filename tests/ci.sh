@@ -95,7 +95,12 @@ job random-start \
   "make check-top-checks" \
   "make check-walker-done" \
   "make check-walker-done-v11" \
-  "make check-walker-done-fails" &
+  "make check-walker-done-fails" \
+  "make check-mixed-frames" \
+  "make check-mixed-frames-fails" \
+  "make check-vector-mutants" \
+  "make check-need-fails" \
+  "make check-indep-fails" &
 wait
 
 passed=0

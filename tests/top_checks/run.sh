@@ -4,11 +4,15 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 patch_file=""
 runs=""
+vectors=""
+reuse=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --patch) patch_file=$(realpath "$2"); shift 2 ;;
     --run) runs="$runs $2"; shift 2 ;;
-    *) echo "usage: $0 [--patch FILE] [--run NAME]..."; exit 2 ;;
+    --vectors) vectors=$(realpath "$2"); shift 2 ;;
+    --reuse) reuse=1; shift ;;
+    *) echo "usage: $0 [--patch FILE] [--run NAME]... [--vectors DIR] [--reuse]"; exit 2 ;;
   esac
 done
 
@@ -51,24 +55,40 @@ print(",".join(design["files"]), ",".join(design["bench"]["files"]),
 [ -n "$runs" ] || runs=${all_runs//,/ }
 
 # BUILD
+# With --reuse a build that is newer than every source it was made from is kept.
 sources=""
 for file in ${rtl_files//,/ }; do sources="$sources $source_root/$file"; done
 for file in ${bench_files//,/ }; do sources="$sources $root/$file"; done
 checks=$(ls "$root"/tests/top_checks/*_check.sv) || fail "no checkers in tests/top_checks"
+binary=$work/obj/Vdabola_lu_tb
 started=$(date +%s)
-timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  -j 3 --top-module dabola_lu_tb -Mdir "$work/obj" \
-  "$root"/tb/models/*.v $sources $checks > "$work/build.log" 2>&1 \
-  || { grep -m 20 -E '%Error' "$work/build.log"; fail "Verilator build failed (log in $work/build.log)"; }
+if [ "$reuse" -eq 1 ] && [ -x "$binary" ] && \
+   [ -z "$(find "$root"/tb/models/*.v $sources $checks "$0" -newer "$binary" 2> /dev/null)" ]; then
+  echo "reusing the build in $work/obj"
+else
+  rm -f "$binary"
+  timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -j 3 --top-module dabola_lu_tb -Mdir "$work/obj" \
+    "$root"/tb/models/*.v $sources $checks > "$work/build.log" 2>&1 \
+    || { grep -m 20 -E '%Error' "$work/build.log"; fail "Verilator build failed (log in $work/build.log)"; }
+fi
 built=$(date +%s)
 
-# A run passes with BENCH PASS and no error or BENCH FAIL on the way.
+# A run passes with BENCH PASS and no error or BENCH FAIL on the way. With --vectors the
+# runs take their cases from that folder, and their logs carry its name.
 failed=0
 count=0
+case_args=()
+log_suffix=""
+if [ -n "$vectors" ]; then
+  [ -d "$vectors" ] || fail "no vector folder $vectors"
+  case_args=(+vectors="$vectors")
+  log_suffix=_$(basename "$vectors")
+fi
 for run in $runs; do
-  log=$work/run_$run.log
-  (cd "$root" && timeout 120 "$work/obj/Vdabola_lu_tb" +test="$run" +period_ns=1.111) > "$log" 2>&1
+  log=$work/run_$run$log_suffix.log
+  (cd "$root" && timeout 120 "$work/obj/Vdabola_lu_tb" +test="$run" +period_ns=1.111 "${case_args[@]}") > "$log" 2>&1
   status=$?
   count=$((count + 1))
   if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -qE 'BENCH FAIL|%Error' "$log"; then

@@ -5,12 +5,16 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 levels=""
 runs=""
 patch_file=""
+vectors=""
+reuse=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --level) levels="$levels $2"; shift 2 ;;
     --run) runs="$runs $2"; shift 2 ;;
     --patch) patch_file=$(realpath "$2"); shift 2 ;;
-    *) echo "usage: $0 [--level partition|top]... [--run NAME]... [--patch FILE]"; exit 2 ;;
+    --vectors) vectors=$(realpath "$2"); shift 2 ;;
+    --reuse) reuse=1; shift ;;
+    *) echo "usage: $0 [--level partition|top]... [--run NAME]... [--patch FILE] [--vectors DIR] [--reuse]"; exit 2 ;;
   esac
 done
 [ -n "$levels" ] || levels="partition top"
@@ -75,20 +79,36 @@ PYTHON
   [ -n "$level_list" ] || level_list=${level_runs//,/ }
 
   # BUILD
+  # With --reuse a build that is newer than every source it was made from is kept.
   mkdir -p "$work/$level"
+  binary=$work/$level/obj/V$top
   started=$(date +%s)
-  timeout 1500 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -j 3 --top-module "$top" -Mdir "$work/$level/obj" \
-    "$root"/tb/models/*.v ${sources//,/ } "$checker" > "$work/$level/build.log" 2>&1 \
-    || { grep -m 20 -E '%Error' "$work/$level/build.log"; fail "Verilator build of $top failed (log in $work/$level/build.log)"; }
+  if [ "$reuse" -eq 1 ] && [ -x "$binary" ] && \
+     [ -z "$(find "$root"/tb/models/*.v ${sources//,/ } "$checker" "$0" -newer "$binary" 2> /dev/null)" ]; then
+    echo "reusing the build in $work/$level/obj"
+  else
+    rm -f "$binary"
+    timeout 1500 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      -j 3 --top-module "$top" -Mdir "$work/$level/obj" \
+      "$root"/tb/models/*.v ${sources//,/ } "$checker" > "$work/$level/build.log" 2>&1 \
+      || { grep -m 20 -E '%Error' "$work/$level/build.log"; fail "Verilator build of $top failed (log in $work/$level/build.log)"; }
+  fi
   built=$(date +%s)
 
   # A run passes with BENCH PASS and neither a checker error nor BENCH FAIL on the way. A
-  # checker error does not stop the run, so that the bench still compares every output.
+  # checker error does not stop the run, so that the bench still compares every output. With
+  # --vectors the runs take their cases from that folder, and their logs carry its name.
+  case_args=()
+  log_suffix=""
+  if [ -n "$vectors" ]; then
+    [ -d "$vectors" ] || fail "no vector folder $vectors"
+    case_args=(+vectors="$vectors")
+    log_suffix=_$(basename "$vectors")
+  fi
   for run in $level_list; do
-    log=$work/$level/run_$run.log
-    (cd "$root" && timeout 300 "$work/$level/obj/V$top" +test="$run" +period_ns=1.111 +verilator+error+limit+1000) \
+    log=$work/$level/run_$run$log_suffix.log
+    (cd "$root" && timeout 300 "$binary" +test="$run" +period_ns=1.111 +verilator+error+limit+1000 "${case_args[@]}") \
       > "$log" 2>&1
     status=$?
     count=$((count + 1))
