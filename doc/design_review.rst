@@ -377,9 +377,9 @@ passes.
    * - T10
      - Four comments in ``lu_column.sv`` and ``lu_walker.sv`` describe the walker before ordered frames.
      - low
-     - None yet: an edit of the RTL would send the partition of run 38 back to synthesis. They go with the next RTL change.
-     - none
-     - open
+     - The comments now say that injection words come in during the forward sweep behind the walker's operations, that a forward multiplier read also waits for its column's injection need (``lead_ok``), that the diagonal FIFO holds the forward diagonals for their need and frees each as its read goes out, and that a column may start while injection words are still on their way to the buffer. The walker's injection ports and its need count injection words that the pipeline has taken, the need covers the rows of the unit that a column writes, and the update receiver's note says that injection words, unlike every other update, come while the sequencer runs. Only comment text changed, and each comment kept its number of lines, so no code line moved.
+     - ``make synth-lu_column synth-dabola_lu FLOW_THREADS=8``: both netlists (``1_2_yosys.v``) are byte-identical (``cmp``) to those that the layout of this RTL was built from. One comment line added in ``lu_walker.sv`` changes 2,523 lines of the partition's netlist.
+     - fixed
    * - T11
      - The README, ``signoff/pending`` and the specification gave the old throughput misses and a run record that did not exist yet.
      - medium

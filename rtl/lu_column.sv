@@ -158,8 +158,8 @@ module lu_column
   logic [63:0] inject_data;
   logic inject_ordered;
 
-  // Injections arrive before the walker issues anything in a forward sweep; the walker still
-  // goes first.
+  // Injection words come in while the forward sweep runs. The walker still goes first, and a
+  // word cannot starve, because no column issues anything until the words it needs are in.
   assign op_valid = walk_op_valid || inject_valid;
   assign op_kind = walk_op_valid ? walk_op_kind : OP_WORD_WRITE;
   assign op_addr = walk_op_valid ? walk_op_addr : {1'b0, inject_word, 1'b0};

@@ -33,10 +33,10 @@ module lu_update_receiver
   output logic             op_ordered
 );
 
-  // The ingress sends updates only while the sequencer is idle, so the receiver uses the
-  // factor store and the column table without waiting for a grant. An update counts as
-  // performed, and its credit goes back, once nothing can hold it off: a conductance value
-  // when its entry is read, because the write follows in the next cycle.
+  // The ingress sends every update but injection words only while the sequencer is idle, so
+  // the receiver uses the factor store and the column table without waiting for a grant. An
+  // update counts as performed, and its credit goes back, once nothing can hold it off: a
+  // conductance value when its entry is read, because the write follows in the next cycle.
 
   // INJECTION ORDER
   // Words 2k and 2k+1 of an ordered injection frame go to buffer words 2 order[k] and

@@ -10,8 +10,8 @@ module lu_walker
   // SEQUENCER
   input  logic        seq_start,
   input  logic [1:0]  seq_mode,
-  input  logic        injected,           // every injection word of the step is in the buffer
-  input  logic [6:0]  injection_count,    // injection words in the buffer
+  input  logic        injected,           // the pipeline has taken every injection word of the step
+  input  logic [6:0]  injection_count,    // injection words that the pipeline has taken
   input  logic        injection_order,    // they follow the host's order
   input  logic [5:0]  seq_open,
   output logic [5:0]  seq_reached,
@@ -963,7 +963,7 @@ module lu_walker
   logic [9:0] fetch_addr;
   logic [7:0] fetch_remaining;
   logic [4:0] stream_group;
-  logic lead_ok;                          // no diagonal, or it is in the diagonal FIFO
+  logic lead_ok;                          // no diagonal, or it is in, with its need met when forward
   logic pre_left;                         // the multiplier read is still to be issued
   logic fetch_entry;
   logic fetch_pre;
@@ -1081,12 +1081,12 @@ module lu_walker
   logic ask_single;
   logic [JOB_INDEX:0] multi_ahead;        // remote jobs of several groups between the two readers
 
-  // Diagonal FIFO: the diagonals of back-sweep jobs in job order, one for each pre entry.
-  // A multiplier read goes out only after its diagonal has landed, so each read result goes
-  // straight to the scaling multiplier. The write-back holds no staging entries in a sweep,
-  // so that multiplier always takes it. A diagonal leaves with its read result, before its pre
-  // entry is free, so this FIFO may be shallower. Its pointers count like the pre pointers,
-  // so that they can be compared.
+  // Diagonal FIFO: the diagonals of solve jobs in job order, one for each pre entry. A
+  // multiplier read goes out only after its diagonal has landed. In the back sweep the read
+  // result then goes straight to the scaling multiplier, which the write-back leaves free in a
+  // sweep, and the diagonal leaves with it, before its pre entry is free, so this FIFO may be
+  // shallower. In the forward sweep only the injection need is used, and the diagonal leaves as
+  // its read goes out. The pointers count like the pre pointers, so that they can be compared.
   logic [DIAGONAL_DEPTH-1:0][31:0] diagonals;
   logic [PRE_INDEX:0] diagonal_asked;
   logic [PRE_INDEX:0] diagonal_tail;
@@ -1187,12 +1187,12 @@ module lu_walker
 
   // INJECTION NEEDS
   // In the forward sweep the slot field of a diagonal entry gives the count of injection words
-  // that must be in the buffer before the column reads y(j), in the order of an ordered frame.
-  // Every row that the column writes is among them, and its operations follow the read. A
-  // count of 0, or a frame that is not ordered, waits for all 64 words. The verdict for the next
-  // pre entry is registered, for the entry after it as well, and pre_take only selects between
-  // the two, so the multiplier read sees a flop. A diagonal therefore counts one cycle after it
-  // lands.
+  // that the pipeline must have taken before the column reads y(j), in the order of an ordered
+  // frame. Every row of the unit that the column writes is among them, and its operations follow
+  // the read. A count of 0, or a frame that is not ordered, waits for all 64 words. The verdict
+  // for the next pre entry is registered, for the entry after it as well, and pre_take only
+  // selects between the two, so the multiplier read sees a flop. A diagonal therefore counts one
+  // cycle after it lands.
   logic [DIAGONAL_DEPTH-1:0][6:0] diagonal_need;
   logic [PRE_INDEX:0] pre_tail_after;
   logic need_here;
@@ -1619,8 +1619,8 @@ module lu_walker
   assign pair_fill = pair_pending && pair_ready && !pre_result && (!back || pre_fill == pair_entry);
   assign pair_lock = pair_pending;
 
-  // Rows kept from an earlier sweep are left alone. In the forward sweep the injection words may
-  // still be on their way to the buffer when the first column starts.
+  // Rows kept from an earlier sweep are left alone. In the forward sweep a column may start
+  // while injection words, even those it needs, are still on their way to the buffer.
   always_ff @(posedge clk) begin
     if (!rst_n || seq_start) begin
       pair_pending <= 1'b0;
