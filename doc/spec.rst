@@ -28,11 +28,21 @@ Ownership
   structure reaches another unit or a later segment) last. The tops then share a section with
   the separator columns whose U part they make up. A network of fewer than 1,024 nodes may
   leave global numbers unused.
-- The host orders a network in two ways, by a nested dissection and in the order of its node
-  numbers, and keeps the order that fits every limit of the block with fewer refactorization
-  updates. A network numbered by the rules of this section, such as a substation network with
-  its ring last, keeps its own numbering, because the dissection seldom takes the whole ring
-  into its separator.
+- The host orders a network in three ways: by a nested dissection, in the order of its node
+  numbers, and by a core dissection. It keeps the order that fits every limit of the block with
+  the fewest refactorization updates, and of equal updates the one with fewer partial sums, the
+  nested dissection first and the core dissection last.
+- The core dissection finds its separator from the network's blocks and cut nodes, so the node
+  numbers do not change it. Each part of at most 128 nodes that hangs from the rest of the
+  network by one node is taken off, as large as it can be, and what is left (the core) is the
+  separator. The parts come first, each with the nodes that tie it to the core last, and the
+  core last, all numbered by minimum degree. On a substation network the core holds the hv
+  buses and the ring buses between them, which the nested dissection seldom takes whole into
+  its separator. A
+  core of more than 32 nodes is not used, because the core's columns run one after the other in
+  the separator unit. The reference class leaves cores of 45 to 155 nodes, and the thirteen of
+  its networks whose core fits a unit, planned by the core dissection, all miss the solve
+  target (run B13 of the throughput record).
 - In the nested dissection a part that fits one unit is numbered with the nodes that tie it to
   the separators above it last, so that only their columns reach the separator rows and the
   separator unit reads few remote columns. A part of up to 16 nodes over one unit loses the one
@@ -43,9 +53,9 @@ Ownership
 - Each column belongs to one unit, at most 128 columns a unit. Row i belongs to the unit that
   owns column i. The host gives whole elimination subtrees to one unit where it can, so most
   updates stay inside a unit and only separator columns read remote factors. It packs them
-  largest first, each into the unit with the least room that fits it. Where it keeps a
-  network's numbering it also packs the subtrees that hang from one column together, and of the
-  two it keeps the packing with fewer partial sums.
+  largest first, each into the unit with the least room that fits it. For a network's numbering
+  and for the core dissection it also packs the subtrees that hang from one column together,
+  and of the two it keeps the packing with fewer partial sums.
 - The columns above those subtrees (the separator columns) all go to one unit, the separator
   unit. A subtree that fits in no unit's remaining room adds its root to the separator columns,
   and its child subtrees are placed again. Giving a part of the subtree to another unit instead
@@ -302,8 +312,8 @@ multipliers come from pair rows without an operation, and in the back sweep a un
 those voltage words that it cannot send straight from the scaling. Each barrier costs a round
 trip of about six cycles plus the drain. The bench measures the RTL on the reference network
 (the workload run), on sixteen more networks of the same kind, which ``model/network.py``
-builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on six
-substation networks (below). ``make check-throughput`` plays all 23 in one stream:
+builds from the seeds 1025 to 1040 (one refactorization and two solves each), and on ten
+substation networks (below). ``make check-throughput`` plays all 27 in one stream:
 
 ================  ======  =========  ============  ============  ===============================
 figure            target  reference  class, worst  substation    where the cycles go (reference)
@@ -311,17 +321,17 @@ figure            target  reference  class, worst  substation    where the cycle
                                                    the check,
                                                    worst
 ================  ======  =========  ============  ============  ===============================
-solve_cycles      1,800   1,734      1,769 (1029)  1,658         injection with the forward
-                                                   (B14-         sweep 893, back sweep with the
-                                                   numbered)     read-out 841
-refactor_cycles   7,200   6,354      6,564 (1029)  7,082         conductance words 1,980, sweep
+solve_cycles      1,800   1,734      1,769 (1029)  1,699         injection with the forward
+                                                   (B7-wide-     sweep 893, back sweep with the
+                                                   shuffled4)    read-out 841
+refactor_cycles   7,200   6,354      6,564 (1029)  7,079         conductance words 1,980, sweep
                                                    (B14-         and STATUS polling 4,374
                                                    numbered)
 ================  ======  =========  ============  ============  ===============================
 
 All seventeen networks of the class meet both targets, the worst solve by 31 cycles and the
 worst refactorization by 636. Every network of the class needs one barrier, with 8 to 17
-separator columns in the separator unit. The six substation networks of the check meet both
+separator columns in the separator unit. The ten substation networks of the check meet both
 targets as well.
 
 The ordered injection frame lets every unit sweep its first segment while the words arrive,
@@ -372,53 +382,58 @@ a 230 kV ring of 14 buses:
 The generator numbers each substation's loads first and its hv last, interleaves the
 substations 16 nodes at a time and puts the ring buses at the end, with the hv buses of a wide
 network just ahead of them. That numbering is itself an elimination order whose separator is
-the ring, with one substation a unit. The host keeps it on every network below, because it
-gives fewer refactorization updates than the nested dissection, and maps the units by its own
-rules. A network named with ``-numbered`` (such as ``B3-numbered``) keeps the generator's units
-as well, which the host then numbers as usual. With one barrier in every network:
+the ring, with one substation a unit. The host's core dissection gives fewer refactorization
+updates than that numbering and than the nested dissection on every network below, so the host
+keeps it and maps the units by its own rules. A network named with ``-numbered`` (such as
+``B3-numbered``) keeps the generator's numbering and units, which the host then numbers as
+usual. A network named with ``-shuffledS`` (such as ``A5-wide-shuffled1``) has its nodes
+numbered at random: node i becomes perm[i], where perm is the list of the 1,024 node numbers
+shuffled by Python's ``random.Random(S)``. With one barrier in every network:
 
-=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
-kind     layout    seeds     nonzeros   L entries   separator  conductance  solve        refactor
-                                                    unit       words
-=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
-A        host      1 to 6    3,832 to   1,697 to    7          2,202 to     1,520 to     6,207 to
-                             3,874      1,755                  2,254        1,584        6,702
-A        numbered  1 to 6    3,832 to   1,697 to    7          2,202 to     1,520 to     6,207 to
-                             3,874      1,755                  2,254        1,584        6,702
-B        host      1 to 6    3,848 to   1,687 to    6, 7       2,196 to     1,609 to     6,554 to
-                             3,932      1,788                  2,287        1,640        6,968
-B        numbered  1 to 18   3,846 to   1,687 to    3, 6, 7    2,196 to     1,573 to     6,470 to
-                             3,932      1,788                  2,287        1,658        7,082
-C        host      1 to 6    3,670 to   1,392 to    7          1,922 to     1,431 to     5,291 to
-                             3,744      1,443                  1,967        1,461        5,778
-C        numbered  1 to 6    3,670 to   1,392 to    7          1,922 to     1,431 to     5,291 to
-                             3,744      1,443                  1,967        1,461        5,781
-A wide   host      1 to 14   3,808 to   1,651 to    3, 7       2,192 to     1,591 to     6,641 to
-                             3,880      1,735                  2,266        1,644        7,078
-A wide   numbered  1 to 14   3,808 to   1,651 to    3, 7       2,194 to     1,596 to     6,639 to
-                             3,880      1,735                  2,268        1,640        7,077
-B wide   host      1 to 14   3,816 to   1,689 to    7          2,209 to     1,612 to     6,570 to
-                             3,902      1,768                  2,276        1,663        6,902
-B wide   numbered  1 to 14   3,816 to   1,689 to    7          2,209 to     1,612 to     6,570 to
-                             3,902      1,768                  2,276        1,663        6,905
-=======  ========  ========  =========  ==========  =========  ===========  ===========  ===========
+========  ========  ========  =========  ==========  =========  ===========  ===========  ===========
+kind      layout    seeds     nonzeros   L entries   separator  conductance  solve        refactor
+                                                     unit       words
+========  ========  ========  =========  ==========  =========  ===========  ===========  ===========
+A         host      1 to 6    3,832 to   1,616 to    7          2,147 to     1,386 to     5,881 to
+                              3,874      1,661                  2,188        1,420        6,005
+A         numbered  1 to 6    3,832 to   1,697 to    7          2,202 to     1,520 to     6,207 to
+                              3,874      1,755                  2,254        1,584        6,703
+B         host      1 to 6    3,848 to   1,664 to    7          2,180 to     1,634 to     6,177 to
+                              3,932      1,769                  2,279        1,683        6,526
+B         numbered  1 to 18   3,846 to   1,687 to    3, 6, 7    2,196 to     1,573 to     6,470 to
+                              3,932      1,788                  2,287        1,658        7,082
+C         host      1 to 6    3,670 to   1,363 to    6, 7       1,892 to     1,325 to     5,128 to
+                              3,744      1,414                  1,942        1,395        5,391
+C         numbered  1 to 6    3,670 to   1,392 to    7          1,922 to     1,431 to     5,289 to
+                              3,744      1,443                  1,967        1,463        5,773
+A wide    host      1 to 14   3,808 to   1,585 to    4, 7       2,140 to     1,458 to     6,317 to
+                              3,880      1,660                  2,209        1,527        6,526
+A wide    numbered  1 to 14   3,808 to   1,651 to    3, 7       2,194 to     1,597 to     6,643 to
+                              3,880      1,735                  2,268        1,639        7,080
+A wide    shuffled  1 to 14   3,808 to   1,586 to    4, 6, 7    2,142 to     1,483 to     6,174 to
+          S 1 to 6            3,880      1,668                  2,223        1,647        6,712
+B wide    host      1 to 14   3,816 to   1,658 to    7          2,181 to     1,643 to     6,267 to
+                              3,902      1,733                  2,250        1,697        6,591
+B wide    numbered  1 to 14   3,816 to   1,689 to    7          2,209 to     1,609 to     6,567 to
+                              3,902      1,768                  2,276        1,661        6,902
+B wide    shuffled  1 to 14   3,816 to   1,678 to    5, 6, 7    2,192 to     1,591 to     6,218 to
+          S 1 to 6            3,902      1,760                  2,271        1,727        6,701
+========  ========  ========  =========  ==========  =========  ===========  ===========  ===========
 
 Conductance words count the words of the conductance frames and the refactor header, one cycle
-each at stream rate. All 104 networks meet both targets, the worst solve by 137 cycles (B4-wide,
-both as the host lays it out and as numbered) and the worst refactorization by 118
-(B14-numbered).
+each at stream rate. All 104 networks as generated and the 168 numbered at random meet both
+targets. The worst solve is 1,727 cycles (B7-wide-shuffled6) and the worst refactorization
+7,082 (B14-numbered, in the generator's layout). As the host lays out the networks, however
+they are numbered, the worst refactorization is 6,712 cycles (A9-wide-shuffled2).
 On a wide network the feeders of a substation hang from its hv bus, a separator column, and
 the host packs them into one unit (Ownership), which gives about 7 forward partial sums where a
 packing by size alone spread them over up to five units and gave about 24.
 
-Where a network's own numbering does not map, or gives more updates, the host uses its nested
-dissection alone. On the 28 wide networks that ordering would miss the refactorization target
-on 10 (worst 7,554 cycles on A5-wide), because it takes only part of the ring and of the hv
-buses into its separator.
-
-``make check-throughput`` plays B3, A6, A10-wide and A5-wide as the host lays them out, and
-B14-numbered and A5-wide-numbered. The figures in this section are from the bench's ``network_class`` runs
-of the RTL and host as committed with this text (run B12 of the throughput record).
+``make check-throughput`` plays B3, A6, A10-wide and A5-wide as the host lays them out,
+B14-numbered and A5-wide-numbered, and A5-wide-shuffled1, A1-wide-shuffled6,
+B12-wide-shuffled1 and B7-wide-shuffled4. The figures in this section are from the bench's
+``network_class`` runs of the RTL and host as committed with this text (run B13 of the
+throughput record).
 
 Remote reads
 ------------

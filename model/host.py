@@ -314,21 +314,27 @@ class LimitError(ValueError):
 
 
 def plan_network(adjacency, processing_key=None):
-    """The host's plan: its nested dissection, or the network's own numbering where that fits
-    every limit of the block with fewer refactorization updates.
+    """The host's plan: its nested dissection, or where it fits every limit of the block with
+    fewer refactorization updates, the network's own numbering or the core dissection.
 
-    A network numbered by the rules of the host, as a generator of substation networks numbers
-    them, often keeps its whole ring as the separator, which the dissection does not find. The
-    numbering is mapped twice, with the pieces packed by size and packed by the column they hang
-    from, and of equal updates the plan with fewer partial sums is kept.
+    The dissection seldom takes a whole ring and the buses that tie unit-sized parts to it into
+    its separator. A network numbered by the rules of the host, as the substation generator
+    numbers it, has them last, and the core dissection finds them by the network's blocks and
+    cut nodes whatever its numbering. Both orders are mapped twice, with the pieces packed by
+    size and packed by the column they hang from, and of equal updates the plan with fewer
+    partial sums is kept, or the first of them in that order.
     """
     options = {"processing_key": processing_key} if processing_key else {}
     plans = [Plan(adjacency, **options)]
-    for grouped in (False, True):
-        try:
-            plans.append(Plan(adjacency, list(range(len(adjacency))), grouped=grouped, **options))
-        except LimitError:
-            pass
+    orders = [list(range(len(adjacency))), ordering.core_dissection(adjacency)]
+    for order in orders:
+        if order is None:
+            continue
+        for grouped in (False, True):
+            try:
+                plans.append(Plan(adjacency, order, grouped=grouped, **options))
+            except LimitError:
+                pass
 
     def cost(plan):
         statistics = plan.statistics()

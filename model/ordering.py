@@ -6,6 +6,7 @@ PAIR_BLOCK_LIMIT = 80
 UNIT_COLUMNS = 128
 PEEL_LIMIT = 16                    # nodes over one unit that a peel may take off
 SPLIT_NODES = 8                    # nodes that a split of a two-unit part may take
+CORE_LIMIT = 32                    # most nodes that a core separator may hold
 
 
 def components(adjacency, nodes):
@@ -207,6 +208,10 @@ def minimum_degree(adjacency, nodes):
     member = set(nodes)
     boundary = {w for v in nodes for w in adjacency[v] if w not in member}
     graph = {v: set(adjacency[v]) & (member | boundary) for v in member | boundary}
+    return eliminate(graph, member)
+
+
+def eliminate(graph, member):
     order = []
     while len(order) < len(member):
         v = min((u for u in graph if u in member), key=lambda u: (len(graph[u]), u))
@@ -216,6 +221,126 @@ def minimum_degree(adjacency, nodes):
             graph[w] |= neighbours - {w}
         order.append(v)
     return order
+
+
+def hanging_parts(adjacency, nodes):
+    """The largest parts of at most one unit that hang from the rest of a connected node set by
+    a single node.
+
+    The blocks and cut nodes form a tree, which is searched from its centre, the tree node whose
+    largest branch is smallest. A branch below a cut node is a part where it fits a unit, and
+    otherwise its blocks are searched in turn and stay with the rest.
+    """
+    _, blocks = depth_first_blocks(adjacency, nodes)
+    count = {}
+    for block in blocks:
+        for v in block:
+            count[v] = count.get(v, 0) + 1
+
+    # BLOCK AND CUT TREE
+    # A block weighs its nodes that are in no other block, and a cut node weighs one.
+    neighbours = {("cut", v): [] for v in count if count[v] > 1}
+    weight = {("cut", v): 1 for v in count if count[v] > 1}
+    for index, block in enumerate(blocks):
+        neighbours[("block", index)] = [("cut", v) for v in block if count[v] > 1]
+        weight[("block", index)] = sum(1 for v in block if count[v] == 1)
+        for v in block:
+            if count[v] > 1:
+                neighbours[("cut", v)].append(("block", index))
+
+    def rooted(root):
+        parent = {root: None}
+        visit = [root]
+        for x in visit:
+            for y in neighbours[x]:
+                if y not in parent:
+                    parent[y] = x
+                    visit.append(y)
+        below = dict(weight)
+        for x in reversed(visit[1:]):
+            below[parent[x]] += below[x]
+        return parent, visit, below
+
+    # CENTRE
+    parent, visit, below = rooted(("block", 0))
+    total = below[("block", 0)]
+
+    def largest_branch(x):
+        branches = [below[y] for y in neighbours[x] if parent.get(y) == x]
+        return max(branches + [total - below[x]])
+    centre = min(visit, key=lambda x: (largest_branch(x), x))
+    parent, visit, below = rooted(centre)
+
+    # PARTS
+    children = {x: [] for x in visit}
+    for x in visit[1:]:
+        children[parent[x]].append(x)
+    parts = []
+    search = [centre]
+    while search:
+        x = search.pop()
+        for y in children[x]:
+            if x[0] == "cut" and below[y] <= UNIT_COLUMNS:
+                part = set()
+                branch = [y]
+                for z in branch:
+                    branch.extend(children[z])
+                    if z[0] == "cut":
+                        part.add(z[1])
+                    else:
+                        part.update(v for v in blocks[z[1]] if count[v] == 1)
+                parts.append(sorted(part))
+            else:
+                search.append(y)
+    return parts
+
+
+def core_separator(adjacency):
+    """What is left of every part of more than one unit once its hanging parts are taken off,
+    or None where that leaves nothing or more than CORE_LIMIT nodes.
+
+    On a substation network these are the ring buses and the hv buses, whatever the node
+    numbers. The core's columns run one after the other in the separator unit, and a meshed
+    network leaves a core of 45 nodes or more, whose plan misses the solve target however few
+    updates it has.
+    """
+    core = []
+    for part in components(adjacency, range(len(adjacency))):
+        if len(part) <= UNIT_COLUMNS:
+            continue
+        hanging = {v for piece in hanging_parts(adjacency, part) for v in piece}
+        core += [v for v in part if v not in hanging]
+    if not core or len(core) > CORE_LIMIT:
+        return None
+    return sorted(core)
+
+
+def separator_order(adjacency, separator):
+    """Minimum degree on the separator after the parts below it, each of which ties its
+    neighbours in the separator together."""
+    member = set(separator)
+    graph = {v: set(adjacency[v]) & member for v in separator}
+    for part in components(adjacency, [v for v in range(len(adjacency)) if v not in member]):
+        ties = {w for v in part for w in adjacency[v] if w in member}
+        for v in ties:
+            graph[v] |= ties - {v}
+    return eliminate(graph, member)
+
+
+def core_dissection(adjacency):
+    """The core separator last, after each part below it with the nodes that tie it to the
+    separator last and all in minimum degree order, or None where there is no core separator."""
+    separator = core_separator(adjacency)
+    if separator is None:
+        return None
+    member = set(separator)
+    order = []
+    for part in components(adjacency, [v for v in range(len(adjacency)) if v not in member]):
+        inside = set(part)
+        exits = [v for v in part if any(w not in inside for w in adjacency[v])]
+        inner = [v for v in part if v not in set(exits)]
+        order += minimum_degree(adjacency, inner) + minimum_degree(adjacency, exits)
+    return order + separator_order(adjacency, separator)
 
 
 def nested_dissection(adjacency, nodes=None):

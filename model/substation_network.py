@@ -215,6 +215,25 @@ def build_network(kind, seed, wide=False):
     return network
 
 
+def shuffle_nodes(network, seed):
+    """The network with node i numbered perm[i], where perm is the list of node numbers shuffled
+    by random.Random(seed). The units of the generator move with their nodes."""
+    perm = list(range(NODE_COUNT))
+    random.Random(seed).shuffle(perm)
+    inverse = np.argsort(perm)
+    network.name += f"-shuffled{seed}"
+    network.edges = [(perm[a], perm[b]) for a, b in network.edges]
+    network.edge_set = set(network.edges)
+    network.unit = [network.unit[v] for v in inverse]
+    network.branch = {(perm[a], perm[b]): g for (a, b), g in network.branch.items()}
+    network.scale = [network.scale[v] for v in inverse]
+    network.ground = [network.ground[v] for v in inverse]
+    network.changed = [(perm[a], perm[b]) for a, b in network.changed]
+    network.matrices = [values[np.ix_(inverse, inverse)] for values in network.matrices]
+    network.injections = network.injections[:, inverse]
+    return network
+
+
 def matrix(network, branch):
     values = np.zeros((NODE_COUNT, NODE_COUNT))
     for (a, b), g in branch.items():

@@ -3,6 +3,7 @@ import argparse
 import multiprocessing
 import os
 import random
+import re
 import sys
 import time
 
@@ -36,7 +37,8 @@ CROSSBAR_CHAIN = (4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 4, 5, 6, 7)
 
 CLASS_SEEDS = range(1024, 1041)         # the reference network and sixteen more of its kind
 CLASS_SOLVES = 2
-CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "A5-wide", "B14-numbered", "A5-wide-numbered")   # worst by the host, worst as numbered
+CLASS_SUBSTATIONS = ("B3", "A6", "A10-wide", "A5-wide", "B14-numbered", "A5-wide-numbered",   # by the host, as numbered
+                     "A5-wide-shuffled1", "A1-wide-shuffled6", "B12-wide-shuffled1", "B7-wide-shuffled4")   # numbered at random
 
 MARK_LOAD = 1
 MARK_CONDUCTANCE = 2
@@ -513,12 +515,17 @@ def substation_class_network(name):
 
     The name gives kind and seed (B3). With "-wide" (B3-wide) seven substations have 129 nodes,
     and with "-numbered" (B3-numbered) the network keeps its own numbering and units in place of
-    the host's ordering and mapping.
+    the host's ordering and mapping. With "-shuffledS" (A5-wide-shuffled1) its nodes are numbered
+    at random, node i as perm[i] where perm is the node list shuffled by random.Random(S).
     """
     kind_seed, *options = name.split("-")
-    if not set(options) <= {"wide", "numbered"}:
+    shuffles = [int(option[8:]) for option in options if re.fullmatch(r"shuffled\d+", option)]
+    options = [option for option in options if not re.fullmatch(r"shuffled\d+", option)]
+    if not set(options) <= {"wide", "numbered"} or len(shuffles) > 1 or (shuffles and "numbered" in options):
         raise ValueError(f"unknown substation network {name}")
     built = substation_network.build_network(kind_seed[0], int(kind_seed[1:]), "wide" in options)
+    if shuffles:
+        substation_network.shuffle_nodes(built, shuffles[0])
     if "numbered" in options:
         plan = Plan(built.adjacency, *substation_network.numbered_layout(built))
     else:
@@ -552,7 +559,7 @@ def class_case(workers, names):
     with multiprocessing.Pool(workers) as pool:
         networks = pool.map(class_member, names)
     lines = [GENERATOR_LINE.replace("//", "#"),
-             "network            nonzeros  l_entries  height  barriers  separators  refactors  solves  words"]
+             "network             nonzeros  l_entries  height  barriers  separators  refactors  solves  words"]
     notes = []
     for name, plan, phases, error in networks:
         stream.load_structure(plan)
@@ -564,7 +571,7 @@ def class_case(workers, names):
             for injections32, voltages32 in solves:
                 stream.solve(plan, injections32, voltages32)
         statistics = plan.statistics()
-        lines.append(f"{name:17s}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
+        lines.append(f"{name:18s}  {statistics['a_nonzeros']:8d}  {statistics['forward_updates']:9d}  "
                      f"{statistics['tree_height']:6d}  {statistics['barriers']:8d}  "
                      f"{statistics['separator_columns']:10d}  {len(phases):9d}  "
                      f"{sum(len(solves) for _, solves in phases):6d}  {words:5d}")
@@ -584,7 +591,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=VECTORS, help="folder for the vector files")
     parser.add_argument("--network-class", action="store_true",
-                        help="write only the class case: the reference class's networks and three substation networks")
+                        help="write only the class case: the reference class's networks and ten substation networks")
     parser.add_argument("--networks", nargs="+", metavar="NAME",
                         help="write, as the class case, the networks named (1030, A1, A1-numbered)")
     parser.add_argument("--workers", type=int, default=4)

@@ -490,7 +490,7 @@ check-partition-mean:
 	@echo "PASS check-partition-mean: the written case gives its figures; a missing report, a missing section and a garbled tap each fail"
 
 # THROUGHPUT ON THE REFERENCE CLASS AND SUBSTATION NETWORKS
-# The top bench plays the class's networks and three substation networks in one
+# The top bench plays the class's networks and ten substation networks in one
 # stream and holds the worst solve and refactorization to their targets. It
 # takes about eleven minutes, most of them in the Verilator build, so CI runs
 # only the report's check on a written case and on broken inputs.
@@ -506,16 +506,17 @@ check-throughput-report:
 	rm -rf $(THROUGHPUT_CASES) && mkdir -p $(THROUGHPUT_CASES)/garbled
 	$(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASE),case)
 	grep -q "^1036 .*  2015      6497   1723  -$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^B14-numbered .*  2273      7082   1658  -$$" $(THROUGHPUT_CASES)/case.log
-	grep -q "^worst solve 1769 cycles (target 1800), worst refactorization 7082 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^B14-numbered .*  2273      7079   1657  -$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^B7-wide-shuffled4 .*  2257      6701   1699  -$$" $(THROUGHPUT_CASES)/case.log
+	grep -q "^worst solve 1769 cycles (target 1800), worst refactorization 7079 cycles (target 7200)$$" $(THROUGHPUT_CASES)/case.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/none.log,$(THROUGHPUT_CASE),missing)
 	grep -q "^FAIL throughput report: cannot read" $(THROUGHPUT_CASES)/missing.log
 	grep -v "solve of step 4:" $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/short_stream.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/short_stream.log,$(THROUGHPUT_CASE),short)
-	grep -q "^FAIL throughput report: 75 solves measured for 76$$" $(THROUGHPUT_CASES)/short.log
+	grep -q "^FAIL throughput report: 103 solves measured for 104$$" $(THROUGHPUT_CASES)/short.log
 	awk '!(/refactorization from input word/ && !lost++)' $(THROUGHPUT_CASE)/network_class.log > $(THROUGHPUT_CASES)/garbled/lost_refactor.log
 	! $(call throughput_report_on,$(THROUGHPUT_CASES)/garbled/lost_refactor.log,$(THROUGHPUT_CASE),lost)
-	grep -q "^FAIL throughput report: 28 refactorizations measured for 29$$" $(THROUGHPUT_CASES)/lost.log
+	grep -q "^FAIL throughput report: 36 refactorizations measured for 37$$" $(THROUGHPUT_CASES)/lost.log
 	sed 's/^1036 /10x6 /' $(THROUGHPUT_CASE)/network_class_seeds.txt > $(THROUGHPUT_CASES)/garbled/network_class_seeds.txt
 	! $(call throughput_report_on,$(THROUGHPUT_CASE)/network_class.log,$(THROUGHPUT_CASES)/garbled,garbled)
 	grep -q "^FAIL throughput report: cannot parse network line '10x6 " $(THROUGHPUT_CASES)/garbled.log

@@ -24,7 +24,7 @@ def main():
     networks = []
     for line in table[2:]:
         fields = line.split()
-        if (len(fields) != 9 or not re.fullmatch(r"\d+|[A-Z]\d+(-wide)?(-numbered)?", fields[0])
+        if (len(fields) != 9 or not re.fullmatch(r"\d+|[A-Z]\d+(-wide)?(-numbered|-shuffled\d+)?", fields[0])
                 or not all(field.isdigit() for field in fields[1:])):
             fail(f"cannot parse network line '{line}'")
         networks.append([fields[0]] + [int(field) for field in fields[1:]])
@@ -42,7 +42,7 @@ def main():
         fail("the bench printed no figures")
 
     # A network's figures are the worst of its refactorizations and of its solves.
-    print("network            nonzeros  l_entries  height  barriers  separators  words  refactor  solve  missed")
+    print("network             nonzeros  l_entries  height  barriers  separators  words  refactor  solve  missed")
     refactor_position = 0
     solve_position = 0
     for name, nonzeros, entries, height, barriers, separators, refactor_count, solve_count, words in networks:
@@ -53,7 +53,7 @@ def main():
         missed = " ".join(figure for figure, value, target in (("solve", solve, SOLVE_TARGET),
                                                               ("refactor", refactor, REFACTOR_TARGET))
                           if value > target)
-        print(f"{name:17s}  {nonzeros:8d}  {entries:9d}  {height:6d}  {barriers:8d}  {separators:10d}  {words:5d}  "
+        print(f"{name:18s}  {nonzeros:8d}  {entries:9d}  {height:6d}  {barriers:8d}  {separators:10d}  {words:5d}  "
               f"{refactor:8d}  {solve:5d}  {missed or '-'}")
     print(f"worst solve {max(solves)} cycles (target {SOLVE_TARGET}), "
           f"worst refactorization {max(refactors)} cycles (target {REFACTOR_TARGET})")

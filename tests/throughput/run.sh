@@ -23,7 +23,7 @@ done
 mkdir -p "$work"
 
 # VECTORS
-# The networks of the reference class and three substation networks in one stream,
+# The networks of the reference class and ten substation networks in one stream,
 # written from the model.
 if [ -z "$vectors" ]; then
   vectors=$work/vectors

@@ -30,21 +30,25 @@ measured on run 36.
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
 levels. On the reference network the bench's workload run gives 1,734 solve cycles against
 1,800 and 6,354 refactorization cycles against 7,200. `make check-throughput` plays sixteen more
-networks of the same kind (seeds 1025 to 1040 of `model/network.py`) and six substation
+networks of the same kind (seeds 1025 to 1040 of `model/network.py`) and ten substation
 networks of `model/substation_network.py`, whose feeders hold more loops and whose separator is
-a ring of 14 buses, in two of them with the hv buses of substations of 129 nodes. Every network
-meets both targets: the worst solve takes 1,769 cycles (seed 1029) and the worst
-refactorization 7,082 (B14-numbered). A survey of 104 substation networks, as the host lays
-them out and as numbered by the specification's ownership rules, meets both as well (run B12
-in `runs/throughput.rst`). Release 1.1's RTL misses on seeds 1026 and 1036 and on the
-substation networks (up to 1,987 and 8,511 cycles).
+a ring of 14 buses. Seven of them have the hv buses of substations of 129 nodes in the
+separator, and four of those have their nodes numbered at random. Every network meets both
+targets: the worst solve takes 1,769 cycles (seed 1029) and the worst refactorization 7,079
+(B14-numbered). A survey of 104 substation networks, as the host lays them out and as numbered
+by the specification's ownership rules, and of the 28 wide ones numbered at random in six ways
+each, meets both as well (run B13 in `runs/throughput.rst`). Release 1.1's RTL misses on seeds
+1026 and 1036 and on the substation networks (up to 1,987 and 8,511 cycles).
 
 The throughput mend is in the RTL and in the host. Injection frames are ordered across the
 units, and a unit starts a forward column once the pairs of buffer words that it reads are in.
 Conductance frames leave fill out with skip slots, and a factor entry flag lets a multiplier
 read pass remote jobs that do not write its row. The host numbers the nodes that tie a part to
 the separators last, peels lightly tied nodes into the separator, and keeps a network's own
-numbering where that gives fewer refactorization updates.
+numbering or its core dissection where that gives fewer refactorization updates. The core
+dissection takes off every part of up to one unit that hangs by a single node and makes the
+rest the separator, which on a substation network is the ring and hv buses, however the nodes
+are numbered.
 
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
 review finding or failing test that calls for it. Commit 2735c9b (review finding V11) and the
@@ -88,8 +92,8 @@ it.
 |---|---|---|---|
 | core clock | 900 MHz at SS | partition: setup +8.8 ps at SS (the column table's SRAM to a write-back clock gate; +16.2 ps at an output port), hold +12.0 ps at FF, +19.9 ps at TT (a ring output port), +30.3 ps at SS. Top: setup +7.2 ps at SS (`out_data[30]`, an output port budget; +16.8 ps between registers), hold +7.0 ps at FF (the reset input `rst_n`), +11.1 ps at TT, +13.0 ps at SS | sign-off runs of both levels |
 | flat setup and hold with parasitics | both levels together | func setup +7.5 ps at SS (`out_data[30]`), shift setup +942.0 ps at SS; hold +12.5 ps at SS, +8.0 ps at FF | `make check-flat-timing` |
-| solve, first injection word to last voltage word | 1,800 cycles | 1,734 on the reference network; worst of its class 1,769 (seed 1029); substation networks up to 1,658 in the check (B14-numbered) and 1,663 in the survey of 104 | bench workload run; `make check-throughput`; run B12 |
-| refactorization after a switching event | 7,200 cycles | 6,354 on the reference network; worst of its class 6,564 (seed 1029); substation networks up to 7,082 in the check and in the survey (B14-numbered) | bench workload run; `make check-throughput`; run B12 |
+| solve, first injection word to last voltage word | 1,800 cycles | 1,734 on the reference network; worst of its class 1,769 (seed 1029); substation networks up to 1,699 in the check (B7-wide-shuffled4) and 1,727 in the survey of 272 (B7-wide-shuffled6) | bench workload run; `make check-throughput`; runs B12 and B13 |
+| refactorization after a switching event | 7,200 cycles | 6,354 on the reference network; worst of its class 6,564 (seed 1029); substation networks up to 7,079 in the check and 7,082 in the survey (B14-numbered) | bench workload run; `make check-throughput`; runs B12 and B13 |
 | remote factor read without contention | 9 cycles | 8 | `make check-remote-latency` |
 | insertion delay, clock pin to any flop or SRAM | 600 ps | 538.7 ps (clk, a partition flop), 396.9 ps (ring_clk); the top's registers 495.5 to 533.4 ps; SS late with derate | `make check-clock-budget` |
 | skew within a partition / across levels | 80 / 100 ps | 40.3 ps in a partition, 37.9 ps among the top's registers, 50.9 ps across levels (ring_clk 10.2 ps) | `make check-clock-budget` |
@@ -141,7 +145,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-top-checks` | the top bench built with checkers bound inside the design (round-robin order, the walker's diagonal count, the column read-ahead) and run on all twelve runs; `check-top-checks-fails` shows each failing on its mutant |
 | `make check-slot-row` | the run `crossbar` of the same checker build; `check-slot-row-fails` applies the top's mutant of unit 4's write-back slot 0 (row bit 6), which must fail the run's second layout of the network |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
-| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and six substation networks (`model/substation_network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
+| `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and ten substation networks (`model/substation_network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
 | `make check-lu_column`, `make check-dabola_lu` | floorplan and scan targets on the placed database |
@@ -181,9 +185,9 @@ each miss of an own check under a key without a colon. The larger open work:
   with 31 cycles of margin on the solve (seed 1029) and 118 on the refactorization
   (B14-numbered), so any change to the walker, the pipeline or the host needs
   `make check-throughput` again. The separator columns still run one after the other in the
-  separator unit. A network numbered at random leaves the host only its nested dissection,
-  which misses the refactorization on 10 of the 28 wide substation networks (worst 7,554
-  cycles on A5-wide, run B12).
+  separator unit, so the host uses its core dissection only where the core holds at most 32
+  nodes. A network whose core is larger and whose own numbering does not map gets the nested
+  dissection alone.
 - Layout and sign-off of this RTL. Release 1.1's layouts are of RTL 2735c9b, which misses the
   throughput targets. The partition of this RTL is run 38; its top, both sign-off runs, the
   own checks on the layouts and the hand-off views are still to come.
