@@ -264,7 +264,7 @@ SLOT_ROW_LOG := build/checks/top_checks/wb_slot_row_bit6/run_crossbar.log
 .PHONY: check-slot-row check-slot-row-fails
 
 check-slot-row:
-	tests/top_checks/run.sh --run crossbar
+	tests/top_checks/run.sh --reuse --run crossbar
 
 check-slot-row-fails:
 	! tests/top_checks/run.sh --patch tests/faults/wb_slot_row_bit6.patch --run crossbar

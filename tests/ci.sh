@@ -93,6 +93,7 @@ job random-start \
   "make check-random-start" \
   "make check-pair-ready" \
   "make check-top-checks" \
+  "make check-slot-row" \
   "make check-walker-done" \
   "make check-walker-done-v11" \
   "make check-walker-done-fails" \
