@@ -323,9 +323,9 @@ passes.
    * - T1
      - The 32 order fields are not required to name each pair once, nor to be loaded with every structure. A pair named twice leaves another unwritten, and its rows keep an earlier step's injections with no flag.
      - high
-     - The interface requires each pair exactly once and all four order entries with every structure load (Factor store entry). The host writes them so.
-     - none; a run with a pair named twice is not written
-     - fixed in the interface; open for a test
+     - The interface requires each pair exactly once and all four order entries with every structure load (Factor store entry). The host writes them so. A vector mutant (as in T3) sets one order field of the workload to the pair of the next field, which then writes that pair after it, so only the pair left out is wrong. The script takes the first field whose pair holds a row whose injection changes between two ordered frames.
+     - ``make check-order-fails``: order[0] of unit 0 set from pair 30 to pair 12, so that buffer words 60 and 61 (local rows 120 to 123) get no injection word, fails the top bench in step 1 with 4 output mismatches from output word 1, among them words 17 and 25, which carry those two buffer words. Step 1 is the first solve after the structure load, so the two words then still hold what the refactorization left in the buffer, not an earlier step's values.
+     - fixed for a pair named twice; an order entry left out of a later structure load has no test
    * - T2
      - At the partition ports the injection words of a frame are not said to be 64 words of one kind in address order, a need of 65 to 127 is not said to wait for all words, and the end of the forward sweep after all 64 words was stated only in the specification.
      - medium

@@ -163,8 +163,8 @@ An entry with bit 63 set loads eight fields of the unit's injection order when a
 writes it: field f (bits ``5 f + 4`` to ``5 f``) gives ``order[8 g + f]``, with ``g`` the entry
 address modulo 4. Field ``order[p]`` names the pair of buffer words that the unit's words
 ``2 p`` and ``2 p + 1`` of an ordered frame go to. The 32 fields must name each pair exactly
-once: a pair named twice leaves another unwritten, whose rows then keep the injections of an
-earlier step, and nothing flags it. The host loads all four order entries with every structure
+once: a pair named twice leaves another unwritten, whose rows then keep what the last sweep
+left in them, and nothing flags it. The host loads all four order entries with every structure
 load. The unit keeps the order through a core reset, like the rest of the structure. A scan
 shift and the power-up leave it undefined, and an ordered frame then sends its words to
 undefined buffer words, so that step's voltages are undefined, until all four entries are

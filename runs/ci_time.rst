@@ -168,6 +168,8 @@ The random-start job then runs ``make check-mixed-frames``, ``check-mixed-frames
 ``check-top-checks`` and the partition build of ``check-walker-done-v11``, so they add no
 Verilator build. Beside another bench build and a layout run, the five took 20 s
 together with both builds in place.
+``check-order-fails`` follows them on the same top build. Alone, with the build in place, it
+took 3 s.
 
 Not measured
 ------------

@@ -292,19 +292,21 @@ check-mixed-frames:
 	tests/walker_done/run.sh --level partition --reuse --run mixed_frames
 
 check-mixed-frames-fails:
+	rm -f $(PARTITION_RUNS)/run_mixed_frames_partition_need.log
 	$(call vector_mutant,mixed_frames,partition,need,partition_need)
 	! $(call partition_vectors,partition_need,mixed_frames)
 	grep -q "step 0 (update kind 4): forward sweep" $(PARTITION_RUNS)/run_mixed_frames_partition_need.log
 	grep -q "step 1 (update kind 6): x of local row [0-9]* is .*, the model gives" $(PARTITION_RUNS)/run_mixed_frames_partition_need.log
 	@echo "PASS check-mixed-frames-fails: a need cut by 2 passes the plain step and fails the first ordered step"
 
-# WRONG INDEP FLAG AND SHORT NEED
+# WRONG INDEP FLAG, SHORT NEED AND ORDER WITH A PAIR NAMED TWICE
 # One word of a case's structure load changed by tests/cases/vector_mutant.py, which prints the
 # entry and the rule that picked it: the indep flag set on a U entry where the interface forbids
-# it, or a column's need cut by 2. The model's voltages do not depend on the flags, so each
-# mutant must fail the top bench on its voltages. check-vector-mutants runs the script's
-# unchanged copies, which must pass.
-.PHONY: check-vector-mutants check-need-fails check-indep-fails check-indep-workload-fails
+# it, a column's need cut by 2, or one injection order field set to the pair of the next field.
+# The model's voltages do not depend on the flags or on the order, so each mutant must fail the
+# top bench on its voltages. check-vector-mutants runs the script's unchanged copies, which must
+# pass.
+.PHONY: check-vector-mutants check-need-fails check-indep-fails check-indep-workload-fails check-order-fails
 
 check-vector-mutants:
 	$(call vector_mutant,workload,top,none,unchanged)
@@ -314,6 +316,7 @@ check-vector-mutants:
 	$(call partition_vectors,unchanged,mixed_frames)
 
 check-need-fails:
+	rm -f $(TOP_RUNS)/run_workload_need.log
 	$(call vector_mutant,workload,top,need,need)
 	! $(call top_vectors,need,workload)
 	grep -q "^BENCH FAIL workload" $(TOP_RUNS)/run_workload_need.log
@@ -321,15 +324,26 @@ check-need-fails:
 	@echo "PASS check-need-fails: the workload with a need cut by 2 fails on its voltages"
 
 check-indep-fails:
+	rm -f $(TOP_RUNS)/run_crossbar_indep_crossbar.log
 	$(call vector_mutant,crossbar,top,indep,indep_crossbar)
 	! $(call top_vectors,indep_crossbar,crossbar)
 	grep -q "^BENCH FAIL crossbar" $(TOP_RUNS)/run_crossbar_indep_crossbar.log
 	grep -q "output mismatches from output word" $(TOP_RUNS)/run_crossbar_indep_crossbar.log
 	@echo "PASS check-indep-fails: the crossbar case with a forbidden indep flag fails on its voltages"
 
+check-order-fails:
+	rm -f $(TOP_RUNS)/run_workload_order.log
+	$(call vector_mutant,workload,top,order,order)
+	@if $(call top_vectors,order,workload); then \
+	  echo "MISS check-order-fails: the workload with a pair of buffer words named twice passes the bench"; exit 1; fi
+	grep -q "^BENCH FAIL workload" $(TOP_RUNS)/run_workload_order.log
+	grep -q "output mismatches from output word" $(TOP_RUNS)/run_workload_order.log
+	@echo "PASS check-order-fails: the workload with a pair of buffer words named twice fails on its voltages"
+
 # Listed miss (signoff/pending). The same rule on the workload sets indep on U(967,1009), and the
 # bench passes it with every voltage and every cycle count unchanged.
 check-indep-workload-fails:
+	rm -f $(TOP_RUNS)/run_workload_indep_workload.log
 	$(call vector_mutant,workload,top,indep,indep_workload)
 	@if $(call top_vectors,indep_workload,workload); then \
 	  echo "MISS check-indep-workload-fails: the workload with a forbidden indep flag passes the bench"; exit 1; fi

@@ -100,7 +100,8 @@ job random-start \
   "make check-mixed-frames-fails" \
   "make check-vector-mutants" \
   "make check-need-fails" \
-  "make check-indep-fails" &
+  "make check-indep-fails" \
+  "make check-order-fails" &
 wait
 
 passed=0

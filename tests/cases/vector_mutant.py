@@ -16,6 +16,9 @@ NEED_SHIFT = 52                           # slot field of the diagonal entry, bi
 NEED_MASK = 0x7F
 NEED_CUT = 2
 ENTRY_FLAGS = 0xFFFFFFFF << 32            # everything but the value field
+ORDER_FIELD_MASK = 0x1F
+ORDER_FIELDS = 8                          # pair fields of one order entry
+ORDER_BIT = 40                            # injection header: an ordered frame
 
 
 def case_plan(case):
@@ -80,6 +83,57 @@ def need_mutants(plan, units):
             earlier = max(earlier, need)
 
 
+# Field p of a unit's order changed to the pair of field p + 1. That pair is then named twice, and
+# field p + 1 writes it after field p, so it ends the frame with its own words. Pair order[p] is
+# named by no field, so its two buffer words keep what the previous solve left in them. The field
+# chosen is the first whose pair holds a row whose injection differs between an ordered frame and
+# the frame before it, so that keeping the earlier step's value changes that step's voltages.
+
+def injection_frames(words, plan):
+    """Each injection frame of the input stream up to a second structure load, as (ordered, buffer
+    words of every unit)."""
+    frames = []
+    index = 0
+    while index < len(words):
+        header = words[index]
+        if header >> 48 != host.HEADER_MARK:
+            raise SystemExit(f"FAIL vector_mutant: input word {index} is {header:016x} where a header is expected")
+        kind, count = header >> 44 & 0xF, header & 0xFFFF
+        if kind == host.FRAME_LOAD_FACTOR and frames:
+            break
+        data = (count + 1) // 2 if kind == host.FRAME_CONDUCTANCE else 0 if kind == host.FRAME_REFACTOR else count
+        if kind == host.FRAME_INJECTION:
+            ordered = bool(header >> ORDER_BIT & 1)
+            body = words[index + 1:index + 1 + data]
+            buffer = [[0] * vectors.WORDS_PER_UNIT for _ in range(host.UNITS)]
+            for unit in range(host.UNITS):
+                targets = plan.word_order(unit) if ordered else range(vectors.WORDS_PER_UNIT)
+                for k, target in enumerate(targets):
+                    buffer[unit][target] = body[host.UNITS * k + unit] if ordered else body[vectors.WORDS_PER_UNIT * unit + k]
+            frames.append((ordered, buffer))
+        index += 1 + data
+    return frames
+
+
+def order_mutants(plan, units, words):
+    frames = injection_frames(words, plan)
+    for unit in units:
+        order = plan.injection_order[unit]
+        for field in range(len(order) - 1):
+            left_out, twice = order[field], order[field + 1]
+            rows = [2 * left_out + half for half in range(2)]
+            changed = next((step for step in range(1, len(frames)) if frames[step][0]
+                            and any(frames[step][1][unit][r] != frames[step - 1][1][unit][r] for r in rows)), None)
+            if changed is None:
+                continue
+            reason = (f"order[{field}] of unit {unit} set from pair {left_out} to pair {twice}, which order[{field + 1}] "
+                      f"also names; buffer words {rows[0]} and {rows[1]} get no word of an ordered frame, and "
+                      f"their injections in step {changed + 1} differ from step {changed}")
+            address = plan.order_address(unit) + field // ORDER_FIELDS
+            shift = 5 * (field % ORDER_FIELDS)
+            yield (unit, address, ORDER_FIELD_MASK << shift, twice << shift, reason, f"order_{unit}_{field}")
+
+
 def chosen(mutants, label_end):
     for mutant in mutants:
         if mutant[-1].endswith(label_end):
@@ -115,14 +169,28 @@ def partition_entry_index(words, plan, unit):
     return 2
 
 
+def top_order_index(words, plan, unit):
+    """Input word of the first order load of the unit."""
+    header = (host.HEADER_MARK << 48 | host.FRAME_LOAD_FACTOR << 44 | unit << 40 | plan.order_address(unit) << 30
+              | host.ORDER_ENTRIES)
+    if header not in words:
+        raise SystemExit(f"FAIL vector_mutant: no order load of unit {unit}")
+    return words.index(header) + 1
+
+
 def mutate(words, plan, view, mutant):
     unit, address, mask, value, reason, _ = mutant
-    if view == "top":
+    if address >= len(plan.entries[unit]):
+        group = address - plan.order_address(unit)
+        index = top_order_index(words, plan, unit) + group
+        expected, compared = plan.order_words(unit)[group], (1 << 64) - 1
+    elif view == "top":
         index = top_entry_index(words, plan, unit) + address
+        expected, compared = plan.entry_word(plan.entries[unit][address]), ENTRY_FLAGS
     else:
         index = partition_entry_index(words, plan, unit) + address
-    expected = plan.entry_word(plan.entries[unit][address])
-    if (words[index] ^ expected) & ENTRY_FLAGS:
+        expected, compared = plan.entry_word(plan.entries[unit][address]), ENTRY_FLAGS
+    if (words[index] ^ expected) & compared:
         raise SystemExit(f"FAIL vector_mutant: word {index} is {words[index]:016x}, the plan gives {expected:016x}")
     if words[index] & mask == value:
         raise SystemExit(f"FAIL vector_mutant: word {index} already holds the mutation")
@@ -142,7 +210,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", required=True, choices=("workload", "mixed_frames", "crossbar"))
     parser.add_argument("--view", default="top", choices=("top", "partition"))
-    parser.add_argument("--mutation", required=True, choices=("none", "indep", "need"))
+    parser.add_argument("--mutation", required=True, choices=("none", "indep", "need", "order"))
     parser.add_argument("--every", action="store_true",
                         help="write every mutant of the kind, each into its own folder under --out")
     parser.add_argument("--out", required=True)
@@ -160,9 +228,16 @@ def main():
                    target, f"// {arguments.case} of model/vectors.py, unchanged by tests/cases/vector_mutant.py")
         print(f"{arguments.case} ({arguments.view}) unchanged")
         return
-    mutants = list(indep_mutants(plan, units) if arguments.mutation == "indep" else need_mutants(plan, units))
+    if arguments.mutation == "order" and arguments.view != "top":
+        raise SystemExit("FAIL vector_mutant: the order mutation reads the injection frames of the top view")
+    if arguments.mutation == "indep":
+        mutants = list(indep_mutants(plan, units))
+    elif arguments.mutation == "need":
+        mutants = list(need_mutants(plan, units))
+    else:
+        mutants = list(order_mutants(plan, units, words))
     if not arguments.every:
-        mutants = [chosen(mutants, "" if arguments.mutation == "indep" else "second_word")]
+        mutants = [chosen(mutants, "second_word" if arguments.mutation == "need" else "")]
     for mutant in mutants:
         mutated, index = mutate(words, plan, arguments.view, mutant)
         reason, label = mutant[4], mutant[5]

@@ -146,7 +146,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 | `make check-slot-row` | the run `crossbar` of the same checker build; `check-slot-row-fails` applies the top's mutant of unit 4's write-back slot 0 (row bit 6), which must fail the run's second layout of the network |
 | `make check-walker-done`, `check-walker-done-v11` | both benches' listed runs, and the cases `two_islands` and `held_sums`, with a checker bound to each walker: `seq_done` only once the stream reader holds no job, and no partial sum taken outside a sweep; `check-walker-done-fails` runs it on RTL 3741184's drained term |
 | `make check-mixed-frames` | the case `mixed_frames`, six steps of the reference network with plain and ordered injection frames in turn, in the top bench and in the partition bench as the separator unit sees it (order entries loaded, update kinds 4 and 6 while the forward sweep runs); `check-mixed-frames-fails` runs the partition on a need cut by 2 |
-| `make check-vector-mutants`, `check-need-fails`, `check-indep-fails`, `check-indep-workload-fails` | the top bench on cases with one structure word changed by `tests/cases/vector_mutant.py`: unchanged copies pass, a need cut by 2 and a forbidden `indep` flag must fail on their voltages; the workload's `indep` mutant passes, a listed miss; `vector-mutant-sweep` runs every mutant of both kinds on its own (outside CI) |
+| `make check-vector-mutants`, `check-need-fails`, `check-indep-fails`, `check-order-fails`, `check-indep-workload-fails` | the top bench on cases with one structure word changed by `tests/cases/vector_mutant.py`: unchanged copies pass, a need cut by 2, a forbidden `indep` flag and an injection order that names one pair of buffer words twice must fail on their voltages; the workload's `indep` mutant passes, a listed miss; `vector-mutant-sweep` runs every need and `indep` mutant on its own (outside CI) |
 | `make check-throughput`, `check-throughput-report` | the top bench's run `network_class` on the reference network, sixteen more of its class (seeds 1025 to 1040 of `model/network.py`) and ten substation networks (`model/substation_network.py`), each network's figures and the worst held to the targets; its report's check runs on a written case and on three broken inputs |
 | `make partition-mean`, `check-partition-mean` | the partitions' mean clock arrival after their taps, measured on the top after its ECO stage, for `partition_mean` in `flow/dabola_lu/clock_eco.tcl`; its check runs the script on a written report and on three broken ones |
 | `make clock-table RUN=label` | the per-tap clock table of the integration note (`doc/clock_table.inc`) from the clock budget report; `clock-table-fails` shows it failing on broken reports |
