@@ -52,7 +52,11 @@ ECO aimed at the new partition's mean (the sign-off's figures: setup at SS, hold
 full sign-off run gives SIGNOFF PASS; it and run 35 are the layouts of release 1.1. Runs 38 and
 39 are the sixteenth pass, on RTL 72b4627 of run B12: run 38 the partition, whose figures are the
 flow's at its ECO stage's threshold swaps (setup at SS, hold at FF), and run 39 a trial of the
-top through detailed placement against run 38's global-route views.
+top through detailed placement against run 38's global-route views. In the seventeenth pass run
+38 was built again from synthesis with the same figures at every stage, taken to GDS and signed
+off (the sign-off's figures: setup at SS, hold at FF), and run 40 is the top against its final
+views, whose figures are the flow's after its ECO stage's threshold swaps, before its hold
+buffers (setup at SS, hold at FF).
 
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflow  DRC  area (um2)  cells    SLVT   record
@@ -93,8 +97,9 @@ run  level       RTL       stage reached   WNS (ps)  TNS (ns)     hold   overflo
 34   dabola_lu   2735c9b   global route    6.2       0.0          10.0   --        --   --          --       --     thirteenth_pass.rst
 35   lu_column   2735c9b   sign-off        8.8       0.0          12.0   0         0    7,970       --       --     fourteenth_pass.rst
 36   dabola_lu   2735c9b   sign-off        7.2       0.0          7.0    0         0    7,677       43,850   15.8%  fifteenth_pass.rst
-38   lu_column   72b4627   ECO             5.0       0.0          8.3    --        0    --          --       --     sixteenth_pass.rst
+38   lu_column   72b4627   sign-off        5.0       0.0          10.5   0         0    8,137       --       --     seventeenth_pass.rst
 39   dabola_lu   72b4627   detailed place  1.4       0.0          --     --        --   6,441       35,136   16.7%  sixteenth_pass.rst
+40   dabola_lu   72b4627   ECO             23.5      0.0          -6.3   0         0    --          35,176   16.7%  seventeenth_pass.rst
 ===  ==========  ========  ==============  ========  ===========  =====  ========  ===  ==========  =======  =====  ========================
 
 Bench figures (``signoff run --only bench``, workload run):

@@ -10,22 +10,14 @@ ring: 48 SRAMs in all.
 
 ![Routed top, M2 to M7](runs/dabola_lu_routed.png)
 
-**Status: release 1.1 (RTL 2735c9b) passes sign-off at both levels: the partition of run 35
-and the top of run 36 (`runs/fifteenth_pass.rst`). The RTL of this commit is newer. It meets
-the throughput targets that release 1.1 misses, and it has not been laid out and signed off
-yet (run 38 below).** `make signoff` on a clean clone of commit 12ba0fb gave SIGNOFF PASS for
-`lu_column` (28 checks) and for `dabola_lu` (29 checks). The project's own checks, run one at a
-time on the same layouts, passed except for three misses: the throughput targets on networks
-beyond the reference one, and the tap budget and the top window of our own clock plan
-(`clock_budget_taps`, `clock_budget_window` in `signoff/pending`). Every clock target of the
-requirements is met.
-
-RTL 2735c9b fixes review finding V11: the walker raises `seq_done` only once its stream reader
-has passed every job. RTL 3741184 (release 1.0.1) could raise it while a column with partial
-sums was still held, which the model's cases `two_islands` and `held_sums` reach at both levels,
-with every output value still right (`make check-walker-done-v11`). The top's clock ECO stage
-aims at the partition's mean arrival, 216.5 ps (clk) and 84.6 ps (ring_clk) after the taps, as
-measured on run 36.
+**Status: release 1.1 (tag `v1.1`, signed off from commit 12ba0fb, RTL 2735c9b) is the last
+layout signed off at both levels, and its RTL misses both throughput targets (up to 1,987 solve
+and 8,511 refactorization cycles in `make check-throughput`). The RTL of this commit meets
+them. Its partition (run 38) is laid out to GDS, and its sign-off run on a clean clone of this
+commit gives SIGNOFF PASS. Its top (run 40) is being laid out and has not reached sign-off, so the block of
+this RTL is not signed off yet.** Until it is, the layout figures below are those of release
+1.1, whose own checks passed except for the throughput targets and the tap budget and top
+window of our own clock plan (`clock_budget_taps`, `clock_budget_window` in `signoff/pending`).
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
 levels. On the reference network the bench's workload run gives 1,734 solve cycles against
@@ -37,8 +29,7 @@ separator, and four of those have their nodes numbered at random. Every network 
 targets: the worst solve takes 1,769 cycles (seed 1029) and the worst refactorization 7,079
 (B14-numbered). A survey of 104 substation networks, as the host lays them out and as numbered
 by the specification's ownership rules, and of the 28 wide ones numbered at random in six ways
-each, meets both as well (run B13 in `runs/throughput.rst`). Release 1.1's RTL misses on seeds
-1026 and 1036 and on the substation networks (up to 1,987 and 8,511 cycles).
+each, meets both as well (run B13 in `runs/throughput.rst`).
 
 The throughput mend is in the RTL and in the host. Injection frames are ordered across the
 units, and a unit starts a forward column once the pairs of buffer words that it reads are in.
@@ -51,21 +42,40 @@ rest the separator, which on a substation network is the ring and hv buses, howe
 are numbered.
 
 RTL freeze was declared at commit 3741184. An RTL change from here on names the report line,
-review finding or failing test that calls for it. Commit 2735c9b (review finding V11) and the
-throughput commits b8f8067 to 72b4627 (the misses of `make check-throughput`) are the changes
-since.
+review finding or failing test that calls for it. The changes since are commit 2735c9b (review
+finding V11), the throughput commits b8f8067 to 72b4627 (the misses of `make check-throughput`)
+and commit 8678f20 (review finding T10), which changes comments only and leaves the synthesized
+netlists of both levels byte-identical.
 
 ## Layout of this RTL
 
-Run 38 builds the partition of this RTL (RTL 72b4627). Synthesis gives 10,221 um2 with the
-SRAMs, 54.4% of the core. After the clock tree setup holds by +10.9 ps and hold by +12.6 ps,
-and after global route by +6.2 ps and +15.0 ps, with no antenna violation (the flow's own
-figures at SS and FF). Its detailed route ends with no violation, and the ECO stage's swaps
-give +5.0 ps and +8.3 ps; the stage's hold buffer and route were still running when this was
-committed. A trial of the top through placement against run 38's global-route views meets
-setup by +1.4 ps (run 39). The rest of both layouts and the sign-off runs of both levels are
-still to come, so the layout figures below are those of release 1.1
-(`runs/sixteenth_pass.rst`).
+Run 38 is the partition of this RTL, built on eight threads (`runs/sixteenth_pass.rst`,
+`runs/seventeenth_pass.rst`). Synthesis gives 52,614 cells and 10,221 um2 with the SRAMs,
+54.4% of the core. The detailed route ends with no violation, and the ECO stage's swaps and one
+hold buffer leave setup at +5.0 ps (SS) and hold at +10.5 ps (FF) in the flow's final figures.
+`signoff run signoff/lu_column.toml --record` on it gives SIGNOFF PASS (28 checks, and the
+partition's rows of `runs/signoff.csv`):
+
+| figure | run 38 |
+|---|---|
+| setup at SS | +5.0 ps (`u_update_receiver/read_ptr[1]` to a factor SRAM's write data); +10.8 ps at an output port |
+| hold | +10.5 ps at FF, +15.2 ps at TT (the output `seq_reached[1]`), +25.0 ps at SS |
+| port skew at the boundary (clk, func) | 22.7 ps at SS against 55.6 ps |
+| clock slew | 30.3 ps at TT |
+| static IR drop | 0.58% per rail against 1% |
+| power, workload run | 44.1 mW at TT |
+| cell area | 8,137.3 um2 without the SRAMs |
+| mutants | 93.3% (control 95%) |
+| DRC | 0 violations on 40 of 200 windows |
+
+Its clock insertion, which the top's tree reads from the final GDS, is 207.4 ps (clk) and
+79.4 ps (ring_clk). Run 40 is the top against run 38's final views. After global route it
+meets setup by +8.0 ps and hold by +10.1 ps, and its detailed route ends with no violation. Its
+ECO stage's swaps leave hold 6.3 ps short at FF, and the stage's 69 hold buffers were being
+routed when this was committed. The top's clock ECO stage
+still aims at the partition's mean arrival after the taps as measured on run 36 (216.5 ps for
+clk and 84.6 ps for ring_clk), and `make partition-mean` gives the figures of run 38 once the
+top's ECO stage has run.
 
 ## Release 1.1
 
@@ -108,7 +118,7 @@ it.
 | mutants | signoff's bars | partition 93.3% (control 95%), top 90% (control 80%) on this RTL; release 1.1: partition 93.3% (control 95%), top 90% (control 80%) | `signoff run --only ...,mutants`; sign-off runs |
 | outline | 19,110 / 207,340 um2 | 195.48 x 97.74 um (19,106 um2), 831.06 x 249.48 um (207,333 um2) | goals group of the sign-off runs |
 | DRC | no violation | 0 on 40 of 200 windows of the partition and on 420 of 2,100 at the top (default draws) | sign-off drc group |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS. Top: PASS | `make signoff` |
+| sign-off | SIGNOFF PASS at both levels | release 1.1: partition PASS, top PASS (`make signoff` on commit 12ba0fb). This RTL: partition PASS (run 38); top not yet signed off | `make signoff`; `signoff run` |
 
 ## Layout
 
@@ -132,7 +142,7 @@ check that sign-off makes. `make model` also needs the Debian package rumur and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the walker's done checker, the plain and ordered frame runs and the vector mutants, the partition mean script's check, the throughput report's check, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
+| `make ci` | the test command of CI: vectors, bench, mutants and coverage at both levels, the remote-read and four-state checks, the walker's done checker, the crossbar run's second layout on the checker build, the plain and ordered frame runs and the vector mutants, the partition mean script's check, the throughput report's check, the partition flow through placement with its floorplan and scan shift checks, and the early constraint checks of both levels |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-LEVEL` | synthesis, floorplan, scan flop swap, power grid, global placement, scan stitching and detailed placement of `lu_column` or `dabola_lu` |
@@ -184,15 +194,16 @@ each miss of an own check under a key without a colon. The larger open work:
   placer keeps the stations near the arbiters in the middle (`runs/ninth_pass.rst`, trial switch
   `STRIP_REGIONS=1`).
 - Throughput. This RTL meets both targets on every network of the check and of the survey,
-  with 31 cycles of margin on the solve (seed 1029) and 118 on the refactorization
+  with 31 cycles of margin on the solve (seed 1029) and 121 on the refactorization
   (B14-numbered), so any change to the walker, the pipeline or the host needs
   `make check-throughput` again. The separator columns still run one after the other in the
   separator unit, so the host uses its core dissection only where the core holds at most 32
   nodes. A network whose core is larger and whose own numbering does not map gets the nested
   dissection alone.
-- Layout and sign-off of this RTL. Release 1.1's layouts are of RTL 2735c9b, which misses the
-  throughput targets. The partition of this RTL is run 38; its top, both sign-off runs, the
-  own checks on the layouts and the hand-off views are still to come.
+- Layout and sign-off of this RTL. The partition of this RTL (run 38) is laid out and passes its
+  sign-off run. The top (run 40), its sign-off run, the partitions' mean arrival for the top's
+  clock ECO, the own checks on both layouts and the hand-off views are still to come, so
+  release 1.1 stays the signed-off layout.
 - Review finding V10 (a term of the pair fill's skip that no run needs) is open: the
   partition run `late_pair` and a SymbiYosys cover (`make check-v10`) reach it, every
   partition run passes with the term removed, and `make check-v10` now proves the term
@@ -223,12 +234,15 @@ each miss of an own check under a key without a colon. The larger open work:
   and 19 (a factor bank and the scatter buffer read enabled in every cycle) are proved
   equivalent under the interface's data qualifiers (`make check-survivors`), which the
   sign-off command's own proof does not finish on this design.
-- The ECO route. The router stops on pins without an access point (DRT-1231), always scan-enable
-  pins so far, on nets the ECO did not touch. Each attempt runs in a process of its own from the
-  placed database; see `runs/sixth_pass.rst`. The partition avoids the ECO route by repairing
-  hold to 15 ps before routing, at the cost of about 2,800 more hold buffers. Run 30's ECO route stopped
-  twice on scan-enable pins and routed on its third attempt; both rounds of run 36's routed on
-  their first.
+- The ECO route. A reloaded routed partition starts each ECO route attempt with about 690
+  spacing violations on M1 and M2, and the router stops on scan pins without an access point
+  (DRT-1231) on nets the ECO did not touch. Each attempt runs in a process of its own from the
+  placed database, and the nets named by the failed attempts lose their wires before the next.
+  Run 38's route of one hold buffer took three attempts and 7,418 s
+  (`runs/seventeenth_pass.rst`). The partition keeps such routes rare by repairing hold to 15 ps
+  before routing, at the cost of about 2,800 more hold buffers. Reading pin access from the
+  database (`-no_pin_access`) would leave the new cells without access points, and a route of
+  every signal net from its guides was not tried.
 - Mutant survivors. At the top, run 36's mutant run catches 27 of 30 mutants and 16 of 20
   control mutants; of its seven survivors four are proved to change nothing the neighbours see
   (`make check-top-survivors`: a station's `read_select`, the egress's arrival compare, a value
@@ -269,9 +283,3 @@ each miss of an own check under a key without a colon. The larger open work:
   the partition's own run cannot see, with the top window at 20 ps. The window is judged only
   at SS, and at FF run 31's ring_clk window (53.6 ps) puts that clock's need over the SDC's
   40 ps (review B1), so flat timing judges the boundary at FF: it passes (+8.2 ps, run 31).
-- The ECO route's start. Each of the ECO route attempts of runs 33 and 35 left more than 700
-  violations after its first iteration on a database whose detailed route had ended with none,
-  and three of them stopped on scan enable pins without an access point (DRT-1231), for one
-  resized AND2. A fresh session's detailed route runs pin access and track assignment over the
-  whole partition and visits the whole die, so an attempt takes 25 to 110 minutes; reading pin
-  access from the database (`-no_pin_access`) was not tried.
