@@ -56,7 +56,7 @@ tree 181 s, global route 658 s, ECO swaps 120 s, final 133 s.
 Partition sign-off
 ------------------
 
-The sign-off run on a clean clone of this commit, with the build folder of run 38, passed every
+The sign-off run on a clean clone of commit 93cfa55, with the build folder of run 38, passed every
 check but ``record``, whose figures in ``runs/signoff.csv`` were still release 1.1's:
 
 .. code-block:: text

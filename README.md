@@ -13,10 +13,10 @@ ring: 48 SRAMs in all.
 **Status: release 1.1 (tag `v1.1`, signed off from commit 12ba0fb, RTL 2735c9b) is the last
 layout signed off at both levels, and its RTL misses both throughput targets (up to 1,987 solve
 and 8,511 refactorization cycles in `make check-throughput`). The RTL of this commit meets
-them. Its partition (run 38) is laid out to GDS, and its sign-off run on a clean clone of this
-commit gives SIGNOFF PASS. Its top (run 40) is being laid out and has not reached sign-off, so the block of
-this RTL is not signed off yet.** Until it is, the layout figures below are those of release
-1.1, whose own checks passed except for the throughput targets and the tap budget and top
+them. Its partition (run 38) is laid out to GDS, and its sign-off run on a clean clone of
+commit 93cfa55 gives SIGNOFF PASS. Its top (run 40) stopped in its ECO stage, routed with no
+violation, so the block of this RTL is not signed off yet.** Until it is, the layout figures
+below are those of release 1.1, whose own checks passed except for the throughput targets and the tap budget and top
 window of our own clock plan (`clock_budget_taps`, `clock_budget_window` in `signoff/pending`).
 
 The RTL passes its self-checking testbenches bit for bit against the reference model at both
